@@ -235,8 +235,8 @@ that matches decides.
      - 0
 
 The subsystem keeps the best eight levels only. A level that falls beyond the
-eighth, by an add or by an eviction, is forgotten. When a delete or an add
-leaves a level of the engine's book newly inside the best eight, the engine
+eighth, by an add or by an eviction, is forgotten. When a delete leaves a
+level of the engine's book newly inside the best eight, the engine
 must send an add for it, and the subsystem publishes that add as an ordinary
 change. Deltas for prices beyond the eighth level give status 5 and change
 nothing, so they publish only a full-depth record.
@@ -590,7 +590,7 @@ reset inside the subsystem are synchronous.
        acts. ``axi_clk`` keeps running, and the AXI slave keeps working; a
        counter read during the reset returns zero.
    * - ``s_axi_aresetn`` low
-     - 8 ``axi_clk`` cycles
+     - 16 ``clk`` cycles (8 ``axi_clk`` cycles)
      - Aborts any AXI transaction without a response, and sets ``CONTROL`` to
        its reset value. The ready and valid outputs of the slave are low while
        it acts. Books, feeds and counters are not touched.
