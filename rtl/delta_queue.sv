@@ -1,0 +1,107 @@
+// Shard delta queue
+
+module delta_queue
+  import dragontail_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // broadcast bus
+  input  logic dlt_valid,
+  input  logic [127:0] dlt_data,
+  input  logic [TAG_WIDTH-1:0] dlt_tag,
+  input  logic dlt_seq_error,
+  input  logic [1:0] dlt_marker,
+  output logic dlt_credit,
+
+  // head
+  input  logic pop,
+  output logic head_valid,
+  output logic [1:0] head_marker,
+  output logic [31:0] head_seq,
+  output logic [31:0] head_price,
+  output logic [31:0] head_quantity,
+  output logic [5:0] head_instrument,
+  output logic head_side,
+  output logic [1:0] head_action,
+  output logic [TAG_WIDTH-1:0] head_tag,
+  output logic head_seq_error
+);
+
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  logic [1:0] marker_store [QUEUE_DEPTH];
+  logic [31:0] seq_store [QUEUE_DEPTH];
+  logic [31:0] price_store [QUEUE_DEPTH];
+  logic [31:0] quantity_store [QUEUE_DEPTH];
+  logic [5:0] instrument_store [QUEUE_DEPTH];
+  logic side_store [QUEUE_DEPTH];
+  logic [1:0] action_store [QUEUE_DEPTH];
+  logic [TAG_WIDTH-1:0] tag_store [QUEUE_DEPTH];
+  logic seq_error_store [QUEUE_DEPTH];
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0] count;
+  logic push;
+
+  assign push = dlt_valid && !rst;
+
+  // store the entry
+  always_ff @(posedge clk) begin
+    if (push) begin
+      marker_store[write_pointer] <= dlt_marker;
+      seq_store[write_pointer] <= dlt_data[31:0];
+      price_store[write_pointer] <= dlt_data[63:32];
+      quantity_store[write_pointer] <= dlt_data[95:64];
+      instrument_store[write_pointer] <= dlt_data[104:99];
+      side_store[write_pointer] <= dlt_data[112];
+      action_store[write_pointer] <= dlt_data[114:113];
+      tag_store[write_pointer] <= dlt_tag;
+      seq_error_store[write_pointer] <= dlt_seq_error;
+    end
+  end
+
+  // move the pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
+    end
+  end
+
+  // return one credit per freed entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dlt_credit <= 1'b0;
+    end else begin
+      dlt_credit <= pop;
+    end
+  end
+
+  // head entry
+  assign head_valid = count != '0;
+  assign head_marker = marker_store[read_pointer];
+  assign head_seq = seq_store[read_pointer];
+  assign head_price = price_store[read_pointer];
+  assign head_quantity = quantity_store[read_pointer];
+  assign head_instrument = instrument_store[read_pointer];
+  assign head_side = side_store[read_pointer];
+  assign head_action = action_store[read_pointer];
+  assign head_tag = tag_store[read_pointer];
+  assign head_seq_error = seq_error_store[read_pointer];
+
+  // The top sends only against a credit, so a full queue never takes a push.
+  no_overflow: assert property (@(posedge clk) !(push && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
+  no_underflow: assert property (@(posedge clk) !(pop && !head_valid));
+
+endmodule

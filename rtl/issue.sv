@@ -1,0 +1,287 @@
+// Read slot issue
+
+module issue
+  import dragontail_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // queue head
+  input  logic head_valid,
+  input  logic [1:0] head_marker,
+  input  logic [31:0] head_seq,
+  input  logic [31:0] head_price,
+  input  logic [31:0] head_quantity,
+  input  logic [5:0] head_instrument,
+  input  logic head_side,
+  input  logic [1:0] head_action,
+  input  logic [TAG_WIDTH-1:0] head_tag,
+  input  logic head_seq_error,
+
+  // republish candidate
+  input  logic candidate_valid,
+  input  logic [5:0] candidate_instrument,
+  input  logic candidate_top,
+  input  logic candidate_bid,
+  input  logic candidate_ask,
+  input  logic top_pending,
+  input  logic t5_pending,
+  input  logic [TAG_WIDTH-1:0] stamp_tag,
+  input  logic [31:0] stamp_seq,
+
+  // buffer room
+  input  logic top_room,
+  input  logic t5_room_one,
+  input  logic t5_room_two,
+  input  logic fd_room,
+
+  // starts
+  output logic delta_start,
+  output logic marker_start,
+  output logic reread_start,
+  output logic serve_top,
+  output logic serve_bid,
+  output logic serve_ask,
+
+  // update stage
+  output logic update_valid,
+  output logic update_delta,
+  output logic update_reread,
+  output logic update_serve_top,
+  output logic update_serve_t5,
+  output logic update_side,
+  output logic [1:0] update_action,
+  output logic [31:0] update_price,
+  output logic [31:0] update_quantity,
+  output logic [TAG_WIDTH-1:0] update_tag,
+  output logic own_from_bid,
+  output logic own_from_ask,
+  output logic own_from_forward,
+  output logic other_from_bid,
+  output logic other_from_ask,
+  output logic other_from_forward,
+
+  // record stage
+  output logic record_valid,
+  output logic record_reread,
+  output logic [31:0] record_seq,
+  output logic [31:0] record_price,
+  output logic [31:0] record_quantity,
+  output logic [5:0] record_instrument,
+  output logic record_side,
+  output logic [1:0] record_action,
+  output logic [TAG_WIDTH-1:0] record_tag,
+  output logic record_seq_error,
+  output logic record_serve_top,
+  output logic record_serve_bid,
+  output logic record_serve_ask,
+  output logic record_drop_top,
+  output logic record_drop_t5,
+  input  logic [LEVELS*64-1:0] result_own,
+
+  // book memories
+  output logic lo_read,
+  output logic bid_hi_read,
+  output logic ask_hi_read,
+  output logic [5:0] read_address,
+  output logic write_valid,
+  output logic bid_write,
+  output logic ask_write,
+  output logic [5:0] write_address,
+  output logic [255:0] write_lo,
+  output logic [255:0] write_hi
+);
+
+  localparam int WAIT_BITS = $clog2(REREAD_WAIT + 1);
+
+  logic update_marker;
+  logic update_serve_bid;
+  logic update_serve_ask;
+  logic update_drop_top;
+  logic update_drop_t5;
+  logic [31:0] update_seq;
+  logic [5:0] update_instrument;
+  logic update_seq_error;
+
+  logic write_side;
+  logic [BOOKS-1:0] bid_written;
+  logic [BOOKS-1:0] ask_written;
+  logic [WAIT_BITS-1:0] wait_count;
+  logic reread_due;
+
+  logic slot_free;
+  logic head_is_marker;
+  logic head_ready;
+  logic reread_ready;
+  logic head_start;
+  logic start;
+  logic [5:0] start_instrument;
+  logic start_side;
+  logic forward;
+  logic forward_bid;
+  logic forward_ask;
+  logic ever_bid;
+  logic ever_ask;
+
+  assign update_valid = update_delta || update_reread || update_marker;
+
+  // Keep one free cycle after every start and never read on a write-back
+  // edge. Reads and writes then fall on edges of opposite parity.
+  assign slot_free = !rst && !update_valid && !write_valid;
+
+  // head needs a full-depth place
+  assign head_is_marker = head_marker != 2'b00;
+  assign head_ready = head_valid && (head_is_marker || fd_room);
+
+  // republish what has room
+  assign serve_top = candidate_valid && candidate_top && !top_pending && top_room;
+  assign serve_bid = candidate_valid && candidate_bid && !t5_pending && t5_room_one;
+  assign serve_ask = candidate_valid && candidate_ask && !t5_pending && (serve_bid ? t5_room_two : t5_room_one);
+  assign reread_ready = serve_top || serve_bid || serve_ask;
+
+  // choose the slot
+  assign reread_due = wait_count == WAIT_BITS'(REREAD_WAIT);
+  assign reread_start = slot_free && reread_ready && (!head_ready || reread_due);
+  assign head_start = slot_free && head_ready && !reread_start;
+  assign marker_start = head_start && head_is_marker;
+  assign delta_start = head_start && !head_is_marker;
+  assign start = delta_start || reread_start;
+
+  // A reread goes through the update as a bid with action 0, which leaves
+  // both sides as read.
+  assign start_instrument = reread_start ? candidate_instrument : head_instrument;
+  assign start_side = reread_start ? 1'b0 : head_side;
+
+  // read the book words
+  assign lo_read = start;
+  assign bid_hi_read = reread_start || (delta_start && !head_side);
+  assign ask_hi_read = reread_start || (delta_start && head_side);
+  assign read_address = start_instrument;
+
+  // The delta in the record stage writes back one edge after this read, so
+  // its result is forwarded whenever the instrument matches.
+  assign forward = record_valid && !record_reread && record_instrument == start_instrument;
+  assign forward_bid = forward && !record_side;
+  assign forward_ask = forward && record_side;
+  assign ever_bid = bid_written[start_instrument];
+  assign ever_ask = ask_written[start_instrument];
+
+  // count delta slots while marks wait
+  always_ff @(posedge clk) begin
+    if (rst || reread_start || !candidate_valid) begin
+      wait_count <= '0;
+    end else if (head_start && !reread_due) begin
+      wait_count <= wait_count + 1'b1;
+    end
+  end
+
+  // record written sides
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bid_written <= '0;
+      ask_written <= '0;
+    end else if (delta_start) begin
+      if (head_side) begin
+        ask_written[head_instrument] <= 1'b1;
+      end else begin
+        bid_written[head_instrument] <= 1'b1;
+      end
+    end
+  end
+
+  // update stage control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_delta <= 1'b0;
+      update_reread <= 1'b0;
+      update_marker <= 1'b0;
+    end else begin
+      update_delta <= delta_start;
+      update_reread <= reread_start;
+      update_marker <= marker_start;
+    end
+  end
+
+  // update stage data
+  always_ff @(posedge clk) begin
+    if (start) begin
+      update_seq <= reread_start ? stamp_seq : head_seq;
+      update_tag <= reread_start ? stamp_tag : head_tag;
+      update_price <= head_price;
+      update_quantity <= head_quantity;
+      update_instrument <= start_instrument;
+      update_side <= start_side;
+      update_action <= reread_start ? 2'd0 : head_action;
+      update_seq_error <= head_seq_error;
+      update_serve_top <= reread_start && serve_top;
+      update_serve_bid <= reread_start && serve_bid;
+      update_serve_ask <= reread_start && serve_ask;
+      update_drop_top <= top_pending;
+      update_drop_t5 <= t5_pending;
+      own_from_bid <= !start_side && !forward_bid && ever_bid;
+      own_from_ask <= start_side && !forward_ask && ever_ask;
+      own_from_forward <= start_side ? forward_ask : forward_bid;
+      other_from_bid <= start_side && !forward_bid && ever_bid;
+      other_from_ask <= !start_side && !forward_ask && ever_ask;
+      other_from_forward <= start_side ? forward_bid : forward_ask;
+    end
+  end
+
+  assign update_serve_t5 = update_serve_bid || update_serve_ask;
+
+  // record stage control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= update_delta || update_reread;
+    end
+  end
+
+  // record stage data
+  always_ff @(posedge clk) begin
+    if (update_delta || update_reread) begin
+      record_reread <= update_reread;
+      record_seq <= update_seq;
+      record_price <= update_price;
+      record_quantity <= update_quantity;
+      record_instrument <= update_instrument;
+      record_side <= update_side;
+      record_action <= update_action;
+      record_tag <= update_tag;
+      record_seq_error <= update_seq_error;
+      record_serve_top <= update_serve_top;
+      record_serve_bid <= update_serve_bid;
+      record_serve_ask <= update_serve_ask;
+      record_drop_top <= update_drop_top;
+      record_drop_t5 <= update_drop_t5;
+    end
+  end
+
+  // write-back control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= record_valid && !record_reread;
+    end
+  end
+
+  // Hold the write-back words in their own register, which also feeds the
+  // forwarding mux of the next start.
+  always_ff @(posedge clk) begin
+    if (record_valid && !record_reread) begin
+      write_address <= record_instrument;
+      write_side <= record_side;
+      write_lo <= result_own[255:0];
+      write_hi <= result_own[511:256];
+    end
+  end
+
+  assign bid_write = write_valid && !write_side;
+  assign ask_write = write_valid && write_side;
+
+  // one start per slot
+  one_start: assert property (@(posedge clk) !(reread_start && head_start));
+
+endmodule
