@@ -167,7 +167,7 @@ Each of these findings was held for the plan and fixed in the specification.
        730 deltas per 1,000 cycles when deltas come in runs of eight per
        shard.
      - serious
-     - Five finished records per tier and shard, four in the shard and one
+     - Five finished records per tier and shard, three in the shard and two
        at the merge input.
      - ``+test=shardruns`` with its throughput figure
    * - S4

@@ -178,8 +178,8 @@ again.
      - 8
      - shard area, set once after the first synthesis within 4 to 16
    * - ``TIER_DEPTH``
-     - 4
-     - runs of eight deltas on one shard, with one more place at the merge
+     - 3
+     - runs of eight deltas on one shard, with two more places at the merge
        input
    * - ``REREAD_WAIT``
      - 8
@@ -209,18 +209,22 @@ Record buffers
 ~~~~~~~~~~~~~~
 
 Each tier of each shard holds up to five finished records ahead of the
-merge: four in the shard's tier buffer, whose head drives the port, and one
-in the merge input register. The number comes from runs of eight deltas on
+merge: three in the shard's tier buffer, whose head drives the port, and two
+in the merge input registers. The number comes from runs of eight deltas on
 one shard, each run on another shard, while the merge keeps tag order.
 
 In such a run the shard finishes one record every two cycles, but the feed
 must carry one per cycle. If record j of the run (j = 0 to 7) is finished at
 cycle F + 2j, the feed keeps its rate only when record j leaves at F + 7 + j,
 so record j waits 7 - j cycles. At F + 6 records 0 to 3 are all finished and
-none has left, so four places are full at once. The merge input register
-takes its ready from its own state rather than from the merge's select, to
-keep the select off the trip to the shard. A freed place is therefore seen by
-the shard one cycle late, and the fifth place covers that cycle. With fewer
+none has left, so four places are full at once. The ready to the shard comes
+from a flop rather than from the merge's select, to keep the select off the
+trip to the shard. The merge therefore holds two registers per shard: the
+front register, which is compared and sent, and a spare that takes a record
+arriving while the front is held. A freed place is seen by the shard one cycle
+late, and the fifth place covers that cycle. With one register the shard could
+send only every second cycle, and random traffic, in which one delta in eight
+follows another on the same shard, would lose about one cycle in nine. With fewer
 places the shard must stop starting deltas, because the full-depth tier
 never drops, and the feeds fall below one record per cycle.
 

@@ -1,0 +1,100 @@
+// Clocks and resets
+
+module clock_reset #(
+  parameter int CORE_GATES = 1,
+  parameter int AXI_GATES = 1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic s_axi_aresetn,
+  input  logic scan_mode,
+  input  logic [CORE_GATES-1:0] core_enable,
+  input  logic [AXI_GATES-1:0] axi_enable,
+  output logic axi_clk,
+  output logic axi_phase,
+  output logic core_reset,
+  output logic shard_reset,
+  output logic axi_reset,
+  output logic [CORE_GATES-1:0] core_gated_clk,
+  output logic [AXI_GATES-1:0] axi_gated_clk
+);
+
+  logic axi_reset_on_clk;
+  logic axi_reset_acted;
+  logic phase;
+
+  // core reset on clk
+  reset_sync u_core_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(core_reset)
+  );
+
+  // AXI reset on clk, for the divider
+  reset_sync u_axi_divider_sync (
+    .clk(clk),
+    .reset_n(s_axi_aresetn),
+    .reset(axi_reset_on_clk)
+  );
+
+  // AXI reset on axi_clk
+  reset_sync u_axi_sync (
+    .clk(axi_clk),
+    .reset_n(s_axi_aresetn),
+    .reset(axi_reset)
+  );
+
+  // note that the slave's reset has acted
+  // The divider stops only after an axi_clk edge has applied the synchronous reset, since a clock stopped
+  // any earlier would leave the slave frozen outside reset.
+  always_ff @(posedge axi_clk) begin
+    axi_reset_acted <= axi_reset;
+  end
+
+  // divide by two
+  // The clk copy of the AXI reset restarts the divider when s_axi_aresetn rises first,
+  // because the axi_clk copy cannot release while its own clock is stopped.
+  always_ff @(posedge clk) begin
+    if (core_reset && axi_reset_on_clk && axi_reset_acted) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  assign axi_phase = phase;
+
+  // gate clk with the phase
+  clock_gate u_axi_gate (
+    .clk(clk),
+    .enable(phase),
+    .test_enable(scan_mode),
+    .gated_clk(axi_clk)
+  );
+
+  // shard reset
+  always_ff @(posedge clk) begin
+    shard_reset <= core_reset;
+  end
+
+  // root gates on clk, open in core reset
+  for (genvar g = 0; g < CORE_GATES; g++) begin : g_core_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(core_enable[g] || core_reset),
+      .test_enable(scan_mode),
+      .gated_clk(core_gated_clk[g])
+    );
+  end
+
+  // gates on axi_clk, open in AXI reset
+  for (genvar g = 0; g < AXI_GATES; g++) begin : g_axi_gate
+    clock_gate u_gate (
+      .clk(axi_clk),
+      .enable(axi_enable[g] || axi_reset),
+      .test_enable(scan_mode),
+      .gated_clk(axi_gated_clk[g])
+    );
+  end
+
+endmodule

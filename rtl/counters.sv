@@ -1,0 +1,65 @@
+// Event counters and error capture
+
+module counters (
+  input  logic reset,
+
+  // gated clocks: one per counter, then the error capture
+  input  logic [8:0] gated_clk,
+  output logic [8:0] gate_enable,
+
+  // events and clears
+  input  logic [7:0] event_pulse,
+  input  logic rejected,
+  input  logic [8:0] rejected_instrument,
+  input  logic [2:0] rejected_status,
+  input  logic [31:0] rejected_seq,
+  input  logic counter_clear,
+  input  logic error_clear,
+
+  // values
+  output logic [7:0][31:0] count,
+  output logic [31:0] error_info,
+  output logic [31:0] error_seq
+);
+
+  localparam int COUNTERS = 8;
+
+  logic captured;
+  logic [8:0] error_instrument;
+  logic [2:0] error_status;
+
+  // count events
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic [31:0] value;
+
+    always_ff @(posedge gated_clk[k]) begin
+      if (reset || counter_clear) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'd1;
+      end
+    end
+
+    assign count[k] = value;
+    assign gate_enable[k] = event_pulse[k] || counter_clear;
+  end
+
+  // capture the first rejected full-depth record
+  always_ff @(posedge gated_clk[COUNTERS]) begin
+    if (reset || error_clear) begin
+      captured <= 1'b0;
+      error_instrument <= '0;
+      error_status <= '0;
+      error_seq <= '0;
+    end else begin
+      captured <= 1'b1;
+      error_instrument <= rejected_instrument;
+      error_status <= rejected_status;
+      error_seq <= rejected_seq;
+    end
+  end
+
+  assign gate_enable[COUNTERS] = error_clear || (rejected && !captured);
+  assign error_info = {captured, 6'd0, error_instrument, 13'd0, error_status};
+
+endmodule
