@@ -400,8 +400,9 @@ record, and its tag for the order of the feed. So a republish never overtakes
 a record of an older delta, nor follows one of a newer delta that had started
 before it.
 
-A reread takes a read slot when the shard's queue is empty, or when a dirty
-mark has waited through ``REREAD_WAIT`` = 8 delta slots, so that one slot in
+A reread takes a read slot when the shard's queue is empty, when the delta at
+the head of the queue cannot start because its full-depth buffer is full, or
+when a dirty mark has waited through ``REREAD_WAIT`` = 8 delta slots, so that one slot in
 nine goes to rereads while a shard with marks is saturated. The shard serves
 dirty instruments in round-robin order. With all 64 instruments of a shard
 dirty and its queue never empty, every dirty instrument is republished within
@@ -426,8 +427,12 @@ starts the marker, it marks every one of its instruments dirty on that tier
 and takes the marker as its last started delta. Every book is therefore
 republished once on the tier, with the marker's stamp, and the feed goes on in
 order. Records of the tier from deltas that a shard starts between the drop
-and its marker are dropped too. Records with equal stamps may leave in any
-order. ``TOP_RESYNCS`` and ``T5_RESYNCS`` count the drops.
+and its marker are dropped too, and a shard makes no reread on the tier and
+owes no stamp on it until its marker starts. No new resync of a tier begins
+until every shard has started the last marker of that tier. Records with
+equal stamps may leave in any order, and a republish may repeat the contents
+of a record with the same stamp. ``TOP_RESYNCS`` and ``T5_RESYNCS`` count the
+drops.
 
 The full-depth feed never drops. When it stalls, the shards stop starting
 deltas, their queues fill, and ``in_ready`` falls.
