@@ -34,7 +34,7 @@ Review of the plan
      - Fixed cadence with reads on even edges and write-back at E5 on odd
        edges, forwarding from the previous delta on the same instrument,
        write data from a register with its hold checked against the SRAM.
-     - ``+test=instrument``, shard_pipeline.m
+     - ``+test=latency``, shard_pipeline.m
    * - R2
      - On instrument 5 a bid add at level 0 is followed two cycles later by
        an ask delete, which reads ``u_bid_lo`` before the add's write lands.
@@ -42,7 +42,7 @@ Review of the plan
      - serious
      - Forwarding covers the same instrument on either side, with levels and
        ever-written bits.
-     - ``+test=instrument``, shard_pipeline.m
+     - ``+test=latency``, shard_pipeline.m
    * - R3
      - The engine restarts its count. Shard 0 holds sequence 1000 at its
        head and sequence 1 as its floor, so no head is ever lowest and the
@@ -59,7 +59,7 @@ Review of the plan
      - A delta counts in its shard's floor from acceptance. A republish
        carries the stamp of the last started delta, which is the floor while
        rereads are pending.
-     - ``+test=stalls``, merge_conflate.m
+     - ``+test=conflate``, merge_conflate.m
    * - R5
      - After a top-feed stall one instrument gets a delta every two cycles.
        Its shard never empties, so 40 dirty instruments stay stale on both
@@ -67,7 +67,7 @@ Review of the plan
      - serious
      - A dirty mark that has waited ``REREAD_WAIT`` delta slots takes the
        next read slot, with the bound and its cost stated.
-     - ``+test=stalls``
+     - ``+test=conflate``
    * - R6
      - The top feed stalls while full depth runs at one delta per cycle.
        After 2^31 deltas a held record compares as newer than later ones and
@@ -82,20 +82,20 @@ Review of the plan
        old book.
      - serious
      - Reset forces every clock gate open, at the top and in the shards.
-     - ``+test=resets``
+     - ``+test=reset``
    * - R8
      - Counters on ``axi_clk`` see one ``clk`` event in two, so at full rate
        ``ACCEPTED`` reads half the true count.
      - minor
      - Counters and error capture run on ``clk`` and are read over the
        synchronous path.
-     - ``+test=workload``, ``+test=axi``
+     - ``+test=workload``, ``+test=registers``
    * - R9
      - A divider phase register without reset stays unknown in four-state
        simulation, and so do ``axi_clk`` and every AXI output.
      - minor
      - The phase register is cleared while both resets are asserted.
-     - ``+test=resets``, four-state RTL simulation
+     - ``+test=reset``, four-state RTL simulation
    * - R10
      - The far SRAM pins of the corner shards are about 650 um of wire from
        ``clk``, about 725 ps of insertion at the platform's default clock
@@ -167,13 +167,14 @@ Each of these findings was held for the plan and fixed in the specification.
        730 deltas per 1,000 cycles when deltas come in runs of eight per
        shard.
      - serious
-     - Five finished records per tier and shard, three in the shard and two
-       at the merge input.
-     - ``+test=shardruns`` with its throughput figure
+     - Seven finished records per tier and shard, five in the shard and two
+       at the merge input; the bench measured 727, 900 and 1,000 per 1,000
+       cycles with five, six and seven.
+     - ``+test=rotation`` with its throughput figure
    * - S4
      - Reset assertion reached synchronous-reset flops asynchronously,
        because a synchronizer's output falls at any time.
      - serious
      - Two plain flops after each synchronizer, with the added cycles in the
        minimum reset lengths.
-     - ``+test=resets``, also on the gate-level netlist
+     - ``+test=reset``, also on the gate-level netlist

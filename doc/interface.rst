@@ -408,8 +408,8 @@ dirty instruments in round-robin order. With all 64 instruments of a shard
 dirty and its queue never empty, every dirty instrument is republished within
 64 x 9 read slots (1,152 ``clk`` cycles) after its feed becomes ready again.
 
-Each shard holds up to five finished records per tier ahead of the merge:
-three in the shard and two in the merge input registers at the top. This
+Each shard holds up to seven finished records per tier ahead of the merge:
+five in the shard and two in the merge input registers at the top. This
 lets the feeds run at one record per cycle when deltas come in runs of up to
 eight on one shard, and lets one shard send on consecutive cycles.
 

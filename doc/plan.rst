@@ -175,10 +175,10 @@ again.
      - Value
      - Set by
    * - ``QUEUE_DEPTH``
-     - 8
-     - shard area, set once after the first synthesis within 4 to 16
+     - 5
+     - shard area within 4 to 16, and the throughput goal
    * - ``TIER_DEPTH``
-     - 3
+     - 5
      - runs of eight deltas on one shard, with two more places at the merge
        input
    * - ``REREAD_WAIT``
@@ -197,36 +197,44 @@ again.
 Delta queue
 ~~~~~~~~~~~
 
-``QUEUE_DEPTH`` is 8 for now. It will be set once, after the first
-synthesis, to the depth within 4 to 16 that brings the shard nearest 25,000
-cells. A run of eight deltas on one shard at one per cycle holds five or six
-credits at once, depending on the phase of the shard's read slots, because an
-entry is freed when its delta issues and ingress counts the credit one edge
-later. A depth of 4 would therefore cost about one cycle per such run, and
-you trade that throughput for area if you choose it.
+``QUEUE_DEPTH`` is 5. The rule is the depth within 4 to 16 that brings the
+shard nearest its cell estimate, but a depth of 4 misses the throughput goal:
+with runs of eight deltas per shard the bench's ``+test=rotation`` reached 800
+deltas per 1,000 cycles at depth 4 and 1,000 at depths 5 to 8. Because a
+delta waits in the ingress register when its shard has no credit, a short
+queue blocks deltas for every other shard too. Depth 5 is therefore the
+smallest depth, and the one nearest the estimate, that meets the goal. The
+cell counts before and after are recorded in runs/.
 
 Record buffers
 ~~~~~~~~~~~~~~
 
-Each tier of each shard holds up to five finished records ahead of the
-merge: three in the shard's tier buffer, whose head drives the port, and two
-in the merge input registers. The number comes from runs of eight deltas on
-one shard, each run on another shard, while the merge keeps tag order.
+Each tier of each shard holds up to seven finished records ahead of the
+merge: five in the shard's tier buffer (``TIER_DEPTH``), whose head drives
+the port, and two in the merge input registers. The number comes from runs
+of eight deltas on one shard, each run on another shard, while the merge
+keeps tag order.
 
-In such a run the shard finishes one record every two cycles, but the feed
-must carry one per cycle. If record j of the run (j = 0 to 7) is finished at
-cycle F + 2j, the feed keeps its rate only when record j leaves at F + 7 + j,
-so record j waits 7 - j cycles. At F + 6 records 0 to 3 are all finished and
-none has left, so four places are full at once. The ready to the shard comes
-from a flop rather than from the merge's select, to keep the select off the
-trip to the shard. The merge therefore holds two registers per shard: the
-front register, which is compared and sent, and a spare that takes a record
-arriving while the front is held. A freed place is seen by the shard one cycle
-late, and the fifth place covers that cycle. With one register the shard could
-send only every second cycle, and random traffic, in which one delta in eight
-follows another on the same shard, would lose about one cycle in nine. With fewer
-places the shard must stop starting deltas, because the full-depth tier
-never drops, and the feeds fall below one record per cycle.
+The offered load of one delta per cycle equals the feeds' capacity, so any
+early delay leaves a backlog that never drains, and every shard's run is
+queued before its turn at the merge comes. A shard finishes one record every
+two cycles, and a delta whose record has no place cannot start, because the
+full-depth tier never drops. With P places filled before its turn, the shard
+must finish record P + i by turn start + P + i, while the record needs about
+2i + 6 cycles: the freed place is seen one cycle late, the read slot, two
+pipeline stages, the buffer and the merge's input register. That asks for P
+of at least 7. The bench measured 727 deltas per 1,000 cycles with five
+places, 900 with six and 1,000 with seven (``+test=rotation``). The shallow
+tiers get the same depth, since they must not conflate while their feeds are
+ready.
+
+The ready to the shard comes from a flop rather than from the merge's select,
+to keep the select off the trip to the shard. The merge therefore holds two
+registers per shard: the front register, which is compared and sent, and a
+spare that takes a record arriving while the front is held. With one register
+a shard could send only every second cycle, and random traffic, in which one
+delta in eight follows another on the same shard, would lose about one cycle
+in nine.
 
 Rereads
 ~~~~~~~

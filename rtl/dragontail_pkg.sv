@@ -3,8 +3,8 @@
 package dragontail_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 8;
-  localparam int TIER_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 5;
+  localparam int TIER_DEPTH = 5;
   localparam int REREAD_WAIT = 8;
   localparam int TAG_WIDTH = 16;
   localparam int SHARDS = 8;

@@ -1,0 +1,2070 @@
+// Dragontail-MDP top-level testbench
+
+`timescale 1ns/1ps
+
+`include "book_model.sv"
+
+module dragontail_tb;
+  import book_model_pkg::*;
+
+  // register offsets
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_ACCEPTED = 12'h010;
+  localparam bit [11:0] REG_FD_RECORDS = 12'h014;
+  localparam bit [11:0] REG_TOP_RECORDS = 12'h018;
+  localparam bit [11:0] REG_T5_RECORDS = 12'h01C;
+  localparam bit [11:0] REG_SEQ_ERRORS = 12'h020;
+  localparam bit [11:0] REG_REJECTED = 12'h024;
+  localparam bit [11:0] REG_TOP_RESYNCS = 12'h028;
+  localparam bit [11:0] REG_T5_RESYNCS = 12'h02C;
+  localparam bit [11:0] REG_ERROR_INFO = 12'h030;
+  localparam bit [11:0] REG_ERROR_SEQ = 12'h034;
+  localparam bit [31:0] ID_VALUE = 32'h4454_0100;
+  localparam bit [1:0] OKAY = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+
+  // reset minimum lengths in clk cycles
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 16;
+
+  // feeds in ready plans
+  localparam int FEED_TOP = 0;
+  localparam int FEED_FIVE = 1;
+  localparam int FEED_FULL = 2;
+
+  // design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_phase;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [127:0] in_data = '0;
+  logic top_valid;
+  logic top_ready = 1'b1;
+  logic [191:0] top_data;
+  logic t5_valid;
+  logic t5_ready = 1'b1;
+  logic [383:0] t5_data;
+  logic fd_valid;
+  logic fd_ready = 1'b1;
+  logic [127:0] fd_data;
+  logic s_axi_aresetn = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  dragontail dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_phase(axi_phase),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .top_valid(top_valid),
+    .top_ready(top_ready),
+    .top_data(top_data),
+    .t5_valid(t5_valid),
+    .t5_ready(t5_ready),
+    .t5_data(t5_data),
+    .fd_valid(fd_valid),
+    .fd_ready(fd_ready),
+    .fd_data(fd_data),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock
+  real period_ns = 1.25;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // reference model and checkers
+  book_model model;
+  full_checker full_feed;
+  tier_checker top_feed;
+  tier_checker five_feed;
+  counter_model counters;
+
+  // port values just before an edge
+  typedef struct {
+    logic rst_n;
+    logic axi_resetn;
+    logic axi_phase;
+    logic in_valid;
+    logic in_ready;
+    logic [127:0] in_data;
+    logic top_valid;
+    logic top_ready;
+    logic [191:0] top_data;
+    logic t5_valid;
+    logic t5_ready;
+    logic [383:0] t5_data;
+    logic fd_valid;
+    logic fd_ready;
+    logic [127:0] fd_data;
+    logic awvalid;
+    logic awready;
+    logic [11:0] awaddr;
+    logic wvalid;
+    logic wready;
+    logic [31:0] wdata;
+    logic [3:0] wstrb;
+    logic bvalid;
+    logic bready;
+    logic [1:0] bresp;
+    logic arvalid;
+    logic arready;
+    logic [11:0] araddr;
+    logic rvalid;
+    logic rready;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+  } sample_t;
+
+  sample_t seen = '{default: '0};
+  sample_t previous = '{default: '0};
+  sample_t previous_axi = '{default: '0};
+
+  // run state
+  bit judging = 1'b0;
+  bit expect_silence = 1'b0;
+  longint watchdog_edges = 60000;
+  longint accepted_total = 0;
+  longint last_activity_edge = 0;
+  bit in_taken = 1'b0;
+  bit edge_was_axi = 1'b0;
+
+  // reset tracking
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int core_last_low_run = 0;
+  bit core_ready_since_rise = 1'b0;
+  longint core_first_accept = -1;
+  longint core_falls [$];
+  longint core_rises [$];
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+  int axi_last_low_run = 0;
+  int both_low_edges = 0;
+  int edges_since_both_low = 0;
+
+  // register model
+  bit control_enable = 1'b1;
+  longint ingress_disabled_from = -1;
+  longint ingress_suspect_edge = -1;
+  bit write_address_seen = 1'b0;
+  bit write_data_seen = 1'b0;
+  bit [11:0] write_address = '0;
+  bit [31:0] write_data = '0;
+  bit [3:0] write_strobe = '0;
+  bit write_response_waiting = 1'b0;
+  bit read_address_seen = 1'b0;
+  bit [11:0] read_address = '0;
+  bit read_response_waiting = 1'b0;
+
+  // AXI results for the master tasks
+  bit axi_aw_fire = 1'b0;
+  bit axi_w_fire = 1'b0;
+  bit axi_b_fire = 1'b0;
+  bit axi_ar_fire = 1'b0;
+  bit axi_r_fire = 1'b0;
+  bit [31:0] axi_r_data = '0;
+  bit [1:0] axi_r_response = '0;
+  longint axi_write_edge = 0;
+  longint axi_read_edge = 0;
+
+  // Give the value a register held at a read edge, and the value from before the last core reset,
+  // which a read within a few edges of that reset may still return.
+  function automatic void expected_read(bit [11:0] address, longint at, output bit [31:0] value,
+                                        output bit [31:0] other, output bit [1:0] response);
+    bit [31:0] error_sequence;
+    bit [31:0] other_sequence;
+    bit near_reset = 1'b0;
+    foreach (core_falls[f]) begin
+      if (at - 1 >= core_falls[f] && at - 1 <= core_falls[f] + 5) near_reset = 1'b1;
+    end
+    foreach (core_rises[r]) begin
+      if (at - 1 >= core_rises[r] && at - 1 <= core_rises[r] + 8) near_reset = 1'b1;
+    end
+    response = OKAY;
+    value = 0;
+    case (address[11:2])
+      10'h000: value = ID_VALUE;
+      10'h001: value = {31'b0, control_enable};
+      10'h002: value = {31'b0, core_active_at(at - 1)};
+      10'h004: value = counters.value(COUNT_ACCEPTED, at);
+      10'h005: value = counters.value(COUNT_FULL, at);
+      10'h006: value = counters.value(COUNT_TOP, at);
+      10'h007: value = counters.value(COUNT_FIVE, at);
+      10'h008: value = counters.value(COUNT_SEQUENCE, at);
+      10'h009: value = counters.value(COUNT_REJECTED, at);
+      10'h00A: value = counters.top_resyncs;
+      10'h00B: value = counters.five_resyncs;
+      10'h00C: value = counters.error_info(at, error_sequence);
+      10'h00D: begin
+        void'(counters.error_info(at, error_sequence));
+        value = error_sequence;
+      end
+      default: response = SLVERR;
+    endcase
+    other = value;
+    if (near_reset) begin
+      case (address[11:2])
+        10'h002: other = value ^ 32'h1;
+        10'h004: other = counters.value(COUNT_ACCEPTED, at, 1);
+        10'h005: other = counters.value(COUNT_FULL, at, 1);
+        10'h006: other = counters.value(COUNT_TOP, at, 1);
+        10'h007: other = counters.value(COUNT_FIVE, at, 1);
+        10'h008: other = counters.value(COUNT_SEQUENCE, at, 1);
+        10'h009: other = counters.value(COUNT_REJECTED, at, 1);
+        10'h00C: other = counters.error_info(at, other_sequence, 1);
+        10'h00D: begin
+          void'(counters.error_info(at, other_sequence, 1));
+          other = other_sequence;
+        end
+        default: other = value;
+      endcase
+    end
+  endfunction
+
+  // core out of reset after an edge, from the reset history
+  function automatic bit core_active_at(longint at);
+    for (int f = core_falls.size() - 1; f >= 0; f--) begin
+      if (core_falls[f] <= at) return f < core_rises.size() && core_rises[f] <= at;
+    end
+    return 1'b1;
+  endfunction
+
+  // apply a write at the edge where its response rose
+  function automatic bit [1:0] apply_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, longint at);
+    case (address[11:2])
+      10'h001: begin
+        if (strobe[0]) begin
+          control_enable = data[0];
+          if (!data[0] && ingress_disabled_from < 0) ingress_disabled_from = at + 2;
+          if (data[0]) begin
+            ingress_disabled_from = -1;
+            if (ingress_suspect_edge > at) ingress_suspect_edge = -1;
+          end
+          if (data[1]) counters.clear_counters(at);
+          if (data[2]) counters.clear_errors(at);
+        end
+        return OKAY;
+      end
+      10'h000, 10'h002, 10'h004, 10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D:
+        return OKAY;
+      default: return SLVERR;
+    endcase
+  endfunction
+
+  function automatic string register_name(bit [11:0] address);
+    case (address[11:2])
+      10'h000: return "ID";
+      10'h001: return "CONTROL";
+      10'h002: return "STATUS";
+      10'h004: return "ACCEPTED";
+      10'h005: return "FD_RECORDS";
+      10'h006: return "TOP_RECORDS";
+      10'h007: return "T5_RECORDS";
+      10'h008: return "SEQ_ERRORS";
+      10'h009: return "REJECTED";
+      10'h00A: return "TOP_RESYNCS";
+      10'h00B: return "T5_RESYNCS";
+      10'h00C: return "ERROR_INFO";
+      10'h00D: return "ERROR_SEQ";
+      default: return $sformatf("unmapped 0x%03h", address);
+    endcase
+  endfunction
+
+  // restart the model after a core reset
+  function automatic void core_restart();
+    model.clear();
+    full_feed.restart();
+    top_feed.restart();
+    five_feed.restart();
+  endfunction
+
+  // Sample every port at the edge, before the design updates, and judge it.
+  always @(posedge clk) begin : monitor
+    int unsigned events [COUNTERS];
+    int index;
+    bit [2:0] status;
+    bit [31:0] value;
+    bit [31:0] other;
+    bit [1:0] response;
+    bit axi_quiet;
+    bit core_quiet;
+
+    clock_edge++;
+    for (int c = 0; c < COUNTERS; c++) events[c] = 0;
+
+    // sample
+    seen.rst_n = rst_n;
+    seen.axi_resetn = s_axi_aresetn;
+    seen.axi_phase = axi_phase;
+    seen.in_valid = in_valid;
+    seen.in_ready = in_ready;
+    seen.in_data = in_data;
+    seen.top_valid = top_valid;
+    seen.top_ready = top_ready;
+    seen.top_data = top_data;
+    seen.t5_valid = t5_valid;
+    seen.t5_ready = t5_ready;
+    seen.t5_data = t5_data;
+    seen.fd_valid = fd_valid;
+    seen.fd_ready = fd_ready;
+    seen.fd_data = fd_data;
+    seen.awvalid = s_axi_awvalid;
+    seen.awready = s_axi_awready;
+    seen.awaddr = s_axi_awaddr;
+    seen.wvalid = s_axi_wvalid;
+    seen.wready = s_axi_wready;
+    seen.wdata = s_axi_wdata;
+    seen.wstrb = s_axi_wstrb;
+    seen.bvalid = s_axi_bvalid;
+    seen.bready = s_axi_bready;
+    seen.bresp = s_axi_bresp;
+    seen.arvalid = s_axi_arvalid;
+    seen.arready = s_axi_arready;
+    seen.araddr = s_axi_araddr;
+    seen.rvalid = s_axi_rvalid;
+    seen.rready = s_axi_rready;
+    seen.rdata = s_axi_rdata;
+    seen.rresp = s_axi_rresp;
+
+    // track the core reset
+    if (seen.rst_n !== 1'b1) begin
+      if (core_low_edges == 0) begin
+        core_falls.push_back(clock_edge);
+        counters.reset_begin(clock_edge);
+      end
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges != 0) begin
+        core_last_low_run = core_low_edges;
+        core_rises.push_back(clock_edge);
+        counters.reset_end(clock_edge);
+        core_restart();
+        core_ready_since_rise = 1'b0;
+        core_first_accept = -1;
+        if (!judging) $display("[%0d] power-up reset released", clock_edge);
+        judging = 1'b1;
+      end
+      core_low_edges = 0;
+      if (core_high_edges < 1000000) core_high_edges++;
+    end
+
+    // track the AXI reset
+    if (seen.axi_resetn !== 1'b1) begin
+      if (axi_low_edges == 0) begin
+        control_enable = 1'b1;
+        ingress_disabled_from = -1;
+        ingress_suspect_edge = -1;
+        write_address_seen = 1'b0;
+        write_data_seen = 1'b0;
+        write_response_waiting = 1'b0;
+        read_address_seen = 1'b0;
+        read_response_waiting = 1'b0;
+      end
+      axi_low_edges++;
+      axi_high_edges = 0;
+    end else begin
+      if (axi_low_edges != 0) axi_last_low_run = axi_low_edges;
+      axi_low_edges = 0;
+      if (axi_high_edges < 1000000) axi_high_edges++;
+    end
+    if (seen.rst_n !== 1'b1 && seen.axi_resetn !== 1'b1) begin
+      both_low_edges++;
+      edges_since_both_low = 0;
+    end else begin
+      both_low_edges = 0;
+      if (edges_since_both_low < 1000000) edges_since_both_low++;
+    end
+
+    core_quiet = core_low_edges == 0 && core_high_edges > 6;
+    axi_quiet = axi_low_edges == 0 && axi_high_edges > 12;
+
+    if (judging) begin
+      // hold every port shut while its logic is in reset
+      if (core_low_edges >= 6 || (core_high_edges >= 1 && core_high_edges <= 2 && core_last_low_run >= 6)) begin
+        if (seen.in_ready) fail("in_ready high during the core reset");
+        if (seen.top_valid) fail("top_valid high during the core reset");
+        if (seen.t5_valid) fail("t5_valid high during the core reset");
+        if (seen.fd_valid) fail("fd_valid high during the core reset");
+      end
+      if (axi_low_edges >= 10 || (axi_high_edges >= 1 && axi_high_edges <= 2 && axi_last_low_run >= 10)) begin
+        if (seen.awready || seen.wready || seen.arready) fail("AXI ready high during the AXI reset");
+        if (seen.bvalid || seen.rvalid) fail("AXI response valid during the AXI reset");
+      end
+
+      // let in_ready rise within eight cycles of the core reset
+      if (core_high_edges >= 1 && seen.in_ready) core_ready_since_rise = 1'b1;
+      if (core_high_edges == 9 && !core_ready_since_rise && control_enable && core_last_low_run >= CORE_RESET_CYCLES) begin
+        fail("in_ready did not rise within 8 cycles of the core reset");
+      end
+
+      // keep the divider running unless both resets are asserted
+      if (edges_since_both_low > 24 && seen.axi_phase === previous.axi_phase) fail("axi_phase did not alternate");
+      if (both_low_edges > 12 && seen.axi_phase) fail("axi_phase high while both resets are asserted");
+
+      // hold each feed's valid and data until the transfer
+      if (core_quiet) begin
+        if (previous.top_valid && !previous.top_ready && !(seen.top_valid && seen.top_data == previous.top_data)) begin
+          fail("top feed dropped or changed a record before its transfer");
+        end
+        if (previous.t5_valid && !previous.t5_ready && !(seen.t5_valid && seen.t5_data == previous.t5_data)) begin
+          fail("top-five feed dropped or changed a record before its transfer");
+        end
+        if (previous.fd_valid && !previous.fd_ready && !(seen.fd_valid && seen.fd_data == previous.fd_data)) begin
+          fail("full-depth feed dropped or changed a record before its transfer");
+        end
+      end
+      if (expect_silence && (seen.top_valid || seen.t5_valid || seen.fd_valid)) fail("feed valid in the idle run");
+    end
+
+    // AXI edges
+    edge_was_axi = seen.axi_phase === 1'b1;
+    axi_aw_fire = 1'b0;
+    axi_w_fire = 1'b0;
+    axi_b_fire = 1'b0;
+    axi_ar_fire = 1'b0;
+    axi_r_fire = 1'b0;
+    if (edge_was_axi && seen.axi_resetn === 1'b1) begin
+      if (judging && axi_quiet) begin
+        // let slave outputs change on axi_clk edges alone
+        if (seen.awready !== previous.awready || seen.wready !== previous.wready || seen.arready !== previous.arready ||
+            seen.bvalid !== previous.bvalid || seen.rvalid !== previous.rvalid ||
+            (seen.bvalid && seen.bresp !== previous.bresp) ||
+            (seen.rvalid && (seen.rdata !== previous.rdata || seen.rresp !== previous.rresp))) begin
+          fail("AXI slave output changed between axi_clk edges");
+        end
+
+        // hold responses until their handshake
+        if (previous_axi.bvalid && !previous_axi.bready && !(seen.bvalid && seen.bresp == previous_axi.bresp)) begin
+          fail("bvalid or bresp changed before the write response handshake");
+        end
+        if (previous_axi.rvalid && !previous_axi.rready &&
+            !(seen.rvalid && seen.rdata == previous_axi.rdata && seen.rresp == previous_axi.rresp)) begin
+          fail("rvalid, rdata or rresp changed before the read handshake");
+        end
+      end
+
+      axi_aw_fire = seen.awvalid && seen.awready;
+      axi_w_fire = seen.wvalid && seen.wready;
+      axi_b_fire = seen.bvalid && seen.bready;
+      axi_ar_fire = seen.arvalid && seen.arready;
+      axi_r_fire = seen.rvalid && seen.rready;
+
+      // capture address and data
+      if (axi_aw_fire) begin
+        write_address = seen.awaddr;
+        write_address_seen = 1'b1;
+      end
+      if (axi_w_fire) begin
+        write_data = seen.wdata;
+        write_strobe = seen.wstrb;
+        write_data_seen = 1'b1;
+      end
+      if (axi_ar_fire) begin
+        read_address = seen.araddr;
+        read_address_seen = 1'b1;
+      end
+
+      // apply each write where its response rose
+      if (seen.bvalid && !write_response_waiting) begin
+        write_response_waiting = 1'b1;
+        axi_write_edge = clock_edge - 2;
+        if (!(write_address_seen && write_data_seen)) begin
+          fail("write response without both address and data");
+        end else begin
+          response = apply_write(write_address, write_data, write_strobe, axi_write_edge);
+          if (seen.bresp != response) begin
+            fail($sformatf("write of %s: bresp %0d, expected %0d", register_name(write_address), seen.bresp, response));
+          end
+        end
+        write_address_seen = 1'b0;
+        write_data_seen = 1'b0;
+      end
+      if (axi_b_fire) write_response_waiting = 1'b0;
+
+      // judge each read where its data rose
+      if (seen.rvalid && !read_response_waiting) begin
+        read_response_waiting = 1'b1;
+        axi_read_edge = clock_edge - 2;
+        if (!read_address_seen) begin
+          fail("read data without a read address");
+        end else begin
+          expected_read(read_address, axi_read_edge, value, other, response);
+          if (seen.rresp != response || (seen.rdata != value && seen.rdata != other)) begin
+            fail($sformatf("read of %s at edge %0d: data 0x%08h resp %0d, expected 0x%08h resp %0d",
+                           register_name(read_address), axi_read_edge, seen.rdata, seen.rresp, value, response));
+          end
+        end
+        read_address_seen = 1'b0;
+      end
+      if (axi_r_fire) begin
+        read_response_waiting = 1'b0;
+        axi_r_data = seen.rdata;
+        axi_r_response = seen.rresp;
+      end
+      previous_axi = seen;
+    end
+
+    // ingress
+    in_taken = seen.in_valid === 1'b1 && seen.in_ready === 1'b1;
+    if (in_taken) begin
+      if (ingress_disabled_from >= 0 && clock_edge >= ingress_disabled_from && ingress_suspect_edge < 0) begin
+        ingress_suspect_edge = clock_edge;
+      end
+      index = model.apply(delta_t'(seen.in_data), clock_edge);
+      full_feed.offer(index);
+      top_feed.offer(index);
+      five_feed.offer(index);
+      accepted_total++;
+      if (core_first_accept < 0) core_first_accept = clock_edge;
+      events[COUNT_ACCEPTED]++;
+      if (model.accepted[index].full.sequence_error) events[COUNT_SEQUENCE]++;
+    end
+    if (ingress_suspect_edge >= 0 && clock_edge >= ingress_suspect_edge + 6) begin
+      fail($sformatf("delta accepted at edge %0d with INGRESS_ENABLE low", ingress_suspect_edge));
+      ingress_suspect_edge = -1;
+    end
+
+    // feeds
+    if (seen.fd_valid === 1'b1 && seen.fd_ready === 1'b1) begin
+      full_feed.transfer(full_record_t'(seen.fd_data), clock_edge);
+      events[COUNT_FULL]++;
+      status = seen.fd_data[110:108];
+      if (status >= STATUS_BAD_ACTION && status <= STATUS_NOT_FOUND) begin
+        events[COUNT_REJECTED]++;
+        counters.error_event(clock_edge, seen.fd_data[104:96], status, seen.fd_data[31:0]);
+      end
+    end
+    if (seen.top_valid === 1'b1 && seen.top_ready === 1'b1) begin
+      top_feed.transfer(384'(seen.top_data), clock_edge);
+      events[COUNT_TOP]++;
+    end
+    if (seen.t5_valid === 1'b1 && seen.t5_ready === 1'b1) begin
+      five_feed.transfer(seen.t5_data, clock_edge);
+      events[COUNT_FIVE]++;
+    end
+    counters.step(events);
+    if (seen.in_valid || seen.top_valid || seen.t5_valid || seen.fd_valid) last_activity_edge = clock_edge;
+
+    // Judge a shallow feed by the conflation rules once it has stalled.
+    if (judging && core_low_edges == 0) begin
+      if (seen.top_ready !== 1'b1 && top_feed.exact) begin
+        $display("[%0d] top feed stalled, judged by the conflation rules from here", clock_edge);
+        top_feed.relax();
+      end
+      if (seen.t5_ready !== 1'b1 && five_feed.exact) begin
+        $display("[%0d] top-five feed stalled, judged by the conflation rules from here", clock_edge);
+        five_feed.relax();
+      end
+    end
+
+    // stop a flood of failures and a hung run
+    if (failures > 40 || clock_edge > watchdog_edges) begin
+      if (clock_edge > watchdog_edges) fail($sformatf("watchdog after %0d edges", watchdog_edges));
+      $display("BENCH FAIL: %0d failures", failures);
+      $finish;
+    end
+    previous = seen;
+  end
+
+  // Delta sources
+  typedef enum int {
+    SOURCE_NONE,
+    SOURCE_RANDOM,
+    SOURCE_INSTRUMENT,
+    SOURCE_SHARD,
+    SOURCE_ROTATION,
+    SOURCE_ROUND_ROBIN,
+    SOURCE_SHARD_ROUND_ROBIN
+  } source_t;
+
+  typedef struct {
+    delta_t delta;
+    bit fixed_sequence;
+    int level_reference;
+  } directed_t;
+
+  source_t source = SOURCE_NONE;
+  directed_t directed [$];
+  int offer_percent = 100;
+  int top_bias = 0;
+  int five_bias = 0;
+  int side_force = -1;
+  int focus_instrument = 0;
+  int focus_shard = 0;
+  int rotation_count = 0;
+  int round_robin = 0;
+  bit [31:0] next_sequence = 32'd1000;
+  bit fickle = 1'b0;
+  bit offer_generated = 1'b0;
+  bit stop_at_ready_drop = 1'b0;
+  bit stopped_at_drop = 1'b0;
+
+  function automatic int next_instrument();
+    int instrument = 0;
+    case (source)
+      SOURCE_RANDOM: instrument = $urandom_range(INSTRUMENTS - 1, 0);
+      SOURCE_INSTRUMENT: instrument = focus_instrument;
+      SOURCE_SHARD: instrument = focus_shard + SHARD_COUNT * $urandom_range(INSTRUMENTS / SHARD_COUNT - 1, 0);
+      SOURCE_ROTATION: begin
+        instrument = (rotation_count / 8) % SHARD_COUNT + SHARD_COUNT * $urandom_range(INSTRUMENTS / SHARD_COUNT - 1, 0);
+        rotation_count++;
+      end
+      SOURCE_ROUND_ROBIN: begin
+        instrument = round_robin % INSTRUMENTS;
+        round_robin++;
+      end
+      SOURCE_SHARD_ROUND_ROBIN: begin
+        instrument = focus_shard + SHARD_COUNT * (round_robin % (INSTRUMENTS / SHARD_COUNT));
+        round_robin++;
+      end
+      default: instrument = 0;
+    endcase
+    return instrument;
+  endfunction
+
+  // Draw a delta that mostly hits the book, with some of every error case.
+  function automatic delta_t random_delta(int instrument);
+    delta_t delta = '0;
+    bit side = side_force >= 0 ? side_force[0] : 1'($urandom_range(1, 0));
+    int count = model.occupied(instrument, side);
+    int pick = $urandom_range(99, 0);
+    bit [31:0] base = side ? 32'd2000 : 32'd1000;
+    bit [31:0] best = model.price[instrument][side][0];
+    bit [31:0] existing = count > 0 ? model.price[instrument][side][$urandom_range(count - 1, 0)] : base;
+
+    delta.reserved_high = 13'($urandom);
+    delta.reserved_low = 7'($urandom);
+    delta.instrument = instrument;
+    delta.side = side;
+    delta.quantity = $urandom_range(1000, 1);
+    delta.price = base + $urandom_range(23, 0);
+
+    // move the best level when the run asks for top records
+    if (top_bias > 0 && $urandom_range(99, 0) < top_bias) begin
+      if (count > 1 && pick < 30) begin
+        delta.action = ACTION_DELETE;
+        delta.price = best;
+      end else if (count > 0 && pick < 70) begin
+        delta.action = ACTION_CHANGE;
+        delta.price = best;
+      end else begin
+        delta.action = ACTION_ADD;
+        delta.price = count == 0 ? base + 12 : (side ? best - 1 : best + 1);
+      end
+      return delta;
+    end
+
+    // change a level from 1 to 4, for top-five records alone
+    if (five_bias > 0 && count > 1 && $urandom_range(99, 0) < five_bias) begin
+      delta.action = ACTION_CHANGE;
+      delta.price = model.price[instrument][side][$urandom_range(count > FIVE ? FIVE - 1 : count - 1, 1)];
+      return delta;
+    end
+
+    // mix actions and errors
+    if (pick < 2) begin
+      delta.action = ACTION_INVALID;
+    end else if (pick < 5) begin
+      delta.action = $urandom_range(1, 0) ? ACTION_ADD : ACTION_CHANGE;
+      delta.quantity = 0;
+    end else if (pick < 50) begin
+      delta.action = ACTION_ADD;
+      if (count > 0 && $urandom_range(99, 0) < 15) delta.price = existing;
+    end else if (pick < 75) begin
+      delta.action = ACTION_CHANGE;
+      if (count > 0 && $urandom_range(99, 0) < 85) delta.price = existing;
+    end else begin
+      delta.action = ACTION_DELETE;
+      if (count > 0 && $urandom_range(99, 0) < 85) delta.price = existing;
+      if ($urandom_range(9, 0) == 0) delta.quantity = 0;
+    end
+    return delta;
+  endfunction
+
+  // queue one directed delta, numbered when it is offered
+  function automatic void push(int instrument, bit side, bit [1:0] action, bit [31:0] price, bit [31:0] quantity);
+    directed_t entry;
+    entry.delta = '0;
+    entry.delta.reserved_high = 13'($urandom);
+    entry.delta.reserved_low = 7'($urandom);
+    entry.delta.instrument = instrument;
+    entry.delta.side = side;
+    entry.delta.action = action;
+    entry.delta.price = price;
+    entry.delta.quantity = quantity;
+    entry.fixed_sequence = 1'b0;
+    entry.level_reference = -1;
+    directed.push_back(entry);
+  endfunction
+
+  // queue a delta on the price that a level holds when the delta is offered
+  function automatic void push_level(int instrument, bit side, bit [1:0] action, int level, bit [31:0] quantity);
+    push(instrument, side, action, 0, quantity);
+    directed[directed.size() - 1].level_reference = level;
+  endfunction
+
+  function automatic void push_random(int instrument, int side);
+    directed_t entry;
+    entry.delta = random_delta(instrument);
+    if (side >= 0) entry.delta.side = side;
+    entry.fixed_sequence = 1'b0;
+    entry.level_reference = -1;
+    directed.push_back(entry);
+  endfunction
+
+  function automatic void push_sequence(int instrument, bit side, bit [1:0] action, bit [31:0] price,
+                                        bit [31:0] quantity, bit [31:0] sequence_number);
+    push(instrument, side, action, price, quantity);
+    directed[directed.size() - 1].delta.sequence_number = sequence_number;
+    directed[directed.size() - 1].fixed_sequence = 1'b1;
+  endfunction
+
+  // Offer one delta per cycle, holding each until it is taken.
+  always @(negedge clk) begin : ingress_driver
+    directed_t entry;
+    delta_t delta;
+    if (stop_at_ready_drop && in_valid && !in_taken && seen.in_ready !== 1'b1) begin
+      in_valid = 1'b0;
+      source = SOURCE_NONE;
+      stop_at_ready_drop = 1'b0;
+      stopped_at_drop = 1'b1;
+    end else if (fickle && offer_generated && in_valid && !in_taken && $urandom_range(3, 0) == 0) begin
+      // Withdraw or replace a waiting offer, which the design must not rely on.
+      if ($urandom_range(1, 0)) begin
+        in_valid = 1'b0;
+      end else begin
+        delta = random_delta(next_instrument());
+        delta.sequence_number = next_sequence;
+        next_sequence++;
+        in_data = delta;
+      end
+    end else if (!in_valid || in_taken) begin
+      offer_generated = 1'b0;
+      if (directed.size() != 0) begin
+        entry = directed.pop_front();
+        if (!entry.fixed_sequence) begin
+          entry.delta.sequence_number = next_sequence;
+          next_sequence++;
+        end
+        if (entry.level_reference >= 0) begin
+          entry.delta.price = model.price[entry.delta.instrument][entry.delta.side][entry.level_reference];
+        end
+        in_data = entry.delta;
+        in_valid = 1'b1;
+      end else if (source != SOURCE_NONE && $urandom_range(99, 0) < offer_percent) begin
+        delta = random_delta(next_instrument());
+        delta.sequence_number = next_sequence;
+        next_sequence++;
+        in_data = delta;
+        in_valid = 1'b1;
+        offer_generated = 1'b1;
+      end else begin
+        in_valid = 1'b0;
+      end
+    end
+  end
+
+  // Ready plans: held low, or random stalls of a chosen length
+  typedef struct {
+    bit held_low;
+    int stall_per_mille;
+    int stall_min;
+    int stall_max;
+    int remaining;
+    bit alternate;
+  } ready_plan_t;
+
+  ready_plan_t ready_plans [3];
+
+  always @(negedge clk) begin : ready_driver
+    bit level [3];
+    for (int f = 0; f < 3; f++) begin
+      if (ready_plans[f].remaining > 0) begin
+        ready_plans[f].remaining--;
+      end else if (ready_plans[f].stall_per_mille > 0 && $urandom_range(999, 0) < ready_plans[f].stall_per_mille) begin
+        ready_plans[f].remaining = $urandom_range(ready_plans[f].stall_max, ready_plans[f].stall_min);
+      end
+      level[f] = !(ready_plans[f].held_low || ready_plans[f].remaining > 0);
+      if (ready_plans[f].alternate) level[f] = clock_edge[0];
+    end
+    top_ready = level[FEED_TOP];
+    t5_ready = level[FEED_FIVE];
+    fd_ready = level[FEED_FULL];
+  end
+
+  function automatic void all_ready();
+    for (int f = 0; f < 3; f++) ready_plans[f] = '{default: 0};
+  endfunction
+
+  function automatic void random_stalls(int feed, int per_mille, int shortest, int longest);
+    ready_plans[feed].stall_per_mille = per_mille;
+    ready_plans[feed].stall_min = shortest;
+    ready_plans[feed].stall_max = longest;
+  endfunction
+
+  // Waiting
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic stop_traffic();
+    source = SOURCE_NONE;
+    while (directed.size() != 0 || in_valid) @(negedge clk);
+  endtask
+
+  task automatic wait_directed();
+    while (directed.size() != 0 || (in_valid && !in_taken)) @(negedge clk);
+  endtask
+
+  // Let every record out, then check that nothing is missing.
+  task automatic drain(string label);
+    longint start = clock_edge;
+    stop_traffic();
+    all_ready();
+    while (clock_edge - last_activity_edge < 120 ||
+           full_feed.expected.size() != 0 || top_feed.expected.size() != 0 || five_feed.expected.size() != 0) begin
+      @(negedge clk);
+      if (clock_edge - start > 6000) begin
+        fail($sformatf("%s: feeds did not drain (%0d full-depth, %0d top, %0d top-five records outstanding)", label,
+                       full_feed.expected.size(), top_feed.expected.size(), five_feed.expected.size()));
+        break;
+      end
+    end
+  endtask
+
+  // compare the last record of every book with the model
+  task automatic check_books(string label);
+    int stale_top = top_feed.stale(-1, -1, 1'b1);
+    int stale_five = five_feed.stale(-1, -1, 1'b1);
+    $display("[%0d] %s: %0d accepted, %0d top (%0d republished), %0d top-five (%0d republished), %0d stale books",
+             clock_edge, label, model.accepted.size(), top_feed.records, top_feed.republishes, five_feed.records,
+             five_feed.republishes, stale_top + stale_five);
+  endtask
+
+  // Register access, aligned to axi_phase
+  task automatic axi_edge();
+    int waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!edge_was_axi && waited < 64);
+    if (!edge_was_axi) fail("no axi_clk edge for 64 clk cycles");
+  endtask
+
+  task automatic axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // wait until the AXI reset is released at an axi_clk edge
+  task automatic axi_out_of_reset();
+    while (seen.axi_resetn !== 1'b1 || !edge_was_axi) @(negedge clk);
+  endtask
+
+  // Write with address and data together (order 0), address first (1) or data first (2).
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF,
+                           input int order = 0, input int gap = 0, output bit done, output int latency);
+    int address_wait = order == 2 ? gap : 0;
+    int data_wait = order == 1 ? gap : 0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int waited = 0;
+    done = 1'b0;
+    latency = 0;
+    axi_out_of_reset();
+    forever begin
+      if (!address_done && address_wait == 0) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+      end
+      if (!data_done && data_wait == 0) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+      end
+      s_axi_bready = $urandom_range(3, 0) != 0;
+      axi_edge();
+      waited++;
+      if (seen.axi_resetn !== 1'b1) begin
+        axi_idle();
+        return;
+      end
+      if (address_wait > 0) address_wait--;
+      if (data_wait > 0) data_wait--;
+      if (axi_aw_fire) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        if (latency == 0) latency = waited;
+      end
+      if (axi_w_fire) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (axi_b_fire) break;
+      if (waited > 64) begin
+        fail($sformatf("write of %s took no response", register_name(address)));
+        axi_idle();
+        return;
+      end
+    end
+    s_axi_bready = 1'b0;
+    done = 1'b1;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
+                          output bit done, output int latency);
+    int waited = 0;
+    done = 1'b0;
+    data = 0;
+    response = 0;
+    latency = 0;
+    axi_out_of_reset();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    forever begin
+      s_axi_rready = $urandom_range(3, 0) != 0;
+      axi_edge();
+      waited++;
+      if (seen.axi_resetn !== 1'b1) begin
+        axi_idle();
+        return;
+      end
+      if (axi_ar_fire) begin
+        s_axi_arvalid = 1'b0;
+        latency = waited;
+      end
+      if (axi_r_fire) break;
+      if (waited > 64) begin
+        fail($sformatf("read of %s took no response", register_name(address)));
+        axi_idle();
+        return;
+      end
+    end
+    s_axi_rready = 1'b0;
+    data = axi_r_data;
+    response = axi_r_response;
+    done = 1'b1;
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    bit done;
+    int latency;
+    axi_write(address, data, strobe, 0, 0, done, latency);
+    if (!done) fail($sformatf("write of %s aborted", register_name(address)));
+  endtask
+
+  // read a register; the monitor compares it with the model
+  task automatic read_register(bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    bit done;
+    int latency;
+    axi_read(address, data, response, done, latency);
+    if (!done) fail($sformatf("read of %s aborted", register_name(address)));
+  endtask
+
+  task automatic check_register(bit [11:0] address);
+    bit [31:0] data;
+    read_register(address, data);
+  endtask
+
+  task automatic check_all_registers(string label);
+    bit [31:0] data;
+    for (int offset = 0; offset <= 12'h034; offset += 4) read_register(12'(offset), data);
+    $display("[%0d] %s: registers read back", clock_edge, label);
+  endtask
+
+  // Resets, asserted at a random point inside a cycle
+  task automatic assert_core_reset(int length);
+    @(posedge clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_n = 1'b0;
+    #(period_ns * length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_axi_reset(int length);
+    @(posedge clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    s_axi_aresetn = 1'b0;
+    axi_idle();
+    #(period_ns * length);
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  task automatic assert_both_resets(int core_length, int axi_length);
+    @(posedge clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    axi_idle();
+    fork
+      begin
+        #(period_ns * core_length);
+        rst_n = 1'b1;
+      end
+      begin
+        #(period_ns * axi_length);
+        s_axi_aresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Offer a delta from the end of a core reset on, and report when the first was taken.
+  task automatic first_delta_after_reset(string label);
+    longint start = clock_edge;
+    push($urandom_range(INSTRUMENTS - 1, 0), 1'b0, ACTION_ADD, 32'd1500, 32'd7);
+    while (core_first_accept < 0 || core_high_edges == 0) begin
+      @(negedge clk);
+      if (clock_edge - start > 64) begin
+        fail($sformatf("%s: no delta accepted after the core reset", label));
+        break;
+      end
+    end
+    $display("[%0d] %s: first delta accepted %0d edges after rst_n rose", clock_edge, label,
+             core_first_accept - core_rises[core_rises.size() - 1]);
+  endtask
+
+  // a read issued during the AXI reset must be taken soon after it ends
+  task automatic first_access_after_axi_reset(string label);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit done;
+    int latency;
+    axi_read(REG_CONTROL, data, response, done, latency);
+    if (!done) fail($sformatf("%s: read after the AXI reset did not complete", label));
+    else if (latency > 8) fail($sformatf("%s: read address taken %0d axi_clk cycles after the AXI reset", label, latency));
+    else $display("[%0d] %s: read address taken %0d axi_clk cycles after the AXI reset", clock_edge, label, latency);
+  endtask
+
+  // Measure accepted deltas per 1,000 cycles over a window.
+  task automatic measure(int window, output int per_kcycle);
+    longint start = accepted_total;
+    cycles(window);
+    per_kcycle = int'((accepted_total - start) * 1000 / window);
+  endtask
+
+  function automatic void figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic longint now_ns();
+    return longint'($realtime);
+  endfunction
+
+  // Tests
+
+  // sustained random deltas over every instrument
+  task automatic test_workload();
+    int rate;
+    $display("[%0d] workload: one random delta offered per cycle over all 512 instruments", clock_edge);
+    source = SOURCE_RANDOM;
+    cycles(500);
+    figure("load_from_ns", now_ns());
+    measure(3000, rate);
+    figure("load_to_ns", now_ns());
+    figure("ingress_per_kcycle", rate);
+    $display("[%0d] workload: %0d deltas accepted per 1000 cycles", clock_edge, rate);
+    check_register(REG_ACCEPTED);
+    check_register(REG_FD_RECORDS);
+    check_register(REG_TOP_RECORDS);
+    drain("workload");
+  endtask
+
+  // uncontended latency, then single-instrument and single-shard streams
+  task automatic test_latency();
+    int latency_max = 0;
+    int rate;
+    $display("[%0d] latency: isolated deltas on every shard", clock_edge);
+    for (int i = 0; i < 96; i++) begin
+      int instrument = (i * 37) % INSTRUMENTS;
+      int index;
+      longint fd_latency;
+      top_bias = i % 3 == 0 ? 0 : 100;
+      push_random(instrument, -1);
+      wait_directed();
+      index = model.accepted.size() - 1;
+      cycles(16);
+      fd_latency = model.accepted[index].full_edge - model.accepted[index].accept_edge;
+      if (model.accepted[index].full_edge < 0) begin
+        fail($sformatf("isolated delta %0d: no full-depth record", index));
+        continue;
+      end
+      if (fd_latency < 7 || fd_latency > 8) fail($sformatf("isolated delta %0d: full-depth record after %0d cycles", index, fd_latency));
+      if (fd_latency > latency_max) latency_max = fd_latency;
+      if (top_feed.has_record(model.accepted[index].full.change_class) &&
+          model.accepted[index].top_edge != model.accepted[index].full_edge) begin
+        fail($sformatf("isolated delta %0d: top record at edge %0d, full-depth at %0d", index,
+                       model.accepted[index].top_edge, model.accepted[index].full_edge));
+      end
+      if (five_feed.has_record(model.accepted[index].full.change_class) &&
+          model.accepted[index].five_edge != model.accepted[index].full_edge) begin
+        fail($sformatf("isolated delta %0d: top-five record at edge %0d, full-depth at %0d", index,
+                       model.accepted[index].five_edge, model.accepted[index].full_edge));
+      end
+    end
+    top_bias = 0;
+    if (full_feed.latency_max > latency_max) latency_max = full_feed.latency_max;
+    if (top_feed.latency_max > latency_max) latency_max = top_feed.latency_max;
+    if (five_feed.latency_max > latency_max) latency_max = five_feed.latency_max;
+    figure("latency_cycles", latency_max);
+
+    $display("[%0d] latency: one instrument, one delta offered per cycle", clock_edge);
+    focus_instrument = 300;
+    source = SOURCE_INSTRUMENT;
+    cycles(200);
+    measure(1500, rate);
+    figure("instrument_per_kcycle", rate);
+
+    $display("[%0d] latency: one shard, one delta offered per cycle", clock_edge);
+    focus_shard = 5;
+    source = SOURCE_SHARD;
+    cycles(200);
+    measure(1000, rate);
+    figure("shard_per_kcycle", rate);
+    if (rate < 495) fail($sformatf("one shard took %0d deltas per 1000 cycles, below 495", rate));
+    drain("latency");
+  endtask
+
+  // runs of eight deltas per shard round the shards
+  task automatic test_rotation();
+    int rate;
+    $display("[%0d] rotation: runs of eight top-level changes per shard", clock_edge);
+    top_bias = 100;
+    rotation_count = 0;
+    source = SOURCE_ROTATION;
+    cycles(300);
+    measure(2000, rate);
+    figure("rotation_per_kcycle", rate);
+    if (rate < 995) fail($sformatf("runs of eight on each shard took %0d deltas per 1000 cycles, below 995", rate));
+
+    $display("[%0d] rotation: runs of eight mixed deltas per shard", clock_edge);
+    top_bias = 0;
+    measure(1500, rate);
+    figure("rotation_mixed_per_kcycle", rate);
+    if (rate < 995) fail($sformatf("runs of eight mixed deltas took %0d per 1000 cycles, below 995", rate));
+
+    $display("[%0d] rotation: random instruments", clock_edge);
+    source = SOURCE_RANDOM;
+    cycles(1000);
+    drain("rotation");
+  endtask
+
+  // Add twice at a better price on both sides of every book of a shard.
+  task automatic dirty_shard(int shard);
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < INSTRUMENTS / SHARD_COUNT; b++) begin
+        for (int side = 0; side < 2; side++) begin
+          int instrument = shard + SHARD_COUNT * b;
+          bit [31:0] best = model.price[instrument][side][0];
+          if (model.occupied(instrument, side) == 0) best = side ? 32'd2013 : 32'd1011;
+          push(instrument, side, ACTION_ADD, side ? best - 1 - round : best + 1 + round, $urandom_range(900, 1));
+        end
+      end
+    end
+    wait_directed();
+    cycles(40);
+  endtask
+
+  // Free the stalled feeds while a stream runs into the shard, and time the last republish.
+  // Top-five books are judged on one side (0 or 1), both (-1) or neither (2), leaving out streamed ones.
+  task automatic republish_bound(string label, int shard, int skip_instrument, int five_side);
+    longint release_edge;
+    longint fresh_edge = -1;
+    int stale_top;
+    int stale_five;
+    all_ready();
+    release_edge = clock_edge;
+    while (clock_edge - release_edge < 3 * REPUBLISH_BOUND) begin
+      @(negedge clk);
+      stale_top = top_feed.stale(shard, skip_instrument, 1'b0);
+      stale_five = five_side == 2 ? 0 : five_feed.stale(shard, skip_instrument, 1'b0, five_side);
+      if (clock_edge - release_edge == REPUBLISH_BOUND + 10) begin
+        $display("[%0d] %s: %0d top and %0d top-five books of shard %0d stale %0d cycles after the feeds freed", clock_edge,
+                 label, stale_top, stale_five, shard, clock_edge - release_edge);
+        if (stale_top != 0) $display("[%0d] %s: stale top books:%s", clock_edge, label, top_feed.stale_names(shard, skip_instrument));
+        if (stale_five != 0) $display("[%0d] %s: stale top-five books:%s", clock_edge, label,
+                                      five_feed.stale_names(shard, skip_instrument, five_side));
+      end
+      if (stale_top + stale_five == 0) begin
+        fresh_edge = clock_edge;
+        break;
+      end
+    end
+    if (fresh_edge < 0) begin
+      fail($sformatf("%s: books of shard %0d still stale %0d cycles after the feeds freed", label, shard, 3 * REPUBLISH_BOUND));
+    end else begin
+      $display("[%0d] %s: every dirty book of shard %0d republished %0d cycles after the feeds freed", clock_edge, label,
+               shard, fresh_edge - release_edge);
+      if (fresh_edge - release_edge > REPUBLISH_BOUND + 10) begin
+        fail($sformatf("%s: last republish %0d cycles after the feeds freed, bound %0d", label, fresh_edge - release_edge,
+                       REPUBLISH_BOUND));
+      end
+    end
+  endtask
+
+  // conflation and republish on the shallow feeds
+  task automatic test_conflate();
+    $display("[%0d] conflate: long top-five stall while top runs exactly", clock_edge);
+    source = SOURCE_RANDOM;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    cycles(2500);
+    ready_plans[FEED_FIVE].held_low = 1'b0;
+    cycles(500);
+    drain("top-five stall");
+    check_books("top-five stall");
+
+    $display("[%0d] conflate: short stalls on both shallow feeds", clock_edge);
+    source = SOURCE_RANDOM;
+    random_stalls(FEED_TOP, 20, 1, 40);
+    random_stalls(FEED_FIVE, 20, 1, 40);
+    cycles(3000);
+    drain("short stalls");
+    check_books("short stalls");
+
+    $display("[%0d] conflate: long top stall", clock_edge);
+    source = SOURCE_RANDOM;
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    random_stalls(FEED_FIVE, 10, 20, 200);
+    cycles(3000);
+    ready_plans[FEED_TOP].held_low = 1'b0;
+    cycles(1000);
+    drain("long top stall");
+    check_books("long top stall");
+
+    $display("[%0d] conflate: dirty books in an empty shard, then full-rate traffic to it", clock_edge);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    focus_shard = 0;
+    top_bias = 100;
+    source = SOURCE_SHARD;
+    cycles(300);
+    stop_traffic();
+    cycles(40);
+    all_ready();
+    round_robin = 0;
+    top_bias = 50;
+    source = SOURCE_SHARD_ROUND_ROBIN;
+    cycles(600);
+    top_bias = 0;
+    source = SOURCE_RANDOM;
+    cycles(500);
+    drain("empty shard");
+    check_books("empty shard");
+  endtask
+
+  // republish within the bound while the shard stays saturated
+  task automatic test_republish();
+    $display("[%0d] republish: random traffic with stalls, to fill the books", clock_edge);
+    source = SOURCE_RANDOM;
+    random_stalls(FEED_TOP, 10, 20, 300);
+    random_stalls(FEED_FIVE, 10, 20, 300);
+    cycles(6000);
+    drain("fill");
+    check_books("fill");
+
+    $display("[%0d] republish: every book of shard 3 dirty, then a stream on one of them", clock_edge);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    dirty_shard(3);
+    focus_instrument = 3 + SHARD_COUNT * 21;
+    source = SOURCE_INSTRUMENT;
+    republish_bound("one instrument", 3, focus_instrument, -1);
+    drain("republish bound");
+    check_books("republish bound");
+
+    // A record of one side must not clear the top-five mark of the other side.
+    $display("[%0d] republish: every book of shard 6 dirty, then top-five changes on the ask side alone", clock_edge);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    dirty_shard(6);
+    focus_shard = 6;
+    round_robin = 0;
+    side_force = 1;
+    five_bias = 100;
+    source = SOURCE_SHARD_ROUND_ROBIN;
+    republish_bound("ask stream", 6, -1, 0);
+    drain("ask stream");
+    check_books("ask stream");
+
+    // A top-five record must not clear the top mark.
+    $display("[%0d] republish: every book of shard 2 dirty on top, then top-five changes alone", clock_edge);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    dirty_shard(2);
+    focus_shard = 2;
+    round_robin = 0;
+    side_force = -1;
+    source = SOURCE_SHARD_ROUND_ROBIN;
+    republish_bound("top-five stream", 2, -1, 2);
+    five_bias = 0;
+    drain("top-five stream");
+    check_books("top-five stream");
+  endtask
+
+  // Stall one feed with five records per shard, wait idle, and expect every record.
+  task automatic within_capacity(int feed);
+    string name = feed == FEED_TOP ? "top" : (feed == FEED_FIVE ? "top-five" : "full-depth");
+    int first = model.accepted.size();
+    int last;
+    int lost = 0;
+    int republished = top_feed.republishes + five_feed.republishes;
+    drain("before capacity");
+    ready_plans[feed].held_low = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        int instrument = shard + SHARD_COUNT * (8 + k);
+        bit side = $urandom_range(1, 0);
+        bit [31:0] best = model.price[instrument][side][0];
+        if (model.occupied(instrument, side) == 0) best = side ? 32'd2013 : 32'd1011;
+        push(instrument, side, ACTION_ADD, side ? best - 1 : best + 1, $urandom_range(900, 1));
+      end
+    end
+    wait_directed();
+    cycles(60);
+    last = model.accepted.size() - 1;
+    all_ready();
+    drain("capacity");
+    if (feed == FEED_TOP) lost = top_feed.missing(first, last);
+    if (feed == FEED_FIVE) lost = five_feed.missing(first, last);
+    republished = top_feed.republishes + five_feed.republishes - republished;
+    $display("[%0d] backpressure: %s stall with five records per shard, %0d lost, %0d republished", clock_edge, name,
+             lost, republished);
+    if (lost != 0 || republished != 0) fail($sformatf("%s feed lost records held within its five per shard", name));
+  endtask
+
+  // full-depth stalls and mixed stalls on every feed
+  task automatic test_backpressure();
+    longint start;
+    int low_edges;
+    $display("[%0d] backpressure: short full-depth stalls", clock_edge);
+    source = SOURCE_RANDOM;
+    random_stalls(FEED_FULL, 30, 1, 30);
+    cycles(2500);
+    all_ready();
+
+    $display("[%0d] backpressure: full-depth stall until in_ready falls, offers changing while they wait", clock_edge);
+    fickle = 1'b1;
+    ready_plans[FEED_FULL].held_low = 1'b1;
+    start = accepted_total;
+    cycles(400);
+    low_edges = 0;
+    for (int c = 0; c < 200; c++) begin
+      @(negedge clk);
+      if (seen.in_ready !== 1'b1) low_edges++;
+    end
+    if (low_edges != 200) fail($sformatf("in_ready high in %0d of the last 200 cycles of a full-depth stall", 200 - low_edges));
+    $display("[%0d] backpressure: %0d deltas accepted during the stall", clock_edge, accepted_total - start);
+    ready_plans[FEED_FULL].held_low = 1'b0;
+    cycles(400);
+    fickle = 1'b0;
+    drain("full-depth stall");
+    check_books("full-depth stall");
+
+    $display("[%0d] backpressure: stalls within the buffers of every shard", clock_edge);
+    within_capacity(FEED_FULL);
+    within_capacity(FEED_TOP);
+    within_capacity(FEED_FIVE);
+
+    $display("[%0d] backpressure: random stalls on every feed, with gaps between offers", clock_edge);
+    source = SOURCE_RANDOM;
+    offer_percent = 70;
+    random_stalls(FEED_TOP, 15, 1, 60);
+    random_stalls(FEED_FIVE, 15, 1, 60);
+    random_stalls(FEED_FULL, 15, 1, 60);
+    cycles(3000);
+    all_ready();
+
+    $display("[%0d] backpressure: ready toggling every cycle", clock_edge);
+    offer_percent = 100;
+    for (int f = 0; f < 3; f++) ready_plans[f].alternate = 1'b1;
+    cycles(1000);
+    drain("mixed stalls");
+    check_books("mixed stalls");
+  endtask
+
+  // a stall past the age limit, then the republish of every book
+  task automatic resync_tier(bit on_top);
+    string name = on_top ? "top" : "top-five";
+    tier_checker feed = on_top ? top_feed : five_feed;
+    longint start = accepted_total;
+    bit [31:0] marker;
+    int stamped = 0;
+    int older = 0;
+    int others = 0;
+    bit seen_book [int];
+
+    $display("[%0d] resync: %s feed stalled, top-level changes round every instrument", clock_edge, name);
+    ready_plans[on_top ? FEED_TOP : FEED_FIVE].held_low = 1'b1;
+    top_bias = 100;
+    round_robin = 0;
+    source = SOURCE_ROUND_ROBIN;
+    stopped_at_drop = 1'b0;
+    stop_at_ready_drop = 1'b1;
+    while (!stopped_at_drop) begin
+      @(negedge clk);
+      if ((accepted_total - start) % 4096 == 0 && in_taken) begin
+        $display("[%0d] resync: %0d deltas since the stall", clock_edge, accepted_total - start);
+      end
+      if (accepted_total - start > AGE_LIMIT + 64) begin
+        fail($sformatf("no resync marker within %0d deltas of a %s stall", AGE_LIMIT + 64, name));
+        stop_at_ready_drop = 1'b0;
+        break;
+      end
+    end
+    top_bias = 0;
+    marker = model.last_sequence;
+    $display("[%0d] resync: in_ready fell %0d deltas after the stall began", clock_edge, accepted_total - start);
+    if (accepted_total - start < AGE_LIMIT) fail($sformatf("in_ready fell only %0d deltas into the %s stall", accepted_total - start, name));
+    if (on_top) counters.top_resyncs++;
+    else counters.five_resyncs++;
+    cycles(200);
+
+    // count what the freed feed sends
+    feed.log.delete();
+    feed.logging = 1'b1;
+    all_ready();
+    drain("resync");
+    feed.logging = 1'b0;
+    foreach (feed.log[r]) begin
+      int key = feed.key_of(feed.log[r].instrument, feed.log[r].side);
+      if (feed.log[r].republish && feed.log[r].sequence_number == marker) begin
+        if (seen_book.exists(key)) fail($sformatf("%s book %0d republished twice after the resync", name, key));
+        seen_book[key] = 1'b1;
+        stamped++;
+      end else if (r == 0) begin
+        older++;
+      end else begin
+        others++;
+      end
+    end
+    $display("[%0d] resync: %0d republished with the marker's stamp, %0d held record, %0d others", clock_edge, stamped,
+             older, others);
+    if (stamped != (on_top ? INSTRUMENTS : 2 * INSTRUMENTS)) fail($sformatf("%0d %s books republished after the resync", stamped, name));
+    if (others != 0) fail($sformatf("%0d %s records after the resync other than the held one and the republishes", others, name));
+    check_books("resync");
+    check_register(REG_TOP_RESYNCS);
+    check_register(REG_T5_RESYNCS);
+
+    $display("[%0d] resync: traffic resumes on the %s feed", clock_edge, name);
+    source = SOURCE_RANDOM;
+    cycles(500);
+    drain("after resync");
+    check_books("after resync");
+  endtask
+
+  // both shallow feeds stalled past the age limit while traffic runs on through the markers
+  task automatic resync_under_traffic();
+    longint start = accepted_total;
+    int drops = 0;
+    $display("[%0d] resync: both shallow feeds stalled, traffic running on through the markers", clock_edge);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    top_bias = 100;
+    round_robin = 0;
+    source = SOURCE_ROUND_ROBIN;
+    while (accepted_total - start < AGE_LIMIT + 3000) begin
+      @(negedge clk);
+      if (seen.in_valid && !seen.in_ready) drops++;
+    end
+    top_bias = 0;
+    counters.top_resyncs++;
+    counters.five_resyncs++;
+    $display("[%0d] resync: %0d deltas, in_ready low for %0d cycles", clock_edge, accepted_total - start, drops);
+    drain("resync under traffic");
+    check_books("resync under traffic");
+    check_register(REG_TOP_RESYNCS);
+    check_register(REG_T5_RESYNCS);
+  endtask
+
+  // on past the 16-bit order tag, with short stalls on every feed
+  task automatic tag_wrap();
+    $display("[%0d] resync: random deltas past the wrap of the order tag", clock_edge);
+    source = SOURCE_RANDOM;
+    fickle = 1'b1;
+    random_stalls(FEED_TOP, 10, 1, 30);
+    random_stalls(FEED_FIVE, 10, 1, 30);
+    random_stalls(FEED_FULL, 4, 1, 20);
+    while (accepted_total < 68000) begin
+      cycles(2000);
+      $display("[%0d] resync: %0d deltas accepted", clock_edge, accepted_total);
+    end
+    fickle = 1'b0;
+    drain("tag wrap");
+    check_books("tag wrap");
+  endtask
+
+  task automatic test_resync();
+    watchdog_edges = 120000;
+    resync_tier(1'b1);
+    resync_tier(1'b0);
+    resync_under_traffic();
+    tag_wrap();
+  endtask
+
+  // build a book of eight levels from scrambled adds
+  function automatic void build_book(int instrument, bit side, bit [31:0] base);
+    int order [8] = '{4, 7, 1, 0, 6, 3, 5, 2};
+    foreach (order[i]) begin
+      bit [31:0] offset = 10 * order[i];
+      push(instrument, side, ACTION_ADD, side ? base - offset : base + offset, 100 + i);
+    end
+  endfunction
+
+  // every row of the update table on one side, with base as the worst of eight prices
+  function automatic void table_cases(int instrument, bit side, bit [31:0] base);
+    bit [31:0] step = side ? -32'd10 : 32'd10;
+    bit [31:0] half = side ? -32'd5 : 32'd5;
+    bit [31:0] worse = side ? 32'd1 : -32'd1;
+    build_book(instrument, side, base);
+
+    // duplicates at three levels
+    push(instrument, side, ACTION_ADD, base + 7 * step, 5);
+    push(instrument, side, ACTION_ADD, base + 3 * step, 5);
+    push(instrument, side, ACTION_ADD, base, 5);
+
+    // beyond depth and evictions
+    push(instrument, side, ACTION_ADD, base - step, 5);
+    push(instrument, side, ACTION_ADD, base + half, 6);
+    push(instrument, side, ACTION_ADD, base + 8 * step, 7);
+    push(instrument, side, ACTION_ADD, base + 5 * step + worse, 8);
+
+    // changes at every level
+    for (int l = 0; l < 8; l++) push_level(instrument, side, ACTION_CHANGE, l, 200 + l);
+
+    // change and delete beyond depth, and not found
+    push(instrument, side, ACTION_CHANGE, base - 3 * step, 9);
+    push(instrument, side, ACTION_DELETE, base - 3 * step, 9);
+    push(instrument, side, ACTION_CHANGE, base + 6 * step + worse, 9);
+    push(instrument, side, ACTION_DELETE, base + 6 * step + worse, 0);
+
+    // delete inside the book, then the engine's re-add at level 7
+    push(instrument, side, ACTION_DELETE, base + 4 * step, 0);
+    push(instrument, side, ACTION_ADD, base - 2 * step, 11);
+    push(instrument, side, ACTION_DELETE, base + 8 * step, 3);
+    push(instrument, side, ACTION_ADD, base - 4 * step, 12);
+    push(instrument, side, ACTION_DELETE, base - 4 * step, 12);
+    push(instrument, side, ACTION_CHANGE, base - 5 * step, 13);
+    push(instrument, side, ACTION_DELETE, base - 2 * step, 1);
+    push(instrument, side, ACTION_ADD, base - 2 * step, 14);
+  endfunction
+
+  task automatic test_errors();
+    bit [31:0] data;
+
+    $display("[%0d] errors: bad action and bad quantity", clock_edge);
+    push(1, 0, ACTION_INVALID, 1000, 5);
+    push(1, 1, ACTION_INVALID, 0, 0);
+    push(2, 0, ACTION_ADD, 1000, 0);
+    push(2, 1, ACTION_CHANGE, 2000, 0);
+    push(2, 0, ACTION_DELETE, 1000, 0);
+    push(2, 0, ACTION_CHANGE, 0, 4);
+    wait_directed();
+
+    $display("[%0d] errors: every row of the update table, bid and ask", clock_edge);
+    table_cases(9, 1'b0, 32'd1000);
+    table_cases(17, 1'b1, 32'd2070);
+    wait_directed();
+
+    $display("[%0d] errors: prices compared as unsigned numbers", clock_edge);
+    push(25, 0, ACTION_ADD, 32'h7FFF_FFFF, 1);
+    push(25, 0, ACTION_ADD, 32'h8000_0000, 2);
+    push(25, 0, ACTION_ADD, 32'h0000_0000, 3);
+    push(25, 0, ACTION_ADD, 32'hFFFF_FFFF, 4);
+    push(25, 1, ACTION_ADD, 32'hFFFF_FFFF, 5);
+    push(25, 1, ACTION_ADD, 32'h8000_0000, 6);
+    push(25, 1, ACTION_ADD, 32'h0000_0000, 7);
+    push(25, 1, ACTION_ADD, 32'h7FFF_FFFF, 8);
+    push(25, 0, ACTION_DELETE, 32'h0000_0000, 0);
+    push(25, 0, ACTION_CHANGE, 32'h0000_0000, 9);
+    push(25, 1, ACTION_DELETE, 32'h0000_0000, 0);
+    push(25, 1, ACTION_ADD, 32'h0000_0000, 10);
+    wait_directed();
+
+    $display("[%0d] errors: bid and ask pairs on one instrument at the fastest rate", clock_edge);
+    for (int i = 0; i < 48; i++) push_random(i % 4 < 2 ? 5 : 13, i % 2);
+    wait_directed();
+    for (int i = 0; i < 64; i++) begin
+      top_bias = i % 2 == 0 ? 100 : 0;
+      push_random(45, (i % 2) ^ ((i / 4) % 2));
+    end
+    top_bias = 0;
+    wait_directed();
+
+    $display("[%0d] errors: same side of one instrument back to back", clock_edge);
+    for (int i = 0; i < 48; i++) push_random(77, 1);
+    wait_directed();
+    drain("table");
+    check_all_registers("table");
+
+    $display("[%0d] errors: sequences after a core reset", clock_edge);
+    assert_core_reset(CORE_RESET_CYCLES);
+    cycles(12);
+    push_sequence(3, 0, ACTION_ADD, 1000, 1, 32'h0000_0005);
+    push_sequence(3, 0, ACTION_ADD, 1001, 1, 32'h0000_0005);
+    push_sequence(4, 1, ACTION_ADD, 2000, 1, 32'h0000_0004);
+    push_sequence(5, 0, ACTION_ADD, 1000, 1, 32'h8000_0003);
+    push_sequence(6, 1, ACTION_ADD, 2000, 1, 32'h8000_0004);
+    push_sequence(7, 0, ACTION_ADD, 1000, 1, 32'hFFFF_FFFF);
+    push_sequence(8, 1, ACTION_ADD, 2000, 1, 32'h0000_0000);
+    push_sequence(9, 0, ACTION_ADD, 1000, 1, 32'h8000_0000);
+    push_sequence(10, 1, ACTION_ADD, 2000, 1, 32'h0000_0005);
+    push_sequence(11, 0, ACTION_ADD, 1000, 1, 32'h0000_0006);
+    push_sequence(12, 1, ACTION_ADD, 2000, 1, 32'h0000_0006);
+    push_sequence(13, 0, ACTION_ADD, 1000, 1, 32'h8000_0005);
+    push_sequence(14, 1, ACTION_ADD, 2000, 1, 32'h8000_0006);
+    wait_directed();
+    for (int i = 0; i < 200; i++) begin
+      push_random($urandom_range(INSTRUMENTS - 1, 0), -1);
+      directed[directed.size() - 1].delta.sequence_number = i % 5 == 0 ? 32'd50 - i : 32'd1000 + i;
+      directed[directed.size() - 1].fixed_sequence = 1'b1;
+    end
+    wait_directed();
+    drain("sequences");
+    check_all_registers("sequences");
+
+    $display("[%0d] errors: error capture and its clear", clock_edge);
+    write_register(REG_CONTROL, 32'h5);
+    cycles(8);
+    check_register(REG_ERROR_INFO);
+    check_register(REG_ERROR_SEQ);
+    push(30, 1, ACTION_CHANGE, 2999, 0);
+    push(31, 0, ACTION_INVALID, 1000, 1);
+    drain("capture");
+    check_register(REG_ERROR_INFO);
+    check_register(REG_ERROR_SEQ);
+    check_register(REG_REJECTED);
+
+    // every status, class and flag must have been reached
+    for (int s = 0; s < 6; s++) begin
+      if (model.status_seen[s] == 0) fail($sformatf("errors: status %0d never produced", s));
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (model.class_seen[c] == 0) fail($sformatf("errors: class %0d never produced", c));
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (model.level_seen[ACTION_ADD][l] == 0) fail($sformatf("errors: no add at level %0d", l));
+      if (model.level_seen[ACTION_CHANGE][l] == 0) fail($sformatf("errors: no change at level %0d", l));
+    end
+    if (model.evictions == 0) fail("errors: no eviction");
+    if (model.sequence_errors == 0) fail("errors: no sequence error");
+    $display("[%0d] errors: statuses %p, classes %p, %0d evictions, %0d sequence errors", clock_edge,
+             model.status_seen, model.class_seen, model.evictions, model.sequence_errors);
+  endtask
+
+  // remember some occupied levels, to delete them after a reset
+  function automatic void push_probes();
+    int probes = 0;
+    for (int i = 0; i < INSTRUMENTS && probes < 24; i += 7) begin
+      for (int side = 0; side < 2; side++) begin
+        if (model.occupied(i, side) > 0) begin
+          push(i, side, ACTION_DELETE, model.price[i][side][0], 0);
+          push(i, side, ACTION_ADD, model.price[i][side][model.occupied(i, side) - 1], 3);
+          probes++;
+        end
+      end
+    end
+  endfunction
+
+  // core reset with deltas offered throughout, then probes of the old books
+  task automatic core_reset_with_probes(string label, int length);
+    directed_t probes [$];
+    push_probes();
+    probes = directed;
+    directed.delete();
+    $display("[%0d] %s: rst_n low for %0d cycles", clock_edge, label, length);
+    fork
+      assert_core_reset(length);
+      begin
+        while (rst_n) @(negedge clk);
+        all_ready();
+      end
+    join
+    directed = probes;
+    first_delta_after_reset(label);
+  endtask
+
+  task automatic test_reset();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit done;
+    int latency;
+
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] reset: random traffic and stalls, round %0d", clock_edge, round);
+      source = SOURCE_RANDOM;
+      random_stalls(FEED_TOP, 20, 1, 80);
+      random_stalls(FEED_FIVE, 20, 1, 80);
+      random_stalls(FEED_FULL, 20, 1, 80);
+      cycles($urandom_range(800, 300));
+      core_reset_with_probes("core reset in traffic", CORE_RESET_CYCLES);
+      cycles(300);
+      drain("core reset");
+      check_books("core reset");
+    end
+
+    $display("[%0d] reset: idle shards with their clocks gated", clock_edge);
+    source = SOURCE_RANDOM;
+    cycles(600);
+    drain("before idle reset");
+    cycles(300);
+    core_reset_with_probes("core reset while idle", CORE_RESET_CYCLES);
+    drain("idle reset");
+    check_books("idle reset");
+
+    $display("[%0d] reset: counters and STATUS read during a long core reset", clock_edge);
+    source = SOURCE_RANDOM;
+    cycles(200);
+    fork
+      assert_core_reset(60);
+      begin
+        cycles(24);
+        check_register(REG_ACCEPTED);
+        check_register(REG_STATUS);
+        check_register(REG_FD_RECORDS);
+      end
+    join
+    cycles(20);
+    check_register(REG_STATUS);
+    cycles(200);
+
+    $display("[%0d] reset: AXI reset alone in mid-traffic", clock_edge);
+    write_register(REG_CONTROL, 32'h0000_0001);
+    fork
+      assert_axi_reset(AXI_RESET_CYCLES);
+      begin
+        while (s_axi_aresetn) @(negedge clk);
+        first_access_after_axi_reset("AXI reset in traffic");
+      end
+    join
+    cycles(200);
+    drain("AXI reset");
+    check_books("AXI reset");
+    check_all_registers("AXI reset");
+
+    $display("[%0d] reset: both resets together at their minimum lengths", clock_edge);
+    source = SOURCE_RANDOM;
+    cycles(300);
+    fork
+      assert_both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+      begin
+        while (s_axi_aresetn) @(negedge clk);
+        first_access_after_axi_reset("both resets");
+      end
+    join
+    first_delta_after_reset("both resets");
+    cycles(300);
+    fork
+      assert_both_resets(AXI_RESET_CYCLES, AXI_RESET_CYCLES);
+      begin
+        while (s_axi_aresetn) @(negedge clk);
+        first_access_after_axi_reset("both resets equal");
+      end
+    join
+    first_delta_after_reset("both resets equal");
+    cycles(200);
+    drain("both resets");
+    check_books("both resets");
+
+    $display("[%0d] reset: AXI reset in each cycle of a write and of a read", clock_edge);
+    source = SOURCE_RANDOM;
+    for (int k = 0; k < 8; k++) begin
+      fork
+        axi_write(REG_CONTROL, 32'h0000_0000, 4'hF, 0, 0, done, latency);
+        begin
+          repeat (k) axi_edge();
+          assert_axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      if (seen.bvalid) fail("write response survived the AXI reset");
+      first_access_after_axi_reset($sformatf("AXI reset %0d cycles into a write", k));
+      fork
+        axi_read(REG_ACCEPTED, data, response, done, latency);
+        begin
+          repeat (k) axi_edge();
+          assert_axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      first_access_after_axi_reset($sformatf("AXI reset %0d cycles into a read", k));
+    end
+
+    $display("[%0d] reset: core reset in each cycle of a counter read", clock_edge);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          axi_read(REG_ACCEPTED, data, response, done, latency);
+          if (!done) fail($sformatf("counter read aborted by a core reset %0d cycles in", k));
+        end
+        begin
+          repeat (k) axi_edge();
+          assert_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      first_delta_after_reset($sformatf("core reset %0d cycles into a read", k));
+      fork
+        begin
+          axi_write(REG_CONTROL, 32'h0000_0001, 4'hF, 0, 0, done, latency);
+          if (!done) fail($sformatf("write aborted by a core reset %0d cycles in", k));
+        end
+        begin
+          repeat (k) axi_edge();
+          assert_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      first_delta_after_reset($sformatf("core reset %0d cycles into a write", k));
+      cycles(40);
+    end
+    drain("resets in transfers");
+    check_books("resets in transfers");
+  endtask
+
+  // every register and its access rules
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] read_back;
+    bit [1:0] response;
+    bit done;
+    int latency;
+    longint start;
+
+    $display("[%0d] registers: reset values", clock_edge);
+    check_all_registers("reset values");
+
+    $display("[%0d] registers: counters read while deltas flow", clock_edge);
+    source = SOURCE_RANDOM;
+    cycles(300);
+    for (int offset = 12'h010; offset <= 12'h034; offset += 4) check_register(12'(offset));
+
+    $display("[%0d] registers: unmapped addresses and ignored address bits", clock_edge);
+    check_register(12'h00C);
+    check_register(12'h038);
+    check_register(12'h040);
+    check_register(12'h7FC);
+    check_register(12'hFFC);
+    check_register(12'h003);
+    check_register(12'h011);
+    check_register(12'h036);
+    write_register(12'h00C, 32'h0000_0000);
+    write_register(12'hFFC, 32'h0000_0000);
+    write_register(12'h007, 32'h0000_0001);
+    check_register(REG_CONTROL);
+
+    $display("[%0d] registers: writes to read-only registers", clock_edge);
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'h0);
+    write_register(REG_ACCEPTED, 32'h0);
+    write_register(REG_ERROR_INFO, 32'h0);
+    check_register(REG_ID);
+    check_register(REG_ACCEPTED);
+
+    $display("[%0d] registers: INGRESS_ENABLE stops acceptance", clock_edge);
+    write_register(REG_CONTROL, 32'h0000_0000);
+    start = accepted_total;
+    cycles(100);
+    if (seen.in_ready) fail("in_ready high with INGRESS_ENABLE low");
+    check_register(REG_CONTROL);
+    check_register(REG_ACCEPTED);
+    write_register(REG_CONTROL, 32'h0000_0001);
+    start = clock_edge;
+    while (!in_taken) begin
+      @(negedge clk);
+      if (clock_edge - start > 16) begin
+        fail("no delta accepted after INGRESS_ENABLE was set again");
+        break;
+      end
+    end
+    cycles(100);
+
+    $display("[%0d] registers: strobes", clock_edge);
+    write_register(REG_CONTROL, 32'h0000_0000, 4'b1110);
+    write_register(REG_CONTROL, 32'h0000_0006, 4'b0000);
+    check_register(REG_CONTROL);
+    cycles(50);
+
+    $display("[%0d] registers: COUNTER_CLEAR while deltas flow", clock_edge);
+    write_register(REG_CONTROL, 32'h0000_0003);
+    check_register(REG_CONTROL);
+    cycles(300);
+    for (int offset = 12'h010; offset <= 12'h024; offset += 4) check_register(12'(offset));
+    drain("counter clear");
+    check_all_registers("counter clear");
+
+    $display("[%0d] registers: ERROR_CLEAR and a new capture", clock_edge);
+    write_register(REG_CONTROL, 32'h0000_0005);
+    check_register(REG_ERROR_INFO);
+    check_register(REG_ERROR_SEQ);
+    push(99, 0, ACTION_INVALID, 1, 1);
+    push(98, 1, ACTION_ADD, 2000, 0);
+    drain("error clear");
+    check_register(REG_ERROR_INFO);
+    check_register(REG_ERROR_SEQ);
+
+    $display("[%0d] registers: a write and a read waiting together", clock_edge);
+    source = SOURCE_RANDOM;
+    for (int round = 0; round < 2; round++) begin
+      bit write_done = 1'b0;
+      bit read_done = 1'b0;
+      longint write_at;
+      longint read_at;
+      bit [31:0] value = round == 0 ? 32'h0 : 32'h1;
+      axi_out_of_reset();
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_CONTROL;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = REG_CONTROL;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      for (int waited = 0; waited < 64 && !(write_done && read_done); waited++) begin
+        axi_edge();
+        if (axi_aw_fire) s_axi_awvalid = 1'b0;
+        if (axi_w_fire) s_axi_wvalid = 1'b0;
+        if (axi_ar_fire) s_axi_arvalid = 1'b0;
+        if (axi_b_fire) begin
+          write_done = 1'b1;
+          write_at = axi_write_edge;
+        end
+        if (axi_r_fire) begin
+          read_done = 1'b1;
+          read_at = axi_read_edge;
+          read_back = axi_r_data;
+        end
+      end
+      axi_idle();
+      if (!(write_done && read_done)) fail("write and read waiting together did not both complete");
+      else if (read_at <= write_at || read_back != value) begin
+        fail($sformatf("read waiting with a write returned 0x%08h at edge %0d, write at edge %0d", read_back, read_at, write_at));
+      end
+    end
+
+    $display("[%0d] registers: address before data and data before address", clock_edge);
+    axi_write(REG_CONTROL, 32'h0000_0000, 4'hF, 1, 3, done, latency);
+    check_register(REG_CONTROL);
+    axi_write(REG_CONTROL, 32'h0000_0001, 4'hF, 2, 3, done, latency);
+    check_register(REG_CONTROL);
+    axi_write(REG_CONTROL, 32'h0000_0000, 4'hF, 1, 1, done, latency);
+    axi_write(REG_CONTROL, 32'h0000_0001, 4'hF, 2, 1, done, latency);
+    check_register(REG_CONTROL);
+    cycles(200);
+    drain("registers");
+  endtask
+
+  // no deltas, every feed ready
+  task automatic test_idle();
+    $display("[%0d] idle: no deltas for 3000 cycles", clock_edge);
+    expect_silence = 1'b1;
+    cycles(100);
+    figure("idle_from_ns", now_ns());
+    cycles(3000);
+    figure("idle_to_ns", now_ns());
+    expect_silence = 1'b0;
+  endtask
+
+  // Run
+  initial begin : run
+    string test_name = "workload";
+    int seed = 1;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new();
+    full_feed = new(model);
+    top_feed = new("top", 1'b1, model);
+    five_feed = new("top-five", 1'b0, model);
+    counters = new();
+    all_ready();
+    $display("dragontail_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // power up with both resets asserted
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    #(period_ns * 20.3);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    while (!judging) @(negedge clk);
+    cycles(12);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "rotation": test_rotation();
+      "conflate": test_conflate();
+      "republish": test_republish();
+      "backpressure": test_backpressure();
+      "resync": test_resync();
+      "errors": test_errors();
+      "reset": test_reset();
+      "registers": test_registers();
+      "idle": test_idle();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // final checks
+    drain("end of run");
+    check_books("end of run");
+    check_all_registers("end of run");
+    $display("[%0d] %s done: %0d deltas accepted, %0d full-depth, %0d top, %0d top-five records", clock_edge, test_name,
+             accepted_total, full_feed.records, top_feed.records, five_feed.records);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
