@@ -5,6 +5,7 @@ module delta_queue
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_mode,
 
   // broadcast bus
   input  logic dlt_valid,
@@ -47,18 +48,29 @@ module delta_queue
 
   assign push = dlt_valid && !rst;
 
-  // store the entry
-  always_ff @(posedge clk) begin
-    if (push) begin
-      marker_store[write_pointer] <= dlt_marker;
-      seq_store[write_pointer] <= dlt_data[31:0];
-      price_store[write_pointer] <= dlt_data[63:32];
-      quantity_store[write_pointer] <= dlt_data[95:64];
-      instrument_store[write_pointer] <= dlt_data[104:99];
-      side_store[write_pointer] <= dlt_data[112];
-      action_store[write_pointer] <= dlt_data[114:113];
-      tag_store[write_pointer] <= dlt_tag;
-      seq_error_store[write_pointer] <= dlt_seq_error;
+  // Clock each entry only on its own write. The storage would otherwise be
+  // the largest load on the free clock of an idle shard.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || (push && write_pointer == POINTER_BITS'(entry))),
+      .test_enable(scan_mode),
+      .gated_clk(entry_clk)
+    );
+
+    // store the entry
+    always_ff @(posedge entry_clk) begin
+      marker_store[entry] <= dlt_marker;
+      seq_store[entry] <= dlt_data[31:0];
+      price_store[entry] <= dlt_data[63:32];
+      quantity_store[entry] <= dlt_data[95:64];
+      instrument_store[entry] <= dlt_data[104:99];
+      side_store[entry] <= dlt_data[112];
+      action_store[entry] <= dlt_data[114:113];
+      tag_store[entry] <= dlt_tag;
+      seq_error_store[entry] <= dlt_seq_error;
     end
   end
 

@@ -172,6 +172,7 @@ module shard
   delta_queue u_delta_queue (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .dlt_valid(dlt_valid),
     .dlt_data(dlt_data),
     .dlt_tag(dlt_tag),
