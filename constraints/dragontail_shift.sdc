@@ -1,0 +1,30 @@
+# Dragontail top, scan shift mode
+
+# Shift clock
+# The divider's gate is held open in shift, so clk reaches the AXI registers too and no axi_clk is created.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Force the clock gates open so that every flop shifts on clk.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Select the scan input of every scan flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Every port from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 3000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,82 @@
+{
+  "top": "shard",
+  "files": [
+    "rtl/dragontail_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/book_sram.sv",
+    "rtl/level_update.sv",
+    "rtl/delta_queue.sv",
+    "rtl/issue.sv",
+    "rtl/conflate.sv",
+    "rtl/tier_fifo.sv",
+    "rtl/tier_out.sv",
+    "rtl/shard.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "dragontail_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/clock_reset.sv",
+      "rtl/ingress.sv",
+      "rtl/merge.sv",
+      "rtl/counters.sv",
+      "rtl/axi_regs.sv",
+      "rtl/dragontail.sv",
+      "tb/book_model.sv",
+      "tb/dragontail_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_shard0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=rotation",
+      "+test=conflate",
+      "+test=republish",
+      "+test=backpressure",
+      "+test=resync",
+      "+test=errors",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=registers",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/book_model.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/shard.mk",
+    "sdc": [
+      "constraints/shard_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

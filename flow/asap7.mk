@@ -1,0 +1,56 @@
+# ASAP7 platform settings
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# Threshold flavours
+# RVT is the default flavour, and the flops, tie cells and clock cells come from
+# it. LVT is offered to timing repair for hard paths. SLVT stays out, since it
+# leaks about 45 times RVT at SS and the idle power budget must hold.
+VT_MAIN = R
+VT_FAST = L
+VT_TAGS = $(VT_MAIN) $(VT_FAST)
+VT_NAMES = $(patsubst %,%VT,$(VT_TAGS))
+
+# Liberty by corner and flavour
+lib_files = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS = $(call lib_files,SS,$(VT_NAMES))
+TT_LIBS = $(call lib_files,TT,$(VT_NAMES))
+FF_LIBS = $(call lib_files,FF,$(VT_NAMES))
+SYNTH_LIBS = $(call lib_files,SS,$(VT_MAIN)VT)
+SRAM_LIB = $(LIB_DIR)/fakeram7_64x256.lib
+SEQ_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_MAIN)VT_SS_nldm_220123.lib
+
+# Physical views
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF = $(LEF_DIR)/fakeram7_64x256.lef
+TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Cells kept out
+# The platform bars the small xp and x1p cells to ease congestion. DFFHQx4 is
+# barred because it has no scan twin. Synthesis also keeps out scan flops and
+# clock gates, which come only from the scan step and the RTL wrapper.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+SYNTH_DONT_USE = $(DONT_USE) SDF* ICG*
+
+# Synthesis
+TIE_HIGH = TIEHIx1_ASAP7_75t_$(VT_MAIN) H
+TIE_LOW = TIELOx1_ASAP7_75t_$(VT_MAIN) L
+BUFFER_CELL = BUFx2_ASAP7_75t_$(VT_MAIN) A Y
+ABC_DRIVER = BUFx2_ASAP7_75t_$(VT_MAIN)
+ABC_LOAD = 3.898
+
+# Floorplan
+SITE = asap7sc7p5t
+TAP_CELL = TAPCELL_ASAP7_75t_$(VT_MAIN)
+TAP_DISTANCE = 25
+PIN_LAYERS_HORIZONTAL = M4 M6
+PIN_LAYERS_VERTICAL = M3 M5

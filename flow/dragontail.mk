@@ -1,0 +1,47 @@
+# Top settings
+
+TOP = dragontail
+DESIGN_JSON = designs/dragontail.json
+CLOCK_PORT = clk
+CLOCK_PERIOD = 1250
+
+# Synthesis
+KEEP_MODULES = clock_reset ingress merge counters axi_regs
+SYNTH_MACRO_LIBS = $(SRAM_LIB)
+BLACK_BOXES = shard
+MACRO_LIBS = build/shard/shard_SS.lib
+MACRO_LEFS = build/shard/shard.lef
+
+# Hardened block
+# The top's floorplan waits for the shard's placed abstract. It stands in for
+# the routed shard until that exists, so top timing is an estimate.
+BLOCK = shard
+BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS)
+
+# Floorplan
+# Channels between shards in a row are at most 12 um, and the spine starts at
+# 135 um, which its wires set.
+CHANNEL = 12
+SPINE_HEIGHT = 135
+EDGE_MARGIN = 10
+CORE_MARGIN = 0.54
+MACRO_HALO = 1.08
+
+# Power grid
+SUPPLY_PIN_LAYER = M9
+
+# Placement
+PLACE_DENSITY = 0.5
+CLOCK_WIRE_LAYER = M6
+SCAN_CHAINS = 32 33 34 35 36 37 38 39
+TEST_PORTS = scan_en scan_mode
+
+# Checks
+# Scan data pins carry data only in shift, which the shift constraints time.
+# The function SDC cuts them once the chains exist, so the first flop of each
+# own chain is left without a setup requirement. The shard's timing view keeps
+# a hold check but no setup check on its scan inputs, likewise.
+WAIVED_ENDPOINTS = */SI u_shard*/scan_in*
+
+# Pictures
+PICTURE_UNITS = u_ingress u_merge_top u_merge_t5 u_merge_fd u_counters u_axi_regs u_clock_reset

@@ -1,0 +1,47 @@
+# Top power grid
+
+source flow/util.tcl
+load_stage $::env(INPUT)
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell grid and the mesh
+# Rails on M1 and M2 and straps on M5 and M6 serve the spine and channels, as
+# in the shard. M7 straps run over everything, shards included. M8 and M9 form
+# the mesh under the bumps, VDD and VSS each on a 50 um pitch, and the M9
+# straps are the supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias above M6
+# pdngen's default arrays break the via spacing rules from V6 up, so M6 to M7
+# and M8 to M9 get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the shards
+# Their supply pins are M6 straps, which the M7 straps over them meet.
+define_pdn_grid -name shards -macro -cells $::env(BLOCK) -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid shards -layers {M6 M7} -cut_pitch 0.078
+
+# Build and check the grid
+pdngen
+check_supplies
+
+# Write the database
+write_db $::env(DATABASE)
+puts "flow: wrote $::env(DATABASE)"

@@ -1,0 +1,2 @@
+# Wrong pin side for the shard
+set target(shard,pin_side) north
