@@ -31,15 +31,11 @@ module delta_queue
 
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
-  logic [1:0] marker_store [QUEUE_DEPTH];
-  logic [31:0] seq_store [QUEUE_DEPTH];
-  logic [31:0] price_store [QUEUE_DEPTH];
-  logic [31:0] quantity_store [QUEUE_DEPTH];
-  logic [5:0] instrument_store [QUEUE_DEPTH];
-  logic side_store [QUEUE_DEPTH];
-  logic [1:0] action_store [QUEUE_DEPTH];
-  logic [TAG_WIDTH-1:0] tag_store [QUEUE_DEPTH];
-  logic seq_error_store [QUEUE_DEPTH];
+  localparam int ENTRY_BITS = 2 + 32 + 32 + 32 + 6 + 1 + 2 + TAG_WIDTH + 1;
+
+  logic [ENTRY_BITS-1:0] entry_data [QUEUE_DEPTH];
+  logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] head;
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -48,10 +44,15 @@ module delta_queue
 
   assign push = dlt_valid && !rst;
 
+  // pack the entry
+  assign incoming = {dlt_marker, dlt_data[31:0], dlt_data[63:32], dlt_data[95:64], dlt_data[104:99],
+                     dlt_data[112], dlt_data[114:113], dlt_tag, dlt_seq_error};
+
   // Clock each entry only on its own write. The storage would otherwise be
   // the largest load on the free clock of an idle shard.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic entry_clk;
+    logic [ENTRY_BITS-1:0] stored;
 
     clock_gate u_gate (
       .clk(clk),
@@ -62,16 +63,10 @@ module delta_queue
 
     // store the entry
     always_ff @(posedge entry_clk) begin
-      marker_store[entry] <= dlt_marker;
-      seq_store[entry] <= dlt_data[31:0];
-      price_store[entry] <= dlt_data[63:32];
-      quantity_store[entry] <= dlt_data[95:64];
-      instrument_store[entry] <= dlt_data[104:99];
-      side_store[entry] <= dlt_data[112];
-      action_store[entry] <= dlt_data[114:113];
-      tag_store[entry] <= dlt_tag;
-      seq_error_store[entry] <= dlt_seq_error;
+      stored <= incoming;
     end
+
+    assign entry_data[entry] = stored;
   end
 
   // move the pointers
@@ -102,15 +97,9 @@ module delta_queue
 
   // head entry
   assign head_valid = count != '0;
-  assign head_marker = marker_store[read_pointer];
-  assign head_seq = seq_store[read_pointer];
-  assign head_price = price_store[read_pointer];
-  assign head_quantity = quantity_store[read_pointer];
-  assign head_instrument = instrument_store[read_pointer];
-  assign head_side = side_store[read_pointer];
-  assign head_action = action_store[read_pointer];
-  assign head_tag = tag_store[read_pointer];
-  assign head_seq_error = seq_error_store[read_pointer];
+  assign head = entry_data[read_pointer];
+  assign {head_marker, head_seq, head_price, head_quantity, head_instrument,
+          head_side, head_action, head_tag, head_seq_error} = head;
 
   // The top sends only against a credit, so a full queue never takes a push.
   no_overflow: assert property (@(posedge clk) !(push && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
