@@ -32,6 +32,12 @@ foreach module $::env(KEEP_MODULES) {
   setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
 
+# Keep replicated registers
+# The RTL copies some high-fanout selects once per load group on purpose, and
+# the optimizer would otherwise merge the copies back into one register.
+yosys proc
+setattr -set keep 1 w:*select_copy* %ci1 c:* %i
+
 # Elaborate and optimize
 puts "synth: coarse synthesis"
 synth -top $top -flatten -noabc -run :fine

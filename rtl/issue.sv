@@ -54,12 +54,12 @@ module issue
   output logic [31:0] update_price,
   output logic [31:0] update_quantity,
   output logic [TAG_WIDTH-1:0] update_tag,
-  output logic own_from_bid,
-  output logic own_from_ask,
-  output logic own_from_forward,
-  output logic other_from_bid,
-  output logic other_from_ask,
-  output logic other_from_forward,
+  output logic [LEVELS-1:0] own_from_bid,
+  output logic [LEVELS-1:0] own_from_ask,
+  output logic [LEVELS-1:0] own_from_forward,
+  output logic [LEVELS-1:0] other_from_bid,
+  output logic [LEVELS-1:0] other_from_ask,
+  output logic [LEVELS-1:0] other_from_forward,
 
   // record stage
   output logic record_valid,
@@ -218,13 +218,32 @@ module issue
       update_serve_ask <= reread_start && serve_ask;
       update_drop_top <= top_pending;
       update_drop_t5 <= t5_pending;
-      own_from_bid <= !start_side && !forward_bid && ever_bid;
-      own_from_ask <= start_side && !forward_ask && ever_ask;
-      own_from_forward <= start_side ? forward_ask : forward_bid;
-      other_from_bid <= start_side && !forward_bid && ever_bid;
-      other_from_ask <= !start_side && !forward_ask && ever_ask;
-      other_from_forward <= start_side ? forward_bid : forward_ask;
     end
+  end
+
+  // Copy the word selects once per level. Each copy drives only its own
+  // level's 64-bit mux, which keeps a buffer tree out of the update path; the
+  // flow keeps synthesis from merging the copies.
+  for (genvar k = 0; k < LEVELS; k++) begin : g_select_copy
+    logic [5:0] select_copy;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        select_copy[0] <= !start_side && !forward_bid && ever_bid;
+        select_copy[1] <= start_side && !forward_ask && ever_ask;
+        select_copy[2] <= start_side ? forward_ask : forward_bid;
+        select_copy[3] <= start_side && !forward_bid && ever_bid;
+        select_copy[4] <= !start_side && !forward_ask && ever_ask;
+        select_copy[5] <= start_side ? forward_bid : forward_ask;
+      end
+    end
+
+    assign own_from_bid[k] = select_copy[0];
+    assign own_from_ask[k] = select_copy[1];
+    assign own_from_forward[k] = select_copy[2];
+    assign other_from_bid[k] = select_copy[3];
+    assign other_from_ask[k] = select_copy[4];
+    assign other_from_forward[k] = select_copy[5];
   end
 
   assign update_serve_t5 = update_serve_bid || update_serve_ask;

@@ -15,12 +15,12 @@ module level_update
   input  logic [255:0] forward_hi_word,
 
   // word selects
-  input  logic own_from_bid,
-  input  logic own_from_ask,
-  input  logic own_from_forward,
-  input  logic other_from_bid,
-  input  logic other_from_ask,
-  input  logic other_from_forward,
+  input  logic [LEVELS-1:0] own_from_bid,
+  input  logic [LEVELS-1:0] own_from_ask,
+  input  logic [LEVELS-1:0] own_from_forward,
+  input  logic [LEVELS-1:0] other_from_bid,
+  input  logic [LEVELS-1:0] other_from_ask,
+  input  logic [LEVELS-1:0] other_from_forward,
 
   // delta
   input  logic side,
@@ -71,18 +71,18 @@ module level_update
 
   // Pick the words of each side with one-hot selects. A side with no select
   // set was never written, so it reads as empty whatever the SRAM holds.
-  assign own_book[255:0] = ({256{own_from_bid}} & bid_lo_word)
-                         | ({256{own_from_ask}} & ask_lo_word)
-                         | ({256{own_from_forward}} & forward_lo_word);
-  assign own_book[511:256] = ({256{own_from_bid}} & bid_hi_word)
-                           | ({256{own_from_ask}} & ask_hi_word)
-                           | ({256{own_from_forward}} & forward_hi_word);
-  assign other_book[255:0] = ({256{other_from_bid}} & bid_lo_word)
-                           | ({256{other_from_ask}} & ask_lo_word)
-                           | ({256{other_from_forward}} & forward_lo_word);
-  assign other_book[319:256] = ({64{other_from_bid}} & bid_hi_word[63:0])
-                             | ({64{other_from_ask}} & ask_hi_word[63:0])
-                             | ({64{other_from_forward}} & forward_hi_word[63:0]);
+  always_comb begin
+    for (int k = 0; k < LEVELS; k++) begin
+      own_book[64*k +: 64] = ({64{own_from_bid[k]}} & (k < 4 ? bid_lo_word[64*(k%4) +: 64] : bid_hi_word[64*(k%4) +: 64]))
+                           | ({64{own_from_ask[k]}} & (k < 4 ? ask_lo_word[64*(k%4) +: 64] : ask_hi_word[64*(k%4) +: 64]))
+                           | ({64{own_from_forward[k]}} & (k < 4 ? forward_lo_word[64*(k%4) +: 64] : forward_hi_word[64*(k%4) +: 64]));
+    end
+    for (int k = 0; k < 5; k++) begin
+      other_book[64*k +: 64] = ({64{other_from_bid[k]}} & (k < 4 ? bid_lo_word[64*(k%4) +: 64] : bid_hi_word[64*(k%4) +: 64]))
+                             | ({64{other_from_ask[k]}} & (k < 4 ? ask_lo_word[64*(k%4) +: 64] : ask_hi_word[64*(k%4) +: 64]))
+                             | ({64{other_from_forward[k]}} & (k < 4 ? forward_lo_word[64*(k%4) +: 64] : forward_hi_word[64*(k%4) +: 64]));
+    end
+  end
 
   // split the levels
   always_comb begin

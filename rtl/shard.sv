@@ -97,12 +97,12 @@ module shard
   logic [31:0] update_price;
   logic [31:0] update_quantity;
   logic [TAG_WIDTH-1:0] update_tag;
-  logic own_from_bid;
-  logic own_from_ask;
-  logic own_from_forward;
-  logic other_from_bid;
-  logic other_from_ask;
-  logic other_from_forward;
+  logic [LEVELS-1:0] own_from_bid;
+  logic [LEVELS-1:0] own_from_ask;
+  logic [LEVELS-1:0] own_from_forward;
+  logic [LEVELS-1:0] other_from_bid;
+  logic [LEVELS-1:0] other_from_ask;
+  logic [LEVELS-1:0] other_from_forward;
 
   // record stage
   logic record_valid;
