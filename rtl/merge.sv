@@ -8,12 +8,12 @@ module merge
   parameter int ZERO_LSB = 118,
   parameter int ZERO_MSB = 127,
   parameter bit SHALLOW = 1'b0,
-  localparam int GATES = SHARDS + 2 + int'(SHALLOW)
+  localparam int GATES = 2 * SHARDS + 2 + int'(SHALLOW)
 ) (
   input  logic clk,
   input  logic reset,
 
-  // gated clocks: one per input register, then the floors, the output register and the marker tag
+  // gated clocks: front registers, spare registers, then the floors, the output register and the marker tag
   input  logic [GATES-1:0] gated_clk,
   output logic [GATES-1:0] gate_enable,
 
@@ -37,9 +37,9 @@ module merge
   output logic [WIDTH-1:0] port_data
 );
 
-  localparam int FLOOR_GATE = SHARDS;
-  localparam int OUTPUT_GATE = SHARDS + 1;
-  localparam int MARKER_GATE = SHARDS + 2;
+  localparam int FLOOR_GATE = 2 * SHARDS;
+  localparam int OUTPUT_GATE = 2 * SHARDS + 1;
+  localparam int MARKER_GATE = 2 * SHARDS + 2;
 
   // x is below y, unsigned
   // Build the comparison as a balanced tree, because a subtraction maps to a carry chain that is too slow
@@ -138,19 +138,19 @@ module merge
     logic [TAG_WIDTH-1:0] spare_tag;
 
     always_ff @(posedge gated_clk[i]) begin
-      if (take_spare[i]) begin
-        spare_data <= shard_data[i];
-        spare_tag <= shard_tag[i];
-      end
-      if (take_front[i]) begin
-        data <= spare_valid[i] ? spare_data : shard_data[i];
-        tag <= spare_valid[i] ? spare_tag : shard_tag[i];
-      end
+      data <= spare_valid[i] ? spare_data : shard_data[i];
+      tag <= spare_valid[i] ? spare_tag : shard_tag[i];
+    end
+
+    always_ff @(posedge gated_clk[SHARDS + i]) begin
+      spare_data <= shard_data[i];
+      spare_tag <= shard_tag[i];
     end
 
     assign input_data[i] = data;
     assign input_tag[i] = tag;
-    assign gate_enable[i] = take_front[i] || take_spare[i];
+    assign gate_enable[i] = take_front[i];
+    assign gate_enable[SHARDS + i] = take_spare[i];
   end
 
   // register the floors as they arrive
