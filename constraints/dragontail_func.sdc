@@ -81,19 +81,16 @@ set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Test ports
-# The scan ports carry data only in shift. Give them a nominal 500 ps against clk so that they count as
-# synchronous, and cut their paths once the flow has stitched the chains. Until then they reach no register.
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set scan_ends [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]
-if {[llength $scan_ends]} {
-  # Scan data only moves while scan_en is high, which is never the case in function.
-  set_false_path -from [get_ports scan_in*]
-}
-set scan_starts [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to [get_ports scan_out*] -startpoints_only -flat]]
-if {[llength $scan_starts]} {
-  # Nothing reads scan_out in function, although the last flop of each chain toggles with its data.
-  set_false_path -to [get_ports scan_out*]
-}
+
+# Scan data moves only while scan_en is high, at the 10 ns shift period, and scan_en is held low in function.
+# Give the scan ports eight core periods, so that the long routes to the shards need no repair at 800 MHz.
+set_multicycle_path -setup 8 -from [get_ports scan_in*]
+set_multicycle_path -hold 7 -from [get_ports scan_in*]
+
+# The chain ends toggle with function data, but only a tester reads scan_out, and only while scan shifts.
+set_multicycle_path -setup 8 -to [get_ports scan_out*]
+set_multicycle_path -hold 7 -to [get_ports scan_out*]

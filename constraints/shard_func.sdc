@@ -56,7 +56,7 @@ set_input_delay {*}$core -max 600 [get_ports rst]
 set_input_delay {*}$core -min 0 [get_ports rst]
 
 # Test ports
-# Scan data moves only in shift, and the top cuts these ports in function. Time them here against a
+# Scan data moves only in shift, and the top relaxes these ports in function. Time them here against a
 # nominal 500 ps all the same, so that the shard's timing views keep their scan arcs for the top.
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]

@@ -199,7 +199,10 @@ In shift every shard port has 4.0 ns in and out against the 10 ns shift clock.
 The top's test ports carry 3.0 ns, and the route from the south pins at
 (218, 0) to the far corner of a north shard's edge is 1.1 x (208 + 335) = 597
 um. With a port buffer (50 ps) and the skew, the top takes
-3000 + 100 + 1.05 x (597 + 50) = 3779 ps before a shard pin. In function scan
-data does not move, and the top cuts its scan ports. The shard still times its
-scan ports against a nominal 0.5 ns, so that its timing views keep the scan arcs
-through which the top's cuts and its shift mode are timed.
+3000 + 100 + 1.05 x (597 + 50) = 3779 ps before a shard pin.
+
+In function scan data does not move, because ``scan_en`` is held low. The top
+gives its scan ports a nominal 0.5 ns and eight core periods (the 10 ns shift
+period), so that the routes to the shards need no repair at 800 MHz. The shard
+times its scan ports against the nominal 0.5 ns in one cycle, so that its
+timing views keep the scan arcs through which the top is timed.

@@ -10,6 +10,10 @@ FLOORPLAN_dragontail = build/dragontail/2_floorplan.odb
 PLACED_shard = build/shard/5_place.odb
 PLACED_dragontail = build/dragontail/5_global_place.odb
 
+# The top is only placed globally in CI, so its keep-outs wait for a legal placement.
+LEGAL_shard = 1
+LEGAL_dragontail = 0
+
 # The pattern targets stay out of .PHONY, which would skip their rules.
 .PHONY: ci check-floorplan-rejects
 
@@ -32,7 +36,7 @@ check-early-%:
 
 # Floorplan and scan targets
 floorplan_check = CHECK_LEVEL=$(1) CHECK_FLOORPLAN=$(FLOORPLAN_$(1)) CHECK_PLACED=$(PLACED_$(1)) \
-  CHECK_SETTINGS=flow/$(1).mk $(2) openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
+  CHECK_SETTINGS=flow/$(1).mk CHECK_LEGAL=$(LEGAL_$(1)) $(2) openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
 check-floorplan-%:
 	$(call floorplan_check,$*)

@@ -169,13 +169,14 @@ proc flop_output_net {inst} {
   return NULL
 }
 
-# Walk one chain from its input port; returns {flops end problem}
+# Walk one chain from its input port; returns {flops end problem blocks}
 proc walk_chain {block port_name chain_flops} {
   upvar $chain_flops on_chain
   set bterm [find_port $block $port_name]
   if {$bterm eq "NULL"} { return [list 0 none "no port $port_name"] }
   set net [$bterm getNet]
   set count 0
+  set blocks {}
   while {1} {
     array unset seen
     set loads [scan_loads $net seen]
@@ -185,7 +186,7 @@ proc walk_chain {block port_name chain_flops} {
     }
     lassign [lindex $loads 0] kind name object
     switch $kind {
-      port { return [list $count $name ""] }
+      port { return [list $count $name "" $blocks] }
       flop {
         if {[info exists on_chain($name)]} { return [list $count none "$name is reached twice"] }
         set on_chain($name) 1
@@ -194,6 +195,7 @@ proc walk_chain {block port_name chain_flops} {
       }
       block {
         set inst [$object getInst]
+        lappend blocks [$inst getName]
         set output [regsub {scan_in} [plain_name [[$object getMTerm] getName]] scan_out]
         set next NULL
         foreach iterm [$inst getITerms] {
@@ -374,26 +376,31 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-set intruders 0
-foreach inst $macros {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $keepout}]
-  set y0 [expr {[$box yMin] - $keepout}]
-  set x1 [expr {[$box xMax] + $keepout}]
-  set y1 [expr {[$box yMax] + $keepout}]
-  foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
-    set cell_box [$cell getBBox]
-    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
-      incr intruders
-      if {$intruders <= 3} { puts "      [$cell getName] lies within the keep-out of [$inst getName]" }
+set legal [expr {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL)}]
+if {!$legal} {
+  skip keepout "the placement is global only, so cells may still lie over the macros"
+} else {
+  set intruders 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $keepout}]
+    set y0 [expr {[$box yMin] - $keepout}]
+    set x1 [expr {[$box xMax] + $keepout}]
+    set y1 [expr {[$box yMax] + $keepout}]
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+        incr intruders
+        if {$intruders <= 3} { puts "      [$cell getName] lies within the keep-out of [$inst getName]" }
+      }
     }
   }
-}
-if {$intruders == 0} {
-  pass keepout "no standard cell within $target($level,keepout_um) um of a macro"
-} else {
-  fail keepout "$intruders standard cells within $target($level,keepout_um) um of a macro"
+  if {$intruders == 0} {
+    pass keepout "no standard cell within $target($level,keepout_um) um of a macro"
+  } else {
+    fail keepout "$intruders standard cells within $target($level,keepout_um) um of a macro"
+  }
 }
 
 # Pin sides
@@ -529,13 +536,14 @@ if {!$stitched} {
     if {[regexp {^scan_in\[(\d+)\]$} [plain_name [$bterm getName]] -> index]} { lappend inputs $index }
   }
   foreach index [lsort -integer $inputs] {
-    lassign [walk_chain $block "scan_in\[$index\]" on_chain] count end problem
+    lassign [walk_chain $block "scan_in\[$index\]" on_chain] count end problem blocks
     if {$problem ne ""} {
       fail chain/$index $problem
     } elseif {$end ne "scan_out\[$index\]"} {
       fail chain/$index "ends at $end"
     } else {
-      pass chain/$index "$count flops to $end"
+      set through [expr {[llength $blocks] ? " through [join $blocks {, }]" : ""}]
+      pass chain/$index "$count flops$through to $end"
       if {$index >= $base} { lappend lengths $count }
     }
   }

@@ -31,7 +31,7 @@ lef = "build/shard/shard.lef"
 gds = "build/shard/final.gds"
 lib = { slow = "build/shard/shard_SS.lib", typical = "build/shard/shard_TT.lib", fast = "build/shard/shard_FF.lib" }
 
-# Scan ports carry no data in function, where the SDC cuts them, so their budget there is nominal
+# Scan ports carry no data in function, where the SDC gives them eight periods, so their budget there is nominal
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
