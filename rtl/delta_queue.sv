@@ -33,7 +33,7 @@ module delta_queue
 
   localparam int ENTRY_BITS = 2 + 32 + 32 + 32 + 6 + 1 + 2 + TAG_WIDTH + 1;
 
-  logic [ENTRY_BITS-1:0] entry_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry_data;
   logic [ENTRY_BITS-1:0] incoming;
   logic [ENTRY_BITS-1:0] head;
 
