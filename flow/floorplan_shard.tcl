@@ -87,17 +87,21 @@ puts [format "flow: starting utilization %.1f%% (cells %.0f um2, memories %.0f u
 
 # Place the pins on the bottom edge
 # The clock pin sits at the middle, where the top's trunk taps between two
-# facing shards. West of it are the top-five pins and the resync, reset and
-# test pins, east of it the delta, full-depth and top pins, which splits the
-# record FIFOs about evenly between the two halves of the near half. Each bus
-# keeps its bit order, and neighbouring pins alternate between M3 and M5.
-set west {t5_valid t5_ready t5_data* t5_tag* ord_t5_floor* ord_t5_resync ord_top_resync rst scan_mode scan_en scan_in* scan_out*}
-set east {dlt_valid dlt_data* dlt_tag* dlt_seq_error dlt_marker* dlt_credit fd_valid fd_ready fd_data* fd_tag* ord_fd_floor* top_valid top_ready top_data* top_tag* ord_top_floor*}
+# facing shards. The delta bus takes the west quarter of the edge, because
+# ingress lies west of every shard and its budget assumes that short trip.
+# The full-depth, resync, reset and test pins follow up to the clock pin, and
+# the top and top-five pins fill the east half. Each bus keeps its bit order,
+# and neighbouring pins alternate between M3 and M5.
+set delta {dlt_valid dlt_data* dlt_tag* dlt_seq_error dlt_marker* dlt_credit}
+set west {fd_valid fd_ready fd_data* fd_tag* ord_fd_floor* ord_t5_resync ord_top_resync rst scan_mode scan_en scan_in* scan_out*}
+set east {top_valid top_ready top_data* top_tag* ord_top_floor* t5_valid t5_ready t5_data* t5_tag* ord_t5_floor*}
 set clock_x [expr {round($die_width / 2.0 / 0.576) * 0.576 + 0.012}]
+set quarter [expr {$die_width / 4.0}]
 place_pin -pin_name $::env(CLOCK_PORT) -layer M5 -location [list $clock_x 0.1] -pin_size {0.024 0.2}
 set vertical {M3 0.009 0.036 0.018 M5 0.012 0.048 0.024}
 set placed 1
-incr placed [place_pin_row [pin_names $west] south 1.0 [expr {$clock_x - 0.5}] $vertical]
+incr placed [place_pin_row [pin_names $delta] south 1.0 [expr {$quarter - 1.0}] $vertical]
+incr placed [place_pin_row [pin_names $west] south [expr {$quarter - 0.5}] [expr {$clock_x - 0.5}] $vertical]
 incr placed [place_pin_row [pin_names $east] south [expr {$clock_x + 0.5}] [expr {$die_width - 1.0}] $vertical]
 if {$placed != [llength [get_ports *]]} {
   utl::error FLW 12 "placed $placed of [llength [get_ports *]] pins"

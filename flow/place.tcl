@@ -11,6 +11,9 @@ if {$step eq "global"} {
   # Buffer the ports
   buffer_ports
 
+  # Limit signal routing to the level's layers
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
+
   # Place globally, driven by timing at the slow corner
   global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
   estimate_parasitics -placement

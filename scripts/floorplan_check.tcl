@@ -49,7 +49,29 @@ proc pass {name text} {
   puts "pass  $name: $text"
 }
 
+# Misses listed in signoff/pending
+# A row keyed floorplan-LEVEL-ITEM holds a known miss open with its reason.
+# The check still runs and prints it, and a row that nothing fails is stale.
+set listed {}
+set listed_seen {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp "^floorplan-$::env(CHECK_LEVEL)-(\\S+)" $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $channel
+}
+set open_items 0
+
 proc fail {name text} {
+  if {$name in $::listed} {
+    incr ::open_items
+    lappend ::listed_seen $name
+    puts "OPEN  $name: $text (listed in signoff/pending)"
+    return
+  }
   incr ::failed
   puts "FAIL  $name: $text"
 }
@@ -569,5 +591,13 @@ if {!$stitched} {
   incr failed
 }
 
-puts "floorplan check: $passed passed, $failed failed, $skipped skipped"
+# Fail on a stale pending row
+foreach item $listed {
+  if {$item ni $listed_seen} {
+    puts "FAIL  pending: floorplan-$::env(CHECK_LEVEL)-$item is listed but nothing fails under it"
+    incr failed
+  }
+}
+
+puts "floorplan check: $passed passed, $failed failed, $open_items open, $skipped skipped"
 exit [expr {$failed > 0}]
