@@ -29,37 +29,44 @@ proc chain_source {port} {
 }
 
 # Cut the chain's scan output free of what the RTL drives it with
-# The RTL ties the port low. A port buffer keeps its place and only its input
-# moves, otherwise a new buffer drives the port.
+# The RTL ties the port low, and the tie net may be shared with other constant
+# outputs. A port buffer of its own keeps its place and only its input moves.
+# Otherwise the port gets a net and a buffer of its own, so the chain drives
+# no other port.
 proc chain_sink {port name} {
   set block [ord::get_db_block]
   set net [$port getNet]
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
   }
-  if {[info exists driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set own [expr {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1}]
+  if {$own && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
   } else {
-    if {[info exists driver]} {
-      $driver disconnect
-    }
+    set old $net
+    $port disconnect
+    set port_net [odb::dbNet_create $block scan_out_net_$name]
+    $port connect $port_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(BUFFER_CELL) 0]] scan_out_buffer_$name]
-    [$buffer findITerm Y] connect $net
+    [$buffer findITerm Y] connect $port_net
     set input [$buffer findITerm A]
     set box [$port getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
   }
-  set old [$input getNet]
-  $input disconnect
+
+  # Remove a tie that drives nothing any more
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
     set tie [[lindex [$old getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} {
       odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
     }
-    odb::dbNet_destroy $old
   }
   return $input
 }

@@ -217,15 +217,19 @@ proc report_cells {report} {
 }
 
 # Report setup timing
+# The report lists the worst endpoints first, then the worst paths in full.
 proc report_setup {report {paths 10}} {
+  set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
   set channel [open $report w]
-  puts $channel "wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-  puts $channel "tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+  puts $channel "wns $wns ps"
+  puts $channel "tns $tns ps"
   close $channel
-  report_checks -path_delay max -group_path_count $paths -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count [expr {4 * $paths}] -sort_by_slack -format end >> $report
+  report_checks -path_delay max -group_path_count $paths -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pin fanout} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  puts "flow: setup wns [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+  puts "flow: setup wns $wns ps, tns $tns ps"
 }
 
 # Return the sorted pin names of some ports, each bus in bit order
