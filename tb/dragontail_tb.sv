@@ -580,6 +580,7 @@ module dragontail_tb;
     // feeds
     if (seen.fd_valid === 1'b1 && seen.fd_ready === 1'b1) begin
       full_feed.transfer(full_record_t'(seen.fd_data), clock_edge);
+      if (ready_plans[FEED_FULL].allowance > 0) ready_plans[FEED_FULL].allowance--;
       events[COUNT_FULL]++;
       status = seen.fd_data[110:108];
       if (status >= STATUS_BAD_ACTION && status <= STATUS_NOT_FOUND) begin
@@ -651,6 +652,7 @@ module dragontail_tb;
   bit offer_generated = 1'b0;
   bit stop_at_ready_drop = 1'b0;
   bit stopped_at_drop = 1'b0;
+  bit shard_enabled [SHARD_COUNT] = '{default: 1'b1};
 
   function automatic int next_instrument();
     int instrument = 0;
@@ -663,8 +665,10 @@ module dragontail_tb;
         rotation_count++;
       end
       SOURCE_ROUND_ROBIN: begin
-        instrument = round_robin % INSTRUMENTS;
-        round_robin++;
+        do begin
+          instrument = round_robin % INSTRUMENTS;
+          round_robin++;
+        end while (!shard_enabled[shard_of(instrument)]);
       end
       SOURCE_SHARD_ROUND_ROBIN: begin
         instrument = focus_shard + SHARD_COUNT * (round_robin % (INSTRUMENTS / SHARD_COUNT));
@@ -675,13 +679,24 @@ module dragontail_tb;
     return instrument;
   endfunction
 
+  // Give each book of a shard one of four price bands, so that every shard sees prices near zero, across
+  // 2^31 and near 2^32 - 1. The bands leave room for the one-tick steps of the top-level changes.
+  function automatic bit [31:0] price_base(int instrument, bit side);
+    case ((instrument / SHARD_COUNT) % 4)
+      1: return side ? 32'd200 : 32'd0;
+      2: return side ? 32'h7FFF_FFFA : 32'h7FFF_FFF4;
+      3: return side ? 32'hFFFF_FFE8 : 32'hFFFF_FE00;
+      default: return side ? 32'd2000 : 32'd1000;
+    endcase
+  endfunction
+
   // Draw a delta that mostly hits the book, with some of every error case.
   function automatic delta_t random_delta(int instrument);
     delta_t delta = '0;
     bit side = side_force >= 0 ? side_force[0] : 1'($urandom_range(1, 0));
     int count = model.occupied(instrument, side);
     int pick = $urandom_range(99, 0);
-    bit [31:0] base = side ? 32'd2000 : 32'd1000;
+    bit [31:0] base = price_base(instrument, side);
     bit [31:0] best = model.price[instrument][side][0];
     bit [31:0] existing = count > 0 ? model.price[instrument][side][$urandom_range(count - 1, 0)] : base;
 
@@ -772,6 +787,11 @@ module dragontail_tb;
     directed[directed.size() - 1].fixed_sequence = 1'b1;
   endfunction
 
+  // Queue deltas on prices that no book of the shard holds. They change nothing and give full-depth records alone.
+  function automatic void push_unchanged(int shard, int count);
+    for (int k = 0; k < count; k++) push(shard + SHARD_COUNT * (k + 1), 1'b0, ACTION_CHANGE, 32'h5A5A_0000 + k, 32'd1);
+  endfunction
+
   // Offer one delta per cycle, holding each until it is taken.
   always @(negedge clk) begin : ingress_driver
     directed_t entry;
@@ -825,6 +845,8 @@ module dragontail_tb;
     int stall_max;
     int remaining;
     bit alternate;
+    bit metered;
+    int allowance;
   } ready_plan_t;
 
   ready_plan_t ready_plans [3];
@@ -839,6 +861,7 @@ module dragontail_tb;
       end
       level[f] = !(ready_plans[f].held_low || ready_plans[f].remaining > 0);
       if (ready_plans[f].alternate) level[f] = clock_edge[0];
+      if (ready_plans[f].metered) level[f] = ready_plans[f].allowance > 0;
     end
     top_ready = level[FEED_TOP];
     t5_ready = level[FEED_FIVE];
@@ -1179,6 +1202,76 @@ module dragontail_tb;
     figure("shard_per_kcycle", rate);
     if (rate < 495) fail($sformatf("one shard took %0d deltas per 1000 cycles, below 495", rate));
     drain("latency");
+    top_only_rereads();
+  endtask
+
+  // wait for an empty full-depth feed
+  task automatic wait_full_drained(string label);
+    longint start = clock_edge;
+    while (directed.size() != 0 || in_valid || full_feed.expected.size() != 0) begin
+      @(negedge clk);
+      if (clock_edge - start > 2000) begin
+        fail($sformatf("%s: full-depth feed did not drain", label));
+        break;
+      end
+    end
+  endtask
+
+  // A top-only reread on one shard must not hold back the top-five records of the other shards. The top-five
+  // feed never stalls here, so each change at level 1 leaves on it in the same cycle as on the full-depth feed.
+  task automatic top_only_rereads();
+    int stream_book = SHARD_COUNT * 60;
+    int checked = 0;
+    int late = 0;
+
+    // give every shard a bid book of two levels
+    $display("[%0d] latency: top-five records while another shard rereads for the top feed alone", clock_edge);
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      push(stream_book + shard, 1'b0, ACTION_ADD, 32'd1500, 32'd10);
+      push(stream_book + shard, 1'b0, ACTION_ADD, 32'd1400, 32'd20);
+    end
+    wait_full_drained("two-level books");
+
+    for (int busy = 0; busy < SHARD_COUNT; busy++) begin
+      int first;
+      ready_plans[FEED_TOP].held_low = 1'b1;
+
+      // fill the top path, mark six books dirty
+      for (int k = 0; k < 14; k++) begin
+        int instrument = busy + SHARD_COUNT * 4 * (k < 8 ? 1 : k - 6);
+        bit [31:0] best = model.occupied(instrument, 1'b0) > 0 ? model.price[instrument][0][0] : 32'd1100;
+        push(instrument, 1'b0, ACTION_ADD, best + 1 + k, 32'd300 + k);
+      end
+      wait_full_drained("dirty books");
+      cycles(20);
+
+      // stream level-1 changes to the other shards
+      first = model.accepted.size();
+      for (int i = 0; i < 70; i++) begin
+        int shard = (busy + 1 + i % (SHARD_COUNT - 1)) % SHARD_COUNT;
+        push_level(stream_book + shard, 1'b0, ACTION_CHANGE, 1, 32'd500 + i);
+      end
+      ready_plans[FEED_TOP].held_low = 1'b0;
+      wait_full_drained("stream");
+      cycles(20);
+
+      // compare the top-five and full-depth edges
+      if (!five_feed.exact) fail("top-only rereads: the top-five feed is no longer judged exactly");
+      for (int index = first; index < model.accepted.size(); index++) begin
+        if (model.accepted[index].full.change_class != CLASS_FIVE) continue;
+        checked++;
+        if (model.accepted[index].five_edge != model.accepted[index].full_edge) begin
+          late++;
+          if (late <= 4) begin
+            fail($sformatf("top-only rereads on shard %0d: delta %0d left on the top-five feed at edge %0d, full-depth at %0d",
+                           busy, index, model.accepted[index].five_edge, model.accepted[index].full_edge));
+          end
+        end
+      end
+    end
+    $display("[%0d] latency: %0d level-1 changes beside top-only rereads, %0d late on the top-five feed", clock_edge,
+             checked, late);
+    drain("top-only rereads");
   endtask
 
   // runs of eight deltas per shard round the shards
@@ -1223,12 +1316,13 @@ module dragontail_tb;
 
   // Free the stalled feeds while a stream runs into the shard, and time the last republish.
   // Top-five books are judged on one side (0 or 1), both (-1) or neither (2), leaving out streamed ones.
-  task automatic republish_bound(string label, int shard, int skip_instrument, int five_side);
+  task automatic republish_bound(string label, int shard, int skip_instrument, int five_side, bit hold_full = 1'b0);
     longint release_edge;
     longint fresh_edge = -1;
     int stale_top;
     int stale_five;
     all_ready();
+    ready_plans[FEED_FULL].held_low = hold_full;
     release_edge = clock_edge;
     while (clock_edge - release_edge < 3 * REPUBLISH_BOUND) begin
       @(negedge clk);
@@ -1310,6 +1404,7 @@ module dragontail_tb;
 
   // republish within the bound while the shard stays saturated
   task automatic test_republish();
+    int stuck_shards [2] = '{1, 5};
     $display("[%0d] republish: random traffic with stalls, to fill the books", clock_edge);
     source = SOURCE_RANDOM;
     random_stalls(FEED_TOP, 10, 20, 300);
@@ -1354,6 +1449,24 @@ module dragontail_tb;
     five_bias = 0;
     drain("top-five stream");
     check_books("top-five stream");
+
+    // Rereads take the slots that a queue head waiting for full-depth room cannot use.
+    foreach (stuck_shards[k]) begin
+      int shard = stuck_shards[k];
+      $display("[%0d] republish: every book of shard %0d dirty, then a full-depth stall with deltas waiting in its queue",
+               clock_edge, shard);
+      ready_plans[FEED_TOP].held_low = 1'b1;
+      ready_plans[FEED_FIVE].held_low = 1'b1;
+      dirty_shard(shard);
+      wait_full_drained("before the full-depth stall");
+      ready_plans[FEED_FULL].held_low = 1'b1;
+      push_unchanged(shard, 8 + 3);
+      wait_directed();
+      cycles(20);
+      republish_bound("full-depth stall", shard, -1, -1, 1'b1);
+      drain("full-depth stall");
+      check_books("full-depth stall");
+    end
   endtask
 
   // Stall one feed with five records per shard, wait idle, and expect every record.
@@ -1437,65 +1550,250 @@ module dragontail_tb;
     check_books("mixed stalls");
   endtask
 
-  // a stall past the age limit, then the republish of every book
+  // shard roles in a resync
+  typedef enum int {
+    ROLE_OLD_STAMP,
+    ROLE_MARKER_AT_HEAD,
+    ROLE_MARKER_BEHIND,
+    ROLE_TRIGGER
+  } resync_role_t;
+
+  // records after a resync
+  typedef enum int {
+    SENT_HELD,
+    SENT_REPUBLISH,
+    SENT_FOLLOWER,
+    SENT_OTHER
+  } resync_sent_t;
+
+  // Sort one logged record. Shard 0's rereads take the stamp of the follower once it has started.
+  function automatic resync_sent_t resync_sent(logged_t entry, int position, bit [31:0] marker, bit has_follower,
+                                               bit [31:0] follower);
+    bit by_follower = has_follower && entry.sequence_number == follower;
+    if (position == 0 && !(entry.republish && entry.sequence_number == marker)) return SENT_HELD;
+    if (entry.republish && (entry.sequence_number == marker || (by_follower && shard_of(entry.instrument) == 0))) begin
+      return SENT_REPUBLISH;
+    end
+    if (!entry.republish && by_follower && entry.instrument == 0 && entry.side == 1'b0) return SENT_FOLLOWER;
+    return SENT_OTHER;
+  endfunction
+
+  // A stall past the age limit, then the republish of every book. One shard owes the stamp of an old dirty mark
+  // when the resync fires, and the full-depth feed stalls around the marker. On the top tier five shards meet
+  // the marker at an empty queue head with no full-depth room. On the top-five tier three shards do, and two
+  // hold a top-level change ahead of the marker that cannot start. In shard 0 a change on instrument 0's bid
+  // side waits behind the marker, so it starts in the next read slot once the shard is freed.
   task automatic resync_tier(bit on_top);
     string name = on_top ? "top" : "top-five";
     tier_checker feed = on_top ? top_feed : five_feed;
+    int tier = on_top ? FEED_TOP : FEED_FIVE;
+    int sides = on_top ? 1 : 2;
+    resync_role_t roles [SHARD_COUNT];
     longint start = accepted_total;
+    longint release_edge;
+    int window;
+    int fill = 1;
+    int filled_shards = 0;
+    int behind_shards = 0;
+    int spacer_shard = -1;
+    int old_shard = 0;
+    int prompt_books = 0;
     bit [31:0] marker;
-    int stamped = 0;
+    bit [31:0] best;
+    bit has_follower = !on_top;
+    bit [31:0] follower = 0;
+    int follower_key = feed.key_of(0, 1'b0);
+    int follower_records = 0;
+    bit covered [int];
+    int republished [int];
+    int next_entry = 0;
+    int early = 0;
     int older = 0;
     int others = 0;
-    bit seen_book [int];
+    int missing = 0;
+    int twice = 0;
 
-    $display("[%0d] resync: %s feed stalled, top-level changes round every instrument", clock_edge, name);
-    ready_plans[on_top ? FEED_TOP : FEED_FIVE].held_low = 1'b1;
+    if (on_top) begin
+      roles = '{ROLE_MARKER_AT_HEAD, ROLE_MARKER_AT_HEAD, ROLE_MARKER_AT_HEAD, ROLE_MARKER_AT_HEAD, ROLE_MARKER_AT_HEAD,
+                ROLE_TRIGGER, ROLE_TRIGGER, ROLE_OLD_STAMP};
+    end else begin
+      roles = '{ROLE_MARKER_BEHIND, ROLE_MARKER_BEHIND, ROLE_TRIGGER, ROLE_TRIGGER, ROLE_OLD_STAMP,
+                ROLE_MARKER_AT_HEAD, ROLE_MARKER_AT_HEAD, ROLE_MARKER_AT_HEAD};
+    end
+
+    // Count the deltas that fill full-depth paths, seven per shard and one more for the feed's output register.
+    foreach (roles[s]) begin
+      if (roles[s] == ROLE_MARKER_AT_HEAD) fill += 7;
+      if (roles[s] == ROLE_MARKER_BEHIND) fill += 8;
+      if (roles[s] == ROLE_MARKER_BEHIND) behind_shards++;
+      if (roles[s] == ROLE_TRIGGER && spacer_shard < 0) spacer_shard = s;
+      if (roles[s] == ROLE_OLD_STAMP) old_shard = s;
+      if (roles[s] != ROLE_TRIGGER) prompt_books += sides * INSTRUMENTS / SHARD_COUNT;
+    end
+    if (behind_shards != 0) fill++;
+
+    // owe an old stamp on one shard
+    $display("[%0d] resync: %s feed stalled, instrument %0d left dirty, then top-level changes round the other shards",
+             clock_edge, name, old_shard);
+    ready_plans[tier].held_low = 1'b1;
+    best = model.occupied(old_shard, 1'b0) > 0 ? model.price[old_shard][0][0] : 32'd1100;
+    for (int k = 0; k < 12; k++) push(old_shard, 1'b0, ACTION_ADD, best + 1 + k, 32'd100 + k);
+    wait_directed();
+
+    // round the other shards
+    foreach (shard_enabled[s]) shard_enabled[s] = s != old_shard;
     top_bias = 100;
     round_robin = 0;
     source = SOURCE_ROUND_ROBIN;
-    stopped_at_drop = 1'b0;
-    stop_at_ready_drop = 1'b1;
-    while (!stopped_at_drop) begin
+    while (accepted_total - start < AGE_LIMIT - fill - 4) begin
       @(negedge clk);
       if ((accepted_total - start) % 4096 == 0 && in_taken) begin
         $display("[%0d] resync: %0d deltas since the stall", clock_edge, accepted_total - start);
       end
+    end
+    stop_traffic();
+
+    // stall and fill full-depth paths
+    wait_full_drained("resync");
+    ready_plans[FEED_FULL].held_low = 1'b1;
+    $display("[%0d] resync: full-depth feed stalled, %0d deltas fill the full-depth paths", clock_edge, fill);
+    foreach (roles[s]) begin
+      if (roles[s] == ROLE_MARKER_BEHIND) begin
+        push_unchanged(s, filled_shards == 0 ? 8 : 7);
+        filled_shards++;
+      end
+    end
+
+    // Put one record of a trigger shard between the two groups. Once the waiting shards are freed it takes the
+    // feed's output register, so the other full paths stay full.
+    if (behind_shards != 0) push_unchanged(spacer_shard, 1);
+    foreach (roles[s]) begin
+      if (roles[s] == ROLE_MARKER_AT_HEAD) begin
+        push_unchanged(s, filled_shards == 0 ? 8 : 7);
+        filled_shards++;
+      end
+    end
+
+    // queue a waiting top-level change
+    foreach (roles[s]) begin
+      if (roles[s] == ROLE_MARKER_BEHIND) begin
+        int instrument = s + SHARD_COUNT * 9;
+        best = model.occupied(instrument, 1'b0) > 0 ? model.price[instrument][0][0] : 32'd1100;
+        push(instrument, 1'b0, ACTION_ADD, best + 1, 32'd55);
+      end
+    end
+    wait_directed();
+
+    // cross the age limit
+    foreach (shard_enabled[s]) shard_enabled[s] = roles[s] == ROLE_TRIGGER;
+    stopped_at_drop = 1'b0;
+    stop_at_ready_drop = 1'b1;
+    source = SOURCE_ROUND_ROBIN;
+    while (!stopped_at_drop) begin
+      @(negedge clk);
       if (accepted_total - start > AGE_LIMIT + 64) begin
         fail($sformatf("no resync marker within %0d deltas of a %s stall", AGE_LIMIT + 64, name));
         stop_at_ready_drop = 1'b0;
+        stop_traffic();
         break;
       end
     end
+    foreach (shard_enabled[s]) shard_enabled[s] = 1'b1;
     top_bias = 0;
     marker = model.last_sequence;
     $display("[%0d] resync: in_ready fell %0d deltas after the stall began", clock_edge, accepted_total - start);
     if (accepted_total - start < AGE_LIMIT) fail($sformatf("in_ready fell only %0d deltas into the %s stall", accepted_total - start, name));
     if (on_top) counters.top_resyncs++;
     else counters.five_resyncs++;
+
+    // follow the marker on instrument 0
+    if (has_follower) begin
+      push_level(0, 1'b0, ACTION_CHANGE, 1, 32'd777);
+      wait_directed();
+      follower = model.last_sequence;
+    end
     cycles(200);
 
-    // count what the freed feed sends
+    // free the tier alone
     feed.log.delete();
     feed.logging = 1'b1;
+    ready_plans[tier].held_low = 1'b0;
+
+    // Hold the markers that wait behind a delta, then let out exactly the oldest full-depth records, which
+    // frees the waiting shards alone.
+    if (behind_shards != 0) begin
+      cycles(100);
+      foreach (feed.log[r]) begin
+        resync_role_t role = roles[shard_of(feed.log[r].instrument)];
+        if (role == ROLE_MARKER_BEHIND && resync_sent(feed.log[r], r, marker, has_follower, follower) != SENT_HELD) early++;
+      end
+      $display("[%0d] resync: markers of %0d shards waited 100 cycles behind a delta, %0d of their %s records left",
+               clock_edge, behind_shards, early, name);
+      if (early != 0) fail($sformatf("%0d %s records left a shard before its marker started", early, name));
+      check_register(on_top ? REG_TOP_RESYNCS : REG_T5_RESYNCS);
+      ready_plans[FEED_FULL].metered = 1'b1;
+      ready_plans[FEED_FULL].allowance = 1 + 7 * behind_shards;
+      release_edge = clock_edge;
+      while (ready_plans[FEED_FULL].allowance != 0 && clock_edge - release_edge < 200) @(negedge clk);
+      if (ready_plans[FEED_FULL].allowance != 0) fail("resync: the oldest full-depth records did not leave");
+    end
+
+    // Republish every book of a shard whose queue is empty while the full-depth feed stalls. The window adds
+    // one cycle for each book of the tier, since all of them share the feed.
+    release_edge = clock_edge;
+    window = REPUBLISH_BOUND + sides * INSTRUMENTS;
+    while (clock_edge - release_edge < window && covered.size() < prompt_books) begin
+      @(negedge clk);
+      for (; next_entry < feed.log.size(); next_entry++) begin
+        logged_t entry = feed.log[next_entry];
+        resync_role_t role = roles[shard_of(entry.instrument)];
+        resync_sent_t sent = resync_sent(entry, next_entry, marker, has_follower, follower);
+        if ((sent == SENT_REPUBLISH || sent == SENT_FOLLOWER) && role != ROLE_TRIGGER) begin
+          covered[feed.key_of(entry.instrument, entry.side)] = 1'b1;
+        end
+      end
+    end
+    $display("[%0d] resync: %0d of %0d %s books of shards with empty queues republished in %0d cycles of full-depth stall",
+             clock_edge, covered.size(), prompt_books, name, clock_edge - release_edge);
+    if (covered.size() < prompt_books) begin
+      fail($sformatf("%0d %s books not republished within %0d cycles of a full-depth stall while their queues were empty",
+                     prompt_books - covered.size(), name, window));
+    end
+
+    // check for a second resync
+    check_register(on_top ? REG_TOP_RESYNCS : REG_T5_RESYNCS);
     all_ready();
     drain("resync");
     feed.logging = 1'b0;
+
+    // count what the feed sent
     foreach (feed.log[r]) begin
-      int key = feed.key_of(feed.log[r].instrument, feed.log[r].side);
-      if (feed.log[r].republish && feed.log[r].sequence_number == marker) begin
-        if (seen_book.exists(key)) fail($sformatf("%s book %0d republished twice after the resync", name, key));
-        seen_book[key] = 1'b1;
-        stamped++;
-      end else if (r == 0) begin
-        older++;
-      end else begin
-        others++;
-      end
+      case (resync_sent(feed.log[r], r, marker, has_follower, follower))
+        SENT_HELD: older++;
+        SENT_FOLLOWER: follower_records++;
+        SENT_REPUBLISH: begin
+          int key = feed.key_of(feed.log[r].instrument, feed.log[r].side);
+          republished[key] = republished.exists(key) ? republished[key] + 1 : 1;
+        end
+        default: others++;
+      endcase
     end
-    $display("[%0d] resync: %0d republished with the marker's stamp, %0d held record, %0d others", clock_edge, stamped,
-             older, others);
-    if (stamped != (on_top ? INSTRUMENTS : 2 * INSTRUMENTS)) fail($sformatf("%0d %s books republished after the resync", stamped, name));
-    if (others != 0) fail($sformatf("%0d %s records after the resync other than the held one and the republishes", others, name));
+    for (int key = 0; key < sides * INSTRUMENTS; key++) begin
+      int count = republished.exists(key) ? republished[key] : 0;
+      if (count > 1) begin
+        twice++;
+        if (twice <= 4) fail($sformatf("%s book %0d republished %0d times after the resync", name, key, count));
+      end
+      if (count == 0 && !(key == follower_key && follower_records != 0)) missing++;
+    end
+    $display("[%0d] resync: %0d books republished, %0d held record, %0d follower records, %0d others", clock_edge,
+             republished.size(), older, follower_records, others);
+    if (missing != 0) fail($sformatf("%0d %s books not republished after the resync", missing, name));
+    if (follower_records > 1) fail($sformatf("record of the delta after the marker sent %0d times", follower_records));
+    if (others != 0) begin
+      fail($sformatf("%0d %s records after the resync other than the held one, the follower and the republishes", others,
+                     name));
+    end
     check_books("resync");
     check_register(REG_TOP_RESYNCS);
     check_register(REG_T5_RESYNCS);
@@ -1605,6 +1903,8 @@ module dragontail_tb;
 
   task automatic test_errors();
     bit [31:0] data;
+    bit [31:0] extreme_prices [8] = '{32'h7FFF_FFFF, 32'h8000_0000, 32'h0000_0000, 32'hFFFF_FFFF, 32'hFFFF_FFFE,
+                                      32'h0000_0001, 32'h8000_0001, 32'h7FFF_FFFE};
 
     $display("[%0d] errors: bad action and bad quantity", clock_edge);
     push(1, 0, ACTION_INVALID, 1000, 5);
@@ -1633,6 +1933,32 @@ module dragontail_tb;
     push(25, 0, ACTION_CHANGE, 32'h0000_0000, 9);
     push(25, 1, ACTION_DELETE, 32'h0000_0000, 0);
     push(25, 1, ACTION_ADD, 32'h0000_0000, 10);
+    wait_directed();
+
+    $display("[%0d] errors: prices at both ends of the unsigned range on every shard", clock_edge);
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      int instrument = 256 + shard;
+      foreach (extreme_prices[p]) begin
+        push(instrument, 1'b0, ACTION_ADD, extreme_prices[p], 32'd20 + p);
+        push(instrument, 1'b1, ACTION_ADD, extreme_prices[p], 32'd40 + p);
+      end
+
+      // change, delete and add back
+      push(instrument, 1'b0, ACTION_CHANGE, 32'hFFFF_FFFF, 32'h8000_0001);
+      push(instrument, 1'b1, ACTION_CHANGE, 32'h0000_0000, 32'hFFFF_FFFF);
+      push(instrument, 1'b0, ACTION_DELETE, 32'h8000_0000, 0);
+      push(instrument, 1'b1, ACTION_DELETE, 32'h7FFF_FFFF, 0);
+      push(instrument, 1'b0, ACTION_DELETE, 32'hFFFF_FFFF, 0);
+      push(instrument, 1'b1, ACTION_DELETE, 32'h0000_0000, 0);
+      push(instrument, 1'b0, ACTION_ADD, 32'h8000_0000, 32'd60);
+      push(instrument, 1'b1, ACTION_ADD, 32'h0000_0000, 32'd61);
+      push(instrument, 1'b0, ACTION_ADD, 32'hFFFF_FFFF, 32'd62);
+      push(instrument, 1'b1, ACTION_ADD, 32'h7FFF_FFFF, 32'd63);
+
+      // prices missing from a full book
+      push(instrument, 1'b0, ACTION_CHANGE, 32'h8000_0002, 32'd64);
+      push(instrument, 1'b1, ACTION_CHANGE, 32'hFFFF_FFFD, 32'd65);
+    end
     wait_directed();
 
     $display("[%0d] errors: bid and ask pairs on one instrument at the fastest rate", clock_edge);
