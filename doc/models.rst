@@ -216,8 +216,9 @@ them as listed, and the RTL must follow them.
    records of earlier starts that reach E4 at the same time are still dropped.
 #. Ever-written bits are set at write-back and are forwarded with the words.
 #. A reread takes a read slot only when the queue is empty or the counter has
-   reached ``REREAD_WAIT``, as written. A head that waits for full-depth room
-   holds the slot.
+   reached ``REREAD_WAIT``. A head that waits for full-depth room holds the
+   slot. The specification and the RTL go further and let a reread take a
+   slot that such a head leaves free; the model does not have that rule.
 
 What the models found
 ---------------------
@@ -248,8 +249,10 @@ stall. A shard with marks and a queued delta keeps its read slots idle while
 the full-depth tier has no room, because the queue is not empty and the
 counter only advances on delta slots. The shallow feeds then wait for the
 full-depth feed. The model accepts this, as the interface specification
-states the republish bound only for a shard whose deltas keep moving. Letting a
-reread take any slot that the queue head cannot use would remove the wait.
+states the republish bound only for a shard whose deltas keep moving. The
+specification was then changed to let a reread take any slot that a blocked
+queue head leaves free, which removes the wait, and the bench's
+``+test=republish`` checks it. The model still follows the older rule.
 
 The broken variants that the script runs are listed below. Each is a rule
 that the design must not have.
