@@ -2393,4 +2393,11 @@ module dragontail_tb;
     $finish;
   end
 
+  // The function constraints give the scan ports eight periods, which holds
+  // only while scan shift is off, so every run checks that it stays off.
+  always @(posedge clk) begin
+    assert (scan_en == 1'b0 && scan_mode == 1'b0)
+      else $error("scan_en or scan_mode high in a function run");
+  end
+
 endmodule
