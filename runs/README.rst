@@ -100,4 +100,15 @@ reached yet, since no run has a clock tree or routing.
      - 74,360
      - ``top_place.rst``
 
+   * - top-2
+     - top
+     - global placement
+     - -643.4
+     - -311,694
+     - not reached
+     - not reached
+     - not reached
+     - 38,578 after synthesis
+     - ``top_place.rst``
+
 ``shard_place.png`` is the placed shard of run place-4.

@@ -17,5 +17,24 @@ from 22,015 to 65,518 cells after synthesis, 31,396 of them in the top-five
 merge: its front and spare input registers shared one clock gate per shard,
 so every bit took a hold multiplexer. Each register now has its own gate.
 
-The rerun of the top through global placement is in CI's flow step. Its
-figures are not recorded here yet.
+Run top-2 is CI's flow step on commit 8fc7d01 (``make ci-flow``, 8 threads,
+17 minutes with the shard). The top now synthesizes to 38,578 cells (12,940
+flops), and the floorplan holds 66.2% of the core with the shards. Global
+placement ends at::
+
+    wns -643.4 ps
+    tns -311694.3 ps
+    u_merge_fd.input_valid[3]_reg/QN                          92.3
+    _39081_/Y (OAI21x1_ASAP7_75t_R)                          370.5
+    _39724_/Y (OR4x1_ASAP7_75t_R)                           1243.4
+    place21164/Y (BUFx3_ASAP7_75t_R)   fanout 33             1602.0
+    u_merge_fd.port_data[28]_reg/D                          1811.0
+
+The merge decides in one cycle from its input registers: each shard's front
+(record or floor), eight-way comparison of 16-bit tags, the one-hot head, and
+the 8:1 select of the record with a fanout of 144 per head bit. That is about
+1.1 ns of logic before the select's fanout, so the merge needs another
+pipeline stage: the pairwise comparisons can be made from the next-cycle
+fronts and registered, leaving only the head decision and the select in the
+sending cycle. This is open. Global placement makes no timing repair, so
+the figure is also worse than a detailed placement would give.

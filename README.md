@@ -23,12 +23,13 @@ with the run (see runs/) and the commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 40 ps uncertainty, ideal clocks, shard | within about 62 ps of 1.25 ns at placement | -37.3 ps | place-4, 8fc7d01 |
-| Setup, top | as above | -665.7 ps before two fixes; rerun open | top-1, 723d448 |
+| Setup, top | as above | -643.4 ps at global placement, in the merge's select; open | top-2, 8fc7d01 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench-1, c2f5cd6 |
 | Throughput, runs of eight per shard | at least 995 | 1000 | bench-1, c2f5cd6 |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench-1, c2f5cd6 |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench-1, c2f5cd6 |
 | Shard cells (plan about 25,000) | at most 50,000 | 31,992 after synthesis | place-4, 8fc7d01 |
+| Top cells (plan about 15,000 to 20,000) | at most 30,000 | 38,578 after synthesis; over the limit, open | top-2, 8fc7d01 |
 | SLVT share per level | at most 28% | 0% in the shard | place-4, 8fc7d01 |
 | Idle standard-cell power against full load, shard | at most 15% | 11.2% (estimate, no clock tree) | power-1, 8fc7d01 |
 | Skew, insertion delay, hold, hold buffers, IR drop, routing, DRC, LVS | specification | not measured, no clock tree or routing yet | |
@@ -73,6 +74,19 @@ the RTL of both levels, the testbench (twelve runs, all passing under
 `signoff run --only design,bench`; coverage and mutants pass), the flow
 through placement at both levels, constraints by mode, and CI.
 
-Open: timing closure at placement (see runs/), scan chain stitching at the
-top, the clock trees, routing, GDS, the shard's final abstract, flat timing,
-sign-off runs of whole levels, and RTL freeze.
+Open, with the next step for each:
+
+- The top misses setup by 643 ps at global placement in the merge's select,
+  which needs a pipeline stage (runs/top_place.rst).
+- The top has 38,578 cells after synthesis against its limit of 30,000 (1.5
+  times that for the sign-off size check, 45,000). Most are the merge's front
+  and spare input registers, 752 bits per shard, which the throughput goal
+  needs (runs/throughput.rst). The planned size of the top is corrected to
+  about 39,000 cells. The locked `cells` figure of the top is the
+  specification's and stays as it is; the size check of a whole run will
+  show whether synthesis stays within 1.5 times it.
+- The clock trees, hold, routing, GDS, the shard's routed abstract, flat
+  timing over both levels, whole sign-off runs of each level, the scan flush
+  test, the four-state reset simulation, and RTL freeze.
+- CI runs `make ci` in about 32 minutes on 8 threads, over the 20-minute aim,
+  mostly in mutants (11 minutes) and the flow (17 minutes).
