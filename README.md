@@ -29,7 +29,7 @@ with the run (see runs/) and the commit that made it.
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench-1, c2f5cd6 |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench-1, c2f5cd6 |
 | Shard cells (plan about 25,000) | at most 50,000 | 31,992 after synthesis | place-4, 8fc7d01 |
-| Top cells (plan about 15,000 to 20,000) | at most 30,000 | 38,578 after synthesis; over the limit, open | top-2, 8fc7d01 |
+| Top cells (plan about 15,000 to 20,000) | ceiling 30,000 | 38,578 after synthesis, 33,833 without buffers and ties; over the ceiling, open | top-2, 8fc7d01 |
 | SLVT share per level | at most 28% | 0% in the shard | place-4, 8fc7d01 |
 | Idle standard-cell power against full load, shard | at most 15% | 11.2% (estimate, no clock tree) | power-1, 8fc7d01 |
 | Skew, insertion delay, hold, hold buffers, IR drop, routing, DRC, LVS | specification | not measured, no clock tree or routing yet | |
@@ -78,8 +78,9 @@ Open, with the next step for each:
 
 - The top misses setup by 643 ps at global placement in the merge's select,
   which needs a pipeline stage (runs/top_place.rst).
-- The top has 38,578 cells after synthesis against its limit of 30,000 (1.5
-  times that for the sign-off size check, 45,000). Most are the merge's front
+- The top has 38,578 cells after synthesis (33,833 without buffers and
+  ties) against its ceiling of 30,000. The sign-off size check allows 1.5
+  times the ceiling, 45,000, so it would pass, but the ceiling is missed. Most are the merge's front
   and spare input registers, 752 bits per shard, which the throughput goal
   needs (runs/throughput.rst). The planned size of the top is corrected to
   about 39,000 cells. The locked `cells` figure of the top is the
