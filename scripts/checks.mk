@@ -26,9 +26,9 @@ ci:
 check-signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_CI)/signoff-$*
 
-# Mutants over every module, through the top's bench
+# Coverage and mutants over every module, through the top's bench
 check-mutants-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_CI)/mutants-$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out $(SIGNOFF_CI)/mutants-$*
 
 # Constraints and taps on the placed database
 check-early-%:
