@@ -111,4 +111,16 @@ reached yet, since no run has a clock tree or routing.
      - 38,578 after synthesis
      - ``top_place.rst``
 
-``shard_place.png`` is the placed shard of run place-4.
+   * - top-3
+     - top
+     - detailed placement
+     - -251.5
+     - -88,764
+     - not reached
+     - not reached
+     - not reached
+     - 67.1% of the core with the shards
+     - ``top_place.rst``
+
+``shard_place.png`` is the placed shard of run place-4, and
+``top_place.png`` the placed top of run top-3.

@@ -38,3 +38,10 @@ pipeline stage: the pairwise comparisons can be made from the next-cycle
 fronts and registered, leaving only the head decision and the select in the
 sending cycle. This is open. Global placement makes no timing repair, so
 the figure is also worse than a detailed placement would give.
+
+Run top-3 took the same netlist through detailed placement with timing repair
+(``make place-dragontail``, 8 threads, about 24 minutes for that stage) and
+reached -251.5 ps (TNS -88.8 ns) at 67.1% utilization, still in the merge's
+select (``u_merge_top``). LVT is 4.0% of the top's cells after repair and SLVT
+0%. The repair buffers the select's fanout but cannot shorten the comparison,
+so the pipeline stage above remains the fix.

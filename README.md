@@ -9,9 +9,12 @@ bits). It is built in ASAP7 at 800 MHz as eight identical hardened book shards
 (`shard`, four `fakeram7_64x256` each) and the top logic (`dragontail`), with
 the team's own Yosys and OpenROAD Tcl driven by make.
 
-![Placed shard](runs/shard_place.png)
+![Placed top](runs/top_place.png) ![Placed shard](runs/shard_place.png)
 
-The picture shows the placed shard of run place-4 (99 x 198 um): the four
+The pictures show the placed top of run top-3 (450 x 551 um), with two rows
+of four shards and the spine between them, ingress at its west end and the
+merges from the centre to the east, and the placed shard of run place-4 (99 x
+198 um): the four
 SRAMs in two columns at the far end with the update datapath between them,
 and the queue (west, beside the delta pins), issue, conflation and tier
 buffers in the near half.
@@ -23,7 +26,7 @@ with the run (see runs/) and the commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 40 ps uncertainty, ideal clocks, shard | within about 62 ps of 1.25 ns at placement | -37.3 ps | place-4, 8fc7d01 |
-| Setup, top | as above | -643.4 ps at global placement, in the merge's select; open | top-2, 8fc7d01 |
+| Setup, top | as above | -251.5 ps after detailed placement and repair (-643.4 ps at global placement), in the merge's select; open | top-3, 8fc7d01 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench-1, c2f5cd6 |
 | Throughput, runs of eight per shard | at least 995 | 1000 | bench-1, c2f5cd6 |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench-1, c2f5cd6 |
@@ -76,7 +79,7 @@ through placement at both levels, constraints by mode, and CI.
 
 Open, with the next step for each:
 
-- The top misses setup by 643 ps at global placement in the merge's select,
+- The top misses setup by 251.5 ps after placement in the merge's select,
   which needs a pipeline stage (runs/top_place.rst).
 - The top has 38,578 cells after synthesis (33,833 without buffers and
   ties) against its ceiling of 30,000. The sign-off size check allows 1.5
