@@ -89,6 +89,8 @@ Open, with the next step for each:
   about 39,000 cells. The locked `cells` figure of the top is the
   specification's and stays as it is; the size check of a whole run will
   show whether synthesis stays within 1.5 times it.
+- Scan: the chains are stitched by location but have no lockup latches,
+  shift-mode hold is not repaired, and the flush test is not written.
 - The clock trees, hold, routing, GDS, the shard's routed abstract, flat
   timing over both levels, whole sign-off runs of each level, the scan flush
   test, the four-state reset simulation, and RTL freeze.
