@@ -7,6 +7,10 @@ SHELL = /bin/bash
 
 THREADS ?= 8
 export THREADS
+
+# A second flow can run beside the first in its own folder (BUILD=build/NAME).
+BUILD ?= build
+export BUILD
 export TMPDIR = /tmp
 
 LEVELS = shard dragontail
@@ -42,16 +46,18 @@ model:
 	bash models/run.sh
 
 clean-flow:
-	rm -rf $(addprefix build/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 -include scripts/checks.mk
+-include scripts/signoff_scripts.mk
+-include scripts/tests.mk
 
 else
 
 include flow/asap7.mk
 include flow/$(LEVEL).mk
 
-OUT = build/$(LEVEL)
+OUT = $(BUILD)/$(LEVEL)
 LOGS = $(OUT)/logs
 REPORTS = $(OUT)/reports
 STAMPS = $(OUT)/stamps

@@ -9,8 +9,8 @@ CLOCK_PERIOD = 1250
 KEEP_MODULES = clock_reset ingress merge counters axi_regs
 SYNTH_MACRO_LIBS = $(SRAM_LIB)
 BLACK_BOXES = shard
-MACRO_LIBS = build/shard/shard_SS.lib
-MACRO_LEFS = build/shard/shard.lef
+MACRO_LIBS = $(BUILD)/shard/shard_SS.lib
+MACRO_LEFS = $(BUILD)/shard/shard.lef
 
 # Hardened block
 # The top's floorplan waits for the shard's placed abstract. It stands in for
