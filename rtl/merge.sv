@@ -108,6 +108,7 @@ module merge
   logic [SHARDS-1:0] spare_next;
   logic [SHARDS-1:0][WIDTH-1:0] input_data;
   logic [SHARDS-1:0][TAG_WIDTH-1:0] input_tag;
+  logic [SHARDS-1:0][TAG_WIDTH-1:0] spare_tags;
 
   // registered floors
   logic [SHARDS-1:0][TAG_WIDTH-1:0] floor_tag;
@@ -117,6 +118,11 @@ module merge
   logic [SHARDS-1:0][TAG_WIDTH:0] front_key;
   logic [SHARDS-1:0] front_valid;
   wire  [SHARDS-1:0][SHARDS-1:0] ahead;
+  logic [SHARDS-1:0][TAG_WIDTH:0] stay_key;
+  logic [SHARDS-1:0][TAG_WIDTH:0] pop_key;
+  logic [TAG_WIDTH:0] popped_key;
+  logic [SHARDS-1:0] popped_first;
+  logic [SHARDS-1:0] popped_last;
   logic [SHARDS-1:0] oldest;
   logic [SHARDS-1:0] head;
   logic [TAG_WIDTH-1:0] head_tag;
@@ -149,6 +155,7 @@ module merge
 
     assign input_data[i] = data;
     assign input_tag[i] = tag;
+    assign spare_tags[i] = spare_tag;
     assign gate_enable[i] = take_front[i];
     assign gate_enable[SHARDS + i] = take_spare[i];
   end
@@ -175,15 +182,70 @@ module merge
     assign front_valid[i] = input_valid[i] || floor_held[i];
   end
 
-  // compare every pair of fronts, the lower shard first on a tie
+  // form each shard's front for the next edge
+  // The front stays unless the shard is popped, so two keys cover both cases. A popped shard's front is
+  // its spare, the record arriving now or its floor.
+  for (genvar i = 0; i < SHARDS; i++) begin : g_next_front
+    logic stay_valid;
+    logic pop_valid;
+    logic [TAG_WIDTH-1:0] arriving_tag;
+    logic [TAG_WIDTH-1:0] stay_tag;
+
+    assign arriving_tag = spare_valid[i] ? spare_tags[i] : shard_tag[i];
+    assign stay_tag = input_valid[i] ? input_tag[i] : arriving_tag;
+    assign stay_valid = (input_valid[i] || load[i] || spare_valid[i]) && !resync;
+    assign pop_valid = load[i] || spare_valid[i];
+    assign stay_key[i] = stay_valid ? {stay_tag, 1'b0} : {floor[i], 1'b1};
+    assign pop_key[i] = pop_valid ? {arriving_tag, 1'b0} : {floor[i], 1'b1};
+  end
+
+  // compare the popped shard's next front with every other
+  // The head picks the popped key before the feed's ready is known, and the ready only steers the
+  // registered result, to keep the comparison off the ready's path.
+  always_comb begin
+    popped_key = '0;
+    for (int i = 0; i < SHARDS; i++) begin
+      popped_key = popped_key | (pop_key[i] & {(TAG_WIDTH + 1){head[i]}});
+    end
+  end
+
+  for (genvar j = 0; j < SHARDS; j++) begin : g_popped
+    assign popped_first[j] = key_not_newer(popped_key, stay_key[j]);
+    assign popped_last[j] = key_not_newer(stay_key[j], popped_key);
+  end
+
+  // compare every pair of fronts one edge ahead, the lower shard first on a tie
+  // Registering the order takes the sixteen-bit comparisons out of the cycle
+  // that picks and sends the head. At most one shard is popped on an edge.
   for (genvar i = 0; i < SHARDS; i++) begin : g_row
     for (genvar j = 0; j < SHARDS; j++) begin : g_column
       if (i < j) begin : g_pair
         logic first;
+        logic first_next;
 
-        assign first = key_not_newer(front_key[i], front_key[j]);
+        always_comb begin
+          if (pop[i]) begin
+            first_next = popped_first[j];
+          end else if (pop[j]) begin
+            first_next = popped_last[i];
+          end else begin
+            first_next = key_not_newer(stay_key[i], stay_key[j]);
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          first <= first_next;
+        end
+
         assign ahead[i][j] = first;
         assign ahead[j][i] = !first;
+
+        // the registered order matches the fronts
+        always_ff @(posedge clk) begin
+          if (!reset && front_valid[i] && front_valid[j]) begin
+            assert (first == key_not_newer(front_key[i], front_key[j]));
+          end
+        end
       end else if (i == j) begin : g_self
         assign ahead[i][j] = 1'b1;
       end
