@@ -236,6 +236,13 @@ a shard could send only every second cycle, and random traffic, in which one
 delta in eight follows another on the same shard, would lose about one cycle
 in nine.
 
+The order of the fronts is registered. Each pair's order for the next edge
+is computed from two keys per shard, one for a front that stays and one for
+a front that is popped, and the head selects between them. The sending cycle
+then holds only the head pick and the 8:1 select. Comparing the registered
+fronts in the same cycle missed setup by 251.5 ps at placement (run top-3),
+and the registered order costs about 4,400 cells over the three merges.
+
 Rereads
 ~~~~~~~
 

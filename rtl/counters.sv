@@ -1,6 +1,7 @@
 // Event counters and error capture
 
 module counters (
+  input  logic clk,
   input  logic reset,
 
   // gated clocks: one per counter, then the error capture
@@ -29,8 +30,20 @@ module counters (
   logic [2:0] error_status;
 
   // count events
+  // An event is registered first and added one edge later, because the sequence check reaches its pulse
+  // too late for a clock gate's enable. The count shows the registered event too, so every read sees
+  // exactly what an immediate count would hold. An event on a clear edge is dropped as it is registered.
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic [31:0] value;
+    logic pending;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pending <= 1'b0;
+      end else begin
+        pending <= event_pulse[k] && !counter_clear;
+      end
+    end
 
     always_ff @(posedge gated_clk[k]) begin
       if (reset || counter_clear) begin
@@ -40,8 +53,8 @@ module counters (
       end
     end
 
-    assign count[k] = value;
-    assign gate_enable[k] = event_pulse[k] || counter_clear;
+    assign count[k] = value + 32'(pending);
+    assign gate_enable[k] = pending || counter_clear;
   end
 
   // capture the first rejected full-depth record

@@ -556,6 +556,7 @@ module dragontail
   };
 
   counters u_counters (
+    .clk(clk),
     .reset(core_reset),
     .gated_clk(counter_gated_clk),
     .gate_enable(counter_gate_enable),
