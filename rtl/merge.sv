@@ -269,25 +269,37 @@ module merge
     end
   end
 
-  // pop the head straight from its one-hot, to keep the OR of all heads off the valid path
-  assign port_space = (!port_valid || port_ready) && !resync;
-  assign output_load = head != '0 && port_space;
-  assign pop = head & {SHARDS{port_space}};
-
-  // input valid and ready
+  // input valid and ready, for either value of the feed's ready
   // A record goes to the front register when that is empty or sent on this
   // edge, else to the spare. The ready is low only while the spare is full.
-  assign take_front = (~input_valid | pop) & (spare_valid | load);
-  assign take_spare = load & input_valid & ~pop;
+  // Both cases are formed ahead and the feed's ready picks one, because it
+  // arrives late from the packetizer. The head is popped straight from its
+  // one-hot, to keep the OR of all heads off these paths.
+  logic [1:0] space_case;
+  logic [1:0][SHARDS-1:0] pop_case;
+  logic [1:0][SHARDS-1:0] take_front_case;
+  logic [1:0][SHARDS-1:0] take_spare_case;
+  logic [1:0][SHARDS-1:0] valid_case;
+  logic [1:0][SHARDS-1:0] spare_case;
 
-  always_comb begin
-    valid_next = (input_valid & ~pop) | load | spare_valid;
-    spare_next = (spare_valid & ~pop) | take_spare;
-    if (resync) begin
-      valid_next = '0;
-      spare_next = '0;
-    end
+  assign space_case[0] = !port_valid && !resync;
+  assign space_case[1] = !resync;
+
+  for (genvar r = 0; r < 2; r++) begin : g_ready_case
+    assign pop_case[r] = head & {SHARDS{space_case[r]}};
+    assign take_front_case[r] = (~input_valid | pop_case[r]) & (spare_valid | load);
+    assign take_spare_case[r] = load & input_valid & ~pop_case[r];
+    assign valid_case[r] = resync ? '0 : (input_valid & ~pop_case[r]) | load | spare_valid;
+    assign spare_case[r] = resync ? '0 : (spare_valid & ~pop_case[r]) | take_spare_case[r];
   end
+
+  assign port_space = port_ready ? space_case[1] : space_case[0];
+  assign output_load = head != '0 && port_space;
+  assign pop = port_ready ? pop_case[1] : pop_case[0];
+  assign take_front = port_ready ? take_front_case[1] : take_front_case[0];
+  assign take_spare = port_ready ? take_spare_case[1] : take_spare_case[0];
+  assign valid_next = port_ready ? valid_case[1] : valid_case[0];
+  assign spare_next = port_ready ? spare_case[1] : spare_case[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
