@@ -123,6 +123,15 @@ module merge
   logic [TAG_WIDTH:0] popped_key;
   logic [SHARDS-1:0] popped_first;
   logic [SHARDS-1:0] popped_last;
+
+  // next state for either value of the feed's ready
+  (* keep *) logic [1:0] space_case;
+  (* keep *) logic [1:0][SHARDS-1:0] pop_case;
+  (* keep *) logic [1:0][SHARDS-1:0] take_front_case;
+  (* keep *) logic [1:0][SHARDS-1:0] take_spare_case;
+  (* keep *) logic [1:0][SHARDS-1:0] valid_case;
+  (* keep *) logic [1:0][SHARDS-1:0] spare_case;
+
   logic [SHARDS-1:0] oldest;
   logic [SHARDS-1:0] head;
   logic [TAG_WIDTH-1:0] head_tag;
@@ -221,20 +230,18 @@ module merge
     for (genvar j = 0; j < SHARDS; j++) begin : g_column
       if (i < j) begin : g_pair
         logic first;
-        logic first_next;
+        logic stay_first;
+        (* keep *) logic [1:0] first_case;
 
-        always_comb begin
-          if (pop[i]) begin
-            first_next = popped_first[j];
-          end else if (pop[j]) begin
-            first_next = popped_last[i];
-          end else begin
-            first_next = key_not_newer(stay_key[i], stay_key[j]);
-          end
+        // order for either value of the feed's ready, which picks one last
+        assign stay_first = key_not_newer(stay_key[i], stay_key[j]);
+
+        for (genvar r = 0; r < 2; r++) begin : g_first_case
+          assign first_case[r] = pop_case[r][i] ? popped_first[j] : pop_case[r][j] ? popped_last[i] : stay_first;
         end
 
         always_ff @(posedge clk) begin
-          first <= first_next;
+          first <= port_ready ? first_case[1] : first_case[0];
         end
 
         assign ahead[i][j] = first;
@@ -274,14 +281,8 @@ module merge
   // edge, else to the spare. The ready is low only while the spare is full.
   // Both cases are formed ahead and the feed's ready picks one, because it
   // arrives late from the packetizer. The head is popped straight from its
-  // one-hot, to keep the OR of all heads off these paths.
-  logic [1:0] space_case;
-  logic [1:0][SHARDS-1:0] pop_case;
-  logic [1:0][SHARDS-1:0] take_front_case;
-  logic [1:0][SHARDS-1:0] take_spare_case;
-  logic [1:0][SHARDS-1:0] valid_case;
-  logic [1:0][SHARDS-1:0] spare_case;
-
+  // one-hot, to keep the OR of all heads off these paths. The cases are kept
+  // as nets so that synthesis leaves the ready on the last multiplexer.
   assign space_case[0] = !port_valid && !resync;
   assign space_case[1] = !resync;
 
