@@ -45,3 +45,99 @@ reached -251.5 ps (TNS -88.8 ns) at 67.1% utilization, still in the merge's
 select (``u_merge_top``). LVT is 4.0% of the top's cells after repair and SLVT
 0%. The repair buffers the select's fanout but cannot shorten the comparison,
 so the pipeline stage above remains the fix.
+
+Merge and counter fixes
+-----------------------
+
+The merge now registers the order of each pair of fronts one edge ahead
+(commit 18e64e1). The order for the next edge is formed from two keys per
+shard, one for a front that stays and one for a front that is popped, and the
+head picks between them, so the sending cycle holds only the head pick and the
+select. Global placement of that netlist (run top-4, 3 threads, in a build
+folder of its own with the shard's placed abstract) moved the worst path out
+of the merge::
+
+    wns -233.2 ps
+    tns -8875.3 ps
+    in_data[25] (input, 500 ps) ... u_clock_reset.g_core_gate[64].u_gate.u_icg/ENA
+
+That path ran through the sequence check in ``ingress`` into the clock-gate
+enable of the sequence-error counter. Counter events are now registered
+before their gates, and a read adds the registered event, so it returns the
+same count as before (336594d; the bench fails when the registered event is
+left out). The feeds' ready inputs (680 ps budget) then led, through about ten
+gates to the merge's spare flags and gate enables. Each next-state term is now
+formed for ready low and for ready high, and the ready selects last (a8fa4b7).
+Synthesis folded the two cases back together until they were kept as nets,
+and the pair order got the same treatment (266b1c0).
+
+Run top-7 took 266b1c0 through detailed placement (``make LEVEL=dragontail
+place``, 3 threads, 9 minutes for that stage). The logic now misses by at most
+52.9 ps (``u_merge_fd`` pair order), but one net of the delta bus did not::
+
+    wns -180.9 ps
+    u_ingress.dlt_data[36]_reg ... place22201/Y (BUFx3, 80.1 fF, slew 1394 ps)
+      -> u_shard7/dlt_data[36]
+
+Repair had put that buffer over a shard, and legalization moved it to the row
+below the south shards at (182, 8.6) um. A second round of ``repair_design``,
+``repair_timing`` and ``detailed_placement`` on the placed database fixed it
+(18 slew misses, 21 buffers) and met setup::
+
+    worst slack max 2.56
+    tns max 0.00
+    u_merge_t5.g_row[3].g_column[7].g_pair.first_reg/D   2.56 (MET)
+    u_clock_reset.g_core_gate[9].u_gate.u_icg/ENA        3.61 (MET)
+
+That second round ran from a scratch script on run top-7's database, not from
+the committed flow. It goes into ``flow/place.tcl`` next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Cells after synthesis
+   * - top-3
+     - 8fc7d01
+     - detailed placement
+     - -251.5
+     - -88.8
+     - 38,578
+   * - top-4
+     - 18e64e1
+     - global placement
+     - -233.2
+     - -8.9
+     - 42,951
+   * - top-5
+     - a8fa4b7
+     - global placement
+     - -91.6
+     - -5.1
+     - not recorded
+   * - top-6
+     - 266b1c0
+     - global placement
+     - -67.5
+     - -1.9
+     - 44,508
+   * - top-7
+     - 266b1c0
+     - detailed placement
+     - -180.9
+     - -1.1
+     - 44,508
+   * - top-7, second repair
+     - 266b1c0
+     - detailed placement, scratch repair
+     - +2.6
+     - 0
+     - 44,508
+
+The registered order and the kept cases cost about 5,900 cells after
+synthesis. Clocks are still ideal in every row, and hold is not checked.
+
