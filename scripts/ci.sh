@@ -21,7 +21,7 @@ step() {
   if "$@" > "$logs/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: $name passed in $(( $(date +%s) - start )) s"
-    grep -E '^SIGNOFF |^check: |^floorplan check: [0-9]' "$logs/$name.log" | tail -n 2 | sed 's/^/    /'
+    grep -E '^SIGNOFF |^check: |^floorplan check: [0-9]|^XRESET |^FLUSH ' "$logs/$name.log" | tail -n 2 | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -35,6 +35,10 @@ step() {
 step signoff-shard make --no-print-directory check-signoff-shard
 step signoff-dragontail make --no-print-directory check-signoff-dragontail
 step mutants-dragontail make --no-print-directory check-mutants-dragontail
+
+# Four-state reset of the RTL
+step xreset make --no-print-directory check-xreset
+step xreset-rejects make --no-print-directory check-xreset-rejects
 
 # Flow through the top's global placement
 step flow make --no-print-directory ci-flow THREADS="${THREADS:-8}"
