@@ -51,6 +51,8 @@ module shard
 
   logic gated_clk;
   logic gate_enable;
+  (* keep *) logic work_pending;
+  (* keep *) logic control_enable;
 
   // queue head
   logic queue_valid;
@@ -157,9 +159,12 @@ module shard
 
   // Keep the root gate open for any work in flight, for a bus transfer or a
   // resync pulse on this edge, and during reset so that gated flops see it.
-  assign gate_enable = rst || dlt_valid || ord_top_resync || ord_t5_resync
-                    || queue_valid || update_valid || record_valid || write_valid
-                    || output_busy || top_dirty_any || t5_dirty_any || top_pending || t5_pending;
+  // The late inputs join last, and the nets are kept so that synthesis does
+  // not fold them back into the tree.
+  assign work_pending = queue_valid || update_valid || record_valid || write_valid
+                     || output_busy || top_dirty_any || t5_dirty_any || top_pending || t5_pending;
+  assign control_enable = rst || ord_top_resync || ord_t5_resync || work_pending;
+  assign gate_enable = dlt_valid || control_enable;
 
   clock_gate u_clock_gate (
     .clk(clk),

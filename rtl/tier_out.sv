@@ -141,6 +141,12 @@ module tier_out
   logic top_floor_found;
   logic t5_floor_found;
   logic fd_floor_found;
+  (* keep *) logic [TAG_WIDTH-1:0] top_held_floor;
+  (* keep *) logic [TAG_WIDTH-1:0] t5_held_floor;
+  (* keep *) logic [TAG_WIDTH-1:0] fd_held_floor;
+  (* keep *) logic top_held_found;
+  (* keep *) logic t5_held_found;
+  (* keep *) logic fd_held_found;
 
   // The ask side of a reread is written one edge after E4, while the record
   // stage still holds the reread.
@@ -287,64 +293,68 @@ module tier_out
 
   // oldest top source
   always_comb begin
-    top_floor_found = 1'b1;
-    top_floor_next = '0;
+    top_held_found = 1'b1;
+    top_held_floor = '0;
     if (top_upcoming_valid) begin
-      top_floor_next = top_upcoming_tag;
+      top_held_floor = top_upcoming_tag;
     end else if (top_record_pending) begin
-      top_floor_next = record_tag;
+      top_held_floor = record_tag;
     end else if (top_update_pending) begin
-      top_floor_next = update_tag;
+      top_held_floor = update_tag;
     end else if (top_stamp_pending) begin
-      top_floor_next = stamp_tag;
+      top_held_floor = stamp_tag;
     end else if (queue_valid) begin
-      top_floor_next = queue_tag;
-    end else if (dlt_valid) begin
-      top_floor_next = dlt_tag;
+      top_held_floor = queue_tag;
     end else begin
-      top_floor_found = 1'b0;
+      top_held_found = 1'b0;
     end
   end
+
+  // take the delta arriving now last, since dlt_valid comes late from the top
+  assign top_floor_found = top_held_found || dlt_valid;
+  assign top_floor_next = top_held_found ? top_held_floor : dlt_tag & {TAG_WIDTH{dlt_valid}};
 
   // oldest top-five source
   always_comb begin
-    t5_floor_found = 1'b1;
-    t5_floor_next = '0;
+    t5_held_found = 1'b1;
+    t5_held_floor = '0;
     if (t5_upcoming_valid) begin
-      t5_floor_next = t5_upcoming_tag;
+      t5_held_floor = t5_upcoming_tag;
     end else if (t5_record_pending) begin
-      t5_floor_next = record_tag;
+      t5_held_floor = record_tag;
     end else if (t5_update_pending) begin
-      t5_floor_next = update_tag;
+      t5_held_floor = update_tag;
     end else if (t5_stamp_pending) begin
-      t5_floor_next = stamp_tag;
+      t5_held_floor = stamp_tag;
     end else if (queue_valid) begin
-      t5_floor_next = queue_tag;
-    end else if (dlt_valid) begin
-      t5_floor_next = dlt_tag;
+      t5_held_floor = queue_tag;
     end else begin
-      t5_floor_found = 1'b0;
+      t5_held_found = 1'b0;
     end
   end
 
+  assign t5_floor_found = t5_held_found || dlt_valid;
+  assign t5_floor_next = t5_held_found ? t5_held_floor : dlt_tag & {TAG_WIDTH{dlt_valid}};
+
   // oldest full-depth source
   always_comb begin
-    fd_floor_found = 1'b1;
-    fd_floor_next = '0;
+    fd_held_found = 1'b1;
+    fd_held_floor = '0;
     if (fd_upcoming_valid) begin
-      fd_floor_next = fd_upcoming_tag;
+      fd_held_floor = fd_upcoming_tag;
     end else if (fd_request) begin
-      fd_floor_next = record_tag;
+      fd_held_floor = record_tag;
     end else if (update_delta) begin
-      fd_floor_next = update_tag;
+      fd_held_floor = update_tag;
     end else if (queue_valid) begin
-      fd_floor_next = queue_tag;
-    end else if (dlt_valid) begin
-      fd_floor_next = dlt_tag;
+      fd_held_floor = queue_tag;
     end else begin
-      fd_floor_found = 1'b0;
+      fd_held_found = 1'b0;
     end
   end
+
+  assign fd_floor_found = fd_held_found || dlt_valid;
+  assign fd_floor_next = fd_held_found ? fd_held_floor : dlt_tag & {TAG_WIDTH{dlt_valid}};
 
   // floor registers
   always_ff @(posedge clk) begin
