@@ -14,7 +14,7 @@ export BUILD
 export TMPDIR = /tmp
 
 LEVELS = shard dragontail
-STAGES = synth floorplan scan pdn place abstract picture
+STAGES = synth floorplan scan pdn place cts route final abstract picture
 
 .PHONY: all ci-flow clean-flow FORCE
 FORCE:
@@ -25,7 +25,7 @@ ifeq ($(LEVEL),)
 # Each level runs in its own make with its settings from flow/LEVEL.mk. The
 # top's floorplan calls the shard's abstract target itself.
 .DEFAULT_GOAL := all
-all: place-shard abstract-shard picture-shard place-dragontail picture-dragontail
+all: final-shard abstract-shard picture-shard final-dragontail picture-dragontail
 
 STAGE_TARGETS = $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(stage)-$(level)))
 .PHONY: $(STAGE_TARGETS)
@@ -33,11 +33,11 @@ $(STAGE_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 # CI flow
-# The shard is placed to give the top its abstract, and the top stops after
-# global placement.
+# The shard goes through its clock tree to give the top an abstract with the
+# shard's insertion, and the top stops after global placement.
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory LEVEL=dragontail global-place; \
+	$(MAKE) --no-print-directory LEVEL=dragontail global-place ABSTRACT_FROM=cts; \
 	echo "flow: ci-flow took $$(( $$(date +%s) - start )) s"
 
 # Protocol models, outside CI
@@ -100,7 +100,7 @@ endef
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .DEFAULT_GOAL := place
-.PHONY: $(STAGES) global-place
+.PHONY: $(STAGES) global-place global-route
 
 # Synthesis
 synth: $(OUT)/1_synth.v
@@ -142,32 +142,88 @@ $(OUT)/4_pdn.odb: $(OUT)/3_scan.odb $(STAMPS)/pdn.md5
 # Placement
 # global-place stops after timing-driven global placement and scan stitching,
 # which is as far as CI takes the top.
+SCAN_SETTINGS = LOCKUP_CELL
+export $(SCAN_SETTINGS)
 place: $(OUT)/5_place.odb
 global-place: $(OUT)/5_global_place.odb
 $(STAMPS)/place.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/place.tcl flow/stitch.tcl $(SDC),$(LAYOUT_SETTINGS))
+	$(call stamp,$(FLOW_TCL) flow/place.tcl flow/stitch.tcl $(SDC),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS))
 $(OUT)/5_global_place.odb: $(OUT)/4_pdn.odb $(STAMPS)/place.md5
 	$(call run,5_global_place,INPUT=$< DATABASE=$@ PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 $(OUT)/5_place.odb: $(OUT)/5_global_place.odb $(STAMPS)/place.md5
 	$(call run,5_place,INPUT=$< DATABASE=$@ PLACE_STEP=detail $(OPENROAD) flow/place.tcl)
 
+# Clock tree
+# flow/clock_tree_LEVEL.tcl builds the level's tree, and flow/cts.tcl repairs
+# setup and hold at the slow and fast corners around it.
+CTS_SETTINGS = CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_VT CLOCK_SINK_CLUSTER CLOCK_BUFFER_DISTANCE \
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
+export $(CTS_SETTINGS)
+cts: $(OUT)/6_cts.odb
+$(STAMPS)/cts.md5: FORCE
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/cts.tcl flow/clock_tree_$(LEVEL).tcl $(SDC),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
+$(OUT)/6_cts.odb: $(OUT)/5_place.odb $(STAMPS)/cts.md5
+	$(call run,6_cts,INPUT=$< DATABASE=$@ $(OPENROAD) flow/cts.tcl)
+
+# Routing
+# global-route stops after global routing, where congestion and timing are
+# judged before the detailed router starts.
+ROUTE_SETTINGS = CLOCK_ROUTING_LAYERS CLOCK_NDR_WIDTH CLOCK_NDR_SPACING CLOCK_NDR_NETS ROUTE_LAYER_ADJUSTMENT \
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export $(ROUTE_SETTINGS)
+route: $(OUT)/7_route.odb
+global-route: $(OUT)/7_global_route.odb
+$(STAMPS)/route.md5: FORCE
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/route.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS))
+$(OUT)/7_global_route.odb: $(OUT)/6_cts.odb $(STAMPS)/route.md5
+	$(call run,7_global_route,INPUT=$< DATABASE=$@ ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+$(OUT)/7_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.md5
+	$(call run,7_route,INPUT=$< DATABASE=$@ ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+
+# Finishing
+# flow/final.tcl fills the rows, extracts each corner and writes the views
+# that sign-off reads. klayout then streams the GDS from the final DEF with
+# the cell layouts merged in.
+FINAL_SETTINGS = FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY SETUP_MARGIN HOLD_MARGIN \
+  MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
+export $(FINAL_SETTINGS)
+FINAL_VIEWS = $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.sdc $(OUT)/final.lyt \
+  $(foreach corner,SS TT FF,$(OUT)/final_$(corner).spef)
+final: $(OUT)/final.gds
+$(STAMPS)/final.md5: FORCE
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/final.tcl $(SDC),$(LAYOUT_SETTINGS) $(FINAL_SETTINGS))
+$(FINAL_VIEWS) &: $(OUT)/7_route.odb $(STAMPS)/final.md5
+	$(call run,8_final,INPUT=$< OUT=$(OUT) $(OPENROAD) flow/final.tcl)
+$(OUT)/final.gds: $(OUT)/final.def $(OUT)/final.lyt
+	$(call run,8_gds,klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
 # Abstract
 # Each timing view is written in a session of its own, since with several
-# corners loaded every view gets the slow corner's clock-to-output.
+# corners loaded every view gets the slow corner's clock-to-output. The views
+# come from the routed database with its extracted parasitics.
+# CI writes them from the clock tree with estimated parasitics
+# (ABSTRACT_FROM=cts), so that the top starts before the block is routed.
+ABSTRACT_FROM ?= final
+ABSTRACT_DB = $(if $(filter cts,$(ABSTRACT_FROM)),$(OUT)/6_cts.odb,$(OUT)/final.odb)
+ABSTRACT_SPEF = $(if $(filter cts,$(ABSTRACT_FROM)),,$(OUT)/final_%.spef)
 abstract: $(OUT)/$(TOP).lef $(foreach corner,SS TT FF,$(OUT)/$(TOP)_$(corner).lib)
 $(STAMPS)/abstract.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/abstract.tcl $(SDC),$(LAYOUT_SETTINGS))
-$(OUT)/$(TOP).lef: $(OUT)/5_place.odb $(STAMPS)/abstract.md5
-	$(call run,6_abstract_lef,INPUT=$< VIEW=$@ $(OPENROAD) flow/abstract.tcl)
-$(OUT)/$(TOP)_%.lib: $(OUT)/5_place.odb $(STAMPS)/abstract.md5
-	$(call run,6_abstract_$*,INPUT=$< VIEW=$@ CORNER=$* $(OPENROAD) flow/abstract.tcl)
+	$(call stamp,$(FLOW_TCL) flow/abstract.tcl $(SDC),$(LAYOUT_SETTINGS) ABSTRACT_FROM)
+$(OUT)/$(TOP).lef: $(ABSTRACT_DB) $(STAMPS)/abstract.md5
+	$(call run,9_abstract_lef,INPUT=$< VIEW=$@ $(OPENROAD) flow/abstract.tcl)
+$(OUT)/$(TOP)_%.lib: $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(STAMPS)/abstract.md5
+	$(call run,9_abstract_$*,INPUT=$< SPEF=$(if $(ABSTRACT_SPEF),$(OUT)/final_$*.spef) VIEW=$@ CORNER=$* $(OPENROAD) flow/abstract.tcl)
 
-# Layout picture
-# The window is drawn off screen, so no display is needed.
-picture: $(REPORTS)/5_place.png
+# Layout pictures
+# A level names the databases to draw in PICTURES. The window is drawn off
+# screen, so no display is needed.
+PICTURES ?= 5_place
+picture: $(foreach database,$(PICTURES),$(REPORTS)/$(database).png)
 $(STAMPS)/picture.md5: FORCE
 	$(call stamp,flow/picture.tcl,PICTURE_UNITS)
-$(REPORTS)/5_place.png: $(OUT)/5_place.odb $(STAMPS)/picture.md5
-	$(call run,5_picture,INPUT=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash flow/picture.tcl)
+$(REPORTS)/%.png: $(OUT)/%.odb $(STAMPS)/picture.md5
+	$(call run,$*_picture,INPUT=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash flow/picture.tcl)
 
 endif

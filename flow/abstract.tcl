@@ -11,10 +11,11 @@ if {[file extension $view] eq ".lef"} {
 
 } else {
 
-  # Load one corner
+  # Load one corner on the built tree
   set corner $::env(CORNER)
   read_libraries $corner
   read_db $::env(INPUT)
+  set ::clock_tree_built 1
 
   # Read the constraints without the clock port's driving cell
   # write_timing_model counts that driver into every arc of the view (about
@@ -31,11 +32,16 @@ if {[file extension $view] eq ".lef"} {
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
 
-  # Write the timing view
-  # The view counts from the clock pin, so the source latency is zeroed.
-  source $::env(RC_TCL)
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-  estimate_parasitics -placement
+  # Write the timing view from the extracted parasitics
+  # Without them (a view from the clock tree) the wires are estimated. The
+  # view counts from the clock pin, so the source latency is zeroed.
+  if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+  } else {
+    source $::env(RC_TCL)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $view
 }

@@ -54,3 +54,27 @@ TAP_CELL = TAPCELL_ASAP7_75t_$(VT_MAIN)
 TAP_DISTANCE = 25
 PIN_LAYERS_HORIZONTAL = M4 M6
 PIN_LAYERS_VERTICAL = M3 M5
+
+# Scan
+LOCKUP_CELL = DLLx1_ASAP7_75t_$(VT_MAIN)
+
+# Clock tree
+# Clock buffers and gates take the fast flavour, which shortens insertion
+# and its spread over corners.
+CLOCK_VT = $(VT_FAST)
+CLOCK_BUFFERS = $(foreach size,4 8 12f 16f,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
+CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(CLOCK_VT)
+
+# Routing
+# A level may give the clock nets that take the non-default rule, else every
+# clock net does.
+CLOCK_NDR_NETS =
+
+# Finishing
+FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The platform ships no layout of the fakeram macros, which stay black boxes.
+GDS_ALLOW_EMPTY = fakeram7_.*

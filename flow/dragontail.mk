@@ -10,13 +10,16 @@ KEEP_MODULES = clock_reset ingress merge counters axi_regs
 SYNTH_MACRO_LIBS = $(SRAM_LIB)
 BLACK_BOXES = shard
 MACRO_LIBS = $(BUILD)/shard/shard_SS.lib
+MACRO_LIBS_SS = $(BUILD)/shard/shard_SS.lib
+MACRO_LIBS_TT = $(BUILD)/shard/shard_TT.lib
+MACRO_LIBS_FF = $(BUILD)/shard/shard_FF.lib
 MACRO_LEFS = $(BUILD)/shard/shard.lef
 
 # Hardened block
 # The top's floorplan waits for the shard's placed abstract. It stands in for
 # the routed shard until that exists, so top timing is an estimate.
 BLOCK = shard
-BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS)
+BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
 # Floorplan
 # Channels between shards in a row are at most 12 um, and the spine starts at
@@ -28,7 +31,12 @@ CORE_MARGIN = 0.54
 MACRO_HALO = 1.08
 
 # Routing
+# The top's clock runs on M6 and M7 at twice the width and spacing.
 MAX_ROUTING_LAYER = M7
+CLOCK_ROUTING_LAYERS = M6-M7
+CLOCK_NDR_WIDTH = 2
+CLOCK_NDR_SPACING = 2
+ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Power grid
 SUPPLY_PIN_LAYER = M9
@@ -38,6 +46,13 @@ PLACE_DENSITY = 0.5
 CLOCK_WIRE_LAYER = M6
 SCAN_CHAINS = 32 33 34 35 36 37 38 39
 TEST_PORTS = scan_en scan_mode
+
+# Clock tree and repair
+CLOCK_SINK_CLUSTER = 20
+CLOCK_BUFFER_DISTANCE = 60
+SETUP_MARGIN = 0
+HOLD_MARGIN = 8
+HOLD_BUFFER_PERCENT = 10
 
 # Checks
 # Scan data pins carry data only in shift, which the shift constraints time.

@@ -42,6 +42,42 @@ add_pdn_connect -grid shards -layers {M6 M7} -cut_pitch 0.078
 pdngen
 check_supplies
 
+# Write the bump locations
+# A net's bumps stand where its M8 and M9 straps cross, so VDD and VSS each
+# lie on a 50 um pitch. Each line holds x and y in um, the bump size in um
+# and the supply in V, as analyze_power_grid -vsrc reads it. The supply is
+# the power corner's (SS, 0.63 V), and the size is taken as 10 um.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {net_name volts} {VDD 0.63 VSS 0.0} {
+  set columns {}
+  set rows {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M9 { lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] }
+        M8 { lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] }
+      }
+    }
+  }
+  set file $::env(OUT)/bumps_$net_name.csv
+  set channel [open $file w]
+  set bumps 0
+  foreach x [lsort -integer -unique $columns] {
+    foreach y [lsort -integer -unique $rows] {
+      puts $channel [format "%.3f,%.3f,10,%.2f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $volts]
+      incr bumps
+    }
+  }
+  close $channel
+  if {$bumps == 0} {
+    utl::error FLW 52 "no M8 and M9 straps of $net_name cross"
+  }
+  puts "flow: wrote $bumps $net_name bumps to $file"
+}
+
 # Write the database
 write_db $::env(DATABASE)
 puts "flow: wrote $::env(DATABASE)"

@@ -2,7 +2,16 @@
 
 read_db $::env(INPUT)
 
-# Draw cells, memories and pins, with each unit in its own colour
+# Find out whether the layout is routed
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Draw cells, memories, pins and any routing, with each unit in its own colour
 # The view is drawn only once the window exists, so the drawing runs as the
 # script of gui::show.
 proc draw_picture {} {
@@ -14,6 +23,10 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
+  if {$::routed} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   set group 0
   foreach unit $::env(PICTURE_UNITS) {

@@ -46,6 +46,17 @@ if {$step eq "global"} {
   detailed_placement
   improve_placement
   optimize_mirroring
+
+  # Repair again after legalization
+  # Legalization can move a repair buffer that was placed over a macro far
+  # away, such as from a shard to the row below it at the top, which left a
+  # delta bus net with a slew of 1.4 ns. A second round mends those nets.
+  estimate_parasitics -placement
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  detailed_placement
   check_legal
 
   # Check the supplies

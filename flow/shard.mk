@@ -24,7 +24,14 @@ MACRO_HALO = 1.08
 PIN_LAYERS = M3 M5
 
 # Routing
+# The clock runs on M5 and M6 at double spacing. It keeps the minimum width,
+# because the width tables of M5 and M6 allow no width between 1 and 5 times
+# the minimum, and a double-width clock left 2,276 rect-only markers there.
 MAX_ROUTING_LAYER = M6
+CLOCK_ROUTING_LAYERS = M5-M6
+CLOCK_NDR_WIDTH = 1
+CLOCK_NDR_SPACING = 2
+ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Power grid
 SUPPLY_PIN_LAYER = M6
@@ -35,8 +42,18 @@ CLOCK_WIRE_LAYER = M5
 SCAN_CHAINS = 0 1 2 3
 TEST_PORTS = scan_en scan_mode
 
+# Clock tree and repair
+# Repair keeps a few ps of hold margin, because flat timing reads hold inside
+# the shard 4 to 6 ps worse than the shard alone.
+CLOCK_SINK_CLUSTER = 20
+CLOCK_BUFFER_DISTANCE = 60
+SETUP_MARGIN = 0
+HOLD_MARGIN = 8
+HOLD_BUFFER_PERCENT = 10
+
 # Checks
 WAIVED_ENDPOINTS =
 
 # Pictures
 PICTURE_UNITS = u_level_update u_tier_out u_delta_queue u_issue u_conflate
+PICTURES = 5_place final

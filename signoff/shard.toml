@@ -86,5 +86,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
+# Lockup latches, added with the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain that passes from one clock branch to another does so through a negative lockup latch on the launching branch"
+
+# Delta bits that a shard does not read
+[[allow]]
+what = "unread_input"
+names = ["dlt_data[96]", "dlt_data[97]", "dlt_data[98]", "dlt_data[105]", "dlt_data[106]", "dlt_data[107]", "dlt_data[108]", "dlt_data[109]", "dlt_data[110]", "dlt_data[111]", "dlt_data[115]", "dlt_data[116]", "dlt_data[117]", "dlt_data[118]", "dlt_data[119]", "dlt_data[120]", "dlt_data[121]", "dlt_data[122]", "dlt_data[123]", "dlt_data[124]", "dlt_data[125]", "dlt_data[126]", "dlt_data[127]"]
+reason = "bits 98:96 select the shard, which the top has already done, and bits 111:105 and 127:115 are reserved fields of the delta record, ignored by the interface specification"
+
+# Record bits that the interface fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["fd_data[96]", "fd_data[97]", "fd_data[98]", "fd_data[118]", "fd_data[119]", "fd_data[120]", "fd_data[121]", "fd_data[122]", "fd_data[123]", "fd_data[124]", "fd_data[125]", "fd_data[126]", "fd_data[127]", "t5_data[32]", "t5_data[33]", "t5_data[34]", "t5_data[43]", "t5_data[44]", "t5_data[45]", "t5_data[46]", "t5_data[47]", "t5_data[48]", "t5_data[49]", "t5_data[50]", "t5_data[51]", "t5_data[52]", "t5_data[53]", "t5_data[54]", "t5_data[55]", "t5_data[56]", "t5_data[57]", "t5_data[58]", "t5_data[59]", "t5_data[60]", "t5_data[61]", "t5_data[62]", "t5_data[63]", "top_data[32]", "top_data[33]", "top_data[34]", "top_data[44]", "top_data[45]", "top_data[46]", "top_data[47]", "top_data[48]", "top_data[49]", "top_data[50]", "top_data[51]", "top_data[52]", "top_data[53]", "top_data[54]", "top_data[55]", "top_data[56]", "top_data[57]", "top_data[58]", "top_data[59]", "top_data[60]", "top_data[61]", "top_data[62]", "top_data[63]"]
+reason = "the records on the tier ports carry instrument bits 2:0 as zero, which the merge fills in, and their zero fields, as the interface specification gives them"
+
 [power]
 workload = "test=workload"

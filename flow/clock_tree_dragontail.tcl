@@ -1,0 +1,272 @@
+# Top clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet $::env(CLOCK_PORT)]
+set trunk_buffer BUFx12f_ASAP7_75t_$::env(CLOCK_VT)
+set delay_buffer BUFx2_ASAP7_75t_$::env(CLOCK_VT)
+
+# Find the port and the shard clock pins
+set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set shard_pins {}
+set north_y {}
+set south_y {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend shard_pins [list $iterm $x $y]
+  if {[$inst getOrient] eq "R0"} {
+    lappend north_y $y
+  } else {
+    lappend south_y $y
+  }
+}
+if {[llength $shard_pins] != 8} {
+  utl::error FLW 60 "expected eight shard clock pins on $::env(CLOCK_PORT), found [llength $shard_pins]"
+}
+set root_y [expr {([tcl::mathfunc::min {*}$north_y] + [tcl::mathfunc::max {*}$south_y]) / 2}]
+set columns [lsort -integer -unique [lmap pin $shard_pins {lindex $pin 1}]]
+if {[llength $columns] != 4} {
+  utl::error FLW 61 "expected four shard columns, found [llength $columns]"
+}
+
+# Add a placed clock cell on a new net
+proc add_clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Take every sink off the port net
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+
+# Climb the middle south channel to the root
+# Two repeaters split the 270 um from the pin to the spine centre.
+set net $clock_net
+set step [expr {$root_y / 3}]
+foreach index {0 1} {
+  set net [add_clock_buffer clock_repeater_$index $trunk_buffer $root_x [expr {($index + 0.5) * $step}] $net]
+}
+set root_net [add_clock_buffer clock_root $::env(CLOCK_ROOT_BUFFER) $root_x $root_y $net]
+
+# Split the trunk west and east
+# Each half drives the two taps of its side from the midpoint between them,
+# so every tap sees the same wire from the root.
+set tap_nets {}
+foreach side {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
+  set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+  set side_net [add_clock_buffer clock_trunk_$side $trunk_buffer $middle $root_y $root_net]
+  foreach column $pair {
+    set index [lsearch $columns $column]
+    lappend tap_nets [add_clock_buffer clock_tap_$index $trunk_buffer $column $root_y $side_net]
+  }
+}
+
+# Top branch from the root
+# The root gates and the free registers hang on one net below the root.
+set top_net [add_clock_buffer clock_top $trunk_buffer $root_x [expr {$root_y - 2.0 * $dbu}] $root_net]
+
+# Move the sinks to the taps and the top branch
+# The divider's gate takes its clock from the second repeater, beside the
+# AXI registers in the channel, because by way of the root its branch came
+# 200 ps after the rest.
+set tap_sinks 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match *u_axi_gate* [$inst getName]]} {
+    $iterm connect [$block findNet clock_repeater_1]
+    continue
+  }
+  if {![[$inst getMaster] isBlock]} {
+    $iterm connect $top_net
+    continue
+  }
+  set box [$iterm getBBox]
+  set index [lsearch $columns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  $iterm connect [lindex $tap_nets $index]
+  incr tap_sinks
+}
+puts "flow: clock trunk from the root at [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] um, $tap_sinks shard pins on [llength $tap_nets] taps"
+
+# Find the gated nets
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# Build the trees below the top branch and the gates
+# With the nets listed, the tree builder keeps the trunk as it is. It takes
+# each gate as a sink that carries the delay of the tree behind it. The tap
+# nets are left out, because for two shard pins it put two buffer levels
+# (35 ps) in front of each.
+set tree_nets [concat [list $top_net] $gated_nets]
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $trunk_buffer \
+  -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CLOCK_SINK_CLUSTER) \
+  -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE) -apply_ndr none
+puts "flow: clock trees built below the top branch and [llength $gated_nets] gates"
+
+# Measure each branch below the top net
+# A branch is the registers behind one top-level gate, or the free
+# registers behind their first buffer. Arrivals are late ones at the slow
+# corner.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc branch_head {iterm roots} {
+  set head ""
+  set current $iterm
+  while {1} {
+    set driver [clock_driver $current]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $roots} {
+      return $head
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set head $inst
+      set current [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      if {$head eq "" || ![string match ICG* [[$head getMaster] getName]]} {
+        set head $inst
+      }
+      set current [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc branch_arrivals {roots} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set branches [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set head [branch_head $iterm $roots]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$head eq "" || $path eq "NULL"} {
+      continue
+    }
+    dict lappend branches $head [expr {[$path arrival] * 1e12}]
+  }
+  set means [dict create]
+  dict for {head arrivals} $branches {
+    dict set means $head [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  }
+  return $means
+}
+
+# Add delay buffers in front of a pin
+proc add_clock_delay {iterm count name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::delay_buffer]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$index]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Read the shard's insertion from its slow timing view
+set view [open [lindex $::env(MACRO_LIBS) 0]]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> shard_insertion]} {
+  utl::error FLW 62 "no max_clock_tree_path on the shard's clock pin in [lindex $::env(MACRO_LIBS) 0]"
+}
+
+# Balance the branches
+# The tree builder leaves the branches up to 250 ps apart. The target
+# is the arrival that 80% of the top's registers reach, or the shard
+# registers' if later. Each earlier branch gets delay buffers in front of
+# its head in two rounds. The first round counts 20 ps a buffer, to stay
+# short of the target on long chains, and the second 15 ps. The trunk
+# halves in front of the taps take up any lead of the shard registers. The
+# shard's insertion takes the same 5% late derate as the top's cells.
+set_propagated_clock [all_clocks]
+set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3}
+foreach {round delay_step} {1 20.0 2 15.0} {
+  set means [branch_arrivals $roots]
+  set order [lsort -real -index 1 [lmap {head value} $means {list $head {*}$value}]]
+  set total [tcl::mathop::+ {*}[lmap item $order {lindex $item 2}]]
+  set count 0
+  foreach item $order {
+    incr count [lindex $item 2]
+    if {$count >= 0.8 * $total} {
+      set target [lindex $item 1]
+      break
+    }
+  }
+  set shard_late 0.0
+  foreach index {0 1 2 3 4 5 6 7} {
+    set pin [get_pins u_shard$index/$::env(CLOCK_PORT)]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set shard_late [expr {max($shard_late, [$path arrival] * 1e12 + 1.05 * $shard_insertion)}]
+  }
+  set target [expr {max($target, $shard_late)}]
+  set added 0
+  foreach item $order {
+    lassign $item head mean
+    set stages [expr {int(($target - $mean) / $delay_step)}]
+    if {$stages > 0} {
+      set pin [expr {[string match ICG* [[$head getMaster] getName]] ? [$head findITerm CLK] : [$head findITerm A]}]
+      add_clock_delay $pin $stages clock_delay_${round}_[$head getId]
+      incr added $stages
+      puts [format "flow:   %-50s %4d registers at %6.1f ps, %2d buffers" [$head getName] [lindex $item 2] $mean $stages]
+    }
+  }
+  set stages [expr {int(($target - $shard_late) / $delay_step)}]
+  if {$stages > 0} {
+    foreach side {west east} {
+      add_clock_delay [[$block findInst clock_trunk_$side] findITerm A] $stages clock_delay_${round}_$side
+    }
+    incr added [expr {2 * $stages}]
+  }
+  puts [format "flow: round %d, branches %.1f to %.1f ps, shard registers %.1f ps, target %.1f ps, %d delay buffers" \
+    $round [lindex $order 0 1] [lindex $order end 1] $shard_late $target $added]
+}
+set means [branch_arrivals $roots]
+set values [lmap {head value} $means {lindex $value 0}]
+puts [format "flow: branches now %.1f to %.1f ps at the slow corner" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]

@@ -1,0 +1,93 @@
+# Timing procedures
+
+source flow/util.tcl
+
+# Read a stage database with the Liberty of several corners
+# Each corner gets its own Liberty, and the memories' typical view serves
+# every corner. A hardened block gives a view per corner in MACRO_LIBS_SS and
+# the like. Once the tree is built, the constraints count the port budgets
+# from the registers' mean clock arrival.
+proc load_corners {database corners {clock_tree_built 0}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set macro_libs $::env(MACRO_LIBS)
+    if {[info exists ::env(MACRO_LIBS_$corner)] && $::env(MACRO_LIBS_$corner) ne ""} {
+      set macro_libs $::env(MACRO_LIBS_$corner)
+    }
+    foreach lib [concat $::env(${corner}_LIBS) $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+  set ::clock_tree_built $clock_tree_built
+  read_constraints $::env(SDC)
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  puts "flow: loaded $database at corners [join $corners {, }]"
+}
+
+# Report setup and hold at every corner
+# Each line gives the corner's worst slack and total negative slack.
+proc report_corners {report} {
+  set channel [open $report w]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set wns [sta::format_time [sta::worst_slack_scene $scene $side] 1]
+      set tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]
+      puts $channel [format "%-3s %-5s wns %8s ps  tns %10s ps" $corner $check $wns $tns]
+      puts [format "flow: %s %s wns %s ps, tns %s ps" $corner $check $wns $tns]
+    }
+  }
+  close $channel
+  foreach corner [sta::scenes] {
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -sort_by_slack -format end >> $report
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap input_pin fanout} -digits 1 >> $report
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap input_pin fanout} -digits 1 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Report clock arrival at the sinks of every corner
+# Insertion is the latest rising arrival from the clock pin, and skew the
+# spread of those arrivals over the registers and the memory clock pins.
+proc report_clock_arrivals {report} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set group [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "memories" : "registers"}]
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        dict lappend arrivals $corner,$group [$path arrival]
+        dict lappend arrivals $corner,all [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  set channel [open $report w]
+  puts $channel [format "%-6s %-10s %6s %10s %10s %10s %10s" corner sinks count min_ps mean_ps max_ps skew_ps]
+  foreach corner [sta::scenes] {
+    foreach group {registers memories all} {
+      if {$group eq "memories" && ![dict exists $arrivals $corner,$group]} {
+        continue
+      }
+      if {![dict exists $arrivals $corner,$group]} {
+        utl::error FLW 6 "no propagated clock arrival at the $group at $corner"
+      }
+      set times [dict get $arrivals $corner,$group]
+      set low [sta::format_time [tcl::mathfunc::min {*}$times] 1]
+      set high [sta::format_time [tcl::mathfunc::max {*}$times] 1]
+      set mean [sta::format_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 1]
+      set line [format "%-6s %-10s %6d %10s %10s %10s %10.1f" $corner $group [llength $times] $low $mean $high [expr {$high - $low}]]
+      puts $channel $line
+      puts "flow: clock $line"
+    }
+  }
+  close $channel
+}
