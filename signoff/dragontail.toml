@@ -5,10 +5,14 @@ design = "designs/dragontail.json"
 # The divided AXI clock keeps a fixed phase to clk
 related_clocks = [["clk", "axi_clk"]]
 
+# Build folder, which a run may move (-D build=build/NAME)
+[vars]
+build = "build"
+
 [files]
-synth = "build/dragontail/1_synth.v"
-odb = "build/dragontail/final.odb"
-gds = "build/dragontail/final.gds"
+synth = "$build/dragontail/1_synth.v"
+odb = "$build/dragontail/final.odb"
+gds = "$build/dragontail/final.gds"
 
 # Modes
 [[mode]]
@@ -27,9 +31,9 @@ model = ["sim/fakeram7_64x256.sv"]
 # Hardened shard, eight copies
 [[macro]]
 name = "shard"
-lef = "build/shard/shard.lef"
-gds = "build/shard/final.gds"
-lib = { slow = "build/shard/shard_SS.lib", typical = "build/shard/shard_TT.lib", fast = "build/shard/shard_FF.lib" }
+lef = "$build/shard/shard.lef"
+gds = "$build/shard/final.gds"
+lib = { slow = "$build/shard/shard_SS.lib", typical = "$build/shard/shard_TT.lib", fast = "$build/shard/shard_FF.lib" }
 
 # Scan ports carry no data in function, where the SDC gives them eight periods, so their budget there is nominal
 [[timing.port]]
