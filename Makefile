@@ -14,7 +14,7 @@ export BUILD
 export TMPDIR = /tmp
 
 LEVELS = shard dragontail
-STAGES = synth floorplan scan pdn place cts route final abstract picture
+STAGES = synth floorplan scan pdn place cts route eco final abstract picture
 
 .PHONY: all ci-flow clean-flow FORCE
 FORCE:
@@ -115,7 +115,7 @@ $(OUT)/1_synth.v: $(STAMPS)/synth.md5
 ifneq ($(BLOCK),)
 MACRO_VIEWS = $(BLOCK_VIEWS)
 $(BLOCK_VIEWS) &: FORCE
-	@env $(addprefix -u ,$(FLOW_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(BLOCK) abstract
+	@env $(addprefix -u ,$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(BLOCK) abstract
 endif
 
 # Floorplan
@@ -180,6 +180,19 @@ $(OUT)/7_global_route.odb: $(OUT)/6_cts.odb $(STAMPS)/route.md5
 $(OUT)/7_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.md5
 	$(call run,7_route,INPUT=$< DATABASE=$@ ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
+# Routed repair
+# flow/eco.tcl extracts the routed layout in one session and repairs the last
+# hold, slew and capacitance misses in a second, rerouting only the nets that
+# changed. When nothing misses it writes the routed database unchanged.
+ECO_SETTINGS = RCX_RULES
+export $(ECO_SETTINGS)
+eco: $(OUT)/7_eco.odb
+$(STAMPS)/eco.md5: FORCE
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/eco.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+$(OUT)/7_eco.odb: $(OUT)/7_route.odb $(STAMPS)/eco.md5
+	$(call run,7_eco_extract,INPUT=$< ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run,7_eco,INPUT=$< DATABASE=$@ ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+
 # Finishing
 # flow/final.tcl fills the rows, extracts each corner and writes the views
 # that sign-off reads. klayout then streams the GDS from the final DEF with
@@ -192,7 +205,7 @@ FINAL_VIEWS = $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.sdc 
 final: $(OUT)/final.gds
 $(STAMPS)/final.md5: FORCE
 	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/final.tcl $(SDC),$(LAYOUT_SETTINGS) $(FINAL_SETTINGS))
-$(FINAL_VIEWS) &: $(OUT)/7_route.odb $(STAMPS)/final.md5
+$(FINAL_VIEWS) &: $(OUT)/7_eco.odb $(STAMPS)/final.md5
 	$(call run,8_final,INPUT=$< OUT=$(OUT) $(OPENROAD) flow/final.tcl)
 $(OUT)/final.gds: $(OUT)/final.def $(OUT)/final.lyt
 	$(call run,8_gds,klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(CELL_GDS)" \

@@ -173,7 +173,8 @@ proc scan_loads {net visited_nets} {
       lappend found [list flop [$inst getName] $inst]
     } elseif {[$master isBlock] && [string match scan_in* [plain_name $pin]]} {
       lappend found [list block "[$inst getName]/[plain_name $pin]" $iterm]
-    } elseif {[is_buffer $master]} {
+    } elseif {[is_buffer $master] || ([string match DLL* [$master getName]] && $pin eq "D")} {
+      # Follow buffers and lockup latches
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} {
           lappend found {*}[scan_loads [$out getNet] seen]
