@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is setup at the SS corner
-with 5% OCV and 40 ps uncertainty on ideal clocks, read from the stage's own
-report (``build/LEVEL/reports/``). Hold, global-route overflow and DRC are not
-reached yet, since no run has a clock tree or routing.
+with 5% OCV and 40 ps uncertainty, read from the stage's own report
+(``build/LEVEL/reports/``), on ideal clocks before the clock tree and on the
+built tree after it.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,39 @@ reached yet, since no run has a clock tree or routing.
      - not reached
      - 67.1% of the core with the shards
      - ``top_place.rst``
+
+   * - merge-1 to merge-4
+     - top
+     - global and detailed placement
+     - -233.2 to +2.6
+     - -8,876 to 0
+     - not reached
+     - not reached
+     - not reached
+     - 42,951 to 44,508 after synthesis
+     - ``top_place.rst``
+
+   * - route-1
+     - shard
+     - routed, GDS, whole sign-off
+     - -134.6 (SS, extracted)
+     - -9,880
+     - -9.8 ps at FF
+     - none
+     - 2 markers
+     - 35,816 placed
+     - ``shard_route.rst``
+
+   * - top-4
+     - top
+     - clock tree, global routing stopped
+     - -151.2 (SS, after the tree)
+     - -4,323
+     - -68.8 ps at FF
+     - 2,144 in a probe
+     - not reached
+     - 44,508 after synthesis
+     - ``top_route.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3.

@@ -53,7 +53,7 @@ The merge now registers the order of each pair of fronts one edge ahead
 (commit 18e64e1). The order for the next edge is formed from two keys per
 shard, one for a front that stays and one for a front that is popped, and the
 head picks between them, so the sending cycle holds only the head pick and the
-select. Global placement of that netlist (run top-4, 3 threads, in a build
+select. Global placement of that netlist (run merge-1, 3 threads, in a build
 folder of its own with the shard's placed abstract) moved the worst path out
 of the merge::
 
@@ -71,7 +71,7 @@ formed for ready low and for ready high, and the ready selects last (a8fa4b7).
 Synthesis folded the two cases back together until they were kept as nets,
 and the pair order got the same treatment (266b1c0).
 
-Run top-7 took 266b1c0 through detailed placement (``make LEVEL=dragontail
+Run merge-4 took 266b1c0 through detailed placement (``make LEVEL=dragontail
 place``, 3 threads, 9 minutes for that stage). The logic now misses by at most
 52.9 ps (``u_merge_fd`` pair order), but one net of the delta bus did not::
 
@@ -89,8 +89,9 @@ below the south shards at (182, 8.6) um. A second round of ``repair_design``,
     u_merge_t5.g_row[3].g_column[7].g_pair.first_reg/D   2.56 (MET)
     u_clock_reset.g_core_gate[9].u_gate.u_icg/ENA        3.61 (MET)
 
-That second round ran from a scratch script on run top-7's database, not from
-the committed flow. It goes into ``flow/place.tcl`` next.
+That second round ran from a scratch script on run merge-4's database, not from
+the committed flow. ``flow/place.tcl`` now runs it after every legalization
+in placement (commit bc26683).
 
 .. list-table::
    :header-rows: 1
@@ -107,31 +108,31 @@ the committed flow. It goes into ``flow/place.tcl`` next.
      - -251.5
      - -88.8
      - 38,578
-   * - top-4
+   * - merge-1
      - 18e64e1
      - global placement
      - -233.2
      - -8.9
      - 42,951
-   * - top-5
+   * - merge-2
      - a8fa4b7
      - global placement
      - -91.6
      - -5.1
      - not recorded
-   * - top-6
+   * - merge-3
      - 266b1c0
      - global placement
      - -67.5
      - -1.9
      - 44,508
-   * - top-7
+   * - merge-4
      - 266b1c0
      - detailed placement
      - -180.9
      - -1.1
      - 44,508
-   * - top-7, second repair
+   * - merge-4, second repair
      - 266b1c0
      - detailed placement, scratch repair
      - +2.6
