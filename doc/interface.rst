@@ -582,6 +582,12 @@ Both resets are asynchronous at their pins. Each passes through a two-flop
 synchronizer and then two plain flops on its own clock, so both edges of the
 reset inside the subsystem are synchronous.
 
+A reset has acted from the fifth edge of its own clock after its pin falls
+(``clk`` for ``rst_n``, ``axi_clk`` for ``s_axi_aresetn``). From that edge on,
+the outputs of its side show the reset as the table gives it. Before that
+edge, after power-up or in mid-traffic, those outputs are undefined and must
+not be used.
+
 .. list-table::
    :header-rows: 1
 
@@ -602,8 +608,9 @@ reset inside the subsystem are synchronous.
    * - both low
      - as above, together
      - As both alone. The divider's phase is cleared only while both are
-       asserted, so ``axi_clk`` stops then and starts again with a known
-       phase.
+       asserted, and only after the AXI reset has acted, so ``axi_clk``
+       keeps running until the AXI slave is in reset, stops then, and starts
+       again with a known phase.
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` rises, ``in_ready`` rises within 8 ``clk`` cycles. After

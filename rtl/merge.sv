@@ -97,6 +97,16 @@ module merge
 
   localparam logic [WIDTH-1:0] KEEP = keep_mask();
 
+  // Check assertions only once a reset has been seen, since a random start
+  // before it is no state of the design. The flag drives nothing else.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // merge input registers, two per shard
   logic [SHARDS-1:0] input_valid;
   logic [SHARDS-1:0] spare_valid;
@@ -249,7 +259,7 @@ module merge
 
         // the registered order matches the fronts
         always_ff @(posedge clk) begin
-          if (!reset && front_valid[i] && front_valid[j]) begin
+          if (checking && !reset && front_valid[i] && front_valid[j]) begin
             assert (first == key_not_newer(front_key[i], front_key[j]));
           end
         end
@@ -390,7 +400,7 @@ module merge
 
     // a lossless tier never asks for a marker
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checking && !reset) begin
         assert (!marker_sent);
       end
     end
@@ -415,7 +425,7 @@ module merge
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       // one oldest front at most
       assert ((oldest & (oldest - 1'b1)) == '0);
 

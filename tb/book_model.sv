@@ -121,8 +121,8 @@ package book_model_pkg;
   } logged_t;
 
   // failure reporting
-  longint clock_edge;
-  int failures;
+  longint clock_edge = 0;
+  int failures = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -149,7 +149,13 @@ package book_model_pkg;
     int evictions;
     int sequence_errors;
 
+    // Start the tallies at zero, since a gate-level run fills the bench's uninitialised variables at random.
     function new();
+      foreach (status_seen[s]) status_seen[s] = 0;
+      foreach (class_seen[c]) class_seen[c] = 0;
+      foreach (level_seen[a, l]) level_seen[a][l] = 0;
+      evictions = 0;
+      sequence_errors = 0;
       clear();
     endfunction
 
@@ -224,6 +230,15 @@ package book_model_pkg;
       record.republish = republish;
       record.levels = levels[side];
       return record;
+    endfunction
+
+    // Follow the sequence numbers alone, for a delta taken while a core reset is on its way.
+    function bit sequence_only(delta_t delta);
+      bit [31:0] distance = delta.sequence_number - last_sequence;
+      bit rises = !have_sequence || (distance != 0 && !distance[31]);
+      have_sequence = 1;
+      last_sequence = delta.sequence_number;
+      return !rises;
     endfunction
 
     // apply one accepted delta and return its acceptance index
@@ -346,6 +361,7 @@ package book_model_pkg;
 
     function new(book_model model);
       this.model = model;
+      records = 0;
       restart();
     endfunction
 
@@ -397,6 +413,9 @@ package book_model_pkg;
       this.name = name;
       this.is_top = is_top;
       this.model = model;
+      records = 0;
+      republishes = 0;
+      logging = 0;
       restart();
     endfunction
 
@@ -569,6 +588,8 @@ package book_model_pkg;
 
     function new();
       restart_t initial_restart = '{start: 0, zero_until: 0};
+      top_resyncs = 0;
+      five_resyncs = 0;
       totals.push_back('0);
       counter_restarts.push_back(initial_restart);
       error_restarts.push_back(initial_restart);

@@ -29,6 +29,12 @@ module dragontail_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 16;
 
+  // Outputs are not judged from a reset's fall until it has acted. A reset passes two synchronizer flops and two
+  // plain flops, and the registers clear on the next edge, so the window is five edges of the reset's own clock.
+  localparam int RESET_FLOPS = 4;
+  localparam int CORE_RESET_WINDOW = RESET_FLOPS + 1;
+  localparam int AXI_RESET_WINDOW = 2 * (RESET_FLOPS + 1);
+
   // feeds in ready plans
   localparam int FEED_TOP = 0;
   localparam int FEED_FIVE = 1;
@@ -227,7 +233,7 @@ module dragontail_tb;
     bit [31:0] other_sequence;
     bit near_reset = 1'b0;
     foreach (core_falls[f]) begin
-      if (at - 1 >= core_falls[f] && at - 1 <= core_falls[f] + 5) near_reset = 1'b1;
+      if (at - 1 >= core_falls[f] && at - 1 <= core_falls[f] + CORE_RESET_WINDOW) near_reset = 1'b1;
     end
     foreach (core_rises[r]) begin
       if (at - 1 >= core_rises[r] && at - 1 <= core_rises[r] + 8) near_reset = 1'b1;
@@ -340,6 +346,9 @@ module dragontail_tb;
     bit [1:0] response;
     bit axi_quiet;
     bit core_quiet;
+    bit core_settling;
+    bit core_counting;
+    bit fd_taken;
 
     clock_edge++;
     for (int c = 0; c < COUNTERS; c++) events[c] = 0;
@@ -431,15 +440,22 @@ module dragontail_tb;
     core_quiet = core_low_edges == 0 && core_high_edges > 6;
     axi_quiet = axi_low_edges == 0 && axi_high_edges > 12;
 
+    // Judge no core output while the core reset is on its way. Handshakes inside the window of a later reset
+    // still go to the counter model, because a read there may return the counts from before the reset.
+    core_settling = core_low_edges >= 1 && core_low_edges <= CORE_RESET_WINDOW;
+    core_counting = !core_settling || judging;
+
     if (judging) begin
       // hold every port shut while its logic is in reset
-      if (core_low_edges >= 6 || (core_high_edges >= 1 && core_high_edges <= 2 && core_last_low_run >= 6)) begin
+      if (core_low_edges > CORE_RESET_WINDOW ||
+          (core_high_edges >= 1 && core_high_edges <= 2 && core_last_low_run > CORE_RESET_WINDOW)) begin
         if (seen.in_ready) fail("in_ready high during the core reset");
         if (seen.top_valid) fail("top_valid high during the core reset");
         if (seen.t5_valid) fail("t5_valid high during the core reset");
         if (seen.fd_valid) fail("fd_valid high during the core reset");
       end
-      if (axi_low_edges >= 10 || (axi_high_edges >= 1 && axi_high_edges <= 2 && axi_last_low_run >= 10)) begin
+      if (axi_low_edges > AXI_RESET_WINDOW ||
+          (axi_high_edges >= 1 && axi_high_edges <= 2 && axi_last_low_run > AXI_RESET_WINDOW)) begin
         if (seen.awready || seen.wready || seen.arready) fail("AXI ready high during the AXI reset");
         if (seen.bvalid || seen.rvalid) fail("AXI response valid during the AXI reset");
       end
@@ -466,7 +482,9 @@ module dragontail_tb;
           fail("full-depth feed dropped or changed a record before its transfer");
         end
       end
-      if (expect_silence && (seen.top_valid || seen.t5_valid || seen.fd_valid)) fail("feed valid in the idle run");
+      if (expect_silence && !core_settling && (seen.top_valid || seen.t5_valid || seen.fd_valid)) begin
+        fail("feed valid in the idle run");
+      end
     end
 
     // AXI edges
@@ -559,7 +577,12 @@ module dragontail_tb;
 
     // ingress
     in_taken = seen.in_valid === 1'b1 && seen.in_ready === 1'b1;
-    if (in_taken) begin
+    if (in_taken && core_settling) begin
+      if (core_counting) begin
+        events[COUNT_ACCEPTED]++;
+        if (model.sequence_only(delta_t'(seen.in_data))) events[COUNT_SEQUENCE]++;
+      end
+    end else if (in_taken) begin
       if (ingress_disabled_from >= 0 && clock_edge >= ingress_disabled_from && ingress_suspect_edge < 0) begin
         ingress_suspect_edge = clock_edge;
       end
@@ -578,8 +601,9 @@ module dragontail_tb;
     end
 
     // feeds
-    if (seen.fd_valid === 1'b1 && seen.fd_ready === 1'b1) begin
-      full_feed.transfer(full_record_t'(seen.fd_data), clock_edge);
+    fd_taken = seen.fd_valid === 1'b1 && seen.fd_ready === 1'b1;
+    if (fd_taken && !core_settling) full_feed.transfer(full_record_t'(seen.fd_data), clock_edge);
+    if (fd_taken && core_counting) begin
       if (ready_plans[FEED_FULL].allowance > 0) ready_plans[FEED_FULL].allowance--;
       events[COUNT_FULL]++;
       status = seen.fd_data[110:108];
@@ -589,12 +613,12 @@ module dragontail_tb;
       end
     end
     if (seen.top_valid === 1'b1 && seen.top_ready === 1'b1) begin
-      top_feed.transfer(384'(seen.top_data), clock_edge);
-      events[COUNT_TOP]++;
+      if (!core_settling) top_feed.transfer(384'(seen.top_data), clock_edge);
+      if (core_counting) events[COUNT_TOP]++;
     end
     if (seen.t5_valid === 1'b1 && seen.t5_ready === 1'b1) begin
-      five_feed.transfer(seen.t5_data, clock_edge);
-      events[COUNT_FIVE]++;
+      if (!core_settling) five_feed.transfer(seen.t5_data, clock_edge);
+      if (core_counting) events[COUNT_FIVE]++;
     end
     counters.step(events);
     if (seen.in_valid || seen.top_valid || seen.t5_valid || seen.fd_valid) last_activity_edge = clock_edge;
