@@ -386,6 +386,7 @@ check-flat-rejects:
 	$(call flat_case,shift,0,scan_mode is left free,--modes shift --sdc tests/cases/flat_case_shift.sdc) \
 	$(call flat_case,missing_spef,1,FAIL missing input: .*flat_shard_absent.spef,--shard-spef tests/cases/flat_shard_absent.spef) \
 	$(call flat_case,partial_spef,1,FAIL the SPEF leaves 4 drivers unannotated,--shard-spef tests/cases/flat_shard_partial.spef) \
+	$(call flat_case,short_net,1,FAIL the SPEF annotates only some loads of 2 drivers,--shard-spef tests/cases/flat_shard_short_net.spef) \
 	$(call flat_case,renamed_spef,1,FAIL reading the SPEF gave,--shard-spef tests/cases/flat_shard_renamed.spef) \
 	$(call flat_case,unknown_cell,1,FAIL reading and linking the netlists gave,--shard-netlist tests/cases/flat_shard_unknown_cell.v) \
 	$(call flat_case,shard_count,1,u_shard2 is not an instance of shard,--shards 3) \

@@ -1,0 +1,289 @@
+# Flat timing over both levels
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set run_dir $::env(FLAT_RUN_DIR)
+set top_module $::env(FLAT_TOP_MODULE)
+set failures {}
+set started [clock seconds]
+
+# Print progress with the session's time so far
+proc progress {message} {
+  puts [format "flat: %s %s %5d s  %s" $::corner $::mode [expr {[clock seconds] - $::started}] $message]
+}
+
+# Record a failed check and carry on
+proc fail {message} {
+  lappend ::failures $message
+  puts "flat: FAIL $message"
+}
+
+# Run a command at the top level and return what it printed
+proc captured {command {echo 1}} {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $command} result options]
+  set text [sta::redirect_string_end]
+  if {$echo} {
+    puts -nonewline $text
+  }
+  if {$status} {
+    return -options $options $result
+  }
+  return $text
+}
+
+# Fail on every warning in a command's output but those that match allowed
+proc fail_on_warnings {step text {allowed {}}} {
+  set warnings {}
+  foreach line [split $text \n] {
+    if {![regexp {^(Warning|Error)} $line]} continue
+    if {$allowed ne "" && [regexp $allowed $line]} continue
+    lappend warnings $line
+  }
+  if {[llength $warnings] > 0} {
+    fail "$step gave [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+}
+
+# Liberty
+# The standard cells come first, so that the session works in their ps and fF.
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+progress "read [llength $::env(FLAT_LIBS)] Liberty files"
+
+# Netlists
+# Only the physical cells without a timing view may become black boxes.
+set text [captured [list read_verilog $::env(FLAT_SHARD_NETLIST)]]
+append text [captured [list read_verilog $::env(FLAT_TOP_NETLIST)]]
+append text [captured [list link_design $top_module]]
+fail_on_warnings "reading and linking the netlists" $text \
+  {module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_[RL] not found}
+progress "linked $top_module"
+
+# Shard copies
+set shards {}
+for {set index 0} {$index < $::env(FLAT_SHARD_COUNT)} {incr index} {
+  set instance [get_cells -quiet u_shard$index]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "shard"} {
+    error "u_shard$index is not an instance of shard"
+  }
+  lappend shards u_shard$index
+}
+foreach instance [get_cells -filter "ref_name == shard" *] {
+  if {[get_full_name $instance] ni $shards} {
+    error "[get_full_name $instance] is a shard beyond the [llength $shards] expected"
+  }
+}
+set shard_cells [llength [get_cells u_shard0/*]]
+foreach shard $shards {
+  if {[llength [get_cells $shard/*]] != $shard_cells || $shard_cells == 0} {
+    error "$shard holds [llength [get_cells $shard/*]] cells, u_shard0 holds $shard_cells"
+  }
+}
+progress "[llength $shards] shard copies of $shard_cells cells each"
+
+# Parasitics
+# Every copy reads the one shard SPEF under its own instance path.
+if {$::env(FLAT_TOP_SPEF) eq ""} {
+  puts "flat: NOT SIGN-OFF: no parasitics are read, so wires count only their pins' load"
+} else {
+  set text [captured [list read_spef $::env(FLAT_TOP_SPEF)]]
+  foreach shard $shards {
+    append text [captured [list read_spef -path $shard $::env(FLAT_SHARD_SPEF)]]
+  }
+  fail_on_warnings "reading the SPEF" $text
+  set text [captured {report_parasitic_annotation -report_unannotated}]
+  set channel [open $run_dir/annotation.txt w]
+  puts $channel $text
+  close $channel
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "report_parasitic_annotation printed no driver counts"
+  }
+
+  # Leave out drivers that reach no load, such as unused SRAM data bits and
+  # input ports. A driver line has one leading space, its loads two. A list
+  # of ten thousand or more fails anyway and is taken as it stands.
+  if {$unannotated + $partial < 10000} {
+    set unannotated 0
+    set partial 0
+    set section ""
+    foreach line [split $text \n] {
+      if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+        set section [expr {$partly eq "" ? "unannotated" : "partial"}]
+        continue
+      }
+      if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        set pin [sta::get_port_pin [get_ports $name]]
+      }
+      set loads 0
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          if {[[$edges next] role] eq "wire"} {
+            incr loads
+          }
+        }
+        $edges finish
+      }
+      if {$loads > 0} {
+        incr $section
+      }
+    }
+  }
+
+  # A driver with only some of its loads annotated means that netlist and SPEF
+  # disagree about the net, so none is allowed.
+  set allowed $::env(FLAT_UNANNOTATED_LIMIT)
+  if {$unannotated > $allowed} {
+    fail "the SPEF leaves $unannotated drivers unannotated, more than $allowed (see annotation.txt)"
+  }
+  if {$partial > 0} {
+    fail "the SPEF annotates only some loads of $partial drivers (see annotation.txt)"
+  }
+  progress "read the SPEF, $unannotated drivers unannotated and $partial partly"
+}
+
+# Constraints
+# The port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+set text [captured [list read_sdc $::env(FLAT_SDC)]]
+fail_on_warnings "reading $::env(FLAT_SDC)" $text
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, which would leave every gated flop unclocked in shift. Free the
+# test enable there and cut its paths instead, since it is static.
+write_sdc -no_timestamp $run_dir/constraints_as_read.sdc
+set channel [open $run_dir/constraints_as_read.sdc]
+set as_read [read $channel]
+close $channel
+if {[regexp -line {^set_case_analysis 1 \[get_ports \{?scan_mode\}?\]$} $as_read]} {
+  unset_case_analysis [get_ports scan_mode]
+  set_false_path -from [get_ports scan_mode]
+  puts "flat: scan_mode is left free with its paths cut, so that clk passes the open clock gates"
+}
+
+foreach name [array names ::clock_arrival::chosen] {
+  puts "flat: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
+
+# The shard's own constraints are not read, so carry over their 10% derate
+# on the book memories, whose view is typical only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+write_sdc -no_timestamp $run_dir/constraints.sdc
+progress "read $::env(FLAT_SDC)"
+
+# Check the derates
+# Every cell and net delay needs at least 5% early and late over the whole design.
+set channel [open $run_dir/constraints.sdc]
+set written [read $channel]
+close $channel
+foreach kind {cell net} {
+  foreach {side limit test} {early 0.95 <= late 1.05 >=} {
+    set found 0
+    foreach line [split $written \n] {
+      if {![regexp "^set_timing_derate (.*)-$side (\[0-9.\]+)\\s*$" $line -> options value]} continue
+      if {[regexp {\-(data|clock)} $options]} continue
+      if {[regexp {\-(cell|net)_delay} $options] && ![string match "*-${kind}_delay*" $options]} continue
+      if {[expr "$value $test $limit"]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      fail "no design-wide $side derate of at least 5% on $kind delays"
+    }
+  }
+}
+
+# Timing and clock reports
+if {"timing" in $::env(FLAT_REPORTS)} {
+  progress "timing"
+
+  # Leave a record of unclocked and unconstrained points
+  check_setup -verbose > $run_dir/check_setup.txt
+  set table [open $run_dir/timing.csv w]
+  puts $table "corner,mode,check,group,wns_ps,tns_ps"
+
+  # Whole design
+  foreach {check side} {setup max hold min} {
+    set wns [sta::worst_slack -$side]
+    set tns [sta::total_negative_slack -$side]
+    puts $table [format "%s,%s,%s,all,%.1f,%.1f" $corner $mode $check $wns $tns]
+    progress [format "%s wns %.1f ps, tns %.1f ps" $check $wns $tns]
+    if {$wns < 0} {
+      fail [format "%s slack %.1f ps" $check $wns]
+    }
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end > $run_dir/${check}_ends.rpt
+    report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap input_pin fanout} -digits 1 > $run_dir/${check}_worst.rpt
+  }
+
+  # Each shard copy
+  # Paths into the copy pass its input pins and paths out of it its output
+  # pins. Paths inside start and end at its own cells.
+  foreach shard $shards {
+    set cells [get_cells $shard/*]
+    set groups [list \
+      in [list -through [get_pins $shard/* -filter "direction == input"]] \
+      out [list -through [get_pins $shard/* -filter "direction == output"]] \
+      inside [list -from $cells -to $cells]]
+    set report [open $run_dir/$shard.rpt w]
+    foreach {check side} {setup max hold min} {
+      foreach {group filter} $groups {
+
+        # Report the worst path of each path group and read its slack
+        set text [captured [list report_checks -path_delay $side {*}$filter -group_path_count 1 -endpoint_path_count 1 \
+                              -sort_by_slack -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1] 0]
+        puts $report "# $shard $check $group\n$text"
+        set worst ""
+        foreach {line slack} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq ""} {
+          if {![string match "*No paths found*" $text]} {
+            error "no slack in the report of $shard $check $group"
+          }
+          puts $table "$corner,$mode,$check,$shard/$group,,"
+          progress "$shard $check $group: no paths"
+          continue
+        }
+
+        # Add up the violating endpoints
+        set tns 0.0
+        if {$worst < 0} {
+          foreach end [find_timing_paths -path_delay $side {*}$filter -group_path_count 10000000 \
+                         -endpoint_path_count 1 -slack_max 0] {
+            set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
+          }
+        }
+        puts $table [format "%s,%s,%s,%s/%s,%.1f,%.1f" $corner $mode $check $shard $group $worst $tns]
+        progress [format "%s %s %s: wns %.1f ps, tns %.1f ps" $shard $check $group $worst $tns]
+      }
+    }
+    close $report
+  }
+  close $table
+}
+if {"clock" in $::env(FLAT_REPORTS)} {
+  progress "clock tree"
+  source [file join $::env(FLAT_SCRIPTS) clock_report.tcl]
+}
+
+# Verdict
+set channel [open $run_dir/verdict.txt w]
+if {[llength $failures] == 0} {
+  puts $channel "PASS"
+} else {
+  puts $channel "FAIL\n[join $failures \n]"
+}
+close $channel
+progress "[llength $failures] checks failed"
+puts "flat: session done"
+exit [expr {[llength $failures] > 0}]
