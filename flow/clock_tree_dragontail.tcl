@@ -210,24 +210,34 @@ proc add_clock_delay {iterm count name} {
 }
 
 # Read the shard's insertion from its slow timing view
+# The view gives the earliest and the latest sink behind the clock pin. The
+# top's registers are balanced to the middle of that spread, which keeps the
+# skew over all sinks near the shard's own and leaves the insertion set by the
+# shard's latest sink.
 set view [open [lindex $::env(MACRO_LIBS) 0]]
 set text [read $view]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> shard_insertion]} {
-  utl::error FLW 62 "no max_clock_tree_path on the shard's clock pin in [lindex $::env(MACRO_LIBS) 0]"
+set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach bound {min max} {
+  if {![regexp $bound$pattern $text -> shard_$bound]} {
+    utl::error FLW 62 "no ${bound}_clock_tree_path on the shard's clock pin in [lindex $::env(MACRO_LIBS) 0]"
+  }
 }
+set shard_insertion [expr {($shard_min + $shard_max) / 2.0}]
+puts [format "flow: shard sinks %.1f to %.1f ps behind the pin, balanced to %.1f ps" $shard_min $shard_max $shard_insertion]
 
 # Balance the branches
 # The tree builder leaves the branches up to 250 ps apart. The target
-# is the arrival that 80% of the top's registers reach, or the shard
-# registers' if later. Each earlier branch gets delay buffers in front of
-# its head in two rounds. The first round counts 20 ps a buffer, to stay
-# short of the target on long chains, and the second 15 ps. The trunk
-# halves in front of the taps take up any lead of the shard registers. The
-# shard's insertion takes the same 5% late derate as the top's cells.
+# is the arrival that 80% of the top's registers reach, or the middle of
+# the shard's sinks if later. Each earlier branch gets delay buffers in
+# front of its head in two rounds. The first round counts 20 ps a buffer
+# and rounds down, to stay short of the target on long chains. The second
+# counts 15 ps and rounds to the nearest buffer. The trunk halves in front
+# of the taps take up any lead of the shard registers. The shard's
+# insertion takes the same 5% late derate as the top's cells.
 set_propagated_clock [all_clocks]
 set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3}
-foreach {round delay_step} {1 20.0 2 15.0} {
+foreach {round delay_step rounding} {1 20.0 0.0 2 15.0 0.5} {
   set means [branch_arrivals $roots]
   set order [lsort -real -index 1 [lmap {head value} $means {list $head {*}$value}]]
   set total [tcl::mathop::+ {*}[lmap item $order {lindex $item 2}]]
@@ -249,7 +259,7 @@ foreach {round delay_step} {1 20.0 2 15.0} {
   set added 0
   foreach item $order {
     lassign $item head mean
-    set stages [expr {int(($target - $mean) / $delay_step)}]
+    set stages [expr {int(($target - $mean) / $delay_step + $rounding)}]
     if {$stages > 0} {
       set pin [expr {[string match ICG* [[$head getMaster] getName]] ? [$head findITerm CLK] : [$head findITerm A]}]
       add_clock_delay $pin $stages clock_delay_${round}_[$head getId]

@@ -16,8 +16,8 @@ MACRO_LIBS_FF = $(BUILD)/shard/shard_FF.lib
 MACRO_LEFS = $(BUILD)/shard/shard.lef
 
 # Hardened block
-# The top's floorplan waits for the shard's placed abstract. It stands in for
-# the routed shard until that exists, so top timing is an estimate.
+# The top's floorplan waits for the shard's abstract and timing views. Views
+# written before the shard is routed make top timing an estimate.
 BLOCK = shard
 BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
@@ -31,11 +31,14 @@ CORE_MARGIN = 0.54
 MACRO_HALO = 1.08
 
 # Routing
-# The top's clock runs on M6 and M7 at twice the width and spacing.
+# The top's clock runs on M6 and M7. Only the upper tree, from the pin through
+# the root and trunk to the taps, takes twice the width and spacing. With the
+# rule on every clock net, global routing did not converge in 50 rounds.
 MAX_ROUTING_LAYER = M7
 CLOCK_ROUTING_LAYERS = M6-M7
 CLOCK_NDR_WIDTH = 2
 CLOCK_NDR_SPACING = 2
+CLOCK_NDR_NETS = clk clock_repeater_* clock_root clock_top clock_trunk_* clock_tap_*
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Power grid
@@ -53,6 +56,11 @@ CLOCK_BUFFER_DISTANCE = 60
 SETUP_MARGIN = 0
 HOLD_MARGIN = 8
 HOLD_BUFFER_PERCENT = 10
+
+# Finishing
+# The top's stream takes in the routed shard's layout, whose memories stay
+# black boxes.
+CELL_GDS += $(BUILD)/shard/final.gds
 
 # Checks
 # Scan data pins carry data only in shift, which the shift constraints time.

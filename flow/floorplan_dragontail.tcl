@@ -114,6 +114,35 @@ if {$placed != [llength [get_ports *]]} {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# Block the side channels of the south row
+# Repair buffers on scan nets to the south edge were legalized into these
+# channels, and the nets between them then had to cross a shard, where only M7
+# is free. That overflowed M2. The channels stay free for wires, and such
+# buffers go to the spine, the middle channel or the strip below the shards.
+# The blockage leaves out the end caps at both sides of the channel rows.
+set tap_width [[$db findMaster $::env(TAP_CELL)] getWidth]
+foreach {west east} {4 5 6 7} {
+  set west_box [$shard($west) getBBox]
+  set east_box [$shard($east) getBBox]
+  set row_starts {}
+  set row_ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] && [$box yMin] >= [$west_box yMin] && [$box yMax] <= [$west_box yMax]} {
+      lappend row_starts [$box xMin]
+      lappend row_ends [$box xMax]
+    }
+  }
+  if {$row_starts eq ""} {
+    utl::error FLW 53 "no rows in the channel between u_shard$west and u_shard$east"
+  }
+  set x_low [expr {[tcl::mathfunc::max {*}$row_starts] + $tap_width}]
+  set x_high [expr {[tcl::mathfunc::min {*}$row_ends] - $tap_width}]
+  odb::dbBlockage_create $block $x_low [$west_box yMin] $x_high [$west_box yMax]
+  puts [format "flow: placement blocked from %.3f to %.3f um between u_shard%d and u_shard%d" \
+    [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] $west $east]
+}
+
 # Write the floorplan
 report_cells $::env(REPORTS)/2_floorplan_cells.txt
 write_db $::env(DATABASE)

@@ -51,7 +51,13 @@ set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set pitch 0.048
 set hi_y [expr {floor(($core_top - $sram_height) / $pitch) * $pitch}]
-set lo_y [expr {$hi_y - $sram_height}]
+
+# Leave a gap of two M4 pitches between the stacked memories
+# Each memory's M4 obstruction is wide metal, which needs 72 nm to any other
+# M4 shape. Stacked with no gap, the hi word's first output pin sat 48 nm
+# above the lo word's obstruction and its wire broke that spacing.
+set stack_gap [expr {2 * $pitch}]
+set lo_y [expr {$hi_y - $sram_height - $stack_gap}]
 set west_x [expr {ceil($core_left / $pitch) * $pitch}]
 set east_x [expr {floor(($core_right - $sram_width) / $pitch) * $pitch}]
 foreach {side half x y orientation} [list \

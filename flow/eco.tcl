@@ -1,0 +1,199 @@
+# Routed repair
+
+source flow/timing.tcl
+set reports $::env(REPORTS)
+set spef $::env(OUT)/7_eco_extracted.spef
+
+# Extract the routed layout
+# The extractor drops the router's patches from the database, so it runs in
+# a session of its own and the repair session reads its SPEF.
+if {$::env(ECO_STEP) eq "extract"} {
+  read_libraries
+  read_db $::env(INPUT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  puts "flow: wrote $spef"
+  exit
+}
+
+# Load both corners with the extracted parasitics
+set corners {SS FF}
+load_corners $::env(INPUT) $corners 1
+set_dont_use $::env(DONT_USE)
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set block [ord::get_db_block]
+set test_ports [get_ports $::env(TEST_PORTS)]
+
+# Count the misses
+# Hold is judged with scan enable and test mode free, as repair sees it, so
+# that the shift paths along the chains count too.
+proc count_misses {} {
+  global test_ports
+  unset_case_analysis $test_ports
+  set hold [sta::worst_slack_cmd min]
+  set_case_analysis 0 $test_ports
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "flow: hold wns %s ps, %d slew and %d capacitance violations" \
+    [sta::format_time $hold 1] $slew $capacitance]
+  return [expr {$hold < 0.0 || $slew > 0 || $capacitance > 0}]
+}
+report_corners $reports/7_eco_before.txt
+if {![count_misses]} {
+  puts "flow: nothing misses, the routed database is kept as it is"
+  write_db $::env(DATABASE)
+  puts "flow: wrote $::env(DATABASE)"
+  exit
+}
+
+# Note every cell and every net as routed
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_terminals {net} {
+  set names [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $names]
+}
+set terminals [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terminals [$net getName] [net_terminals $net]
+  }
+}
+
+# Repair slew, capacitance and hold
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+global_route -start_incremental
+unset_case_analysis $test_ports
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_case_analysis 0 $test_ports
+report_corners $reports/7_eco_repaired.txt
+count_misses
+
+# Legalize the new and resized cells
+# Every other cell is locked, so that only the changed cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_legal
+check_supplies
+
+# Find the changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]
+      || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set changed $name 1
+  }
+}
+puts "flow: [dict size $changed] cells are new, resized or moved"
+
+# Take up the wires of every net that changed
+# A net changes with its terminals or with any cell on it that is new,
+# resized or moved.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $terminals $name] || [dict get $terminals $name] ne [net_terminals $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr destroyed
+}
+puts "flow: $destroyed nets to route again"
+
+# Route the changed nets
+# The detailed router can stop with DRT-1231 on a pin of a cell that did not
+# change. The wires of each net so named are taken up and the router runs
+# again, and after three such stops every signal wire is taken up.
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/7_eco_drc.rpt -output_maze $::env(OUT)/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0 || $attempt > 3} {
+    utl::error FLW 52 "detailed routing stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 53 "no cell for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "flow: took up the wires of [$net getName] for $pin"
+  }
+  if {$attempt == 3} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "flow: took up every signal wire"
+  }
+}
+
+# Check the routing
+# As after routing, unrouted nets stop the flow and markers are counted for
+# sign-off to judge.
+set violations [check_antennas -report_file $reports/7_eco_antennas.txt]
+puts "flow: $violations nets break the antenna rules"
+if {![design_is_routed]} {
+  utl::error FLW 51 "the design has unrouted nets after the repair"
+}
+set markers 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+  set channel [open $reports/7_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "flow: $markers routing markers, see $reports/7_eco_drc.rpt"
+report_cells $reports/7_eco_cells.txt
+report_design_area
+
+# Write the database
+write_db $::env(DATABASE)
+puts "flow: wrote $::env(DATABASE)"
