@@ -553,6 +553,14 @@ with the same value for all eight copies. The top's own flops and the
 keeps ``axi_clk`` far inside its limit. Hold is closed flat between the top
 and every shard with 5% OCV, at SS and at FF.
 
+The trees as built split differently. The routed shard takes 303 ps at SS
+from its pin to its latest sink (run route-1), with 92 ps to its root gate
+and four buffer levels below it, and 51 ps of skew. The top's tree reached its
+shard pins at about 304 to 311 ps (run top-4), so the total came to about
+610 ps, 15 ps over the limit. The shard's share is now taken as 300 ps and
+the top's as at most 295 ps to each shard pin, which the top's tree does not
+meet yet.
+
 Power grid
 ----------
 
