@@ -304,3 +304,327 @@ from the floorplan or the RTL. The scan chains were not flushed in
 simulation, and flat timing with the top was not run. The shard's abstract (``shard.lef`` and the three Liberty
 views) was written from the routed database and its SPEF, but the top has
 not read it yet.
+
+Run route-2
+-----------
+
+Run route-2 took the shard through the whole flow again, from synthesis to
+the GDS, the routed abstract and the picture, with 7 threads in every stage.
+Four things had changed since route-1:
+
+* ``dlt_valid`` joins the last OR of the root gate's enable, and the order
+  floors are formed last, both through kept nets (rtl/shard.sv,
+  rtl/tier_out.sv).
+* The two SRAMs of each column stand two M4 pitches (96 nm) apart. The
+  memory's M4 obstruction counts as wide metal, which needs 72 nm to any
+  other M4 shape, and the ``hi`` word's first output pin sat 48 nm above the
+  ``lo`` word when they touched. The die, the pin edge and the starting
+  utilization (53.0%) did not change.
+* Placement repairs a second round after legalization, and stitching renames
+  the tie net that a scan output leaves.
+* A routed repair stage, ``eco``, runs between routing and finishing (see
+  Routed repair below).
+
+.. code-block:: sh
+
+    make LEVEL=shard global-route THREADS=7
+    make LEVEL=shard route eco final abstract picture THREADS=7
+    make check-floorplan-shard
+    make check-scan-shard
+    signoff run signoff/shard.toml -j 6 --out build/shard-signoff/whole2
+    signoff run signoff/shard.toml -j 8 --record --out build/shard-signoff/record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Log
+     - Time
+   * - synthesis, floorplan, scan flops, power grid
+     - ``1_synth`` to ``4_pdn``
+     - 45 s
+   * - global placement and scan stitching
+     - ``5_global_place``
+     - 94 s
+   * - detailed placement and setup repair
+     - ``5_place``
+     - 146 s
+   * - clock tree, setup and hold repair at SS and FF
+     - ``6_cts``
+     - 316 s
+   * - global routing and hold repair
+     - ``7_global_route``
+     - 366 s
+   * - detailed routing
+     - ``7_route``
+     - 2,125 s
+   * - extraction for the routed repair
+     - ``7_eco_extract``
+     - 18 s
+   * - routed repair
+     - ``7_eco``
+     - @ECO@
+   * - fill, extraction, views
+     - ``8_final``
+     - @FINAL@
+   * - GDS
+     - ``8_gds``
+     - @GDS@
+   * - routed abstract, three corners
+     - ``9_abstract_*``
+     - 77 s
+
+The machine's load was about 17 during detailed routing and about 3 during
+the routed repair.
+
+Floorplan
+~~~~~~~~~
+
+``make check-floorplan-shard`` passed the outline, the 53.0% starting
+utilization, the SRAM placement and orientation, the 1 um keep-out, the pin
+edge and layers and the scan flops, and failed two items::
+
+    FAIL  chain/0: chain stops after 124 flops
+    FAIL  chain_cover: 1433 scan flops are on no chain
+
+The check follows a chain through flops and buffers only, and chain 0 passes
+its first lockup latch after the 124 flops of the first queue branch. It
+fails the same way on route-1's databases, and the flush below traces all
+four chains through their latches, so the chains are whole and the check
+needs to follow ``DLLx1`` cells.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew, flops and SRAM pins (ps)
+     - Skew, SRAM pins alone (ps)
+   * - SS
+     - 305.1
+     - 49.8
+     - 26.4
+   * - TT
+     - 237.2
+     - 48.0
+     - 27.6
+   * - FF
+     - 200.8
+     - 47.1
+     - 28.2
+
+The figures are from the extracted layout (``reports/final_clock.txt``),
+counted as for route-1. Insertion and skew are within 2 ps of route-1's, so
+the top still has about 290 ps of the 595 ps limit.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - SS, tree
+     - -104.2
+     - -2,951
+     - 28.6
+     - 0
+   * - FF, tree
+     - 119.3
+     - 0
+     - 5.1
+     - 0
+   * - SS, global route
+     - -120.9
+     - -9,448
+     - 24.2
+     - 0
+   * - FF, global route
+     - 113.8
+     - 0
+     - 1.1
+     - 0
+   * - SS, routed, before repair
+     - -113.9
+     - -9,609
+     - 11.7
+     - 0
+   * - FF, routed, before repair
+     - 134.8
+     - 0
+     - -4.0
+     - -4
+   * - SS, extracted
+     - -113.9
+     - -9,606
+     - 24.1
+     - 0
+   * - TT, extracted
+     - 71.4
+     - 0
+     - 13.3
+     - 0
+   * - FF, extracted
+     - 134.6
+     - 0
+     - 7.5
+     - 0
+
+Global routing found no overflow (M2 37%, M3 48%, M4 17%, M5 13%, M6 4% of
+the derated tracks), and hold repair there added 257 buffers.
+
+The root gate's enable no longer limits the shard. The worst setup paths now
+start at ``rst``, whose budget leaves 600 ps, and pass about a dozen gate
+levels through ``slot_free`` (rtl/issue.sv) into the issue's select
+registers (``own_from_bid``, ``other_from_bid``, ``other_from_ask``)::
+
+    600.0  872.4 v input external delay
+      8.4  880.8 v rst (in)
+    ...
+     65.4 1409.8 v _35118_/Y (OR3x2_ASAP7_75t_L)
+    ...
+      8.5 1506.7 ^ _35414_/Y (OAI21x1_ASAP7_75t_L)
+             -113.9   slack (VIOLATED)
+
+The flow cannot close these paths. They need ``rst`` registered once in
+the shard before it reaches ``slot_free``, or a larger budget for ``rst``.
+
+Routed repair
+~~~~~~~~~~~~~
+
+The ``eco`` stage (``flow/eco.tcl``) extracts the routed layout in a session
+of its own, because the extractor drops the router's patches, and loads the
+SPEF at SS and FF in a second session. If hold at either corner, slew or
+capacitance misses, it runs ``repair_design`` and ``repair_timing -hold``
+with the flow's 8 ps of hold margin and the test ports free, legalizes with
+every unchanged cell locked, takes up the wires of each net whose terminals
+or cells changed, and routes them again with incremental global routing and
+the detailed router. When nothing misses it writes the routed database
+unchanged.
+
+On route-1's routed database the stage added 75 cells, rerouted 143 nets and
+left hold at FF at +8.1 ps and no slew miss, measured on a fresh extraction
+of its output. A second pass on that output found nothing to repair and
+wrote the database unchanged.
+
+On route-2 the routed layout missed hold at FF on two endpoints (-4.0 ps at
+``u_delta_queue.entry_data[9]_reg/SI``, -0.05 ps at a data input) and the
+slew limit at SS on five pins. Repair added one slew buffer and 104 hold
+buffers, and 209 nets were routed again. The detailed router stopped twice
+with DRT-1231 (no access point) on pins of cells that had not changed
+(``u_tier_out.top_data[190]_reg/SE``, then
+``u_issue.write_hi[239]_reg/SI``). The stage took up the wires of each such
+net and ran the router again, and the third run finished. Its report
+(``reports/7_eco_drc.rpt``) lists 23 markers that stayed through its last
+passes, most of them shorts on M2 and M3 between a rerouted net and a
+neighbour. Sign-off's own run of the checker on the finished layout found
+no marker at all (see Sign-off). Why the two disagree was not looked
+into, and the stage's count should not be trusted after a stopped run. The stage
+took 1,753 s, most of it in the three router runs.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Repair added 1,913 hold buffers (1,552 at the tree, 257 at global route, 104
+in the routed repair), 139.5 um² of 5,209.3 um² of standard cells::
+
+    DB=build/shard/final.odb openroad -no_init -no_splash -exit scripts/hold_share.tcl
+    hold_share: shard: PASS hold buffers are 2.68% of standard-cell area, under 10.0%
+
+Scan flush
+~~~~~~~~~~
+
+``make check-scan-shard`` flushed all four chains of the new
+``build/shard/5_place.v`` in 384 s::
+
+    flush: chain  0 length 1557 inverting lockups 6, measured length 1557 inverting, 1653 bits checked, PASS
+    FLUSH PASS
+
+The tie net that ``scan_out[0]`` leaves is now renamed at stitching, and
+finishing found no net to rename.
+
+Sign-off
+~~~~~~~~
+
+The whole run (``build/shard-signoff/whole2``) ended in ``SIGNOFF FAIL``
+with 27 checks passed, and the recording run the same way. Both failed on
+one item only, setup in ``func`` at SS::
+
+    fail setup/func/SS: -0.11582 ns (at least 0), rst to u_issue.own_from_bid[2]_reg/D; 780 of 13524 endpoints miss, by 10.37 ns in all
+
+Every other check that applies passed, among them routing (no marker),
+electrical (no slew, capacitance or fanout miss), structure, equivalence,
+LVS, DRC, IR drop (0.18%), power (22.0 mW) and gatesim (24 of 24 runs,
+which all failed in route-1). Hold is met at every corner in both modes
+(7.5 ps at FF). The recording run wrote the shard's 22 figures to
+``runs/signoff.csv``.
+
+Sign-off's figures: 36,138 placed cells, 5,209.3 um² of cells, 59.7%
+utilization, 275.0 mm of signal wire and 407,246 vias.
+
+Route-1 and route-2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-1
+     - Route-2
+   * - setup WNS at SS, sign-off (ps)
+     - -132.6
+     - -115.8
+   * - setup endpoints missing at SS
+     - 424
+     - 780
+   * - setup TNS at SS, sign-off (ns)
+     - -9.2
+     - -10.4
+   * - setup WNS at TT (ps)
+     - 21.0
+     - 71.4
+   * - hold WNS at FF (ps)
+     - -9.8
+     - 7.5
+   * - pins over the slew limit at SS
+     - 14
+     - 0
+   * - insertion at SS (ps)
+     - 303.3
+     - 305.1
+   * - skew at SS, flops and SRAM pins (ps)
+     - 50.6
+     - 49.8
+   * - hold buffers (share of cell area)
+     - 1,910 (2.67%)
+     - 1,913 (2.68%)
+   * - routing markers at sign-off
+     - 2
+     - 0
+   * - placed cells
+     - 35,816
+     - 36,138
+   * - signal wire (mm)
+     - 272.7
+     - 275.0
+   * - checks failed at sign-off
+     - 6
+     - 1
+
+``shard_route.png`` now shows route-2.
+
+Not checked
+~~~~~~~~~~~
+
+Setup at SS is still missed, now from ``rst`` (see Timing), and more
+endpoints miss by small amounts than in route-1. The floorplan check's
+chain items fail because it does not follow lockup latches. Flat timing with
+the top was not run, and the top has not read route-2's abstract yet. The
+flush ran on the placed netlist, before the tree and the hold buffers.
