@@ -144,6 +144,17 @@ built tree after it.
      - 35,816 placed
      - ``shard_route.rst``
 
+   * - route-2
+     - shard
+     - routed, GDS, whole sign-off
+     - -115.8 (SS, sign-off)
+     - -10,370
+     - +7.5 ps at FF
+     - none
+     - none
+     - 36,138 routed
+     - ``shard_route.rst``
+
    * - top-4
      - top
      - clock tree, global routing stopped
