@@ -65,6 +65,10 @@ CLOCK_VT = $(VT_FAST)
 CLOCK_BUFFERS = $(foreach size,4 8 12f 16f,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(CLOCK_VT)
 
+# Placement
+# A level may widen the legalizer's reach (x and y in um).
+DETAIL_PLACEMENT_RANGE =
+
 # Routing
 # A level may give the clock nets that take the non-default rule, else every
 # clock net does.

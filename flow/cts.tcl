@@ -30,7 +30,7 @@ estimate_parasitics -placement
 report_clock_arrivals $reports/6_cts_clock_built.txt
 
 # Legalize the tree
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_corners $reports/6_cts_before_repair.txt
 
@@ -47,7 +47,7 @@ set_case_analysis 0 $test_ports
 puts "flow: repair_timing done"
 
 # Legalize
-detailed_placement
+legalize
 optimize_mirroring
 check_legal
 check_supplies

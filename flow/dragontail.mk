@@ -50,6 +50,11 @@ CLOCK_WIRE_LAYER = M6
 SCAN_CHAINS = 32 33 34 35 36 37 38 39
 TEST_PORTS = scan_en scan_mode
 
+# Legalizing
+# Repair buffers that land in the blocked side channels move up to about
+# 130 um to a legal site (run top-8).
+DETAIL_PLACEMENT_RANGE = 40 120
+
 # Clock tree and repair
 CLOCK_SINK_CLUSTER = 20
 CLOCK_BUFFER_DISTANCE = 60

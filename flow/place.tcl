@@ -43,7 +43,7 @@ if {$step eq "global"} {
   puts "flow: repair_timing done"
 
   # Legalize
-  detailed_placement
+  legalize
   improve_placement
   optimize_mirroring
 
@@ -56,7 +56,7 @@ if {$step eq "global"} {
   repair_design
   set_case_analysis 0 $test_ports
   repair_timing -setup -repair_tns 100 -max_passes 10
-  detailed_placement
+  legalize
   check_legal
 
   # Check the supplies

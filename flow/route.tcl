@@ -18,7 +18,7 @@ proc repair_global_route {report} {
   repair_design
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_case_analysis 0 $test_ports
-  detailed_placement
+  legalize
   check_legal
   global_route -end_incremental -congestion_report_file $reports/$report
 }

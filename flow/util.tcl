@@ -2,6 +2,17 @@
 
 set_thread_count $::env(THREADS)
 
+# Legalize within the level's range
+# The top blocks its side channels, so a repair buffer there can have its
+# nearest legal site beyond the legalizer's default reach.
+proc legalize {} {
+  if {$::env(DETAIL_PLACEMENT_RANGE) ne ""} {
+    detailed_placement -max_displacement $::env(DETAIL_PLACEMENT_RANGE)
+  } else {
+    detailed_placement
+  }
+}
+
 # Read Liberty of one corner
 proc read_libraries {{corner SS}} {
   foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {

@@ -166,5 +166,16 @@ built tree after it.
      - 44,508 after synthesis
      - ``top_route.rst``
 
+   * - top-8
+     - top
+     - routed, GDS; sign-off in progress
+     - -119.3 (SS, extracted)
+     - -3,141
+     - -34.4 ps at FF (three corners in one session)
+     - none
+     - none
+     - 57,880 placed with the tree
+     - ``top_route.rst``
+
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3.

@@ -1,121 +1,102 @@
 Top clock tree, power mesh and routing
 ======================================
 
-Run top-4 took the top with the registered merge (commit 266b1c0) from
-synthesis through the clock tree and its repair, and on to global routing.
-It ran in a copy of the flow under ``build/top-pnr``, with the shard's placed
-abstract. Detailed routing was not reached, because global routing did not
-finish clean. Run top-5, with the channels blocked, stopped in detailed
-placement.
+Run top-8 took the top from synthesis on commit 8261eb1 through its clock
+tree, global routing and detailed routing in ``build/top-pnr``, with the
+routed shard's abstract and timing views (shard run route-1). Global routing
+finished without overflow, and detailed routing without markers. Setup at
+SS still misses at the root gates' enables, and the whole sign-off run was
+not reached.
 
-Commands and run times
-----------------------
+What changed since top-4
+------------------------
 
-Every tool ran with 4 threads. Placement ran through make. The clock tree
-and routing stages ran the generic ``flow/cts.tcl`` and ``flow/route.tcl``
-in openroad directly, through a scratch wrapper that reads each corner's
-shard view in place of the slow one (see Shard views)::
-
-    make LEVEL=dragontail BUILD=build/top-pnr BLOCK_VIEWS= THREADS=4 \
-      MACRO_LIBS=build/top-pnr/views/shard_SS.lib place
+The changes are in the top's own files.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - top-4 (s)
-   * - synthesis
-     - 38
-   * - floorplan, scan, power grid
-     - 38
-   * - global placement
-     - 432
-   * - detailed placement and repair
-     - 876
-   * - clock tree and repair
-     - 997
-   * - global routing
-     - stopped after 24 of 50 congestion rounds, about 30 minutes
-
-Placement
----------
-
-The registered merge takes the top from 38,578 to 44,508 cells after
-synthesis. Detailed placement with repair ends at 53,795 cells and 67.3%
-utilization::
-
-    wns -160.9 ps
-    tns -1907.2 ps
-    u_ingress.dlt_data[36]_reg -> u_shard7/dlt_data[36]      -160.9
-    u_ingress.dlt_data[36]_reg -> u_shard6/dlt_data[36]      -108.5
-    u_merge_t5.g_row[6].g_column[7].g_pair.first_reg/D        -85.4
-    u_merge_fd.g_row[1].g_column[7].g_pair.first_reg/D         -1.3
-
-The merge is no longer the worst path. The delta bus to shards 6 and 7 is,
-since the last of its four repeaters drives 72 fF and reaches the pin with a
-slew of 1,141 ps. Behind them 28 pair registers of ``u_merge_t5`` miss by up
-to 85 ps, and three of ``u_merge_fd`` by about 1 ps.
+   * - File
+     - Change
+   * - ``flow/clock_tree_dragontail.tcl``
+     - The top's registers are balanced to the middle of the shard's sink
+       spread (``min_clock_tree_path`` to ``max_clock_tree_path`` of its
+       view), not to its latest sink with the 5% derate. The second round of
+       delay buffers rounds to the nearest buffer.
+   * - ``flow/floorplan_dragontail.tcl``
+     - Hard placement blockages over the two side channels of the south row,
+       between the end caps of the channel rows, from the bottom to the top
+       of the shards.
+   * - ``flow/dragontail.mk``
+     - ``CLOCK_NDR_NETS`` gives the double rule to the pin, repeater, root,
+       trunk, tap and top branch nets only. ``CELL_GDS`` adds the shard's
+       ``final.gds``, without which the stream of the top leaves the shard
+       empty and stops.
 
 Shard views
 -----------
 
-The shard's placed abstract gives its clock pin a ``max_clock_tree_path`` of
-16,666 ps, the delay of its unbuffered clock net. Under ideal clocks OpenSTA
-subtracts that from every arc of the shard, so the earlier top placements
-never saw the paths from the shards to the merge. These runs use a stand-in
-view of each corner instead, with the shard's insertion folded in: every
-clock-to-output arc and hold constraint grows by the insertion, every setup
-constraint shrinks by it, and ``min_clock_tree_path`` and
-``max_clock_tree_path`` give it. The insertion is that of the shard's own
-tree at placement (``build/shard/reports/6_cts_clock.txt``, a mean of
-291.5 ps late at SS), not the 200 ps of the plan.
+The views are the routed shard's, copied from ``build/shard-route/shard``
+into ``build/top-pnr/shard``. At SS its clock pin gives a
+``min_clock_tree_path`` of 206.5 ps and a ``max_clock_tree_path`` of
+272.0 ps, so the shard alone spreads its sinks over 65.5 ps (156.5 to
+215.0 ps at TT, 129.1 to 184.0 ps at FF). The stand-in views of top-4 are no
+longer used.
 
-.. list-table::
-   :header-rows: 1
+Channel blockages
+-----------------
 
-   * - Corner
-     - Shard insertion (ps)
-   * - SS
-     - 280
-   * - TT
-     - 205
-   * - FF
-     - 172
+In top-4 the M2 overflow came from scan nets between the shards' scan pins
+and the test pins at the south edge. ``repair_design`` put their buffers on
+straight lines over shards 4 to 7, and legalization moved them into the side
+channels. A net from a side channel to the middle channel must then cross a
+shard, where only M7 is free. Three such nets of top-4, by their buffers'
+places in um::
+
+    wire30427 (118.2, 159.6) -> wire30426 (223.9, 98.6)
+    wire30431 (118.1, 150.4) -> wire30430 (223.7, 98.3)
+    wire30435 (337.0, 148.0) -> wire30434 (228.6, 75.6)
+
+With the side channels blocked, no cell is placed there, and global routing
+has no overflow. The blockage has to leave out the end caps at both sides of
+each channel row, or ``check_legal`` reports them outside the rows (2,952
+cells on the first try).
+
+The legalizer searches 27 um around a cell by default (500 sites and 100
+rows). A repair buffer that ``repair_design`` places in a blocked channel
+lies farther than that from a free site, and ``detailed_placement`` stops
+with DPL-0036 (``place25488`` in this run, ``place25777`` in top-5). The
+generic ``flow/place.tcl``, ``flow/cts.tcl`` and ``flow/route.tcl`` were
+therefore run from copies in ``build/top-pnr/scratch`` in which every
+``detailed_placement`` reads::
+
+    detailed_placement -max_displacement {40 120}
+
+The largest move was then 127.6 um, and the second repair round in
+placement mended the nets that it stretched. The same change is needed in
+the three generic scripts before the top can run from make alone.
 
 Clock tree
 ----------
 
-The tree is built by ``flow/clock_tree_dragontail.tcl``:
+The tree keeps the trunk of top-4: two ``BUFx12f`` repeaters up the middle
+south channel, the ``BUFx16f`` root at (225.2, 275.7), a west and an east
+trunk buffer, and one tap per column between the shard pins. With the new
+target the branches need 292 delay buffers (235 and 57 in the two rounds),
+against 538 in top-4::
 
-#. Two ``BUFx12f`` repeaters climb the middle south channel from the clock
-   pin to the root, a ``BUFx16f`` at the spine centre (225.2, 275.7).
-#. The root drives a west and an east trunk buffer at the midpoints between
-   columns 0 and 1 and between columns 2 and 3. Each drives the two taps of
-   its side, one per column on the spine centre line, so every tap sees the
-   same wire from the root. Each tap drives the clock pins of shard n and
-   n + 4 directly, 67.6 um up and down.
-#. A fourth buffer at the root drives the top branch: the 69 root gates and
-   the 106 free registers. The divider's gate takes its clock from the second
-   repeater, beside the AXI registers in the channel.
-#. ``clock_tree_synthesis -clk_nets`` builds the trees below the top branch
-   and below every gate. The tap nets are left out of the list. Listed, they
-   got two buffer levels (35 ps) for their two pins.
-#. The tree builder balances the branches only roughly (302 to 547 ps late
-   at SS). The script measures each branch and puts ``BUFx2`` delay buffers in
-   front of every early gate and of the free registers' first buffer, up to
-   the shard registers' arrival (pin plus insertion). Two rounds added 538
-   buffers and left the branch means between 610 and 628 ps.
+    flow: shard sinks 206.5 to 272.0 ps behind the pin, balanced to 239.3 ps
+    flow: round 1, branches 296.5 to 563.7 ps, shard registers 575.4 ps, target 575.4 ps, 235 delay buffers
+    flow: round 2, branches 544.7 to 575.8 ps, shard registers 573.7 ps, target 573.7 ps, 57 delay buffers
+    flow: branches now 567.2 to 588.0 ps at the slow corner
 
-All clock cells are LVT, and the clock wires are estimated on M6. Routing
-puts every clock net on M6 and M7 at twice the width and spacing. The
-picture ``top_route.png`` shows top-4 after the clock tree, with the top's
-units in colour.
+The arrivals below come from a timing run with one corner loaded, since with
+two a divided clock takes the slow corner's latency. They are nominal, the
+mean of the early and late arrival, after the tree and its repair with
+placement parasitics. A shard's sinks lie from its pin plus the view's
+minimum to its pin plus the maximum.
 
-The tables give the nominal arrival, the mean of the early and the late
-arrival with 5% derates, from placement parasitics after repair. A shard's
-registers lie its insertion behind its pin.
-
-.. list-table:: Arrival at the shard clock pins (ps)
+.. list-table:: Arrival at the shard clock pins after the tree (ps)
    :header-rows: 1
 
    * - Pin
@@ -123,39 +104,39 @@ registers lie its insertion behind its pin.
      - TT
      - FF
    * - ``u_shard0/clk``
-     - 309.8
-     - 247.3
-     - 214.6
+     - 302.9
+     - 239.4
+     - 204.9
    * - ``u_shard1/clk``
-     - 310.4
-     - 248.0
-     - 215.3
+     - 303.3
+     - 239.9
+     - 205.5
    * - ``u_shard2/clk``
-     - 303.9
-     - 241.8
-     - 209.2
+     - 291.5
+     - 228.7
+     - 194.6
    * - ``u_shard3/clk``
-     - 304.4
-     - 242.4
-     - 209.8
+     - 291.8
+     - 229.1
+     - 194.9
    * - ``u_shard4/clk``
-     - 310.0
-     - 247.5
-     - 214.8
+     - 303.0
+     - 239.6
+     - 205.1
    * - ``u_shard5/clk``
-     - 310.6
-     - 248.2
-     - 215.6
+     - 303.5
+     - 240.1
+     - 205.6
    * - ``u_shard6/clk``
-     - 304.0
-     - 242.0
-     - 209.4
+     - 291.9
+     - 229.2
+     - 195.0
    * - ``u_shard7/clk``
-     - 304.5
-     - 242.6
-     - 210.0
+     - 291.9
+     - 229.2
+     - 195.1
 
-.. list-table:: Insertion and skew (ps)
+.. list-table:: Insertion and skew after the tree (ps)
    :header-rows: 1
 
    * - Sinks
@@ -163,153 +144,269 @@ registers lie its insertion behind its pin.
      - TT
      - FF
    * - top registers on ``clk`` (12,912)
-     - 521.7 to 609.9
-     - 391.6 to 468.2
-     - 318.5 to 387.6
-   * - shard registers (pin plus insertion)
-     - 583.9 to 590.6
-     - 446.8 to 453.2
-     - 381.2 to 387.6
+     - 516.8 to 565.4
+     - 386.5 to 429.5
+     - 313.4 to 356.2
    * - ``axi_clk`` registers (63)
-     - 580.2 to 625.8
-     - 419.3 to 463.8
-     - 328.6 to 372.7
+     - 524.4 to 569.7
+     - 376.8 to 421.4
+     - 294.0 to 338.4
+   * - shard sinks
+     - 497.9 to 575.5
+     - 385.3 to 455.1
+     - 323.7 to 389.6
    * - insertion on ``clk``, limit 595
-     - 609.9
-     - 468.2
-     - 387.6
-   * - skew on ``clk``, limit 100
-     - 88.2
-     - 76.6
-     - 69.1
+     - 575.5
+     - 455.1
+     - 389.6
+   * - skew over all ``clk`` sinks, limit 100
+     - 77.6
+     - 69.8
+     - 76.2
    * - skew with ``axi_clk``
-     - 104.1
-     - 76.6
-     - 69.1
+     - 77.6
+     - 78.3
+     - 95.7
+   * - skew of the top's registers alone
+     - 52.9
+     - 52.7
+     - 62.3
 
-At SS the insertion misses the limit by 15 ps and the skew with the AXI
-registers by 4 ps. The top's share, 310 ps to the shard pins, is well inside
-its 395 ps, but the shard's 280 ps is 80 ps over its plan. With the OCV
-derates the latest register sees 653 ps (late) and the earliest 485 ps
-(early).
+The insertion is now set by the shard's latest sink, and the top's part to
+the pins is 291.5 to 303.5 ps at SS, inside the 320 ps that the shard's
+272 ps leaves. Half of the skew is the shard's own spread. At FF the AXI
+branch sits about 20 ps ahead of the rest, which brings the skew with
+``axi_clk`` to 95.7 ps.
 
-Timing after repair
--------------------
+With global-route parasitics the pins arrive about 40 ps earlier (247.3 to
+262.3 ps at SS) while the registers hardly move, so the SS skew over all
+sinks reads 99.4 ps there and the insertion 553.2 ps. The extracted figures
+decide.
 
-.. list-table:: Slack after the clock tree and repair (ps)
+Timing
+------
+
+.. list-table:: Slack from the flow, with SS and FF loaded together (ps)
    :header-rows: 1
 
-   * - Corner
-     - Setup WNS
-     - Setup TNS
-     - Hold WNS
-     - Hold TNS
-   * - SS
-     - -151.2
-     - -4,322.6
-     - 21.1
+   * - Stage
+     - SS setup WNS
+     - SS setup TNS
+     - SS hold WNS
+     - FF setup WNS
+     - FF hold WNS
+     - FF hold TNS
+   * - placement, ideal clocks
+     - 0.4
      - 0
-   * - FF
-     - 93.3
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+   * - clock tree and repair
+     - -133.5
+     - -2,238.2
+     - 19.5
+     - 108.1
+     - 5.8
      - 0
-     - -68.8
-     - -617.4
+   * - global route and hold repair
+     - -128.0
+     - -3,630.5
+     - 25.4
+     - 117.6
+     - -11.8
+     - -37.3
+   * - routed and extracted, SS, TT and FF loaded together
+     - -119.3
+     - -3,141.1
+     - 2.8
+     - 120.2
+     - -34.4
+     - -3,077.0
 
-Twenty of the setup misses are the enables of root gates (``g_core_gate[30]``
-at -151 ps, then ``[38]``, ``[26]``, ``[34]``). A gate is clocked ahead of its
-registers by the depth of its own tree, 150 to 250 ps, which placement on
-ideal clocks did not see. The rest are ``u_axi_regs.s_axi_rdata`` (up to
--100 ps), read from the counters on ``clk``. The hold misses at FF are the
-same ``s_axi_rdata`` registers (-67 ps), where the repair stopped
-(RSZ-0064). With both corners in one session, a divided clock takes the slow
-corner's latency up to its divider, so these need a check with the fast
-corner alone.
+Every setup miss is the enable of a root clock gate, fed from a feed's ready
+input (``t5_ready``, ``top_ready``, ``fd_ready``). The worst is
+``u_clock_reset.g_core_gate[30].u_gate.u_icg/ENA``. The input arrives 680 ps
+after the registers' mean clock arrival, about 375 ps of buffers, wire and
+logic follow, and the gate is clocked 220 ps ahead of its 376 registers by
+the depth of its own tree::
 
-Power mesh
-----------
+    t5_ready (in)                          1268.1
+    rebuffer31646/Y (BUFx12f)              1388.5
+    _58111_/Y (AO21x1)                     1535.3
+    _42183_/Y (OR2x6)                      1605.9
+    g_core_gate[30] ... /ENA               1643.0   required 1509.5   -133.5
 
-``flow/pdn_dragontail.tcl`` keeps the rails on M1 and M2 and the straps on
-M5 and M6 for the spine, M7 straps over everything (joined to the shards' M6
-pins by a macro grid), and M8 and M9 straps on a 50 um pitch for each net.
-The vias from M6 to M7 and from M8 to M9 have an explicit cut pitch (0.078
-and 0.114 um). The stage writes the bump locations where each net's M8 and
-M9 straps cross, 99 for VDD and 99 for VSS, to ``bumps_VDD.csv`` and
-``bumps_VSS.csv`` in the level's build folder. Each line holds x and y in
-um, the bump size in um (taken as 10) and the supply in V, which is what
-``analyze_power_grid -vsrc`` reads::
+The gates of the merge's register groups miss most (``g_core_gate[23]`` to
+``[40]``, 88 to 128 ps at global route), then gates ``[5]`` to ``[13]`` by up
+to 107 ps. The tree
+cannot take this back: a later gate makes its registers later, and only
+about 20 ps remain under the insertion limit. The enables need a change in
+the RTL of ``clock_reset`` or of the merge's gate enables
+(``rtl/merge.sv``), so that a ready input does not reach a gate's enable
+through ten levels in the same cycle.
 
-    38.040,38.040,10,0.63
-
-The same points stand as ``[power] sources`` in ``signoff/dragontail.toml``.
-The writer stops with FLW-0052 on a grid without M8 and M9, which was seen on
-the shard's grid.
-
-Static drop was estimated with ``analyze_power_grid`` at SS from the bumps,
-with M8 and M9 at 8.4 and 8.9 ohm per um of minimum-width wire
-(``set_layer_rc``, since the platform gives them none), each shard
-drawing 15 mW and the top's cells at a 10% input toggle rate. That is an
-estimate: the workload's activity is not used.
-
-.. list-table:: Static drop, limit 2.0% (12.6 mV)
-   :header-rows: 1
-
-   * - Layout
-     - Top cells
-     - VDD
-     - VSS
-   * - previous netlist, placement
-     - 25.4 mW
-     - 10.4 mV (1.65%)
-     - 9.1 mV (1.45%)
-   * - top-4, clock tree
-     - 47.0 mW
-     - 16.3 mV (2.59%)
-     - 15.1 mV (2.40%)
-
-The worst drop lay in the channel between shards 0 and 1, where the placer
-had put repair buffers (110.3, 343.2). A channel gets only short strap stubs
-between the shards.
+With SS loaded alone, setup is -145.8 ps after the tree and -128.0 ps at
+global route, on the same paths. ``u_axi_regs.s_axi_rdata`` has +165 ps there
+(+142 ps at global route), while the flow's two-corner timing reads -0.4 ps
+(-15.3 ps at global route). The hold misses at ``s_axi_rdata`` of top-4 were
+checked with FF alone on the top-4 database. Its worst hold slack there is
++3.3 ps, and no ``s_axi_rdata`` register is among the worst. In top-8 the
+hold slack at FF alone is -0.3 ps after the tree
+(``u_axi_regs.write_mapped_reg/D``) and -11.8 ps at global route, at the scan
+inputs of ``u_merge_top`` and ``u_merge_fd`` registers.
 
 Routing
 -------
 
-Global routing of top-4 (generic ``flow/route.tcl``, clocks on M6 and M7 at
-double width and spacing, 25% layer adjustment) was still removing overflow
-after 24 of its 50 rounds and was stopped. A probe with the clock rule left
-off finished in 107 s with this overflow::
+Global routing with the double rule on the upper tree only took 94 s and
+ended without overflow::
 
     Layer   Resource   Demand   Usage   Overflow
-    M2       2511286   657063  26.16%       1720
-    M6       1528814   250763  16.40%        171
-    M7       1533928    14542   0.95%        253
-    Total   13667836  2518262  18.42%       2144
+    M2       2511188   645890  25.72%        0
+    M6       1528814   261333  17.09%        0
+    M7       1533928    12671   0.83%        0
+    Total   13667738  2519022  18.43%        0
 
-All 1,720 M2 overflow cells belong to ten nets that run from the middle south
-channel across shards 5 and 6 to repair buffers in the side channels of the
-south row. Over a shard only M7 is free, and it runs upright. The buffers
-were added by ``repair_design`` along straight routes over the shards.
+Detailed routing was started although setup was not nearly met. The misses
+are confined to the gate enables above, which routing does not change, and
+a routed database was needed for the rest of sign-off. Detailed routing took
+44 minutes (40 of them in the router). Its first pass left 28,025
+violations, its second 3,450, and it ended clean::
 
-Run top-5 blocked placement in every channel but the middle one of the south
-row, which would also have taken the cells away from the worst drop. Global
-placement (322 s) kept the cells out, but the repair in detailed placement
-put one buffer (``place25777``) deep in a blocked channel, and the legalizer
-stopped with DPL-0036. The blockages were therefore taken out again, and
-top-4 stands. Keeping the channels free needs repair buffers that stay out
-of them, either by a larger legalizing range in ``flow/place.tcl`` and
-``flow/cts.tcl`` or by removing such wire buffers before legalizing.
+    flow: 0 nets break the antenna rules
+    flow: 0 routing markers, see build/top-pnr/dragontail/reports/7_route_drc.rpt
+
+Sign-off
+--------
+
+The layout and timing groups need ``final.odb`` and ``final.gds``, whose
+finishing step was started too late to be judged in this run. Two partial
+runs were made instead::
+
+    signoff run signoff/dragontail.toml -D build=build/top-pnr --only function -j 3 \
+      --out build/top-signoff/function
+    signoff run signoff/dragontail.toml -D build=build/top-pnr \
+      --early build/top-pnr/dragontail/7_global_route.odb -j 2 --out build/top-signoff/early
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Cause
+   * - design, bench, coverage
+     - pass
+     -
+   * - mutants
+     - pass
+     - 1,124 s
+   * - gatesim
+     - fail
+     - On the synthesized netlist, every test fails from the second random
+       start: the ``no_overflow`` assertion of
+       ``u_shard1.u_tier_out.u_fd_fifo`` (``rtl/tier_fifo.sv``, line 107)
+       fires. The other starts pass. The final netlist does not exist yet.
+   * - lock, placement, sdc, constrained, exceptions (early, on the global
+       route database)
+     - pass
+     - ideal clocks, no parasitics
+
+Commands and run times
+----------------------
+
+Synthesis to global placement ran through make, the later stages from the
+scratch copies above with the environment that make gives them, 7 threads
+each::
+
+    make LEVEL=dragontail BUILD=build/top-pnr BLOCK_VIEWS= THREADS=7 global-place
+    openroad -threads 7 build/top-pnr/scratch/place.tcl     (PLACE_STEP=detail)
+    openroad -threads 7 build/top-pnr/scratch/cts.tcl
+    openroad -threads 7 build/top-pnr/scratch/route.tcl     (ROUTE_STEP=global, then detail)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-4 (s), 4 threads
+     - top-8 (s), 7 threads
+   * - synthesis
+     - 38
+     - 37
+   * - floorplan, scan, power grid
+     - 38
+     - 32
+   * - global placement
+     - 432
+     - 299
+   * - detailed placement and repair
+     - 876
+     - 715
+   * - clock tree and repair
+     - 997
+     - 709
+   * - global routing and hold repair
+     - stopped after about 30 minutes
+     - 575
+   * - detailed routing
+     - not reached
+     - 2,644
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-4
+     - top-8
+   * - SS insertion on ``clk`` (limit 595 ps)
+     - 609.9 ps
+     - 575.5 ps
+   * - SS skew with ``axi_clk`` (limit 100 ps)
+     - 104.1 ps
+     - 77.6 ps
+   * - delay buffers in the tree
+     - 538
+     - 292
+   * - cells after the tree
+     - 60,275
+     - 57,695
+   * - SS setup WNS and TNS after the tree
+     - -151.2 ps, -4,322.6 ps
+     - -133.5 ps, -2,238.2 ps
+   * - FF hold WNS after the tree
+     - -68.8 ps
+     - +5.8 ps
+   * - global-route overflow
+     - 2,144 with the rule off, none finished with it on
+     - 0
+   * - detailed routing
+     - not reached
+     - 0 markers, 0 antenna violations
 
 What failed or went unchecked
 -----------------------------
 
-* Detailed routing, DRC and extraction were not reached, so every figure here
-  comes from placement or global-route parasitics.
-* SS insertion is 609.9 ps against 595 ps, and skew with the ``axi_clk``
-  registers 104.1 ps against 100 ps.
-* Setup at SS misses by 151 ps at the root gates' enables, and hold at FF by
-  69 ps at ``s_axi_rdata``.
-* The estimated top drop is over its 2.0% share on top-4.
-* The shard views are stand-ins with an insertion from the shard's tree at
-  placement. The routed shard's own views replace them.
+* Finishing (206 s) wrote ``final.odb``, the SPEF of each corner and the
+  netlist. Its report, with three corners in one timing run, reads TT hold
+  -19.0 ps and FF hold -34.4 ps, which was not checked one corner at a time.
+  The stream (22 s) merged the shard's layout, with only the memories empty,
+  into ``final.gds``. No whole sign-off run was made on them, so drc, lvs,
+  ir, power, slack and the other layout and timing checks are unjudged. Timing, insertion and skew come from placement and
+  global-route parasitics. The picture ``top_route.png`` shows top-8 at
+  global route, with the top's units in colour and the side channels of the
+  south row empty.
+* Sign-off ran only the function group and the early checks. Routing, drc,
+  lvs, antenna, ir, power, slack, clocks, electrical, equiv, structure,
+  crossings and levels were not run.
+* Gate-level simulation of the synthesized netlist fails from one random
+  start, at the shard's full-depth FIFO.
+* Setup at SS misses by up to 134 ps at the root gates' enables, which needs
+  an RTL change.
+* The generic place, clock tree and routing scripts ran from scratch copies
+  with a larger legalizing range.
 * Hold in scan shift was repaired with scan enable left free in function
-  timing only. The shift constraints were not run.
-* No signoff run was made on these layouts.
+  timing only. The shift constraints were not run in the flow.

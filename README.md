@@ -17,21 +17,20 @@ tier buffers in the near half, and the placed top of run top-3 (450 x 551
 um), with two rows of four shards and the spine between them.
 
 The design is not signed off. The shard is routed to a GDS and its whole
-sign-off runs; the top has its clock tree and is being routed, and the RTL is
-not frozen. The table gives each target against what has been measured so
+sign-off runs; the top is routed to a GDS, and the RTL is not frozen. The table gives each target against what has been measured so
 far, with the run (see runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, shard, extracted | 0 ps | -115.8 ps from `rst` into the issue stage (sign-off) | route-2, 87ba178 |
 | Hold at FF, shard, extracted | 0 ps | +7.5 ps after the routed repair | route-2, 87ba178 |
-| Setup, top, placement on ideal clocks | within about 62 ps of 1.25 ns | +0.4 ps after the second repair round | top-6, 2c88d2d |
-| Setup, top, after its clock tree | 0 ps | -133.5 ps at the root gates' enables | top-6, 2c88d2d |
+| Setup, top, placement on ideal clocks | within about 62 ps of 1.25 ns | +0.4 ps after the second repair round | top-8, 87ba178 |
+| Setup, top, after routing and extraction | 0 ps | -119.3 ps at the root gates' enables | top-8, 87ba178 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 266b1c0 |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 266b1c0 |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench, 266b1c0 |
-| Insertion delay at SS | at most 595 ps | shard 305.1 ps inside; top 609.6 ps to its latest sink | route-2, top-6 |
-| Skew at SS | within 100 ps | shard 49.8 ps over flops and SRAM pins; top not yet within | route-2, top-6 |
+| Insertion delay at SS | at most 595 ps | shard 305.1 ps inside; 575.5 ps over all sinks with the shard's share (placement parasitics) | route-2, top-8 |
+| Skew at SS | within 100 ps | shard 49.8 ps; 77.6 ps over all sinks (placement parasitics), 99.4 ps on global-route parasitics | route-2, top-8 |
 | Hold buffers | under 10% of cell area | shard 2.68% | route-2, 87ba178 |
 | Shard cells (plan about 25,000) | at most 50,000 | 32,355 after synthesis, 36,138 routed | route-2, 87ba178 |
 | Top cells (plan about 15,000 to 20,000) | ceiling 30,000 | 44,320 after synthesis; over the ceiling, open | merge-4, 2c88d2d |
@@ -102,10 +101,17 @@ Open, with the next step for each:
 
 - Shard setup at SS: register `rst` once inside the shard before the issue
   stage (`rtl/issue.sv`, `slot_free`), or give it a larger budget.
-- The top: its routed database, GDS and whole sign-off are the work of run
-  top-6 (runs/top_route.rst). Its tree reaches about 610 ps at SS against
-  595 ps, and the root gates' enables miss setup after the tree, because the
-  gates are clocked 150 to 250 ps ahead of their registers.
+- The top: run top-8 (runs/top_route.rst) routed it with no overflow and no
+  router markers, and streamed its GDS with the shard merged in. Its tree
+  reaches 575.5 ps at SS (limit 595) with 77.6 ps of skew on placement
+  parasitics. Setup at SS misses by 119.3 ps after extraction at the root
+  gates' enables, which the feeds' ready inputs reach through about ten
+  gates while each gate is clocked about 220 ps ahead of its registers; this
+  needs an RTL change. The stages after placement ran from copies of the
+  generic scripts that differed only in the legalizer's reach, which the
+  committed flow now sets (DETAIL_PLACEMENT_RANGE); make has not rebuilt the
+  top since. The whole sign-off of the routed top is in progress at landing
+  (see below).
 - The merge's registered pair order takes the shards' tier inputs into the
   tag comparisons. On ideal clocks those paths read about -360 ps at global
   placement (CI), and about -80 ps by estimate once the shard's insertion is
