@@ -313,6 +313,56 @@ runs were made instead::
      - pass
      - ideal clocks, no parasitics
 
+Whole sign-off without DRC
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once ``final.odb`` and ``final.gds`` existed, every check but drc, coverage
+and mutants ran on them (drc is most of a top's run and waits until the rest
+passes; coverage and mutants passed above)::
+
+    signoff run signoff/dragontail.toml -D build=build/top-pnr -j 6 \
+      --only lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults \
+      --out build/top-signoff/nodrc
+
+    SIGNOFF FAIL dragontail (not signed off): 13 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, power, ir, lvs, parasitics, slack, clocks,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not
+    run: coverage, mutants, drc, record
+
+Lock, size, design, bench, placement, grid, macros, routing, corners,
+exceptions, constrained, sdc and goals pass. Each failure has a row in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cause
+   * - rtl, structure, crossings, equiv, power, ir
+     - Yosys rejects ``final.v``: a delay buffer of the tree and a net share
+       the name ``clock_delay_1_31593_0``, so none of these could read the
+       netlist.
+   * - parasitics, electrical, clocks
+     - 296 nets have no or partial parasitics, among them ``clock_top``,
+       ``clock_root`` and ``clock_tap_1`` to ``clock_tap_3``, which carry the
+       non-default rule. On those nets 141 pins read a slew up to 2.47 ns at
+       SS, and 55 clock pins of the AXI registers read 166 ps at TT.
+   * - slack
+     - Setup at SS -97.8 ps (``t5_ready`` to the enable of
+       ``u_clock_reset.g_core_gate[30]``, 58 endpoints). Hold at FF -34.4 ps
+       (``u_shard2/t5_data[89]`` to the merge's spare register, 254
+       endpoints) and at TT -19.0 ps. Removal of ``s_axi_aresetn`` in shift
+       -86.0 ps at SS. No routed repair ran on the top.
+   * - lvs
+     - Eight shorts between constant-zero record bits such as
+       ``fd_shard_data[118]`` to ``[121]``: the shard drives them from one tie
+       net, so the top's nets join inside the shard.
+   * - gatesim
+     - As above, the ``no_overflow`` assertion on a random start.
+   * - levels
+     - The top read route-1's shard views and GDS, which no shard sign-off
+       run judged (route-2 is the judged one).
+
 Commands and run times
 ----------------------
 
