@@ -93,7 +93,7 @@ four-state reset tests, flat timing and the clock report scripts, the IR
 drop split script, `make signoff`, and CI.
 
 The shard's whole sign-off (run route-2, commit 87ba178) passes 27 checks and
-fails one: setup in `func` at SS misses by 115.8 ps, from `rst` through the
+fails one, which `signoff/pending` lists: setup in `func` at SS misses by 115.8 ps, from `rst` through the
 issue stage's slot logic into its select registers. Its row is recorded in
 `runs/signoff.csv`.
 
@@ -110,8 +110,12 @@ Open, with the next step for each:
   needs an RTL change. The stages after placement ran from copies of the
   generic scripts that differed only in the legalizer's reach, which the
   committed flow now sets (DETAIL_PLACEMENT_RANGE); make has not rebuilt the
-  top since. The whole sign-off of the routed top is in progress at landing
-  (see below).
+  top since. Its sign-off without DRC passes 13 checks and fails 13, each
+  listed in `signoff/pending`: the final netlist names a cell and a net alike,
+  so six checks could not read it; 296 nets, the upper tree's among them,
+  have no parasitics; the shard's constant outputs share one tie net, which
+  LVS reads as shorts at the top; and setup, hold and removal miss as in
+  runs/top_route.rst. DRC of the top is not run.
 - The merge's registered pair order takes the shards' tier inputs into the
   tag comparisons. On ideal clocks those paths read about -360 ps at global
   placement (CI), and about -80 ps by estimate once the shard's insertion is
