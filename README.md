@@ -143,6 +143,7 @@ Open, with the next step for each:
   one draw; by reasoning it is equivalent, since the copies are read only in
   the cycle after a start edge, at which both versions load them.
 - RTL freeze is not declared, and `make views` is not written.
-- CI runs `make ci` in about 45 minutes on 4 threads, over the 20-minute aim,
-  mostly in mutants and the flow, which now builds the shard's clock tree
-  for the top's abstract.
+- CI runs `make ci` in 32 minutes on 4 threads on a loaded machine (11 steps
+  passed at 2439a8d), over the 20-minute aim, mostly in mutants (13 minutes)
+  and the flow (15 minutes), which now builds the shard's clock tree for the
+  top's abstract.
