@@ -28,3 +28,8 @@ set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Asynchronous resets
+# Both resets reach only the asynchronous pins of their two-flop synchronizers, in shift as in function, and
+# the synchronizers stay out of the chains. Drop hold from them, as the function constraints do.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

@@ -191,6 +191,8 @@ proc branch_arrivals {roots} {
 }
 
 # Add delay buffers in front of a pin
+# Each buffer's output net takes a name of its own, since a netlist reader
+# rejects a cell and a net of one name.
 proc add_clock_delay {iterm count name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::delay_buffer]
@@ -201,7 +203,7 @@ proc add_clock_delay {iterm count name} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_net_$index]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
   }

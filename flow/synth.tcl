@@ -86,7 +86,7 @@ tee -q -o $reports/synth_units.txt stat {*}$std_libs
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 splitnets
 insbuf -buf {*}$::env(BUFFER_CELL)
 opt_clean -purge

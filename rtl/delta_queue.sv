@@ -101,8 +101,18 @@ module delta_queue
   assign {head_marker, head_seq, head_price, head_quantity, head_instrument,
           head_side, head_action, head_tag, head_seq_error} = head;
 
+  // Check assertions only once a reset has been seen, since a random start
+  // before it is no state of the design. The flag drives nothing else.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The top sends only against a credit, so a full queue never takes a push.
-  no_overflow: assert property (@(posedge clk) !(push && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
-  no_underflow: assert property (@(posedge clk) !(pop && !head_valid));
+  no_overflow: assert property (@(posedge clk) !(checking && !rst && push && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
+  no_underflow: assert property (@(posedge clk) !(checking && !rst && pop && !head_valid));
 
 endmodule

@@ -300,7 +300,17 @@ module issue
   assign bid_write = write_valid && !write_side;
   assign ask_write = write_valid && write_side;
 
+  // Check assertions only once a reset has been seen, since a random start
+  // before it is no state of the design. The flag drives nothing else.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // one start per slot
-  one_start: assert property (@(posedge clk) !(reread_start && head_start));
+  one_start: assert property (@(posedge clk) !(checking && !rst && reread_start && head_start));
 
 endmodule

@@ -112,8 +112,6 @@ module merge
   logic [SHARDS-1:0] spare_valid;
   logic [SHARDS-1:0] load;
   logic [SHARDS-1:0] pop;
-  logic [SHARDS-1:0] take_front;
-  logic [SHARDS-1:0] take_spare;
   logic [SHARDS-1:0] valid_next;
   logic [SHARDS-1:0] spare_next;
   logic [SHARDS-1:0][WIDTH-1:0] input_data;
@@ -146,7 +144,7 @@ module merge
   logic [SHARDS-1:0] head;
   logic [TAG_WIDTH-1:0] head_tag;
   logic [2:0] head_index;
-  logic port_space;
+  (* keep *) logic [1:0] output_case;
   logic output_load;
   logic [WIDTH-1:0] selected;
 
@@ -175,8 +173,15 @@ module merge
     assign input_data[i] = data;
     assign input_tag[i] = tag;
     assign spare_tags[i] = spare_tag;
-    assign gate_enable[i] = take_front[i];
-    assign gate_enable[SHARDS + i] = take_spare[i];
+    // The gates sit at the clock root, where the clock arrives about 200 ps
+    // ahead of the registers, so the feed's ready may pass only one gate in
+    // front of them. A front is taken with the ready high whenever it is
+    // taken with it low, so the ready only adds the popped case. The spare
+    // is clocked for any record that arrives behind a held front, which
+    // covers both cases; its content counts only while spare_valid is set,
+    // and spare_valid still follows the ready.
+    assign gate_enable[i] = take_front_case[0][i] || (port_ready && take_front_case[1][i]);
+    assign gate_enable[SHARDS + i] = load[i] && input_valid[i];
   end
 
   // register the floors as they arrive
@@ -304,11 +309,14 @@ module merge
     assign spare_case[r] = resync ? '0 : (spare_valid & ~pop_case[r]) | take_spare_case[r];
   end
 
-  assign port_space = port_ready ? space_case[1] : space_case[0];
-  assign output_load = head != '0 && port_space;
+  // The output register loads with the ready high whenever it loads with it
+  // low, so the ready comes last, as one AND-OR in front of the root gate.
+  for (genvar r = 0; r < 2; r++) begin : g_output_case
+    assign output_case[r] = head != '0 && space_case[r];
+  end
+
+  assign output_load = output_case[0] || (port_ready && output_case[1]);
   assign pop = port_ready ? pop_case[1] : pop_case[0];
-  assign take_front = port_ready ? take_front_case[1] : take_front_case[0];
-  assign take_spare = port_ready ? take_spare_case[1] : take_spare_case[0];
   assign valid_next = port_ready ? valid_case[1] : valid_case[0];
   assign spare_next = port_ready ? spare_case[1] : spare_case[0];
 
@@ -428,6 +436,15 @@ module merge
     if (checking && !reset) begin
       // one oldest front at most
       assert ((oldest & (oldest - 1'b1)) == '0);
+
+      // the gates that take the ready last stand for the selected case
+      assert ((take_front_case[0] & ~take_front_case[1]) == '0);
+      assert (!(output_case[0] && !output_case[1]));
+      for (int i = 0; i < SHARDS; i++) begin
+        if (gate_enable[SHARDS + i] && !(port_ready ? take_spare_case[1][i] : take_spare_case[0][i])) begin
+          assert (!spare_next[i]);
+        end
+      end
 
       // records arrive four edges after their tag
       for (int i = 0; i < SHARDS; i++) begin

@@ -49,6 +49,7 @@ module shard
   output logic [SHARD_CHAINS-1:0] scan_out
 );
 
+  logic reset;
   logic gated_clk;
   logic gate_enable;
   (* keep *) logic work_pending;
@@ -157,13 +158,22 @@ module shard
   logic [255:0] ask_lo_word;
   logic [255:0] ask_hi_word;
 
+  // reset, registered once
+  // The port's budget leaves too little of the cycle for the issue stage's
+  // slot logic behind it, so every user takes this register instead. The
+  // shard acts on rst one edge later, which the top's credit count allows:
+  // ingress sends no delta before the third edge after the core reset ends.
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // Keep the root gate open for any work in flight, for a bus transfer or a
   // resync pulse on this edge, and during reset so that gated flops see it.
   // The late inputs join last, and the nets are kept so that synthesis does
   // not fold them back into the tree.
   assign work_pending = queue_valid || update_valid || record_valid || write_valid
                      || output_busy || top_dirty_any || t5_dirty_any || top_pending || t5_pending;
-  assign control_enable = rst || ord_top_resync || ord_t5_resync || work_pending;
+  assign control_enable = reset || ord_top_resync || ord_t5_resync || work_pending;
   assign gate_enable = dlt_valid || control_enable;
 
   clock_gate u_clock_gate (
@@ -176,7 +186,7 @@ module shard
   // queue on the free clock
   delta_queue u_delta_queue (
     .clk(clk),
-    .rst(rst),
+    .rst(reset),
     .scan_mode(scan_mode),
     .dlt_valid(dlt_valid),
     .dlt_data(dlt_data),
@@ -201,7 +211,7 @@ module shard
 
   issue u_issue (
     .clk(gated_clk),
-    .rst(rst),
+    .rst(reset),
     .head_valid(queue_valid),
     .head_marker(head_marker),
     .head_seq(head_seq),
@@ -345,7 +355,7 @@ module shard
 
   conflate u_conflate (
     .clk(gated_clk),
-    .rst(rst),
+    .rst(reset),
     .delta_start(delta_start),
     .marker_start(marker_start),
     .start_marker(head_marker),
@@ -381,7 +391,7 @@ module shard
 
   tier_out u_tier_out (
     .clk(gated_clk),
-    .rst(rst),
+    .rst(reset),
     .record_valid(record_valid),
     .record_reread(record_reread),
     .record_seq(record_seq),
@@ -415,7 +425,7 @@ module shard
     .stamp_tag(stamp_tag),
     .queue_valid(queue_valid),
     .queue_tag(head_tag),
-    .dlt_valid(dlt_valid && !rst),
+    .dlt_valid(dlt_valid && !reset),
     .dlt_tag(dlt_tag),
     .top_written(top_written),
     .top_missed(top_missed),

@@ -104,6 +104,16 @@ module tier_fifo
   assign upcoming_tag = !head_free ? head_tag : stored_any ? store_tag[read_pointer] : write_tag;
 
   // writers check the count first
-  no_overflow: assert property (@(posedge clk) !(write && count == COUNT_BITS'(TIER_DEPTH)));
+  // Check assertions only once a reset has been seen, since a random start
+  // before it is no state of the design. The flag drives nothing else.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) !(checking && !rst && write && count == COUNT_BITS'(TIER_DEPTH)));
 
 endmodule
