@@ -48,6 +48,31 @@ model:
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
+# Hand-off views
+# Both levels to GDS, then each level's GDS, abstract LEF, timing view per
+# corner, netlist, extracted parasitics per corner, the function constraints
+# as the flow wrote them with every value resolved (LEVEL.sdc) and the source
+# constraints of both modes, collected under $(BUILD)/views/LEVEL.
+VIEWS = $(BUILD)/views
+.PHONY: views
+views:
+	@$(MAKE) --no-print-directory LEVEL=shard final abstract
+	@$(MAKE) --no-print-directory LEVEL=dragontail final abstract
+	@set -e; for level in $(LEVELS); do \
+	  out=$(BUILD)/$$level; dest=$(VIEWS)/$$level; \
+	  rm -rf $$dest; mkdir -p $$dest; \
+	  cp $$out/final.gds $$dest/$$level.gds; \
+	  cp $$out/$$level.lef $$dest/$$level.lef; \
+	  cp $$out/final.v $$dest/$$level.v; \
+	  cp $$out/final.sdc $$dest/$$level.sdc; \
+	  for corner in SS TT FF; do \
+	    cp $$out/$${level}_$$corner.lib $$dest/$${level}_$$corner.lib; \
+	    cp $$out/final_$$corner.spef $$dest/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$dest/$${level}_$$mode.sdc; done; \
+	  echo "flow: views of $$level in $$dest: $$(ls $$dest | tr '\n' ' ')"; \
+	done
+
 -include scripts/checks.mk
 -include scripts/signoff_scripts.mk
 -include scripts/tests.mk

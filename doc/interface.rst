@@ -638,7 +638,9 @@ identical. Every port is synchronous to ``clk``.
    * - ``rst``
      - in
      - 1
-     - synchronous reset, active high, held for at least 4 cycles
+     - synchronous reset, active high, held for at least 4 cycles; the
+       shard registers it, so it acts from the second edge after it rises
+       and the shard takes transfers from the second edge after it falls
    * - ``dlt_valid``
      - in
      - 1

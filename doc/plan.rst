@@ -315,12 +315,21 @@ reset therefore asserts at the second edge after ``rst_n`` falls and
 releases at the fourth edge after it rises, and ``rst`` follows one edge
 later. A shard's ``rst`` therefore lasts two cycles longer than the
 ``rst_n`` pulse, so the minimum ``rst_n`` length of 8 cycles gives the shard
-more than its 4. The minimum lengths and what each reset does alone are
-given in the interface (Resets).
+more than its 4. The shard registers ``rst`` once more before any of its
+logic, since the port's budget left the issue stage too little of the cycle
+(run route-2), so it acts one edge after its pin. Ingress sends a shard its
+first delta no earlier than the third edge after the core reset releases,
+which that register still meets. The minimum lengths and what each reset
+does alone are given in the interface (Resets).
 
 The divider's phase register is cleared only while both resets are asserted,
-and only after the AXI domain's reset has acted at one ``axi_clk`` edge. A
-clock stopped any earlier would freeze the slave outside reset. The phase
+and only after the AXI domain's reset has acted. The divider counts the AXI
+reset's ``clk`` copy in a shift register on ``clk`` and clears the phase
+once that copy has been high for eight edges, which hold four ``axi_clk``
+edges, one more than the slave's synchronous reset needs. A clock stopped
+any earlier would freeze the slave outside reset. The record runs on
+``clk``, so an unknown ``axi_clk`` in a four-state run cannot hold the phase
+unknown. The phase
 leaves the subsystem on ``axi_phase``. Counters and error capture run on
 ``clk``, and ``axi_regs`` reads them over the synchronous path between the
 two clocks.

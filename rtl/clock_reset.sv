@@ -20,6 +20,7 @@ module clock_reset #(
 );
 
   logic axi_reset_on_clk;
+  logic [4:0] axi_reset_seen;
   logic axi_reset_acted;
   logic phase;
 
@@ -45,11 +46,21 @@ module clock_reset #(
   );
 
   // note that the slave's reset has acted
-  // The divider stops only after an axi_clk edge has applied the synchronous reset, since a clock stopped
-  // any earlier would leave the slave frozen outside reset.
-  always_ff @(posedge axi_clk) begin
-    axi_reset_acted <= axi_reset;
+  // The divider stops only after the slave's synchronous reset has acted, since a clock stopped any earlier
+  // would leave the slave frozen outside reset. The slave's reset acts at the third axi_clk edge after the
+  // pin falls, no later than the sixth clk edge. The clk copy is high from the second clk edge, and once it
+  // has been high for five more the phase is cleared, at the eighth, by which the slave has seen four
+  // axi_clk edges. The record is a shift register on clk, so its bits are known five edges into the reset
+  // from any start, and an unknown axi_clk cannot hold the phase unknown.
+  always_ff @(posedge clk) begin
+    if (!axi_reset_on_clk) begin
+      axi_reset_seen <= '0;
+    end else begin
+      axi_reset_seen <= {axi_reset_seen[3:0], 1'b1};
+    end
   end
+
+  assign axi_reset_acted = axi_reset_seen[4];
 
   // divide by two
   // The clk copy of the AXI reset restarts the divider when s_axi_aresetn rises first,

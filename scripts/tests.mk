@@ -50,7 +50,7 @@ check-xreset:
 # Four-state reset of the synthesized netlists, where an unknown value is not
 # resolved as kindly as in RTL
 check-xreset-gates:
-	@echo "check: four-state reset simulation of build/dragontail/1_synth.v and build/shard/1_synth.v"
+	@echo "check: four-state reset simulation of $(BUILD)/dragontail/1_synth.v and $(BUILD)/shard/1_synth.v"
 	@bash tests/xreset/run.sh --gates --out $(SCAN_TESTS)/xreset-gates
 
 # The reset check must reject resets far below their minimum lengths, a

@@ -70,13 +70,14 @@ fi
 
 # Or compile the synthesized netlists of both levels with the cell models
 if [ $gates -eq 1 ]; then
-  for file in build/dragontail/1_synth.v build/shard/1_synth.v; do
+  build=${BUILD:-build}
+  for file in $build/dragontail/1_synth.v $build/shard/1_synth.v; do
     [ -s $file ] || fail "$file is missing"
     echo "xreset: $file from $(date -r $file '+%F %T')"
   done
   bash tests/scan/cell_models.sh $out/models || fail "no cell models"
   echo "xreset: compiling the synthesized netlists of dragontail and shard"
-  iverilog -g2012 -o $out/xreset.vvp -s xreset_tb rtl/dragontail_pkg.sv build/dragontail/1_synth.v build/shard/1_synth.v \
+  iverilog -g2012 -o $out/xreset.vvp -s xreset_tb rtl/dragontail_pkg.sv $build/dragontail/1_synth.v $build/shard/1_synth.v \
     sim/fakeram7_64x256.sv $out/models/*.v tests/xreset/xreset_tb.sv > $out/compile.log 2>&1 ||
     fail "iverilog failed, see $out/compile.log"
 fi

@@ -64,14 +64,18 @@ end of the reset.
 
 ## Gate-level run
 
-`--gates` runs the same bench on the synthesized netlists, with the cell
-models that the scan flush prepares (see `tests/scan/README.md`). It fails at
-present. The AXI ready and valid outputs, `axi_phase` and `in_ready` (through
-`INGRESS_ENABLE`) stay unknown, because the divider's phase register is only
-cleared when `axi_reset_acted` is high, and that flag is clocked by `axi_clk`,
-which the unknown phase gates. On silicon the phase powers up as 0 or 1 and
-the clock runs, and in RTL an edge from 0 to unknown still clocks the slave,
-so neither is stuck.
+`--gates` runs the same bench on the synthesized netlists (`$BUILD`, default
+`build`), with the cell models that the scan flush prepares (see
+`tests/scan/README.md`). It fails at present, with six errors at the minimum
+reset lengths (rst_n 8 cycles, s_axi_aresetn 16). The divider now counts the
+AXI reset on `clk`, so `axi_phase` is known from cycle 10. But the phase is
+held at 0 while both resets are asserted, so `axi_clk` stops from then until
+the core reset releases (cycle 14), and the slave has seen no known clock edge
+before the stop. Its ready and valid outputs become known at cycle 20, two
+cycles after the AXI reset ends, and `in_ready`, which waits for the
+slave's `CONTROL`, at cycle 20 where 18 is required. On silicon the phase
+powers up as 0 or 1 and the clock runs before the stop, so the slave is in
+reset by then, and the RTL run passes.
 
 ## Limits
 
