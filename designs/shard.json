@@ -3,6 +3,7 @@
   "files": [
     "rtl/dragontail_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/enable_join.sv",
     "rtl/book_sram.sv",
     "rtl/level_update.sv",
     "rtl/delta_queue.sv",

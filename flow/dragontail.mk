@@ -6,7 +6,7 @@ CLOCK_PORT = clk
 CLOCK_PERIOD = 1250
 
 # Synthesis
-KEEP_MODULES = clock_reset ingress merge counters axi_regs
+KEEP_MODULES = clock_reset ingress merge counters axi_regs enable_join
 SYNTH_MACRO_LIBS = $(SRAM_LIB)
 BLACK_BOXES = shard
 MACRO_LIBS = $(BUILD)/shard/shard_SS.lib

@@ -6,7 +6,7 @@ CLOCK_PORT = clk
 CLOCK_PERIOD = 1250
 
 # Synthesis
-KEEP_MODULES = level_update delta_queue issue conflate tier_out
+KEEP_MODULES = level_update delta_queue issue conflate tier_out enable_join
 SYNTH_MACRO_LIBS = $(SRAM_LIB)
 BLACK_BOXES =
 MACRO_LIBS = $(SRAM_LIB)

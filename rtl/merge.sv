@@ -176,11 +176,17 @@ module merge
     // The gates sit at the clock root, where the clock arrives about 200 ps
     // ahead of the registers, so the feed's ready may pass only one gate in
     // front of them. A front is taken with the ready high whenever it is
-    // taken with it low, so the ready only adds the popped case. The spare
+    // taken with it low, so the ready only adds the popped case, through one
+    // AND-OR in a unit of its own that mapping keeps whole. The spare
     // is clocked for any record that arrives behind a held front, which
     // covers both cases; its content counts only while spare_valid is set,
     // and spare_valid still follows the ready.
-    assign gate_enable[i] = take_front_case[0][i] || (port_ready && take_front_case[1][i]);
+    enable_join #(.MASKED(1'b1)) u_front_enable (
+      .early(take_front_case[0][i]),
+      .late(port_ready),
+      .mask(take_front_case[1][i]),
+      .enable(gate_enable[i])
+    );
     assign gate_enable[SHARDS + i] = load[i] && input_valid[i];
   end
 
@@ -310,12 +316,18 @@ module merge
   end
 
   // The output register loads with the ready high whenever it loads with it
-  // low, so the ready comes last, as one AND-OR in front of the root gate.
+  // low, so the ready comes last, as one AND-OR in front of the root gate,
+  // in a unit of its own so that mapping keeps it last.
   for (genvar r = 0; r < 2; r++) begin : g_output_case
     assign output_case[r] = head != '0 && space_case[r];
   end
 
-  assign output_load = output_case[0] || (port_ready && output_case[1]);
+  enable_join #(.MASKED(1'b1)) u_output_enable (
+    .early(output_case[0]),
+    .late(port_ready),
+    .mask(output_case[1]),
+    .enable(output_load)
+  );
   assign pop = port_ready ? pop_case[1] : pop_case[0];
   assign valid_next = port_ready ? valid_case[1] : valid_case[0];
   assign spare_next = port_ready ? spare_case[1] : spare_case[0];

@@ -174,7 +174,14 @@ module shard
   assign work_pending = queue_valid || update_valid || record_valid || write_valid
                      || output_busy || top_dirty_any || t5_dirty_any || top_pending || t5_pending;
   assign control_enable = reset || ord_top_resync || ord_t5_resync || work_pending;
-  assign gate_enable = dlt_valid || control_enable;
+
+  // dlt_valid arrives late, so it joins the enable in its own unit
+  enable_join u_gate_enable (
+    .early(control_enable),
+    .late(dlt_valid),
+    .mask(1'b1),
+    .enable(gate_enable)
+  );
 
   clock_gate u_clock_gate (
     .clk(clk),
