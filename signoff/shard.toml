@@ -106,3 +106,8 @@ reason = "the records on the tier ports carry instrument bits 2:0 as zero, which
 
 [power]
 workload = "test=workload"
+
+# Shard-level floor and resync bench
+[[extra_bench]]
+top = "shard_floor_tb"
+files = ["tests/shard_floor_tb.sv"]
