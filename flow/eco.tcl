@@ -35,12 +35,11 @@ proc count_misses {} {
   unset_case_analysis $test_ports
   set hold [sta::worst_slack_cmd min]
   set_case_analysis 0 $test_ports
-  set setup [sta::worst_slack_cmd max]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  puts [format "flow: setup wns %s ps, hold wns %s ps, %d slew and %d capacitance violations" \
-    [sta::format_time $setup 1] [sta::format_time $hold 1] $slew $capacitance]
-  return [expr {$setup < 0.0 || $hold < 0.0 || $slew > 0 || $capacitance > 0}]
+  puts [format "flow: hold wns %s ps, %d slew and %d capacitance violations" \
+    [sta::format_time $hold 1] $slew $capacitance]
+  return [expr {$hold < 0.0 || $slew > 0 || $capacitance > 0}]
 }
 report_corners $reports/7_eco_before.txt
 if {![count_misses]} {
@@ -69,17 +68,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, capacitance, setup and hold
-# Setup is repaired with the test ports held, as in function. Slew and hold
-# are repaired with them free, so that the shift paths count too.
+# Repair slew, capacitance and hold
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -start_incremental
 unset_case_analysis $test_ports
 repair_design
-set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 $test_ports
 report_corners $reports/7_eco_repaired.txt

@@ -44,10 +44,12 @@ TEST_PORTS = scan_en scan_mode
 
 # Clock tree and repair
 # Repair keeps a few ps of hold margin, because flat timing reads hold inside
-# the shard 4 to 6 ps worse than the shard alone.
+# the shard 4 to 6 ps worse than the shard alone. Setup is repaired at the
+# tree with 50 ps to spare, because the issue stage's select copies lost
+# 70 ps from the tree to the extracted route (run route-3).
 CLOCK_SINK_CLUSTER = 20
 CLOCK_BUFFER_DISTANCE = 60
-SETUP_MARGIN = 0
+SETUP_MARGIN = 50
 HOLD_MARGIN = 8
 HOLD_BUFFER_PERCENT = 10
 
