@@ -434,8 +434,9 @@ equal stamps may leave in any order, and a republish may repeat the contents
 of a record with the same stamp. ``TOP_RESYNCS`` and ``T5_RESYNCS`` count the
 drops.
 
-The full-depth feed never drops. When it stalls, the shards stop starting
-deltas, their queues fill, and ``in_ready`` falls.
+The full-depth feed never drops, and a marker gives no full-depth record.
+When it stalls, the shards stop starting deltas, their queues fill, and
+``in_ready`` falls.
 
 Throughput and latency
 ----------------------
@@ -711,6 +712,8 @@ A floor is valid while the shard holds or may still produce a record on that
 tier: a record in its tier buffer, a delta or marker in its queue or pipeline,
 or, on a shallow tier, a dirty mark or a reread in flight. The floor is the
 tag of the oldest of these, where a dirty mark counts with the tag of the
-shard's last started delta. The merge sends the record with the lowest tag
+shard's last started delta. While a resync of the tier is pending, its dirty
+marks do not count, since the shard owes no stamp on the tier until the
+marker starts. The merge sends the record with the lowest tag
 among the shards' heads once no valid floor is lower, comparing tags by their
 distance behind the newest tag.
