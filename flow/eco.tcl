@@ -126,9 +126,8 @@ foreach net [$block getNets] {
   if {!$touched} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   incr destroyed
 }
@@ -160,9 +159,8 @@ for {set attempt 1} {1} {incr attempt} {
       utl::error FLW 53 "no cell for pin $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     puts "flow: took up the wires of [$net getName] for $pin"
   }
