@@ -69,6 +69,13 @@ CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(CLOCK_VT)
 # A level may widen the legalizer's reach (x and y in um).
 DETAIL_PLACEMENT_RANGE =
 
+# Design repair
+# Repair drives nets to half the library's 320 ps transition limit. With the
+# full limit, the shard's routed select nets ran at 190 ps behind BUFx2 and
+# INVx2 drivers with fanouts of 15 and 26, which took 70 ps of setup from
+# the tree to the extracted route (run route-3).
+SLEW_MARGIN = 50
+
 # Routing
 # A level may give the clock nets that take the non-default rule, else every
 # clock net does.

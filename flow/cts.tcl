@@ -39,7 +39,7 @@ report_corners $reports/6_cts_before_repair.txt
 # along the chains get hold repair as well.
 set test_ports [get_ports $::env(TEST_PORTS)]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners $reports/6_cts_scan_free.txt

@@ -32,14 +32,14 @@ if {$step eq "global"} {
   estimate_parasitics -placement
   set test_ports [get_ports $::env(TEST_PORTS)]
   unset_case_analysis $test_ports
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 $test_ports
   puts "flow: repair_design done"
 
   # Repair setup at the slow corner
   # Clocks are still ideal, and hold waits for the clock tree.
   repair_timing -setup -repair_tns 100 -max_passes 10
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   puts "flow: repair_timing done"
 
   # Legalize
@@ -53,7 +53,7 @@ if {$step eq "global"} {
   # delta bus net with a slew of 1.4 ns. A second round mends those nets.
   estimate_parasitics -placement
   unset_case_analysis $test_ports
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 $test_ports
   repair_timing -setup -repair_tns 100 -max_passes 10
   legalize

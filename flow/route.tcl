@@ -15,7 +15,7 @@ proc repair_global_route {report} {
   global test_ports reports
   global_route -start_incremental
   unset_case_analysis $test_ports
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_case_analysis 0 $test_ports
   legalize
