@@ -50,6 +50,12 @@ CLOCK_WIRE_LAYER = M6
 SCAN_CHAINS = 32 33 34 35 36 37 38 39
 TEST_PORTS = scan_en scan_mode
 
+# Design repair
+# The top keeps the library's full transition limit. With half of it,
+# placement added 5,600 buffers (60,003 cells against 54,408) and took
+# 1,414 s against 506 s, for no setup gain (+4.6 ps against +7.2 ps).
+SLEW_MARGIN = 0
+
 # Legalizing
 # Repair buffers that land in the blocked side channels move up to about
 # 130 um to a legal site (run top-8).
