@@ -52,8 +52,9 @@ TEST_PORTS = scan_en scan_mode
 
 # Design repair
 # The top keeps the library's full transition limit. With half of it,
-# placement added 5,600 buffers (60,003 cells against 54,408) and took
-# 1,414 s against 506 s, for no setup gain (+4.6 ps against +7.2 ps).
+# placement had 60,003 cells against 54,408 and took 1,414 s against 506 s,
+# for +4.6 ps of setup against +7.2 ps (trial runs on the shard views of
+# route-2, whose merges differed only in the root gates' enables).
 SLEW_MARGIN = 0
 
 # Legalizing
