@@ -744,5 +744,15 @@ Sign-off levels and status
 
 The shard is signed off whole first, then the top with the shard as a
 hardened block. Flat timing over both levels with extracted parasitics is
-the project's own run. RTL freeze has not been declared. The shard outline
-joins the sign-off limits at freeze, and no level has been signed off.
+the project's own run. No level has been signed off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 54d18c7. Coverage and mutants pass at both
+levels on it, with the shard-level floor bench answering the survivors that
+the top-level bench cannot see. From there on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names
+that reason. The shard's setup misses at SS after routing (runs/README.rst)
+are such a report, and the next RTL change is expected there. The shard
+outline is not yet part of the sign-off limits.

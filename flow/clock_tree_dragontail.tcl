@@ -37,12 +37,14 @@ if {[llength $columns] != 4} {
 }
 
 # Add a placed clock cell on a new net
+# The net is named after the cell with _net added, since a netlist reader
+# rejects a cell and a net of one name.
 proc add_clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -90,7 +92,7 @@ set tap_sinks 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[string match *u_axi_gate* [$inst getName]]} {
-    $iterm connect [$block findNet clock_repeater_1]
+    $iterm connect [$block findNet clock_repeater_1_net]
     continue
   }
   if {![[$inst getMaster] isBlock]} {
@@ -191,8 +193,7 @@ proc branch_arrivals {roots} {
 }
 
 # Add delay buffers in front of a pin
-# Each buffer's output net takes a name of its own, since a netlist reader
-# rejects a cell and a net of one name.
+# As above, each buffer's output net takes a name of its own.
 proc add_clock_delay {iterm count name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::delay_buffer]

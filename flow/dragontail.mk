@@ -38,7 +38,7 @@ MAX_ROUTING_LAYER = M7
 CLOCK_ROUTING_LAYERS = M6-M7
 CLOCK_NDR_WIDTH = 2
 CLOCK_NDR_SPACING = 2
-CLOCK_NDR_NETS = clk clock_repeater_* clock_root clock_top clock_trunk_* clock_tap_*
+CLOCK_NDR_NETS = clk clock_repeater_*_net clock_root_net clock_top_net clock_trunk_*_net clock_tap_*_net
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Power grid

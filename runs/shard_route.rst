@@ -628,3 +628,72 @@ endpoints miss by small amounts than in route-1. The floorplan check's
 chain items fail because it does not follow lockup latches. Flat timing with
 the top was not run, and the top has not read route-2's abstract yet. The
 flush ran on the placed netlist, before the tree and the hold buffers.
+
+Route-3 to route-5
+------------------
+
+These runs took the shard through the flow again after the RTL changes of
+commits 2e8a7d0 to 54d18c7: ``rst`` is registered once inside the shard,
+``dlt_valid`` joins the root gate's enable through one OR2 in a unit of its
+own (``rtl/enable_join.sv``), and every constant output has a tie cell of
+its own. All three ran with 8 threads from ``make final-shard
+abstract-shard picture-shard``.
+
+Route-3 (commit 93bba5e) routed clean, but the extracted route missed setup
+at SS by 70.2 ps, against -0.3 ps after the tree and -36.4 ps at global
+route. The worst paths start at the issue stage's select copies
+(``u_issue.own_from_bid``) and end in ``u_level_update``. The routed nets ran
+at 190 ps transition behind weak drivers:
+
+.. code-block:: text
+
+    15   17.4  143.7   87.9  469.8 ^ _32313_/Y (INVx2_ASAP7_75t_R)
+    26   24.6  193.8  136.4  607.6 ^ place8629/Y (BUFx2_ASAP7_75t_R)
+     2   12.8  200.1  111.4 1312.8 ^ _39273_/Y (OR4x1_ASAP7_75t_R)
+                             -70.2   slack (VIOLATED)
+
+A setup pass added to the routed repair stage stopped with RSZ-0074 (no tree
+from global routes for an untouched net), so that stage repairs hold, slew
+and capacitance only, as before. Route-4 (commit 20db651) repaired setup at
+the tree with 50 ps of margin. The repair could not reach it (-3.2 ps after
+the tree) and global route still read -33.8 ps, so the run was stopped.
+Route-5 (commit 8747ee2) repairs every net to half the library's transition
+limit (``SLEW_MARGIN``), with the tree's margin kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-3
+     - Route-5
+   * - setup WNS at SS after the tree (ps)
+     - -0.3
+     - -6.2
+   * - setup WNS at SS at global route (ps)
+     - -36.4
+     - -42.1
+   * - setup WNS at SS, extracted route (ps)
+     - -70.2
+     - -35.5
+   * - setup TNS at SS, extracted route (ns)
+     - -4.2
+     - -2.5
+   * - setup WNS at SS after fill and final extraction (ps)
+     - not reached
+     - -42.1 (23 endpoints listed)
+   * - hold WNS at FF, final (ps)
+     - not reached
+     - 7.8
+   * - routing markers
+     - 0
+     - 0
+   * - cells after global route
+     - 36,293
+     - 37,299
+
+The final misses lie in ``u_level_update.result_own`` and
+``u_tier_out.t5_data``, spread over many endpoints by up to 42 ps, which
+repair no longer shortens. They need pipelining in the RTL, which is the
+next step. Route-5's insertion at SS is 277.4 ps on average and 307.1 ps at
+the latest sink, with 71.3 ps of skew over flops and SRAM pins
+(``final_clock.txt``).

@@ -9,15 +9,15 @@ shard,bench_load_to_ns,4416
 shard,bench_rotation_mixed_per_kcycle,1000
 shard,bench_rotation_per_kcycle,1000
 shard,bench_shard_per_kcycle,500
-shard,cell_area_um2,5209.35
+shard,cell_area_um2,5347.33
 shard,core_area_um2,19254.2
 shard,die_area_um2,19627
 shard,excepted_endpoints,0
 shard,exceptions,4
-shard,hold_slack_ns,0.007482
+shard,hold_slack_ns,0.002119
 shard,period_ns,1.25
-shard,power_mw,21.9555
-shard,setup_slack_ns,-0.115816
-shard,synth_cells,32355
-shard,timed_endpoints,28550
-shard,wire_length_um,275020
+shard,power_mw,22.0264
+shard,setup_slack_ns,-0.042147
+shard,synth_cells,32402
+shard,timed_endpoints,28554
+shard,wire_length_um,276942
