@@ -31,5 +31,7 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 # Asynchronous resets
 # Both resets reach only the asynchronous pins of their two-flop synchronizers, in shift as in function, and
-# the synchronizers stay out of the chains. Drop hold from them, as the function constraints do.
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+# the synchronizers stay out of the chains. Bound their wire and drop hold, as the function constraints do.
+set reset_ports [get_ports {rst_n s_axi_aresetn}]
+set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
