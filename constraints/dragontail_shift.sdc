@@ -21,11 +21,17 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
-# Every port from the mean clock arrival
+# Every port but the resets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n s_axi_aresetn}} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay {*}$core -max 3000 $shift_inputs
+set_input_delay {*}$core -min 0 $shift_inputs
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 

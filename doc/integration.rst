@@ -8,8 +8,10 @@ the block. The ports, records, registers and behaviour are specified in the
 Dragontail-MDP interface (doc/interface.rst), and the floorplan and clocking
 in the Dragontail-MDP plan (doc/plan.rst).
 
-The subsystem is not signed off. RTL freeze has not been declared, and the
-hand-off views are not built yet.
+The subsystem is not signed off. The RTL is frozen at commit 54d18c7.
+``make views`` builds the hand-off views of both levels under
+``build/views``: GDS, abstract LEF, Liberty per corner, netlist, SPEF per
+corner and constraints.
 
 Ports by edge
 -------------

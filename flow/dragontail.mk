@@ -83,3 +83,4 @@ WAIVED_ENDPOINTS = */SI u_shard*/scan_in*
 
 # Pictures
 PICTURE_UNITS = u_ingress u_merge_top u_merge_t5 u_merge_fd u_counters u_axi_regs u_clock_reset
+PICTURES = 5_place final

@@ -176,6 +176,38 @@ built tree after it.
      - none
      - 57,880 placed with the tree
      - ``top_route.rst``
+   * - route-3
+     - shard
+     - routed, routed repair stopped (RSZ-0074)
+     - -70.2 (SS, extracted)
+     - -4,244
+     - -8.2 ps at FF before repair
+     - none
+     - none
+     - 36,293 after global route
+     - ``shard_route.rst``
+   * - route-5
+     - shard
+     - routed, GDS, whole sign-off
+     - -42.1 (SS, sign-off)
+     - -1,709
+     - +2.1 ps at FF
+     - none
+     - none
+     - 37,428 placed
+     - ``shard_route.rst``
+   * - top-10
+     - top
+     - routed, GDS, whole sign-off
+     - -49.5 (SS, sign-off)
+     - -1,314
+     - -0.4 ps at FF
+     - none
+     - none
+     - 58,051 after the tree
+     - ``top_route.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
-``top_place.png`` the placed top of run top-3.
+``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
+``top_route.png`` show the routed shard of run route-5 and the routed top of
+run top-10.

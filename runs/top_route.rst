@@ -460,3 +460,104 @@ What failed or went unchecked
   with a larger legalizing range.
 * Hold in scan shift was repaired with scan enable left free in function
   timing only. The shift constraints were not run in the flow.
+
+Run top-10
+----------
+
+Run top-10 took the top from synthesis to a GDS in ``build/dragontail``
+with ``make THREADS=8 final-dragontail picture-dragontail``, on the shard
+views of route-5, from committed files (commits 54d18c7 to 366e983). It is
+the first top run that make rebuilt alone. Changes since top-8:
+
+* The shard registers ``rst`` and takes ``dlt_valid`` into its root gate
+  through one OR2 (``rtl/enable_join.sv``), and each constant output has a
+  tie cell of its own, which was what LVS read as shorts in top-8.
+* The merges' front gates take the feed's ready through one AND-OR kept in
+  its own unit, the spare gates no longer see it, and the divider counts the
+  AXI reset on ``clk`` (``rtl/clock_reset.sv``).
+* The tree's root, trunk, tap and delay buffers drive nets named apart from
+  the cells. In top-8 ten cells and nets shared names, so sign-off could not
+  read the final netlist, and the upper tree had no parasitics.
+* The routed repair stage runs at the top too, and the shift constraints cut
+  hold from the asynchronous resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - placement and repair
+     - 521 s
+     - +0.8 ps on ideal clocks, 53,953 cells
+   * - clock tree and repair
+     - 585 s
+     - -92.6 ps at SS, FF hold +0.2 ps, 238 delay buffers
+   * - global route and repair
+     - 720 s
+     - -55.1 ps at SS, no overflow
+   * - detailed route
+     - 1,558 s
+     - 0 markers, 0 antenna violations
+   * - routed repair (extracted)
+     - 964 s
+     - FF hold -7.8 to +8.0 ps, 281 cells changed, 562 nets rerouted, 0 markers
+   * - finishing and stream
+     - 187 s
+     - SS setup -42.0 ps, FF hold -0.4 ps (flow's own extraction)
+
+The tree put the shard sinks 191.4 to 275.2 ps behind their pins and
+balanced the branches to 558.0 to 584.1 ps at SS. The worst setup paths
+still end at the root gates' enables:
+
+.. code-block:: text
+
+    1   20.1   84.8   61.6  747.3 ^ input175/Y (BUFx4_ASAP7_75t_R)
+    2   19.8   55.5   99.2  846.5 ^ place29666/Y (BUFx6f_ASAP7_75t_R)
+   11   12.2   39.8   90.2  936.7 ^ place29665/Y (BUFx6f_ASAP7_75t_R)
+   18   17.3  135.0   97.3 1034.0 ^ place29664/Y (BUFx2_ASAP7_75t_R)
+    2    1.5   29.8   55.6 1089.6 ^ _73378_/Y (AO21x1_ASAP7_75t_R)
+    1    0.4   16.2   32.2 1121.8 ^ u_clock_reset.g_core_gate[21]/ENA
+
+This is the placed top on ideal clocks, where the path still met by 27.9 ps.
+The AND-OR is now the only logic, and the time goes to the wire from the
+feed's pin on the east edge to the root at the spine centre. The gate is
+clocked about 200 ps ahead of the registers, so the enable cannot depend on
+a late port at all. The next step is an output stage of two entries in the
+merge, so that the ready moves only a read slot and a count. A trial of that
+change passed every bench run but one: in ``test=resync`` the top-five book
+of instrument 0 was republished twice, once with the marker's stamp and once
+with the following delta's, which needs to be understood first.
+
+Sign-off of top-10
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dragontail.toml -j 8 --record`` ran whole. RTL,
+structure, equivalence, crossings, parasitics, power and LVS, which failed or
+could not run in top-8, now pass, the last after the shard's tie fix.
+Structure needed [[allow]] entries for the lockup latches, the reserved
+delta fields, the AXI bits that the slave does not decode and the records'
+zero fields. What stays open is listed in ``signoff/pending``:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.049519 ns (at least 0), t5_ready to u_clock_reset.g_core_gate[23].u_gate.u_icg/ENA; 62 of 27029 endpoints miss
+    fail hold/func/FF: -0.000417 ns (at least 0), u_merge_t5.g_input[1].spare_data[336]_reg/QN to u_merge_t5.g_input[1].data[336]_reg/D
+    fail recovery/shift/SS: -2.2946 ns (at least 0), s_axi_aresetn to u_clock_reset.u_axi_divider_sync.first_n_reg/RESETN
+    fail slew/func/SS: 59 pins over; worst place24010/Y 0.3694 ns (at most 0.32)
+    fail slew/func/TT: 228.8 ps (at most 60), u_axi_regs.read_index[0]_reg/CLK; 57 of 12979 pins over
+    fail synth/test=workload: fails from seed1: BENCH FAIL edge 21: AXI ready high during the AXI reset
+    fail drop/VDD: 2.2584 % (at most 2), 14.2 mV at u_shard4 (59.31, 108.993)
+
+The recovery miss came from the shift constraints, which set an input delay
+on every input, the resets included. They now leave the resets out, which
+was checked by a run of the timing checks alone after the whole run (see the
+README). The gate-level failure comes from the new divider record: after a
+random power-up its last bit can already be set, so the phase is cleared and
+``axi_clk`` stops before the slave's reset has acted. The AXI read gate sits
+behind the divider's gate, and its net got no tree.
+
+Flat timing (``make flat-timing``, both final netlists with each shard copy's
+SPEF) reads setup at SS -61.3 ps from ``u_shard0``'s outputs into the top
+and -42.1 ps inside every shard copy. The other sessions are in
+``build/flat/timing``; their results are in the README.

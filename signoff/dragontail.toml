@@ -62,6 +62,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
+# Scan lockup latches, added by the stitch step
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain that passes from one clock branch to another does so through a negative lockup latch on the launching branch"
+
+# Reserved and unused input fields
+[[allow]]
+what = "unread_input"
+names = ["in_data[105]", "in_data[106]", "in_data[107]", "in_data[108]", "in_data[109]", "in_data[110]", "in_data[111]", "in_data[115]", "in_data[116]", "in_data[117]", "in_data[118]", "in_data[119]", "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]", "in_data[124]", "in_data[125]", "in_data[126]", "in_data[127]"]
+reason = "bits 111:105 and 127:115 of the delta record are reserved fields, which the interface specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the slave decodes address bits 11:2, only wstrb bit 0 enables a write, and CONTROL, the only writable register, has bits 2:0, as the interface specification gives them"
+
+# Zero fields of the feed records and the OKAY bit of the AXI responses
+[[allow]]
+what = "constant_output"
+names = ["fd_data[118]", "fd_data[119]", "fd_data[120]", "fd_data[121]", "fd_data[122]", "fd_data[123]", "fd_data[124]", "fd_data[125]", "fd_data[126]", "fd_data[127]", "t5_data[43]", "t5_data[44]", "t5_data[45]", "t5_data[46]", "t5_data[47]", "t5_data[48]", "t5_data[49]", "t5_data[50]", "t5_data[51]", "t5_data[52]", "t5_data[53]", "t5_data[54]", "t5_data[55]", "t5_data[56]", "t5_data[57]", "t5_data[58]", "t5_data[59]", "t5_data[60]", "t5_data[61]", "t5_data[62]", "t5_data[63]", "top_data[44]", "top_data[45]", "top_data[46]", "top_data[47]", "top_data[48]", "top_data[49]", "top_data[50]", "top_data[51]", "top_data[52]", "top_data[53]", "top_data[54]", "top_data[55]", "top_data[56]", "top_data[57]", "top_data[58]", "top_data[59]", "top_data[60]", "top_data[61]", "top_data[62]", "top_data[63]"]
+reason = "the feed records' zero fields, as the interface specification gives them"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR, whose bit 0 is zero"
+
 [power]
 workload = "test=workload"
 # Bumps where each net's M8 and M9 straps cross, 50 um apart, as

@@ -9,35 +9,36 @@ bits). It is built in ASAP7 at 800 MHz as eight identical hardened book shards
 (`shard`, four `fakeram7_64x256` each) and the top logic (`dragontail`), with
 the team's own Yosys and OpenROAD Tcl driven by make.
 
-![Routed shard](runs/shard_route.png) ![Placed top](runs/top_place.png)
+![Routed shard](runs/shard_route.png) ![Routed top](runs/top_route.png)
 
-The pictures show the routed shard of run route-2 (99 x 198 um), with the
+The pictures show the routed shard of run route-5 (99 x 198 um), with the
 four SRAMs in two columns at the far end and the queue, issue, conflation and
-tier buffers in the near half, and the placed top of run top-3 (450 x 551
+tier buffers in the near half, and the routed top of run top-10 (450 x 551
 um), with two rows of four shards and the spine between them.
 
-The design is not signed off. The shard is routed to a GDS and its whole
-sign-off runs; the top is routed to a GDS, and the RTL is not frozen. The table gives each target against what has been measured so
-far, with the run (see runs/) and the commit that made it.
+The design is not signed off. Both levels are routed to a GDS from committed
+files and run whole through sign-off, and the RTL is frozen at commit
+54d18c7. The table gives each target against what has been measured so far,
+with the run (see runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, shard, extracted | 0 ps | -115.8 ps from `rst` into the issue stage (sign-off) | route-2, 87ba178 |
-| Hold at FF, shard, extracted | 0 ps | +7.5 ps after the routed repair | route-2, 87ba178 |
-| Setup, top, placement on ideal clocks | within about 62 ps of 1.25 ns | +0.4 ps after the second repair round | top-8, 87ba178 |
-| Setup, top, after routing and extraction | 0 ps | -119.3 ps at the root gates' enables | top-8, 87ba178 |
-| Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 266b1c0 |
-| Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 266b1c0 |
-| Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench, 266b1c0 |
-| Insertion delay at SS | at most 595 ps | shard 305.1 ps inside; 575.5 ps over all sinks with the shard's share (placement parasitics) | route-2, top-8 |
-| Skew at SS | within 100 ps | shard 49.8 ps; 77.6 ps over all sinks (placement parasitics), 99.4 ps on global-route parasitics | route-2, top-8 |
-| Hold buffers | under 10% of cell area | shard 2.68% | route-2, 87ba178 |
-| Shard cells (plan about 25,000) | at most 50,000 | 32,355 after synthesis, 36,138 routed | route-2, 87ba178 |
-| Top cells (plan about 15,000 to 20,000) | ceiling 30,000 | 44,320 after synthesis; over the ceiling, open | merge-4, 2c88d2d |
-| SLVT share per level | at most 28% | 0% in the shard | route-2, 87ba178 |
-| Idle standard-cell power against full load | at most 15% | shard 11.2%, top 7.5% (placed, ideal clock, own script) | power-1 and top-3, 8fc7d01 |
-| Static IR drop | shard 1.0%, top 2.0% | shard passes sign-off; top 1.67% VDD (own script, placed, workload activity) | route-2, top-4 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass | route-2, 87ba178 |
+| Setup at SS, 5% OCV, shard, extracted | 0 ps | -42.1 ps, 102 endpoints in the issue and tier stages (sign-off) | route-5, 8747ee2 |
+| Hold, shard, extracted | 0 ps | +2.1 ps at FF (sign-off) | route-5, 8747ee2 |
+| Setup at SS, top, extracted | 0 ps | -49.5 ps at the root gates' enables behind the feeds' ready (sign-off) | top-10, 366e983 |
+| Hold, top, extracted | 0 ps | -0.4 ps at FF at one spare register (sign-off) | top-10, 366e983 |
+| Flat setup at SS, both levels, 5% OCV | 0 ps | -61.3 ps from a shard's outputs into the top, -42.1 ps inside each shard | top-10 and route-5 |
+| Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 54d18c7 |
+| Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 54d18c7 |
+| Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench, 54d18c7 |
+| Insertion delay at SS | at most 595 ps | shard 307.1 ps at its latest sink; top tree balanced to 558.0 to 584.1 ps with the shard's share | route-5, top-10 |
+| Skew at SS | within 100 ps | shard 71.3 ps over flops and SRAM pins (flow's report) | route-5 |
+| Hold buffers | under 10% of cell area | shard 2.48%, top 2.13% | route-5, top-10 |
+| Shard cells (plan about 25,000) | at most 50,000 | 32,402 after synthesis, 37,428 placed | route-5, 8747ee2 |
+| Top cells (plan about 15,000 to 20,000) | ceiling 30,000 | 44,692 after synthesis; over the ceiling, open | top-10, 366e983 |
+| SLVT share per level | at most 28% | 0% at both levels | route-5, top-10 |
+| Static IR drop (sign-off, bumps at 50 um) | 2.0% at the top | 2.26% on VDD and 2.15% on VSS; shard alone 0.18% | top-10, route-5 |
+| DRC, LVS | clean | shard: DRC, LVS and routing pass; top: LVS and routing pass | route-5, top-10 |
 
 ## Using the repository
 
@@ -53,6 +54,7 @@ Debian's `rumur`.
 | `make ci` | the test command: sign-off of sources, bench and mutants, the four-state reset test, the flow through the shard's clock tree and the top's global placement, early constraint checks and the floorplan checks |
 | `make all` | both levels to GDS, with the shard's routed abstract and the pictures |
 | `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
+| `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, and the own target scripts, with the table in `runs/signoff_results.csv` (hours, outside CI) |
 | `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the placed netlist (5 and 72 minutes) |
 | `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL and of the synthesized netlists |
@@ -86,64 +88,62 @@ split between the levels. Each is seen to fail on a bad input in
 ## Status
 
 Closed: the specification and plan, the review table, the protocol models,
-the RTL of both levels, the testbench (twelve runs; coverage and mutants
-pass), constraints by mode, the flow from RTL to GDS at both levels with a
-routed repair stage, the shard's routed abstract, the scan flush and
-four-state reset tests, flat timing and the clock report scripts, the IR
-drop split script, `make signoff`, and CI.
+the RTL of both levels (frozen at 54d18c7), the testbench (twelve runs) with
+the shard-level floor bench (`tests/shard_floor_tb.sv`), constraints by
+mode, the flow from RTL to GDS at both levels with a routed repair stage,
+the shard's routed abstract, `make views`, the scan flush and four-state
+reset tests, flat timing and the clock report scripts, the IR drop split
+script, `make signoff`, and CI.
 
-The shard's whole sign-off (run route-2, commit 87ba178) passes 27 checks and
-fails one, which `signoff/pending` lists: setup in `func` at SS misses by 115.8 ps, from `rst` through the
-issue stage's slot logic into its select registers. Its row is recorded in
-`runs/signoff.csv`.
+The shard's whole sign-off (run route-5, `build/signoff/shard`) passes 26
+checks and leaves one open, which `signoff/pending` lists: setup at SS
+misses by up to 42.1 ps at 102 endpoints in `u_level_update` and
+`u_tier_out`. Coverage, mutants, gatesim, equivalence, LVS, DRC and IR drop
+pass. Its row is recorded in `runs/signoff.csv`.
+
+The top's whole sign-off (run top-10, `build/signoff/dragontail`) passes
+RTL, structure, equivalence, crossings, parasitics, power, LVS, routing,
+bench, coverage and mutants, and leaves open slack, electrical, clocks,
+gatesim, IR drop and levels, each in `signoff/pending` with its cause. DRC
+of the top is listed below with its result.
 
 Open, with the next step for each:
 
-- Shard setup at SS: register `rst` once inside the shard before the issue
-  stage (`rtl/issue.sv`, `slot_free`), or give it a larger budget.
-- The top: run top-8 (runs/top_route.rst) routed it with no overflow and no
-  router markers, and streamed its GDS with the shard merged in. Its tree
-  reaches 575.5 ps at SS (limit 595) with 77.6 ps of skew on placement
-  parasitics. Setup at SS misses by 119.3 ps after extraction at the root
-  gates' enables, which the feeds' ready inputs reach through about ten
-  gates while each gate is clocked about 220 ps ahead of its registers; this
-  needs an RTL change. The stages after placement ran from copies of the
-  generic scripts that differed only in the legalizer's reach, which the
-  committed flow now sets (DETAIL_PLACEMENT_RANGE); make has not rebuilt the
-  top since. Its sign-off without DRC passes 13 checks and fails 13, each
-  listed in `signoff/pending`: the final netlist names a cell and a net alike,
-  so six checks could not read it; 296 nets, the upper tree's among them,
-  have no parasitics; the shard's constant outputs share one tie net, which
-  LVS reads as shorts at the top; and setup, hold and removal miss as in
-  runs/top_route.rst. DRC of the top is not run.
-- The merge's registered pair order takes the shards' tier inputs into the
-  tag comparisons. On ideal clocks those paths read about -360 ps at global
-  placement (CI), and about -80 ps by estimate once the shard's insertion is
-  counted. Repair after the tree, or keeping the arriving tag out of the
-  comparison, is the next step.
-- The top has 44,320 cells after synthesis against its ceiling of 30,000.
-  Most are the merge's front and spare registers (752 bits per shard), which
-  the throughput goal needs (runs/throughput.rst), and about 5,900 are the
-  registered pair order and its ready cases. The planned size is corrected to
-  about 44,000 cells; the locked figure stays as the specification's.
-- Flat timing over both levels has no routed top to read yet; the scripts
-  pass their 19 bad-input cases.
-- The four-state reset run of the synthesized netlists (`make
-  check-xreset-gates`) fails: the divider's phase is cleared only once the AXI
-  reset has acted on `axi_clk`, which an unknown phase gates, so the gates
-  never leave the unknown state. Silicon and the RTL run start, but this run
-  stays a listed miss until `rtl/clock_reset.sv` changes.
-- Scan: the flush passes all four chains of the shard (route-2) and all 40
-  of the top on a netlist exported with the tie net renamed, as the stitch
-  step now does; the top's flush on its current and routed netlists is not
-  run.
-- Two mutants survive that only hold a clock gate open (a test enable stuck
-  at 1, and `dlt_valid` inverted in the shard's gate enable); no port shows
-  them. A third (`issue.sv`, `start` stuck at 1 in one select copy) survived
-  one draw; by reasoning it is equivalent, since the copies are read only in
-  the cycle after a start edge, at which both versions load them.
-- RTL freeze is not declared, and `make views` is not written.
-- CI runs `make ci` in 32 minutes on 4 threads on a loaded machine (11 steps
-  passed at 2439a8d), over the 20-minute aim, mostly in mutants (13 minutes)
-  and the flow (15 minutes), which now builds the shard's clock tree for the
-  top's abstract.
+- Top setup at the root gates (-49.5 ps). The feeds' ready inputs cross half
+  the die to gates clocked about 200 ps ahead of the registers. The merge's
+  output is to take two entries, so that the ready moves only a read slot
+  and a count. A trial of that change failed one bench run (a second
+  republish of one book in `test=resync`), which is to be understood first
+  (runs/top_route.rst, run top-10).
+- Shard setup (-42.1 ps): the issue and tier stages need another pipeline
+  cut; repair with a 50 ps margin at the tree and a 50% slew margin took the
+  miss from 70.2 to 42.1 ps (runs/shard_route.rst).
+- Gate-level simulation of the top: the divider's reset record
+  (`rtl/clock_reset.sv`) can start with its last bit set after a random
+  power-up, so `axi_clk` stops before the AXI slave's reset has acted, and
+  12 of 24 runs fail. The record must start cleared; the four-state
+  gate-level reset test (`make check-xreset-gates`) still fails by two
+  cycles, a listed miss.
+- Top IR drop 2.26% against 2%: the M8 and M9 straps are to be widened.
+- Clock slew at the AXI read registers (228.8 ps at TT): the read gate sits
+  behind the divider's gate and its net got no tree.
+- Slew at SS on 59 repair buffers at the top, which the routed repair stage
+  did not mend.
+- The shift constraints now leave the resets without an input delay. The
+  whole run of top-10 predates that and reads a recovery miss of 2.29 ns in
+  shift; a later run of the slack check alone no longer does.
+- Levels: the top cannot take the shard's open run as passed.
+- The top has 44,692 cells after synthesis against its ceiling of
+  30,000. Most are the merge's front and spare registers (752 bits per
+  shard), which the throughput goal needs (runs/throughput.rst). The planned
+  size is corrected to about 44,000 cells; the locked figure stays as the
+  specification's.
+- Mutants: the last draws leave survivors that no port shows. At the top, a
+  clock gate's test enable stuck at 1 only holds the gate open. In the
+  shard, survivor 24 changes the tag of a floor while it is invalid, which
+  nothing reads, and survivor 100 allows a start on the first edge of the
+  shard's reset, whose state is cleared on the same edge. Survivors 18, 90
+  and 95 of an earlier draw are killed by the shard-level floor bench.
+- CI runs `make ci` in about 45 minutes on 4 threads on a loaded machine (11
+  steps passed at e6f0583), over the 20-minute aim, mostly in mutants (12
+  minutes) and the flow (18 minutes).
