@@ -549,6 +549,17 @@ zero fields. What stays open is listed in ``signoff/pending``:
     fail synth/test=workload: fails from seed1: BENCH FAIL edge 21: AXI ready high during the AXI reset
     fail drop/VDD: 2.2584 % (at most 2), 14.2 mV at u_shard4 (59.31, 108.993)
 
+DRC (65 minutes of the run, on 516 of the die's 2,576 windows) finds 12
+width markers on the upper clock tree near the root:
+
+.. code-block:: text
+
+    fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (225.65, 275.66)
+    fail rule/M7.W.3: 8 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (300.43, 276.02)
+
+The non-default rule gives those nets twice the minimum width, an even
+multiple. Three times the width meets the rule and the requirement alike.
+
 The recovery miss came from the shift constraints, which set an input delay
 on every input, the resets included. They now leave the resets out, which
 was checked by a run of the timing checks alone after the whole run (see the
@@ -558,6 +569,19 @@ random power-up its last bit can already be set, so the phase is cleared and
 behind the divider's gate, and its net got no tree.
 
 Flat timing (``make flat-timing``, both final netlists with each shard copy's
-SPEF) reads setup at SS -61.3 ps from ``u_shard0``'s outputs into the top
-and -42.1 ps inside every shard copy. The other sessions are in
-``build/flat/timing``; their results are in the README.
+SPEF, one session per corner and mode, 5% OCV) fails in three of six
+sessions. At SS in function, setup misses by 61.3 ps from ``u_shard0``'s
+outputs into the top (-13.4 to -46.4 ps for the other copies) and by 42.1 ps
+inside every copy, as the shard alone. At FF, hold between the top and every
+shard is met by at least 11.4 ps (``u_shard3``'s outputs) and inside each
+copy by 7.8 ps; the one miss, -0.4 ps, is the top's own spare register that
+sign-off reports too. TT in both modes and SS in shift pass. Each session
+took 7 to 10 minutes on 2 threads.
+
+The per-shard clock report (``make clock-report``, same sessions) passes.
+At SS in function the 62,829 ``clk`` sinks arrive at 454.1 to 543.0 ps (88.9
+ps of skew), each shard's pin at 240.0 to 255.0 ps and its flops and SRAM
+pins within 67.6 ps; ``axi_clk`` reaches its 62 sinks at 450.9 to 520.3 ps.
+The worst clock-tree slew, 234.5 ps at SS, is at the AXI read registers
+behind the read gate; the constraints set no clock transition limit, so the
+script reports it only, and sign-off's clocks check fails on it.

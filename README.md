@@ -27,18 +27,19 @@ with the run (see runs/) and the commit that made it.
 | Hold, shard, extracted | 0 ps | +2.1 ps at FF (sign-off) | route-5, 8747ee2 |
 | Setup at SS, top, extracted | 0 ps | -49.5 ps at the root gates' enables behind the feeds' ready (sign-off) | top-10, 366e983 |
 | Hold, top, extracted | 0 ps | -0.4 ps at FF at one spare register (sign-off) | top-10, 366e983 |
-| Flat setup at SS, both levels, 5% OCV | 0 ps | -61.3 ps from a shard's outputs into the top, -42.1 ps inside each shard | top-10 and route-5 |
+| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup at SS -61.3 ps from a shard's outputs into the top and -42.1 ps inside each shard; hold between the top and every shard at least +11.4 ps at FF, -0.4 ps at one top register; TT and SS shift pass | top-10 and route-5 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 54d18c7 |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 54d18c7 |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench, 54d18c7 |
-| Insertion delay at SS | at most 595 ps | shard 307.1 ps at its latest sink; top tree balanced to 558.0 to 584.1 ps with the shard's share | route-5, top-10 |
-| Skew at SS | within 100 ps | shard 71.3 ps over flops and SRAM pins (flow's report) | route-5 |
+| Insertion delay at SS | at most 595 ps (714 ps on `axi_clk`) | 454.1 to 543.0 ps over all 62,829 `clk` sinks, shard pins 240.0 to 255.0 ps; `axi_clk` 520.3 ps (`make clock-report`, flat, extracted) | top-10 and route-5 |
+| Skew at SS | within 100 ps | 88.9 ps over top flops, shard flops and SRAM pins; 67.6 ps within a shard (`make clock-report`) | top-10 and route-5 |
 | Hold buffers | under 10% of cell area | shard 2.48%, top 2.13% | route-5, top-10 |
 | Shard cells (plan about 25,000) | at most 50,000 | 32,402 after synthesis, 37,428 placed | route-5, 8747ee2 |
 | Top cells (plan about 15,000 to 20,000) | ceiling 30,000 | 44,692 after synthesis; over the ceiling, open | top-10, 366e983 |
 | SLVT share per level | at most 28% | 0% at both levels | route-5, top-10 |
-| Static IR drop (sign-off, bumps at 50 um) | 2.0% at the top | 2.26% on VDD and 2.15% on VSS; shard alone 0.18% | top-10, route-5 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass; top: LVS and routing pass | route-5, top-10 |
+| Idle standard-cell power against the workload at SS | at most 15% | shard 6.91%, top 17.55%, subsystem 8.42% (own script, routed, extracted tree) | route-5, top-10 |
+| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | sign-off, whole top: 2.26% on VDD, 2.15% on VSS; own split script: shard 0.167%, top 1.752% on VDD and 1.671% on VSS | top-10, route-5 |
+| DRC, LVS | clean | shard: DRC, LVS and routing pass; top: LVS and routing pass, DRC finds 12 width markers on the double-width clock wires (M6.W.3, M7.W.3) | route-5, top-10 |
 
 ## Using the repository
 
@@ -104,8 +105,17 @@ pass. Its row is recorded in `runs/signoff.csv`.
 The top's whole sign-off (run top-10, `build/signoff/dragontail`) passes
 RTL, structure, equivalence, crossings, parasitics, power, LVS, routing,
 bench, coverage and mutants, and leaves open slack, electrical, clocks,
-gatesim, IR drop and levels, each in `signoff/pending` with its cause. DRC
-of the top is listed below with its result.
+gatesim, IR drop, DRC and levels, each in `signoff/pending` with its
+cause. The run took 65 minutes on 8 cores, most of it in DRC.
+
+`runs/signoff_results.csv` holds the own scripts' results and each
+sign-off check's verdict, written by `make signoff-table` at d0ae7c2 from
+steps that were run one at a time, not by one `make signoff`: the flow ran
+from `make final-shard` and `make final-dragontail`, so the table reads the
+flow steps as not run. The top's whole run used the pending list from before
+its rows were updated, so the checks that now pass but still had a row
+(equiv, rtl, crossings, power, lvs, parasitics) read as failed there. Its
+summary: 160 passed, 12 failed, 9 pending.
 
 Open, with the next step for each:
 
@@ -124,7 +134,14 @@ Open, with the next step for each:
   12 of 24 runs fail. The record must start cleared; the four-state
   gate-level reset test (`make check-xreset-gates`) still fails by two
   cycles, a listed miss.
+- Top idle power 17.55% of the workload against 15% (own script): the
+  ungated upper tree, with its 238 delay buffers, draws 0.78 of the top's
+  1.18 mW at idle. The subsystem stands at 8.42%.
 - Top IR drop 2.26% against 2%: the M8 and M9 straps are to be widened.
+- Top DRC: the upper clock tree's rule of twice the minimum width is an even
+  multiple, which M6.W.3 and M7.W.3 forbid (12 markers near the root). The
+  rule is to take three times the width, which still meets the double width
+  that the requirements ask for.
 - Clock slew at the AXI read registers (228.8 ps at TT): the read gate sits
   behind the divider's gate and its net got no tree.
 - Slew at SS on 59 repair buffers at the top, which the routed repair stage
