@@ -161,6 +161,6 @@ Open, with the next step for each:
   nothing reads, and survivor 100 allows a start on the first edge of the
   shard's reset, whose state is cleared on the same edge. Survivors 18, 90
   and 95 of an earlier draw are killed by the shard-level floor bench.
-- CI runs `make ci` in about 45 minutes on 4 threads on a loaded machine (11
-  steps passed at e6f0583), over the 20-minute aim, mostly in mutants (12
-  minutes) and the flow (18 minutes).
+- CI runs `make ci` in 37 minutes on 4 threads on a loaded machine (11
+  steps passed at d0ae7c2), over the 20-minute aim, mostly in the flow (20
+  minutes) and mutants (12 minutes).
