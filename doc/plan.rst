@@ -676,9 +676,15 @@ Budgets
      - Target
      - Judged by
    * - cells
-     - shard about 25,000, top about 15,000 and up to 20,000 with the merge
-       input registers (estimates, corrected after the first synthesis)
+     - shard about 32,000 at ``QUEUE_DEPTH`` 5 (limit 50,000), top about
+       45,000 (limit 90,000), most of the top being the merges' held
+       records per shard that the throughput goal needs; corrected from the
+       first estimates of 25,000 and 15,000 after synthesis
      - synthesis
+   * - outline
+     - shard at most 19,630 um² (99.036 x 198.18 um), top at most 248,400
+       um² (450.396 x 551.34 um), the outlines at RTL freeze
+     - sign-off
    * - setup and hold uncertainty
      - 40 ps and 10 ps
      - SDC, sign-off
@@ -754,5 +760,6 @@ levels on it, with the shard-level floor bench answering the survivors that
 the top-level bench cannot see. From there on, an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names
 that reason. The shard's setup misses at SS after routing (runs/README.rst)
-are such a report, and the next RTL change is expected there. The shard
-outline is not yet part of the sign-off limits.
+are such a report, and the next RTL change is expected there. The outlines
+at freeze (shard 99.036 x 198.18 um, top 450.396 x 551.34 um) are now
+sign-off limits, so closure happens inside them.

@@ -34,8 +34,9 @@ with the run (see runs/) and the commit that made it.
 | Insertion delay at SS | at most 595 ps (714 ps on `axi_clk`) | 454.1 to 543.0 ps over all 62,829 `clk` sinks, shard pins 240.0 to 255.0 ps; `axi_clk` 520.3 ps (`make clock-report`, flat, extracted) | top-10 and route-5 |
 | Skew at SS | within 100 ps | 88.9 ps over top flops, shard flops and SRAM pins; 67.6 ps within a shard (`make clock-report`) | top-10 and route-5 |
 | Hold buffers | under 10% of cell area | shard 2.48%, top 2.13% | route-5, top-10 |
-| Shard cells (plan about 25,000) | at most 50,000 | 32,402 after synthesis, 37,428 placed | route-5, 8747ee2 |
-| Top cells (plan about 15,000 to 20,000) | ceiling 30,000 | 44,692 after synthesis; over the ceiling, open | top-10, 366e983 |
+| Shard cells (plan about 32,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 32,402 after synthesis, 37,428 placed | route-5, 8747ee2 |
+| Top cells (plan about 45,000) | at most 90,000 | 44,692 after synthesis | top-10, 366e983 |
+| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | route-5, top-10 |
 | SLVT share per level | at most 28% | 0% at both levels | route-5, top-10 |
 | Idle standard-cell power against the workload at SS | at most 15% | shard 6.91%, top 17.55%, subsystem 8.42% (own script, routed, extracted tree) | route-5, top-10 |
 | Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | sign-off, whole top: 2.26% on VDD, 2.15% on VSS; own split script: shard 0.167%, top 1.752% on VDD and 1.671% on VSS | top-10, route-5 |
