@@ -181,7 +181,7 @@ $(OUT)/5_place.odb: $(OUT)/5_global_place.odb $(STAMPS)/place.md5
 # Clock tree
 # flow/clock_tree_LEVEL.tcl builds the level's tree, and flow/cts.tcl repairs
 # setup and hold at the slow and fast corners around it.
-CTS_SETTINGS = CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_VT CLOCK_SINK_CLUSTER CLOCK_BUFFER_DISTANCE \
+CTS_SETTINGS = CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_VT CLOCK_SINK_CLUSTER CLOCK_BUFFER_DISTANCE CLOCK_SINK_SLEW \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
 export $(CTS_SETTINGS)
 cts: $(OUT)/6_cts.odb
@@ -209,7 +209,7 @@ $(OUT)/7_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.md5
 # flow/eco.tcl extracts the routed layout in one session and repairs the last
 # hold, slew and capacitance misses in a second, rerouting only the nets that
 # changed. When nothing misses it writes the routed database unchanged.
-ECO_SETTINGS = RCX_RULES
+ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SLEW_LIMIT
 export $(ECO_SETTINGS)
 eco: $(OUT)/7_eco.odb
 $(STAMPS)/eco.md5: FORCE

@@ -81,6 +81,14 @@ SLEW_MARGIN = 50
 # clock net does.
 CLOCK_NDR_NETS =
 
+# Routed repair
+# Hold after the routed repair moved by up to 8.4 ps once its buffers were
+# routed and extracted again (run top-10), so that stage repairs to 15 ps.
+# Drivers over 300 ps on the extracted wires are upsized, which leaves room
+# under the 320 ps limit for the rerouted nets.
+ECO_HOLD_MARGIN = 15
+ECO_SLEW_LIMIT = 300
+
 # Finishing
 FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

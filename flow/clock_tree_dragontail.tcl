@@ -89,6 +89,7 @@ set top_net [add_clock_buffer clock_top $trunk_buffer $root_x [expr {$root_y - 2
 # AXI registers in the channel, because by way of the root its branch came
 # 200 ps after the rest.
 set tap_sinks 0
+set pin_offset [expr {round(3.0 * $dbu)}]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[string match *u_axi_gate* [$inst getName]]} {
@@ -100,9 +101,19 @@ foreach iterm $sinks {
     continue
   }
   set box [$iterm getBBox]
-  set index [lsearch $columns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  $iterm connect [lindex $tap_nets $index]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index [lsearch $columns $x]
   incr tap_sinks
+
+  # Drive the shard pin from a buffer beside it
+  # A tap that drove both pins of its column over the spine gave them 115 ps
+  # of transition at SS, against sign-off's 60 ps at TT on every clock pin.
+  set shard [$inst getName]
+  set offset [expr {$y > $root_y ? -$pin_offset : $pin_offset}]
+  set pin_net [add_clock_buffer clock_pin_[string range $shard 7 end] $trunk_buffer $x [expr {$y + $offset}] [lindex $tap_nets $index]]
+  $iterm disconnect
+  $iterm connect $pin_net
 }
 puts "flow: clock trunk from the root at [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] um, $tap_sinks shard pins on [llength $tap_nets] taps"
 
@@ -124,6 +135,70 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root
   -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CLOCK_SINK_CLUSTER) \
   -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE) -apply_ndr none
 puts "flow: clock trees built below the top branch and [llength $gated_nets] gates"
+
+# Split the clock nets whose sinks see a slow edge
+# The tree builder leaves some leaves driving 19 registers spread wide, and
+# clusters a few AXI registers 150 um from their buffer. Each net whose worst
+# register transition is over the limit at SS gives its far sinks to a new
+# buffer of the driver's size placed among them: the sinks over 40 um from
+# the driver, or else the half farther away. The balancing below evens out
+# the buffer that this adds.
+proc split_clock_net {net name} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far_length [expr {40.0 * [$block getDbUnitsPerMicron]}]
+  set ranked [lsort -real -index 3 [lmap sink $sinks {
+    lassign $sink iterm x y
+    list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set far [lmap sink $ranked {expr {[lindex $sink 3] > $far_length ? $sink : [continue]}}]
+  if {[llength $far] == 0 || [llength $far] == [llength $ranked]} {
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set new_net [add_clock_buffer $name $master $x $y $net]
+  foreach sink $far {
+    [lindex $sink 0] connect $new_net
+  }
+  return [llength $far]
+}
+
+set split_limit $::env(CLOCK_SINK_SLEW)
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set slow_nets [dict create]
+  foreach pin [concat [all_registers -clock_pins] [get_pins u_shard*/$::env(CLOCK_PORT)]] {
+    if {[get_property $pin slew_max] > $split_limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  set index 0
+  dict for {name net} $slow_nets {
+    set moved [split_clock_net $net clock_split_${round}_$index]
+    puts "flow: split $name, $moved sinks to clock_split_${round}_$index"
+    incr index
+  }
+}
+puts "flow: clock sinks over $split_limit ps at SS after splitting: [llength [lmap pin [all_registers -clock_pins] {expr {[get_property $pin slew_max] > $split_limit ? $pin : [continue]}}]]"
 
 # Measure each branch below the top net
 # A branch is the registers behind one top-level gate, or the free
@@ -239,7 +314,8 @@ puts [format "flow: shard sinks %.1f to %.1f ps behind the pin, balanced to %.1f
 # of the taps take up any lead of the shard registers. The shard's
 # insertion takes the same 5% late derate as the top's cells.
 set_propagated_clock [all_clocks]
-set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3}
+set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3
+  clock_pin_0 clock_pin_1 clock_pin_2 clock_pin_3 clock_pin_4 clock_pin_5 clock_pin_6 clock_pin_7}
 foreach {round delay_step rounding} {1 20.0 0.0 2 15.0 0.5} {
   set means [branch_arrivals $roots]
   set order [lsort -real -index 1 [lmap {head value} $means {list $head {*}$value}]]

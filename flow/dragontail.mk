@@ -32,12 +32,14 @@ MACRO_HALO = 1.08
 
 # Routing
 # The top's clock runs on M6 and M7. Only the upper tree, from the pin through
-# the root and trunk to the taps, takes twice the width and spacing. With the
-# rule on every clock net, global routing did not converge in 50 rounds.
+# the root and trunk to the taps, takes three times the width and spacing.
+# Twice the width is an even multiple of the minimum, which the deck forbids
+# (M6.W.3 and M7.W.3, run top-10). With the rule on every clock net, global
+# routing did not converge in 50 rounds.
 MAX_ROUTING_LAYER = M7
 CLOCK_ROUTING_LAYERS = M6-M7
-CLOCK_NDR_WIDTH = 2
-CLOCK_NDR_SPACING = 2
+CLOCK_NDR_WIDTH = 3
+CLOCK_NDR_SPACING = 3
 CLOCK_NDR_NETS = clk clock_repeater_*_net clock_root_net clock_top_net clock_trunk_*_net clock_tap_*_net
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
@@ -65,6 +67,11 @@ DETAIL_PLACEMENT_RANGE = 40 120
 # Clock tree and repair
 CLOCK_SINK_CLUSTER = 20
 CLOCK_BUFFER_DISTANCE = 60
+
+# A clock net is split while any register behind it is over this transition
+# at SS, estimated at placement. Sign-off allows 60 ps at TT, which is about
+# 75 ps at SS.
+CLOCK_SINK_SLEW = 65
 SETUP_MARGIN = 0
 HOLD_MARGIN = 8
 HOLD_BUFFER_PERCENT = 10

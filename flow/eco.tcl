@@ -37,9 +37,10 @@ proc count_misses {} {
   set_case_analysis 0 $test_ports
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  puts [format "flow: hold wns %s ps, %d slew and %d capacitance violations" \
-    [sta::format_time $hold 1] $slew $capacitance]
-  return [expr {$hold < 0.0 || $slew > 0 || $capacitance > 0}]
+  set fanout [sta::max_fanout_violation_count]
+  puts [format "flow: hold wns %s ps, %d slew, %d capacitance and %d fanout violations" \
+    [sta::format_time $hold 1] $slew $capacitance $fanout]
+  return [expr {$hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
 }
 report_corners $reports/7_eco_before.txt
 if {![count_misses]} {
@@ -74,7 +75,35 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LA
 global_route -start_incremental
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Upsize the drivers that still miss on the extracted wires
+# repair_design judges a routed net by its own estimate, which missed long
+# spine nets to three shards that extraction put at 370 ps (run top-10). A
+# buffer or inverter whose output is over the limit takes the next size up
+# until it meets it, which leaves the extracted net as it is.
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set sizes {2 3 4 5 6f 8 10 12f 16f}
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/Y]
+  set index [lsearch -exact $sizes $size]
+  while {[llength $pin] == 1 && $index >= 0 && $index < [llength $sizes] - 1
+         && [get_property $pin slew_max] > $slew_limit} {
+    incr index
+    set larger [get_lib_cells -quiet */${kind}x[lindex $sizes $index]_$flavour]
+    if {[llength $larger] == 0} {
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [get_name [lindex $larger 0]]
+    incr upsized
+  }
+}
+puts "flow: upsized $upsized drivers over $slew_limit ps on the extracted wires"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 $test_ports
 report_corners $reports/7_eco_repaired.txt
 count_misses

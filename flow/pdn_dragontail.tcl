@@ -13,15 +13,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 and straps on M5 and M6 serve the spine and channels, as
 # in the shard. M7 straps run over everything, shards included. M8 and M9 form
 # the mesh under the bumps, VDD and VSS each on a 50 um pitch, and the M9
-# straps are the supply pins.
+# straps are the supply pins. The straps under the bumps are 2 um wide, the
+# most that the deck allows on M8 and M9, and a second strap of 1.8 um runs
+# 12.5 um beside each, so that each net has twice the straps. Single straps
+# of 1.6 um gave 2.26% of static drop in sign-off (run top-10).
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+set bump_strap 2.0
+foreach {offset width} [list 12.5 $bump_strap 25.0 1.8] {
+  add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {25.0 - $width}] -pitch 50.0 -offset $offset
+  add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {25.0 - $width}] -pitch 50.0 -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -43,9 +49,9 @@ pdngen
 check_supplies
 
 # Write the bump locations
-# A net's bumps stand where its M8 and M9 straps cross, so VDD and VSS each
-# lie on a 50 um pitch. Each line holds x and y in um, the bump size in um
-# and the supply in V, as analyze_power_grid -vsrc reads it. The supply is
+# A net's bumps stand where its 2 um M8 and M9 straps cross, so VDD and VSS
+# each lie on a 50 um pitch. Each line holds x and y in um, the bump size in
+# um and the supply in V, as analyze_power_grid -vsrc reads it. The supply is
 # the power corner's (SS, 0.63 V), and the size is taken as 10 um.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach {net_name volts} {VDD 0.63 VSS 0.0} {
@@ -53,7 +59,7 @@ foreach {net_name volts} {VDD 0.63 VSS 0.0} {
   set rows {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
+      if {[$box isVia] || min([$box getDX], [$box getDY]) != round($bump_strap * $dbu)} {
         continue
       }
       switch [[$box getTechLayer] getName] {
