@@ -38,8 +38,7 @@ if {[file extension $view] eq ".lef"} {
   if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
   } else {
-    source $::env(RC_TCL)
-    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    read_wire_rc
     estimate_parasitics -placement
   }
   set_clock_latency -source 0 [all_clocks]

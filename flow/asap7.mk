@@ -76,6 +76,11 @@ DETAIL_PLACEMENT_RANGE =
 # the tree to the extracted route (run route-3).
 SLEW_MARGIN = 50
 
+# Wire estimates
+# Placement-stage estimates take 1.1 times the platform's signal wire RC,
+# fitted to the shard's extracted route (flow/util.tcl).
+WIRE_RC_SCALE = 1.1
+
 # Routing
 # A level may give the clock nets that take the non-default rule, else every
 # clock net does.

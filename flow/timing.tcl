@@ -21,8 +21,7 @@ proc load_corners {database corners {clock_tree_built 0}} {
   read_db $database
   set ::clock_tree_built $clock_tree_built
   read_constraints $::env(SDC)
-  source $::env(RC_TCL)
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  read_wire_rc
   puts "flow: loaded $database at corners [join $corners {, }]"
 }
 

@@ -43,13 +43,27 @@ proc read_constraints {sdc} {
   puts "flow: read $sdc"
 }
 
+# Set the wire estimates
+# The platform's signal wire read setup about 10 ps kinder than extraction
+# on the shard's 300 worst endpoints (run route-5, same placement), and 1.1
+# times its resistance and capacitance matched them within 1 ps at the
+# median. Placement-stage repair then sees the wires that routing gives.
+proc read_wire_rc {} {
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  set corner [sta::cmd_scene]
+  set scale [expr {$::env(WIRE_RC_SCALE) * 1e-6}]
+  set_wire_rc -signal \
+    -resistance [sta::format_resistance [expr {[est::wire_signal_resistance $corner] * $scale}] 8] \
+    -capacitance [sta::format_capacitance [expr {[est::wire_signal_capacitance $corner] * $scale}] 8]
+}
+
 # Read a stage database with its libraries and constraints
 proc load_stage {database} {
   read_libraries
   read_db $database
   read_constraints $::env(SDC)
-  source $::env(RC_TCL)
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  read_wire_rc
   puts "flow: loaded $database"
 }
 
