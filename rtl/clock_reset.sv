@@ -19,9 +19,13 @@ module clock_reset #(
   output logic [AXI_GATES-1:0] axi_gated_clk
 );
 
+  localparam int RECORD_EDGES = 8;
+
   logic axi_reset_on_clk;
-  logic [4:0] axi_reset_seen;
-  logic axi_reset_acted;
+  logic axi_reset_on_axi_clk;
+  logic [RECORD_EDGES-1:0] core_reset_seen;
+  logic [RECORD_EDGES-1:0] axi_reset_seen;
+  logic resets_acted;
   logic phase;
 
   // core reset on clk
@@ -42,31 +46,39 @@ module clock_reset #(
   reset_sync u_axi_sync (
     .clk(axi_clk),
     .reset_n(s_axi_aresetn),
-    .reset(axi_reset)
+    .reset(axi_reset_on_axi_clk)
   );
 
-  // note that the slave's reset has acted
-  // The divider stops only after the slave's synchronous reset has acted, since a clock stopped any earlier
-  // would leave the slave frozen outside reset. The slave's reset acts at the third axi_clk edge after the
-  // pin falls, no later than the sixth clk edge. The clk copy is high from the second clk edge, and once it
-  // has been high for five more the phase is cleared, at the eighth, by which the slave has seen four
-  // axi_clk edges. The record is a shift register on clk, so its bits are known five edges into the reset
-  // from any start, and an unknown axi_clk cannot hold the phase unknown.
+  // reset the slave from either copy
+  // The clk copy asserts two clk edges after the pin falls, whatever the axi_clk copy holds from power-up, so
+  // every axi_clk edge from then on resets the slave. The axi_clk copy releases last and keeps the release on
+  // the slave's own clock.
+  assign axi_reset = axi_reset_on_axi_clk || axi_reset_on_clk;
+
+  // count both resets on clk
+  // The phase is cleared once both clk copies have been high for eight edges, which hold at least four
+  // axi_clk edges in reset. The records have no reset, so each must fill before it counts: a power-up state
+  // stops axi_clk before the slave's first reset edge only if all 16 bits start high.
   always_ff @(posedge clk) begin
-    if (!axi_reset_on_clk) begin
-      axi_reset_seen <= '0;
+    if (core_reset) begin
+      core_reset_seen <= {core_reset_seen[RECORD_EDGES-2:0], 1'b1};
     end else begin
-      axi_reset_seen <= {axi_reset_seen[3:0], 1'b1};
+      core_reset_seen <= '0;
+    end
+    if (axi_reset_on_clk) begin
+      axi_reset_seen <= {axi_reset_seen[RECORD_EDGES-2:0], 1'b1};
+    end else begin
+      axi_reset_seen <= '0;
     end
   end
 
-  assign axi_reset_acted = axi_reset_seen[4];
+  assign resets_acted = &core_reset_seen && &axi_reset_seen;
 
   // divide by two
   // The clk copy of the AXI reset restarts the divider when s_axi_aresetn rises first,
   // because the axi_clk copy cannot release while its own clock is stopped.
   always_ff @(posedge clk) begin
-    if (core_reset && axi_reset_on_clk && axi_reset_acted) begin
+    if (core_reset && axi_reset_on_clk && resets_acted) begin
       phase <= 1'b0;
     end else begin
       phase <= !phase;

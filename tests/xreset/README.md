@@ -66,19 +66,41 @@ end of the reset.
 
 `--gates` runs the same bench on the synthesized netlists (`$BUILD`, default
 `build`), with the cell models that the scan flush prepares (see
-`tests/scan/README.md`). It fails at present, with six errors at the minimum
-reset lengths (rst_n 8 cycles, s_axi_aresetn 16). The divider now counts the
-AXI reset on `clk`, so `axi_phase` is known from cycle 10. But the phase is
-held at 0 while both resets are asserted, so `axi_clk` stops from then until
-the core reset releases (cycle 14), and the slave has seen no known clock edge
-before the stop. Its ready and valid outputs become known at cycle 20, two
-cycles after the AXI reset ends, and `in_ready`, which waits for the
-slave's `CONTROL`, at cycle 20 where 18 is required. On silicon the phase
-powers up as 0 or 1 and the clock runs before the stop, so the slave is in
-reset by then, and the RTL run passes.
+`tests/scan/README.md`). It passes at the minimum reset lengths. The phase
+register has no reset, so `axi_phase` and `axi_clk` stay unknown until the
+divider stops, which it does once both reset records on `clk` are full, at
+cycle 13. The core reset restarts the divider at cycle 15. The slave's reset
+is the OR of its `clk` and `axi_clk` copies, so the first known `axi_clk`
+edge, at cycle 16, resets it. Its ready and valid outputs are known from
+cycle 16 and `in_ready` from cycle 17, before the AXI reset ends at cycle 18.
+
+Note that from an unknown start the slave takes no known edge before the
+stop, so the run passes only because the core reset releases first. With both
+resets held too briefly for the records to fill, the phase is never known (the
+one-cycle case fails the gate-level run with 16 errors).
+
+## Power-up states
+
+`tests/xreset/power_up.py` counts the power-up states in which the divider
+stops before the slave has taken a reset edge, with both pins low from power-up
+for 20 edges, as in the testbench. It enumerates every state of the flops
+without asynchronous reset that decide the stop, in a cycle model of
+`rtl/clock_reset.sv` written by hand (it does not read the RTL), and needs
+numpy.
+
+| Scheme | Flops | States that stop too early |
+|---|---|---|
+| `--scheme single`: one 5-bit record of the AXI reset whose last bit clears the phase, and the slave reset from the `axi_clk` copy alone | 12 | 306 of 4,096 |
+| `--scheme both` (default): 8-bit records of both resets that must be full, and the slave reset from either copy | 23 | 4 of 8,388,608 |
+
+The four remaining states have both records full, the phase low and both
+`clk` synchronizers in reset. They are the states of a divider that has
+already stopped, and no flop without an asynchronous reset can tell them
+apart, so only the slave's own state could.
 
 ## Limits
 
 In RTL an unknown `if` condition takes the `else` branch, so the RTL run can
-miss an unknown value that the gates would keep. The gate-level run shows one
-such case above.
+miss an unknown value that the gates would keep. The slave's outputs are one
+such case: the RTL run has them known from cycle 5, since an edge of the
+unknown `axi_clk` still clocks the slave there, and the gates from cycle 16.
