@@ -33,11 +33,16 @@ $(STAGE_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 # CI flow
-# The shard goes through its clock tree to give the top an abstract with the
-# shard's insertion, and the top stops after global placement.
+# The shard stops after global placement, and the top after its power grid.
+# The shard's abstract and timing views are written from its global placement,
+# where the clock is not buffered yet, so their delays are no guide to the
+# routed shard. The top's floorplan and early check use only their pins and
+# arcs. The abstract rule knows no such stage, so its database is given here.
+CI_ABSTRACT = ABSTRACT_FROM=global_place ABSTRACT_DB=$(BUILD)/shard/5_global_place.odb ABSTRACT_SPEF=
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory LEVEL=dragontail global-place ABSTRACT_FROM=cts; \
+	$(MAKE) --no-print-directory LEVEL=shard global-place abstract $(CI_ABSTRACT); \
+	$(MAKE) --no-print-directory LEVEL=dragontail pdn $(CI_ABSTRACT); \
 	echo "flow: ci-flow took $$(( $$(date +%s) - start )) s"
 
 # Protocol models, outside CI

@@ -10,6 +10,7 @@ passed=0
 failed=0
 failures=()
 started=$(date +%s)
+echo "ci: $(nproc) cores, THREADS=${THREADS:-8}, SIGNOFF_CORES=${SIGNOFF_CORES:-$(nproc)}"
 
 # Run one step, log it, and count it
 step() {
@@ -40,10 +41,10 @@ step mutants-dragontail make --no-print-directory check-mutants-dragontail
 step xreset make --no-print-directory check-xreset
 step xreset-rejects make --no-print-directory check-xreset-rejects
 
-# Flow through the top's global placement
+# Flow through the shard's global placement and the top's power grid
 step flow make --no-print-directory ci-flow THREADS="${THREADS:-8}"
 
-# Constraints and taps on the placed databases
+# Constraints of both levels, and the shard's taps
 step early-shard make --no-print-directory check-early-shard
 step early-dragontail make --no-print-directory check-early-dragontail
 

@@ -401,7 +401,7 @@ foreach inst [$block getInsts] {
 }
 set legal [expr {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL)}]
 if {!$legal} {
-  skip keepout "the placement is global only, so cells may still lie over the macros"
+  skip keepout "the placement is not legalized yet, so cells may still lie over the macros"
 } else {
   set intruders 0
   foreach inst $macros {
@@ -500,12 +500,12 @@ if {[llength $supply_high] == 0} {
   fail supply_layers "supply pins above $target($level,supply_layer): [join $supply_high {, }]"
 }
 set block_top [$block getMaxRoutingLayer]
-if {$block_top > 0} {
-  if {$block_top == $top_level} {
-    pass block_layers "the database routes signals up to $target($level,routing_layer)"
-  } else {
-    fail block_layers "the database routes signals up to level $block_top, expected $target($level,routing_layer)"
-  }
+if {$block_top <= 0} {
+  skip block_layers "the database sets no signal routing layers yet"
+} elseif {$block_top == $top_level} {
+  pass block_layers "the database routes signals up to $target($level,routing_layer)"
+} else {
+  fail block_layers "the database routes signals up to level $block_top, expected $target($level,routing_layer)"
 }
 set settings [open $::env(CHECK_SETTINGS)]
 set text [read $settings]
@@ -548,8 +548,11 @@ for {set k 0} {$k < $chains} {incr k} {
   array unset probe
   if {[llength [scan_loads [$bterm getNet] probe]] > 0} { set stitched 1 }
 }
-if {!$stitched} {
-  skip chains "no scan input reaches a flop yet, so the chains are not stitched"
+set expect_stitched [expr {![info exists ::env(CHECK_STITCHED)] || $::env(CHECK_STITCHED)}]
+if {!$stitched && $expect_stitched} {
+  fail chains "no scan input reaches a flop, so the chains are not stitched"
+} elseif {!$stitched} {
+  skip chains "the chains are stitched at placement, after this database"
 } else {
   array unset on_chain
   set lengths {}

@@ -53,7 +53,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of sources, bench and mutants, the four-state reset test, the flow through the shard's clock tree and the top's global placement, early constraint checks and the floorplan checks |
+| `make ci` | the test command: sign-off of sources, bench and mutants, the four-state reset test, the flow through the shard's global placement and the top's power grid, early constraint checks (the top's on its synthesized netlist) and the floorplan checks |
 | `make all` | both levels to GDS, with the shard's routed abstract and the pictures |
 | `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
 | `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
@@ -162,6 +162,9 @@ Open, with the next step for each:
   nothing reads, and survivor 100 allows a start on the first edge of the
   shard's reset, whose state is cleared on the same edge. Survivors 18, 90
   and 95 of an earlier draw are killed by the shard-level floor bench.
-- CI runs `make ci` in 37 minutes on 4 threads on a loaded machine (11
-  steps passed at d0ae7c2), over the 20-minute aim, mostly in the flow (20
-  minutes) and mutants (12 minutes).
+- CI runs `make ci` in 23 minutes on 3 cores of a loaded machine
+  (`THREADS=3 SIGNOFF_CORES=3`, a clean clone of 6291d6d with the present CI
+  steps, 11 steps passed), over the 20-minute aim, mostly in mutants (12
+  minutes) and the flow (6 minutes). The top is not placed in CI, so its
+  taps and chains, and the keep-outs of both levels, are judged only by
+  `make signoff`.
