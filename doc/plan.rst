@@ -125,7 +125,7 @@ Units
    * - top
      - ``merge``
      - one instance per feed with input registers, tag comparison, 8:1
-       select, age check and feed output register
+       select, age check and a feed output stage of two entries
    * - top
      - ``axi_regs``
      - AXI4-Lite slave on ``axi_clk``, identity, control, counters and error
@@ -242,6 +242,22 @@ a front that is popped, and the head selects between them. The sending cycle
 then holds only the head pick and the 8:1 select. Comparing the registered
 fronts in the same cycle missed setup by 251.5 ps at placement (run top-3),
 and the registered order costs about 4,400 cells over the three merges.
+
+The merge ends in an output stage of two entries with a read slot and a
+count. The feed's ready arrives late from the east pins, and the root gates
+of the merge's registers are clocked about 200 ps ahead of those registers.
+Where the ready reached the gates' enables, run top-10 missed setup at SS by
+49.5 ps. The port shows the entry under the read slot, and a transfer only
+moves the read slot and the count. A record enters the stage when the count
+is zero, or when it is one and the feed was ready at the previous edge. That
+decision is held in a flop, so neither a gate's enable nor the load of a wide
+register depends on the ready. A feed that stalls while records stream to it
+holds two records. A feed that stalls when idle holds one, as the single
+output register did, and the full-depth path ahead of it keeps its depth of
+seven records per shard plus the one on the port. With a backlog the feed
+takes a record in every cycle in which it is ready, and the stage adds no
+cycle of latency. A resync keeps the record on the port and drops the entry
+behind it.
 
 Rereads
 ~~~~~~~

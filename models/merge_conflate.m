@@ -6,6 +6,7 @@ const
   INSTRUMENTS : 2;
   QUEUE_DEPTH : 2;
   TIER_DEPTH : 2;
+  OUTPUT_DEPTH : 2;
   DELTAS : 5;
 
   -- Use a 3-bit tag so that the age limit 2^(W-2) is reached within the delta budget.
@@ -26,6 +27,8 @@ type
   QueueCount : 0..QUEUE_DEPTH;
   TierSlot : 0..TIER_DEPTH - 1;
   TierCount : 0..TIER_DEPTH;
+  OutputSlot : 0..OUTPUT_DEPTH - 1;
+  OutputCount : 0..OUTPUT_DEPTH;
 
   -- The stamp is the tag without wrap and the ordinal counts accepted deltas. Only the checks read them.
   Entry : record
@@ -76,10 +79,10 @@ var
   top_input_valid : array [Shard] of boolean;
   fd_input : array [Shard] of FdRecord;
   fd_input_valid : array [Shard] of boolean;
-  top_output : TopRecord;
-  top_output_valid : boolean;
-  fd_output : FdRecord;
-  fd_output_valid : boolean;
+  top_output : array [OutputSlot] of TopRecord;
+  top_output_count : OutputCount;
+  fd_output : array [OutputSlot] of FdRecord;
+  fd_output_count : OutputCount;
 
   -- checker state, never read by the design rules
   applied_any : array [Instrument] of boolean;
@@ -188,7 +191,7 @@ begin
             !top_input_valid[s] & !fd_input_valid[s] & !dropping[s]
           endforall)
        & (forall i : Instrument do !dirty[i] endforall)
-       & !top_output_valid & !fd_output_valid;
+       & top_output_count = 0 & fd_output_count = 0;
 end;
 
 -- Check that a new top record shows the book after exactly the deltas up to its stamp.
@@ -214,6 +217,29 @@ begin
   top_buffer[s][top_count[s]] := r;
   top_count[s] := top_count[s] + 1;
   dirty[r.instrument] := false;
+end;
+
+-- Entry 0 of an output stage is the one on the feed's port.
+procedure pop_top_output();
+begin
+  for k : OutputSlot do
+    if k + 1 < top_output_count then
+      top_output[k] := top_output[k + 1];
+    endif;
+  endfor;
+  top_output_count := top_output_count - 1;
+  undefine top_output[top_output_count];
+end;
+
+procedure pop_fd_output();
+begin
+  for k : OutputSlot do
+    if k + 1 < fd_output_count then
+      fd_output[k] := fd_output[k + 1];
+    endif;
+  endfor;
+  fd_output_count := fd_output_count - 1;
+  undefine fd_output[fd_output_count];
 end;
 
 procedure pop_queue(s : Shard);
@@ -293,9 +319,9 @@ begin
     shown_version[i] := 0;
   endfor;
   undefine top_output;
-  top_output_valid := false;
+  top_output_count := 0;
   undefine fd_output;
-  fd_output_valid := false;
+  fd_output_count := 0;
 end;
 
 -- Engine delta, with or without a change at level 0
@@ -325,6 +351,13 @@ rule "resync top tier"
 begin
   cover "resync drops a held record" exists s : Shard do top_input_valid[s] | top_count[s] > 0 endexists;
   take_tag();
+
+  -- Keep the record on the feed's port and drop the one behind it.
+  if top_output_count = 2 then
+    undefine top_output[1];
+    top_output_count := 1;
+  endif;
+
   for s : Shard do
     if dropping[s] then
       error "resync pulse while the shard still waits for a marker";
@@ -450,32 +483,34 @@ ruleset s : Shard do
   end;
 endruleset;
 
--- Merge select
+-- Merge select into the two-entry output stage
+-- The RTL fills the second entry only after an edge with the feed ready. The model fills it whenever it is free,
+-- which covers that rule.
 ruleset s : Shard do
   rule "top merge"
-    top_input_valid[s] & !top_output_valid &
+    top_input_valid[s] & top_output_count < OUTPUT_DEPTH &
     forall t : Shard do
       (!top_input_valid[t] | age(top_input[t].tag) <= age(top_input[s].tag)) &
       top_floor(t) <= age(top_input[s].tag)
     endforall
   ==>
   begin
-    top_output := top_input[s];
-    top_output_valid := true;
+    top_output[top_output_count] := top_input[s];
+    top_output_count := top_output_count + 1;
     undefine top_input[s];
     top_input_valid[s] := false;
   end;
 
   rule "fd merge"
-    fd_input_valid[s] & !fd_output_valid &
+    fd_input_valid[s] & fd_output_count < OUTPUT_DEPTH &
     forall t : Shard do
       (!fd_input_valid[t] | age(fd_input[t].tag) <= age(fd_input[s].tag)) &
       fd_floor(t) <= age(fd_input[s].tag)
     endforall
   ==>
   begin
-    fd_output := fd_input[s];
-    fd_output_valid := true;
+    fd_output[fd_output_count] := fd_input[s];
+    fd_output_count := fd_output_count + 1;
     undefine fd_input[s];
     fd_input_valid[s] := false;
   end;
@@ -483,38 +518,36 @@ endruleset;
 
 -- Feed transfers, each whenever the feed is ready
 rule "top feed"
-  top_output_valid
+  top_output_count > 0
 ==>
-var i : Instrument;
+var r : TopRecord;
 begin
-  i := top_output.instrument;
-  cover "republish leaves on the top feed" top_output.republish;
-  cover "two top records share a stamp" top_sent_any & top_output.stamp = top_sent_stamp;
-  if top_sent_any & top_output.stamp < top_sent_stamp then
+  r := top_output[0];
+  cover "republish leaves on the top feed" r.republish;
+  cover "two top records share a stamp" top_sent_any & r.stamp = top_sent_stamp;
+  if top_sent_any & r.stamp < top_sent_stamp then
     error "top feed out of tag order";
   endif;
-  if shown_any[i] & top_output.stamp <= shown_stamp[i] then
+  if shown_any[r.instrument] & r.stamp <= shown_stamp[r.instrument] then
     error "top feed repeats or reverses an instrument";
   endif;
   top_sent_any := true;
-  top_sent_stamp := top_output.stamp;
-  shown_any[i] := true;
-  shown_stamp[i] := top_output.stamp;
-  shown_version[i] := top_output.version;
-  undefine top_output;
-  top_output_valid := false;
+  top_sent_stamp := r.stamp;
+  shown_any[r.instrument] := true;
+  shown_stamp[r.instrument] := r.stamp;
+  shown_version[r.instrument] := r.version;
+  pop_top_output();
 end;
 
 rule "fd feed"
-  fd_output_valid
+  fd_output_count > 0
 ==>
 begin
-  if fd_output.ordinal != fd_next then
+  if fd_output[0].ordinal != fd_next then
     error "full-depth feed lost, repeated or reordered a delta";
   endif;
   fd_next := fd_next + 1;
-  undefine fd_output;
-  fd_output_valid := false;
+  pop_fd_output();
 end;
 
 rule "traffic done"
@@ -525,7 +558,7 @@ end;
 
 cover "merge waits for a lower floor"
   exists s : Shard do
-    top_input_valid[s] & !top_output_valid &
+    top_input_valid[s] & top_output_count < OUTPUT_DEPTH &
     exists t : Shard do top_floor(t) > age(top_input[s].tag) endexists
   endexists;
 

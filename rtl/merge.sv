@@ -8,12 +8,12 @@ module merge
   parameter int ZERO_LSB = 118,
   parameter int ZERO_MSB = 127,
   parameter bit SHALLOW = 1'b0,
-  localparam int GATES = 2 * SHARDS + 2 + int'(SHALLOW)
+  localparam int GATES = 2 * SHARDS + 3 + int'(SHALLOW)
 ) (
   input  logic clk,
   input  logic reset,
 
-  // gated clocks: front registers, spare registers, then the floors, the output register and the marker tag
+  // gated clocks: front registers, spare registers, then the floors, the two output entries and the marker tag
   input  logic [GATES-1:0] gated_clk,
   output logic [GATES-1:0] gate_enable,
 
@@ -39,7 +39,7 @@ module merge
 
   localparam int FLOOR_GATE = 2 * SHARDS;
   localparam int OUTPUT_GATE = 2 * SHARDS + 1;
-  localparam int MARKER_GATE = 2 * SHARDS + 2;
+  localparam int MARKER_GATE = 2 * SHARDS + 3;
 
   // x is below y, unsigned
   // Build the comparison as a balanced tree, because a subtraction maps to a carry chain that is too slow
@@ -132,21 +132,25 @@ module merge
   logic [SHARDS-1:0] popped_first;
   logic [SHARDS-1:0] popped_last;
 
-  // next state for either value of the feed's ready
-  (* keep *) logic [1:0] space_case;
-  (* keep *) logic [1:0][SHARDS-1:0] pop_case;
-  (* keep *) logic [1:0][SHARDS-1:0] take_front_case;
-  (* keep *) logic [1:0][SHARDS-1:0] take_spare_case;
-  (* keep *) logic [1:0][SHARDS-1:0] valid_case;
-  (* keep *) logic [1:0][SHARDS-1:0] spare_case;
+  // input register loads
+  logic [SHARDS-1:0] take_front;
+  logic [SHARDS-1:0] take_spare;
 
   logic [SHARDS-1:0] oldest;
   logic [SHARDS-1:0] head;
   logic [TAG_WIDTH-1:0] head_tag;
   logic [2:0] head_index;
-  (* keep *) logic [1:0] output_case;
   logic output_load;
   logic [WIDTH-1:0] selected;
+
+  // output stage
+  logic [1:0][WIDTH-1:0] output_data;
+  logic [1:0] output_count;
+  logic [1:0] count_next;
+  logic output_open;
+  logic read_slot;
+  logic write_slot;
+  logic taken;
 
   assign load = shard_valid & shard_ready;
 
@@ -173,20 +177,11 @@ module merge
     assign input_data[i] = data;
     assign input_tag[i] = tag;
     assign spare_tags[i] = spare_tag;
-    // The gates sit at the clock root, where the clock arrives about 200 ps
-    // ahead of the registers, so the feed's ready may pass only one gate in
-    // front of them. A front is taken with the ready high whenever it is
-    // taken with it low, so the ready only adds the popped case, through one
-    // AND-OR in a unit of its own that mapping keeps whole. The spare
-    // is clocked for any record that arrives behind a held front, which
-    // covers both cases; its content counts only while spare_valid is set,
-    // and spare_valid still follows the ready.
-    enable_join #(.MASKED(1'b1)) u_front_enable (
-      .early(take_front_case[0][i]),
-      .late(port_ready),
-      .mask(take_front_case[1][i]),
-      .enable(gate_enable[i])
-    );
+
+    // The spare is clocked for any record that arrives behind a held front,
+    // which keeps the head logic off its root gate. Its content counts only
+    // while spare_valid is set.
+    assign gate_enable[i] = take_front[i];
     assign gate_enable[SHARDS + i] = load[i] && input_valid[i];
   end
 
@@ -230,8 +225,6 @@ module merge
   end
 
   // compare the popped shard's next front with every other
-  // The head picks the popped key before the feed's ready is known, and the ready only steers the
-  // registered result, to keep the comparison off the ready's path.
   always_comb begin
     popped_key = '0;
     for (int i = 0; i < SHARDS; i++) begin
@@ -252,17 +245,11 @@ module merge
       if (i < j) begin : g_pair
         logic first;
         logic stay_first;
-        (* keep *) logic [1:0] first_case;
 
-        // order for either value of the feed's ready, which picks one last
         assign stay_first = key_not_newer(stay_key[i], stay_key[j]);
 
-        for (genvar r = 0; r < 2; r++) begin : g_first_case
-          assign first_case[r] = pop_case[r][i] ? popped_first[j] : pop_case[r][j] ? popped_last[i] : stay_first;
-        end
-
         always_ff @(posedge clk) begin
-          first <= port_ready ? first_case[1] : first_case[0];
+          first <= pop[i] ? popped_first[j] : pop[j] ? popped_last[i] : stay_first;
         end
 
         assign ahead[i][j] = first;
@@ -297,40 +284,17 @@ module merge
     end
   end
 
-  // input valid and ready, for either value of the feed's ready
+  // input valid and ready
   // A record goes to the front register when that is empty or sent on this
-  // edge, else to the spare. The ready is low only while the spare is full.
-  // Both cases are formed ahead and the feed's ready picks one, because it
-  // arrives late from the packetizer. The head is popped straight from its
-  // one-hot, to keep the OR of all heads off these paths. The cases are kept
-  // as nets so that synthesis leaves the ready on the last multiplexer.
-  assign space_case[0] = !port_valid && !resync;
-  assign space_case[1] = !resync;
-
-  for (genvar r = 0; r < 2; r++) begin : g_ready_case
-    assign pop_case[r] = head & {SHARDS{space_case[r]}};
-    assign take_front_case[r] = (~input_valid | pop_case[r]) & (spare_valid | load);
-    assign take_spare_case[r] = load & input_valid & ~pop_case[r];
-    assign valid_case[r] = resync ? '0 : (input_valid & ~pop_case[r]) | load | spare_valid;
-    assign spare_case[r] = resync ? '0 : (spare_valid & ~pop_case[r]) | take_spare_case[r];
-  end
-
-  // The output register loads with the ready high whenever it loads with it
-  // low, so the ready comes last, as one AND-OR in front of the root gate,
-  // in a unit of its own so that mapping keeps it last.
-  for (genvar r = 0; r < 2; r++) begin : g_output_case
-    assign output_case[r] = head != '0 && space_case[r];
-  end
-
-  enable_join #(.MASKED(1'b1)) u_output_enable (
-    .early(output_case[0]),
-    .late(port_ready),
-    .mask(output_case[1]),
-    .enable(output_load)
-  );
-  assign pop = port_ready ? pop_case[1] : pop_case[0];
-  assign valid_next = port_ready ? valid_case[1] : valid_case[0];
-  assign spare_next = port_ready ? spare_case[1] : spare_case[0];
+  // edge, else to the spare. The ready to the shard is low only while the
+  // spare is full. The head is popped straight from its one-hot, to keep the
+  // OR of all heads off these paths.
+  assign output_load = head != '0 && output_open && !resync;
+  assign pop = head & {SHARDS{output_open && !resync}};
+  assign take_front = (~input_valid | pop) & (spare_valid | load);
+  assign take_spare = load & input_valid & ~pop;
+  assign valid_next = resync ? '0 : (input_valid & ~pop) | load | spare_valid;
+  assign spare_next = resync ? '0 : (spare_valid & ~pop) | take_spare;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -344,21 +308,47 @@ module merge
     end
   end
 
-  // feed output register
-  always_ff @(posedge gated_clk[OUTPUT_GATE]) begin
-    port_data <= selected & KEEP;
-    port_data[INDEX_LSB +: 3] <= head_index;
+  // feed output entries
+  // The feed's ready comes late from the east pins, and the root gates are
+  // clocked about 200 ps ahead of the registers, so the ready only moves the
+  // read slot and the count. Every load decides on output_open, a flop.
+  for (genvar e = 0; e < 2; e++) begin : g_output
+    always_ff @(posedge gated_clk[OUTPUT_GATE + e]) begin
+      output_data[e] <= selected & KEEP;
+      output_data[e][INDEX_LSB +: 3] <= head_index;
+    end
+
+    assign gate_enable[OUTPUT_GATE + e] = output_load && write_slot == 1'(e);
   end
 
-  assign gate_enable[OUTPUT_GATE] = output_load;
+  assign taken = port_valid && port_ready;
+  assign write_slot = read_slot ^ output_count[0];
+  assign port_data = output_data[read_slot];
 
+  // count the held records
+  // A resync keeps only the record on the port, as the feed has seen it.
+  always_comb begin
+    if (resync) begin
+      count_next = 2'(port_valid && !port_ready);
+    end else begin
+      count_next = output_count + 2'(output_load) - 2'(taken);
+    end
+  end
+
+  // Fill the second entry only after an edge at which the feed was ready. A
+  // feed that stalls from idle then holds one record, as the single output
+  // register did, so the full-depth path behind it keeps its depth.
   always_ff @(posedge clk) begin
     if (reset) begin
+      output_count <= '0;
+      output_open <= 1'b1;
+      read_slot <= 1'b0;
       port_valid <= 1'b0;
-    end else if (output_load) begin
-      port_valid <= 1'b1;
-    end else if (port_ready) begin
-      port_valid <= 1'b0;
+    end else begin
+      output_count <= count_next;
+      output_open <= count_next == '0 || (count_next == 2'd1 && port_ready);
+      read_slot <= read_slot ^ taken;
+      port_valid <= count_next != '0;
     end
   end
 
@@ -433,9 +423,11 @@ module merge
   logic [2:0][TAG_WIDTH-1:0] tag_history;
   logic [TAG_WIDTH-1:0] last_sent;
   logic sent_before;
+  logic ready_before;
 
   always_ff @(posedge clk) begin
     tag_history <= {tag_history[1:0], newest_tag};
+    ready_before <= port_ready;
     if (reset) begin
       sent_before <= 1'b0;
     end else if (output_load) begin
@@ -449,14 +441,14 @@ module merge
       // one oldest front at most
       assert ((oldest & (oldest - 1'b1)) == '0);
 
-      // the gates that take the ready last stand for the selected case
-      assert ((take_front_case[0] & ~take_front_case[1]) == '0);
-      assert (!(output_case[0] && !output_case[1]));
-      for (int i = 0; i < SHARDS; i++) begin
-        if (gate_enable[SHARDS + i] && !(port_ready ? take_spare_case[1][i] : take_spare_case[0][i])) begin
-          assert (!spare_next[i]);
-        end
-      end
+      // the output entries neither overflow nor underflow
+      assert (output_count != 2'd3);
+      assert (port_valid == (output_count != '0));
+      assert (!(output_load && output_count == 2'd2));
+      assert (!(taken && output_count == '0));
+
+      // a second record only follows an edge with the feed ready
+      assert (output_open == (output_count == '0 || (output_count == 2'd1 && ready_before)));
 
       // records arrive four edges after their tag
       for (int i = 0; i < SHARDS; i++) begin
