@@ -418,7 +418,7 @@ Tier resync
 
 A held record, or a republish stamp that a shard still owes, may fall at most
 2^14 accepted deltas behind the newest tag. Beyond that the top drops every
-held record of that tier that has not reached the feed's output register,
+held record of that tier that is not on the feed's port,
 tells every shard to drop its own held records of the tier, and sends one
 resync marker through every shard's delta queue. The marker takes one fresh
 tag, and carries the sequence of the latest accepted delta. While ingress
@@ -467,8 +467,8 @@ Requests that meet
      - The held record leaves as it is; the newer change leaves after it, or
        marks the instrument dirty and is republished later.
    * - A stall and a tier resync
-     - The record in a feed's output register still leaves when ready rises;
-       everything behind it on that tier is dropped and republished.
+     - The record on a feed's port still leaves when ready rises; everything
+       behind it on that tier is dropped and republished.
    * - A counter clear and an event
      - The event is lost when it falls on one of the two ``clk`` edges at
        which the clear acts (see ``CONTROL``).

@@ -33,27 +33,27 @@ missing. Logs and generated C are written to ``build/models``.
      - Time
      - Verdict
    * - ``merge_conflate``
-     - 2,169,375
-     - about 55 s
+     - 3,165,021
+     - about 98 s
      - no error
    * - ``merge_conflate_same_shard``
-     - 913,730
-     - about 20 s
+     - 1,692,233
+     - not recorded
      - no error
    * - ``shard_pipeline``
      - 4,664,579
      - about 35 s
      - no error
 
-Times are for four threads on a shared machine and vary with its load.
+Times are for three or four threads on a shared machine and vary with its load. The merge figures are from the two-entry output stage (runs/merge_output.rst).
 
 Merge and conflation model
 --------------------------
 
 ``models/merge_conflate.m`` holds the ingress tag counter, two shards with
 their delta queues, their top and full-depth tier buffers, dirty marks and last
-started delta, and the merge with its input registers and the two feed output
-registers. The engine sends a bounded number of deltas and decides for each
+started delta, and the merge with its input registers and the two-entry
+output stage of each feed, of which a resync keeps only the record on the port. The engine sends a bounded number of deltas and decides for each
 whether it changes level 0 of its book. Each feed takes a record whenever the
 model chooses, which covers every pattern of ready. The book of an instrument
 is reduced to a version that counts the deltas that changed its level 0.

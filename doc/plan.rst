@@ -339,13 +339,20 @@ which that register still meets. The minimum lengths and what each reset
 does alone are given in the interface (Resets).
 
 The divider's phase register is cleared only while both resets are asserted,
-and only after the AXI domain's reset has acted. The divider counts the AXI
-reset's ``clk`` copy in a shift register on ``clk`` and clears the phase
-once that copy has been high for eight edges, which hold four ``axi_clk``
-edges, one more than the slave's synchronous reset needs. A clock stopped
-any earlier would freeze the slave outside reset. The record runs on
-``clk``, so an unknown ``axi_clk`` in a four-state run cannot hold the phase
-unknown. The phase
+and only after the AXI domain's reset has acted. The divider keeps an 8-bit
+shift record on ``clk`` of each reset's ``clk`` copy and clears the phase
+once both records are full, which holds at least four ``axi_clk`` edges of
+the AXI reset, one more than the slave's synchronous reset needs. A clock
+stopped any earlier would freeze the slave outside reset. The slave's reset
+is the OR of the ``clk`` and ``axi_clk`` copies of ``s_axi_aresetn``, so every
+``axi_clk`` edge from the second ``clk`` edge of the reset on resets it,
+whatever its own synchronizer held at power-up, and its release comes from
+the ``axi_clk`` copy alone. The records run on ``clk``, so an unknown
+``axi_clk`` in a four-state run cannot hold the phase unknown. Since the
+records have no asynchronous reset, 4 of the 8,388,608 power-up states of
+these registers (those of a divider that has already stopped) still stop
+``axi_clk`` before the slave's reset (tests/xreset/power_up.py, against 306
+of 4,096 with a single 5-bit record). The phase
 leaves the subsystem on ``axi_phase``. Counters and error capture run on
 ``clk``, and ``axi_regs`` reads them over the synchronous path between the
 two clocks.

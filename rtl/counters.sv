@@ -57,6 +57,27 @@ module counters (
     assign gate_enable[k] = pending || counter_clear;
   end
 
+  // Hold the rejected record for one cycle
+  // The feed's ready comes late from the east pins, so it reaches the
+  // capture gate's enable only through this register.
+  logic rejected_held;
+  logic [8:0] held_instrument;
+  logic [2:0] held_status;
+  logic [31:0] held_seq;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rejected_held <= 1'b0;
+    end else begin
+      rejected_held <= rejected;
+    end
+    if (rejected) begin
+      held_instrument <= rejected_instrument;
+      held_status <= rejected_status;
+      held_seq <= rejected_seq;
+    end
+  end
+
   // capture the first rejected full-depth record
   always_ff @(posedge gated_clk[COUNTERS]) begin
     if (reset || error_clear) begin
@@ -66,13 +87,13 @@ module counters (
       error_seq <= '0;
     end else begin
       captured <= 1'b1;
-      error_instrument <= rejected_instrument;
-      error_status <= rejected_status;
-      error_seq <= rejected_seq;
+      error_instrument <= held_instrument;
+      error_status <= held_status;
+      error_seq <= held_seq;
     end
   end
 
-  assign gate_enable[COUNTERS] = error_clear || (rejected && !captured);
+  assign gate_enable[COUNTERS] = error_clear || (rejected_held && !captured);
   assign error_info = {captured, 6'd0, error_instrument, 13'd0, error_status};
 
 endmodule
