@@ -19,10 +19,6 @@ if {$::env(FLAT_CLOCK_LIMITS) ne ""} {
     dict set clock_limits $key $value
   }
 }
-set judged [expr {$corner eq "SS" && $mode eq "func"}]
-if {!$judged} {
-  puts "flat: the insertion and skew limits are judged in func at SS, so $corner $mode gives figures only"
-}
 
 # Update the timing before any pin arrival is read, since OpenSTA crashes
 # when a pin property needs an arrival that has not been found.
@@ -36,7 +32,9 @@ set source_late [get_property $source arrival_max_rise]
 # Sinks
 # A sink is a flop or SRAM clock pin. Its insertion is the mean of its early
 # and late arrival from the port, which is the nominal delay under the
-# symmetric 5% derates.
+# symmetric 5% derates. The scan lockup latches are listed apart and are held
+# to no limit, because they are meant to open half a period after the flops
+# that launch into them.
 set sinks [get_pins -hierarchical -filter "is_register_clock == 1" *]
 set table [open $run_dir/clock_sinks.csv w]
 puts $table "corner,mode,pin,group,kind,clock,early_ps,late_ps,insertion_ps"
@@ -46,9 +44,12 @@ foreach pin $sinks {
   set name [get_full_name $pin]
   set group top
   regexp {^(u_shard\d+)/} $name -> group
+  set cell [[[$pin instance] cell] name]
   set kind flop
-  if {[string match fakeram* [[[$pin instance] cell] name]]} {
+  if {[string match fakeram* $cell]} {
     set kind sram
+  } elseif {[regexp {^D[HL]Lx} $cell]} {
+    set kind latch
   }
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {$divided_clock in $clocks} {
@@ -72,7 +73,7 @@ foreach pin $sinks {
   dict lappend insertions [list $group $kind $clock] [list $insertion $name]
 }
 close $table
-progress "[llength $sinks] clock sinks, [llength $unclocked] without a rising clock edge"
+progress "[llength $sinks] clock pins of registers and SRAMs, [llength $unclocked] without a rising clock edge"
 if {[llength $unclocked] > 0} {
   set channel [open $run_dir/clock_unclocked.txt w]
   puts $channel [join $unclocked \n]
@@ -92,10 +93,12 @@ proc sinks_matching {insertions group kind clock} {
   return $found
 }
 
-# Write a group's row and return its latest insertion and skew
-proc summarize {table label clock entries {pin_arrival ""}} {
+# Write a group's row and return its earliest and latest insertion
+# A copy's row also gives the skew over its sinks and the top's flops together.
+proc summarize {table label clock entries {pin_arrival ""} {top {}}} {
   if {[llength $entries] == 0} {
-    puts $table "$::corner,$::mode,$label,$clock,0,,,,"
+    puts $table "$::corner,$::mode,$label,$clock,0,,,,,"
+    progress [format "%-16s %-7s no sinks" $label $clock]
     return {}
   }
   set sorted [lsort -real -index 0 $entries]
@@ -107,9 +110,16 @@ proc summarize {table label clock entries {pin_arrival ""}} {
     set pin_arrival [format %.1f $pin_arrival]
     set pin_text ", $pin_arrival ps at its pin"
   }
-  puts $table [format "%s,%s,%s,%s,%d,%.1f,%.1f,%.1f,%s" $::corner $::mode $label $clock [llength $entries] $earliest $latest $skew $pin_arrival]
-  progress [format "%-16s %-7s %6d sinks, insertion %6.1f to %6.1f ps, skew %5.1f ps%s" $label $clock [llength $entries] $earliest $latest $skew $pin_text]
-  return [list $latest $latest_pin $skew $earliest_pin]
+  set with_top ""
+  if {[llength $top] > 0} {
+    set with_top [format %.1f [expr {max($latest, [lindex $top 1]) - min($earliest, [lindex $top 0])}]]
+    append pin_text ", $with_top ps with the top"
+  }
+  puts $table [format "%s,%s,%s,%s,%d,%.1f,%.1f,%.1f,%s,%s" $::corner $::mode $label $clock [llength $entries] \
+                 $earliest $latest $skew $pin_arrival $with_top]
+  progress [format "%-16s %-7s %6d sinks, insertion %6.1f to %6.1f ps, skew %5.1f ps%s" $label $clock [llength $entries] \
+              $earliest $latest $skew $pin_text]
+  return [list $earliest $latest $earliest_pin $latest_pin $skew]
 }
 
 # Clock arrival at a shard's clock pin
@@ -132,35 +142,55 @@ proc shard_pin_arrival {shard} {
 
 # Insertion and skew by group
 set table [open $run_dir/clock.csv w]
-puts $table "corner,mode,group,clock,sinks,min_ps,max_ps,skew_ps,pin_ps"
+puts $table "corner,mode,group,clock,sinks,min_ps,max_ps,skew_ps,pin_ps,skew_with_top_ps"
 set divided_exists [llength [get_clocks -quiet $divided_clock]]
-summarize $table top $core_clock [sinks_matching $insertions top flop $core_clock]
-if {$divided_exists} {
-  summarize $table top $divided_clock [sinks_matching $insertions top flop $divided_clock]
+if {!$divided_exists && $mode eq "func"} {
+  fail "the constraints of func define no $divided_clock"
+}
+set empty {}
+set top [summarize $table top $core_clock [sinks_matching $insertions top flop $core_clock]]
+if {[llength $top] == 0} {
+  lappend empty "top $core_clock"
+}
+if {$divided_exists && [llength [summarize $table top $divided_clock [sinks_matching $insertions top flop $divided_clock]]] == 0} {
+  lappend empty "top $divided_clock"
 }
 foreach shard $shards {
-  summarize $table $shard $core_clock [sinks_matching $insertions $shard * $core_clock] [shard_pin_arrival $shard]
-  summarize $table $shard/sram $core_clock [sinks_matching $insertions $shard sram $core_clock]
+  set pin [shard_pin_arrival $shard]
+  set entries [concat [sinks_matching $insertions $shard flop $core_clock] [sinks_matching $insertions $shard sram $core_clock]]
+  if {[llength [summarize $table $shard $core_clock $entries $pin $top]] == 0} {
+    lappend empty $shard
+  }
+  foreach kind {flop sram} {
+    if {[llength [summarize $table $shard/$kind $core_clock [sinks_matching $insertions $shard $kind $core_clock]]] == 0} {
+      lappend empty "$shard/$kind"
+    }
+  }
 }
-set core [summarize $table all $core_clock [sinks_matching $insertions * * $core_clock]]
+set core [summarize $table all $core_clock [concat [sinks_matching $insertions * flop $core_clock] \
+                                                  [sinks_matching $insertions * sram $core_clock]]]
 set divided {}
 if {$divided_exists} {
-  set divided [summarize $table all $divided_clock [sinks_matching $insertions * * $divided_clock]]
+  set divided [summarize $table all $divided_clock [sinks_matching $insertions * flop $divided_clock]]
 }
+summarize $table latch any [sinks_matching $insertions * latch *]
 close $table
+foreach group $empty {
+  fail "no flop or SRAM clock pin of $group gets its clock"
+}
 
 # Judge insertion and skew
+# Every corner and mode is held to the same limits.
 set judged_clocks [list $core_clock $core insertion_ps]
 if {$divided_exists} {
   lappend judged_clocks $divided_clock $divided divided_insertion_ps
 }
 foreach {clock figures limit_key} $judged_clocks {
-  if {!$judged} continue
   if {[llength $figures] == 0} {
     fail "no flop or SRAM clock pin gets $clock"
     continue
   }
-  lassign $figures latest latest_pin skew earliest_pin
+  lassign $figures earliest latest earliest_pin latest_pin skew
   set limit [dict get $clock_limits $limit_key]
   set skew_limit [dict get $clock_limits skew_ps]
   if {$latest > $limit} {

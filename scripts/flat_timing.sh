@@ -27,9 +27,16 @@ corner and mode, and checks the clock tree over both levels.
   --shards N           shard copies u_shard0 to u_shardN-1 (default 8)
   --clock-limits FILE  key and value lines that replace the specification's limits
   --unannotated N      drivers left unannotated by the SPEF (default 10); none may be partly annotated
-  --threads N          OpenSTA threads (default 2)
+  --threads N          OpenSTA threads in each session (default 2)
+  --jobs N             sessions at a time (default 1)
   --time-limit S       seconds for each session (default 3600)
   --no-spef            read no parasitics; for development only, never sign-off
+  --port-groups LIST   shard port groups of the boundary report (default dlt_* fd_* top_* t5_* ord_* rst)
+  --budget-table       write the port budget table from setup at SS and hold at FF in func
+  --budgets FILE       port budgets as [[timing.port]] entries (default signoff/shard.toml)
+  --source TEXT        the runs that made the inputs, named in the tables
+  --doc FILE           rewrite the generated flat timing table in FILE
+  --summarize          run no session, only judge and tabulate the sessions in --out
 
 {corner} and {mode} in a path stand for the session's corner and mode.
 EOF
@@ -52,8 +59,15 @@ shard_count=8
 clock_limits=""
 unannotated=10
 threads=2
+jobs=1
 time_limit=3600
 no_spef=0
+port_groups="dlt_* fd_* top_* t5_* ord_* rst"
+budget_table=0
+budgets=$root/signoff/shard.toml
+source_text=""
+doc=""
+summarize=0
 
 # Read options
 while [ $# -gt 0 ]; do
@@ -74,8 +88,15 @@ while [ $# -gt 0 ]; do
     --clock-limits) clock_limits=$2; shift ;;
     --unannotated) unannotated=$2; shift ;;
     --threads) threads=$2; shift ;;
+    --jobs) jobs=$2; shift ;;
     --time-limit) time_limit=$2; shift ;;
     --no-spef) no_spef=1 ;;
+    --port-groups) port_groups=$2; shift ;;
+    --budget-table) budget_table=1 ;;
+    --budgets) budgets=$2; shift ;;
+    --source) source_text=$2; shift ;;
+    --doc) doc=$2; shift ;;
+    --summarize) summarize=1 ;;
     -h|--help) usage; exit 0 ;;
     *) echo "flat: ERROR unknown option $1"; usage; exit 2 ;;
   esac
@@ -96,12 +117,8 @@ if [ -z "$corners" ] || [ -z "$modes" ] || [ -z "$reports" ]; then
   echo "flat: ERROR no corner, mode or report to run"
   exit 2
 fi
-if ! command -v sta > /dev/null; then
-  echo "flat: ERROR OpenSTA (sta) is not on the PATH"
-  exit 2
-fi
-if [ -z "${FLOW_HOME:-}" ]; then
-  echo "flat: ERROR FLOW_HOME is not set, so the ASAP7 Liberty can't be found"
+if [ $budget_table -eq 1 ] && [ ! -f "$budgets" ]; then
+  echo "flat: ERROR port budgets $budgets do not exist"
   exit 2
 fi
 if [ -n "$clock_limits" ] && [ ! -f "$clock_limits" ]; then
@@ -112,6 +129,7 @@ shard_netlist=${shard_netlist:-$shard_dir/final.v}
 top_netlist=${top_netlist:-$top_dir/final.v}
 shard_spef=${shard_spef:-$shard_dir/final_\{corner\}.spef}
 top_spef=${top_spef:-$top_dir/final_\{corner\}.spef}
+source_text=${source_text:-netlists $shard_netlist and $top_netlist}
 
 # Liberty of a corner, as the flow lists it
 libraries_for() {
@@ -119,76 +137,114 @@ libraries_for() {
     --eval="flat-libraries: ; @echo \$($1_LIBS) \$(SRAM_LIB)" flat-libraries
 }
 
+# One session
+# Its verdict goes to a file in its own folder, so that sessions can run side by side.
+run_session() {
+  local corner=$1 mode=$2 libraries=$3
+  local run="$out/${corner}_$mode"
+  local session_sdc session_shard_spef session_top_spef missing file start status took verdict
+  rm -rf "$run"
+  mkdir -p "$run"
+  session_sdc=${sdc//\{mode\}/$mode}
+  session_sdc=${session_sdc//\{corner\}/$corner}
+  if [ $no_spef -eq 1 ]; then
+    session_shard_spef=""
+    session_top_spef=""
+  else
+    session_shard_spef=${shard_spef//\{corner\}/$corner}
+    session_top_spef=${top_spef//\{corner\}/$corner}
+  fi
+
+  # Check the inputs before the session starts
+  missing=""
+  for file in $libraries "$shard_netlist" "$top_netlist" "$session_sdc" $session_shard_spef $session_top_spef; do
+    [ -f "$file" ] || missing="$missing $file"
+  done
+  if [ -n "$missing" ]; then
+    echo "flat: $corner $mode FAIL missing input:$missing"
+    echo "$corner $mode FAIL missing input:$missing" > "$run/session_verdict.txt"
+    return
+  fi
+
+  echo "flat: $corner $mode started, netlists $shard_netlist and $top_netlist"
+  start=$(date +%s)
+  FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_RUN_DIR=$run FLAT_REPORTS="$reports" \
+    FLAT_LIBS="$libraries" FLAT_SHARD_NETLIST=$shard_netlist FLAT_TOP_NETLIST=$top_netlist \
+    FLAT_SHARD_SPEF=$session_shard_spef FLAT_TOP_SPEF=$session_top_spef FLAT_SDC=$session_sdc \
+    FLAT_TOP_MODULE=$top_module FLAT_SHARD_COUNT=$shard_count FLAT_CLOCK_LIMITS=$clock_limits \
+    FLAT_UNANNOTATED_LIMIT=$unannotated FLAT_PORT_GROUPS="$port_groups" FLAT_SCRIPTS="$root/scripts" TMPDIR=/tmp \
+    timeout $time_limit sta -no_init -no_splash -threads $threads -exit "$root/scripts/flat_timing.tcl" 2>&1 \
+    | tee "$run/sta.log" | grep --line-buffered '^flat:'
+  status=${PIPESTATUS[0]}
+  took=$(( $(date +%s) - start ))
+
+  # Judge the session
+  # A session passes only when it ends normally and its own verdict is a pass.
+  if [ $status -eq 124 ]; then
+    verdict="FAIL timed out after $time_limit s"
+  elif ! grep -q '^flat: session done' "$run/sta.log"; then
+    verdict="FAIL the session stopped early with status $status: $(grep -m 1 '^Error' "$run/sta.log")"
+  elif [ $status -ne 0 ]; then
+    verdict="FAIL $(grep -c '^flat: FAIL' "$run/sta.log") checks failed, see $run/sta.log"
+  else
+    verdict="PASS"
+  fi
+  if [ $no_spef -eq 1 ] && [ "$verdict" = PASS ]; then
+    verdict="PASS without parasitics, NOT SIGN-OFF"
+  fi
+  echo "flat: $corner $mode $verdict, $took s"
+  echo "$corner $mode $verdict, $took s" > "$run/session_verdict.txt"
+}
+
 if [ $no_spef -eq 1 ]; then
   echo "flat: NOT SIGN-OFF: --no-spef reads no parasitics, so these figures are for development only"
 fi
-
 mkdir -p "$out"
-rm -f "$out/timing.csv" "$out/clock.csv" "$out/verdicts.txt"
-failed=0
 total_start=$(date +%s)
 
 # Sessions, one for each corner and mode
+if [ $summarize -eq 0 ]; then
+  if ! command -v sta > /dev/null; then
+    echo "flat: ERROR OpenSTA (sta) is not on the PATH"
+    exit 2
+  fi
+  if [ -z "${FLOW_HOME:-}" ]; then
+    echo "flat: ERROR FLOW_HOME is not set, so the ASAP7 Liberty can't be found"
+    exit 2
+  fi
+  rm -f "$out/timing.csv" "$out/clock.csv" "$out/boundary.csv" "$out/verdicts.txt"
+  for corner in $corners; do
+    libraries=$(libraries_for $corner) || { echo "flat: ERROR can't read the $corner Liberty list from flow/asap7.mk"; exit 2; }
+    for mode in $modes; do
+      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+      done
+      run_session $corner $mode "$libraries" &
+    done
+  done
+  wait
+fi
+
+# Collect the verdicts and tables
+# A session without a verdict of its own never ran to its end.
+rm -f "$out/verdicts.txt"
+failed=0
 for corner in $corners; do
-  libraries=$(libraries_for $corner) || { echo "flat: ERROR can't read the $corner Liberty list from flow/asap7.mk"; exit 2; }
   for mode in $modes; do
     run="$out/${corner}_$mode"
-    rm -rf "$run"
-    mkdir -p "$run"
-    session_sdc=${sdc//\{mode\}/$mode}
-    session_sdc=${session_sdc//\{corner\}/$corner}
-    if [ $no_spef -eq 1 ]; then
-      session_shard_spef=""
-      session_top_spef=""
+    if [ -f "$run/session_verdict.txt" ]; then
+      cat "$run/session_verdict.txt" >> "$out/verdicts.txt"
     else
-      session_shard_spef=${shard_spef//\{corner\}/$corner}
-      session_top_spef=${top_spef//\{corner\}/$corner}
+      echo "$corner $mode FAIL no verdict in $run" >> "$out/verdicts.txt"
     fi
-
-    # Check the inputs before the session starts
-    missing=""
-    for file in $libraries "$shard_netlist" "$top_netlist" "$session_sdc" $session_shard_spef $session_top_spef; do
-      [ -f "$file" ] || missing="$missing $file"
-    done
-    if [ -n "$missing" ]; then
-      echo "flat: $corner $mode FAIL missing input:$missing"
-      echo "$corner $mode FAIL missing input:$missing" >> "$out/verdicts.txt"
-      failed=$((failed + 1))
-      continue
-    fi
-
-    echo "flat: $corner $mode started, netlists $shard_netlist and $top_netlist"
-    start=$(date +%s)
-    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_RUN_DIR=$run FLAT_REPORTS="$reports" \
-      FLAT_LIBS="$libraries" FLAT_SHARD_NETLIST=$shard_netlist FLAT_TOP_NETLIST=$top_netlist \
-      FLAT_SHARD_SPEF=$session_shard_spef FLAT_TOP_SPEF=$session_top_spef FLAT_SDC=$session_sdc \
-      FLAT_TOP_MODULE=$top_module FLAT_SHARD_COUNT=$shard_count FLAT_CLOCK_LIMITS=$clock_limits \
-      FLAT_UNANNOTATED_LIMIT=$unannotated FLAT_SCRIPTS="$root/scripts" TMPDIR=/tmp \
-      timeout $time_limit sta -no_init -no_splash -threads $threads -exit "$root/scripts/flat_timing.tcl" 2>&1 \
-      | tee "$run/sta.log" | grep --line-buffered '^flat:'
-    status=${PIPESTATUS[0]}
-    took=$(( $(date +%s) - start ))
-
-    # Judge the session
-    # A session passes only when it ends normally and its own verdict is a pass.
-    if [ $status -eq 124 ]; then
-      verdict="FAIL timed out after $time_limit s"
-    elif ! grep -q '^flat: session done' "$run/sta.log"; then
-      verdict="FAIL the session stopped early with status $status: $(grep -m 1 '^Error' "$run/sta.log")"
-    elif [ $status -ne 0 ]; then
-      verdict="FAIL $(grep -c '^flat: FAIL' "$run/sta.log") checks failed, see $run/sta.log"
-    else
-      verdict="PASS"
-    fi
-    if [ $no_spef -eq 1 ] && [ "$verdict" = PASS ]; then
-      verdict="PASS without parasitics, NOT SIGN-OFF"
-    fi
-    [ "${verdict%% *}" = FAIL ] && failed=$((failed + 1))
-    echo "flat: $corner $mode $verdict, $took s"
-    echo "$corner $mode $verdict, $took s" >> "$out/verdicts.txt"
-
-    # Collect the tables
-    for table in timing clock; do
+  done
+done
+failed=$(grep -c ' FAIL' "$out/verdicts.txt")
+for table in timing clock boundary; do
+  rm -f "$out/$table.csv"
+  for corner in $corners; do
+    for mode in $modes; do
+      run="$out/${corner}_$mode"
       [ -f "$run/$table.csv" ] || continue
       [ -f "$out/$table.csv" ] || head -n 1 "$run/$table.csv" > "$out/$table.csv"
       tail -n +2 "$run/$table.csv" >> "$out/$table.csv"
@@ -204,6 +260,231 @@ for table in timing clock; do
       | column -t -s, | sed 's/^/flat:   /'
   fi
 done
+
+# Clock report table
+if [[ " $reports " == *" clock "* ]]; then
+  if ! python3 - "$out" "$corners" "$modes" "$shard_count" "$source_text" <<'EOF'
+import csv
+import sys
+from pathlib import Path
+
+out, corners, modes, shard_count, source = Path(sys.argv[1]), sys.argv[2].split(), sys.argv[3].split(), int(sys.argv[4]), sys.argv[5]
+copies = ["u_shard%d" % index for index in range(shard_count)]
+rows = {}
+if (out / "clock.csv").is_file():
+    with open(out / "clock.csv") as stream:
+        for row in csv.DictReader(stream):
+            rows[(row["corner"], row["mode"], row["group"], row["clock"])] = row
+
+# Check that every session gave every group
+missing = []
+for corner in corners:
+    for mode in modes:
+        needed = [("top", "clk"), ("all", "clk")]
+        needed += [(copy + part, "clk") for copy in copies for part in ("", "/flop", "/sram")]
+        if mode == "func":
+            needed += [("top", "axi_clk"), ("all", "axi_clk")]
+        for group, clock in needed:
+            row = rows.get((corner, mode, group, clock))
+            if row is None or not row["sinks"] or int(row["sinks"]) == 0:
+                missing.append("%s %s %s %s" % (corner, mode, group, clock))
+for item in missing[:10]:
+    print("flat: FAIL the clock report has no sinks for " + item)
+if missing:
+    print("flat: FAIL the clock report misses %d rows" % len(missing))
+
+# Table of insertion and skew, one row per copy and clock
+lines = []
+header = ("Corner", "Mode", "Sinks", "Clock", "Pin (ps)", "Earliest (ps)", "Latest (ps)", "Skew (ps)", "With top (ps)")
+body = []
+for corner in corners:
+    for mode in modes:
+        for group in ["top"] + copies + ["all", "latch"]:
+            for clock in ("clk", "axi_clk", "any"):
+                row = rows.get((corner, mode, group, clock))
+                if row is None or not row["sinks"] or int(row["sinks"]) == 0:
+                    continue
+                body.append((corner, mode, group, clock, row["pin_ps"] or "", row["min_ps"], row["max_ps"], row["skew_ps"], row.get("skew_with_top_ps", "")))
+widths = [max(len(header[index]), *(len(line[index]) for line in body)) if body else len(header[index]) for index in range(len(header))]
+rule = "  ".join("=" * width for width in widths)
+lines.append(".. Written by scripts/flat_timing.sh from " + source + ".")
+lines.append("")
+lines.append(rule)
+lines.append("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+lines.append(rule)
+for line in body:
+    lines.append("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
+lines.append(rule)
+(out / "clock_report.rst").write_text("\n".join(lines) + "\n")
+print("flat: clock table in %s" % (out / "clock_report.rst"))
+sys.exit(1 if missing else 0)
+EOF
+  then
+    failed=$((failed + 1))
+  fi
+fi
+
+# Port budget table
+if [ $budget_table -eq 1 ]; then
+  if ! python3 - "$out" "$budgets" "$port_groups" "$shard_count" "$source_text" "$doc" <<'EOF'
+import csv
+import re
+import sys
+import tomllib
+from fnmatch import fnmatch
+from pathlib import Path
+
+out, budget_file, groups, shard_count, source, doc = sys.argv[1:7]
+out = Path(out)
+groups = groups.split()
+copies = ["u_shard%d" % index for index in range(int(shard_count))]
+problems = []
+
+# Budgets of the port groups in function
+budgets = {}
+for entry in tomllib.loads(Path(budget_file).read_text()).get("timing", {}).get("port", []):
+    if entry.get("name") not in groups or "func" not in entry.get("modes", ["func"]):
+        continue
+    for direction in ("input", "output"):
+        if direction + "_ns" in entry:
+            low, high = entry[direction + "_ns"]
+            budgets[(entry["name"], direction)] = (1000 * low, 1000 * high)
+for group in groups:
+    if not any(key[0] == group for key in budgets):
+        problems.append("no budget for %s in %s" % (group, budget_file))
+
+# Boundary rows of setup at SS and hold at FF
+rows = {}
+if (out / "boundary.csv").is_file():
+    with open(out / "boundary.csv") as stream:
+        for row in csv.DictReader(stream):
+            rows[(row["corner"], row["mode"], row["check"], row["copy"], row["group"], row["direction"])] = row
+sessions = {(key[0], key[1]) for key in rows}
+for corner in ("SS", "FF"):
+    if (corner, "func") not in sessions:
+        problems.append("no %s func session in %s" % (corner, out / "boundary.csv"))
+
+
+def number(row, key):
+    return float(row[key])
+
+
+# Split the worst path at the boundary
+# Times count from the mean clock arrival at the copy's flops. The shard's
+# part carries the uncertainty, as its own constraints do.
+def split(row, check, direction):
+    edge, uncertainty, mean = number(row, "edge_ps"), number(row, "uncertainty_ps"), number(row, "mean_clock_ps")
+    slack, arrival = number(row, "slack_ps"), number(row, "pin_arrival_ps") - mean
+    if check == "setup":
+        if direction == "output":
+            shard = arrival + uncertainty
+            return shard, edge - shard - slack
+        return edge - arrival - slack, arrival
+    if direction == "output":
+        shard = arrival - uncertainty
+        return shard, slack - shard
+    return slack - arrival, arrival
+
+
+table = []
+for copy in copies:
+    for group in groups:
+        for direction in ("input", "output"):
+            if (group, direction) not in budgets:
+                continue
+            low, high = budgets[(group, direction)]
+            entry = {"copy": copy, "group": group, "direction": direction, "budget_ps": "%.0f" % high}
+            for check, corner in (("setup", "SS"), ("hold", "FF")):
+                row = rows.get((corner, "func", check, copy, group, direction))
+                if (corner, "func") not in sessions:
+                    continue
+                if row is None:
+                    problems.append("no %s row at %s for %s %s %s" % (check, corner, copy, group, direction))
+                    continue
+                if int(row["pins"]) == 0:
+                    problems.append("no %s pin of %s matches %s" % (direction, copy, group))
+                    continue
+                if not row["slack_ps"]:
+                    problems.append("no %s path at %s through the %s pins of %s %s" % (check, corner, direction, copy, group))
+                    continue
+                shard, top = split(row, check, direction)
+                # Seen from the copy's clock pin, as its timing view gives it
+                if direction == "output":
+                    from_clock_pin = number(row, "pin_arrival_ps") - number(row, "clock_pin_ps")
+                else:
+                    from_clock_pin = number(row, "edge_ps") + number(row, "clock_pin_ps") - number(row, "pin_arrival_ps") - number(row, "slack_ps")
+                entry[check] = {"slack": number(row, "slack_ps"), "shard": shard, "top": top, "edge": number(row, "edge_ps"),
+                                "pin": row["shard_pin"], "start": row["startpoint"], "end": row["endpoint"],
+                                "from_clock_pin": from_clock_pin}
+            if "setup" in entry and "hold" in entry:
+                table.append(entry)
+
+# Table as CSV
+fields = ["copy", "group", "direction", "budget_ps", "setup_slack_ps", "shard_ps", "shard_limit_ps", "top_ps", "top_limit_ps",
+          "shard_from_clock_pin_ps", "setup_startpoint", "setup_endpoint", "hold_slack_ps", "hold_shard_ps", "hold_top_ps",
+          "hold_startpoint", "hold_endpoint"]
+with open(out / "budget_table.csv", "w", newline="") as stream:
+    writer = csv.writer(stream, lineterminator="\n")
+    writer.writerow(fields)
+    for entry in table:
+        setup, hold, budget = entry["setup"], entry["hold"], float(entry["budget_ps"])
+        writer.writerow([entry["copy"], entry["group"], entry["direction"], entry["budget_ps"],
+                         "%.1f" % setup["slack"], "%.1f" % setup["shard"], "%.0f" % (setup["edge"] - budget),
+                         "%.1f" % setup["top"], "%.0f" % budget, "%.1f" % setup["from_clock_pin"], setup["start"], setup["end"],
+                         "%.1f" % hold["slack"], "%.1f" % hold["shard"], "%.1f" % hold["top"], hold["start"], hold["end"]])
+
+# Table as reStructuredText
+header = ("Copy", "Ports", "Dir", "Budget", "Setup", "Shard", "Limit", "Top", "Limit", "Hold", "Shard", "Top")
+body = []
+for entry in table:
+    setup, hold, budget = entry["setup"], entry["hold"], float(entry["budget_ps"])
+    body.append((entry["copy"], "``%s``" % entry["group"], "in" if entry["direction"] == "input" else "out",
+                 entry["budget_ps"], "%.1f" % setup["slack"], "%.1f" % setup["shard"], "%.0f" % (setup["edge"] - budget),
+                 "%.1f" % setup["top"], "%.0f" % budget, "%.1f" % hold["slack"], "%.1f" % hold["shard"], "%.1f" % hold["top"]))
+widths = [max([len(header[index])] + [len(line[index]) for line in body]) for index in range(len(header))]
+rule = "  ".join("=" * width for width in widths)
+lines = [".. Written by scripts/flat_timing.sh --budget-table from " + source + ".", "", rule,
+         "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+lines += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in body]
+lines.append(rule)
+text = "\n".join(lines) + "\n"
+(out / "budget_table.rst").write_text(text)
+print("flat: budget table in %s and %s" % (out / "budget_table.csv", out / "budget_table.rst"))
+
+# Worst entry of each group and direction
+for group in groups:
+    for direction in ("input", "output"):
+        entries = [entry for entry in table if entry["group"] == group and entry["direction"] == direction]
+        if not entries:
+            continue
+        worst = min(entries, key=lambda entry: entry["setup"]["slack"])
+        setup = worst["setup"]
+        print("flat:   %-6s %-6s worst setup %7.1f ps at %s: shard %6.1f of %4.0f ps, top %6.1f of %s ps; worst hold %6.1f ps"
+              % (group, direction, setup["slack"], worst["copy"], setup["shard"], setup["edge"] - float(worst["budget_ps"]),
+                 setup["top"], worst["budget_ps"], min(entry["hold"]["slack"] for entry in entries)))
+
+# Generated block of the document
+if doc and not problems:
+    path = Path(doc)
+    content = path.read_text()
+    begin, end = ".. flat table begin", ".. flat table end"
+    if content.count(begin) != 1 or content.count(end) != 1:
+        problems.append("%s holds no single '%s' and '%s' pair" % (doc, begin, end))
+    else:
+        head, rest = content.split(begin, 1)
+        tail = rest.split(end, 1)[1]
+        path.write_text(head + begin + "\n\n" + text + "\n" + end + tail)
+        print("flat: rewrote the table in " + doc)
+
+for problem in problems:
+    print("flat: FAIL budget table: " + problem)
+sys.exit(1 if problems else 0)
+EOF
+  then
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "flat: verdicts"
 sed 's/^/flat:   /' "$out/verdicts.txt"
 echo "flat: took $(( $(date +%s) - total_start )) s"
@@ -211,7 +492,7 @@ if [ $no_spef -eq 1 ]; then
   echo "flat: NOT SIGN-OFF: no parasitics were read"
 fi
 if [ $failed -gt 0 ]; then
-  echo "flat: FAIL in $failed of the sessions"
+  echo "flat: FAIL in $failed of the sessions and tables"
   exit 1
 fi
 echo "flat: PASS"

@@ -223,35 +223,144 @@ if {"timing" in $::env(FLAT_REPORTS)} {
       -fields {slew cap input_pin fanout} -digits 1 > $run_dir/${check}_worst.rpt
   }
 
+  # Mean clock arrival at each copy's flops
+  # Port budgets count from it, as at_mean_arrival places them in the shard's
+  # own constraints. Clock gates and the book memories are left out there, so
+  # they are here too.
+  array set flop_arrivals {}
+  set clock_source [sta::get_port_pin [get_ports clk]]
+  set source_mid [expr {([get_property $clock_source arrival_min_rise] + [get_property $clock_source arrival_max_rise]) / 2.0}]
+  foreach pin [all_registers -clock_pins] {
+    if {![regexp {^(u_shard\d+)/} [get_full_name $pin] -> shard]} continue
+    if {[regexp {^(fakeram|ICG|DHL|DLL)} [[[$pin instance] cell] name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs($early) > 1e9 || abs($late) > 1e9} continue
+    lappend flop_arrivals($shard) [expr {($early + $late) / 2.0 - $source_mid}]
+  }
+  foreach shard $shards {
+    if {![info exists flop_arrivals($shard)]} {
+      error "no flop of $shard gets a rising clk edge"
+    }
+    set values $flop_arrivals($shard)
+    set mean_arrival($shard) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    progress [format "%s mean clock arrival %.1f ps over %d flops" $shard $mean_arrival($shard) [llength $values]]
+  }
+  array unset flop_arrivals
+
+  # Port groups
+  # A boundary pin belongs to the first group that its name matches, and the
+  # pins of no group but the clock pin form the group "other".
+  set port_groups [concat $::env(FLAT_PORT_GROUPS) other]
+  set boundary [open $run_dir/boundary.csv w]
+  puts $boundary "corner,mode,check,copy,group,direction,pins,slack_ps,tns_ps,startpoint,endpoint,shard_pin,launch_ps,edge_ps,uncertainty_ps,mean_clock_ps,clock_pin_ps,pin_arrival_ps"
+
+  # Read the boundary figures from a path report with input pins
+  proc path_figures {text shard direction} {
+    set split [string first "data arrival time" $text]
+    if {$split < 0} {
+      error "no data arrival time in the path report of $shard"
+    }
+    set arrival [string range $text 0 $split]
+    set required [string range $text $split end]
+    set point {(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v] (\S+) \(}
+    set edge {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)}
+    if {![regexp -line $edge $arrival -> - launch] || ![regexp -line $edge $required -> - capture]} {
+      error "no clock edge in the path report of $shard"
+    }
+    set uncertainty 0.0
+    regexp -line {(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $required -> uncertainty
+
+    # The pin on the boundary is the copy's last cell output on the way out,
+    # or its first cell input on the way in, so the wire across the boundary
+    # counts to the top. The clock pin is the first cell input of the copy on
+    # the clock path of its own register.
+    set shard_pin ""
+    set pin_arrival ""
+    set clock_pin ""
+    set clock_text [expr {$direction eq "output" ? $arrival : $required}]
+    foreach {line delay time pin} [regexp -all -inline -line $point $clock_text] {
+      if {[string match $shard/* $pin]} {
+        set clock_pin [expr {$time - ($direction eq "output" ? $launch : $capture)}]
+        break
+      }
+    }
+    foreach {line delay time pin} [regexp -all -inline -line $point $arrival] {
+      if {![string match $shard/* $pin]} continue
+      if {$direction eq "output"} {
+        set shard_pin $pin
+        set pin_arrival [expr {$time - $launch}]
+      } elseif {$shard_pin eq ""} {
+        set shard_pin $pin
+        set pin_arrival [expr {$time - $launch}]
+      }
+    }
+    if {$shard_pin eq "" || $clock_pin eq ""} {
+      error "the worst path of a $direction group of $shard does not enter $shard"
+    }
+    return [list $shard_pin $launch [expr {$capture - $launch}] [expr {abs($uncertainty)}] $clock_pin $pin_arrival]
+  }
+
   # Each shard copy
-  # Paths into the copy pass its input pins and paths out of it its output
-  # pins. Paths inside start and end at its own cells.
+  # Paths inside a copy start and end at its own cells. Paths across its
+  # boundary go through the pins of one port group and one direction.
   foreach shard $shards {
     set cells [get_cells $shard/*]
-    set groups [list \
-      in [list -through [get_pins $shard/* -filter "direction == input"]] \
-      out [list -through [get_pins $shard/* -filter "direction == output"]] \
-      inside [list -from $cells -to $cells]]
+    array unset claimed
+    set claimed(clk) 1
+    set filters [list inside - [list -from $cells -to $cells]]
+    foreach group $port_groups {
+      foreach direction {input output} {
+        set pins {}
+        foreach pin [get_pins -quiet $shard/* -filter "direction == $direction"] {
+          set name [string range [get_full_name $pin] [string length $shard/] end]
+          if {[info exists claimed($name)] || ($group ne "other" && ![string match $group $name])} continue
+          lappend pins $pin
+          set claimed($name) 1
+        }
+        set pin_count($group,$direction) [llength $pins]
+        if {[llength $pins] == 0} {
+          if {$group ne "other"} {
+            foreach check {setup hold} {
+              puts $boundary "$corner,$mode,$check,$shard,$group,$direction,0,,,,,,,,,,,"
+            }
+          }
+          continue
+        }
+        lappend filters $group $direction [list -through $pins]
+      }
+    }
+
     set report [open $run_dir/$shard.rpt w]
     foreach {check side} {setup max hold min} {
-      foreach {group filter} $groups {
+      foreach {group direction filter} $filters {
+        set label [expr {$group eq "inside" ? "inside" : "$group $direction"}]
 
-        # Report the worst path of each path group and read its slack
+        # Report the worst path of each path group and keep the worst of them
         set text [captured [list report_checks -path_delay $side {*}$filter -group_path_count 1 -endpoint_path_count 1 \
-                              -sort_by_slack -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1] 0]
-        puts $report "# $shard $check $group\n$text"
+                              -sort_by_slack -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3] 0]
+        puts $report "# $shard $check $label\n$text"
         set worst ""
-        foreach {line slack} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+        set worst_path ""
+        foreach path [lrange [split [string map [list "Startpoint: " \x01] $text] \x01] 1 end] {
+          if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $path -> slack]} {
+            error "no slack in a path of the report of $shard $check $label"
+          }
           if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set worst_path "Startpoint: $path"
           }
         }
         if {$worst eq ""} {
           if {![string match "*No paths found*" $text]} {
-            error "no slack in the report of $shard $check $group"
+            error "no slack in the report of $shard $check $label"
           }
-          puts $table "$corner,$mode,$check,$shard/$group,,"
-          progress "$shard $check $group: no paths"
+          if {$group eq "inside"} {
+            puts $table "$corner,$mode,$check,$shard/inside,,"
+          } else {
+            puts $boundary "$corner,$mode,$check,$shard,$group,$direction,$pin_count($group,$direction),,,,,,,,,,,"
+          }
+          progress "$shard $check $label: no paths"
           continue
         }
 
@@ -263,12 +372,27 @@ if {"timing" in $::env(FLAT_REPORTS)} {
             set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
           }
         }
-        puts $table [format "%s,%s,%s,%s/%s,%.1f,%.1f" $corner $mode $check $shard $group $worst $tns]
-        progress [format "%s %s %s: wns %.1f ps, tns %.1f ps" $shard $check $group $worst $tns]
+
+        if {$group eq "inside"} {
+          puts $table [format "%s,%s,%s,%s/inside,%.1f,%.1f" $corner $mode $check $shard $worst $tns]
+          progress [format "%s %s inside: wns %.1f ps, tns %.1f ps" $shard $check $worst $tns]
+          continue
+        }
+
+        # Split the path at the copy's boundary
+        lassign [path_figures $worst_path $shard $direction] shard_pin launch edge uncertainty clock_pin pin_arrival
+        if {![regexp -line {^Startpoint: (\S+)} $worst_path -> start] || ![regexp -line {^Endpoint: (\S+)} $worst_path -> endpoint]} {
+          error "no startpoint or endpoint in the worst path of $shard $check $label"
+        }
+        puts $boundary [format "%s,%s,%s,%s,%s,%s,%d,%.3f,%.1f,%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f" \
+                          $corner $mode $check $shard $group $direction $pin_count($group,$direction) $worst $tns \
+                          $start $endpoint $shard_pin $launch $edge $uncertainty $mean_arrival($shard) $clock_pin $pin_arrival]
+        progress [format "%s %s %s: wns %.1f ps, tns %.1f ps, %s" $shard $check $label $worst $tns $endpoint]
       }
     }
     close $report
   }
+  close $boundary
   close $table
 }
 if {"clock" in $::env(FLAT_REPORTS)} {

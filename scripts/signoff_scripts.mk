@@ -344,32 +344,44 @@ check-signoff-rejects:
 
 # Flat timing
 # Each target runs one OpenSTA session per corner and mode on the final
-# netlists and SPEF in build/shard and build/dragontail. FLAT_OPTIONS takes
-# other inputs, such as the placed netlists with --no-spef before routing.
-FLAT_OUT = build/flat
+# netlists and SPEF in build/shard and build/dragontail, FLAT_JOBS sessions at
+# a time with FLAT_THREADS threads each. flat-timing also writes the port
+# budget table from setup at SS and hold at FF. FLAT_OPTIONS takes other
+# inputs, such as the placed netlists with --no-spef before routing, and
+# FLAT_SOURCE names the runs that made them.
+FLAT_OUT ?= build/flat
+FLAT_JOBS ?= 1
+FLAT_THREADS ?= 2
+FLAT_SOURCE ?= the final netlists in build/shard and build/dragontail
 FLAT_OPTIONS ?=
 
 .PHONY: flat-timing clock-report check-flat-rejects
 
 flat-timing:
-	scripts/flat_timing.sh --reports timing --out $(FLAT_OUT)/timing $(FLAT_OPTIONS)
+	scripts/flat_timing.sh --reports timing --budget-table --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
+	  --source "$(FLAT_SOURCE)" --out $(FLAT_OUT)/timing $(FLAT_OPTIONS)
 
 clock-report:
-	scripts/flat_timing.sh --reports clock --out $(FLAT_OUT)/clock $(FLAT_OPTIONS)
+	scripts/flat_timing.sh --reports clock --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
+	  --source "$(FLAT_SOURCE)" --out $(FLAT_OUT)/clock $(FLAT_OPTIONS)
 
 # Bad inputs
 # Each case times the small two-shard design in tests/cases at SS and must
-# fail for its own reason. The plain case, the one without parasitics and the
-# one in shift must pass.
+# fail for its own reason. The plain case, the one without parasitics, the
+# one in shift and the table case must pass. The cases with --summarize run
+# no session, but judge a copy of an earlier case's results with rows taken out.
 FLAT_CASE = scripts/flat_timing.sh --corners SS --modes func --top-module flat_case --shards 2 \
   --shard-netlist tests/cases/flat_shard.v --top-netlist tests/cases/flat_top.v \
   --shard-spef tests/cases/flat_shard.spef --top-spef tests/cases/flat_top.spef \
-  --sdc tests/cases/flat_case.sdc --unannotated 0
+  --sdc tests/cases/flat_case.sdc --unannotated 0 --threads 1 --port-groups "din dout"
+FLAT_CASE_TABLE = --corners "SS FF" --budget-table --budgets tests/cases/flat_budgets.toml
+FLAT_REJECTS = $(FLAT_OUT)/rejects
+flat_comma := ,
 
 # Run a case: name, expected status, expected line and options
 flat_case = \
-  log=$(FLAT_OUT)/rejects/$(1).log; \
-  if $(FLAT_CASE) --out $(FLAT_OUT)/rejects/$(1) $(4) > $$log 2>&1; then status=0; else status=$$?; fi; \
+  log=$(FLAT_REJECTS)/$(1).log; \
+  if $(FLAT_CASE) --out $(FLAT_REJECTS)/$(1) $(4) > $$log 2>&1; then status=0; else status=$$?; fi; \
   if [ $$status -eq $(2) ] && grep -q -e '$(3)' $$log; then \
     echo "check: flat case $(1) gave status $$status and '$(3)'"; \
   else \
@@ -377,13 +389,24 @@ flat_case = \
     misses=$$((misses + 1)); \
   fi;
 
+# Copy a case's session results without the rows that match a pattern: case, new case, table, pattern
+flat_without = \
+  for run in $(FLAT_REJECTS)/$(1)/*_func; do \
+    mkdir -p $(FLAT_REJECTS)/$(2)/$$(basename $$run); \
+    cp $$run/session_verdict.txt $(FLAT_REJECTS)/$(2)/$$(basename $$run)/; \
+    grep -v -e '$(4)' $$run/$(3).csv > $(FLAT_REJECTS)/$(2)/$$(basename $$run)/$(3).csv; \
+  done;
+
 check-flat-rejects:
-	@rm -rf $(FLAT_OUT)/rejects
-	@mkdir -p $(FLAT_OUT)/rejects
+	@rm -rf $(FLAT_REJECTS)
+	@mkdir -p $(FLAT_REJECTS)
+	@printf '%s\n' 'Table' '' '.. flat table begin' '.. flat table end' > $(FLAT_REJECTS)/table_doc.rst
+	@printf '%s\n' 'Table' > $(FLAT_REJECTS)/unmarked_doc.rst
 	@misses=0; \
 	$(call flat_case,plain,0,^flat: PASS$$,) \
 	$(call flat_case,no_spef,0,NOT SIGN-OFF: no parasitics were read,--no-spef) \
 	$(call flat_case,shift,0,scan_mode is left free,--modes shift --sdc tests/cases/flat_case_shift.sdc) \
+	$(call flat_case,table,0,rewrote the table in,$(FLAT_CASE_TABLE) --jobs 2 --doc $(FLAT_REJECTS)/table_doc.rst) \
 	$(call flat_case,missing_spef,1,FAIL missing input: .*flat_shard_absent.spef,--shard-spef tests/cases/flat_shard_absent.spef) \
 	$(call flat_case,partial_spef,1,FAIL the SPEF leaves 4 drivers unannotated,--shard-spef tests/cases/flat_shard_partial.spef) \
 	$(call flat_case,short_net,1,FAIL the SPEF annotates only some loads of 2 drivers,--shard-spef tests/cases/flat_shard_short_net.spef) \
@@ -395,10 +418,23 @@ check-flat-rejects:
 	$(call flat_case,setup,1,FAIL setup slack,--sdc tests/cases/flat_case_setup.sdc) \
 	$(call flat_case,hold,1,FAIL hold slack,--sdc tests/cases/flat_case_hold.sdc) \
 	$(call flat_case,time_limit,1,FAIL timed out,--time-limit 1) \
+	$(call flat_case,table_no_fast,1,FAIL budget table: no FF func session,--reports timing --budget-table --budgets tests/cases/flat_budgets.toml) \
+	$(call flat_case,table_no_budget,1,FAIL budget table: no budget for d\*,--reports timing --port-groups "d* dout" $(FLAT_CASE_TABLE)) \
+	$(call flat_case,table_no_pins,1,FAIL budget table: no input pin of u_shard0 matches absent_in,--reports timing --port-groups "din dout absent_in" $(FLAT_CASE_TABLE)) \
+	$(call flat_case,table_no_path,1,FAIL budget table: no setup path at SS through the input pins of u_shard0 din,--reports timing --sdc tests/cases/flat_case_cut_input.sdc $(FLAT_CASE_TABLE)) \
+	$(call flat_case,table_unmarked,1,FAIL budget table: .*unmarked_doc.rst holds no single,--reports timing $(FLAT_CASE_TABLE) --doc $(FLAT_REJECTS)/unmarked_doc.rst) \
+	$(call flat_without,table,table_no_copy,boundary,$(flat_comma)u_shard1$(flat_comma)) \
+	$(call flat_case,table_no_copy,1,FAIL budget table: no setup row at SS for u_shard1 din input,--summarize --reports timing $(FLAT_CASE_TABLE)) \
 	$(call flat_case,clock_insertion,1,FAIL clk insertion .* over the limit of 5 ps,--clock-limits tests/cases/clock_tight_insertion.txt) \
+	$(call flat_case,clock_insertion_fast,1,FAIL clk insertion .* over the limit of 5 ps,--corners FF --clock-limits tests/cases/clock_tight_insertion.txt) \
 	$(call flat_case,clock_skew,1,FAIL clk skew .* over the limit of 1 ps,--clock-limits tests/cases/clock_tight_skew.txt) \
 	$(call flat_case,clock_unparsed,1,unparsed line in tests/cases/clock_unparsed_limits.txt,--clock-limits tests/cases/clock_unparsed_limits.txt) \
 	$(call flat_case,clock_slew,1,over the clock path transition limit,--sdc tests/cases/flat_case_clock_slew.sdc) \
 	$(call flat_case,gate_closed,1,get no rising edge of clk or axi_clk,--sdc tests/cases/flat_case_gate_closed.sdc) \
+	$(call flat_case,clock_no_divided,1,FAIL the constraints of func define no axi_clk,--reports clock --sdc tests/cases/flat_case_shift.sdc) \
+	$(call flat_without,table,clock_no_copy,clock,^SS$(flat_comma)func$(flat_comma)u_shard1) \
+	$(call flat_case,clock_no_copy,1,FAIL the clock report has no sinks for SS func u_shard1 clk,--summarize --reports clock) \
+	$(call flat_without,plain,clock_no_corner,clock,^$$) \
+	$(call flat_case,clock_no_corner,1,FAIL the clock report has no sinks for FF func top clk,--summarize --reports clock --corners "SS FF") \
 	if [ $$misses -gt 0 ]; then echo "check: $$misses flat cases missed"; exit 1; fi; \
 	echo "check: every flat case gave its expected verdict"
