@@ -1,73 +1,59 @@
 Dragontail-MDP integration notes
 ================================
 
-Dragontail-MDP is delivered as one hard block in ASAP7 of about 436 x 535 um
-(estimate), with its eight hardened shards inside. Signals and clocks use M1
-to M7, and the supply enters on an M8 and M9 mesh from flip-chip bumps over
-the block. The ports, records, registers and behaviour are specified in the
-Dragontail-MDP interface (doc/interface.rst), and the floorplan and clocking
-in the Dragontail-MDP plan (doc/plan.rst).
+Dragontail-MDP is delivered as one hard block in ASAP7 of 450.396 x 551.34 um
+(run top-10), with its eight hardened shards of 99.036 x 198.18 um (run
+route-5) inside. Signals and clocks use M1 to M7, and the supply enters on an
+M8 and M9 mesh from flip-chip bumps over the block. The ports, records,
+registers and behaviour are specified in the Dragontail-MDP interface
+(doc/interface.rst), and the floorplan and clocking in the Dragontail-MDP plan
+(doc/plan.rst). Every figure below comes from the routed block of run top-10
+with the shards of run route-5 unless another run is named.
 
-The subsystem is not signed off. The RTL is frozen at commit 54d18c7.
-``make views`` builds the hand-off views of both levels under
-``build/views``: GDS, abstract LEF, Liberty per corner, netlist, SPEF per
-corner and constraints.
+The subsystem is not signed off. The RTL is frozen at commit 54d18c7. The
+open items are listed under What was not checked.
 
-Ports by edge
--------------
+Placing the block
+-----------------
+
+The block has pins on three edges. Ingress faces the matching engine on the
+west, the feeds face the packetizers on the east, and the AXI4-Lite, clock,
+reset and test pins are on the south edge. The table gives the pins as the
+abstract LEF places them in R0.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Clock
-     - Budget
+     - Layers
+     - Place on the edge (um from the south-west corner)
    * - west
      - ``in_valid``, ``in_ready``, ``in_data[127:0]``
-     - ``clk``
-     - 0.5 ns in and out
-   * - east
-     - ``top_valid``, ``top_ready``, ``top_data[191:0]``
-     - ``clk``
-     - 0.68 ns in and out
-   * - east
-     - ``t5_valid``, ``t5_ready``, ``t5_data[383:0]``
-     - ``clk``
-     - 0.68 ns in and out
+     - M4, M6
+     - y from 210.7 to 340.7
    * - east
      - ``fd_valid``, ``fd_ready``, ``fd_data[127:0]``
-     - ``clk``
-     - 0.56 ns in and out
+     - M4, M6
+     - y from 210.2 to 234.0
+   * - east
+     - ``top_valid``, ``top_ready``, ``top_data[191:0]``
+     - M4, M6
+     - y from 234.2 to 269.8
+   * - east
+     - ``t5_valid``, ``t5_ready``, ``t5_data[383:0]``
+     - M4, M6
+     - y from 270.0 to 341.1
    * - south
-     - ``clk``
-     -
-     - driven by ``BUFx8_ASAP7_75t_R``
-   * - south
-     - ``rst_n``, ``s_axi_aresetn``
-     - asynchronous
-     -
-   * - south
-     - ``axi_phase``
-     - ``clk``
-     - 0.5 ns out
-   * - south
-     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
-       ``s_axi_r*`` (12-bit address, 32-bit data)
-     - ``axi_clk``
-     - 1.0 ns in and out
-   * - south
-     - ``scan_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
-     - ``clk``
-     - 3.0 ns in and out in ``shift``
+     - ``clk``, ``rst_n``, ``s_axi_aresetn``, ``axi_phase``, the AXI4-Lite
+       ports, ``scan_mode``, ``scan_en``, ``scan_in[39:0]``,
+       ``scan_out[39:0]``
+     - M3, M5, M7
+     - x from 219.9 to 230.4, below the middle channel of the south row
 
-A budget is the part of the cycle that your logic outside the block takes,
-before an input pin or after an output pin. Budgets count from the mean
-clock arrival at the block's registers, so its insertion delay does not use
-them up. They hold with inputs driven by ``BUFx2_ASAP7_75t_R`` and 4 fF on
-every output. The ready inputs of the feeds have the same budget as their
-data because they come from the same far packetizer. The south-edge pins sit
-below the middle channel of the south row.
+The west and east pins sit in front of the spine, between the two rows of
+shards. Route to them on M4 and M6, and keep M8 and M9 over the block free
+for the supply.
 
 Clocks
 ------
@@ -93,9 +79,45 @@ Clocks
      -
      - high in the ``clk`` cycle that ends on a rising edge of ``axi_clk``
 
-The AXI4-Lite ports are timed on ``axi_clk``. A master that runs on ``clk``
-must change its outputs and sample the slave's only at the ``clk`` edges
-that end the cycles in which ``axi_phase`` is high.
+Drive ``clk`` with ``BUFx8_ASAP7_75t_R`` or stronger, as the constraints
+assume. The AXI4-Lite ports are timed on ``axi_clk``. A master that runs on
+``clk`` must change its outputs and sample the slave's only at the ``clk``
+edges that end the cycles in which ``axi_phase`` is high.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, so balance your registers that talk to the block to the clock at
+its ``clk`` pin plus that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers, ``clk`` (ps)
+     - Insertion over all flops and SRAM pins, ``clk`` (ps)
+     - Skew (ps)
+     - Insertion, ``axi_clk`` (ps)
+   * - SS
+     - 493.0
+     - 454.1 to 543.0
+     - 88.9
+     - 451.8 to 520.3
+   * - TT
+     - 378.8
+     - 343.4 to 431.9
+     - 88.5
+     - 331.1 to 397.0
+   * - FF
+     - 315.7
+     - 280.6 to 370.8
+     - 90.2
+     - 263.1 to 327.4
+
+The mean arrivals are those of the reference registers in the top's sign-off
+in function. Insertion and skew are flat figures in function from
+``make clock-report`` (runs/clock_report.rst). The limits are 595 ps of
+insertion (714 ps on ``axi_clk``) and 100 ps of skew. In scan shift the skew
+is 100.8 ps at TT and 107.6 ps at FF, over the limit, because the AXI
+registers join ``clk`` there and their branch arrives early.
 
 Resets
 ------
@@ -110,14 +132,182 @@ Resets
      - 8 ``clk`` cycles
      - ``in_ready`` rises within 8 ``clk`` cycles
    * - ``s_axi_aresetn``
-     - 8 ``axi_clk`` cycles
+     - 16 ``clk`` cycles (8 ``axi_clk`` cycles)
      - the slave accepts a request within 8 ``axi_clk`` cycles
 
 Both resets are asserted asynchronously and released synchronously inside
 the block. Each can be used alone, as the interface describes under Resets.
 Assert both together at power-up, because only then is the divider's phase
 cleared, and ``axi_clk`` starts again with a known phase when they are
-released.
+released. Inside the block the wire from each reset pin to its first
+synchronizer stage is bounded to one ``clk`` period.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that your logic outside the block takes,
+before an input pin or after an output pin, counted from the block's mean
+clock arrival. The budgets hold with inputs driven by ``BUFx2_ASAP7_75t_R``
+and 4 fF on every output, as constraints/dragontail_func.sdc sets them. Every
+minimum budget is 0 ns, so your side must hold its outputs until the block's
+mean arrival and may change its inputs from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in function
+   * - ``in_valid``, ``in_data`` in, ``in_ready`` out
+     - ``clk``
+     - 0.5 ns
+   * - ``top_valid``, ``top_data``, ``t5_valid``, ``t5_data`` out,
+       ``top_ready``, ``t5_ready`` in
+     - ``clk``
+     - 0.68 ns
+   * - ``fd_valid``, ``fd_data`` out, ``fd_ready`` in
+     - ``clk``
+     - 0.56 ns
+   * - ``axi_phase`` out
+     - ``clk``
+     - 0.5 ns
+   * - ``s_axi_*`` in and out
+     - ``axi_clk``
+     - 1.0 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - 0.5 ns over eight periods, since scan data does not move in function
+   * - ``rst_n``, ``s_axi_aresetn``
+     - asynchronous
+     - 1.25 ns of wire to the first synchronizer stage, no hold check
+
+In scan shift every port but the resets has 3.0 ns in and out against the
+10 ns shift clock. The ready inputs of the feeds have the same budget as
+their data because they come from the same far packetizer.
+
+Supply
+------
+
+VDD and VSS are pins on M9 straps across the whole block, each net on a
+50 um pitch and the two nets 25 um apart (VSS at x = 12.24 + 50n um, VDD at
+x = 37.24 + 50n um). Place the bumps where each net's M8 and M9 straps
+cross, 99 for each net at (13.04 + 50i, 13.04 + 50j) um for VSS and
+(38.04 + 50i, 38.04 + 50j) um for VDD, with i from 0 to 8 and j from 0 to
+10. The block's own grid was checked with bumps of 10 um at these places.
+
+Static IR drop inside the block is held to 3.0% of the 0.63 V supply at SS
+(2.0% at the top and 1.0% in each shard), counted from the bumps with every
+SRAM at 3 mW. Any drop above the bumps, in the bumps and the package, comes
+on top of it and is your chip's share. The sign-off of run top-10 measured
+2.26% on VDD and 2.15% on VSS over the whole block from the bumps, above the
+2.0% that it allows the top. The project's own split of the same run puts
+0.167% of the VDD drop in a shard and 1.752% at the top.
+
+Hand-off views
+--------------
+
+``make views`` takes both levels to GDS and writes the views of each under
+``build/views/LEVEL``. The top's own views are part of the hand-off, since
+the chip carries four of these subsystems and is built from the block's
+abstract. Each Liberty view is written in an OpenROAD session of its own, so
+that every corner keeps its own delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``shard``
+     - ``dragontail``
+   * - GDS
+     - ``shard.gds``
+     - ``dragontail.gds``, with the shards merged in
+   * - abstract LEF
+     - ``shard.lef``
+     - ``dragontail.lef``
+   * - Liberty at SS, TT and FF
+     - ``shard_SS.lib``, ``shard_TT.lib``, ``shard_FF.lib``
+     - ``dragontail_SS.lib``, ``dragontail_TT.lib``, ``dragontail_FF.lib``
+   * - netlist
+     - ``shard.v``
+     - ``dragontail.v``, with the shards as instances
+   * - SPEF per corner
+     - ``shard_SS.spef``, ``shard_TT.spef``, ``shard_FF.spef``
+     - ``dragontail_SS.spef``, ``dragontail_TT.spef``,
+       ``dragontail_FF.spef``
+   * - constraints
+     - ``shard_func.sdc``, ``shard_shift.sdc``, and ``shard.sdc`` as the flow
+       resolved it in function
+     - ``dragontail_func.sdc``, ``dragontail_shift.sdc``, and
+       ``dragontail.sdc`` as the flow resolved it in function
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Supply
+     - Temperature
+   * - SS
+     - ASAP7 SS Liberty
+     - 0.63 V
+     - 100 C
+   * - TT
+     - ASAP7 TT Liberty
+     - 0.70 V
+     - 25 C
+   * - FF
+     - ASAP7 FF Liberty
+     - 0.77 V
+     - 0 C
+
+The SRAM ``fakeram7_64x256`` has a typical-only timing view. Every view
+whose arcs pass through an SRAM rests on it at all three corners, with 10%
+OCV on the SRAM in place of 5%, so those figures are estimates. The Liberty
+views are timing models of the routed blocks. They hold no paths inside a
+block and no power, and each arc assumes an ideal clock edge at the block's
+clock pin. Flat timing of the two levels together (doc/budgets.rst) found
+the top's sign-off on the shard's views 19.3 ps kinder than flat on the worst
+path, almost all of it for that reason. The block's own views are written the
+same way, so timing on them leaves out the effect of your clock's transition
+at the ``clk`` pin, which drives the block's first clock repeater. Keep
+margin for it on paths through the block's pins until views that carry the
+clock's transition replace these.
+
+What was not checked
+--------------------
+
+- The block is not signed off. In run top-10 setup at SS misses by 49.5 ps
+  at the root gates' enables, hold at FF by 0.4 ps at one spare register,
+  the clock-tree transition limit at SS and TT, the AXI reset in the
+  gate-level workload and static IR drop on VDD, and DRC finds 12 width
+  markers on the double-width clock wires. The shard misses setup by 42.1 ps
+  (run route-5).
+- The clock skew in scan shift is over its limit at TT and FF (above).
+- Flat timing of both levels misses setup at SS by 61.3 ps on the paths from
+  the shards' tier outputs into the merges, where the top takes more than
+  its budget (doc/budgets.rst). TT and scan shift were not run flat for this
+  hand-off.
+- No chip-level run has read the views. The LEF has not been checked for pin
+  access from outside, and the Liberty views have not been compared with flat
+  timing arc by arc.
+- Capture (``scan_mode`` 1, ``scan_en`` 0) is not timed as a mode of its
+  own. Run it at the shift clock.
+- Signal integrity, crosstalk, electromigration and dynamic IR drop were not
+  analysed.
+- The SRAM's typical-only view stands in for the SS and FF corners.
+
+What you must hold
+------------------
+
+* ``scan_mode`` and ``scan_en`` stay low in function.
+* The matching engine follows the rule of the interface (Books) for levels
+  beyond the eighth. Whenever a level of its book newly enters the best
+  eight, as the ninth level does after a delete, it sends an add for that
+  level. The block keeps only the best eight levels and gives status 5 to
+  deltas beyond them.
+* Both resets are held for at least their minimum lengths, and asserted
+  together at power-up.
+* The AXI4-Lite master keeps to ``axi_clk`` as described under Clocks.
 
 Scan and modes
 --------------
@@ -141,65 +331,4 @@ Scan and modes
 The block has 40 scan chains. Bits 31:0 of ``scan_in`` and ``scan_out`` pass
 through the shards, four per shard (shard n on bits 4n+3 to 4n), and bits
 39:32 are the top's own chains. In shift every clock gate is forced open, so
-every flop shifts on ``clk``. Capture (``scan_mode`` 1, ``scan_en`` 0) is not
-timed as a mode of its own, so run it at the shift clock. The chains are
-stitched after placement, and until then ``scan_out`` is driven low.
-
-Supply
-------
-
-VDD and VSS bumps must lie over the block on a 50 um pitch each, where they
-meet its M8 and M9 mesh. Static IR drop inside the block is held to 3%
-(2.0% at the top and 1.0% in each shard), counted from the bumps, so any drop
-above the bumps comes on top of it. Each of the 32 SRAMs is taken at 3 mW.
-
-What you must hold
-------------------
-
-* ``scan_mode`` and ``scan_en`` stay low in function.
-* The matching engine follows the rule of the interface (Books) for levels
-  beyond the eighth. Whenever a level of its book newly enters the best
-  eight, as the ninth level does after a delete, it sends an add for that
-  level. The block keeps only the best eight levels and gives status 5 to
-  deltas beyond them.
-* Both resets are held for at least their minimum lengths, and asserted
-  together at power-up.
-* The AXI4-Lite master keeps to ``axi_clk`` as described under Clocks.
-
-Hand-off views
---------------
-
-The views below are planned for both levels. The SDC files are written by
-hand, and so far only the shard's exist. The other views are to be written
-by the planned ``make views`` target, and none of them is built yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - ``shard``
-     - ``dragontail``
-   * - GDS
-     - build/shard/final.gds
-     - build/dragontail/final.gds
-   * - LEF abstract
-     - build/shard/shard.lef
-     - build/dragontail/dragontail.lef
-   * - Liberty at SS, TT and FF
-     - build/shard/shard_SS.lib, shard_TT.lib, shard_FF.lib
-     - build/dragontail/dragontail_SS.lib, dragontail_TT.lib,
-       dragontail_FF.lib
-   * - netlist
-     - build/shard/final.v
-     - build/dragontail/final.v, with the shards as instances
-   * - SPEF
-     - build/shard/final.spef
-     - build/dragontail/final.spef
-   * - SDC, function and scan shift
-     - constraints/shard_func.sdc, constraints/shard_shift.sdc
-     - constraints/dragontail_func.sdc, constraints/dragontail_shift.sdc
-
-The Liberty views are timing models of the routed block, so they leave out
-paths inside it. Flat timing of the two levels together, with extracted
-parasitics and a per-shard insertion and skew report, is a separate run of
-the project and is not part of these views.
+every flop shifts on ``clk``.

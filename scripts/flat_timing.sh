@@ -295,7 +295,7 @@ if missing:
 
 # Table of insertion and skew, one row per copy and clock
 lines = []
-header = ("Corner", "Mode", "Sinks", "Clock", "Pin (ps)", "Earliest (ps)", "Latest (ps)", "Skew (ps)", "With top (ps)")
+header = ("Corner", "Mode", "Group", "Clock", "Sinks", "Pin (ps)", "Earliest (ps)", "Latest (ps)", "Skew (ps)", "With top (ps)")
 body = []
 for corner in corners:
     for mode in modes:
@@ -304,7 +304,8 @@ for corner in corners:
                 row = rows.get((corner, mode, group, clock))
                 if row is None or not row["sinks"] or int(row["sinks"]) == 0:
                     continue
-                body.append((corner, mode, group, clock, row["pin_ps"] or "", row["min_ps"], row["max_ps"], row["skew_ps"], row.get("skew_with_top_ps", "")))
+                body.append((corner, mode, group, clock, row["sinks"], row["pin_ps"] or "", row["min_ps"], row["max_ps"], row["skew_ps"],
+                             row.get("skew_with_top_ps", "")))
 widths = [max(len(header[index]), *(len(line[index]) for line in body)) if body else len(header[index]) for index in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 lines.append(".. Written by scripts/flat_timing.sh from " + source + ".")
