@@ -178,3 +178,178 @@ Each of these findings was held for the plan and fixed in the specification.
      - Two plain flops after each synchronizer, with the added cycles in the
        minimum reset lengths.
      - ``+test=reset``, also on the gate-level netlist
+
+Review of the merge output stage
+--------------------------------
+
+This review covers commit cdb20af, which ends each merge in a two-entry
+output stage, and commit 481567c, which takes the error capture's gate
+enable from a registered copy of ``rejected``. Both were read against the
+interface, the plan's record buffers and the README's targets. Unlike the
+reviews above, every case here was run. The unit benches are
+tests/merge_output_tb.sv (the top-of-book merge alone, with a reference model
+of the port, seeds 1 to 3) and tests/error_capture_tb.sv (``counters`` alone,
+checked after every edge against the interface's ``ERROR_INFO`` and
+``ERROR_CLEAR`` rules). You run them with ``make check-merge-output`` and
+``make check-error-capture``. The ``-rejects`` targets show each bench failing
+on broken copies of the RTL made from tests/cases/merge_output_*.sed and
+error_capture_every_rejection.sed. ``make check-ready-gates`` searches the
+RTL, split to single bits, for a path through logic alone from a feed's
+ready to a clock gate's enable.
+
+The outcome of each case is given as found on a clean copy of the committed
+sources, whose RTL is that of 481567c. Four-state simulation was not run,
+because Icarus cannot compile the benches. The full-depth merge was not run
+alone, and neither was the complete set of bench runs. Timing was checked on
+synthesized netlists only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - M1
+     - One full-depth transfer with status 2 at edge k and no clear. After
+       edge k ``REJECTED`` reads 1, but ``ERROR_INFO`` bit 31 and
+       ``ERROR_SEQ`` are still 0. They show the record only from edge k+1, so
+       a read whose ``rvalid`` rises at edge k+1 misses a transfer that
+       ``REJECTED`` already counts. The interface has a read return the
+       register as it stands at that edge. The bench passes on the
+       ``counters`` of cdb20af.
+     - defect, minor
+     - Not fixed here. Either show the held record on the read path while
+       ``rejected_held`` is set and nothing is captured, as the counters add
+       their pending event, or state the lag in the interface.
+     - ``check-error-capture``, cases ``one rejection`` and the two cases
+       with two rejections (fail)
+   * - M2
+     - ``ERROR_CLEAR`` acts at edges c and c+1, and the only rejection falls
+       at c+1. ``rejected_held`` opens the capture gate at c+2, so
+       ``ERROR_INFO`` holds that record from then on. The interface says an
+       event on either clear edge is not taken, and cdb20af dropped it. The
+       case still fails when a read may lag by one edge (``+lag``).
+     - defect, minor
+     - Not fixed here. Clear ``rejected_held`` with the clear, or move the
+       clear window in the interface to the edges that the capture sees.
+     - ``check-error-capture``, case ``rejection at offset 1 from the
+       clear`` (fails)
+   * - M3
+     - The feed's ready is low while the merge is idle, and six records
+       arrive on random shards. The stage takes one, and the rest wait
+       behind it. When the ready rises and stays high, the six
+       leave in 7 edges, and the second ready edge moves nothing. The plan
+       says that with a backlog the feed takes a record in every cycle in
+       which it is ready. The single output register took them in 6 edges.
+       With the ready always high the stage never holds more than one record
+       and the targets are unaffected.
+     - defect in plan.rst, RTL as intended
+     - Not fixed here. The plan should state the one lost cycle after a
+       stall that begins with one record held.
+     - ``check-merge-output``, ``stall from idle`` (prints the edge count)
+   * - M4
+     - The feed is ready while idle, two records reach their heads on
+       consecutive edges, and the ready falls just after the edge that loads
+       the first. The second enters on the next edge because the ready was
+       high at that edge, so the stage holds two. The plan's depth of seven
+       per shard plus the one on the port holds only when the ready is
+       already low at the first record's edge. A copy of ``+test=resync``
+       whose full-depth stall began one edge after the first fill record
+       passed, but it held one record, since its next fill record came two
+       edges later. Whether a stall at that phase can bring back the earlier
+       trial's double republish was not shown.
+     - open
+     - Not fixed here. The plan should give the condition, and the resync
+       bench could stall the full-depth feed at the adverse phase.
+     - ``check-merge-output``, ``stall at the first record`` (prints 2)
+   * - M5
+     - As M4 with nothing else held on the tier and no floor, the tags then
+       jump 2^14 + 16 ahead. No resync follows, and both records leave in
+       order when the ready rises. The interface says that a held record
+       more than 2^14 behind makes the top drop every held record not on the
+       port. The age check sees only the fronts, so the second entry is
+       exempt like the port. Order is not at risk, because that record has
+       passed every comparison. Before cdb20af it would have waited in its
+       input register as a front and forced the resync.
+     - open
+     - Not fixed here. Either name the second entry in the interface's
+       exception or include it in the age check.
+     - ``check-merge-output``, ``age of the second entry`` (prints 0
+       resyncs)
+   * - M6
+     - A resync while both entries are held, with the port's ready low or
+       high on the resync edge. Over 40 rounds per seed, seeds 1 to 3 found
+       8, 12 and 10 resyncs with two held and the ready low, 10, 8 and 9
+       with the port taking one, and 22, 20 and 21 with one held. The port's
+       record was kept and left first, the second entry and the input
+       registers were dropped, and valid never fell.
+     - no defect
+     - None.
+     - ``check-merge-output``, and ``resync_keeps_both`` and
+       ``resync_drops_port`` in ``check-merge-output-rejects``
+   * - M7
+     - Valid and ready at the port under random ready, ready toggling every
+       cycle, long stalls, resyncs and reset. Valid never fell and data never
+       changed while valid was high and ready low, and every record matched
+       the model's entry with its shard index filled in and its zero field
+       cleared.
+     - no defect
+     - None.
+     - ``check-merge-output``, and ``write_on_port`` and
+       ``read_slot_stuck`` in the rejects
+   * - M8
+     - Back-to-back records with the ready high moved 1000 records in 1000
+       edges and never held two. With the ready toggling every cycle and a
+       backlog, 500 of 500 ready edges moved a record. A stall while records
+       stream fills both entries, and the backlog then leaves on every edge.
+     - no defect
+     - None.
+     - ``check-merge-output``, ``stream``, ``toggle`` and ``stall while
+       streaming``
+   * - M9
+     - Reset rises while the stage holds two records with the ready low.
+       Port valid is low from the first reset edge, and traffic after the
+       reset is clean.
+     - no defect
+     - None.
+     - ``check-merge-output``, and ``count_kept_in_reset`` in the rejects
+   * - M10
+     - Floors hold records back (records due 6 to 30 edges after their
+       tags), and after each marker up to eight shards send records with the
+       marker's stamp (137 to 155 per seed). Every record left in tag order,
+       the kept port record ahead of the marker-stamped ones.
+     - no defect
+     - None.
+     - ``check-merge-output``, ``random`` and ``resync``
+   * - M11
+     - The merge's assertions on ``output_count``, ``port_valid`` and
+       ``output_open`` were enabled in every run and never fired on the RTL.
+       They fired on ``fill_when_free`` (merge.sv line 451) and on
+       ``count_kept_in_reset`` (line 446), and the port model also fails both
+       copies with the assertions off.
+     - no defect
+     - None.
+     - ``check-merge-output-rejects``
+   * - M12
+     - The ready cones of ``top_ready``, ``t5_ready`` and ``fd_ready`` reach
+       none of the 122 gate enables at 481567c. The same search reaches 28
+       at cdb20af's parent, only ``g_core_gate[71]`` at cdb20af, and 6 in a
+       merge whose output gates take the ready. Note that ``fd_ready`` now
+       selects the load of the 44 flops that hold the rejected record, whose
+       timing was not checked.
+     - no defect
+     - None.
+     - ``check-ready-gates`` and ``check-ready-gates-rejects``
+   * - M13
+     - The port data now leaves through the 2:1 multiplexer, whose select
+       ``read_slot`` passes three BUFx2 levels. OpenSTA on run merge-1's
+       synthesized top netlists, with ideal clocks at SS and no wires, gives
+       a worst slack of 213.3 ps to ``t5_data`` (309.3 ps without the
+       change), 224.7 ps to ``top_data`` (337.0 ps) and 336.7 ps to
+       ``fd_data`` (512.9 ps). The east-side wires were not included.
+     - open
+     - None until placement.
+     - Top placement and sign-off timing of the feed outputs

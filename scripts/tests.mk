@@ -76,3 +76,118 @@ check-xreset-rejects:
 	@grep '^xreset: s_axi_wready .*unknown as late as' $(SCAN_TESTS)/xreset-flag.log || { \
 	  echo "check: the unreset flag failed for another reason"; tail -n 5 $(SCAN_TESTS)/xreset-flag.log; exit 1; }
 	@echo "check: the reset check rejects every bad case"
+
+# Merge output stage and error capture unit benches
+MERGE_TESTS = $(BUILD)/merge_output
+MERGE_SEEDS = 1 2 3
+MERGE_REJECTS = fill_when_free resync_keeps_both resync_drops_port write_on_port read_slot_stuck count_kept_in_reset
+UNIT_VERILATOR = verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+READY_GATE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dragontail.json"))["files"]))')
+
+.PHONY: check-merge-output check-merge-output-rejects check-error-capture check-error-capture-rejects
+.PHONY: check-ready-gates check-ready-gates-rejects
+
+# Merge output stage against its port model, three seeds
+check-merge-output:
+	@mkdir -p $(MERGE_TESTS)
+	@echo "check: building the merge output bench on rtl/merge.sv"
+	@$(UNIT_VERILATOR) --top-module merge_output_tb --Mdir $(MERGE_TESTS)/merge -o merge_output_tb \
+	  rtl/dragontail_pkg.sv rtl/merge.sv tests/merge_output_tb.sv > $(MERGE_TESTS)/merge_build.log 2>&1 \
+	  || { echo "check: the bench build failed, see $(MERGE_TESTS)/merge_build.log"; exit 1; }
+	@for seed in $(MERGE_SEEDS); do \
+	  log=$(MERGE_TESTS)/merge_seed$$seed.log; \
+	  echo "check: merge output bench, seed $$seed"; \
+	  timeout 120 $(MERGE_TESTS)/merge/merge_output_tb +seed=$$seed > $$log 2>&1 \
+	    || { echo "check: the bench stopped, see $$log"; grep -m 5 -i 'error' $$log; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log || { echo "check: no BENCH PASS in $$log"; grep -m 5 'error' $$log; exit 1; }; \
+	  grep -h 'stall at the first record: the stage\|age of the second entry: the stage\|resync: two held\|^BENCH PASS' $$log; \
+	done
+	@echo "check: the merge output stage passes on every seed"
+
+# The bench must reject each broken copy of the merge, either by its port
+# model or by an assertion in the merge.
+check-merge-output-rejects: $(addprefix check-merge-output-reject-,$(MERGE_REJECTS))
+	@echo "check: the merge output bench rejects every broken merge"
+
+check-merge-output-reject-%:
+	@mkdir -p $(MERGE_TESTS)/reject-$*
+	@sed -f tests/cases/merge_output_$*.sed rtl/merge.sv > $(MERGE_TESTS)/reject-$*/merge.sv
+	@if cmp -s rtl/merge.sv $(MERGE_TESTS)/reject-$*/merge.sv; then \
+	  echo "check: tests/cases/merge_output_$*.sed changed nothing in rtl/merge.sv"; exit 1; fi
+	@echo "check: merge output bench on a merge broken by $*"
+	@$(UNIT_VERILATOR) --top-module merge_output_tb --Mdir $(MERGE_TESTS)/reject-$*/obj -o merge_output_tb \
+	  rtl/dragontail_pkg.sv $(MERGE_TESTS)/reject-$*/merge.sv tests/merge_output_tb.sv \
+	  > $(MERGE_TESTS)/reject-$*/build.log 2>&1 \
+	  || { echo "check: the build failed, see $(MERGE_TESTS)/reject-$*/build.log"; exit 1; }
+	@log=$(MERGE_TESTS)/reject-$*/run.log; \
+	timeout 120 $(MERGE_TESTS)/reject-$*/obj/merge_output_tb +seed=1 > $$log 2>&1 || true; \
+	if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed a merge broken by $*"; exit 1; fi; \
+	grep -m 1 '^\[.*error: \|Assertion failed' $$log || { echo "check: $* failed for another reason"; tail -n 5 $$log; exit 1; }
+	@echo "check: the bench rejects the merge broken by $*"
+
+# Error capture against the interface's ERROR_INFO and ERROR_CLEAR rules
+check-error-capture:
+	@mkdir -p $(MERGE_TESTS)
+	@echo "check: building the error capture bench on rtl/counters.sv"
+	@$(UNIT_VERILATOR) --top-module error_capture_tb --Mdir $(MERGE_TESTS)/capture -o error_capture_tb \
+	  rtl/counters.sv tests/error_capture_tb.sv > $(MERGE_TESTS)/capture_build.log 2>&1 \
+	  || { echo "check: the bench build failed, see $(MERGE_TESTS)/capture_build.log"; exit 1; }
+	@log=$(MERGE_TESTS)/capture.log; \
+	timeout 60 $(MERGE_TESTS)/capture/error_capture_tb > $$log 2>&1 || { echo "check: the bench stopped, see $$log"; exit 1; }; \
+	grep 'case fail\|^BENCH' $$log; \
+	grep -q '^BENCH PASS' $$log || { echo "check: no BENCH PASS in $$log"; exit 1; }
+	@echo "check: the error capture passes"
+
+# A capture that takes every rejection must show the second of two rejections
+# on consecutive edges.
+check-error-capture-rejects:
+	@mkdir -p $(MERGE_TESTS)/reject-capture
+	@sed -f tests/cases/error_capture_every_rejection.sed rtl/counters.sv > $(MERGE_TESTS)/reject-capture/counters.sv
+	@if cmp -s rtl/counters.sv $(MERGE_TESTS)/reject-capture/counters.sv; then \
+	  echo "check: tests/cases/error_capture_every_rejection.sed changed nothing in rtl/counters.sv"; exit 1; fi
+	@echo "check: error capture bench on a capture that takes every rejection"
+	@$(UNIT_VERILATOR) --top-module error_capture_tb --Mdir $(MERGE_TESTS)/reject-capture/obj -o error_capture_tb \
+	  $(MERGE_TESTS)/reject-capture/counters.sv tests/error_capture_tb.sv > $(MERGE_TESTS)/reject-capture/build.log 2>&1 \
+	  || { echo "check: the build failed, see $(MERGE_TESTS)/reject-capture/build.log"; exit 1; }
+	@log=$(MERGE_TESTS)/reject-capture/run.log; \
+	timeout 60 $(MERGE_TESTS)/reject-capture/obj/error_capture_tb > $$log 2>&1 || true; \
+	if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed a capture of every rejection"; exit 1; fi; \
+	grep -m 1 'two rejections on consecutive edges: ERROR_INFO [0-9a-f]* ERROR_SEQ 12,' $$log \
+	  || { echo "check: the second rejection was not seen, see $$log"; exit 1; }
+	@echo "check: the bench rejects a capture of every rejection"
+
+# No feed ready reaches a clock gate's enable through logic alone. Nets are
+# split to bits first, since a bus would carry one bit's cone to all of it.
+check-ready-gates:
+	@mkdir -p $(MERGE_TESTS)
+	@$(MAKE) --no-print-directory ready-gates READY_GATE_OUT=$(MERGE_TESTS)/ready_gates READY_GATE_MERGE=rtl/merge.sv
+	@test ! -s $(MERGE_TESTS)/ready_gates/paths.txt || { \
+	  echo "check: a feed ready reaches these gate enables:"; cat $(MERGE_TESTS)/ready_gates/paths.txt; exit 1; }
+	@echo "check: no feed ready reaches a clock gate's enable"
+
+check-ready-gates-rejects:
+	@mkdir -p $(MERGE_TESTS)/reject-ready
+	@sed -f tests/cases/merge_output_ready_to_gate.sed rtl/merge.sv > $(MERGE_TESTS)/reject-ready/merge.sv
+	@if cmp -s rtl/merge.sv $(MERGE_TESTS)/reject-ready/merge.sv; then \
+	  echo "check: tests/cases/merge_output_ready_to_gate.sed changed nothing in rtl/merge.sv"; exit 1; fi
+	@$(MAKE) --no-print-directory ready-gates READY_GATE_OUT=$(MERGE_TESTS)/reject-ready READY_GATE_MERGE=$(MERGE_TESTS)/reject-ready/merge.sv
+	@test -s $(MERGE_TESTS)/reject-ready/paths.txt \
+	  || { echo "check: the ready reached no gate in a merge whose output gates take it"; exit 1; }
+	@echo "check: the search finds $$(wc -l < $(MERGE_TESTS)/reject-ready/paths.txt) gate enables behind a ready"
+
+.PHONY: ready-gates
+ready-gates:
+	@mkdir -p $(READY_GATE_OUT)
+	@echo "check: searching the cones of top_ready, t5_ready and fd_ready with $(READY_GATE_MERGE)"
+	@rm -f $(READY_GATE_OUT)/gates.txt $(READY_GATE_OUT)/cone.txt $(READY_GATE_OUT)/paths.txt
+	@yosys -p "read_slang $(subst rtl/merge.sv,$(READY_GATE_MERGE),$(READY_GATE_FILES)) sim/fakeram7_64x256.sv \
+	  tests/power/ICGx1_ASAP7_75t_R.sv; hierarchy -top dragontail; proc; flatten; opt_clean; splitnets; \
+	  tee -o $(READY_GATE_OUT)/gates.txt select -count w:*u_icg.ENA; \
+	  tee -o $(READY_GATE_OUT)/cone.txt select -count i:top_ready i:t5_ready i:fd_ready %u %u %coe*; \
+	  tee -o $(READY_GATE_OUT)/paths.txt select -list i:top_ready i:t5_ready i:fd_ready %u %u %coe* w:*u_icg.ENA %i" \
+	  > $(READY_GATE_OUT)/yosys.log 2>&1 || { echo "check: yosys failed, see $(READY_GATE_OUT)/yosys.log"; exit 1; }
+	@gates=$$(sed -n 's/^\([0-9]*\) objects\.$$/\1/p' $(READY_GATE_OUT)/gates.txt); \
+	cone=$$(sed -n 's/^\([0-9]*\) objects\.$$/\1/p' $(READY_GATE_OUT)/cone.txt); \
+	test -f $(READY_GATE_OUT)/paths.txt && [ "$${gates:-0}" -gt 0 ] && [ "$${cone:-0}" -gt 0 ] \
+	  || { echo "check: the search did not run, see $(READY_GATE_OUT)/yosys.log"; exit 1; }; \
+	echo "check: $$gates gate enables, $$cone objects in the ready cones, $$(wc -l < $(READY_GATE_OUT)/paths.txt) enables reached"
