@@ -59,8 +59,11 @@ module counters (
 
   // Hold the rejected record for one cycle
   // The feed's ready comes late from the east pins, so it reaches the
-  // capture gate's enable only through this register.
+  // capture gate's enable only through this register. A rejection on a clear
+  // edge is dropped as it is registered, and a held record is read as if it
+  // were captured, so every read sees what an immediate capture would hold.
   logic rejected_held;
+  logic [31:0] captured_seq;
   logic [8:0] held_instrument;
   logic [2:0] held_status;
   logic [31:0] held_seq;
@@ -69,7 +72,7 @@ module counters (
     if (reset) begin
       rejected_held <= 1'b0;
     end else begin
-      rejected_held <= rejected;
+      rejected_held <= rejected && !error_clear;
     end
     if (rejected) begin
       held_instrument <= rejected_instrument;
@@ -84,16 +87,18 @@ module counters (
       captured <= 1'b0;
       error_instrument <= '0;
       error_status <= '0;
-      error_seq <= '0;
+      captured_seq <= '0;
     end else begin
       captured <= 1'b1;
       error_instrument <= held_instrument;
       error_status <= held_status;
-      error_seq <= held_seq;
+      captured_seq <= held_seq;
     end
   end
 
   assign gate_enable[COUNTERS] = error_clear || (rejected_held && !captured);
-  assign error_info = {captured, 6'd0, error_instrument, 13'd0, error_status};
+  assign error_info = rejected_held && !captured ? {1'b1, 6'd0, held_instrument, 13'd0, held_status}
+                                                 : {captured, 6'd0, error_instrument, 13'd0, error_status};
+  assign error_seq = rejected_held && !captured ? held_seq : captured_seq;
 
 endmodule
