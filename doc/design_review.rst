@@ -221,11 +221,10 @@ synthesized netlists only.
        register as it stands at that edge. The bench passes on the
        ``counters`` of cdb20af.
      - defect, minor
-     - Not fixed here. Either show the held record on the read path while
-       ``rejected_held`` is set and nothing is captured, as the counters add
-       their pending event, or state the lag in the interface.
+     - Fixed in 761d60b: a held record that waits for its capture is read as if
+       captured.
      - ``check-error-capture``, cases ``one rejection`` and the two cases
-       with two rejections (fail)
+       with two rejections (pass at 761d60b)
    * - M2
      - ``ERROR_CLEAR`` acts at edges c and c+1, and the only rejection falls
        at c+1. ``rejected_held`` opens the capture gate at c+2, so
@@ -233,10 +232,10 @@ synthesized netlists only.
        event on either clear edge is not taken, and cdb20af dropped it. The
        case still fails when a read may lag by one edge (``+lag``).
      - defect, minor
-     - Not fixed here. Clear ``rejected_held`` with the clear, or move the
-       clear window in the interface to the edges that the capture sees.
+     - Fixed in 761d60b: a rejection on a clear edge is dropped as it is
+       registered.
      - ``check-error-capture``, case ``rejection at offset 1 from the
-       clear`` (fails)
+       clear`` (passes at 761d60b)
    * - M3
      - The feed's ready is low while the merge is idle, and six records
        arrive on random shards. The stage takes one, and the rest wait
