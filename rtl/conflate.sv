@@ -39,6 +39,7 @@ module conflate
   // candidate
   output logic candidate_valid,
   output logic [5:0] candidate_instrument,
+  output logic [BOOKS-1:0] candidate_select,
   output logic candidate_top,
   output logic candidate_bid,
   output logic candidate_ask,
@@ -66,22 +67,27 @@ module conflate
   logic top_marker;
   logic t5_marker;
 
-  logic [5:0] pointer;
-  logic [BOOKS-1:0] eligible;
-  logic [BOOKS-1:0] above;
-  logic [BOOKS-1:0] chosen;
-  logic [BOOKS-1:0] lowest;
+  logic [BOOKS-1:0] from_pointer;
+  (* keep *) logic [BOOKS-1:0] after_candidate;
+  logic [BOOKS-1:0] t5_dirty;
+  logic [2:0][BOOKS-1:0] eligible;
+  (* keep *) logic [2:0] scan_valid;
+  (* keep *) logic [2:0][BOOKS-1:0] scan_select;
+  logic top_open;
+  logic t5_open;
+  logic next_valid;
   logic [5:0] next_candidate;
+  logic [BOOKS-1:0] next_select;
 
   // decode the instruments
   always_comb begin
     for (int i = 0; i < BOOKS; i++) begin
-      reread_select[i] = reread_start && candidate_instrument == 6'(i);
       top_select[i] = top_instrument == 6'(i);
       t5_select[i] = t5_instrument == 6'(i);
     end
   end
 
+  assign reread_select = candidate_select & {BOOKS{reread_start}};
   assign top_marker = marker_start && start_marker[0];
   assign t5_marker = marker_start && start_marker[1];
 
@@ -130,42 +136,89 @@ module conflate
     end
   end
 
-  // instruments a reread can serve now
-  assign eligible = (top_dirty & {BOOKS{top_room && !top_pending}})
-                  | ((bid_dirty | ask_dirty) & {BOOKS{t5_room && !t5_pending}});
-
-  // Scan round robin from the pointer. The lowest set bit is isolated with a
-  // two's complement, then encoded.
-  always_comb begin
-    for (int i = 0; i < BOOKS; i++) begin
-      above[i] = eligible[i] && 6'(i) >= pointer;
+  // Lowest set bit, found in groups of eight so that no carry chain runs
+  // along the 64 instruments.
+  function automatic logic [BOOKS-1:0] first_set(input logic [BOOKS-1:0] bits);
+    logic [BOOKS/8-1:0] group_any;
+    logic [BOOKS-1:0] first;
+    for (int group = 0; group < BOOKS / 8; group++) begin
+      group_any[group] = |bits[8*group +: 8];
     end
-    chosen = |above ? above : eligible;
-    lowest = chosen & (~chosen + 1'b1);
+    for (int i = 0; i < BOOKS; i++) begin
+      first[i] = bits[i];
+      for (int j = 8 * (i / 8); j < i; j++) begin
+        first[i] = first[i] && !bits[j];
+      end
+      for (int group = 0; group < i / 8; group++) begin
+        first[i] = first[i] && !group_any[group];
+      end
+    end
+    return first;
+  endfunction
+
+  // instruments a reread could serve, for each tier that has room
+  assign t5_dirty = bid_dirty | ask_dirty;
+  assign eligible[0] = top_dirty;
+  assign eligible[1] = t5_dirty;
+  assign eligible[2] = top_dirty | t5_dirty;
+
+  // Scan round robin from the pointer, once for each set: the first
+  // instrument at or after it, else the first of all.
+  for (genvar set = 0; set < 3; set++) begin : g_scan
+    logic [BOOKS-1:0] above;
+
+    assign above = eligible[set] & from_pointer;
+    assign scan_select[set] = |above ? first_set(above) : first_set(eligible[set]);
+    assign scan_valid[set] = |eligible[set];
+  end
+
+  // The room of each tier is known late in the cycle, so it only picks one
+  // of the scans.
+  assign top_open = top_room && !top_pending;
+  assign t5_open = t5_room && !t5_pending;
+
+  always_comb begin
+    case ({t5_open, top_open})
+      2'b01: {next_valid, next_select} = {scan_valid[0], scan_select[0]};
+      2'b10: {next_valid, next_select} = {scan_valid[1], scan_select[1]};
+      2'b11: {next_valid, next_select} = {scan_valid[2], scan_select[2]};
+      default: {next_valid, next_select} = '0;
+    endcase
     next_candidate = '0;
     for (int i = 0; i < BOOKS; i++) begin
-      next_candidate = next_candidate | ({6{lowest[i]}} & 6'(i));
+      next_candidate = next_candidate | ({6{next_select[i]}} & 6'(i));
     end
   end
 
-  // candidate register
+  always_comb begin
+    for (int i = 0; i < BOOKS; i++) begin
+      after_candidate[i] = 6'(i) > candidate_instrument;
+    end
+  end
+
+  // Register the candidate both as a number and as a one-hot select, which
+  // reads its marks without a decoder. The pointer is kept as the mask of
+  // the instruments after the last reread, and a reread of instrument 63
+  // clears it, which scans from 0 as a full mask would.
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid <= 1'b0;
       candidate_instrument <= '0;
-      pointer <= '0;
+      candidate_select <= '0;
+      from_pointer <= '1;
     end else begin
-      candidate_valid <= |eligible;
+      candidate_valid <= next_valid;
       candidate_instrument <= next_candidate;
+      candidate_select <= next_select;
       if (reread_start) begin
-        pointer <= candidate_instrument + 1'b1;
+        from_pointer <= after_candidate;
       end
     end
   end
 
   // marks of the candidate as they stand
-  assign candidate_top = top_dirty[candidate_instrument];
-  assign candidate_bid = bid_dirty[candidate_instrument];
-  assign candidate_ask = ask_dirty[candidate_instrument];
+  assign candidate_top = |(top_dirty & candidate_select);
+  assign candidate_bid = |(bid_dirty & candidate_select);
+  assign candidate_ask = |(ask_dirty & candidate_select);
 
 endmodule

@@ -49,6 +49,9 @@ module shard
   output logic [SHARD_CHAINS-1:0] scan_out
 );
 
+  // copies of each word select, one per 16-bit slice of a level
+  localparam int SELECT_COPIES = 4;
+
   logic reset;
   logic gated_clk;
   logic gate_enable;
@@ -71,6 +74,7 @@ module shard
   // conflation
   logic candidate_valid;
   logic [5:0] candidate_instrument;
+  logic [BOOKS-1:0] candidate_select;
   logic candidate_top;
   logic candidate_bid;
   logic candidate_ask;
@@ -94,18 +98,21 @@ module shard
   logic update_delta;
   logic update_reread;
   logic update_serve_top;
-  logic update_serve_t5;
-  logic update_side;
-  logic [1:0] update_action;
+  logic update_serve_bid;
+  logic update_serve_ask;
+  logic update_class_top;
+  logic update_class_five;
   logic [31:0] update_price;
   logic [31:0] update_quantity;
   logic [TAG_WIDTH-1:0] update_tag;
-  logic [LEVELS-1:0] own_from_bid;
-  logic [LEVELS-1:0] own_from_ask;
-  logic [LEVELS-1:0] own_from_forward;
-  logic [LEVELS-1:0] other_from_bid;
-  logic [LEVELS-1:0] other_from_ask;
-  logic [LEVELS-1:0] other_from_forward;
+  logic update_side;
+  logic [1:0] update_action;
+  logic [LEVELS-1:0][SELECT_COPIES:0] own_from_bid;
+  logic [LEVELS-1:0][SELECT_COPIES:0] own_from_ask;
+  logic [LEVELS-1:0][SELECT_COPIES:0] own_from_forward;
+  logic [4:0][SELECT_COPIES-1:0] other_from_bid;
+  logic [4:0][SELECT_COPIES-1:0] other_from_ask;
+  logic [4:0][SELECT_COPIES-1:0] other_from_forward;
 
   // record stage
   logic record_valid;
@@ -216,7 +223,9 @@ module shard
 
   assign queue_pop = delta_start || marker_start;
 
-  issue u_issue (
+  issue #(
+    .COPIES(SELECT_COPIES)
+  ) u_issue (
     .clk(gated_clk),
     .rst(reset),
     .head_valid(queue_valid),
@@ -231,6 +240,7 @@ module shard
     .head_seq_error(head_seq_error),
     .candidate_valid(candidate_valid),
     .candidate_instrument(candidate_instrument),
+    .candidate_select(candidate_select),
     .candidate_top(candidate_top),
     .candidate_bid(candidate_bid),
     .candidate_ask(candidate_ask),
@@ -252,12 +262,13 @@ module shard
     .update_delta(update_delta),
     .update_reread(update_reread),
     .update_serve_top(update_serve_top),
-    .update_serve_t5(update_serve_t5),
-    .update_side(update_side),
-    .update_action(update_action),
+    .update_serve_bid(update_serve_bid),
+    .update_serve_ask(update_serve_ask),
     .update_price(update_price),
     .update_quantity(update_quantity),
     .update_tag(update_tag),
+    .update_side(update_side),
+    .update_action(update_action),
     .own_from_bid(own_from_bid),
     .own_from_ask(own_from_ask),
     .own_from_forward(own_from_forward),
@@ -333,7 +344,9 @@ module shard
     .read_data(ask_hi_word)
   );
 
-  level_update u_level_update (
+  level_update #(
+    .COPIES(SELECT_COPIES)
+  ) u_level_update (
     .clk(gated_clk),
     .load(update_delta || update_reread),
     .bid_lo_word(bid_lo_word),
@@ -352,12 +365,16 @@ module shard
     .action(update_action),
     .price(update_price),
     .quantity(update_quantity),
+    .record_price(record_price),
+    .record_quantity(record_quantity),
     .result_own(result_own),
     .result_other(result_other),
     .result_level(result_level),
     .result_status(result_status),
     .result_change_class(result_change_class),
-    .result_evicted(result_evicted)
+    .result_evicted(result_evicted),
+    .update_class_top(update_class_top),
+    .update_class_five(update_class_five)
   );
 
   conflate u_conflate (
@@ -387,6 +404,7 @@ module shard
     .t5_room(t5_room_one),
     .candidate_valid(candidate_valid),
     .candidate_instrument(candidate_instrument),
+    .candidate_select(candidate_select),
     .candidate_top(candidate_top),
     .candidate_bid(candidate_bid),
     .candidate_ask(candidate_ask),
@@ -399,6 +417,7 @@ module shard
   tier_out u_tier_out (
     .clk(gated_clk),
     .rst(reset),
+    .scan_mode(scan_mode),
     .record_valid(record_valid),
     .record_reread(record_reread),
     .record_seq(record_seq),
@@ -423,8 +442,11 @@ module shard
     .update_delta(update_delta),
     .update_reread(update_reread),
     .update_serve_top(update_serve_top),
-    .update_serve_t5(update_serve_t5),
+    .update_serve_bid(update_serve_bid),
+    .update_serve_ask(update_serve_ask),
     .update_tag(update_tag),
+    .update_class_top(update_class_top),
+    .update_class_five(update_class_five),
     .top_pending(top_pending),
     .t5_pending(t5_pending),
     .top_dirty_any(top_dirty_any),

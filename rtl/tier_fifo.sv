@@ -3,10 +3,12 @@
 module tier_fifo
   import dragontail_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int SLICE = 16
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_mode,
   input  logic flush,
 
   // write side
@@ -14,70 +16,136 @@ module tier_fifo
   input  logic [WIDTH-1:0] write_data,
   input  logic [TAG_WIDTH-1:0] write_tag,
   output logic [$clog2(TIER_DEPTH+1)-1:0] count,
+  output logic [TIER_DEPTH-1:0] space,
 
-  // head register
+  // head
   output logic head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic [TAG_WIDTH-1:0] head_tag,
   input  logic head_ready,
 
-  // head after this edge
-  output logic upcoming_valid,
-  output logic [TAG_WIDTH-1:0] upcoming_tag
+  // head after this edge, if held and if popped
+  output logic hold_valid,
+  output logic [TAG_WIDTH-1:0] hold_tag,
+  output logic pop_valid,
+  output logic [TAG_WIDTH-1:0] pop_tag
 );
 
-  localparam int STORE_DEPTH = TIER_DEPTH - 1;
+  localparam int STORE_DEPTH = TIER_DEPTH - 2;
   localparam int POINTER_BITS = STORE_DEPTH > 1 ? $clog2(STORE_DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(TIER_DEPTH + 1);
+  localparam int RECORD_BITS = TAG_WIDTH + WIDTH;
+  localparam int COPIES = (RECORD_BITS + SLICE - 1) / SLICE;
 
-  logic [WIDTH-1:0] store_data [STORE_DEPTH];
-  logic [TAG_WIDTH-1:0] store_tag [STORE_DEPTH];
+  logic [RECORD_BITS-1:0] entry [2];
+  logic [1:0] entry_valid;
+  logic slot;
+  logic [RECORD_BITS-1:0] store [STORE_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] stored;
 
-  logic pop;
-  logic head_free;
+  logic [RECORD_BITS-1:0] written;
+  logic [RECORD_BITS-1:0] next_record;
+  logic [RECORD_BITS-1:0] head_record;
   logic stored_any;
-  logic bypass;
-  logic refill;
-  logic store_write;
+  logic next_any;
+  logic fill;
+  logic fill_slot;
+  logic pop;
+  logic next_slot;
+  logic [COUNT_BITS-1:0] count_written;
+  logic [TIER_DEPTH-1:0] space_held;
+  logic [TIER_DEPTH-1:0] space_popped;
 
-  // The head register takes a write straight when nothing waits behind it,
-  // so an idle buffer shows a record one edge after its write.
-  assign pop = head_valid && head_ready;
-  assign head_free = !head_valid || pop;
+  // Two entries face the port, and the read slot names the one at the head.
+  // Every write enters the store, and an entry that is free as registered
+  // takes the oldest record from the store, or the write itself when the
+  // store is empty, which then leaves the store at once. No enable waits for
+  // the ready, which only turns the read slot and clears the head's valid.
+  assign written = {write_tag, write_data};
   assign stored_any = stored != '0;
-  assign bypass = write && head_free && !stored_any;
-  assign refill = head_free && stored_any;
-  assign store_write = write && !bypass;
+  assign next_any = stored_any || write;
+  assign next_record = stored_any ? store[read_pointer] : written;
+  assign fill = entry_valid != 2'b11 && next_any;
+  assign fill_slot = entry_valid[slot] ? !slot : slot;
+  assign head_valid = entry_valid[slot];
+  assign pop = head_valid && head_ready;
+  assign next_slot = slot ^ pop;
 
-  // head control
+  // Clock each entry and each store row only on its own write, which takes
+  // the enable muxes off the records' flops. Reset opens every gate.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || (fill && fill_slot == 1'(index))),
+      .test_enable(scan_mode),
+      .gated_clk(entry_clk)
+    );
+
+    logic [RECORD_BITS-1:0] held;
+
+    always_ff @(posedge entry_clk) begin
+      held <= next_record;
+    end
+
+    assign entry[index] = held;
+  end
+
+  // entry control
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      head_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= stored_any || write;
+      entry_valid <= 2'b00;
+      slot <= 1'b0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        entry_valid[index] <= (entry_valid[index] && !(pop && slot == 1'(index)))
+                           || (fill && fill_slot == 1'(index));
+      end
+      slot <= next_slot;
     end
   end
 
-  // head data
-  always_ff @(posedge clk) begin
-    if (refill) begin
-      head_data <= store_data[read_pointer];
-      head_tag <= store_tag[read_pointer];
-    end else if (bypass) begin
-      head_data <= write_data;
-      head_tag <= write_tag;
+  // Copy the read slot for every slice of the head, and keep the copies
+  // apart through synthesis, so that no copy drives a long net to the port.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_head
+    localparam int LOW = SLICE * copy;
+    localparam int BITS = RECORD_BITS - LOW < SLICE ? RECORD_BITS - LOW : SLICE;
+    logic select_copy;
+
+    always_ff @(posedge clk) begin
+      if (rst || flush) begin
+        select_copy <= 1'b0;
+      end else begin
+        select_copy <= next_slot;
+      end
     end
+
+    assign head_record[LOW +: BITS] = select_copy ? entry[1][LOW +: BITS] : entry[0][LOW +: BITS];
   end
 
-  // store behind the head
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      store_data[write_pointer] <= write_data;
-      store_tag[write_pointer] <= write_tag;
+  assign {head_tag, head_data} = head_record;
+
+  // store every write
+  for (genvar row = 0; row < STORE_DEPTH; row++) begin : g_store
+    logic row_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || (write && write_pointer == POINTER_BITS'(row))),
+      .test_enable(scan_mode),
+      .gated_clk(row_clk)
+    );
+
+    logic [RECORD_BITS-1:0] held;
+
+    always_ff @(posedge row_clk) begin
+      held <= written;
     end
+
+    assign store[row] = held;
   end
 
   // store pointers
@@ -87,21 +155,47 @@ module tier_fifo
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      if (store_write) begin
+      if (write) begin
         write_pointer <= write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (refill) begin
+      if (fill) begin
         read_pointer <= read_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      stored <= stored + COUNT_BITS'(store_write) - COUNT_BITS'(refill);
+      stored <= stored + COUNT_BITS'(write) - COUNT_BITS'(fill);
     end
   end
 
-  assign count = stored + COUNT_BITS'(head_valid);
+  assign count = stored + COUNT_BITS'(entry_valid[0]) + COUNT_BITS'(entry_valid[1]);
+
+  // Keep the places left as a register, space[j] high while j + 1 records
+  // more would fit. The writers' checks then start from flops, and the
+  // ready only picks the next value.
+  assign count_written = count + COUNT_BITS'(write);
+
+  always_comb begin
+    for (int j = 0; j < TIER_DEPTH; j++) begin
+      space_held[j] = int'(count_written) + j < TIER_DEPTH;
+      space_popped[j] = int'(count_written) + j < TIER_DEPTH + 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      space <= '1;
+    end else begin
+      space <= pop ? space_popped : space_held;
+    end
+  end
 
   // next head for the floor
-  assign upcoming_valid = !flush && (head_free ? stored_any || write : 1'b1);
-  assign upcoming_tag = !head_free ? head_tag : stored_any ? store_tag[read_pointer] : write_tag;
+  // The entry behind the head is filled only behind a valid head, so the
+  // head, or else the record that fills it, shows when the head stays, and
+  // the entry behind it, or else the record that fills it, when it leaves.
+  // The flush is applied by the user.
+  assign hold_valid = entry_valid[slot] || next_any;
+  assign hold_tag = entry_valid[slot] ? entry[slot][RECORD_BITS-1 -: TAG_WIDTH] : next_record[RECORD_BITS-1 -: TAG_WIDTH];
+  assign pop_valid = entry_valid[!slot] || next_any;
+  assign pop_tag = entry_valid[!slot] ? entry[!slot][RECORD_BITS-1 -: TAG_WIDTH] : next_record[RECORD_BITS-1 -: TAG_WIDTH];
 
   // writers check the count first
   // Check assertions only once a reset has been seen, since a random start
@@ -115,5 +209,8 @@ module tier_fifo
   end
 
   no_overflow: assert property (@(posedge clk) !(checking && !rst && write && count == COUNT_BITS'(TIER_DEPTH)));
+  space_matches_count: assert property (@(posedge clk) !(checking && !rst && space[0] != (count < COUNT_BITS'(TIER_DEPTH))));
+  head_first: assert property (@(posedge clk) !(checking && !rst && entry_valid[!slot] && !entry_valid[slot]));
+  store_behind_entries: assert property (@(posedge clk) !(checking && !rst && stored_any && entry_valid == 2'b00));
 
 endmodule

@@ -5,6 +5,7 @@ module tier_out
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_mode,
 
   // record stage
   input  logic record_valid,
@@ -33,8 +34,11 @@ module tier_out
   input  logic update_delta,
   input  logic update_reread,
   input  logic update_serve_top,
-  input  logic update_serve_t5,
+  input  logic update_serve_bid,
+  input  logic update_serve_ask,
   input  logic [TAG_WIDTH-1:0] update_tag,
+  input  logic update_class_top,
+  input  logic update_class_five,
 
   // conflation state
   input  logic top_pending,
@@ -119,34 +123,47 @@ module tier_out
   logic [COUNT_BITS-1:0] top_count;
   logic [COUNT_BITS-1:0] t5_count;
   logic [COUNT_BITS-1:0] fd_count;
+  logic [TIER_DEPTH-1:0] top_space;
+  logic [TIER_DEPTH-1:0] t5_space;
+  logic [TIER_DEPTH-1:0] fd_space;
+  logic t5_one;
+  logic t5_two;
   logic [TOP_PAYLOAD-1:0] top_head;
   logic [T5_PAYLOAD-1:0] t5_head;
   logic [FD_PAYLOAD-1:0] fd_head;
-  logic top_upcoming_valid;
-  logic t5_upcoming_valid;
-  logic fd_upcoming_valid;
-  logic [TAG_WIDTH-1:0] top_upcoming_tag;
-  logic [TAG_WIDTH-1:0] t5_upcoming_tag;
-  logic [TAG_WIDTH-1:0] fd_upcoming_tag;
+  logic top_hold_valid;
+  logic t5_hold_valid;
+  logic fd_hold_valid;
+  logic [TAG_WIDTH-1:0] top_hold_tag;
+  logic [TAG_WIDTH-1:0] t5_hold_tag;
+  logic [TAG_WIDTH-1:0] fd_hold_tag;
+  logic top_pop_valid;
+  logic t5_pop_valid;
+  logic fd_pop_valid;
+  logic [TAG_WIDTH-1:0] top_pop_tag;
+  logic [TAG_WIDTH-1:0] t5_pop_tag;
+  logic [TAG_WIDTH-1:0] fd_pop_tag;
 
-  logic top_record_pending;
-  logic t5_record_pending;
-  logic top_update_pending;
-  logic t5_update_pending;
-  logic top_stamp_pending;
-  logic t5_stamp_pending;
-  logic [TAG_WIDTH-1:0] top_floor_next;
-  logic [TAG_WIDTH-1:0] t5_floor_next;
-  logic [TAG_WIDTH-1:0] fd_floor_next;
-  logic top_floor_found;
-  logic t5_floor_found;
-  logic fd_floor_found;
-  (* keep *) logic [TAG_WIDTH-1:0] top_held_floor;
-  (* keep *) logic [TAG_WIDTH-1:0] t5_held_floor;
-  (* keep *) logic [TAG_WIDTH-1:0] fd_held_floor;
-  (* keep *) logic top_held_found;
-  (* keep *) logic t5_held_found;
-  (* keep *) logic fd_held_found;
+  logic [2:0] tier_record_pending;
+  logic [2:0] tier_update_pending;
+  logic [2:0] tier_stamp_pending;
+  logic [2:0] tier_flush;
+  logic [2:0] tier_ready;
+  logic [2:0] tier_hold_valid;
+  logic [2:0][TAG_WIDTH-1:0] tier_hold_tag;
+  logic [2:0] tier_pop_valid;
+  logic [2:0][TAG_WIDTH-1:0] tier_pop_tag;
+  (* keep *) logic [2:0] hold_found;
+  (* keep *) logic [2:0] pop_found;
+  (* keep *) logic [2:0][TAG_WIDTH-1:0] hold_floor;
+  (* keep *) logic [2:0][TAG_WIDTH-1:0] pop_floor;
+  (* keep *) logic [2:0][TAG_WIDTH-1:0] hold_stamp;
+  (* keep *) logic [2:0][TAG_WIDTH-1:0] pop_stamp;
+  (* keep *) logic [2:0][TAG_WIDTH-1:0] hold_next;
+  (* keep *) logic [2:0][TAG_WIDTH-1:0] pop_next;
+  logic [2:0] held_found;
+  logic [2:0] floor_found;
+  logic [2:0][TAG_WIDTH-1:0] floor_next;
 
   // The ask side of a reread is written one edge after E4, while the record
   // stage still holds the reread.
@@ -158,11 +175,21 @@ module tier_out
     end
   end
 
-  // records this edge
-  assign top_request = record_valid && (record_reread ? record_serve_top : result_change_class == CLASS_TOP);
-  assign t5_now = record_valid && (record_reread ? record_serve_bid
-                                                 : result_change_class == CLASS_TOP || result_change_class == CLASS_FIVE);
-  assign t5_later = record_valid && record_reread && record_serve_ask;
+  // Records this edge, registered from the update stage so that the buffer
+  // room is settled early in the record cycle. A record stage that holds no
+  // delta or reread requests nothing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      top_request <= 1'b0;
+      t5_now <= 1'b0;
+      t5_later <= 1'b0;
+    end else begin
+      top_request <= update_delta ? update_class_top : update_reread && update_serve_top;
+      t5_now <= update_delta ? update_class_top || update_class_five : update_reread && update_serve_bid;
+      t5_later <= update_reread && update_serve_ask;
+    end
+  end
+
   assign t5_request = t5_now || ask_valid;
   assign fd_request = record_valid && !record_reread;
 
@@ -171,27 +198,23 @@ module tier_out
   assign t5_drop = record_drop_t5 || t5_pending;
 
   // write or mark dirty
-  assign top_write = top_request && !top_drop && top_count != COUNT_BITS'(TIER_DEPTH);
-  assign t5_write = t5_request && !t5_drop && t5_count != COUNT_BITS'(TIER_DEPTH);
+  assign top_write = top_request && !top_drop && top_space[0];
+  assign t5_write = t5_request && !t5_drop && t5_space[0];
   assign top_written = top_write;
   assign top_missed = top_request && !top_drop && !top_write;
   assign t5_written = t5_write;
   assign t5_missed = t5_request && !t5_drop && !t5_write;
   assign t5_side = ask_valid || record_side;
 
-  // room after the writes in flight
-  always_comb begin
-    int top_used;
-    int t5_used;
-    int fd_used;
-    top_used = int'(top_count) + int'(top_request);
-    t5_used = int'(t5_count) + int'(t5_now) + int'(t5_later) + int'(ask_valid);
-    fd_used = int'(fd_count) + int'(fd_request);
-    top_room = top_used < TIER_DEPTH;
-    t5_room_one = t5_used < TIER_DEPTH;
-    t5_room_two = t5_used + 1 < TIER_DEPTH;
-    fd_room = fd_used < TIER_DEPTH;
-  end
+  // Room after the writes in flight. The ask record of a reread waits alone
+  // in the record cycle after it, so at most two records of the top-five
+  // tier are in flight.
+  assign t5_one = t5_now || t5_later || ask_valid;
+  assign t5_two = t5_now && t5_later;
+  assign top_room = top_request ? top_space[1] : top_space[0];
+  assign t5_room_one = t5_two ? t5_space[2] : t5_one ? t5_space[1] : t5_space[0];
+  assign t5_room_two = t5_two ? t5_space[3] : t5_one ? t5_space[2] : t5_space[1];
+  assign fd_room = fd_request ? fd_space[1] : fd_space[0];
 
   // best of each side
   assign bid_best = record_side ? result_other[63:0] : result_own[63:0];
@@ -212,17 +235,21 @@ module tier_out
   ) u_top_fifo (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .flush(ord_top_resync),
     .write(top_write),
     .write_data(top_record),
     .write_tag(record_tag),
     .count(top_count),
+    .space(top_space),
     .head_valid(top_valid),
     .head_data(top_head),
     .head_tag(top_tag),
     .head_ready(top_ready),
-    .upcoming_valid(top_upcoming_valid),
-    .upcoming_tag(top_upcoming_tag)
+    .hold_valid(top_hold_valid),
+    .hold_tag(top_hold_tag),
+    .pop_valid(top_pop_valid),
+    .pop_tag(top_pop_tag)
   );
 
   tier_fifo #(
@@ -230,17 +257,21 @@ module tier_out
   ) u_t5_fifo (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .flush(ord_t5_resync),
     .write(t5_write),
     .write_data(t5_record),
     .write_tag(record_tag),
     .count(t5_count),
+    .space(t5_space),
     .head_valid(t5_valid),
     .head_data(t5_head),
     .head_tag(t5_tag),
     .head_ready(t5_ready),
-    .upcoming_valid(t5_upcoming_valid),
-    .upcoming_tag(t5_upcoming_tag)
+    .hold_valid(t5_hold_valid),
+    .hold_tag(t5_hold_tag),
+    .pop_valid(t5_pop_valid),
+    .pop_tag(t5_pop_tag)
   );
 
   tier_fifo #(
@@ -248,17 +279,21 @@ module tier_out
   ) u_fd_fifo (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .flush(1'b0),
     .write(fd_request),
     .write_data(fd_record),
     .write_tag(record_tag),
     .count(fd_count),
+    .space(fd_space),
     .head_valid(fd_valid),
     .head_data(fd_head),
     .head_tag(fd_tag),
     .head_ready(fd_ready),
-    .upcoming_valid(fd_upcoming_valid),
-    .upcoming_tag(fd_upcoming_tag)
+    .hold_valid(fd_hold_valid),
+    .hold_tag(fd_hold_tag),
+    .pop_valid(fd_pop_valid),
+    .pop_tag(fd_pop_tag)
   );
 
   // top port fields
@@ -283,78 +318,57 @@ module tier_out
 
   // Floor sources other than the buffer heads are taken before this edge.
   // Each of them only moves to a newer tag or into a buffer, so the floor
-  // stays at or below every tag that can still leave.
-  assign top_record_pending = top_request;
-  assign t5_record_pending = t5_now || t5_later || ask_valid;
-  assign top_update_pending = update_delta || (update_reread && update_serve_top);
-  assign t5_update_pending = update_delta || (update_reread && update_serve_t5);
-  assign top_stamp_pending = top_dirty_any && !top_pending;
-  assign t5_stamp_pending = t5_dirty_any && !t5_pending;
+  // stays at or below every tag that can still leave. Tier 0 is the top
+  // tier, 1 the top-five tier and 2 the full-depth tier.
+  assign tier_record_pending = {fd_request, t5_now || t5_later || ask_valid, top_request};
+  assign tier_update_pending = {update_delta, update_delta || (update_reread && (update_serve_bid || update_serve_ask)),
+                                update_delta || (update_reread && update_serve_top)};
+  assign tier_stamp_pending = {1'b0, t5_dirty_any && !t5_pending, top_dirty_any && !top_pending};
+  assign tier_flush = {1'b0, ord_t5_resync, ord_top_resync};
+  assign tier_ready = {fd_ready, t5_ready, top_ready};
+  assign tier_hold_valid = {fd_hold_valid, t5_hold_valid, top_hold_valid};
+  assign tier_hold_tag = {fd_hold_tag, t5_hold_tag, top_hold_tag};
+  assign tier_pop_valid = {fd_pop_valid, t5_pop_valid, top_pop_valid};
+  assign tier_pop_tag = {fd_pop_tag, t5_pop_tag, top_pop_tag};
 
-  // oldest top source
-  always_comb begin
-    top_held_found = 1'b1;
-    top_held_floor = '0;
-    if (top_upcoming_valid) begin
-      top_held_floor = top_upcoming_tag;
-    end else if (top_record_pending) begin
-      top_held_floor = record_tag;
-    end else if (top_update_pending) begin
-      top_held_floor = update_tag;
-    end else if (top_stamp_pending) begin
-      top_held_floor = stamp_tag;
-    end else if (queue_valid) begin
-      top_held_floor = queue_tag;
-    end else begin
-      top_held_found = 1'b0;
+  for (genvar tier = 0; tier < 3; tier++) begin : g_floor
+    logic early_found;
+    logic [TAG_WIDTH-1:0] early_floor;
+    logic hold_here;
+    logic pop_here;
+
+    // record or update in flight
+    assign early_found = tier_record_pending[tier] || tier_update_pending[tier];
+    assign early_floor = tier_record_pending[tier] ? record_tag : update_tag;
+
+    // Form the floor for the head staying and leaving, each with and without
+    // an owed stamp, and without one the delta arriving now if nothing else
+    // is found. The ready and the stamp are known late, so they pick one of
+    // the four at the last gates, and the delta's valid joins last. A floor
+    // that is not valid may show any tag.
+    assign hold_here = tier_hold_valid[tier] && !tier_flush[tier];
+    assign pop_here = tier_pop_valid[tier] && !tier_flush[tier];
+    assign hold_found[tier] = hold_here || early_found || queue_valid;
+    assign pop_found[tier] = pop_here || early_found || queue_valid;
+    assign hold_floor[tier] = hold_here ? tier_hold_tag[tier] : early_found ? early_floor : queue_tag;
+    assign pop_floor[tier] = pop_here ? tier_pop_tag[tier] : early_found ? early_floor : queue_tag;
+    assign hold_stamp[tier] = hold_here ? tier_hold_tag[tier] : early_found ? early_floor : stamp_tag;
+    assign pop_stamp[tier] = pop_here ? tier_pop_tag[tier] : early_found ? early_floor : stamp_tag;
+
+    assign hold_next[tier] = hold_found[tier] ? hold_floor[tier] : dlt_tag;
+    assign pop_next[tier] = pop_found[tier] ? pop_floor[tier] : dlt_tag;
+
+    always_comb begin
+      case ({tier_ready[tier], tier_stamp_pending[tier]})
+        2'b00: {held_found[tier], floor_next[tier]} = {hold_found[tier], hold_next[tier]};
+        2'b01: {held_found[tier], floor_next[tier]} = {1'b1, hold_stamp[tier]};
+        2'b10: {held_found[tier], floor_next[tier]} = {pop_found[tier], pop_next[tier]};
+        default: {held_found[tier], floor_next[tier]} = {1'b1, pop_stamp[tier]};
+      endcase
     end
+
+    assign floor_found[tier] = held_found[tier] || dlt_valid;
   end
-
-  // take the delta arriving now last, since dlt_valid comes late from the top
-  assign top_floor_found = top_held_found || dlt_valid;
-  assign top_floor_next = top_held_found ? top_held_floor : dlt_tag & {TAG_WIDTH{dlt_valid}};
-
-  // oldest top-five source
-  always_comb begin
-    t5_held_found = 1'b1;
-    t5_held_floor = '0;
-    if (t5_upcoming_valid) begin
-      t5_held_floor = t5_upcoming_tag;
-    end else if (t5_record_pending) begin
-      t5_held_floor = record_tag;
-    end else if (t5_update_pending) begin
-      t5_held_floor = update_tag;
-    end else if (t5_stamp_pending) begin
-      t5_held_floor = stamp_tag;
-    end else if (queue_valid) begin
-      t5_held_floor = queue_tag;
-    end else begin
-      t5_held_found = 1'b0;
-    end
-  end
-
-  assign t5_floor_found = t5_held_found || dlt_valid;
-  assign t5_floor_next = t5_held_found ? t5_held_floor : dlt_tag & {TAG_WIDTH{dlt_valid}};
-
-  // oldest full-depth source
-  always_comb begin
-    fd_held_found = 1'b1;
-    fd_held_floor = '0;
-    if (fd_upcoming_valid) begin
-      fd_held_floor = fd_upcoming_tag;
-    end else if (fd_request) begin
-      fd_held_floor = record_tag;
-    end else if (update_delta) begin
-      fd_held_floor = update_tag;
-    end else if (queue_valid) begin
-      fd_held_floor = queue_tag;
-    end else begin
-      fd_held_found = 1'b0;
-    end
-  end
-
-  assign fd_floor_found = fd_held_found || dlt_valid;
-  assign fd_floor_next = fd_held_found ? fd_held_floor : dlt_tag & {TAG_WIDTH{dlt_valid}};
 
   // floor registers
   always_ff @(posedge clk) begin
@@ -366,14 +380,34 @@ module tier_out
       ord_fd_floor <= '0;
       ord_fd_floor_valid <= 1'b0;
     end else begin
-      ord_top_floor <= top_floor_next;
-      ord_top_floor_valid <= top_floor_found;
-      ord_t5_floor <= t5_floor_next;
-      ord_t5_floor_valid <= t5_floor_found;
-      ord_fd_floor <= fd_floor_next;
-      ord_fd_floor_valid <= fd_floor_found;
+      ord_top_floor <= floor_next[0];
+      ord_top_floor_valid <= floor_found[0];
+      ord_t5_floor <= floor_next[1];
+      ord_t5_floor_valid <= floor_found[1];
+      ord_fd_floor <= floor_next[2];
+      ord_fd_floor_valid <= floor_found[2];
     end
   end
+
+  // Check assertions only once a reset has been seen, since a random start
+  // before it is no state of the design. The flag drives nothing else.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // the registered requests match the record stage
+  top_request_matches: assert property (@(posedge clk) !(checking && !rst
+    && top_request != (record_valid && (record_reread ? record_serve_top : result_change_class == CLASS_TOP))));
+  t5_now_matches: assert property (@(posedge clk) !(checking && !rst
+    && t5_now != (record_valid && (record_reread ? record_serve_bid
+                                                 : result_change_class == CLASS_TOP || result_change_class == CLASS_FIVE))));
+  ask_alone: assert property (@(posedge clk) !(checking && !rst && ask_valid && record_valid));
+  t5_later_matches: assert property (@(posedge clk) !(checking && !rst
+    && t5_later != (record_valid && record_reread && record_serve_ask)));
 
   assign busy = top_count != '0 || t5_count != '0 || fd_count != '0 || ask_valid
              || ord_top_floor_valid || ord_t5_floor_valid || ord_fd_floor_valid;

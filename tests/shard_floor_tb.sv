@@ -117,6 +117,7 @@ module shard_floor_tb;
   int rst_high_edges = 0;
   bit reset_acted = 1'b0;
   bit quiet = 1'b0;
+  bit toggling = 1'b0;
 
   // book model, level 0 of each side only
   logic [31:0] book_price[2][BOOKS];
@@ -489,6 +490,29 @@ module shard_floor_tb;
     end
   end
 
+  // Toggle every ready at random while asked, low for one to three edges and
+  // then high for three or four. A shard gives at most one record per tier
+  // every two edges, so the buffers hold a few records and drain while they
+  // fill, and no record is conflated.
+  bit ready_level[3] = '{1'b1, 1'b1, 1'b1};
+  int ready_run[3] = '{0, 0, 0};
+
+  always @(negedge clk) begin
+    if (toggling) begin
+      for (int tier = 0; tier < 3; tier++) begin
+        if (ready_run[tier] > 1) begin
+          ready_run[tier]--;
+        end else begin
+          ready_level[tier] = !ready_level[tier];
+          ready_run[tier] = ready_level[tier] ? 3 + $urandom_range(1) : 1 + $urandom_range(2);
+        end
+      end
+      top_ready = ready_level[TOP];
+      t5_ready = ready_level[FIVE];
+      fd_ready = ready_level[FULL];
+    end
+  end
+
   // drive one delta against a credit
   task automatic send_delta(input int book, input int side, input logic [1:0] action, input logic [31:0] price,
                             input logic [31:0] quantity);
@@ -677,6 +701,36 @@ module shard_floor_tb;
     check_floors_low("after reset");
     if (top_expected.size() != 0 || t5_expected.size() != 0) begin
       fail($sformatf("after reset: %0d top and %0d top-five records never left", top_expected.size(),
+                     t5_expected.size()));
+    end
+
+    // Stream deltas while every ready toggles, so that records enter the
+    // buffers as their heads leave. Each book keeps one level per side,
+    // which is all that the bench models. The last books take back-to-back
+    // deltas, which read the book through the forwarding path.
+    $display("[%0d] readies toggling, 80 deltas, 32 of them back to back on one book", edge_count);
+    toggling = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int book = 0; book < 24; book++) begin
+        send_delta(book, book % 2, round == 0 ? ACTION_ADD : ACTION_CHANGE, 32'd100 + 32'(book * 10),
+                   32'd20 + 32'(round * 50 + book));
+      end
+    end
+    for (int book = 24; book < 32; book++) begin
+      send_delta(book, 0, ACTION_ADD, 32'd300, 32'd5);
+      send_delta(book, 0, ACTION_CHANGE, 32'd300, 32'd6);
+      send_delta(book, 1, ACTION_ADD, 32'd700, 32'd7);
+      send_delta(book, 1, ACTION_CHANGE, 32'd700, 32'd8);
+    end
+    wait_idle("readies toggling");
+    toggling = 1'b0;
+    top_ready = 1'b1;
+    t5_ready = 1'b1;
+    fd_ready = 1'b1;
+    repeat (4) @(negedge clk);
+    check_floors_low("readies toggling");
+    if (top_expected.size() != 0 || t5_expected.size() != 0) begin
+      fail($sformatf("readies toggling: %0d top and %0d top-five records never left", top_expected.size(),
                      t5_expected.size()));
     end
 
