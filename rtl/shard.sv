@@ -417,7 +417,6 @@ module shard
   tier_out u_tier_out (
     .clk(gated_clk),
     .rst(reset),
-    .scan_mode(scan_mode),
     .record_valid(record_valid),
     .record_reread(record_reread),
     .record_seq(record_seq),

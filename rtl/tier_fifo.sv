@@ -8,7 +8,6 @@ module tier_fifo
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic scan_mode,
   input  logic flush,
 
   // write side
@@ -73,22 +72,18 @@ module tier_fifo
   assign pop = head_valid && head_ready;
   assign next_slot = slot ^ pop;
 
-  // Clock each entry and each store row only on its own write, which takes
-  // the enable muxes off the records' flops. Reset opens every gate.
+  // Load each entry and each store row only on its own write. Reset loads
+  // them too. The rows take plain enables rather than clock gates of their
+  // own, since a gate level under the root gate deepens the whole balanced
+  // tree by about 130 ps at SS (run r1 at the tree, 430 ps mean arrival
+  // against 300 ps without it).
   for (genvar index = 0; index < 2; index++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(rst || (fill && fill_slot == 1'(index))),
-      .test_enable(scan_mode),
-      .gated_clk(entry_clk)
-    );
-
     logic [RECORD_BITS-1:0] held;
 
-    always_ff @(posedge entry_clk) begin
-      held <= next_record;
+    always_ff @(posedge clk) begin
+      if (rst || (fill && fill_slot == 1'(index))) begin
+        held <= next_record;
+      end
     end
 
     assign entry[index] = held;
@@ -130,19 +125,12 @@ module tier_fifo
 
   // store every write
   for (genvar row = 0; row < STORE_DEPTH; row++) begin : g_store
-    logic row_clk;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(rst || (write && write_pointer == POINTER_BITS'(row))),
-      .test_enable(scan_mode),
-      .gated_clk(row_clk)
-    );
-
     logic [RECORD_BITS-1:0] held;
 
-    always_ff @(posedge row_clk) begin
-      held <= written;
+    always_ff @(posedge clk) begin
+      if (rst || (write && write_pointer == POINTER_BITS'(row))) begin
+        held <= written;
+      end
     end
 
     assign store[row] = held;

@@ -5,7 +5,6 @@ module tier_out
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_mode,
 
   // record stage
   input  logic record_valid,
@@ -235,7 +234,6 @@ module tier_out
   ) u_top_fifo (
     .clk(clk),
     .rst(rst),
-    .scan_mode(scan_mode),
     .flush(ord_top_resync),
     .write(top_write),
     .write_data(top_record),
@@ -257,7 +255,6 @@ module tier_out
   ) u_t5_fifo (
     .clk(clk),
     .rst(rst),
-    .scan_mode(scan_mode),
     .flush(ord_t5_resync),
     .write(t5_write),
     .write_data(t5_record),
@@ -279,7 +276,6 @@ module tier_out
   ) u_fd_fifo (
     .clk(clk),
     .rst(rst),
-    .scan_mode(scan_mode),
     .flush(1'b0),
     .write(fd_request),
     .write_data(fd_record),
