@@ -444,8 +444,8 @@ Throughput and latency
 With every feed ready, the subsystem accepts one delta per cycle while
 consecutive deltas spread over the shards, and one delta every two cycles when
 they all go to one shard or to one instrument. A delta that finds its shard
-idle appears on the full-depth feed six cycles after the edge at which it was
-accepted, and on the other feeds in the same cycle. No delta takes more than
+idle appears on the full-depth feed seven cycles after the edge at which it
+was accepted, and on the other feeds in the same cycle. No delta takes more than
 ten cycles without contention.
 
 Requests that meet

@@ -67,13 +67,13 @@ forwarding mux must complete in the one cycle from E2 to E3.
 Latency
 ~~~~~~~
 
-A delta that finds its shard idle reaches the feed output registers at E6, six
-edges after it was accepted. A delta that reaches its queue on the odd phase
-waits one edge for its read slot and takes seven. The limit is ten cycles, so
-three cycles remain. Two of them may be spent on register stages inside a unit
-(``level_update`` or ``merge``) if timing needs them, which still leaves one.
-No register station is added on the trips between the top and the shards,
-because the longest of them fits one cycle (see Budgets).
+A delta that finds its shard idle reaches the feed output registers at E7,
+seven edges after it was accepted. A delta that reaches its queue on the odd
+phase waits one edge for its read slot and takes eight, which is the bench's
+``bench_latency_cycles``. The limit is ten cycles, so two cycles remain. Of
+the three that the first plan left, the merge's arrival register took one
+(see Record buffers). No register station is added on the trips between the top and
+the shards, because the longest of them fits one cycle (see Budgets).
 
 Throughput
 ~~~~~~~~~~
@@ -124,8 +124,9 @@ Units
        broadcast bus, resync markers
    * - top
      - ``merge``
-     - one instance per feed with input registers, tag comparison, 8:1
-       select, age check and a feed output stage of two entries
+     - one instance per feed with arrival and input registers, tag
+       comparison, 8:1 select, age check and a feed output stage of two
+       entries
    * - top
      - ``axi_regs``
      - AXI4-Lite slave on ``axi_clk``, identity, control, counters and error
@@ -211,9 +212,10 @@ Record buffers
 
 Each tier of each shard holds up to seven finished records ahead of the
 merge: five in the shard's tier buffer (``TIER_DEPTH``), whose head drives
-the port, and two in the merge input registers. The number comes from runs
-of eight deltas on one shard, each run on another shard, while the merge
-keeps tag order.
+the port, and two in the merge input registers. While the feed takes records
+the merge holds a third record of the shard, which covers the cycle that its
+arrival register adds. The number comes from runs of eight deltas on one
+shard, each run on another shard, while the merge keeps tag order.
 
 The offered load of one delta per cycle equals the feeds' capacity, so any
 early delay leaves a backlog that never drains, and every shard's run is
@@ -224,17 +226,38 @@ must finish record P + i by turn start + P + i, while the record needs about
 2i + 6 cycles: the freed place is seen one cycle late, the read slot, two
 pipeline stages, the buffer and the merge's input register. That asks for P
 of at least 7. The bench measured 727 deltas per 1,000 cycles with five
-places, 900 with six and 1,000 with seven (``+test=rotation``). The shallow
+places, 900 with six and 1,000 with seven (``+test=rotation``). The arrival
+register adds one cycle to every record, and the third place at the merge
+makes up for it (``+test=rotation`` still gives 1,000 per 1,000 cycles). The shallow
 tiers get the same depth, since they must not conflate while their feeds are
 ready.
 
+The merge holds three registers per shard, which form a queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads from
+     - Job
+   * - arrival
+     - the shard's tier port
+     - takes every record at the shard's pins, with nothing but the load
+   * - spare
+     - arrival
+     - holds a record while the front is held
+   * - front
+     - spare, else arrival
+     - is compared and sent
+
 The ready to the shard comes from a flop rather than from the merge's select,
-to keep the select off the trip to the shard. The merge therefore holds two
-registers per shard: the front register, which is compared and sent, and a
-spare that takes a record arriving while the front is held. With one register
-a shard could send only every second cycle, and random traffic, in which one
-delta in eight follows another on the same shard, would lose about one cycle
-in nine.
+to keep the select off the trip to the shard. It is high while the three
+registers will hold at most one record after the edge, or two when the feed
+was ready at the previous edge. The arrival register is never full while the
+shard is ready, and one shard can send on consecutive cycles. With one
+register a shard could send only every second cycle, and random traffic, in
+which one delta in eight follows another on the same shard, would lose about
+one cycle in nine.
 
 The order of the fronts is registered. Each pair's order for the next edge
 is computed from two keys per shard, one for a front that stays and one for
@@ -242,6 +265,27 @@ a front that is popped, and the head selects between them. The sending cycle
 then holds only the head pick and the 8:1 select. Comparing the registered
 fronts in the same cycle missed setup by 251.5 ps at placement (run top-3),
 and the registered order costs about 4,400 cells over the three merges.
+
+Every key comes from the merge's own registers: the front, the spare, the
+arrival register and a floor registered beside the pins. A record therefore
+reaches the comparison one edge after it arrives and can be sent one edge
+later, which adds one cycle of latency. When the keys took the arriving tag
+and floor straight from the ports, the top's part of every tier output path
+was 834 to 961 ps against its budget of 720 ps, and flat timing missed setup
+by 61.3 ps (doc/budgets.rst). Now a port reaches only the arrival
+registers, the first floor registers and, through a few gates, the valid
+bits and the ready. While a record waits in the arrival register the shard's
+front is its floor, which is at or before the record.
+
+The floors are registered twice, so the front's floor lags the shard by two
+edges. That is safe because a floor only moves to a newer tag, or appears
+with the newest tag, or leaves with its record, and a record with a newer
+tag needs at least five edges to reach a front. The first floor registers
+run on the free clock, since a gate for them would take its enable from the
+port. The arrival register's gate opens while the shard is ready and had a
+valid floor on the previous edge, both from flops. A shard holds or makes a
+record on a tier only while its floor there is valid, and an assertion in
+the merge checks that every record finds that gate open.
 
 The merge ends in an output stage of two entries with a read slot and a
 count. The feed's ready arrives late from the east pins, and the root gates
@@ -253,7 +297,8 @@ is zero, or when it is one and the feed was ready at the previous edge. That
 decision is held in a flop, so neither a gate's enable nor the load of a wide
 register depends on the ready. A feed that stalls while records stream to it
 holds two records. A feed that stalls when idle holds one, as the single
-output register did, and the full-depth path ahead of it keeps its depth of
+output register did, and since its ready was low, each shard keeps two
+places at the merge. The full-depth path ahead of it then keeps its depth of
 seven records per shard plus the one on the port. With a backlog the feed
 takes a record in every cycle in which it is ready, and the stage adds no
 cycle of latency. A resync keeps the record on the port and drops the entry

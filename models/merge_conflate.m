@@ -75,6 +75,10 @@ var
   last_stamp : array [Shard] of Stamp;
 
   -- merge
+  top_arrival : array [Shard] of TopRecord;
+  top_arrival_valid : array [Shard] of boolean;
+  fd_arrival : array [Shard] of FdRecord;
+  fd_arrival_valid : array [Shard] of boolean;
   top_input : array [Shard] of TopRecord;
   top_input_valid : array [Shard] of boolean;
   fd_input : array [Shard] of FdRecord;
@@ -148,6 +152,9 @@ begin
   if shard_dirty(s) then
     oldest := older(oldest, age(last_tag[s]));
   endif;
+  if top_arrival_valid[s] then
+    oldest := older(oldest, age(top_arrival[s].tag));
+  endif;
   return oldest;
 end;
 
@@ -160,6 +167,9 @@ begin
       oldest := older(oldest, age(fd_buffer[s][k].tag));
     endif;
   endfor;
+  if fd_arrival_valid[s] then
+    oldest := older(oldest, age(fd_arrival[s].tag));
+  endif;
   return oldest;
 end;
 
@@ -188,6 +198,7 @@ function quiescent() : boolean;
 begin
   return (forall s : Shard do
             queue_count[s] = 0 & top_count[s] = 0 & fd_count[s] = 0 &
+            !top_arrival_valid[s] & !fd_arrival_valid[s] &
             !top_input_valid[s] & !fd_input_valid[s] & !dropping[s]
           endforall)
        & (forall i : Instrument do !dirty[i] endforall)
@@ -304,6 +315,10 @@ begin
     started[s] := false;
     undefine last_tag[s];
     undefine last_stamp[s];
+    undefine top_arrival[s];
+    top_arrival_valid[s] := false;
+    undefine fd_arrival[s];
+    fd_arrival_valid[s] := false;
     undefine top_input[s];
     top_input_valid[s] := false;
     undefine fd_input[s];
@@ -350,6 +365,7 @@ rule "resync top tier"
 ==>
 begin
   cover "resync drops a held record" exists s : Shard do top_input_valid[s] | top_count[s] > 0 endexists;
+  cover "resync drops an arriving record" exists s : Shard do top_arrival_valid[s] endexists;
   take_tag();
 
   -- Keep the record on the feed's port and drop the one behind it.
@@ -362,6 +378,8 @@ begin
     if dropping[s] then
       error "resync pulse while the shard still waits for a marker";
     endif;
+    undefine top_arrival[s];
+    top_arrival_valid[s] := false;
     undefine top_input[s];
     top_input_valid[s] := false;
     undefine top_buffer[s];
@@ -462,24 +480,46 @@ ruleset i : Instrument do
   end;
 endruleset;
 
--- Shard tier ports into the merge input registers
+-- Shard tier ports into the merge arrival registers, and on to the input registers
+-- A record in an arrival register is no front yet. The shard's floor still counts it, as the RTL's front then
+-- shows a floor from before the record left the shard.
 ruleset s : Shard do
   rule "top port"
-    top_count[s] > 0 & !top_input_valid[s]
+    top_count[s] > 0 & !top_arrival_valid[s]
   ==>
   begin
-    top_input[s] := top_buffer[s][0];
-    top_input_valid[s] := true;
+    top_arrival[s] := top_buffer[s][0];
+    top_arrival_valid[s] := true;
     pop_top_buffer(s);
   end;
 
   rule "fd port"
-    fd_count[s] > 0 & !fd_input_valid[s]
+    fd_count[s] > 0 & !fd_arrival_valid[s]
   ==>
   begin
-    fd_input[s] := fd_buffer[s][0];
-    fd_input_valid[s] := true;
+    fd_arrival[s] := fd_buffer[s][0];
+    fd_arrival_valid[s] := true;
     pop_fd_buffer(s);
+  end;
+
+  rule "top arrival"
+    top_arrival_valid[s] & !top_input_valid[s]
+  ==>
+  begin
+    top_input[s] := top_arrival[s];
+    top_input_valid[s] := true;
+    undefine top_arrival[s];
+    top_arrival_valid[s] := false;
+  end;
+
+  rule "fd arrival"
+    fd_arrival_valid[s] & !fd_input_valid[s]
+  ==>
+  begin
+    fd_input[s] := fd_arrival[s];
+    fd_input_valid[s] := true;
+    undefine fd_arrival[s];
+    fd_arrival_valid[s] := false;
   end;
 endruleset;
 
@@ -568,6 +608,8 @@ invariant "tags inside one period"
     (forall k : QueueSlot do k >= queue_count[s] | issued - 1 - queue[s][k].stamp < TAGS endforall) &
     (forall k : TierSlot do k >= top_count[s] | issued - 1 - top_buffer[s][k].stamp < TAGS endforall) &
     (forall k : TierSlot do k >= fd_count[s] | issued - 1 - fd_buffer[s][k].stamp < TAGS endforall) &
+    (!top_arrival_valid[s] | issued - 1 - top_arrival[s].stamp < TAGS) &
+    (!fd_arrival_valid[s] | issued - 1 - fd_arrival[s].stamp < TAGS) &
     (!top_input_valid[s] | issued - 1 - top_input[s].stamp < TAGS) &
     (!fd_input_valid[s] | issued - 1 - fd_input[s].stamp < TAGS) &
     (!shard_dirty(s) | issued - 1 - last_stamp[s] < TAGS)

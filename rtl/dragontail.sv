@@ -51,8 +51,8 @@ module dragontail
 );
 
   localparam int INGRESS_GATES = 4;
-  localparam int SHALLOW_GATES = 2 * SHARDS + 4;
-  localparam int FULL_GATES = 2 * SHARDS + 3;
+  localparam int SHALLOW_GATES = 3 * SHARDS + 4;
+  localparam int FULL_GATES = 3 * SHARDS + 3;
   localparam int COUNTER_GATES = 9;
   localparam int CORE_GATES = INGRESS_GATES + 2 * SHALLOW_GATES + FULL_GATES + COUNTER_GATES;
 

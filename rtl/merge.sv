@@ -8,12 +8,12 @@ module merge
   parameter int ZERO_LSB = 118,
   parameter int ZERO_MSB = 127,
   parameter bit SHALLOW = 1'b0,
-  localparam int GATES = 2 * SHARDS + 3 + int'(SHALLOW)
+  localparam int GATES = 3 * SHARDS + 3 + int'(SHALLOW)
 ) (
   input  logic clk,
   input  logic reset,
 
-  // gated clocks: front registers, spare registers, then the floors, the two output entries and the marker tag
+  // gated clocks: front, spare and arrival registers, then the floors, the two output entries and the marker tag
   input  logic [GATES-1:0] gated_clk,
   output logic [GATES-1:0] gate_enable,
 
@@ -37,9 +37,10 @@ module merge
   output logic [WIDTH-1:0] port_data
 );
 
-  localparam int FLOOR_GATE = 2 * SHARDS;
-  localparam int OUTPUT_GATE = 2 * SHARDS + 1;
-  localparam int MARKER_GATE = 2 * SHARDS + 3;
+  localparam int ARRIVAL_GATE = 2 * SHARDS;
+  localparam int FLOOR_GATE = 3 * SHARDS;
+  localparam int OUTPUT_GATE = 3 * SHARDS + 1;
+  localparam int MARKER_GATE = 3 * SHARDS + 3;
 
   // x is below y, unsigned
   // Build the comparison as a balanced tree, because a subtraction maps to a carry chain that is too slow
@@ -107,18 +108,27 @@ module merge
     end
   end
 
-  // merge input registers, two per shard
+  // merge input registers, three per shard
+  logic [SHARDS-1:0] arrival_valid;
   logic [SHARDS-1:0] input_valid;
   logic [SHARDS-1:0] spare_valid;
   logic [SHARDS-1:0] load;
   logic [SHARDS-1:0] pop;
+  logic [SHARDS-1:0] stays;
+  logic [SHARDS-1:0] arrival_stays;
+  logic [SHARDS-1:0] arrival_next;
   logic [SHARDS-1:0] valid_next;
   logic [SHARDS-1:0] spare_next;
+  logic [SHARDS-1:0] ready_next;
   logic [SHARDS-1:0][WIDTH-1:0] input_data;
   logic [SHARDS-1:0][TAG_WIDTH-1:0] input_tag;
   logic [SHARDS-1:0][TAG_WIDTH-1:0] spare_tags;
+  logic [SHARDS-1:0][TAG_WIDTH-1:0] arrival_tags;
+  logic feed_was_ready;
 
-  // registered floors
+  // floors, registered twice
+  logic [SHARDS-1:0][TAG_WIDTH-1:0] arrival_floor;
+  logic [SHARDS-1:0] arrival_floor_held;
   logic [SHARDS-1:0][TAG_WIDTH-1:0] floor_tag;
   logic [SHARDS-1:0] floor_held;
 
@@ -154,74 +164,96 @@ module merge
 
   assign load = shard_valid & shard_ready;
 
-  // The front register of each shard is compared and sent. The spare register
-  // behind it takes a record that arrives while the front is held, so the
-  // ready to the shard can come from a flop and still let one shard send on
-  // consecutive cycles.
+  // Every record from a shard lands in its arrival register, which is placed
+  // at the shard's pins and loads with no other logic on the port. The front
+  // register is compared and sent, and the spare holds a record between the
+  // two. Front and spare load only from registers, so each pair's order is
+  // formed from registered tags one edge ahead.
   for (genvar i = 0; i < SHARDS; i++) begin : g_input
     logic [WIDTH-1:0] data;
     logic [TAG_WIDTH-1:0] tag;
     logic [WIDTH-1:0] spare_data;
     logic [TAG_WIDTH-1:0] spare_tag;
+    logic [WIDTH-1:0] arrival_data;
+    logic [TAG_WIDTH-1:0] arrival_tag;
+
+    always_ff @(posedge gated_clk[ARRIVAL_GATE + i]) begin
+      arrival_data <= shard_data[i];
+      arrival_tag <= shard_tag[i];
+    end
 
     always_ff @(posedge gated_clk[i]) begin
-      data <= spare_valid[i] ? spare_data : shard_data[i];
-      tag <= spare_valid[i] ? spare_tag : shard_tag[i];
+      data <= spare_valid[i] ? spare_data : arrival_data;
+      tag <= spare_valid[i] ? spare_tag : arrival_tag;
     end
 
     always_ff @(posedge gated_clk[SHARDS + i]) begin
-      spare_data <= shard_data[i];
-      spare_tag <= shard_tag[i];
+      spare_data <= arrival_data;
+      spare_tag <= arrival_tag;
     end
 
     assign input_data[i] = data;
     assign input_tag[i] = tag;
     assign spare_tags[i] = spare_tag;
+    assign arrival_tags[i] = arrival_tag;
 
-    // The spare is clocked for any record that arrives behind a held front,
-    // which keeps the head logic off its root gate. Its content counts only
-    // while spare_valid is set.
+    // Clock the arrival register whenever the shard may send, without its
+    // valid, to keep the port off the root gate. A shard with no floor on the
+    // previous edge holds no record, so that edge's floor narrows the enable.
     assign gate_enable[i] = take_front[i];
-    assign gate_enable[SHARDS + i] = load[i] && input_valid[i];
+    assign gate_enable[SHARDS + i] = take_spare[i];
+    assign gate_enable[ARRIVAL_GATE + i] = shard_ready[i] && arrival_floor_held[i];
   end
 
-  // register the floors as they arrive
-  // A registered floor lags the shard by one edge. That is safe because a floor only moves to a newer tag, or
-  // appears with the newest tag, or leaves with its record into the input register, which then stands for it.
+  // register the floors twice
+  // The front's floor lags the shard by two edges. That is safe because a floor only moves to a newer tag, or
+  // appears with the newest tag, or leaves with its record into the arrival register, whose record is newer.
+  // The first stage runs on the free clock, since a gate for it would have to take the floor valid from the port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_floor_held <= '0;
+    end else begin
+      arrival_floor_held <= floor_valid;
+    end
+    arrival_floor <= floor;
+  end
+
   always_ff @(posedge gated_clk[FLOOR_GATE]) begin
     if (reset) begin
       floor_held <= '0;
     end else begin
-      floor_held <= floor_valid;
+      floor_held <= arrival_floor_held;
     end
-    floor_tag <= floor;
+    floor_tag <= arrival_floor;
   end
 
-  assign gate_enable[FLOOR_GATE] = floor_valid != '0 || floor_held != '0;
+  assign gate_enable[FLOOR_GATE] = arrival_floor_held != '0 || floor_held != '0;
 
   // form each shard's front
-  // A shard's front is its input register while that holds a record, since every floor of the shard is then
-  // at or after it, and else its floor. The tie bit puts a record ahead of a floor with the same tag.
+  // A shard's front is its front register while that holds a record, since every floor of the shard is then
+  // at or after it, and else its floor. A record in the arrival register alone leaves the floor as the front.
+  // The tie bit puts a record ahead of a floor with the same tag.
   for (genvar i = 0; i < SHARDS; i++) begin : g_front
     assign front_key[i] = input_valid[i] ? {input_tag[i], 1'b0} : {floor_tag[i], 1'b1};
     assign front_valid[i] = input_valid[i] || floor_held[i];
   end
 
   // form each shard's front for the next edge
-  // The front stays unless the shard is popped, so two keys cover both cases. A popped shard's front is
-  // its spare, the record arriving now or its floor.
+  // The front stays unless the shard is popped, so two keys cover both cases. A front that stays or fills
+  // from empty holds its record or takes the arrival register. A popped shard's front is its spare, its
+  // arrival register or its floor. Every key is a register, so no port reaches the order.
   for (genvar i = 0; i < SHARDS; i++) begin : g_next_front
     logic stay_valid;
     logic pop_valid;
-    logic [TAG_WIDTH-1:0] arriving_tag;
     logic [TAG_WIDTH-1:0] stay_tag;
+    logic [TAG_WIDTH-1:0] pop_tag;
 
-    assign arriving_tag = spare_valid[i] ? spare_tags[i] : shard_tag[i];
-    assign stay_tag = input_valid[i] ? input_tag[i] : arriving_tag;
-    assign stay_valid = (input_valid[i] || load[i] || spare_valid[i]) && !resync;
-    assign pop_valid = load[i] || spare_valid[i];
-    assign stay_key[i] = stay_valid ? {stay_tag, 1'b0} : {floor[i], 1'b1};
-    assign pop_key[i] = pop_valid ? {arriving_tag, 1'b0} : {floor[i], 1'b1};
+    assign stay_tag = input_valid[i] ? input_tag[i] : arrival_tags[i];
+    assign pop_tag = spare_valid[i] ? spare_tags[i] : arrival_tags[i];
+    assign stay_valid = (input_valid[i] || arrival_valid[i]) && !resync;
+    assign pop_valid = spare_valid[i] || arrival_valid[i];
+    assign stay_key[i] = stay_valid ? {stay_tag, 1'b0} : {arrival_floor[i], 1'b1};
+    assign pop_key[i] = pop_valid ? {pop_tag, 1'b0} : {arrival_floor[i], 1'b1};
   end
 
   // compare the popped shard's next front with every other
@@ -285,26 +317,44 @@ module merge
   end
 
   // input valid and ready
-  // A record goes to the front register when that is empty or sent on this
-  // edge, else to the spare. The ready to the shard is low only while the
-  // spare is full. The head is popped straight from its one-hot, to keep the
-  // OR of all heads off these paths.
+  // The three registers of a shard form a queue: front, spare, arrival. The
+  // front fills from the spare, else from the arrival register, and the spare
+  // from the arrival register. The arrival register holds its record only
+  // when front and spare both stay full, and then the shard is not ready.
   assign output_load = head != '0 && output_open && !resync;
   assign pop = head & {SHARDS{output_open && !resync}};
-  assign take_front = (~input_valid | pop) & (spare_valid | load);
-  assign take_spare = load & input_valid & ~pop;
-  assign valid_next = resync ? '0 : (input_valid & ~pop) | load | spare_valid;
-  assign spare_next = resync ? '0 : (spare_valid & ~pop) | take_spare;
+  assign stays = input_valid & ~pop;
+  assign take_front = ~stays & (spare_valid | arrival_valid);
+  assign take_spare = arrival_valid & (stays ^ spare_valid);
+  assign arrival_stays = arrival_valid & stays & spare_valid;
+  assign valid_next = resync ? '0 : stays | spare_valid | arrival_valid;
+  assign spare_next = resync ? '0 : (stays & (spare_valid | arrival_valid)) | (spare_valid & arrival_valid);
+  assign arrival_next = resync ? '0 : arrival_stays | load;
+
+  // A shard may fill all three registers only while its feed was ready on the
+  // last edge, and two otherwise. A feed that stalls from idle then leaves
+  // each shard the two places it had ahead of the arrival register, so the
+  // full-depth path keeps its depth of seven records per shard.
+  for (genvar i = 0; i < SHARDS; i++) begin : g_ready
+    logic [1:0] held;
+
+    assign held = 2'(valid_next[i]) + 2'(spare_next[i]) + 2'(arrival_next[i]);
+    assign ready_next[i] = held < 2'd2 || (held == 2'd2 && feed_was_ready);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      arrival_valid <= '0;
       input_valid <= '0;
       spare_valid <= '0;
       shard_ready <= '0;
+      feed_was_ready <= 1'b0;
     end else begin
+      arrival_valid <= arrival_next;
       input_valid <= valid_next;
       spare_valid <= spare_next;
-      shard_ready <= ~spare_next;
+      shard_ready <= ready_next;
+      feed_was_ready <= port_ready;
     end
   end
 
@@ -418,8 +468,9 @@ module merge
 
   // assertions
   // Ingress tags a delta only as its shard's queue takes it, and the shard's floor shows the delta from that edge.
-  // A newer record needs at least four more edges to reach an input register, and by then the registered floor
-  // here holds the older delta, so no floor shadow is kept. The check below holds the shard to those four edges.
+  // A newer record needs at least four more edges to reach the arrival register and one more to reach the front,
+  // and the floor here holds the older delta two edges after it was tagged, so no floor shadow is kept. The check
+  // below holds the shard to those four edges.
   logic [2:0][TAG_WIDTH-1:0] tag_history;
   logic [TAG_WIDTH-1:0] last_sent;
   logic sent_before;
@@ -455,6 +506,15 @@ module merge
         if (load[i]) begin
           assert (older(shard_tag[i], tag_history[2]));
         end
+      end
+
+      // a record finds its arrival register clocked and free
+      for (int i = 0; i < SHARDS; i++) begin
+        if (load[i]) begin
+          assert (arrival_floor_held[i]);
+          assert (!arrival_stays[i]);
+        end
+        assert (!spare_valid[i] || input_valid[i]);
       end
 
       // the feed leaves in tag order

@@ -10,7 +10,7 @@ module merge_output_tb;
   localparam int INDEX_LSB = 32;
   localparam int ZERO_LSB = 44;
   localparam int ZERO_MSB = 63;
-  localparam int GATES = 2 * SHARDS + 4;
+  localparam int GATES = 3 * SHARDS + 4;  // the merge's gate count with SHALLOW set
 
   localparam int AGE_LIMIT = 1 << (TAG_WIDTH - 2);
   localparam int MAX_FAILURES = 8;
