@@ -30,7 +30,7 @@ set core [at_mean_arrival clk]
 
 # Delta bus from ingress and credit return
 set delta_inputs [get_ports {dlt_valid dlt_data* dlt_tag* dlt_seq_error dlt_marker*}]
-set_input_delay {*}$core -max 820 $delta_inputs
+set_input_delay {*}$core -max 790 $delta_inputs
 set_input_delay {*}$core -min 0 $delta_inputs
 set_output_delay {*}$core -max 870 [get_ports dlt_credit]
 set_output_delay {*}$core -min 0 [get_ports dlt_credit]
@@ -48,7 +48,7 @@ set floors [get_ports {ord_top_floor* ord_t5_floor* ord_fd_floor*}]
 set_output_delay {*}$core -max 720 $floors
 set_output_delay {*}$core -min 0 $floors
 set resyncs [get_ports {ord_top_resync ord_t5_resync}]
-set_input_delay {*}$core -max 690 $resyncs
+set_input_delay {*}$core -max 660 $resyncs
 set_input_delay {*}$core -min 0 $resyncs
 
 # Synchronous reset from the top

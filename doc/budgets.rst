@@ -83,7 +83,7 @@ takes 97 ps in OpenSTA. On M6 the same stage takes 73 ps, so the figure of
    * - a shard register away from the shard's own mean
      - 30 ps
    * - the shard's root clock gate ahead of the registers' mean
-     - 150 ps
+     - 210 ps
    * - late derate on every delay
      - 1.05
    * - setup uncertainty, taken from the period
@@ -103,7 +103,7 @@ Four things set a budget:
   eight placements, from the floorplan table above;
 - the clock insertion at both ends, taken as the specification's skew limit
   of 100 ps between a top register and the shard's mean arrival, and at the
-  shard's end 30 ps for a register away from that mean, or 150 ps for the
+  shard's end 30 ps for a register away from that mean, or 210 ps for the
   root clock gate, which is clocked ahead of the mean;
 - 5% OCV on every delay but the skew terms;
 - 40 ps of setup uncertainty, taken from the period.
@@ -113,10 +113,12 @@ The paths behind each figure are these:
 - ``dlt_valid`` leaves the ingress register through the shard select and the
   credit check (two gate levels). In the shard it enables the queue entry that
   the write pointer selects, and it opens the shard's root clock gate. The gate
-  sits ahead of the shard's tree, so its enable must settle about 150 ps before
-  the registers' mean arrival (the shard's tree has about 200 ps of insertion,
-  of which the gate and its driver take about 50). The gate's path binds. The
-  data bits go straight from the ingress register to the queue and need less.
+  sits ahead of the shard's tree, so its enable must settle about 210 ps before
+  the registers' mean arrival. The shard's tree of run r2 reaches the gate's
+  clock pin at 91 ps and the registers at a mean of 302 ps at SS, and the
+  first estimate of 150 ps made the shard miss the gate by 23.7 ps at its tree.
+  The gate's path binds. The data bits go straight from the ingress register
+  to the queue and need less.
 - ``dlt_credit`` leaves a register beside the pin and ends in the credit counter
   of ingress (three gate levels).
 - The tier records and the order floors leave registers beside the pins and
@@ -145,10 +147,10 @@ The paths behind each figure are these:
      - in
      - 443
      - 100 + 1.05 x (105 + 100 + 443) = 780
-     - 150 + 1.05 x (50 + 20 + 100 + 25) = 355
-     - 0.82
-     - 40
-     - 35
+     - 210 + 1.05 x (50 + 20 + 100 + 25) = 415
+     - 0.79
+     - 10
+     - 5
    * - ``dlt_credit``
      - out
      - 443
@@ -178,10 +180,10 @@ The paths behind each figure are these:
      - in
      - 303
      - 100 + 1.05 x (105 + 303) = 528
-     - 150 + 1.05 x (50 + 20 + 100 + 25) = 355
-     - 0.69
-     - 162
-     - 165
+     - 210 + 1.05 x (50 + 20 + 100 + 25) = 415
+     - 0.66
+     - 132
+     - 135
    * - ``rst``
      - in
      - 303

@@ -744,10 +744,12 @@ Budgets
      - Target
      - Judged by
    * - cells
-     - shard about 32,000 at ``QUEUE_DEPTH`` 5 (limit 50,000), top about
-       45,000 (limit 90,000), most of the top being the merges' held
-       records per shard that the throughput goal needs; corrected from the
-       first estimates of 25,000 and 15,000 after synthesis
+     - shard about 37,000 at ``QUEUE_DEPTH`` 5 (limit 50,000), top about
+       57,000 (limit 90,000), most of the top being the merges' three held
+       records per shard that the throughput goal and the arrival cut need.
+       Synthesis of 783f483 and 899c064 gave 36,799 and 57,354, and the
+       estimates were corrected from 32,000 and 45,000 (first 25,000 and
+       15,000)
      - synthesis
    * - outline
      - shard at most 19,630 um² (99.036 x 198.18 um), top at most 248,400

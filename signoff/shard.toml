@@ -29,7 +29,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "dlt_*"
 modes = ["func"]
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.79]
 output_ns = [0.0, 0.87]
 
 [[timing.port]]
@@ -53,7 +53,7 @@ output_ns = [0.0, 0.72]
 [[timing.port]]
 name = "ord_*"
 modes = ["func"]
-input_ns = [0.0, 0.69]
+input_ns = [0.0, 0.66]
 output_ns = [0.0, 0.72]
 
 [[timing.port]]
