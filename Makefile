@@ -81,6 +81,7 @@ views:
 -include scripts/checks.mk
 -include scripts/signoff_scripts.mk
 -include scripts/tests.mk
+-include scripts/review_tests.mk
 
 else
 

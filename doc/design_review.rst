@@ -352,3 +352,137 @@ synthesized netlists only.
      - open
      - None until placement.
      - Top placement and sign-off timing of the feed outputs
+
+Review of the merge arrival registers
+-------------------------------------
+
+This review covers commit 899c064, which puts an arrival register between
+each shard's tier port and the merge's spare and front registers, registers
+the floors twice and gives the shards a ready that counts three registers.
+It was read against the interface and the plan's record buffers, and every
+case below was run on the RTL of 899c064.
+
+The unit bench tests/merge_arrival_tb.sv drives the top-of-book merge alone
+from a shard model whose records reach the port three edges after their floor
+shows, the least that the merge's check of four edges after the tag allows.
+The merge output bench waits six edges and shows each floor one edge early,
+so it never reached that timing. The shard model also owes stamps that follow
+its last started delta and republishes with them, as the interface describes.
+You run the bench with ``make check-merge-arrival`` (seeds 1 to 3), and
+``make check-merge-arrival-rejects`` shows it failing on broken copies of the
+merge made from tests/cases/merge_arrival_*.sed. ``make check-merge-output``
+and its rejects, ``make check-xreset`` and the top bench (15 of 15) also
+passed on this RTL. Figures are given for seeds 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - M14
+     - One shard streams to the top feed with the ready high, and the ready
+       falls just after the first record or while records stream. The shard
+       then holds three records in the merge (front, spare and arrival) and
+       the output stage two, so with five in its tier buffer it holds eight
+       finished records ahead of the merge. The interface still says that
+       each shard holds up to seven per tier, two of them in the merge input
+       registers, and the plan's record buffers open with the same figure
+       before they add the third record. Which records a stalled shallow
+       tier conflates follows from that count, so a model written from the
+       interface marks one record dirty that the RTL still sends.
+     - defect in interface.rst and plan.rst, RTL as intended
+     - Not fixed here. The interface should give three places at the merge
+       and the condition under which the third is used.
+     - ``check-merge-arrival``, ``depth, stall at the first record`` and
+       ``depth, stall while streaming`` (print 3 in the merge)
+   * - M15
+     - The feed stalls from idle while one shard streams. Each shard keeps
+       two records in the merge and the stage one, so the full-depth path
+       keeps seven records per shard plus the one on the port, as the plan
+       says. A merge that keeps three places in every case
+       (``three_places``) fails the case.
+     - no defect
+     - None.
+     - ``check-merge-arrival``, ``depth, stall from idle``, and
+       ``three_places`` in the rejects
+   * - M16
+     - Shard 2 is idle while shard 6 streams. One delta goes to shard 2 and
+       six newer ones to shard 6, all at the least delay, and shard 2's
+       record is held back by 0 to 11 further edges. Every record of shard
+       6 left after shard 2's, so the floor's two-edge lag was covered. In 8,000 edges of random traffic per seed, with owed
+       stamps, republishes and random ready, the feed stayed in tag order,
+       and no record waited in an arrival register without a valid front or
+       floor on its shard. A merge that ignores floors (``no_floor_front``)
+       fails.
+     - no defect
+     - None.
+     - ``check-merge-arrival``, ``floor appears`` and ``random``, and
+       ``no_floor_front`` in the rejects
+   * - M17
+     - A record reaches a ready shard's port while the arrival gate is
+       closed. No run found one: the shard model, like the interface, keeps
+       a floor valid while a record is held, so the floor on the previous
+       edge always opened the gate. A record that appears with no floor on
+       the edge before is outside the interface and was not run. A gate
+       that ignores the ready (``gate_without_ready``) overwrites a held
+       record and fails.
+     - no defect
+     - None.
+     - ``check-merge-arrival`` (counts 0 closed loads), and
+       ``gate_without_ready`` in the rejects
+   * - M18
+     - In each of 40 rounds one shard fills front, spare and arrival with
+       the feed ready, the feed stalls, and the tags jump 2^14 + 16 ahead. A
+       resync followed in every round. Records were in an arrival register
+       at 40, 38 and 40 resyncs, and a record was loaded on the resync edge
+       at 9, 7 and 4. None of those records left, and the marker's
+       republishes left in order after the kept port record.
+     - no defect
+     - None.
+     - ``check-merge-arrival``, ``age``
+   * - M19
+     - Reset rises 20 times in mid-traffic, and 18, 18 and 20 times a record
+       is in an arrival register. Port valid is low during reset and no
+       record from before it leaves. The four-state reset simulation of the
+       top passes, with every control output known from cycle 5.
+     - no defect
+     - None.
+     - ``check-merge-arrival``, ``reset``, and ``check-xreset``
+   * - M20
+     - With the feed ready, one delta per edge on random shards at the least
+       delay moves 1000 records in 1000 edges, and eight records buffered on
+       one shard leave on eight consecutive edges. The top bench gives
+       1,000 per 1,000 cycles in ``+test=rotation`` and its mixed case, and
+       a latency of 8 cycles.
+     - no defect
+     - None.
+     - ``check-merge-arrival``, ``stream`` and ``run on one shard``, top
+       bench
+   * - M21
+     - The commit says that a shard port reaches only the arrival registers,
+       the first floor registers, the valid bits and the ready. A Yosys
+       search of merge.sv from ``shard_valid``, ``shard_data``,
+       ``shard_tag``, ``floor`` and ``floor_valid`` through logic alone
+       reaches only ``arrival_data``, ``arrival_tag``, ``arrival_floor``,
+       ``arrival_floor_held``, ``arrival_valid`` and ``shard_ready``, and no
+       output, so no gate enable. Timing of the new paths was not run.
+     - no defect
+     - None.
+     - not in make; top placement and sign-off timing of the tier ports
+   * - M22
+     - The commit says that the Murphi run of models/merge_conflate.m with
+       the arrival registers was still in progress. Run alone with two
+       threads, its verifier explored about 13.1 million states in 215 s
+       with no invariant or assertion failing, then proved liveness at
+       7,000 to 25,000 constraints per second and was stopped at 420 s with
+       11.2 million left. ``make model`` stops a model after 300 s with four
+       threads, so the model as committed is unlikely to finish there, and
+       no verdict on deadlock was reached.
+     - open
+     - Not fixed here. The model should be cut down until ``make model``
+       finishes, and the documents should say what it leaves out.
+     - ``make model`` (not run here with its own settings)
