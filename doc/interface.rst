@@ -408,9 +408,11 @@ dirty instruments in round-robin order. With all 64 instruments of a shard
 dirty and its queue never empty, every dirty instrument is republished within
 64 x 9 read slots (1,152 ``clk`` cycles) after its feed becomes ready again.
 
-Each shard holds up to seven finished records per tier ahead of the merge:
-five in the shard and two in the merge input registers at the top. This
-lets the feeds run at one record per cycle when deltas come in runs of up to
+Each shard holds up to eight finished records per tier ahead of the feed's
+output stage: five in the shard and three in the merge at the top. While a
+feed is stalled the merge takes only two per shard, so seven are held and
+the tier buffer in the shard decides which records a shallow tier conflates.
+This lets the feeds run at one record per cycle when deltas come in runs of up to
 eight on one shard, and lets one shard send on consecutive cycles.
 
 Tier resync

@@ -33,26 +33,26 @@ missing. Logs and generated C are written to ``build/models``.
      - Time
      - Verdict
    * - ``merge_conflate``
-     - 3,165,021
-     - about 98 s
+     - 983,498
+     - about 28 s
      - no error
-   * - ``merge_conflate_same_shard``
-     - 1,692,233
-     - not recorded
+   * - ``merge_conflate_same_shard``, five deltas
+     - 5,213,504
+     - about 143 s
      - no error
    * - ``shard_pipeline``
      - 4,664,579
      - about 35 s
      - no error
 
-Times are for three or four threads on a shared machine and vary with its load. The merge figures are from the two-entry output stage (runs/merge_output.rst).
+Times are for three or four threads on a shared machine and vary with its load. The merge figures are from the arrival registers of commit 899c064 with four engine deltas.
 
 Merge and conflation model
 --------------------------
 
 ``models/merge_conflate.m`` holds the ingress tag counter, two shards with
 their delta queues, their top and full-depth tier buffers, dirty marks and last
-started delta, and the merge with its input registers and the two-entry
+started delta, and the merge with its arrival and input registers and the two-entry
 output stage of each feed, of which a resync keeps only the record on the port. The engine sends a bounded number of deltas and decides for each
 whether it changes level 0 of its book. Each feed takes a record whenever the
 model chooses, which covers every pattern of ready. The book of an instrument
@@ -86,14 +86,20 @@ is reduced to a version that counts the deltas that changed its level 0.
      - 2
      - 2^14
    * - Engine deltas
-     - 5
+     - 4
      - unbounded
 
 The tag counter starts two below its wrap, so tags cross zero early in every
 run. A 3-bit tag is used because the age limit must be reachable within the
 delta budget. With W = 4, an age limit of 4 and six deltas the model also
 holds (9,099,347 states), but the run takes about four minutes, too close to
-the five-minute limit for ``make model``. The model checks the following properties.
+the five-minute limit for ``make model``. The merge's arrival registers took
+the run with five deltas to 13,114,079 states and 485 s, so the engine now
+sends four. The run with every instrument on one shard and the broken variant
+that resyncs while a marker is owed keep five, which they need to reach the
+wait for a lower floor and the owed marker. Other patterns that need a fifth delta in flight, such as a full queue
+on both shards with a record in every merge register, are no longer reached.
+The model checks the following properties.
 
 * The full-depth feed carries every accepted delta exactly once, in order of
   acceptance.

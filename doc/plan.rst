@@ -17,7 +17,7 @@ and placement replace them.
 Data flow
 ---------
 
-A delta passes seven register edges from the ingress register to a feed
+A delta passes eight register edges from the ingress register to a feed
 output register.
 
 .. list-table::
@@ -50,8 +50,12 @@ output register.
    * - E5
      - shard, shard to top
      - The two words of the delta's side are written back. The records
-       reach the merge input registers at the centre of the spine.
+       reach the merge arrival registers at the centre of the spine.
    * - E6
+     - top
+     - Each record moves to its shard's front register, whose tag joins the
+       comparison.
+   * - E7
      - top
      - Each merge sends its oldest record to its feed output register at the
        east end.
@@ -211,10 +215,10 @@ Record buffers
 ~~~~~~~~~~~~~~
 
 Each tier of each shard holds up to seven finished records ahead of the
-merge: five in the shard's tier buffer (``TIER_DEPTH``), whose head drives
-the port, and two in the merge input registers. While the feed takes records
-the merge holds a third record of the shard, which covers the cycle that its
-arrival register adds. The number comes from runs of eight deltas on one
+merge while its feed is stalled: five in the shard's tier buffer
+(``TIER_DEPTH``), whose head drives the port, and two in the merge. While the
+feed takes records the merge holds a third record of the shard, eight in
+all, which covers the cycle that the arrival register adds. The number comes from runs of eight deltas on one
 shard, each run on another shard, while the merge keeps tag order.
 
 The offered load of one delta per cycle equals the feeds' capacity, so any

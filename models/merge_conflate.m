@@ -7,7 +7,7 @@ const
   QUEUE_DEPTH : 2;
   TIER_DEPTH : 2;
   OUTPUT_DEPTH : 2;
-  DELTAS : 5;
+  DELTAS : 4;
 
   -- Use a 3-bit tag so that the age limit 2^(W-2) is reached within the delta budget.
   TAGS : 8;

@@ -101,7 +101,10 @@ pipeline=$root/models/shard_pipeline.m
 
 # models as written
 expect_pass merge_conflate "$merge"
-if variant "$merge" "$out/merge_conflate_same_shard.m" -e 's/^  SAME_SHARD : false;/  SAME_SHARD : true;/'; then
+# With one shard the model stays small enough for a fifth delta, which the
+# wait for a lower floor and the resync while a marker is owed need.
+if variant "$merge" "$out/merge_conflate_same_shard.m" -e 's/^  SAME_SHARD : false;/  SAME_SHARD : true;/' \
+     -e 's/^  DELTAS : 4;/  DELTAS : 5;/'; then
   expect_pass merge_conflate_same_shard "$out/merge_conflate_same_shard.m"
 fi
 expect_pass shard_pipeline "$pipeline"
@@ -113,7 +116,8 @@ fi
 if variant "$merge" "$out/merge_stamp_newest.m" -e 's/r.tag := last_tag\[s\];/r.tag := newest;/' -e 's/r.stamp := last_stamp\[s\];/r.stamp := issued - 1;/'; then
   expect_error merge_stamp_newest "$out/merge_stamp_newest.m" "top record misses a delta older than its stamp"
 fi
-if variant "$merge" "$out/merge_resync_refires.m" -e 's/return top_too_old() & !marker_pending();/return top_too_old();/' -e '/^  for i : Instrument do$/{N;/dirty\[i\] := false;/{N;d}}'; then
+if variant "$merge" "$out/merge_resync_refires.m" -e 's/^  DELTAS : 4;/  DELTAS : 5;/' \
+     -e 's/return top_too_old() & !marker_pending();/return top_too_old();/' -e '/^  for i : Instrument do$/{N;/dirty\[i\] := false;/{N;d}}'; then
   expect_error merge_resync_refires "$out/merge_resync_refires.m" "resync pulse while the shard still waits for a marker"
 fi
 if variant "$pipeline" "$out/pipeline_same_side_forward.m" -e 's/& back.instrument = front.instrument;/\& back.instrument = front.instrument \& (front.kind = REREAD | back.side = front.side);/'; then
