@@ -395,8 +395,8 @@ passed on this RTL. Figures are given for seeds 1, 2 and 3.
        tier conflates follows from that count, so a model written from the
        interface marks one record dirty that the RTL still sends.
      - defect in interface.rst and plan.rst, RTL as intended
-     - Not fixed here. The interface should give three places at the merge
-       and the condition under which the third is used.
+     - Fixed in a5a5a64: the interface and the plan give three places at
+       the merge while the feed takes records and two while it is stalled.
      - ``check-merge-arrival``, ``depth, stall at the first record`` and
        ``depth, stall while streaming`` (print 3 in the merge)
    * - M15
@@ -482,7 +482,8 @@ passed on this RTL. Figures are given for seeds 1, 2 and 3.
        11.2 million left. ``make model`` stops a model after 300 s with four
        threads, so the model as committed is unlikely to finish there, and
        no verdict on deadlock was reached.
-     - open
-     - Not fixed here. The model should be cut down until ``make model``
-       finishes, and the documents should say what it leaves out.
-     - ``make model`` (not run here with its own settings)
+     - defect in the model's size
+     - Fixed in a5a5a64: the engine sends four deltas (983,498 states, 26 s,
+       no error), the one-shard run and the owed-marker variant keep five,
+       and doc/models.rst says what the cut leaves out.
+     - ``make model`` (passes at a5a5a64 in 3 min 48 s)
