@@ -215,7 +215,7 @@ $(OUT)/7_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.md5
 # flow/eco.tcl extracts the routed layout in one session and repairs the last
 # hold, slew and capacitance misses in a second, rerouting only the nets that
 # changed. When nothing misses it writes the routed database unchanged.
-ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SLEW_LIMIT
+ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_LIMIT
 export $(ECO_SETTINGS)
 eco: $(OUT)/7_eco.odb
 $(STAMPS)/eco.md5: FORCE

@@ -92,6 +92,7 @@ CLOCK_NDR_NETS =
 # Drivers over 300 ps on the extracted wires are upsized, which leaves room
 # under the 320 ps limit for the rerouted nets.
 ECO_HOLD_MARGIN = 15
+ECO_SETUP_MARGIN = 5
 ECO_SLEW_LIMIT = 300
 
 # Finishing

@@ -35,12 +35,14 @@ proc count_misses {} {
   unset_case_analysis $test_ports
   set hold [sta::worst_slack_cmd min]
   set_case_analysis 0 $test_ports
+  set setup [sta::worst_slack_cmd max]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  puts [format "flow: hold wns %s ps, %d slew, %d capacitance and %d fanout violations" \
-    [sta::format_time $hold 1] $slew $capacitance $fanout]
-  return [expr {$hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
+  puts [format "flow: setup wns %s ps, hold wns %s ps, %d slew, %d capacitance and %d fanout violations" \
+    [sta::format_time $setup 1] [sta::format_time $hold 1] $slew $capacitance $fanout]
+  return [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slew > 0 || $capacitance > 0
+                || $fanout > 0}]
 }
 report_corners $reports/7_eco_before.txt
 if {![count_misses]} {
@@ -69,7 +71,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, capacitance and hold
+# Repair slew, capacitance, setup and hold
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -start_incremental
@@ -103,6 +105,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flow: upsized $upsized drivers over $slew_limit ps on the extracted wires"
+
+# Repair the setup misses left on the extracted wires
+# Run r3's shard kept one at global route, the root gate's enable behind
+# dlt_valid (-6.2 ps), whose path is an input buffer, one gate and a wire.
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10
+unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 $test_ports
 report_corners $reports/7_eco_repaired.txt
