@@ -17,6 +17,9 @@ package dragontail_pkg;
   localparam int T5_BITS = 384;
   localparam int FD_BITS = 128;
 
+  // copies of each word select in the shard, one per 16-bit slice of a level
+  localparam int SELECT_COPIES = 4;
+
   // scan chains
   localparam int SHARD_CHAINS = 4;
   localparam int TOP_CHAINS = 8;

@@ -49,9 +49,6 @@ module shard
   output logic [SHARD_CHAINS-1:0] scan_out
 );
 
-  // copies of each word select, one per 16-bit slice of a level
-  localparam int SELECT_COPIES = 4;
-
   logic reset;
   logic gated_clk;
   logic gate_enable;
