@@ -37,10 +37,12 @@ step signoff-shard make --no-print-directory check-signoff-shard
 step signoff-dragontail make --no-print-directory check-signoff-dragontail
 step mutants-dragontail make --no-print-directory check-mutants-dragontail
 
-# Unit benches of the merge output stage and the error capture, and the
-# search for a feed ready behind a clock gate, each with its broken copies
+# Unit benches of the merge output stage, its arrival registers and the
+# error capture, and the search for a feed ready behind a clock gate, each
+# with its broken copies
 step units make --no-print-directory check-merge-output check-merge-output-rejects \
-  check-error-capture check-error-capture-rejects check-ready-gates check-ready-gates-rejects
+  check-merge-arrival check-merge-arrival-rejects check-error-capture check-error-capture-rejects \
+  check-ready-gates check-ready-gates-rejects
 
 # Four-state reset of the RTL
 step xreset make --no-print-directory check-xreset
