@@ -13,6 +13,10 @@ package book_model_pkg;
   localparam int AGE_LIMIT = 16384;
   localparam int REPUBLISH_BOUND = 1152;
 
+  // Records of one shard and shallow tier kept while its feed stalls from idle: one in the feed's output stage,
+  // two in the merge and five in the shard's tier buffer
+  localparam int HELD_RECORDS = 8;
+
   // actions
   localparam bit [1:0] ACTION_INVALID = 2'd0;
   localparam bit [1:0] ACTION_ADD = 2'd1;

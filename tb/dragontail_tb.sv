@@ -40,6 +40,9 @@ module dragontail_tb;
   localparam int FEED_FIVE = 1;
   localparam int FEED_FULL = 2;
 
+  // deltas before a resync for which the other shallow feed stalls
+  localparam int OTHER_STALL = 2048;
+
   // design ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1173,6 +1176,45 @@ module dragontail_tb;
     drain("workload");
   endtask
 
+  // Send eight deltas in consecutive cycles, each to another idle shard, in every order of a few strides. Each
+  // delta finds its shard idle, so each must leave within the isolated delta's seven or eight cycles, while the
+  // merge passes the records of the other shards.
+  task automatic idle_shard_bursts();
+    int late = 0;
+    int checked = 0;
+    $display("[%0d] latency: bursts of eight deltas, one to each idle shard", clock_edge);
+    top_bias = 100;
+    for (int stride = 1; stride < SHARD_COUNT; stride += 2) begin
+      for (int start = 0; start < SHARD_COUNT; start++) begin
+        int first = model.accepted.size();
+        for (int k = 0; k < SHARD_COUNT; k++) begin
+          int shard = (start + k * stride) % SHARD_COUNT;
+          push_random(shard + SHARD_COUNT * $urandom_range(INSTRUMENTS / SHARD_COUNT - 1, 0), -1);
+        end
+        wait_directed();
+        cycles(20);
+        for (int index = first; index < model.accepted.size(); index++) begin
+          longint accepted = model.accepted[index].accept_edge;
+          longint full = model.accepted[index].full_edge;
+          bit [1:0] change_class = model.accepted[index].full.change_class;
+          bit on_time = full >= 0 && full - accepted >= 7 && full - accepted <= 8;
+          if (top_feed.has_record(change_class) && model.accepted[index].top_edge != full) on_time = 1'b0;
+          if (five_feed.has_record(change_class) && model.accepted[index].five_edge != full) on_time = 1'b0;
+          checked++;
+          if (!on_time) begin
+            late++;
+            if (late <= 4) begin
+              fail($sformatf("burst delta %0d on shard %0d: accepted at edge %0d, full-depth %0d, top %0d, top-five %0d",
+                             index, shard_of(model.accepted[index].full.instrument), accepted, full,
+                             model.accepted[index].top_edge, model.accepted[index].five_edge));
+            end
+          end
+        end
+      end
+    end
+    $display("[%0d] latency: %0d burst deltas, %0d late", clock_edge, checked, late);
+  endtask
+
   // uncontended latency, then single-instrument and single-shard streams
   task automatic test_latency();
     int latency_max = 0;
@@ -1205,6 +1247,7 @@ module dragontail_tb;
                        model.accepted[index].five_edge, model.accepted[index].full_edge));
       end
     end
+    idle_shard_bursts();
     top_bias = 0;
     if (full_feed.latency_max > latency_max) latency_max = full_feed.latency_max;
     if (top_feed.latency_max > latency_max) latency_max = top_feed.latency_max;
@@ -1340,18 +1383,21 @@ module dragontail_tb;
 
   // Free the stalled feeds while a stream runs into the shard, and time the last republish.
   // Top-five books are judged on one side (0 or 1), both (-1) or neither (2), leaving out streamed ones.
-  task automatic republish_bound(string label, int shard, int skip_instrument, int five_side, bit hold_full = 1'b0);
+  // A shallow feed named by held_feed stays stalled, and its books are not judged.
+  task automatic republish_bound(string label, int shard, int skip_instrument, int five_side, bit hold_full = 1'b0,
+                                 int held_feed = -1);
     longint release_edge;
     longint fresh_edge = -1;
     int stale_top;
     int stale_five;
     all_ready();
     ready_plans[FEED_FULL].held_low = hold_full;
+    if (held_feed == FEED_TOP || held_feed == FEED_FIVE) ready_plans[held_feed].held_low = 1'b1;
     release_edge = clock_edge;
     while (clock_edge - release_edge < 3 * REPUBLISH_BOUND) begin
       @(negedge clk);
-      stale_top = top_feed.stale(shard, skip_instrument, 1'b0);
-      stale_five = five_side == 2 ? 0 : five_feed.stale(shard, skip_instrument, 1'b0, five_side);
+      stale_top = held_feed == FEED_TOP ? 0 : top_feed.stale(shard, skip_instrument, 1'b0);
+      stale_five = five_side == 2 || held_feed == FEED_FIVE ? 0 : five_feed.stale(shard, skip_instrument, 1'b0, five_side);
       if (clock_edge - release_edge == REPUBLISH_BOUND + 10) begin
         $display("[%0d] %s: %0d top and %0d top-five books of shard %0d stale %0d cycles after the feeds freed", clock_edge,
                  label, stale_top, stale_five, shard, clock_edge - release_edge);
@@ -1426,6 +1472,80 @@ module dragontail_tb;
     check_books("empty shard");
   endtask
 
+  // Check that a shard's republishes in a tier's log reach every book of the shard once, in round-robin order
+  // from wherever the scan stood. Only the first republish of a book counts, since a top-five reread may serve
+  // one side and leave the other for the next round.
+  function automatic void check_round_robin(tier_checker tier, int shard, string label);
+    int order [$];
+    bit listed [int];
+    int descents = 0;
+    foreach (tier.log[r]) begin
+      int book = tier.log[r].instrument / SHARD_COUNT;
+      if (!tier.log[r].republish || shard_of(tier.log[r].instrument) != shard || listed.exists(book)) continue;
+      listed[book] = 1'b1;
+      order.push_back(book);
+    end
+    for (int k = 1; k < order.size(); k++) begin
+      if (order[k] < order[k - 1]) descents++;
+    end
+    if (order.size() != INSTRUMENTS / SHARD_COUNT || descents > 1 ||
+        (descents == 1 && order[order.size() - 1] >= order[0])) begin
+      fail($sformatf("%s: shard %0d republished %0d books out of round-robin order:%s", label, shard, order.size(),
+                     book_list(order)));
+    end
+  endfunction
+
+  function automatic string book_list(int books [$]);
+    string names = "";
+    foreach (books[b]) names = {names, $sformatf(" %0d", books[b])};
+    return names;
+  endfunction
+
+  // Free one shallow feed while the other stays stalled with its buffers full. The stalled tier has no room, so its
+  // marks must wait, and the freed tier's dirty books are still served in round-robin order within the bound:
+  // first every book of the shard, then a few in one group of eight and in other groups, while every other book
+  // is dirty on the stalled tier alone.
+  task automatic one_feed_freed(int shard, bit free_top);
+    int books [11] = '{3, 5, 6, 9, 20, 23, 31, 34, 47, 58, 63};
+    int filler = shard;
+    int freed = free_top ? FEED_TOP : FEED_FIVE;
+    int held = free_top ? FEED_FIVE : FEED_TOP;
+    tier_checker tier = free_top ? top_feed : five_feed;
+    string name = free_top ? "top" : "top-five";
+    bit [31:0] best;
+
+    // mark every book dirty on both tiers
+    $display("[%0d] republish: every book of shard %0d dirty, then the %s feed freed alone", clock_edge, shard, name);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    dirty_shard(shard);
+    tier.log.delete();
+    tier.logging = 1'b1;
+    republish_bound({name, " feed alone"}, shard, -1, -1, 1'b0, held);
+    tier.logging = 1'b0;
+    check_round_robin(tier, shard, {name, " feed alone"});
+
+    // Fill the freed tier's places from book 0, then change a few other books, which are then dirty on it.
+    ready_plans[freed].held_low = 1'b1;
+    best = model.price[filler][0][0];
+    for (int k = 0; k < HELD_RECORDS; k++) begin
+      if (free_top) push(filler, 1'b0, ACTION_ADD, best + 1 + k, 32'd40 + k);
+      else push_level(filler, 1'b0, ACTION_CHANGE, 1, 32'd40 + k);
+    end
+    foreach (books[b]) begin
+      int instrument = shard + SHARD_COUNT * books[b];
+      if (free_top) push(instrument, 1'b0, ACTION_ADD, model.price[instrument][0][0] + 1, 32'd70 + b);
+      else push_level(instrument, 1'b0, ACTION_CHANGE, 1, 32'd70 + b);
+    end
+    wait_directed();
+    cycles(40);
+    republish_bound({name, " feed alone, some books"}, shard, -1, -1, 1'b0, held);
+
+    // then free the other feed
+    republish_bound("both feeds", shard, -1, -1);
+    drain({name, " feed alone"});
+  endtask
+
   // republish within the bound while the shard stays saturated
   task automatic test_republish();
     int stuck_shards [2] = '{1, 5};
@@ -1491,6 +1611,12 @@ module dragontail_tb;
       drain("full-depth stall");
       check_books("full-depth stall");
     end
+
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      one_feed_freed(shard, 1'b1);
+      one_feed_freed(shard, 1'b0);
+    end
+    check_books("one feed freed");
   endtask
 
   // Stall one feed with five records per shard, wait idle, and expect every record.
@@ -1522,6 +1648,49 @@ module dragontail_tb;
     $display("[%0d] backpressure: %s stall with five records per shard, %0d lost, %0d republished", clock_edge, name,
              lost, republished);
     if (lost != 0 || republished != 0) fail($sformatf("%s feed lost records held within its five per shard", name));
+  endtask
+
+  // Stall one shallow feed when idle and send one more top-level change than it keeps to each shard in turn, each
+  // on its own book. Every record but the last must leave as sent, and the last must be conflated and republished.
+  task automatic exact_depth(int feed);
+    tier_checker tier = feed == FEED_TOP ? top_feed : five_feed;
+    string name = feed == FEED_TOP ? "top" : "top-five";
+    int exact_shards = 0;
+    drain("before depth");
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      int first = model.accepted.size();
+      int republished = tier.republishes;
+      int lost;
+      bit last_sent;
+
+      // stall and send
+      ready_plans[feed].held_low = 1'b1;
+      for (int k = 0; k <= HELD_RECORDS; k++) begin
+        int instrument = shard + SHARD_COUNT * (16 + 5 * k);
+        bit side = $urandom_range(1, 0);
+        bit [31:0] best = model.price[instrument][side][0];
+        if (model.occupied(instrument, side) == 0) best = side ? 32'd2013 : 32'd1011;
+        push(instrument, side, ACTION_ADD, side ? best - 1 : best + 1, $urandom_range(900, 1));
+      end
+      wait_directed();
+      cycles(40);
+
+      // free the feed and count what left
+      drain("depth");
+      lost = tier.missing(first, first + HELD_RECORDS - 1);
+      last_sent = tier.published.exists(first + HELD_RECORDS);
+      republished = tier.republishes - republished;
+      if (lost != 0) begin
+        fail($sformatf("%s feed, shard %0d: %0d of the first %0d records conflated", name, shard, lost, HELD_RECORDS));
+      end else if (last_sent || republished != 1) begin
+        fail($sformatf("%s feed, shard %0d: record %0d %s, %0d republished", name, shard, HELD_RECORDS + 1,
+                       last_sent ? "sent" : "conflated", republished));
+      end else begin
+        exact_shards++;
+      end
+    end
+    $display("[%0d] backpressure: %s stall from idle kept exactly %0d records in %0d of %0d shards", clock_edge, name,
+             HELD_RECORDS, exact_shards, SHARD_COUNT);
   endtask
 
   // full-depth stalls and mixed stalls on every feed
@@ -1556,6 +1725,10 @@ module dragontail_tb;
     within_capacity(FEED_FULL);
     within_capacity(FEED_TOP);
     within_capacity(FEED_FIVE);
+
+    $display("[%0d] backpressure: exact depth of each shallow tier", clock_edge);
+    exact_depth(FEED_TOP);
+    exact_depth(FEED_FIVE);
 
     $display("[%0d] backpressure: random stalls on every feed, with gaps between offers", clock_edge);
     source = SOURCE_RANDOM;
@@ -1611,6 +1784,8 @@ module dragontail_tb;
     string name = on_top ? "top" : "top-five";
     tier_checker feed = on_top ? top_feed : five_feed;
     int tier = on_top ? FEED_TOP : FEED_FIVE;
+    int other_tier = on_top ? FEED_FIVE : FEED_TOP;
+    string other_name = on_top ? "top-five" : "top";
     int sides = on_top ? 1 : 2;
     resync_role_t roles [SHARD_COUNT];
     longint start = accepted_total;
@@ -1664,7 +1839,8 @@ module dragontail_tb;
     for (int k = 0; k < 12; k++) push(old_shard, 1'b0, ACTION_ADD, best + 1 + k, 32'd100 + k);
     wait_directed();
 
-    // round the other shards
+    // Round the other shards. The other shallow feed stalls for the last part, well inside its own age limit, so
+    // that the shards hold marks on it.
     foreach (shard_enabled[s]) shard_enabled[s] = s != old_shard;
     top_bias = 100;
     round_robin = 0;
@@ -1673,6 +1849,10 @@ module dragontail_tb;
       @(negedge clk);
       if ((accepted_total - start) % 4096 == 0 && in_taken) begin
         $display("[%0d] resync: %0d deltas since the stall", clock_edge, accepted_total - start);
+      end
+      if (accepted_total - start == AGE_LIMIT - OTHER_STALL && !ready_plans[other_tier].held_low) begin
+        $display("[%0d] resync: %s feed stalled for the last %0d deltas", clock_edge, other_name, OTHER_STALL);
+        ready_plans[other_tier].held_low = 1'b1;
       end
     end
     stop_traffic();
@@ -1707,6 +1887,10 @@ module dragontail_tb;
       end
     end
     wait_directed();
+
+    // Free the other shallow feed, so that its rereads are ready in every shard when the marker reaches the queue
+    // head. The marker must still start in the next read slot, ahead of them.
+    ready_plans[other_tier].held_low = 1'b0;
 
     // cross the age limit
     foreach (shard_enabled[s]) shard_enabled[s] = roles[s] == ROLE_TRIGGER;
