@@ -407,6 +407,11 @@ nine goes to rereads while a shard with marks is saturated. The shard serves
 dirty instruments in round-robin order. With all 64 instruments of a shard
 dirty and its queue never empty, every dirty instrument is republished within
 64 x 9 read slots (1,152 ``clk`` cycles) after its feed becomes ready again.
+A reread is started only for a tier whose buffer has room, and it serves only
+the marks of the tiers that have room. While one shallow feed stays stalled
+and the other becomes ready, the instruments dirty on the ready tier are
+served in the same round-robin order within the same bound, and their marks
+on the stalled tier stay set.
 
 Each shard holds up to eight finished records per tier ahead of the feed's
 output stage: five in the shard and three in the merge at the top. While a
