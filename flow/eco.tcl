@@ -31,7 +31,7 @@ set test_ports [get_ports $::env(TEST_PORTS)]
 # Hold is judged with scan enable and test mode free, as repair sees it, so
 # that the shift paths along the chains count too.
 proc count_misses {} {
-  global test_ports
+  global test_ports setup_misses hold_misses electrical_misses
   unset_case_analysis $test_ports
   set hold [sta::worst_slack_cmd min]
   set_case_analysis 0 $test_ports
@@ -41,8 +41,10 @@ proc count_misses {} {
   set fanout [sta::max_fanout_violation_count]
   puts [format "flow: setup wns %s ps, hold wns %s ps, %d slew, %d capacitance and %d fanout violations" \
     [sta::format_time $setup 1] [sta::format_time $hold 1] $slew $capacitance $fanout]
-  return [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-12 || $slew > 0 || $capacitance > 0
-                || $fanout > 0}]
+  set setup_misses [expr {$setup < 0}]
+  set hold_misses [expr {$hold < $::env(ECO_HOLD_MARGIN) * 1e-12}]
+  set electrical_misses [expr {$slew > 0 || $capacitance > 0 || $fanout > 0}]
+  return [expr {$setup_misses || $hold_misses || $electrical_misses}]
 }
 report_corners $reports/7_eco_before.txt
 if {![count_misses]} {
@@ -72,11 +74,17 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance, setup and hold
+# Each repair runs only for a class that misses on the extracted wires. On
+# run r3's shard, which missed only hold, repair_design still found 89 slew
+# misses on its own estimate and added 124 buffers, whose reroute left 379
+# markers that the router could not clear.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -start_incremental
 unset_case_analysis $test_ports
-repair_design -slew_margin $::env(SLEW_MARGIN)
+if {$electrical_misses} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
 
 # Upsize the drivers that still miss on the extracted wires
 # repair_design judges a routed net by its own estimate, which missed long
@@ -110,9 +118,13 @@ puts "flow: upsized $upsized drivers over $slew_limit ps on the extracted wires"
 # Run r3's shard kept one at global route, the root gate's enable behind
 # dlt_valid (-6.2 ps), whose path is an input buffer, one gate and a wire.
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10
+if {$setup_misses} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10
+}
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {$hold_misses} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 set_case_analysis 0 $test_ports
 report_corners $reports/7_eco_repaired.txt
 count_misses
