@@ -188,6 +188,24 @@ puts "flow: $destroyed nets to route again"
 # change. The wires of each net so named are taken up and the router runs
 # again, and after three such stops every signal wire is taken up.
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+proc take_up_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "flow: took up every signal wire"
+}
+set rerouted 0
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -195,8 +213,18 @@ for {set attempt 1} {1} {incr attempt} {
       -drc_report_iter_step 5 -verbose 1
   } message]
   set text [utl::teeStringEnd]
-  if {!$failed} {
+  if {!$failed && ($rerouted || [count_markers $reports/7_eco_drc.rpt] == 0)} {
     break
+  }
+
+  # Route every signal net again when the changed nets leave markers
+  # Run r3's shard kept 115 and 379 markers on M2 between new and unchanged
+  # nets, which 60 router iterations did not reduce.
+  if {!$failed} {
+    puts "flow: [count_markers $reports/7_eco_drc.rpt] markers after routing the changed nets"
+    take_up_signal_wires
+    set rerouted 1
+    continue
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   if {[llength $pins] == 0 || $attempt > 3} {
@@ -214,13 +242,9 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "flow: took up the wires of [$net getName] for $pin"
   }
-  if {$attempt == 3} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "flow: took up every signal wire"
+  if {$attempt == 3 && !$rerouted} {
+    take_up_signal_wires
+    set rerouted 1
   }
 }
 
@@ -232,13 +256,7 @@ puts "flow: $violations nets break the antenna rules"
 if {![design_is_routed]} {
   utl::error FLW 51 "the design has unrouted nets after the repair"
 }
-set markers 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set channel [open $reports/7_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-}
-puts "flow: $markers routing markers, see $reports/7_eco_drc.rpt"
+puts "flow: [count_markers $reports/7_eco_drc.rpt] routing markers, see $reports/7_eco_drc.rpt"
 report_cells $reports/7_eco_cells.txt
 report_design_area
 
