@@ -61,6 +61,7 @@ signoff:
 	-@$(MAKE) --no-print-directory signoff-vt-dragontail
 	-@$(MAKE) --no-print-directory signoff-floorplan-shard
 	-@$(MAKE) --no-print-directory signoff-floorplan-dragontail
+	-@$(MAKE) --no-print-directory -k signoff-scan-shard signoff-scan-dragontail
 	-@$(MAKE) --no-print-directory signoff-power
 	-@$(MAKE) --no-print-directory signoff-ir-shard
 	-@$(MAKE) --no-print-directory signoff-ir-dragontail

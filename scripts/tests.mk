@@ -6,15 +6,20 @@ SCAN_REJECTS = cut enable
 
 .PHONY: check-scan-shard check-scan-dragontail check-scan-rejects check-xreset check-xreset-rejects check-xreset-gates
 
-# Scan flush through every chain of a placed level
+# Scan flush through every chain of a level's final netlist
 # The top links the shard's netlist under each of its eight copies.
 check-scan-shard:
-	@echo "check: scan flush of build/shard/5_place.v"
+	@echo "check: scan flush of build/shard/final.v"
 	@bash tests/scan/flush.sh shard --out $(SCAN_TESTS)/shard
 
 check-scan-dragontail:
-	@echo "check: scan flush of build/dragontail/5_place.v with build/shard/5_place.v in every shard"
+	@echo "check: scan flush of build/dragontail/final.v with build/shard/final.v in every shard"
 	@bash tests/scan/flush.sh dragontail --out $(SCAN_TESTS)/dragontail
+
+# Scan flush as steps of make signoff, logged beside its other steps
+.PHONY: signoff-scan-shard signoff-scan-dragontail
+signoff-scan-shard signoff-scan-dragontail: signoff-scan-%:
+	$(call signoff_step,scan_flush-$*,bash tests/scan/flush.sh $* --out $(SCAN_TESTS)/$*)
 
 # The flush must reject a cut chain and a flop whose scan enable is tied low,
 # both on shard chain 2, and still pass chain 3 beside them.
@@ -23,9 +28,9 @@ check-scan-rejects: $(addprefix check-scan-reject-,$(SCAN_REJECTS))
 
 check-scan-reject-%:
 	@mkdir -p $(SCAN_TESTS)/reject-$*
-	@test -s build/shard/5_place.v || { echo "check: build/shard/5_place.v is missing"; exit 1; }
+	@test -s build/shard/final.v || { echo "check: build/shard/final.v is missing"; exit 1; }
 	@echo "check: breaking shard chain 2 by $*"
-	@python3 tests/cases/scan_broken_chain.py --mode $* --netlist build/shard/5_place.v \
+	@python3 tests/cases/scan_broken_chain.py --mode $* --netlist build/shard/final.v \
 	  --models "$(SCAN_CELLS)/asap7sc7p5t_*_RVT_TT_*.v" --models $(SCAN_CELLS)/empty.v \
 	  --models sim/fakeram7_64x256.sv --out $(SCAN_TESTS)/reject-$*/shard.v
 	@if bash tests/scan/flush.sh shard --netlist $(SCAN_TESTS)/reject-$*/shard.v \

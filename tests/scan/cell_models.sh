@@ -36,5 +36,11 @@ for library in $libraries; do
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $out/${name}_R.v > $out/${name}_$flavour.v
   done
 done
-cp $cells/empty.v $out/empty.v
+
+# Copy the physical-only cells in every flavour
+# The filler and decap cells of the L flavour sit in the final netlists too.
+cp $cells/empty.v $out/empty_R.v
+for flavour in L SL; do
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $cells/empty.v > $out/empty_$flavour.v
+done
 echo "models: wrote the R, L and SL models to $out"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan flush of a placed netlist
+# Scan flush of a final netlist
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -7,8 +7,8 @@ cd "$(dirname "$0")/../.."
 usage="usage: tests/scan/flush.sh shard|dragontail [--netlist FILE] [--shard-netlist FILE] [--out DIR]"
 level=${1:-}
 shift || true
-netlist=build/$level/5_place.v
-shard_netlist=build/shard/5_place.v
+netlist=build/$level/final.v
+shard_netlist=build/shard/final.v
 out=build/scantest/$level
 while [ $# -gt 0 ]; do
   case $1 in

@@ -1,16 +1,18 @@
 # Scan flush test
 
-The flush test shifts patterns through every scan chain of a placed netlist
-and checks what comes out at each `scan_out` bit. It simulates the netlist
-that the flow writes after placement (`build/LEVEL/5_place.v`) in Icarus with
-the ASAP7 cell models of the platform, and the behavioural model of
-`fakeram7_64x256` in `sim/`.
+The flush test shifts patterns through every scan chain of a level's final
+netlist and checks what comes out at each `scan_out` bit. It simulates the
+netlist that the flow writes last (`build/LEVEL/final.v`), with the clock
+tree, the hold buffers and the fill cells in it, in Icarus with the ASAP7
+cell models of the platform and the behavioural model of `fakeram7_64x256` in
+`sim/`. `make signoff` runs the flush of both levels and logs it in
+`build/signoff-scripts/logs/scan_flush-LEVEL.log`.
 
 | Target | Netlist | Chains | Run time |
 |---|---|---|---|
-| `make check-scan-shard` | `build/shard/5_place.v` | 4 | about 5 minutes |
-| `make check-scan-dragontail` | `build/dragontail/5_place.v`, with `build/shard/5_place.v` linked under each `u_shardN` | 40 | about 70 minutes |
-| `make check-scan-rejects` | shard netlists broken by `tests/cases/scan_broken_chain.py` | 4 each | about 5 minutes per case |
+| `make check-scan-shard` | `build/shard/final.v` | 4 | about 10 minutes |
+| `make check-scan-dragontail` | `build/dragontail/final.v`, with `build/shard/final.v` linked under each `u_shardN` | 40 | about 70 minutes on the placed netlist, longer on the final one |
+| `make check-scan-rejects` | `build/shard/final.v` broken by `tests/cases/scan_broken_chain.py` | 4 each | about 10 minutes per case |
 
 You can also call `tests/scan/flush.sh LEVEL` with `--netlist`,
 `--shard-netlist` and `--out` to flush another netlist. The last line is
@@ -58,7 +60,8 @@ changes:
   zero delays, and a flop on a later branch of the clock tree would then see
   its neighbour's new value in the same time step and lose a bit.
 - The L and SL cells are renamed copies of the RVT models, since only the
-  RVT models are shipped and the function is the same.
+  RVT models are shipped and the function is the same. This includes the
+  empty models of the tap, filler and decap cells.
 
 No cell model is written by hand. The clock gate's shipped model passes the
 clock while SE is high, as the flush needs.
@@ -68,6 +71,5 @@ clock while SE is high, as the flush needs.
 The flush checks the connection and the function of every chain in zero-delay
 simulation. Shift timing, including hold across clock branches and the lockup
 latches' timing, is for static timing with the shift constraints. Capture
-mode and fault coverage are not tested. The netlists come from placement, so
-the clock tree is not in them yet, and the flush must be repeated on the
-netlist after clock tree synthesis and routing.
+mode and fault coverage are not tested. The flush is not part of CI, because
+CI does not take either level to its final netlist.
