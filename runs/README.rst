@@ -206,8 +206,38 @@ built tree after it.
      - none
      - 58,051 after the tree
      - ``top_route.rst``
+   * - r1
+     - shard
+     - global route, stopped
+     - -154.9 (SS, at the tree)
+     - -776.8
+     - +6.8 ps at FF
+     - not judged
+     - not reached
+     - 40,479 after the tree
+     - ``closure.rst``
+   * - r2
+     - shard
+     - global route, stopped
+     - -23.7 (SS, at the tree)
+     - -55.1
+     - +6.0 ps at FF
+     - not judged
+     - not reached
+     - 40,451 after the tree (stage log)
+     - ``closure.rst``
+   * - r3
+     - shard
+     - routed, GDS, abstract, whole sign-off
+     - +37.1 (SS, sign-off)
+     - 0
+     - +10.4 ps (sign-off)
+     - none
+     - none (sign-off), 115 router markers
+     - 41,546 after the routed repair
+     - ``closure.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
-``top_route.png`` show the routed shard of run route-5 and the routed top of
+``top_route.png`` show the routed shard of run r3 and the routed top of
 run top-10.

@@ -27,21 +27,21 @@ shard,bench_idle_from_ns,166
 shard,bench_idle_to_ns,3916
 shard,bench_ingress_per_kcycle,1000
 shard,bench_instrument_per_kcycle,500
-shard,bench_latency_cycles,7
+shard,bench_latency_cycles,8
 shard,bench_load_from_ns,666
 shard,bench_load_to_ns,4416
 shard,bench_rotation_mixed_per_kcycle,1000
 shard,bench_rotation_per_kcycle,1000
 shard,bench_shard_per_kcycle,500
-shard,cell_area_um2,5347.33
+shard,cell_area_um2,5807.26
 shard,core_area_um2,19254.2
 shard,die_area_um2,19627
 shard,excepted_endpoints,0
 shard,exceptions,4
-shard,hold_slack_ns,0.002119
+shard,hold_slack_ns,0.01037
 shard,period_ns,1.25
-shard,power_mw,22.0264
-shard,setup_slack_ns,-0.042147
-shard,synth_cells,32402
-shard,timed_endpoints,28554
-shard,wire_length_um,276942
+shard,power_mw,22.5262
+shard,setup_slack_ns,0.037145
+shard,synth_cells,36795
+shard,timed_endpoints,29842
+shard,wire_length_um,311458
