@@ -155,6 +155,29 @@ Hold buffers
 of all standard cells, taps, fillers and decaps left out. Before CTS there are
 none to count, and the check ends with status 3.
 
+Static IR drop
+--------------
+
+Two tools measure the static drop, and they do not model the top alike, so
+their figures differ. The sign-off's ``ir`` check is binding. It solves each
+level's grid at the workload's power and, at the top, gives every shard the
+power of the shard's own run. ``scripts/ir_drop.tcl`` splits the drop between
+the levels as doc/plan.rst shares it out (1% for the shard, 2% for the top).
+It solves one level at a time with OpenROAD's PDNSim, and at the top it hands
+each shard's power to PDNSim as the power of one instance.
+
+On the same database of run top-10 the sign-off found 2.26% on VDD and 2.15%
+on VSS, and the split script 1.752% and 1.671%. The sign-off's worst nodes
+lay at the centres of the shards' outlines (``ir/VDD.voltage.csv`` of that
+run), which points to each shard's current being drawn at one node there,
+whereas PDNSim spreads an instance's power over its supply pins. The split
+script therefore measures the top's mesh and straps as the plan budgets
+them, and the sign-off adds a drop from that node to the shard's pins, which
+the split script leaves to the shard's own share. How the sign-off places a block's current is not
+stated in its help and was not confirmed otherwise. When the two disagree,
+the sign-off's figure is the one reported against the limit. The shard alone
+gives 0.27% in sign-off (run r3) against its 1% share.
+
 Tests of the checks
 -------------------
 
