@@ -191,3 +191,55 @@ of route-5, which nothing matched any longer. With the row removed
      - 22.5 mW
 
 The figures are recorded in runs/signoff.csv by ``--record``.
+
+Top on the present RTL
+----------------------
+
+Run t1 started the top at 2b29dee on r3's shard views with ``THREADS=10``.
+It had not finished when these records were written. Its stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 31 s
+     - 57,354 cells (44,692 in top-10), the merges' arrival registers and
+       first floor registers added
+   * - global placement
+     - 976 s
+     - -137.1 ps at SS on ideal clocks, in ``u_merge_t5`` from
+       ``input_valid`` to ``output_data``
+   * - placement and repair
+     - about 10 min
+     - -4.0 ps on ideal clocks (TNS -11.4 ps), in the merges' pair order
+       registers (``g_pair.first``), against +0.8 ps in top-10
+   * - clock tree and repair
+     - 483 s
+     - -1.5 ps at SS, one endpoint in ``u_merge_t5``; hold -23.5 ps at SS on
+       one scan input and -102.8 ps at FF after 149 hold buffers; branches
+       567.5 to 594.6 ps at SS with 81 delay buffers
+   * - global route and hold repair
+     - over 25 min, unfinished
+     - before repair -63.4 ps at SS (TNS -996 ps) and -118.4 ps hold at FF
+       (1,220 endpoints), the worst at ``u_axi_regs.s_axi_rdata``
+
+The tier output paths, whose top part was 834 to 961 ps in top-10, no longer
+appear among the worst paths at any stage of t1, because every shard port
+now ends in an arrival register. The root gates' enables behind the feeds'
+ready are gone from the reports as well (the merge's two-entry output stage
+of cdb20af). Two new classes showed:
+
+- Hold into the AXI read data registers (``s_axi_rdata``), which take
+  ``axi_clk`` through the read gate at up to about 710 ps at SS, later than
+  the counters on ``clk`` that feed them. The global route's hold repair was
+  still in its first iteration after 25 minutes.
+- The top's registers span 322 to 710 ps of insertion at SS on the built
+  tree, which mixes both clocks; the 595 ps limit on ``clk`` and the skew
+  were not judged on this run, since ``make clock-report`` needs the
+  finished layout.
+
+The top's whole sign-off, flat timing over both levels and the clock report
+were not run on the present RTL.
