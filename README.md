@@ -11,36 +11,38 @@ the team's own Yosys and OpenROAD Tcl driven by make.
 
 ![Routed shard](runs/shard_route.png) ![Routed top](runs/top_route.png)
 
-The pictures show the routed shard of run route-5 (99 x 198 um), with the
-four SRAMs in two columns at the far end and the queue, issue, conflation and
-tier buffers in the near half, and the routed top of run top-10 (450 x 551
-um), with two rows of four shards and the spine between them.
+The pictures show the finished shard of run r3 (99 x 198 um), with the four
+SRAMs in two columns at the far end and the queue, issue, conflation and tier
+buffers in the near half, and the routed top of run top-10 (450 x 551 um),
+with two rows of four shards and the spine between them.
 
-The design is not signed off. Both levels are routed to a GDS from committed
-files and run whole through sign-off, and the RTL is frozen at commit
-54d18c7. The table gives each target against what has been measured so far,
-with the run (see runs/) and the commit that made it.
+The subsystem is not signed off. The shard is: its whole `signoff run`
+gives SIGNOFF PASS (27 checks, run r3, commit 4924afc). The top has not been
+run through sign-off on the present RTL, and its last whole run (top-10, on
+older RTL) is open on the classes that `signoff/pending` lists. The table
+gives each target against what has been measured so far, with the run (see
+runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, shard, extracted | 0 ps | -42.1 ps, 102 endpoints in the issue and tier stages (sign-off) | route-5, 8747ee2 |
-| Hold, shard, extracted | 0 ps | +2.1 ps at FF (sign-off) | route-5, 8747ee2 |
-| Setup at SS, top, extracted | 0 ps | -49.5 ps at the root gates' enables behind the feeds' ready (sign-off) | top-10, 366e983 |
-| Hold, top, extracted | 0 ps | -0.4 ps at FF at one spare register (sign-off) | top-10, 366e983 |
-| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup at SS -61.3 ps from a shard's outputs into the top and -42.1 ps inside each shard; hold between the top and every shard at least +11.4 ps at FF, -0.4 ps at one top register; TT and SS shift pass | top-10 and route-5 |
-| Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 54d18c7 |
-| Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 54d18c7 |
-| Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 7 | bench, 54d18c7 |
-| Insertion delay at SS | at most 595 ps (714 ps on `axi_clk`) | 454.1 to 543.0 ps over all 62,829 `clk` sinks, shard pins 240.0 to 255.0 ps; `axi_clk` 520.3 ps (`make clock-report`, flat, extracted) | top-10 and route-5 |
-| Skew at SS | within 100 ps | 88.9 ps over top flops, shard flops and SRAM pins; 67.6 ps within a shard (`make clock-report`) | top-10 and route-5 |
-| Hold buffers | under 10% of cell area | shard 2.48%, top 2.13% | route-5, top-10 |
-| Shard cells (plan about 32,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 32,402 after synthesis, 37,428 placed | route-5, 8747ee2 |
-| Top cells (plan about 45,000) | at most 90,000 | 44,692 after synthesis | top-10, 366e983 |
-| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | route-5, top-10 |
-| SLVT share per level | at most 28% | 0% at both levels | route-5, top-10 |
-| Idle standard-cell power against the workload at SS | at most 15% | shard 6.91%, top 17.55%, subsystem 8.42% (own script, routed, extracted tree) | route-5, top-10 |
-| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | sign-off, whole top: 2.26% on VDD, 2.15% on VSS; own split script: shard 0.167%, top 1.752% on VDD and 1.671% on VSS | top-10, route-5 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass; top: LVS and routing pass, DRC finds 12 width markers on the double-width clock wires (M6.W.3, M7.W.3) | route-5, top-10 |
+| Setup at SS, 5% OCV, shard, extracted | 0 ps | +37.1 ps (sign-off) | r3, 4924afc |
+| Hold, shard, extracted | 0 ps | +10.4 ps at FF (sign-off) | r3, 4924afc |
+| Setup at SS, top, extracted | 0 ps | not run on the present RTL; run t1 reached -1.5 ps at the tree and -63.4 ps at global route before repair. The last whole run, on older RTL, gave -49.5 ps (sign-off) | t1 (2b29dee), top-10 (366e983) |
+| Hold, top, extracted | 0 ps | not run on the present RTL; run t1 had -102.8 ps at FF after the tree's repair, at the AXI read data registers. Top-10 gave -0.4 ps (sign-off) | t1 (2b29dee), top-10 (366e983) |
+| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | not run on the present RTL. On route-5 and top-10: setup at SS -61.3 ps from a shard's outputs into the top, which the merge's arrival registers now end at a register beside the pins | route-5 and top-10 |
+| Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 4924afc |
+| Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 4924afc |
+| Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8 (the merge's arrival register adds one) | bench, 4924afc |
+| Insertion delay at SS | at most 595 ps (714 ps on `axi_clk`) | shard 301.0 ps from its pin (flow, extracted); top branches 567.5 to 594.6 ps on placement wires, not judged on a routed top | r3, t1 |
+| Skew at SS | within 100 ps | shard 43.6 ps over its flops and SRAM pins (flow), 66.6 ps (sign-off); not judged over both levels on the present RTL | r3 |
+| Hold buffers | under 10% of cell area | shard 2.78% (own script); top not measured on the present RTL (2.13% in top-10) | r3, top-10 |
+| Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,546 placed | r3, 4924afc |
+| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 72,976 after the tree | t1 (2b29dee) |
+| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t1 |
+| SLVT share per level | at most 28% | shard 0% (own script); top 0% in top-10 | r3, top-10 |
+| Idle standard-cell power against the workload at SS | at most 15% | not measured on the present RTL: the own script finds an RTL register for only 72.9% of r3's register outputs and stops below its 90% floor. Route-5 and top-10 gave shard 6.91%, subsystem 8.42% and top alone 17.55% | r3; route-5 and top-10 |
+| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top not run on the present RTL (2.26% on VDD in top-10, before the M8 and M9 straps were doubled) | r3, top-10 |
+| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top not run on the present RTL (top-10: 12 width markers on the double-width clock wires, since given three times the width) | r3, top-10 |
 
 ## Using the repository
 
@@ -53,14 +55,15 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of sources, bench and mutants, the four-state reset test, the flow through the shard's global placement and the top's power grid, early constraint checks (the top's on its synthesized netlist) and the floorplan checks |
+| `make ci` | the test command: sign-off of sources, bench and mutants, the unit benches, the four-state reset test, the flow through the shard's global placement and the top's power grid, early constraint checks (the top's on its synthesized netlist) and the floorplan checks |
 | `make all` | both levels to GDS, with the shard's routed abstract and the pictures |
 | `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
 | `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, and the own target scripts, with the table in `runs/signoff_results.csv` (hours, outside CI) |
-| `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the placed netlist (5 and 72 minutes) |
+| `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (about 10 minutes for the shard; the top took 72 minutes on its placed netlist) |
 | `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL and of the synthesized netlists |
-| `make model` | the Murphi models (outside CI) |
+| `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-ready-gates` | unit benches of the merge and the error capture, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
+| `make model` | the Murphi models (outside CI, about 4 minutes) |
 
 `signoff` is the sign-off; the own scripts under `scripts/` and `tests/`
 cover only what it does not measure: the scan flush, the four-state reset
@@ -89,82 +92,63 @@ split between the levels. Each is seen to fail on a bad input in
 
 ## Status
 
-Closed: the specification and plan, the review table, the protocol models,
-the RTL of both levels (frozen at 54d18c7), the testbench (twelve runs) with
-the shard-level floor bench (`tests/shard_floor_tb.sv`), constraints by
-mode, the flow from RTL to GDS at both levels with a routed repair stage,
-the shard's routed abstract, `make views`, the scan flush and four-state
-reset tests, flat timing and the clock report scripts, the IR drop split
-script, `make signoff`, and CI.
+Closed: the specification and plan, the review table (with the reviews of
+the merge's output stage and of its arrival registers), the protocol models,
+the RTL of both levels, the testbench (twelve runs) with the shard-level
+floor bench, the unit benches of the merge and the error capture,
+constraints by mode, the flow from RTL to GDS at both levels with a routed
+repair stage, the shard's routed abstract, `make views`, the scan flush on
+the final netlists and the four-state reset tests, flat timing and the clock
+report scripts, the IR drop split script, `make signoff`, and CI.
 
-The shard's whole sign-off (run route-5, `build/signoff/shard`) passes 26
-checks and leaves one open, which `signoff/pending` lists: setup at SS
-misses by up to 42.1 ps at 102 endpoints in `u_level_update` and
-`u_tier_out`. Coverage, mutants, gatesim, equivalence, LVS, DRC and IR drop
-pass. Its row is recorded in `runs/signoff.csv`.
+The shard is signed off. Run r3 took it from RTL to a GDS and its routed
+abstract with make from committed files, and its whole `signoff run`
+(`build/signoff/shard`, commit 4924afc) gives SIGNOFF PASS with 27 checks:
+setup +37.1 ps at SS and hold +10.4 ps at FF on extracted parasitics, IR
+drop 0.27%, mutants 93.3%, no DRC or router marker. The RTL changes since
+the freeze at 54d18c7 each name the report that asked for them
+(runs/closure.rst): the update and tier stages of the shard moved work out
+of the update cycle, the tier buffers load through enables so that the
+shard's tree stays at about 300 ps, the delta bus and resync budgets take
+the root gate's measured lead, and the merge registers every tier record and
+floor at the shard's pins. Its own scripts on r3: hold buffers 2.78%, SLVT
+0%, floorplan checks 26 of 26, scan flush SCAN_SHARD.
 
-The top's whole sign-off (run top-10, `build/signoff/dragontail`) passes
-RTL, structure, equivalence, crossings, parasitics, power, LVS, routing,
-bench, coverage and mutants, and leaves open slack, electrical, clocks,
-gatesim, IR drop, DRC and levels, each in `signoff/pending` with its
-cause. The run took 65 minutes on 8 cores, most of it in DRC.
-
-`runs/signoff_results.csv` holds the own scripts' results and each
-sign-off check's verdict, written by `make signoff-table` at d0ae7c2 from
-steps that were run one at a time, not by one `make signoff`: the flow ran
-from `make final-shard` and `make final-dragontail`, so the table reads the
-flow steps as not run. The top's whole run used the pending list from before
-its rows were updated, so the checks that now pass but still had a row
-(equiv, rtl, crossings, power, lvs, parasitics) read as failed there. Its
-summary: 160 passed, 12 failed, 9 pending.
+The top is not signed off. Run t1 on the present RTL reached global routing
+when this was written (runs/closure.rst). Its placement misses setup by
+4.0 ps on ideal clocks in the merges' pair order registers, and its tree
+leaves hold misses of up to 102.8 ps at FF into the AXI read data registers,
+whose clock arrives through the read gate at up to about 710 ps. Global
+routing's hold repair had not finished its first pass after 25 minutes. The
+top's whole sign-off, flat timing and the clock report have not been run on
+the present RTL, so `signoff/pending` still gives the top's open classes as
+the last whole run (top-10, older RTL) found them.
 
 Open, with the next step for each:
 
-- Top setup at the root gates (-49.5 ps). The feeds' ready inputs cross half
-  the die to gates clocked about 200 ps ahead of the registers. The merge's
-  output is to take two entries, so that the ready moves only a read slot
-  and a count. A trial of that change failed one bench run (a second
-  republish of one book in `test=resync`), which is to be understood first
-  (runs/top_route.rst, run top-10).
-- Shard setup (-42.1 ps): the issue and tier stages need another pipeline
-  cut; repair with a 50 ps margin at the tree and a 50% slew margin took the
-  miss from 70.2 to 42.1 ps (runs/shard_route.rst).
-- Gate-level simulation of the top: the divider's reset record
-  (`rtl/clock_reset.sv`) can start with its last bit set after a random
-  power-up, so `axi_clk` stops before the AXI slave's reset has acted, and
-  12 of 24 runs fail. The record must start cleared; the four-state
-  gate-level reset test (`make check-xreset-gates`) still fails by two
-  cycles, a listed miss.
-- Top idle power 17.55% of the workload against 15% (own script): the
-  ungated upper tree, with its 238 delay buffers, draws 0.78 of the top's
-  1.18 mW at idle. The subsystem stands at 8.42%.
-- Top IR drop 2.26% against 2%: the M8 and M9 straps are to be widened.
-- Top DRC: the upper clock tree's rule of twice the minimum width is an even
-  multiple, which M6.W.3 and M7.W.3 forbid (12 markers near the root). The
-  rule is to take three times the width, which still meets the double width
-  that the requirements ask for.
-- Clock slew at the AXI read registers (228.8 ps at TT): the read gate sits
-  behind the divider's gate and its net got no tree.
-- Slew at SS on 59 repair buffers at the top, which the routed repair stage
-  did not mend.
-- The shift constraints now leave the resets without an input delay. The
-  whole run of top-10 predates that and reads a recovery miss of 2.29 ns in
-  shift; a later run of the slack check alone no longer does.
-- Levels: the top cannot take the shard's open run as passed.
-- The top has 44,692 cells after synthesis against its ceiling of
-  30,000. Most are the merge's front and spare registers (752 bits per
-  shard), which the throughput goal needs (runs/throughput.rst). The planned
-  size is corrected to about 44,000 cells; the locked figure stays as the
-  specification's.
-- Mutants: the last draws leave survivors that no port shows. At the top, a
-  clock gate's test enable stuck at 1 only holds the gate open. In the
-  shard, survivor 24 changes the tag of a floor while it is invalid, which
-  nothing reads, and survivor 100 allows a start on the first edge of the
-  shard's reset, whose state is cleared on the same edge. Survivors 18, 90
-  and 95 of an earlier draw are killed by the shard-level floor bench.
-- CI runs `make ci` in 23 minutes on 3 cores of a loaded machine
-  (`THREADS=3 SIGNOFF_CORES=3`, a clean clone of 6291d6d with the present CI
-  steps, 11 steps passed), over the 20-minute aim, mostly in mutants (12
-  minutes) and the flow (6 minutes). The top is not placed in CI, so its
-  taps and chains, and the keep-outs of both levels, are judged only by
-  `make signoff`.
+- Top hold into `u_axi_regs.s_axi_rdata`: the read gate's branch puts these
+  registers about 130 ps behind the counters that feed them. The branch is
+  to be balanced with the rest of the `axi_clk` tree, or the read data taken
+  from a register on the same branch, before hold repair sees it.
+- Top setup at placement (-4.0 ps in `g_pair.first` of the merges) and at
+  global route (-63.4 ps before repair): to be read once t1 finishes.
+- Routed repair: on r3's shard the new hold buffers left 115 router markers
+  on M2 that routing every net again did not clear, although the sign-off's
+  router check and the DRC deck find nothing. The stage took about an hour.
+- The whole top sign-off, flat timing over both levels, the clock report,
+  the top's IR drop with the doubled M8 and M9 straps, the AXI read gate's
+  clock slew and the top's DRC with the three-times clock rule: all to be run
+  on the present RTL.
+- Idle power on the present RTL: `scripts/power_ratio.sh` stops on r3's
+  shard, because only 72.9% of its register outputs match an RTL register
+  name (the new select copies and buffer entries), below the script's 90%
+  floor. The name matching is to be extended to them.
+- Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
+  8,388,608 power-up states of the reset records still stop `axi_clk`
+  early, which needs a power-on reset to remove (listed weakness).
+- Review findings M3, M4, M5 and M13 (doc/design_review.rst) stay open.
+- Mutants: at the top two survivors hold a shard's clock gate open, which
+  only power shows; the bench assertion that would catch them reads inside
+  the design, which the sign-off's design check does not allow.
+- CI (`make ci`) took 25 minutes at 2b29dee on 4 threads of a loaded
+  machine, over the 20-minute aim. CI_RESULT
