@@ -192,6 +192,27 @@ of route-5, which nothing matched any longer. With the row removed
 
 The figures are recorded in runs/signoff.csv by ``--record``.
 
+The own scripts were run one at a time on r3's final database, not through
+``make signoff``, so runs/signoff_results.csv still holds the table of
+d0ae7c2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/hold_share.tcl``
+     - PASS, hold buffers 2.78% of standard-cell area (2,211 buffers)
+   * - ``scripts/vt_share.tcl``
+     - PASS, SLVT 0%, LVT 4.32%
+   * - ``scripts/floorplan_check.tcl``
+     - 26 passed, 0 failed
+   * - ``tests/scan/flush.sh shard`` on ``final.v``
+     - FLUSH PASS, 4 of 4 chains, 9 minutes
+   * - ``scripts/power_ratio.sh --levels shard``
+     - stopped: only 72.9% of the register outputs match an RTL register,
+       below the script's 90% floor, so the idle share was not measured
+
 Top on the present RTL
 ----------------------
 

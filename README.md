@@ -112,7 +112,8 @@ of the update cycle, the tier buffers load through enables so that the
 shard's tree stays at about 300 ps, the delta bus and resync budgets take
 the root gate's measured lead, and the merge registers every tier record and
 floor at the shard's pins. Its own scripts on r3: hold buffers 2.78%, SLVT
-0%, floorplan checks 26 of 26, scan flush SCAN_SHARD.
+0%, floorplan checks 26 of 26, scan flush 4 of 4 chains on the final netlist
+(9 minutes).
 
 The top is not signed off. Run t1 on the present RTL reached global routing
 when this was written (runs/closure.rst). Its placement misses setup by
