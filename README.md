@@ -151,5 +151,7 @@ Open, with the next step for each:
 - Mutants: at the top two survivors hold a shard's clock gate open, which
   only power shows; the bench assertion that would catch them reads inside
   the design, which the sign-off's design check does not allow.
-- CI (`make ci`) took 25 minutes at 2b29dee on 4 threads of a loaded
-  machine, over the 20-minute aim. CI_RESULT
+- CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed
+  12 steps with none failing at 2dae1b6, in 31 minutes on 4 threads of a
+  machine that was running the top's flow and a sign-off beside it. That is
+  over the 20-minute aim; mutants took 15 minutes of it and the flow 7.
