@@ -824,7 +824,8 @@ Sign-off levels and status
 
 The shard is signed off whole first, then the top with the shard as a
 hardened block. Flat timing over both levels with extracted parasitics is
-the project's own run. No level has been signed off.
+the project's own run. The shard is signed off (SIGNOFF PASS, run r3 at
+4924afc). The top is not.
 
 RTL freeze
 ----------
@@ -833,7 +834,10 @@ The RTL is frozen at commit 54d18c7. Coverage and mutants pass at both
 levels on it, with the shard-level floor bench answering the survivors that
 the top-level bench cannot see. From there on, an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names
-that reason. The shard's setup misses at SS after routing (runs/README.rst)
-are such a report, and the next RTL change is expected there. The outlines
+that reason. The changes since are listed with their reports in
+runs/closure.rst: the shard's update and tier stages (setup of route-5),
+the tier buffers' enables (the clock tree of run r1), the merge's arrival
+registers (flat timing of route-5 and top-10) and the package constant for
+the select copies (the top's netlist in CI). The outlines
 at freeze (shard 99.036 x 198.18 um, top 450.396 x 551.34 um) are now
 sign-off limits, so closure happens inside them.
