@@ -236,6 +236,16 @@ built tree after it.
      - none (sign-off), 115 router markers
      - 41,546 after the routed repair
      - ``closure.rst``
+   * - t1
+     - top
+     - global route with hold repair, unfinished
+     - -1.5 (SS, at the tree)
+     - -1.5
+     - -102.8 ps at FF after the tree
+     - not reached
+     - not reached
+     - 72,976 after the tree
+     - ``closure.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
