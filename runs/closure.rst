@@ -190,7 +190,11 @@ of route-5, which nothing matched any longer. With the row removed
      - 22.0 mW
      - 22.5 mW
 
-The figures are recorded in runs/signoff.csv by ``--record``.
+The figures are recorded in runs/signoff.csv by ``--record``. The release
+run on the same build at fd99f72 (``signoff run signoff/shard.toml
+--release``, 29 minutes on 4 cores) also passed::
+
+    SIGNOFF PASS shard: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The own scripts were run one at a time on r3's final database, not through
 ``make signoff``, so runs/signoff_results.csv still holds the table of
@@ -243,7 +247,7 @@ It had not finished when these records were written. Its stages so far:
        one scan input and -102.8 ps at FF after 149 hold buffers; branches
        567.5 to 594.6 ps at SS with 81 delay buffers
    * - global route and hold repair
-     - over 25 min, unfinished
+     - over 70 min, unfinished
      - before repair -63.4 ps at SS (TNS -996 ps) and -118.4 ps hold at FF
        (1,220 endpoints), the worst at ``u_axi_regs.s_axi_rdata``
 
@@ -256,7 +260,7 @@ of cdb20af). Two new classes showed:
 - Hold into the AXI read data registers (``s_axi_rdata``), which take
   ``axi_clk`` through the read gate at up to about 710 ps at SS, later than
   the counters on ``clk`` that feed them. The global route's hold repair was
-  still in its first iteration after 25 minutes.
+  still in its first iteration after 70 minutes.
 - The top's registers span 322 to 710 ps of insertion at SS on the built
   tree, which mixes both clocks; the 595 ps limit on ``clk`` and the skew
   were not judged on this run, since ``make clock-report`` needs the

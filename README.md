@@ -17,7 +17,8 @@ buffers in the near half, and the routed top of run top-10 (450 x 551 um),
 with two rows of four shards and the spine between them.
 
 The subsystem is not signed off. The shard is: its whole `signoff run`
-gives SIGNOFF PASS (27 checks, run r3, commit 4924afc). The top has not been
+gives SIGNOFF PASS (27 checks, run r3, commit 4924afc), and so does
+`signoff run --release` (28 checks with the record, commit fd99f72). The top has not been
 run through sign-off on the present RTL, and its last whole run (top-10, on
 older RTL) is open on the classes that `signoff/pending` lists. The table
 gives each target against what has been measured so far, with the run (see
@@ -120,7 +121,7 @@ when this was written (runs/closure.rst). Its placement misses setup by
 4.0 ps on ideal clocks in the merges' pair order registers, and its tree
 leaves hold misses of up to 102.8 ps at FF into the AXI read data registers,
 whose clock arrives through the read gate at up to about 710 ps. Global
-routing's hold repair had not finished its first pass after 25 minutes. The
+routing's hold repair had not finished its first pass after 70 minutes. The
 top's whole sign-off, flat timing and the clock report have not been run on
 the present RTL, so `signoff/pending` still gives the top's open classes as
 the last whole run (top-10, older RTL) found them.
