@@ -186,15 +186,23 @@ $(OUT)/5_place.odb: $(OUT)/5_global_place.odb $(STAMPS)/place.md5
 
 # Clock tree
 # flow/clock_tree_LEVEL.tcl builds the level's tree, and flow/cts.tcl repairs
-# setup and hold at the slow and fast corners around it.
+# setup and hold at the slow and fast corners around it. A level with more
+# than one clock then repairs the paths between them with one corner loaded
+# in each session (CROSSING_REPAIR), since two corners together mix a
+# generated clock's latency.
 CTS_SETTINGS = CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_VT CLOCK_SINK_CLUSTER CLOCK_BUFFER_DISTANCE CLOCK_SINK_SLEW \
-  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF CROSSING_REPAIR
 export $(CTS_SETTINGS)
 cts: $(OUT)/6_cts.odb
 $(STAMPS)/cts.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/cts.tcl flow/clock_tree_$(LEVEL).tcl $(SDC),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/cts.tcl flow/crossing.tcl flow/clock_tree_$(LEVEL).tcl $(SDC),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
 $(OUT)/6_cts.odb: $(OUT)/5_place.odb $(STAMPS)/cts.md5
-	$(call run,6_cts,INPUT=$< DATABASE=$@ $(OPENROAD) flow/cts.tcl)
+	$(call run,6_cts,INPUT=$< DATABASE=$@.new $(OPENROAD) flow/cts.tcl)
+ifeq ($(CROSSING_REPAIR),1)
+	$(call run,6_cts_crossing_SS,INPUT=$@.new DATABASE=$@.new CORNER=SS CROSSING_STAGE=6_cts $(OPENROAD) flow/crossing.tcl)
+	$(call run,6_cts_crossing_FF,INPUT=$@.new DATABASE=$@.new CORNER=FF CROSSING_STAGE=6_cts $(OPENROAD) flow/crossing.tcl)
+endif
+	@mv -f $@.new $@
 
 # Routing
 # global-route stops after global routing, where congestion and timing are

@@ -68,15 +68,16 @@ foreach index {0 1} {
 set root_net [add_clock_buffer clock_root $::env(CLOCK_ROOT_BUFFER) $root_x $root_y $net]
 
 # Split the trunk west and east
-# Each half drives the two taps of its side from the midpoint between them,
-# so every tap sees the same wire from the root.
+# Each half drives the pin buffers of its two columns from the midpoint
+# between them, so every shard pin sees the same wire from the root. A tap
+# buffer per column in between (run t1) put the shard pins at 320 ps at SS,
+# and the shard's latest sink 8 ps over the insertion limit.
 set tap_nets {}
 foreach side {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
   set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
   set side_net [add_clock_buffer clock_trunk_$side $trunk_buffer $middle $root_y $root_net]
   foreach column $pair {
-    set index [lsearch $columns $column]
-    lappend tap_nets [add_clock_buffer clock_tap_$index $trunk_buffer $column $root_y $side_net]
+    lappend tap_nets $side_net
   }
 }
 
@@ -84,7 +85,7 @@ foreach side {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]]
 # The root gates and the free registers hang on one net below the root.
 set top_net [add_clock_buffer clock_top $trunk_buffer $root_x [expr {$root_y - 2.0 * $dbu}] $root_net]
 
-# Move the sinks to the taps and the top branch
+# Move the sinks to the trunk halves and the top branch
 # The divider's gate takes its clock from the second repeater, beside the
 # AXI registers in the channel, because by way of the root its branch came
 # 200 ps after the rest.
@@ -115,7 +116,7 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $pin_net
 }
-puts "flow: clock trunk from the root at [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] um, $tap_sinks shard pins on [llength $tap_nets] taps"
+puts "flow: clock trunk from the root at [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] um, $tap_sinks shard pins on two trunk halves"
 
 # Find the gated nets
 set gated_nets {}
@@ -127,7 +128,7 @@ foreach inst [$block getInsts] {
 
 # Build the trees below the top branch and the gates
 # With the nets listed, the tree builder keeps the trunk as it is. It takes
-# each gate as a sink that carries the delay of the tree behind it. The tap
+# each gate as a sink that carries the delay of the tree behind it. The trunk
 # nets are left out, because for two shard pins it put two buffer levels
 # (35 ps) in front of each.
 set tree_nets [concat [list $top_net] $gated_nets]
@@ -139,12 +140,17 @@ puts "flow: clock trees built below the top branch and [llength $gated_nets] gat
 # Split the clock nets whose sinks see a slow edge
 # The tree builder leaves some leaves driving 19 registers spread wide, and
 # clusters a few AXI registers 150 um from their buffer. Each net whose worst
-# register transition is over the limit at SS gives its far sinks to a new
-# buffer of the driver's size placed among them: the sinks over 40 um from
-# the driver, or else the half farther away. The balancing below evens out
-# the buffer that this adds.
+# register transition is over the limit at SS gives its far sinks (over 40 um
+# from the driver, or else the half farther away) to new buffers of the
+# driver's size, one per group of far sinks within 30 um of each other,
+# placed among them. Each new buffer is fed beside the driver from the
+# driver's own input, so no level is added. On run t1 a single buffer at the
+# middle of all far sinks, fed by the driver, left sinks up to 160 um apart
+# and split again twice, which made the latest 60 registers 50 to 135 ps
+# later than their branch.
 proc split_clock_net {net name} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -156,26 +162,56 @@ proc split_clock_net {net name} {
     }
   }
   lassign [$driver getAvgXY] found driver_x driver_y
-  set far_length [expr {40.0 * [$block getDbUnitsPerMicron]}]
   set ranked [lsort -real -index 3 [lmap sink $sinks {
     lassign $sink iterm x y
     list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
   }]]
-  set far [lmap sink $ranked {expr {[lindex $sink 3] > $far_length ? $sink : [continue]}}]
+  set far [lmap sink $ranked {expr {[lindex $sink 3] > 40.0 * $dbu ? $sink : [continue]}}]
   if {[llength $far] == 0 || [llength $far] == [llength $ranked]} {
     set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
   }
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
-  foreach sink $far {
-    [lindex $sink 0] disconnect
+
+  # Feed the new buffers from the driver's input
+  set driver_inst [$driver getInst]
+  set feed $net
+  if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+    set feed [[$driver_inst findITerm A] getNet]
   }
-  set master [[[$driver getInst] getMaster] getName]
-  set new_net [add_clock_buffer $name $master $x $y $net]
-  foreach sink $far {
-    [lindex $sink 0] connect $new_net
+
+  # Group the far sinks by place
+  set groups {}
+  while {[llength $far] > 0} {
+    lassign [lindex $far end] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30.0 * $dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set far $rest
   }
-  return [llength $far]
+
+  # Give each group a buffer among its sinks
+  set master [[$driver_inst getMaster] getName]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+    }
+    set new_net [add_clock_buffer ${name}_$index $master $x $y $feed]
+    foreach sink $group {
+      [lindex $sink 0] connect $new_net
+    }
+    incr index
+  }
+  return [list [tcl::mathop::+ {*}[lmap group $groups {llength $group}]] [llength $groups]]
 }
 
 set split_limit $::env(CLOCK_SINK_SLEW)
@@ -193,8 +229,8 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set index 0
   dict for {name net} $slow_nets {
-    set moved [split_clock_net $net clock_split_${round}_$index]
-    puts "flow: split $name, $moved sinks to clock_split_${round}_$index"
+    lassign [split_clock_net $net clock_split_${round}_$index] moved buffers
+    puts "flow: split $name, $moved sinks to $buffers buffers clock_split_${round}_${index}_*"
     incr index
   }
 }
@@ -310,11 +346,11 @@ puts [format "flow: shard sinks %.1f to %.1f ps behind the pin, balanced to %.1f
 # the shard's sinks if later. Each earlier branch gets delay buffers in
 # front of its head in two rounds. The first round counts 20 ps a buffer
 # and rounds down, to stay short of the target on long chains. The second
-# counts 15 ps and rounds to the nearest buffer. The trunk halves in front
-# of the taps take up any lead of the shard registers. The shard's
+# counts 15 ps and rounds to the nearest buffer. The trunk halves take up
+# any lead of the shard registers. The shard's
 # insertion takes the same 5% late derate as the top's cells.
 set_propagated_clock [all_clocks]
-set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3
+set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east
   clock_pin_0 clock_pin_1 clock_pin_2 clock_pin_3 clock_pin_4 clock_pin_5 clock_pin_6 clock_pin_7}
 foreach {round delay_step rounding} {1 20.0 0.0 2 15.0 0.5} {
   set means [branch_arrivals $roots]

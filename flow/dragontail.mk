@@ -40,7 +40,7 @@ MAX_ROUTING_LAYER = M7
 CLOCK_ROUTING_LAYERS = M6-M7
 CLOCK_NDR_WIDTH = 3
 CLOCK_NDR_SPACING = 3
-CLOCK_NDR_NETS = clk clock_repeater_*_net clock_root_net clock_top_net clock_trunk_*_net clock_tap_*_net
+CLOCK_NDR_NETS = clk clock_repeater_*_net clock_root_net clock_top_net clock_trunk_*_net
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # Power grid
@@ -65,16 +65,24 @@ SLEW_MARGIN = 0
 DETAIL_PLACEMENT_RANGE = 40 120
 
 # Clock tree and repair
+# The root drives both trunk halves and the top branch (94 fF). As BUFx16f
+# it took 80 ps at SS and left the shard pins at 320 ps (run t2), 8 ps too
+# late for the shard's latest sink to stay within the 595 ps insertion limit.
 CLOCK_SINK_CLUSTER = 20
 CLOCK_BUFFER_DISTANCE = 60
+CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_$(CLOCK_VT)
 
 # A clock net is split while any register behind it is over this transition
 # at SS, estimated at placement. Sign-off allows 60 ps at TT, which is about
 # 75 ps at SS.
 CLOCK_SINK_SLEW = 65
-SETUP_MARGIN = 0
+
+# Setup at SS lost 50 to 80 ps on the merge's output select from the tree to
+# global route (run t1), where only hold is repaired.
+SETUP_MARGIN = 40
 HOLD_MARGIN = 8
 HOLD_BUFFER_PERCENT = 10
+CROSSING_REPAIR = 1
 
 # Finishing
 # The top's stream takes in the routed shard's layout, whose memories stay

@@ -51,6 +51,7 @@ report_cells $reports/final_cells.txt
 report_design_area
 
 # Write the netlist and constraints
+restore_crossings
 write_verilog $out/final.v
 write_sdc -no_timestamp $out/final.sdc
 puts "flow: wrote $out/final.v and $out/final.sdc"

@@ -22,7 +22,35 @@ proc load_corners {database corners {clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_constraints $::env(SDC)
   read_wire_rc
+
+  # Cut paths between clocks when several corners are loaded
+  # With two corners in one session, OpenSTA gives a generated clock the
+  # slow corner's latency up to its gate at the fast corner, and the fast
+  # one's at the slow corner. On run t1 that showed -102.8 ps of hold at FF
+  # into the AXI read data, which one corner alone read as +87.3 ps. These
+  # paths are repaired and reported by flow/crossing.tcl, one corner a session.
+  set ::crossing_cuts {}
+  if {[llength $corners] > 1} {
+    foreach launch [all_clocks] {
+      foreach capture [all_clocks] {
+        if {$launch ne $capture} {
+          set_false_path -from $launch -to $capture
+          lappend ::crossing_cuts [list $launch $capture]
+          puts "flow: paths from [get_name $launch] to [get_name $capture] left to flow/crossing.tcl"
+        }
+      }
+    }
+  }
   puts "flow: loaded $database at corners [join $corners {, }]"
+}
+
+# Take back the cuts between clocks
+# Constraints that are written out must be the source constraints.
+proc restore_crossings {} {
+  foreach pair $::crossing_cuts {
+    unset_path_exceptions -from [lindex $pair 0] -to [lindex $pair 1]
+  }
+  set ::crossing_cuts {}
 }
 
 # Report setup and hold at every corner
