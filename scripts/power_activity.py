@@ -6,6 +6,7 @@ import re
 import sys
 
 INDEX = re.compile(r"^(.*)\[(-?\d+)\]$")
+WORD = re.compile(r"^(.*)\[(\d+)\]\[(\d+)\]$")
 
 
 def parse_args():
@@ -18,7 +19,8 @@ def parse_args():
     parser.add_argument("--name", required=True, help="scope name for the output, the level's top module")
     parser.add_argument("--out", required=True, help="VCD named after the netlist's pins")
     parser.add_argument("--summary", required=True, help="counts by kind of pin")
-    parser.add_argument("--unmatched", required=True, help="pins that found no RTL signal")
+    parser.add_argument("--unmatched", required=True, help="pins that found no RTL signal, each with its reason")
+    parser.add_argument("--rtl", nargs="*", default=[], help="RTL files, read for the direction of unpacked arrays")
     return parser.parse_args()
 
 
@@ -79,41 +81,195 @@ def timescale_in_ps(text):
 
 
 # Find the RTL bit behind a name
-# Returns the signal's code and the bit's position in its value string, or None.
+# Returns the signal's code, the bit's position in its value string and the
+# bit's own name, or the reason why no bit was found.
 def find_bit(signals, name):
     found = signals.get(name)
     if found and found[1] == 1:
-        return found[0], 0
+        return found[0], 0, name
     match = INDEX.match(name)
-    if not match:
-        return None
-    found = signals.get(match.group(1))
-    if not found:
-        return None
-    code, width, msb, lsb = found
+    if not match or match.group(1) not in signals:
+        if found:
+            return f"{name} is {found[1]} bits wide and the name gives no bit"
+        return f"no RTL signal {match.group(1) if match else name}"
+    code, width, msb, lsb = signals[match.group(1)]
     bit = int(match.group(2))
     if msb >= lsb:
         if not lsb <= bit <= msb:
-            return None
-        return code, msb - bit
+            return f"bit {bit} lies outside {match.group(1)}[{msb}:{lsb}]"
+        return code, msb - bit, name
     if not msb <= bit <= lsb:
-        return None
-    return code, bit - msb
+        return f"bit {bit} lies outside {match.group(1)}[{msb}:{lsb}]"
+    return code, bit - msb, name
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
+# Collect unpacked arrays
+# The dump holds each element of an unpacked array as a signal of its own,
+# named with its index. An array is kept when its indices run without a gap
+# and its elements share one width.
+def unpacked_arrays(signals):
+    elements = {}
+    for key, found in signals.items():
+        match = INDEX.match(key)
+        if match and match.group(1) not in signals:
+            elements.setdefault(match.group(1), {})[int(match.group(2))] = found
+    arrays = {}
+    for base, by_index in elements.items():
+        indices = sorted(by_index)
+        if indices != list(range(indices[0], indices[0] + len(indices))):
+            continue
+        if len({found[1] for found in by_index.values()}) != 1:
+            continue
+        arrays[base] = (indices[0], [by_index[index] for index in indices])
+    return arrays
+
+
+# Read the direction of each unpacked array
+# The dump lists elements in index order whatever the declaration, but
+# synthesis packs an array with its leftmost element at the top bits, so the
+# direction is read from the RTL declaration. A name declared both ways is
+# kept as ambiguous.
+DECLARATION = re.compile(r"\b(?:logic|reg|wire|bit)\b(?:\s+(?:signed|unsigned))?\s*(?:\[[^\]]*\]\s*)*(\w+)\s*\[([^\]]*)\]")
+NUMBER = re.compile(r"^-?\d+$")
+
+
+def array_directions(paths):
+    directions = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"RTL file {path} cannot be read: {error}")
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for name, bounds in DECLARATION.findall(text):
+            directions.setdefault(name, set()).add(declared_direction(bounds))
+    return directions
+
+
+def declared_direction(bounds):
+    if ":" not in bounds:
+        return "ascending"
+    left, right = (part.strip() for part in bounds.split(":", 1))
+    if NUMBER.match(left) and NUMBER.match(right):
+        return "ascending" if int(left) <= int(right) else "descending"
+    if right == "0":
+        return "descending"
+    if left == "0":
+        return "ascending"
+    return "unknown"
+
+
+def direction_of(directions, base):
+    found = directions.get(base.rsplit(".", 1)[-1], set())
+    if len(found) == 1 and "unknown" not in found:
+        return next(iter(found)), None
+    if not found:
+        return None, f"no declaration of the unpacked array {base} in the RTL files"
+    return None, f"the direction of the unpacked array {base} is not clear from its declarations"
+
+
+def element_bit(base, first, elements, index, offset):
+    code, width, msb, lsb = elements[index - first]
+    bit = lsb + offset if msb >= lsb else lsb - offset
+    return code, width - 1 - offset, f"{base}[{index}][{bit}]"
+
+
+# Flattened unpacked array
+# An array read through a variable index is packed into one vector, which
+# gives its register bits a single index counted from the vector's bottom.
+def flattened_bit(arrays, directions, base, flat):
+    first, elements = arrays[base]
+    width = elements[0][1]
+    direction, reason = direction_of(directions, base)
+    if reason:
+        return reason
+    slot, offset = divmod(flat, width)
+    if slot >= len(elements):
+        return f"bit {flat} lies beyond the {len(elements)} elements of {width} bits of {base}"
+    last = first + len(elements) - 1
+    index = last - slot if direction == "ascending" else first + slot
+    return element_bit(base, first, elements, index, offset)
+
+
+# Find the word width of each mapped memory
+# An array written by constant index becomes a memory, whose flops are named
+# by word and bit. Memory optimization may widen each word to a power of two
+# elements, lowest address at the bottom. The factor is the one that fits
+# the highest word and bit that the netlist names.
+def memory_factors(registers, arrays, directions):
+    highest = {}
+    for name in registers:
+        match = WORD.match(name)
+        if match and match.group(1) in arrays:
+            word, bit = int(match.group(2)), int(match.group(3))
+            top_word, top_bit = highest.get(match.group(1), (0, 0))
+            highest[match.group(1)] = (max(top_word, word), max(top_bit, bit))
+    factors = {}
+    for base, (top_word, top_bit) in highest.items():
+        first, elements = arrays[base]
+        count, width = len(elements), elements[0][1]
+        fits = [factor for factor in (2 ** power for power in range(count.bit_length()))
+                if count % factor == 0 and top_word < count // factor and top_bit < factor * width]
+        if len(fits) != 1:
+            factors[base] = f"the word width of memory {base} is not clear (factors that fit: {fits or 'none'})"
+        elif fits[0] > 1 and direction_of(directions, base)[0] != "ascending":
+            factors[base] = f"memory {base} is widened but not declared ascending, for which the word order is unverified"
+        else:
+            factors[base] = fits[0]
+    return factors
+
+
+def memory_bit(arrays, factors, base, word, bit):
+    first, elements = arrays[base]
+    factor = factors[base]
+    if isinstance(factor, str):
+        return factor
+    width = elements[0][1]
+    address, offset = divmod(word * factor * width + bit, width)
+    if address >= len(elements):
+        return f"word {word} bit {bit} lies beyond the {len(elements)} elements of {base}"
+    return element_bit(base, first, elements, first + address, offset)
+
+
+# Find the RTL bit of a register output
+# The flop is named after its register with a "_reg" suffix, and QN carries
+# the register inverted. A kit cell that the RTL instantiates keeps its own
+# name and pin.
+def register_bit(signals, arrays, factors, directions, plain, pin):
+    if not plain.endswith("_reg") or pin not in ("Q", "QN"):
+        found = find_bit(signals, f"{plain}.{pin}")
+        if not isinstance(found, str):
+            return found, False
+        if plain.startswith("scan_lockup_"):
+            return "lockup latch added by the scan stitch, which has no RTL register"
+        return f"no _reg suffix and no RTL pin {plain}.{pin}, so no RTL register is named"
+    stem = plain[: -len("_reg")]
+    invert = pin == "QN"
+    match = WORD.match(stem)
+    if match and match.group(1) in arrays:
+        found = memory_bit(arrays, factors, match.group(1), int(match.group(2)), int(match.group(3)))
+        return found if isinstance(found, str) else (found, invert)
+    found = find_bit(signals, stem)
+    if not isinstance(found, str):
+        return found, invert
+    match = INDEX.match(stem)
+    if match and match.group(1) in arrays:
+        found = flattened_bit(arrays, directions, match.group(1), int(match.group(2)))
+        return found if isinstance(found, str) else (found, invert)
+    return found
+
+
 # Match netlist pins to RTL bits
-# A register output carries the register named by its instance, less the
-# "_reg" suffix, and QN carries it inverted. Ports, macro outputs and kit
-# cells that the RTL instantiates keep their own names.
-def match_pins(signals, pins_path):
-    taps = {}
-    totals = {}
-    matched = {}
-    unmatched = []
+# Ports, macro outputs and kit cells that the RTL instantiates keep their own
+# names. Two flops on one RTL bit mean that a naming rule is wrong, so the
+# run stops.
+def match_pins(signals, pins_path, directions):
+    pins = []
     with open(pins_path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
@@ -121,31 +277,43 @@ def match_pins(signals, pins_path):
                 continue
             if len(words) != 3 or words[0] not in ("port", "register", "macro", "cell"):
                 fail(f"{pins_path}:{number}: line not understood: {line.strip()}")
-            kind, instance, pin = words
-            totals[kind] = totals.get(kind, 0) + 1
-            if kind == "port":
-                sta_name = pin
-                candidates = [unescape(pin)]
-                invert = False
-            else:
-                sta_name = f"{instance}/{pin}"
-                plain = unescape(instance)
-                candidates = [f"{plain}.{unescape(pin)}"]
-                invert = False
-                if kind == "register" and plain.endswith("_reg") and pin in ("Q", "QN"):
-                    candidates.insert(0, plain[: -len("_reg")])
-                    invert = pin == "QN"
-            bit = None
-            for candidate in candidates:
-                bit = find_bit(signals, candidate)
-                if bit:
-                    break
-            if not bit:
-                unmatched.append(f"{kind} {sta_name}")
-                continue
-            matched[kind] = matched.get(kind, 0) + 1
-            code, position = bit
-            taps.setdefault(code, []).append((position, sta_name, invert))
+            pins.append(tuple(words))
+    arrays = unpacked_arrays(signals)
+    registers = [unescape(instance)[: -len("_reg")] for kind, instance, pin in pins
+                 if kind == "register" and unescape(instance).endswith("_reg")]
+    factors = memory_factors(registers, arrays, directions)
+    for base, factor in sorted(factors.items()):
+        if not isinstance(factor, str) and factor > 1:
+            print(f"power_activity: memory {base} is widened to {factor} elements per word")
+
+    taps = {}
+    totals = {}
+    matched = {}
+    unmatched = []
+    owners = {}
+    for kind, instance, pin in pins:
+        totals[kind] = totals.get(kind, 0) + 1
+        if kind == "port":
+            sta_name = pin
+            found = find_bit(signals, unescape(pin))
+            found = found if isinstance(found, str) else (found, False)
+        elif kind == "register":
+            sta_name = f"{instance}/{pin}"
+            found = register_bit(signals, arrays, factors, directions, unescape(instance), unescape(pin))
+        else:
+            sta_name = f"{instance}/{pin}"
+            found = find_bit(signals, f"{unescape(instance)}.{unescape(pin)}")
+            found = found if isinstance(found, str) else (found, False)
+        if isinstance(found, str):
+            unmatched.append((kind, sta_name, found))
+            continue
+        (code, position, bit_name), invert = found
+        if kind == "register":
+            owner = owners.setdefault(bit_name, instance)
+            if owner != instance:
+                fail(f"registers {owner} and {instance} both map to RTL bit {bit_name}")
+        matched[kind] = matched.get(kind, 0) + 1
+        taps.setdefault(code, []).append((position, sta_name, invert))
     return taps, totals, matched, unmatched
 
 
@@ -258,10 +426,22 @@ def main():
         print(f"power_activity: {len(signals)} signals under {args.scope}")
 
         # Match the pins
-        taps, totals, matched, unmatched = match_pins(signals, args.pins)
+        taps, totals, matched, unmatched = match_pins(signals, args.pins, array_directions(args.rtl))
         widths = {code: width for code, width, msb, lsb in signals.values()}
         for kind, label in (("register", "register outputs"), ("port", "ports"), ("macro", "macro outputs"), ("cell", "other cell outputs")):
             print(f"power_activity: {label} matched {matched.get(kind, 0)} of {totals.get(kind, 0)}")
+
+        # List the registers left unmatched
+        # Reasons that differ only in their numbers share one line.
+        groups = {}
+        for kind, sta_name, reason in unmatched:
+            if kind == "register":
+                pattern = re.sub(r"\d+", "N", reason)
+                groups.setdefault(pattern, []).append((sta_name, reason))
+        for pattern, entries in sorted(groups.items(), key=lambda item: -len(item[1])):
+            examples = ", ".join(sta_name for sta_name, reason in entries[:3])
+            more = f" and {len(entries) - 3} more" if len(entries) > 3 else ""
+            print(f"power_activity: unmatched register outputs {len(entries)}: {entries[0][1]} ({examples}{more})")
 
         # Write the window
         start_ps = args.from_ns * 1000.0
@@ -276,7 +456,7 @@ def main():
             out.write(f"{kind} {matched.get(kind, 0)} {totals.get(kind, 0)}\n")
         out.write(f"pins {count}\n")
     with open(args.unmatched, "w") as out:
-        out.writelines(line + "\n" for line in unmatched)
+        out.writelines(f"{kind} {sta_name} {reason}\n" for kind, sta_name, reason in unmatched)
 
 
 if __name__ == "__main__":

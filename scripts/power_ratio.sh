@@ -54,6 +54,7 @@ done
 [ -f "$design_json" ] || fail "$design_json does not exist"
 mkdir -p $out
 export TMPDIR=/tmp
+threads=${THREADS:-4}
 
 # Build the bench
 # The build is reused while the sources and the Verilator version stay the same.
@@ -78,7 +79,7 @@ if [ -x $simulator ] && [ "$(cat $out/sim/stamp 2>/dev/null)" = "$stamp" ]; then
 else
   echo "power: building the bench with Verilator"
   rm -rf $out/sim
-  verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  verilator --binary --timing --trace -j $threads -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module activity_tb $includes --Mdir $out/sim -o activity_tb $sources > $out/sim_build.log 2>&1 \
     || fail "the bench build failed, see $out/sim_build.log"
   echo "$stamp" > $out/sim/stamp
@@ -110,11 +111,12 @@ for level in $levels; do
   for test in workload idle; do
     echo "power: $level $test: starting OpenROAD"
     DB=${database[$level]} SDC=constraints/${level}_func.sdc MACRO_LIBS="${macro_libs[$level]}" \
-      VCD=$out/$test.vcd SCOPE=${scope[$level]} FROM_NS=${window_from[$test]} TO_NS=${window_to[$test]} \
+      RTL_FILES="${design_files//,/ }" VCD=$out/$test.vcd SCOPE=${scope[$level]} FROM_NS=${window_from[$test]} TO_NS=${window_to[$test]} \
       TEST=$test OUT=$out/$level-$test \
-      openroad -no_init -no_splash -exit -threads 4 scripts/power_ratio.tcl > $out/$level-$test.log 2>&1 \
+      openroad -no_init -no_splash -exit -threads $threads scripts/power_ratio.tcl > $out/$level-$test.log 2>&1 \
       || fail "OpenROAD failed on $level $test, see $out/$level-$test.log"
     grep "^power: $level $test:\|^power_activity:" $out/$level-$test.log
+    echo "power: $level $test: unmatched pins and their reasons in $out/$level-$test/unmatched.txt"
   done
 done
 

@@ -12,7 +12,8 @@ set database $::env(DB)
 set test $::env(TEST)
 set out $::env(OUT)
 set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : {}}]
-foreach file [concat $database $::env(SDC) $::env(VCD) $macro_libs] {
+set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : {}}]
+foreach file [concat $database $::env(SDC) $::env(VCD) $macro_libs $rtl_files] {
   if {![file exists $file]} {
     puts "power: ERROR $file does not exist"
     exit 1
@@ -123,7 +124,7 @@ set summary_file $out/matched.txt
 exec python3 [file join [file dirname [info script]] power_activity.py] \
   --vcd $::env(VCD) --scope $::env(SCOPE) --pins $pins_file \
   --from-ns $::env(FROM_NS) --to-ns $::env(TO_NS) --name $level \
-  --out $netlist_vcd --summary $summary_file --unmatched $out/unmatched.txt >@ stdout
+  --out $netlist_vcd --summary $summary_file --unmatched $out/unmatched.txt --rtl {*}$rtl_files >@ stdout
 set matched [dict create]
 set channel [open $summary_file]
 foreach line [split [string trim [read $channel]] \n] {

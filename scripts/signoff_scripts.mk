@@ -339,6 +339,10 @@ check-signoff-rejects:
 	$(call expect_reject,ir_bad_line,a line without numbers,$(call ir_reject,ir_bad_line,vectorless,$(IR_BAD_LINE)),line not understood)
 	$(call expect_reject,ir_swapped,the VDD bumps given for VSS,$(call ir_reject,ir_swapped,vectorless,$(IR_SWAPPED)),cannot feed VSS)
 	$(call expect_reject,ir_foreign_activity,a dump of another netlist,$(call ir_reject,ir_foreign_activity,tests/cases/ir_foreign.vcd,),belongs to another netlist)
+	$(call expect_reject,power_two_registers,two flops named for one RTL bit,python3 scripts/power_activity.py \
+	  --vcd tests/cases/power_words.vcd --scope power_words --pins tests/cases/power_two_registers.txt --from-ns 0 --to-ns 5 \
+	  --name power_words --out $(REJECTS)/power_words.vcd --summary $(REJECTS)/power_words_summary.txt \
+	  --unmatched $(REJECTS)/power_words_unmatched.txt --rtl tests/cases/power_words.sv > $(REJECTS)/power_two_registers.log 2>&1,both map to RTL bit words\[1\]\[2\])
 	$(call expect_reject,table_no_results,an empty log folder,python3 -c "$$SIGNOFF_TABLE" --logs $(REJECTS)/empty \
 	  --reports $(REJECTS)/empty --levels "$(SIGNOFF_LEVELS)" --csv $(REJECTS)/table.csv > $(REJECTS)/table_no_results.log 2>&1,FAIL +shard +signoff)
 	@echo "check: every bad input was rejected"
