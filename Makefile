@@ -208,7 +208,7 @@ endif
 # global-route stops after global routing, where congestion and timing are
 # judged before the detailed router starts.
 ROUTE_SETTINGS = CLOCK_ROUTING_LAYERS CLOCK_NDR_WIDTH CLOCK_NDR_SPACING CLOCK_NDR_NETS ROUTE_LAYER_ADJUSTMENT \
-  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_HOLD_REPAIR
 export $(ROUTE_SETTINGS)
 route: $(OUT)/7_route.odb
 global-route: $(OUT)/7_global_route.odb

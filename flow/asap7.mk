@@ -85,6 +85,7 @@ WIRE_RC_SCALE = 1.1
 # A level may give the clock nets that take the non-default rule, else every
 # clock net does.
 CLOCK_NDR_NETS =
+ROUTE_HOLD_REPAIR = 1
 
 # Routed repair
 # Hold after the routed repair moved by up to 8.4 ps once its buffers were

@@ -65,9 +65,9 @@ SLEW_MARGIN = 0
 DETAIL_PLACEMENT_RANGE = 40 120
 
 # Clock tree and repair
-# The root drives both trunk halves and the top branch (94 fF). As BUFx16f
-# it took 80 ps at SS and left the shard pins at 320 ps (run t2), 8 ps too
-# late for the shard's latest sink to stay within the 595 ps insertion limit.
+# The root drives both trunk halves and the top branch (94 fF), which took
+# 80 ps at SS from a BUFx16f and 59 ps from a BUFx24 on placement wires
+# (run t2). The trunk's wires, not its buffers, set the shard pins' 320 ps.
 CLOCK_SINK_CLUSTER = 20
 CLOCK_BUFFER_DISTANCE = 60
 CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_$(CLOCK_VT)
@@ -80,7 +80,11 @@ CLOCK_SINK_SLEW = 65
 # Setup at SS lost 50 to 80 ps on the merge's output select from the tree to
 # global route (run t1), where only hold is repaired.
 SETUP_MARGIN = 40
-HOLD_MARGIN = 8
+
+# Hold at FF lost up to 27 ps from the tree's placement wires to global
+# route (run t2), where the top repairs no hold.
+HOLD_MARGIN = 35
+ROUTE_HOLD_REPAIR = 0
 HOLD_BUFFER_PERCENT = 10
 CROSSING_REPAIR = 1
 

@@ -10,13 +10,18 @@ set test_ports [get_ports $::env(TEST_PORTS)]
 # Repair hold on global-route parasitics
 # As at the tree, scan enable and test mode are left free for hold repair.
 # Setup is repaired only at the tree, since a setup pass here made total
-# negative slack worse (-16.2 ns before, -27.6 ns after).
+# negative slack worse (-16.2 ns before, -27.6 ns after). The top skips hold
+# here (ROUTE_HOLD_REPAIR), since each hold buffer took minutes on its
+# global routes (run t1: 11 buffers in 69 minutes) and its tree takes a
+# larger margin instead.
 proc repair_global_route {report} {
   global test_ports reports
   global_route -start_incremental
   unset_case_analysis $test_ports
   repair_design -slew_margin $::env(SLEW_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  if {$::env(ROUTE_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  }
   set_case_analysis 0 $test_ports
   legalize
   check_legal
