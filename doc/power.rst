@@ -106,6 +106,17 @@ few unnamed flops) takes propagated activity. Each run prints the share of
 register outputs annotated, and it fails below 90%, since the figure would
 then rest mostly on propagation.
 
+Two kinds of array are named differently by synthesis. A packed array of
+records, such as a tier buffer's entries, becomes one vector, and the script
+reads the declared direction of each array from the RTL files to find which
+element a bit belongs to. The level memory in ``u_level_update`` is widened
+to words of several levels (``read_level[word][bit]``), and the word width is
+taken from the highest word and bit in the netlist. A flop whose element
+cannot be settled stays unmatched, and its reason is written to
+``unmatched.txt``. Two flops that map to one RTL bit stop the run. On run
+r3's final shard, 6,551 of 6,557 register outputs match (99.9%). The six left
+are the scan lockup latches, which have no RTL register.
+
 What the figures rest on
 ------------------------
 
