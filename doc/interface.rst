@@ -414,19 +414,28 @@ served in the same round-robin order within the same bound, and their marks
 on the stalled tier stay set.
 
 Each shard holds up to eight finished records per tier ahead of the feed's
-output stage: five in the shard and three in the merge at the top. While a
-feed is stalled the merge takes only two per shard, so seven are held and
-the tier buffer in the shard decides which records a shallow tier conflates.
-This lets the feeds run at one record per cycle when deltas come in runs of up to
+output stage: five in the shard and three in the merge at the top. The
+output stage holds up to two more, one of them on the port. The merge sees
+the feed's ready through flops, so it takes a shard's third record only in
+the first two cycles of a stall, and a second record into the output stage
+only in the first. A feed that stalls while the merge holds no record of the
+tier therefore keeps seven records per shard plus the one on the port. When
+a stall begins while a shard's records reach the merge, that shard can keep
+three in the merge and two in the output stage. In every case the tier
+buffer in the shard decides which records a shallow tier conflates. This
+lets the feeds run at one record per cycle when deltas come in runs of up to
 eight on one shard, and lets one shard send on consecutive cycles.
 
 Tier resync
 ~~~~~~~~~~~
 
 A held record, or a republish stamp that a shard still owes, may fall at most
-2^14 accepted deltas behind the newest tag. Beyond that the top drops every
-held record of that tier that is not on the feed's port,
-tells every shard to drop its own held records of the tier, and sends one
+2^14 accepted deltas behind the newest tag. The limit does not apply to the
+two records in the feed's output stage, the one on the port and the one
+behind it. Both have passed every comparison of the merge, so their order is
+settled, and neither starts a drop however far behind it falls. Beyond the
+limit the top drops every held record of that tier that is not on the feed's
+port, tells every shard to drop its own held records of the tier, and sends one
 resync marker through every shard's delta queue. The marker takes one fresh
 tag, and carries the sequence of the latest accepted delta. While ingress
 sends the marker, ``in_ready`` is low for at least one cycle. When a shard

@@ -218,7 +218,9 @@ Each tier of each shard holds up to seven finished records ahead of the
 merge while its feed is stalled: five in the shard's tier buffer
 (``TIER_DEPTH``), whose head drives the port, and two in the merge. While the
 feed takes records the merge holds a third record of the shard, eight in
-all, which covers the cycle that the arrival register adds. The number comes from runs of eight deltas on one
+all, which covers the cycle that the arrival register adds. A third record
+taken just before a stall is kept through it, and the output stage below
+gives the exact condition. The number comes from runs of eight deltas on one
 shard, each run on another shard, while the merge keeps tag order.
 
 The offered load of one delta per cycle equals the feeds' capacity, so any
@@ -299,14 +301,49 @@ Where the ready reached the gates' enables, run top-10 missed setup at SS by
 moves the read slot and the count. A record enters the stage when the count
 is zero, or when it is one and the feed was ready at the previous edge. That
 decision is held in a flop, so neither a gate's enable nor the load of a wide
-register depends on the ready. A feed that stalls while records stream to it
-holds two records. A feed that stalls when idle holds one, as the single
-output register did, and since its ready was low, each shard keeps two
-places at the merge. The full-depth path ahead of it then keeps its depth of
-seven records per shard plus the one on the port. With a backlog the feed
-takes a record in every cycle in which it is ready, and the stage adds no
-cycle of latency. A resync keeps the record on the port and drops the entry
-behind it.
+register depends on the ready. The stage adds no cycle of latency. With a
+backlog the feed takes a record in every cycle in which it is ready, except
+once after a stall that leaves one record in the stage. That record leaves
+at the first edge with the ready high, but nothing can enter at that edge,
+because the ready was low at the edge before. The next edge therefore finds
+the port empty, so with the ready high from then on N records leave in N + 1
+edges. A stall that leaves two records in the stage loses no cycle. A resync
+keeps the record on the port and drops the entry behind it.
+
+The stage and the shards' ready both see the feed's ready through a flop, so
+a stall reaches them late. Take s as the first edge at which the feed's
+ready is low. The stage takes a second record only at edge s, when it holds
+one record and another reaches the head. A shard takes a third place at the
+merge only at edge s or s + 1, when a record reaches it while it already
+holds two. A feed that stalls while the merge holds no record of the tier
+therefore keeps one record in the stage and two places per shard, and the
+full-depth path ahead of it keeps its depth of seven records per shard plus
+the one on the port. Records that reach the merge before edge s can add a
+third place, a second record in the stage, or both. The table gives the
+depth for one shard that streams from idle with the feed ready, where f is
+the edge that loads its first record into the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge s
+     - Records of the shard at the merge
+     - Records in the stage
+   * - f - 1 or earlier
+     - 2
+     - 1
+   * - f
+     - 3
+     - 1
+   * - f + 1 or later
+     - 3
+     - 2
+
+In the last row the shard holds ten finished records on the full-depth
+path: five in its tier buffer, three at the merge and two in the stage. The
+figures come from the merge output bench (``make check-merge-output``, case
+``depth by stall phase``, s from f - 3 to f + 2, seeds 1 to 3), which runs
+the top-of-book and full-depth merges side by side on the same shard ports.
 
 Rereads
 ~~~~~~~

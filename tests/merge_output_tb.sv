@@ -17,7 +17,7 @@ module merge_output_tb;
   localparam int RESET_EDGES = 6;
   localparam int SETTLE_EDGES = 2000;
 
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_TOGGLE, READY_DROP_ON_VALID} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_TOGGLE, READY_DROP_ON_VALID, READY_FALL_AT} ready_mode_t;
 
   // merge ports
   logic clk = 1'b0;
@@ -75,6 +75,54 @@ module merge_output_tb;
 
   initial forever #0.625 clk = !clk;
 
+  // full-depth merge on the same shard ports, out of reset only in the depth case
+  localparam int FD_GATES = 3 * SHARDS + 3;
+
+  logic fd_reset = 1'b1;
+  logic [FD_GATES-1:0] fd_gated_clk;
+  logic [FD_GATES-1:0] fd_gate_enable;
+  logic [FD_GATES-1:0] fd_enable_latch;
+  logic [SHARDS-1:0] fd_shard_ready;
+  logic [SHARDS-1:0][FD_BITS-1:0] fd_shard_data;
+  logic fd_port_valid;
+  logic [FD_BITS-1:0] fd_port_data;
+
+  for (genvar s = 0; s < SHARDS; s++) begin : g_fd_data
+    assign fd_shard_data[s] = shard_data[s][FD_BITS-1:0];
+  end
+
+  merge #(
+    .WIDTH(FD_BITS),
+    .INDEX_LSB(96),
+    .ZERO_LSB(118),
+    .ZERO_MSB(127),
+    .SHALLOW(1'b0)
+  ) fd (
+    .clk(clk),
+    .reset(fd_reset),
+    .gated_clk(fd_gated_clk),
+    .gate_enable(fd_gate_enable),
+    .shard_valid(shard_valid),
+    .shard_ready(fd_shard_ready),
+    .shard_data(fd_shard_data),
+    .shard_tag(shard_tag),
+    .floor(floor),
+    .floor_valid(floor_valid),
+    .newest_tag(newest_tag),
+    .marker_sent(1'b0),
+    .resync(),
+    .marker_request(),
+    .port_valid(fd_port_valid),
+    .port_ready(port_ready),
+    .port_data(fd_port_data)
+  );
+
+  always_latch begin
+    if (!clk) fd_enable_latch = fd_gate_enable | {FD_GATES{fd_reset}};
+  end
+
+  assign fd_gated_clk = {FD_GATES{clk}} & fd_enable_latch;
+
   // records by id, the id in bits 31:0
   typedef struct {
     int id;
@@ -116,6 +164,12 @@ module merge_output_tb;
   longint ready_edges = 0;
   longint last_transfer_edge = 0;
   int held_most = 0;
+  int merge_most = 0;
+  bit fd_compare = 1'b0;
+  int fd_merge_most = 0;
+  int fd_held_most = 0;
+  longint fall_edge = 0;
+  longint first_enter_edge = 0;
   logic [TAG_WIDTH-1:0] last_sent_tag;
   bit sent_any = 1'b0;
   bit previous_reset = 1'b1;
@@ -180,6 +234,15 @@ module merge_output_tb;
     next_id++;
   endfunction
 
+  // records each merge holds for a shard in its arrival, spare and front registers
+  function automatic int top_held(input int shard);
+    return int'(dut.arrival_valid[shard]) + int'(dut.spare_valid[shard]) + int'(dut.input_valid[shard]);
+  endfunction
+
+  function automatic int fd_held(input int shard);
+    return int'(fd.arrival_valid[shard]) + int'(fd.spare_valid[shard]) + int'(fd.input_valid[shard]);
+  endfunction
+
   function automatic void drop_all(input fate_t fate);
     for (int s = 0; s < SHARDS; s++) begin
       foreach (pending[s][k]) record_fate[pending[s][k].id] = FATE_WITHDRAWN;
@@ -218,6 +281,29 @@ module merge_output_tb;
       stage.delete();
       resync_waiting = 1'b0;
     end else begin
+      // compare the merge's registers with the model
+      for (int s = 0; s < SHARDS; s++) begin
+        if (top_held(s) != in_merge[s].size()) begin
+          fail($sformatf("the merge holds %0d records of shard %0d, the model %0d", top_held(s), s, in_merge[s].size()));
+        end
+      end
+      if (int'(dut.output_count) != stage.size()) begin
+        fail($sformatf("the output stage counts %0d records, the model holds %0d", dut.output_count, stage.size()));
+      end
+
+      // compare the full-depth merge with the top-of-book merge
+      if (fd_compare) begin
+        if (fd_shard_ready !== shard_ready) fail($sformatf("full-depth shard ready %b, top %b", fd_shard_ready, shard_ready));
+        if (fd.output_count !== dut.output_count) fail($sformatf("full-depth stage counts %0d, top %0d", fd.output_count, dut.output_count));
+        if (fd_port_valid !== port_valid) fail("full-depth port valid differs from the top's");
+        else if (fd_port_valid && fd_port_data[31:0] !== port_data[31:0]) fail("full-depth port shows another record");
+        for (int s = 0; s < SHARDS; s++) begin
+          if (fd_held(s) != top_held(s)) fail($sformatf("full-depth merge holds %0d records of shard %0d, top %0d", fd_held(s), s, top_held(s)));
+          if (fd_held(s) > fd_merge_most) fd_merge_most = fd_held(s);
+        end
+        if (int'(fd.output_count) > fd_held_most) fd_held_most = int'(fd.output_count);
+      end
+
       // compare the port with the model
       if (port_valid !== (stage.size() != 0)) begin
         fail($sformatf("port valid %b, the model holds %0d records", port_valid, stage.size()));
@@ -276,6 +362,7 @@ module merge_output_tb;
         end
         if (taken) void'(stage.pop_front());
         if (enter) stage.push_back(id);
+        if (enter && first_enter_edge == 0) first_enter_edge = edge_count;
         for (int s = 0; s < SHARDS; s++) begin
           if (load[s]) begin
             if (pending[s].size() == 0) fail($sformatf("shard %0d transfer with nothing sent", s));
@@ -290,6 +377,9 @@ module merge_output_tb;
       if (stage.size() > 2) fail($sformatf("the model holds %0d records", stage.size()));
       if (stage.size() == 2) stage_full++;
       if (stage.size() > held_most) held_most = stage.size();
+      for (int s = 0; s < SHARDS; s++) begin
+        if (in_merge[s].size() > merge_most) merge_most = in_merge[s].size();
+      end
     end
 
     ready_before = port_ready;
@@ -314,6 +404,7 @@ module merge_output_tb;
         if (port_valid) ready_mode = READY_LOW;
         port_ready = !port_valid;
       end
+      READY_FALL_AT: port_ready = edge_count + 1 < fall_edge;
       default: port_ready = 1'b1;
     endcase
 
@@ -461,10 +552,17 @@ module merge_output_tb;
     $display("[%0d] stall from idle: the stage holds %0d records", edge_count, held_most);
     if (held_most != 1) fail($sformatf("stall from idle: the stage held %0d records, one expected", held_most));
     first_edge = edge_count;
+    moved = transfers;
+    offered = ready_edges;
     ready_mode = READY_HIGH;
     while (waiting_records() != 0 && edge_count - first_edge < 100) @(negedge clk);
-    $display("[%0d] stall from idle: six records left within %0d edges of the feed's return", edge_count,
-             last_transfer_edge - first_edge);
+    moved = transfers - moved;
+    offered = ready_edges - offered;
+    $display("[%0d] stall from idle: %0d records left on %0d ready edges after the feed's return", edge_count,
+             moved, offered);
+
+    // The held record leaves at the first ready edge, when nothing can enter, so one ready edge is lost.
+    if (moved != 6 || offered != 7) fail($sformatf("stall from idle: %0d records on %0d ready edges, 6 on 7 expected", moved, offered));
     drain("stall from idle");
 
     // idle feed that falls at its first record
@@ -475,6 +573,54 @@ module merge_output_tb;
     edges(40);
     $display("[%0d] stall at the first record: the stage holds %0d records", edge_count, held_most);
     drain("stall at the first record");
+
+    // sweep the stall's first edge around the edge f that loads the first record into the stage
+    $display("[%0d] depth by stall phase: shard 3 streams from idle, the feed is first low at edge f + d", edge_count);
+    for (int d = -3; d <= 2; d++) begin
+      longint start;
+      int merge_expected;
+      int stage_expected;
+
+      fd_reset = 1'b0;
+      ready_mode = READY_HIGH;
+      edges(4);
+      fd_compare = 1'b1;
+      merge_most = 0;
+      held_most = 0;
+      fd_merge_most = 0;
+      fd_held_most = 0;
+      first_enter_edge = 0;
+
+      // send one record per edge, each due six edges on, so f is nine edges after the first
+      start = edge_count;
+      fall_edge = start + 9 + d;
+      ready_mode = READY_FALL_AT;
+      for (int k = 0; k < 12; k++) begin
+        new_record(3, newest_tag);
+        newest_tag = newest_tag + 1'b1;
+        edges(1);
+      end
+      edges(20);
+
+      merge_expected = d < 0 ? 2 : 3;
+      stage_expected = d < 1 ? 1 : 2;
+      $display("[%0d] depth by stall phase, d = %0d: top %0d in the merge and %0d in the stage, full depth %0d and %0d",
+               edge_count, d, merge_most, held_most, fd_merge_most, fd_held_most);
+      if (first_enter_edge != start + 9) begin
+        fail($sformatf("depth by stall phase: the first record entered the stage at edge %0d, not %0d",
+                       first_enter_edge, start + 9));
+      end
+      if (merge_most != merge_expected || held_most != stage_expected) begin
+        fail($sformatf("depth by stall phase, d = %0d: %0d in the merge and %0d in the stage, %0d and %0d expected",
+                       d, merge_most, held_most, merge_expected, stage_expected));
+      end
+      if (fd_merge_most != merge_most || fd_held_most != held_most) begin
+        fail($sformatf("depth by stall phase, d = %0d: the full-depth merge held %0d and %0d", d, fd_merge_most, fd_held_most));
+      end
+      drain("depth by stall phase");
+      fd_compare = 1'b0;
+      fd_reset = 1'b1;
+    end
 
     // age a record in the second entry past the limit, with no front behind it
     $display("[%0d] age of the second entry: two records held, then the tags jump past the age limit", edge_count);
@@ -487,6 +633,10 @@ module merge_output_tb;
     edges(20);
     $display("[%0d] age of the second entry: the stage holds %0d records, %0d resyncs followed the jump", edge_count,
              held_most, resyncs - resyncs_before);
+
+    // the age limit exempts both entries of the output stage
+    if (held_most != 2) fail($sformatf("age of the second entry: the stage held %0d records, two expected", held_most));
+    if (resyncs != resyncs_before) fail("age of the second entry: a record in the output stage forced a resync");
     drain("age of the second entry");
 
     // resyncs with the stage in every state
