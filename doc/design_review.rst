@@ -246,9 +246,15 @@ synthesized netlists only.
        With the ready always high the stage never holds more than one record
        and the targets are unaffected.
      - defect in plan.rst, RTL as intended
-     - Not fixed here. The plan should state the one lost cycle after a
-       stall that begins with one record held.
-     - ``check-merge-output``, ``stall from idle`` (prints the edge count)
+     - Fixed in 3dea081: the output stage paragraph of the plan's Record
+       buffers section says that after a stall that leaves one record in
+       the stage the next ready edge finds the port empty, so N records
+       leave in N + 1 edges, and that a stall leaving two loses no cycle.
+     - ``check-merge-output``, ``stall from idle``, which now fails unless
+       six records leave on seven ready edges (passes at 3dea081, seeds 1
+       to 3). Run by hand, not in make, it fails with 6 on 6 on a merge
+       whose stage also loads on the ready, with the model changed to
+       match.
    * - M4
      - The feed is ready while idle, two records reach their heads on
        consecutive edges, and the ready falls just after the edge that loads
@@ -259,11 +265,30 @@ synthesized netlists only.
        whose full-depth stall began one edge after the first fill record
        passed, but it held one record, since its next fill record came two
        edges later. Whether a stall at that phase can bring back the earlier
-       trial's double republish was not shown.
-     - open
-     - Not fixed here. The plan should give the condition, and the resync
-       bench could stall the full-depth feed at the adverse phase.
-     - ``check-merge-output``, ``stall at the first record`` (prints 2)
+       trial's double republish was not shown. At 899c064 the arrival
+       registers add a third place. With one shard streaming from idle and
+       f the edge that loads its first record into the stage, a stall whose
+       first low edge s is f - 1 or earlier leaves 2 records at the merge
+       and 1 in the stage, s = f leaves 3 and 1, and s = f + 1 or f + 2
+       leaves 3 and 2, the same in a full-depth merge run beside the
+       top-of-book one. At f + 1 the shard holds ten records on the
+       full-depth path against the plan's seven plus one.
+       ``+test=resync`` stalls the full-depth feed after the tier has
+       drained and counts seven per shard plus one, the case in which that
+       depth holds.
+     - defect in plan.rst and interface.rst, RTL as intended
+     - Fixed in 3dea081: the plan's Record buffers section gives the edges
+       at which a stall still fills the second entry (s) and a third place
+       (s and s + 1), the depth for each phase in a table, and that seven
+       plus one are certain when the merge is empty as the stall begins.
+       The interface's Order of the feeds section gives the same bounds.
+       No full-depth stall at this phase was added to ``+test=resync``, so
+       whether it brings back the double republish is still not shown.
+     - ``check-merge-output``, ``depth by stall phase`` (s from f - 3 to
+       f + 2, passes at 3dea081, seeds 1 to 3) and ``stall at the first
+       record`` (prints 2). Run by hand, not in make, the sweep fails on a
+       merge that keeps a third place while stalled, and the side-by-side
+       check fails when only the full-depth merge keeps it.
    * - M5
      - As M4 with nothing else held on the tier and no floor, the tags then
        jump 2^14 + 16 ahead. No resync follows, and both records leave in
@@ -272,12 +297,23 @@ synthesized netlists only.
        port. The age check sees only the fronts, so the second entry is
        exempt like the port. Order is not at risk, because that record has
        passed every comparison. Before cdb20af it would have waited in its
-       input register as a front and forced the resync.
-     - open
-     - Not fixed here. Either name the second entry in the interface's
-       exception or include it in the age check.
-     - ``check-merge-output``, ``age of the second entry`` (prints 0
-       resyncs)
+       input register as a front and forced the resync. The same holds at
+       899c064. A probe run by hand, not in make, jumped the tags by
+       3 x 2^14 + 16 past two such records and then sent one new record.
+       When the new record entered the stage, the merge's assertion that
+       the feed leaves in tag order fired, because it compares the tag with
+       that of the last record loaded modulo 2^16. The order itself was
+       right. A record alone on the port has the same exposure, which was
+       found by reading the RTL and not run.
+     - defect in interface.rst, RTL as intended
+     - Fixed in 3dea081: the interface's Tier resync section exempts both
+       records of the output stage from the age limit, the one on the port
+       and the one behind it, because both have passed every comparison.
+       The assertion's exposure stays open, since the RTL is frozen.
+     - ``check-merge-output``, ``age of the second entry``, which now fails
+       if a resync follows (passes at 3dea081, seeds 1 to 3). Run by hand,
+       not in make, it fails on a merge whose age check includes the second
+       entry.
    * - M6
      - A resync while both entries are held, with the port's ready low or
        high on the resync edge. Over 40 rounds per seed, seeds 1 to 3 found
