@@ -88,6 +88,13 @@ SETUP_MARGIN = 40
 # mends the rest on extracted wires.
 HOLD_MARGIN = 15
 ROUTE_HOLD_REPAIR = 0
+
+# Routed repair
+# At 15 ps the routed repair took 2,860 endpoints and 3,707 hold buffers into
+# the spine, and the reroute kept 2,084 markers there (run t2). On the same
+# extracted wires 728 endpoints are under 8 ps. Hold moved by 4.6 ps from the
+# repair to the final extraction in t2, and by up to 8.4 ps in top-10.
+ECO_HOLD_MARGIN = 8
 HOLD_BUFFER_PERCENT = 10
 CROSSING_REPAIR = 1
 
