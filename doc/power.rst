@@ -23,6 +23,11 @@ scripts on the placed databases of both levels.
      - under 10%
      - ``scripts/hold_share.tcl``
 
+The idle target belongs to the assembled subsystem, since the thermal budget
+is per segment. When both levels run, ``power_ratio.sh`` judges only the
+subsystem row and prints each level's share beside it as information. A level
+run alone is judged on its own.
+
 The plan aims at 10% SLVT or less. ``vt_share.tcl`` notes a share between 10%
 and 28% but fails only above 28%.
 

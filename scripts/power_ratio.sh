@@ -129,21 +129,33 @@ figure() {
 }
 status=0
 judge() {
-  local level=$1 load=$2 idle=$3 ratio verdict
+  local level=$1 load=$2 idle=$3 role=${4:-target} ratio verdict
   read -r ratio verdict < <(awk -v idle=$idle -v load=$load -v limit=$limit_percent 'BEGIN {
     if (load <= 0) { print "n/a FAIL"; exit }
     ratio = 100 * idle / load
     printf "%.2f %s\n", ratio, (ratio <= limit ? "PASS" : "FAIL")
   }')
-  printf "%-12s %14.4f %14.4f %8s%% %7s%%  %s\n" $level $load $idle $ratio $limit_percent $verdict
-  [ "$verdict" = PASS ] || status=1
+  if [ "$role" = information ] && [ "$ratio" != n/a ]; then
+    verdict="($verdict, information)"
+  fi
+  printf "%-12s %14.4f %14.4f %8s%% %7s%%  %s\n" $level $load $idle $ratio $limit_percent "$verdict"
+  [ "$verdict" = FAIL ] && status=1
+  return 0
 }
+
+# Judge the subsystem when both levels run
+# The thermal budget is per segment, so the limit applies to the assembled
+# subsystem, and each level's own share is printed beside it.
+role=target
+if [[ " $levels " == *" shard "* && " $levels " == *" dragontail "* ]]; then
+  role=information
+fi
 echo
 printf "%-12s %14s %14s %9s %8s  %s\n" level "full load mW" "idle mW" ratio limit verdict
 for level in $levels; do
   load=$(figure $out/$level-workload/power.txt standard_cell_mw)
   idle=$(figure $out/$level-idle/power.txt standard_cell_mw)
-  judge $level $load $idle
+  judge $level $load $idle $role
 done
 
 # Add up the subsystem

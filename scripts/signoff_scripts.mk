@@ -220,7 +220,7 @@ for script, pattern, limit in (("hold_share", r"hold buffers are ([0-9.]+%)", "u
 # Idle power
 status, text = step("idle_power")
 for level in levels + ["subsystem"]:
-    found = re.search(r"^" + level + r" +([0-9.]+) +([0-9.]+) +([0-9.]+%) +([0-9.]+%) +(PASS|FAIL)", text or "", re.M)
+    found = re.search(r"^" + level + r" +([0-9.]+) +([0-9.]+) +([0-9.]+%) +([0-9.]+%) +(\(?)(PASS|FAIL)(, information\))?$$", text or "", re.M)
     key = "idle_power-" + level
     if status is None:
         add("idle_power", level, "FAIL", "not run", "15%", key)
@@ -228,7 +228,10 @@ for level in levels + ["subsystem"]:
         add("idle_power", level, "FAIL", last_error(text), "15%", key)
     else:
         figure = found.group(3) + " (idle " + found.group(2) + " of " + found.group(1) + " mW)"
-        add("idle_power", level, found.group(5), figure, found.group(4), key)
+        if found.group(7):
+            add("idle_power", level, "INFO", figure + ", beside the subsystem's target", found.group(4))
+        else:
+            add("idle_power", level, found.group(6), figure, found.group(4), key)
 
 # Floorplan targets
 for level in levels:
