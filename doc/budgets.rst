@@ -229,140 +229,137 @@ part is held to the period less the budget, and the top's part to the budget,
 so the two margins add up to the slack. For hold both parts must be at least
 zero, since every minimum budget is zero.
 
-The table below is written by ``scripts/flat_timing.sh`` from runs route-5
-(shard) and top-10 (top), at SS for setup and at FF for hold. The script
+The table below is written by ``scripts/flat_timing.sh`` from runs r3
+(shard) and t2 (top, commit 53a7245), at SS for setup and at FF for hold. The script
 fails when a copy, a port group with a budget or either corner is missing. It
 keeps the table also as ``budget_table.csv`` and ``budget_table.rst`` in its
 output folder. When the runs change, you regenerate the block between the
 markers without timing again::
 
     scripts/flat_timing.sh --summarize --reports timing --budget-table \
-      --corners "SS FF" --modes func --out build/flat/timing \
-      --source "runs route-5 (shard) and top-10 (top)" --doc doc/budgets.rst
+      --out build/flat/timing \
+      --source "runs r3 (shard) and t2 (top, 53a7245)" --doc doc/budgets.rst
 
 All figures are in ps. Setup and hold are the worst slacks, and Shard and Top
 the parts of the same path.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from runs route-5 (shard) and top-10 (top).
+.. Written by scripts/flat_timing.sh --budget-table from runs r3 (shard) and t2 (top, 53a7245).
 
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget  Setup  Shard  Limit  Top    Limit  Hold   Shard  Top
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   820     398.1  420.2  430    431.7  820    39.2   22.9   16.3
-u_shard0  ``dlt_*``  out  870     502.5  248.5  380    499.0  870    178.4  38.2   140.2
-u_shard0  ``fd_*``   in   720     326.8  524.8  530    398.4  720    166.0  39.2   126.7
-u_shard0  ``fd_*``   out  720     -22.3  362.1  530    910.2  720    77.3   35.2   42.1
-u_shard0  ``top_*``  in   720     381.5  542.2  530    326.3  720    161.8  50.7   111.2
-u_shard0  ``top_*``  out  720     -61.3  349.9  530    961.3  720    107.4  38.3   69.1
-u_shard0  ``t5_*``   in   720     429.8  514.4  530    305.8  720    110.4  41.1   69.2
-u_shard0  ``t5_*``   out  720     -28.5  389.1  530    889.3  720    23.3   30.6   -7.3
-u_shard0  ``ord_*``  in   690     240.2  552.1  560    457.7  690    193.5  31.5   162.0
-u_shard0  ``ord_*``  out  720     91.4   234.1  530    924.6  720    84.8   35.8   49.0
-u_shard0  ``rst``    in   600     526.2  278.8  650    445.1  600    231.7  60.0   171.7
-u_shard1  ``dlt_*``  in   820     382.8  355.4  430    511.7  820    110.7  33.7   77.1
-u_shard1  ``dlt_*``  out  870     586.0  258.9  380    405.1  870    125.1  42.5   82.6
-u_shard1  ``fd_*``   in   720     431.7  512.3  530    306.0  720    120.6  37.9   82.7
-u_shard1  ``fd_*``   out  720     9.0    366.7  530    874.3  720    50.3   41.7   8.6
-u_shard1  ``top_*``  in   720     391.9  517.3  530    340.9  720    131.2  46.2   85.1
-u_shard1  ``top_*``  out  720     8.1    347.8  530    894.2  720    51.3   41.6   9.7
-u_shard1  ``t5_*``   in   720     468.1  509.1  530    272.8  720    91.2   36.7   54.5
-u_shard1  ``t5_*``   out  720     39.6   376.3  530    834.1  720    34.5   31.5   3.0
-u_shard1  ``ord_*``  in   690     271.8  532.9  560    445.4  690    155.0  27.7   127.3
-u_shard1  ``ord_*``  out  720     154.2  243.6  530    852.2  720    33.6   35.8   -2.1
-u_shard1  ``rst``    in   600     558.5  268.5  650    423.0  600    213.6  58.1   155.5
-u_shard2  ``dlt_*``  in   820     278.2  389.4  430    582.4  820    106.7  34.8   71.9
-u_shard2  ``dlt_*``  out  870     451.6  249.3  380    549.1  870    210.1  38.4   171.7
-u_shard2  ``fd_*``   in   720     340.7  511.6  530    397.7  720    133.1  35.0   98.1
-u_shard2  ``fd_*``   out  720     -25.8  383.2  530    892.6  720    31.5   34.1   -2.6
-u_shard2  ``top_*``  in   720     503.8  509.7  530    236.5  720    76.1   42.6   33.5
-u_shard2  ``top_*``  out  720     -33.0  371.1  530    911.9  720    34.1   31.7   2.4
-u_shard2  ``t5_*``   in   720     422.8  515.2  530    312.1  720    97.6   38.6   59.0
-u_shard2  ``t5_*``   out  720     -0.5   392.8  530    857.7  720    16.8   26.3   -9.5
-u_shard2  ``ord_*``  in   690     314.6  521.0  560    414.4  690    127.8  27.9   99.9
-u_shard2  ``ord_*``  out  720     112.3  252.1  530    885.5  720    75.5   41.8   33.8
-u_shard2  ``rst``    in   600     599.6  265.0  650    385.3  600    180.4  54.8   125.6
-u_shard3  ``dlt_*``  in   820     210.8  401.7  430    637.5  820    195.8  41.7   154.1
-u_shard3  ``dlt_*``  out  870     392.1  251.2  380    606.7  870    228.6  40.2   188.4
-u_shard3  ``fd_*``   in   720     358.6  497.9  530    393.5  720    159.9  35.8   124.0
-u_shard3  ``fd_*``   out  720     -13.4  357.4  530    906.1  720    78.9   42.3   36.6
-u_shard3  ``top_*``  in   720     338.6  526.4  530    385.1  720    157.9  48.0   110.0
-u_shard3  ``top_*``  out  720     -11.8  361.2  530    900.6  720    49.4   46.0   3.3
-u_shard3  ``t5_*``   in   720     351.7  523.9  530    374.4  720    180.2  46.9   133.3
-u_shard3  ``t5_*``   out  720     1.6    376.6  530    871.8  720    11.4   20.0   -8.6
-u_shard3  ``ord_*``  in   690     246.4  550.8  560    452.8  690    184.1  31.6   152.5
-u_shard3  ``ord_*``  out  720     43.8   356.1  530    850.1  720    113.3  42.1   71.1
-u_shard3  ``rst``    in   600     538.6  273.5  650    437.9  600    226.6  59.0   167.6
-u_shard4  ``dlt_*``  in   820     409.3  407.7  430    433.0  820    44.6   22.4   22.2
-u_shard4  ``dlt_*``  out  870     636.1  258.0  380    356.0  870    162.4  41.8   120.5
-u_shard4  ``fd_*``   in   720     299.2  521.2  530    429.6  720    164.9  38.1   126.8
-u_shard4  ``fd_*``   out  720     15.6   369.0  530    865.4  720    79.3   34.4   45.0
-u_shard4  ``top_*``  in   720     350.7  538.8  530    360.5  720    166.9  50.2   116.7
-u_shard4  ``top_*``  out  720     8.2    360.6  530    881.2  720    104.9  41.9   63.0
-u_shard4  ``t5_*``   in   720     364.3  516.9  530    368.8  720    154.8  44.4   110.4
-u_shard4  ``t5_*``   out  720     -41.9  373.6  530    918.3  720    62.3   31.4   30.9
-u_shard4  ``ord_*``  in   690     160.6  518.1  560    571.3  690    206.8  28.0   178.8
-u_shard4  ``ord_*``  out  720     100.5  250.6  530    898.9  720    115.3  36.3   79.0
-u_shard4  ``rst``    in   600     533.3  276.1  650    440.6  600    226.7  59.2   167.6
-u_shard5  ``dlt_*``  in   820     417.7  353.6  430    478.7  820    61.3   24.3   37.1
-u_shard5  ``dlt_*``  out  870     630.3  264.5  380    355.2  870    115.4  43.3   72.1
-u_shard5  ``fd_*``   in   720     423.9  504.2  530    321.9  720    101.8  33.5   68.3
-u_shard5  ``fd_*``   out  720     -31.9  373.0  530    908.9  720    48.6   31.1   17.5
-u_shard5  ``top_*``  in   720     425.1  519.7  530    305.1  720    110.7  45.3   65.4
-u_shard5  ``top_*``  out  720     -46.4  342.1  530    954.3  720    45.7   38.3   7.4
-u_shard5  ``t5_*``   in   720     436.8  514.2  530    299.0  720    98.9   38.2   60.7
-u_shard5  ``t5_*``   out  720     4.7    399.2  530    846.1  720    48.6   29.1   19.5
-u_shard5  ``ord_*``  in   690     187.3  517.8  560    545.0  690    181.7  48.4   133.2
-u_shard5  ``ord_*``  out  720     132.9  239.0  530    878.1  720    61.6   37.4   24.2
-u_shard5  ``rst``    in   600     589.9  265.6  650    394.5  600    185.7  54.9   130.8
-u_shard6  ``dlt_*``  in   820     327.6  395.0  430    527.4  820    96.1   26.5   69.6
-u_shard6  ``dlt_*``  out  870     577.8  281.6  380    390.6  870    180.6  46.7   133.9
-u_shard6  ``fd_*``   in   720     445.1  494.7  530    310.1  720    94.5   32.8   61.7
-u_shard6  ``fd_*``   out  720     -11.7  364.7  530    897.0  720    56.0   31.0   25.0
-u_shard6  ``top_*``  in   720     422.3  510.8  530    316.9  720    107.7  43.2   64.5
-u_shard6  ``top_*``  out  720     -22.0  363.9  530    908.1  720    47.1   29.4   17.7
-u_shard6  ``t5_*``   in   720     351.8  518.4  530    379.8  720    135.1  43.4   91.7
-u_shard6  ``t5_*``   out  720     -15.4  358.1  530    907.3  720    39.2   29.5   9.6
-u_shard6  ``ord_*``  in   690     331.6  542.4  560    376.0  690    120.2  27.3   92.9
-u_shard6  ``ord_*``  out  720     90.8   264.6  530    894.6  720    78.8   40.5   38.4
-u_shard6  ``rst``    in   600     606.0  262.6  650    381.4  600    176.2  54.1   122.1
-u_shard7  ``dlt_*``  in   820     259.0  424.2  430    566.7  820    134.8  37.5   97.3
-u_shard7  ``dlt_*``  out  870     536.1  268.7  380    445.3  870    200.2  43.6   156.6
-u_shard7  ``fd_*``   in   720     381.6  507.4  530    361.0  720    135.0  38.8   96.2
-u_shard7  ``fd_*``   out  720     -34.4  363.2  530    921.2  720    58.0   43.1   14.9
-u_shard7  ``top_*``  in   720     344.8  531.2  530    374.0  720    157.2  49.2   108.0
-u_shard7  ``top_*``  out  720     -6.4   360.9  530    895.5  720    38.7   36.4   2.2
-u_shard7  ``t5_*``   in   720     331.2  525.2  530    393.6  720    199.5  47.6   151.9
-u_shard7  ``t5_*``   out  720     -4.0   381.3  530    872.7  720    28.2   39.1   -10.9
-u_shard7  ``ord_*``  in   690     262.5  549.0  560    438.5  690    176.7  31.4   145.4
-u_shard7  ``ord_*``  out  720     25.3   278.2  530    946.5  720    94.4   35.1   59.2
-u_shard7  ``rst``    in   600     552.6  270.1  650    427.3  600    216.2  57.8   158.5
+u_shard0  ``dlt_*``  in   790     298.7  436.9  460    514.3  790    49.0   34.4   14.6
+u_shard0  ``dlt_*``  out  870     571.7  295.8  380    382.5  870    164.0  58.3   105.6
+u_shard0  ``fd_*``   in   720     547.9  414.1  530    288.0  720    127.7  54.5   73.3
+u_shard0  ``fd_*``   out  720     460.1  418.7  530    371.2  720    91.7   43.8   47.9
+u_shard0  ``top_*``  in   720     425.5  492.3  530    332.3  720    178.7  59.6   119.1
+u_shard0  ``top_*``  out  720     434.3  417.3  530    398.4  720    81.5   52.7   28.9
+u_shard0  ``t5_*``   in   720     404.8  506.6  530    338.7  720    136.7  49.7   87.0
+u_shard0  ``t5_*``   out  720     496.9  483.1  530    270.0  720    72.1   56.5   15.6
+u_shard0  ``ord_*``  in   660     205.2  514.6  590    530.1  660    219.2  67.8   151.4
+u_shard0  ``ord_*``  out  720     635.3  275.8  530    338.9  720    77.4   43.0   34.4
+u_shard0  ``rst``    in   600     -14.1  319.7  650    944.4  600    582.0  78.7   503.3
+u_shard1  ``dlt_*``  in   790     334.0  431.1  460    484.9  790    105.1  39.5   65.6
+u_shard1  ``dlt_*``  out  870     579.6  296.2  380    374.2  870    110.6  59.0   51.6
+u_shard1  ``fd_*``   in   720     569.3  397.9  530    282.8  720    96.4   39.7   56.8
+u_shard1  ``fd_*``   out  720     546.0  420.0  530    284.0  720    61.7   51.9   9.8
+u_shard1  ``top_*``  in   720     502.4  452.6  530    295.0  720    115.1  49.7   65.4
+u_shard1  ``top_*``  out  720     526.0  460.8  530    263.2  720    40.2   38.7   1.5
+u_shard1  ``t5_*``   in   720     479.2  496.5  530    274.3  720    98.8   42.4   56.4
+u_shard1  ``t5_*``   out  720     549.9  523.4  530    176.7  720    20.4   41.7   -21.2
+u_shard1  ``ord_*``  in   660     257.7  494.2  590    498.1  660    186.7  64.5   122.2
+u_shard1  ``ord_*``  out  720     756.7  264.1  530    229.1  720    27.9   28.5   -0.6
+u_shard1  ``rst``    in   600     19.4   311.8  650    918.8  600    557.7  75.8   481.9
+u_shard2  ``dlt_*``  in   790     318.7  359.2  460    572.1  790    129.7  45.4   84.3
+u_shard2  ``dlt_*``  out  870     537.1  297.2  380    415.7  870    191.8  59.1   132.6
+u_shard2  ``fd_*``   in   720     466.7  409.4  530    373.9  720    139.8  45.9   93.9
+u_shard2  ``fd_*``   out  720     433.4  436.3  530    380.3  720    58.0   47.5   10.5
+u_shard2  ``top_*``  in   720     526.9  454.5  530    268.6  720    102.5  44.2   58.3
+u_shard2  ``top_*``  out  720     559.4  436.4  530    254.2  720    27.4   30.7   -3.4
+u_shard2  ``t5_*``   in   720     485.8  494.5  530    269.6  720    95.0   42.1   52.9
+u_shard2  ``t5_*``   out  720     553.6  425.0  530    271.4  720    36.1   39.8   -3.7
+u_shard2  ``ord_*``  in   660     271.1  506.4  590    472.4  660    195.9  47.1   148.8
+u_shard2  ``ord_*``  out  720     668.8  307.2  530    274.0  720    37.2   28.3   8.9
+u_shard2  ``rst``    in   600     135.6  286.5  650    827.8  600    475.4  66.4   408.9
+u_shard3  ``dlt_*``  in   790     257.3  341.4  460    651.3  790    172.7  44.7   128.0
+u_shard3  ``dlt_*``  out  870     417.9  292.6  380    539.6  870    239.2  57.6   181.6
+u_shard3  ``fd_*``   in   720     491.8  426.1  530    332.1  720    159.9  60.3   99.6
+u_shard3  ``fd_*``   out  720     364.5  424.7  530    460.8  720    80.4   50.2   30.2
+u_shard3  ``top_*``  in   720     456.3  461.1  530    332.6  720    138.0  52.3   85.6
+u_shard3  ``top_*``  out  720     434.8  453.5  530    361.7  720    51.6   40.4   11.2
+u_shard3  ``t5_*``   in   720     343.7  488.7  530    417.5  720    167.0  41.2   125.8
+u_shard3  ``t5_*``   out  720     390.7  411.0  530    448.3  720    21.0   39.9   -19.0
+u_shard3  ``ord_*``  in   660     236.2  510.0  590    503.9  660    221.1  48.7   172.4
+u_shard3  ``ord_*``  out  720     560.8  305.8  530    383.5  720    106.3  30.8   75.6
+u_shard3  ``rst``    in   600     107.2  292.8  650    850.1  600    495.4  68.8   426.7
+u_shard4  ``dlt_*``  in   790     283.9  407.5  460    558.6  790    59.3   39.6   19.7
+u_shard4  ``dlt_*``  out  870     493.9  296.3  380    459.9  870    159.3  58.6   100.6
+u_shard4  ``fd_*``   in   720     486.6  419.1  530    344.3  720    150.8  54.6   96.2
+u_shard4  ``fd_*``   out  720     443.6  428.3  530    378.1  720    66.7   43.0   23.8
+u_shard4  ``top_*``  in   720     448.6  477.3  530    324.2  720    156.2  54.3   101.8
+u_shard4  ``top_*``  out  720     454.2  433.4  530    362.4  720    66.3   33.8   32.5
+u_shard4  ``t5_*``   in   720     404.7  507.1  530    338.1  720    149.4  54.7   94.7
+u_shard4  ``t5_*``   out  720     414.5  476.7  530    358.8  720    65.6   46.9   18.7
+u_shard4  ``ord_*``  in   660     156.8  493.7  590    599.6  660    261.1  70.9   190.2
+u_shard4  ``ord_*``  out  720     634.9  279.1  530    336.0  720    91.1   33.8   57.3
+u_shard4  ``rst``    in   600     263.0  334.0  650    653.1  600    434.9  85.4   349.5
+u_shard5  ``dlt_*``  in   790     316.4  434.3  460    499.2  790    121.2  43.8   77.4
+u_shard5  ``dlt_*``  out  870     554.6  300.9  380    394.5  870    129.4  59.3   70.1
+u_shard5  ``fd_*``   in   720     598.8  396.5  530    254.7  720    87.0   39.3   47.7
+u_shard5  ``fd_*``   out  720     625.3  419.4  530    205.2  720    52.5   46.1   6.3
+u_shard5  ``top_*``  in   720     490.0  457.9  530    302.2  720    119.8  45.6   74.2
+u_shard5  ``top_*``  out  720     526.9  420.3  530    302.9  720    13.5   31.6   -18.1
+u_shard5  ``t5_*``   in   720     469.7  489.7  530    290.6  720    97.7   40.8   56.9
+u_shard5  ``t5_*``   out  720     523.0  478.3  530    248.8  720    45.3   40.2   5.1
+u_shard5  ``ord_*``  in   660     181.3  491.6  590    577.1  660    227.6  69.1   158.5
+u_shard5  ``ord_*``  out  720     804.2  299.3  530    146.4  720    33.0   30.2   2.7
+u_shard5  ``rst``    in   600     304.4  322.0  650    623.6  600    405.6  81.7   323.8
+u_shard6  ``dlt_*``  in   790     312.4  344.6  460    593.0  790    140.8  44.6   96.2
+u_shard6  ``dlt_*``  out  870     444.2  305.9  380    499.9  870    186.9  60.9   126.0
+u_shard6  ``fd_*``   in   720     537.9  397.7  530    314.5  720    107.8  38.5   69.3
+u_shard6  ``fd_*``   out  720     567.9  410.8  530    271.4  720    35.5   37.3   -1.8
+u_shard6  ``top_*``  in   720     540.9  458.8  530    250.2  720    94.1   44.7   49.4
+u_shard6  ``top_*``  out  720     577.2  436.9  530    235.8  720    32.7   31.0   1.7
+u_shard6  ``t5_*``   in   720     472.5  500.0  530    277.4  720    102.2  46.5   55.7
+u_shard6  ``t5_*``   out  720     510.5  425.1  530    314.5  720    12.1   37.6   -25.5
+u_shard6  ``ord_*``  in   660     197.2  505.7  590    547.1  660    198.3  47.9   150.4
+u_shard6  ``ord_*``  out  720     684.2  351.2  530    214.6  720    33.4   31.7   1.7
+u_shard6  ``rst``    in   600     428.2  255.8  650    565.9  600    309.4  60.7   248.7
+u_shard7  ``dlt_*``  in   790     263.7  440.5  460    545.9  790    182.6  44.6   138.0
+u_shard7  ``dlt_*``  out  870     345.2  282.3  380    622.5  870    232.7  54.0   178.6
+u_shard7  ``fd_*``   in   720     469.7  417.2  530    363.1  720    144.9  49.5   95.4
+u_shard7  ``fd_*``   out  720     379.0  418.8  530    452.2  720    56.8   56.3   0.5
+u_shard7  ``top_*``  in   720     415.8  458.0  530    376.2  720    151.9  51.1   100.8
+u_shard7  ``top_*``  out  720     442.1  433.7  530    374.1  720    32.4   33.4   -1.0
+u_shard7  ``t5_*``   in   720     367.9  505.4  530    376.7  720    168.1  53.4   114.7
+u_shard7  ``t5_*``   out  720     400.4  412.1  530    437.5  720    43.5   44.9   -1.4
+u_shard7  ``ord_*``  in   660     169.0  507.9  590    573.1  660    241.0  50.5   190.5
+u_shard7  ``ord_*``  out  720     537.5  344.4  530    368.2  720    96.3   33.1   63.2
+u_shard7  ``rst``    in   600     248.6  337.9  650    663.5  600    447.0  86.8   360.2
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-The budgets do not hold at every placement. On every tier output the top's
-part is 834 to 961 ps against its 720 ps, and the worst, 961.3 ps from
-``u_shard0``'s ``top_valid`` to a pair-order register of ``u_merge_top``,
-misses by 61.3 ps. From the merge's own input buffer to that register the top
-takes 877 ps through twenty cells, because the merge computes its front order
-from the arriving record rather than from a register beside the pins, as the
-budget assumed. The shard's part of the same path is 349.9 ps of its 530 ps,
-and no tier output of any copy takes more than 400 ps. Re-splitting the
-budget cannot close the path, since the two parts add up to more than the
-period. On the inputs it is the other way round. The shard's parts of the
-delta, ready and resync paths keep only 5 to 76 ps of their limits, and the
-``top_*`` input of ``u_shard0`` exceeds its limit by 12.2 ps. The shard's own
-sign-off of run route-5 meets the same path, from ``top_ready`` to
-``u_tier_out.u_top_fifo.store_data[3][144]_reg``, by 4.1 ps, so flat timing
-is 16 ps harder on the shard there too. That gap was not taken apart. The
-top's parts of the same paths keep 118 to 484 ps.
+On runs r3 and t2 the budgets hold at every placement for every port group
+but the reset. The merge now ends every shard output in an arrival register
+beside the pins, so the top's part of a tier output is 177 to 461 ps of its
+720 ps, and the worst tier path keeps 364.5 ps of setup. The shard's parts
+keep at least 6.6 ps of their limits (``t5_*`` outputs of ``u_shard1``, 523.4
+of 530 ps). The reset input of ``u_shard0`` misses by 14.1 ps, with the top's
+part at 944.4 ps against 600 ps, because one BUFx5 drives four shards' reset
+pins (276.7 ps of transition at its output and 681.9 ps at the shard's first
+cell). Every other copy's reset keeps 19.4 ps or more.
 
-Hold between the levels is met at every copy by at least 11.4 ps
-(``t5_*`` output of ``u_shard3``). On six tier outputs the top's part of the
-hold is negative, down to -10.9 ps, so there the top relies on the shard's
-part, which is at least 20.0 ps on every output.
+Hold between the levels is met at every copy by at least 12.1 ps
+(``t5_*`` output of ``u_shard6``). On ten outputs the top's part of the hold
+is negative, down to -25.5 ps, so there the top relies on the shard's part,
+which is at least 28.5 ps on each of them.
+
+The paragraphs below take apart the gap between the top's sign-off and flat
+timing that runs route-5 and top-10 showed on the tier outputs, before the
+arrival registers.
 
 Why the top's sign-off is kinder
 --------------------------------

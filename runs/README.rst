@@ -238,16 +238,36 @@ built tree after it.
      - ``closure.rst``
    * - t1
      - top
-     - global route with hold repair, unfinished
-     - -1.5 (SS, at the tree)
-     - -1.5
-     - -102.8 ps at FF after the tree
+     - detailed route, stopped
+     - -76.5 (SS, global route)
+     - -1,526
+     - -50.9 ps at FF (global route, two corners mixing ``axi_clk``)
      - not reached
      - not reached
-     - 72,976 after the tree
+     - 75,744 after global route
+     - ``closure.rst``
+   * - t2
+     - top
+     - routed, GDS, sign-off, flat timing, clock report
+     - +4.6 (SS, sign-off)
+     - 0
+     - +10.4 ps at FF (sign-off)
+     - 5 slew pins at SS, 10 clock pins at TT
+     - 2,084 router markers
+     - 79,620 after the routed repair
+     - ``closure.rst``
+   * - t3
+     - top
+     - routed repair again from t2's routing, in progress
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - ``closure.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
-``top_route.png`` show the routed shard of run r3 and the routed top of
-run top-10.
+``top_route.png`` show the routed shard of run r3 and the finished top of
+run t2.

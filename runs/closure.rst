@@ -220,51 +220,124 @@ d0ae7c2:
 Top on the present RTL
 ----------------------
 
-Run t1 started the top at 2b29dee on r3's shard views with ``THREADS=10``.
-It had not finished when these records were written. Its stages so far:
+Run t1 took the top at 2b29dee on r3's shard views with ``THREADS=10``. It
+was stopped in detailed routing. Run t2 started from t1's placement (the
+same synthesis, floorplan, scan and placement, whose inputs did not change)
+and rebuilt the tree on the fixes below, at 53a7245.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Time
-     - Result
+     - t1 (2b29dee)
+     - t2 (53a7245)
    * - synthesis
-     - 31 s
-     - 57,354 cells (44,692 in top-10), the merges' arrival registers and
-       first floor registers added
-   * - global placement
-     - 976 s
-     - -137.1 ps at SS on ideal clocks, in ``u_merge_t5`` from
-       ``input_valid`` to ``output_data``
+     - 57,354 cells, 31 s
+     - as t1
    * - placement and repair
-     - about 10 min
-     - -4.0 ps on ideal clocks (TNS -11.4 ps), in the merges' pair order
-       registers (``g_pair.first``), against +0.8 ps in top-10
+     - -4.0 ps on ideal clocks (TNS -11.4 ps) in ``g_pair.first``
+     - as t1
    * - clock tree and repair
-     - 483 s
-     - -1.5 ps at SS, one endpoint in ``u_merge_t5``; hold -23.5 ps at SS on
-       one scan input and -102.8 ps at FF after 149 hold buffers; branches
-       567.5 to 594.6 ps at SS with 81 delay buffers
-   * - global route and hold repair
-     - over 70 min, unfinished
-     - before repair -63.4 ps at SS (TNS -996 ps) and -118.4 ps hold at FF
-       (1,220 endpoints), the worst at ``u_axi_regs.s_axi_rdata``
+     - -1.5 ps at SS, hold -102.8 ps at FF after repair, registers 320.4
+       to 711.8 ps at SS, 72,976 cells
+     - +3.5 ps at SS, hold +8.7 ps at FF, registers 319.6 to 618.5 ps at SS,
+       75,888 cells
+   * - global route
+     - -76.5 ps at SS and -50.9 ps of hold at FF after 69 minutes of hold
+       repair that inserted 11 buffers
+     - -3.5 ps at SS, -18.0 ps of hold at FF (TNS -505.8 ps), 377 s in all
 
-The tier output paths, whose top part was 834 to 961 ps in top-10, no longer
-appear among the worst paths at any stage of t1, because every shard port
-now ends in an arrival register. The root gates' enables behind the feeds'
-ready are gone from the reports as well (the merge's two-entry output stage
-of cdb20af). Two new classes showed:
+Hold into the AXI read data, a tool artefact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold into the AXI read data registers (``s_axi_rdata``), which take
-  ``axi_clk`` through the read gate at up to about 710 ps at SS, later than
-  the counters on ``clk`` that feed them. The global route's hold repair was
-  still in its first iteration after 70 minutes.
-- The top's registers span 322 to 710 ps of insertion at SS on the built
-  tree, which mixes both clocks; the 595 ps limit on ``clk`` and the skew
-  were not judged on this run, since ``make clock-report`` needs the
-  finished layout.
+In t1 the flow reported hold misses of up to -102.8 ps at FF from the
+counters on ``clk`` into ``u_axi_regs.s_axi_rdata`` on ``axi_clk``, and the
+global-route stage spent its hour on them. With FF alone loaded, the same
+database gave +87.3 ps on those paths, and SS alone gave +173.8 ps of setup::
 
-The top's whole sign-off, flat timing over both levels and the clock report
-were not run on the present RTL.
+    FF  clk->axi_clk min slack 87.3 end u_axi_regs.s_axi_rdata[30]_reg/D
+    SS  clk->axi_clk max slack 173.8 end u_axi_regs.s_axi_rdata[29]_reg/D
+
+With two corners in one session, OpenSTA gives the generated clock the slow
+corner's latency up to the divider's gate at FF (nine delay buffers of about
+20 ps each instead of 10 ps), and the fast corner's at SS. The flow now cuts
+the paths between ``clk`` and ``axi_clk`` in every session with more than one
+corner, and ``flow/crossing.tcl`` repairs and reports them after the tree
+with one corner loaded per session (93fe135). Sign-off times one corner at a
+time and was never affected. In t2 the crossing repair took SS setup from
+-26.2 ps to +35.3 ps (the counters' incrementer feeds the read data), and FF
+hold stood at +66.4 ps.
+
+Clock sinks far behind their branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register over 620 ps at SS in t1 sat behind a ``clock_split`` buffer.
+The split step put one buffer at the middle of all far sinks of a net and fed
+it from the slow net itself, so sinks up to 160 um apart kept their long
+wires and were split again twice, each time one level deeper. The step now
+groups the far sinks within 30 um of each other and gives each group a
+buffer fed from the driver's own input, so no level is added. On the same
+placement the latest register fell from 711.8 ps to 615.6 ps at SS.
+
+Hold repair at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hold buffer took minutes on the top's global routes (t1: 11 buffers in
+69 minutes, RSZ-0064). The top now repairs hold at the tree and skips it at
+global route (d854b12). A margin of 35 ps at the tree found 26,974 endpoints
+and stopped at the buffer limit (RSZ-0060), so the margin is 15 ps (6,138
+hold buffers) and the routed repair mends what global route shows. The worst
+of those is behind gate 62 of the core clock, whose first buffer drives 16
+more, one of them through 85.9 ps of global-route wire at FF.
+
+Routed repair and the finished top of t2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing of t2 ended clean in 1,995 s. On the extracted wires the
+routed layout missed setup by 2.6 ps at SS and hold by 17.3 ps at FF (252
+endpoints below zero), with 118 slew misses. The routed repair to a 15 ps
+hold margin inserted 3,707 hold buffers for 2,860 endpoints and changed
+3,856 cells. Routing the 7,543 changed nets stopped three times on a pin
+without an access point (DRT-1231, in ``u_merge_top.g_input[5]`` and
+``[2]``), so every signal net was routed again, which ended with 2,084
+markers after 64 iterations (1,299 shorts, 447 end-of-line keep-outs, 151
+spacing, most on M2 in the spine between x = 140 and 320 um). The stage took
+5,420 s. The finished top::
+
+    SS  setup wns      4.6 ps  tns        0.0 ps
+    FF  hold  wns     10.4 ps  tns        0.0 ps
+    SS     registers   19705      263.7      531.7      587.9      324.2
+
+The spread of 324 ps includes the shard clock pins, which lead the top's
+registers by the shard's own insertion.
+
+Run t3 (df02e29) repeats the routed repair of t2 on the same routed layout
+with an 8 ps margin (728 endpoints), to keep the new buffers out of the
+spine's congestion. It was still routing when this record was written.
+
+Top sign-off on t2
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dragontail.toml -j 8`` on t2's build was killed by the
+kernel's out-of-memory handler (the sign-off process held 19.6 GB, beside the
+routed repair of t3) after 17 of its checks. The remaining checks were run
+with ``--only`` into a folder of their own. Slack and the gate-level
+simulation pass, and fail only because the pending list still carries their
+rows from top-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on t2
+   * - slack
+     - pass: setup +4.6 ps at SS, hold +10.4 ps at FF, in function and shift
+   * - gatesim
+     - pass (24 of 25; the 25th is the stale pending row)
+   * - electrical
+     - open: 5 pins over 320 ps at SS, worst ``_52020_/Y`` at 340.8 ps and
+       ``wire29905/A`` at 340.6 ps, which the routed repair's upsizing does
+       not reach because the driver is a logic gate
+   * - size, design, structure, placement, bench, crossings, grid,
+       coverage, equiv, macros, rtl, power, parasitics, corners
+     - pass

@@ -1,73 +1,62 @@
 Flat timing and port budget table
 =================================
 
-Flat timing ran on the final netlists and SPEF of runs route-5 (shard) and
-top-10 (top) with the scripts of commit 0ca7ec4, at SS and FF in function
-only, two sessions side by side on one thread each. Each took about 15
-minutes on the shared machine. TT and scan shift were not run again. They
-passed in the earlier flat run recorded in ``top_route.rst``.
+Flat timing ran on the final netlists and SPEF of runs r3 (shard) and t2
+(top, commit 53a7245), at SS, TT and FF in function and shift, three sessions
+side by side on two threads each (1,757 s in all):
 
 .. code-block:: sh
 
-    make flat-timing FLAT_JOBS=2 FLAT_THREADS=1 \
-      FLAT_SOURCE="runs route-5 (shard) and top-10 (top)" \
-      FLAT_OPTIONS='--corners "SS FF" --modes func'
+    scripts/flat_timing.sh --reports timing --budget-table --jobs 3 --threads 2 \
+      --source "r3 and t2" --out build/flat/timing
 
-Both sessions fail as before, SS on setup and FF on hold at one top
-register (-0.4 ps). The per-copy figures are those of the earlier run.
-
-.. code-block:: text
-
-    flat: SS func   299 s  setup wns -61.3 ps, tns -10989.5 ps
-    flat: SS func   303 s  hold wns 28.5 ps, tns 0.0 ps
-    flat: SS func   337 s  u_shard0 setup top_* output: wns -61.3 ps, tns -1407.5 ps, u_merge_top.g_row[2].g_column[6].g_pair.first_reg
-    flat: FF func   344 s  hold wns -0.4 ps, tns -0.4 ps
-    flat: FF func   603 s  u_shard3 hold t5_* output: wns 11.4 ps, tns 0.0 ps, u_merge_t5.g_input[3].spare_data[291]_reg
-
-The budget table (doc/budgets.rst) splits each worst path at the copy's pins.
-Its worst entry for each port group and direction:
+Five of the six sessions pass. SS in function fails on one path, from the
+top's shard reset register into u_shard0's reset input (-14.1 ps):
 
 .. code-block:: text
 
-    flat:   dlt_*  input  worst setup   210.8 ps at u_shard3: shard  401.7 of  430 ps, top  637.5 of 820 ps; worst hold   39.2 ps
-    flat:   dlt_*  output worst setup   392.1 ps at u_shard3: shard  251.2 of  380 ps, top  606.7 of 870 ps; worst hold  115.4 ps
-    flat:   fd_*   input  worst setup   299.2 ps at u_shard4: shard  521.2 of  530 ps, top  429.6 of 720 ps; worst hold   94.5 ps
-    flat:   fd_*   output worst setup   -34.4 ps at u_shard7: shard  363.2 of  530 ps, top  921.2 of 720 ps; worst hold   31.5 ps
-    flat:   top_*  input  worst setup   338.6 ps at u_shard3: shard  526.4 of  530 ps, top  385.1 of 720 ps; worst hold   76.1 ps
-    flat:   top_*  output worst setup   -61.3 ps at u_shard0: shard  349.9 of  530 ps, top  961.3 of 720 ps; worst hold   34.1 ps
-    flat:   t5_*   input  worst setup   331.2 ps at u_shard7: shard  525.2 of  530 ps, top  393.6 of 720 ps; worst hold   91.2 ps
-    flat:   t5_*   output worst setup   -41.9 ps at u_shard4: shard  373.6 of  530 ps, top  918.3 of 720 ps; worst hold   11.4 ps
-    flat:   ord_*  input  worst setup   160.6 ps at u_shard4: shard  518.1 of  560 ps, top  571.3 of 690 ps; worst hold  120.2 ps
-    flat:   ord_*  output worst setup    25.3 ps at u_shard7: shard  278.2 of  530 ps, top  946.5 of 720 ps; worst hold   33.6 ps
-    flat:   rst    input  worst setup   526.2 ps at u_shard0: shard  278.8 of  650 ps, top  445.1 of 600 ps; worst hold  176.2 ps
+    flat: SS shift   294 s  setup wns 1237.8 ps, tns 0.0 ps
+    flat: SS shift   301 s  hold wns 39.3 ps, tns 0.0 ps
+    flat: SS func   378 s  setup wns -14.1 ps, tns -14.1 ps
+    flat: TT func   385 s  setup wns 178.9 ps, tns 0.0 ps
+    flat: SS func   388 s  hold wns 39.3 ps, tns 0.0 ps
+    flat: TT func   398 s  hold wns 22.3 ps, tns 0.0 ps
+    flat: TT shift   312 s  setup wns 1242.2 ps, tns 0.0 ps
+    flat: TT shift   320 s  hold wns 22.3 ps, tns 0.0 ps
+    flat: FF shift   327 s  setup wns 1243.7 ps, tns 0.0 ps
+    flat: FF shift   333 s  hold wns 10.4 ps, tns 0.0 ps
+    flat: FF func   407 s  setup wns 249.7 ps, tns 0.0 ps
+    flat: FF func   417 s  hold wns 10.4 ps, tns 0.0 ps
+    flat: SS func   421 s  u_shard0 setup rst input: wns -14.1 ps, tns -14.1 ps, u_shard0/reset_reg
 
-All 17 setup misses across the pins are on ``fd_*``, ``top_*`` and
-``t5_*`` outputs, where the top's part exceeds its 720 ps by 138 to 241 ps
-while the shard keeps 137 to 188 ps of its 530 ps. On every tier output the
-top takes more than its budget. The cause is the merge, which computes its
-front order from the arriving record. The fix belongs to the merge, since
-the two parts together exceed the period.
+One BUFx5 of the top drives the reset pins of four shards (82.7 fF, 276.7 ps
+of transition at SS), and the wire into ``u_shard0`` arrives with 681.9 ps
+of transition at the shard's first cell. The shard's timing view gives its
+``rst`` pin 1.0 fF and a scalar setup arc (-77.4 ps), so the top's sign-off
+sees neither the shard's own wire from the pin to that cell nor the effect
+of the slow edge, and passes the path that flat timing misses. The reset
+distribution is to get a buffer per shard pin, and the view a load and arcs
+that follow the input transition, so that the top's sign-off is never kinder
+than flat.
 
-The same path in the top's sign-off of run top-10 is 19.3 ps kinder, because
-the shard's timing view assumes an ideal clock edge at its pin:
+The budget table (doc/budgets.rst) splits each worst path at the copy's
+pins. Its worst entry for each port group and direction:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - ``u_shard0/top_valid`` to ``u_merge_top.g_row[2].g_column[6].g_pair.first_reg``
-     - Slack at SS (ps)
-   * - top's sign-off on ``shard_SS.lib`` (top-10)
-     - -42.0
-   * - flat, both levels (route-5 and top-10)
-     - -61.3
+    flat:   dlt_*  input  worst setup   257.3 ps at u_shard3: shard  341.4 of  460 ps, top  651.3 of 790 ps; worst hold   49.0 ps
+    flat:   dlt_*  output worst setup   345.2 ps at u_shard7: shard  282.3 of  380 ps, top  622.5 of 870 ps; worst hold  110.6 ps
+    flat:   fd_*   input  worst setup   466.7 ps at u_shard2: shard  409.4 of  530 ps, top  373.9 of 720 ps; worst hold   87.0 ps
+    flat:   fd_*   output worst setup   364.5 ps at u_shard3: shard  424.7 of  530 ps, top  460.8 of 720 ps; worst hold   35.5 ps
+    flat:   top_*  input  worst setup   415.8 ps at u_shard7: shard  458.0 of  530 ps, top  376.2 of 720 ps; worst hold   94.1 ps
+    flat:   top_*  output worst setup   434.3 ps at u_shard0: shard  417.3 of  530 ps, top  398.4 of 720 ps; worst hold   13.5 ps
+    flat:   t5_*   input  worst setup   343.7 ps at u_shard3: shard  488.7 of  530 ps, top  417.5 of 720 ps; worst hold   95.0 ps
+    flat:   t5_*   output worst setup   390.7 ps at u_shard3: shard  411.0 of  530 ps, top  448.3 of 720 ps; worst hold   12.1 ps
+    flat:   ord_*  input  worst setup   156.8 ps at u_shard4: shard  493.7 of  590 ps, top  599.6 of 660 ps; worst hold  186.7 ps
+    flat:   ord_*  output worst setup   537.5 ps at u_shard7: shard  344.4 of  530 ps, top  368.2 of 720 ps; worst hold   27.9 ps
+    flat:   rst    input  worst setup   -14.1 ps at u_shard0: shard  319.7 of  650 ps, top  944.4 of 600 ps; worst hold  309.4 ps
 
-What failed or was not checked:
-
-- The first SS session aborted inside OpenSTA (status 134) while it reported
-  paths found with ``find_timing_paths``. The script now reads the worst path
-  from ``report_checks``, as it did before, and the session ran through.
-- A session reads its Tcl script as it runs, so an edit to the script during
-  a session breaks it. One FF session was lost that way and ran again.
-- The view's parts of the comparison come from the shard alone in OpenSTA
-  with and without the clock's driving cell. That query is not part of the
-  committed scripts.
+Every group but ``rst`` keeps each side within its budget on every copy.
+Ten top-side hold shares are below zero (``t5_*``, ``top_*``, ``fd_*`` and
+``ord_*`` outputs, -25.5 ps at worst on ``u_shard6``), and each of those
+paths still meets hold with the shard's share.
