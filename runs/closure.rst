@@ -311,9 +311,14 @@ spacing, most on M2 in the spine between x = 140 and 320 um). The stage took
 The spread of 324 ps includes the shard clock pins, which lead the top's
 registers by the shard's own insertion.
 
-Run t3 (df02e29) repeats the routed repair of t2 on the same routed layout
-with an 8 ps margin (728 endpoints), to keep the new buffers out of the
-spine's congestion. It was still routing when this record was written.
+Run t3 (df02e29) repeated the routed repair of t2 on the same routed layout
+with an 8 ps margin (728 endpoints, 1,193 changed cells and 2,373 nets to
+route). It stopped twice on the same pins without an access point as t2
+(``u_merge_top.g_input[5].tag[14]_reg/D`` and
+``u_merge_top.g_input[2].data[175]_reg/SE``), so these follow the placement
+around those registers, not the number of new buffers. It was stopped in
+its third attempt to free the machine for t2's DRC, since its own sign-off
+could not have finished in the time left.
 
 Top sign-off on t2
 ~~~~~~~~~~~~~~~~~~
@@ -338,6 +343,48 @@ rows from top-10:
      - open: 5 pins over 320 ps at SS, worst ``_52020_/Y`` at 340.8 ps and
        ``wire29905/A`` at 340.6 ps, which the routed repair's upsizing does
        not reach because the driver is a logic gate
+   * - clocks
+     - open: 10 of 19,697 register clock pins over 60 ps at TT, worst
+       69.4 ps at ``u_merge_fd.output_data[148]_reg/CLK``
+   * - ir
+     - pass: 1.65% on VDD and 1.60% on VSS against 2%, with the doubled
+       M8 and M9 straps (fails only on the stale pending row)
+   * - routing
+     - pass, 6 of 6, although the router left 2,084 markers
+   * - lvs
+     - pass, 7 of 7 (metal and vias traced to the cells' pins)
    * - size, design, structure, placement, bench, crossings, grid,
-       coverage, equiv, macros, rtl, power, parasitics, corners
+       coverage, equiv, macros, rtl, power, parasitics, corners, sdc,
+       constrained, exceptions
      - pass
+   * - drc
+     - not finished: the first attempt ran 61 of 516 windows in 37 minutes
+       on 3 cores and was stopped; a run of its own on 12 cores
+       (``--only drc,levels,goals``) was in progress when this was written
+   * - mutants, faults, record
+     - not run on t2 (CI ran the top's mutants at a6aacc9 and passed)
+
+The own scripts on t2's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/hold_share.tcl``
+     - PASS, hold buffers 5.47% of standard-cell area (9,845 buffers)
+   * - ``scripts/vt_share.tcl``
+     - PASS, SLVT 0%, LVT 4.58%
+   * - ``scripts/floorplan_check.tcl``
+     - 68 passed, 0 failed
+   * - ``scripts/power_ratio.sh``
+     - PASS for the subsystem, 8.19% (shard 5.89% and top 16.85% as
+       information)
+   * - ``make flat-timing``
+     - FAIL, -14.1 ps at SS in function on ``u_shard0``'s reset input
+       (runs/flat_timing.rst)
+   * - ``make clock-report``
+     - FAIL, skew 107.9 ps at FF in shift; insertion 545.9 ps at SS
+       (runs/clock_report.rst)
+   * - ``make check-scan-dragontail``
+     - SCAN_RESULT

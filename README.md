@@ -13,37 +13,39 @@ the team's own Yosys and OpenROAD Tcl driven by make.
 
 The pictures show the finished shard of run r3 (99 x 198 um), with the four
 SRAMs in two columns at the far end and the queue, issue, conflation and tier
-buffers in the near half, and the routed top of run top-10 (450 x 551 um),
-with two rows of four shards and the spine between them.
+buffers in the near half, and the finished top of run t2 (450 x 551 um),
+with two rows of four shards and the merges in the spine between them.
 
 The subsystem is not signed off. The shard is: its whole `signoff run`
 gives SIGNOFF PASS (27 checks, run r3, commit 4924afc), and so does
-`signoff run --release` (28 checks with the record, commit fd99f72). The top has not been
-run through sign-off on the present RTL, and its last whole run (top-10, on
-older RTL) is open on the classes that `signoff/pending` lists. The table
-gives each target against what has been measured so far, with the run (see
-runs/) and the commit that made it.
+`signoff run --release` (28 checks with the record, commit fd99f72). The top
+of run t2 (commit 53a7245, on r3's shard) meets setup and hold at every
+corner and mode in its sign-off, and its gate-level simulation, routing, LVS
+and IR drop pass. It is open on five slew misses and on ten clock pins over
+the clock slew limit, its DRC had not finished when this was written, and
+flat timing misses setup by 14.1 ps on one shard's reset input. The table gives each target against what has been measured,
+with the run (see runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, shard, extracted | 0 ps | +37.1 ps (sign-off) | r3, 4924afc |
 | Hold, shard, extracted | 0 ps | +10.4 ps at FF (sign-off) | r3, 4924afc |
-| Setup at SS, top, extracted | 0 ps | not run on the present RTL; run t1 reached -1.5 ps at the tree and -63.4 ps at global route before repair. The last whole run, on older RTL, gave -49.5 ps (sign-off) | t1 (2b29dee), top-10 (366e983) |
-| Hold, top, extracted | 0 ps | not run on the present RTL; run t1 had -102.8 ps at FF after the tree's repair, at the AXI read data registers. Top-10 gave -0.4 ps (sign-off) | t1 (2b29dee), top-10 (366e983) |
-| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | not run on the present RTL. On route-5 and top-10: setup at SS -61.3 ps from a shard's outputs into the top, which the merge's arrival registers now end at a register beside the pins | route-5 and top-10 |
+| Setup at SS, top, extracted | 0 ps | +4.6 ps (sign-off, function and shift) | t2, 53a7245 |
+| Hold, top, extracted | 0 ps | +10.4 ps at FF (sign-off) | t2, 53a7245 |
+| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | five of six corner and mode sessions pass; SS in function misses by 14.1 ps from the top's shard reset register into `u_shard0`'s reset input | r3 and t2 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 4924afc |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 4924afc |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8 (the merge's arrival register adds one) | bench, 4924afc |
-| Insertion delay at SS | at most 595 ps (714 ps on `axi_clk`) | shard 301.0 ps from its pin (flow, extracted); top branches 567.5 to 594.6 ps on placement wires, not judged on a routed top | r3, t1 |
-| Skew at SS | within 100 ps | shard 43.6 ps over its flops and SRAM pins (flow), 66.6 ps (sign-off); not judged over both levels on the present RTL | r3 |
-| Hold buffers | under 10% of cell area | shard 2.78% (own script); top not measured on the present RTL (2.13% in top-10) | r3, top-10 |
+| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 545.9 ps on `clk`, 473.3 ps on `axi_clk`, over both levels | r3 and t2 |
+| Skew (`make clock-report`) | within 100 ps | 84.5 ps at SS in function; 107.9 ps at FF in scan shift, between an AXI register and a full-depth merge input register | r3 and t2 |
+| Hold buffers | under 10% of cell area | shard 2.78%, top 5.47% (own script) | r3, t2 |
 | Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,546 placed | r3, 4924afc |
-| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 72,976 after the tree | t1 (2b29dee) |
-| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t1 |
-| SLVT share per level | at most 28% | shard 0% (own script); top 0% in top-10 | r3, top-10 |
-| Idle standard-cell power against the workload at SS | at most 15% | not measured on the present RTL: the own script finds an RTL register for only 72.9% of r3's register outputs and stops below its 90% floor. Route-5 and top-10 gave shard 6.91%, subsystem 8.42% and top alone 17.55% | r3; route-5 and top-10 |
-| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top not run on the present RTL (2.26% on VDD in top-10, before the M8 and M9 straps were doubled) | r3, top-10 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top not run on the present RTL (top-10: 12 width markers on the double-width clock wires, since given three times the width) | r3, top-10 |
+| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 79,620 after the routed repair | t2 (53a7245) |
+| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t2 |
+| SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t2 |
+| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.19%; shard alone 5.89% and top alone 16.85%, as information | r3 and t2 |
+| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t2 |
+| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: LVS and routing pass, DRC not finished | r3, t2 |
 
 ## Using the repository
 
@@ -116,43 +118,55 @@ floor at the shard's pins. Its own scripts on r3: hold buffers 2.78%, SLVT
 0%, floorplan checks 26 of 26, scan flush 4 of 4 chains on the final netlist
 (9 minutes).
 
-The top is not signed off. Run t1 on the present RTL reached global routing
-when this was written (runs/closure.rst). Its placement misses setup by
-4.0 ps on ideal clocks in the merges' pair order registers, and its tree
-leaves hold misses of up to 102.8 ps at FF into the AXI read data registers,
-whose clock arrives through the read gate at up to about 710 ps. Global
-routing's hold repair had not finished its first pass after 70 minutes. The
-top's whole sign-off, flat timing and the clock report have not been run on
-the present RTL, so `signoff/pending` still gives the top's open classes as
-the last whole run (top-10, older RTL) found them.
+The top is not signed off. Run t2 (commit 53a7245, runs/closure.rst) took
+it from run t1's placement to a GDS with r3's shard views. Its sign-off
+meets setup (+4.6 ps at SS) and hold (+10.4 ps at FF) in function and
+shift, and passes the gate-level simulation, LVS, IR drop (1.65%), power,
+the exceptions and the constraints. The flow now repairs the paths between `clk` and `axi_clk`
+one corner at a time, since two corners in one session mixed the divided
+clock's latency and showed hold misses there that do not exist. The own
+scripts on t2: hold buffers 5.47%, SLVT 0%, floorplan 68 of 68, idle power
+8.19% for the subsystem, clock insertion 545.9 ps.
 
 Open, with the next step for each:
 
-- Top hold into `u_axi_regs.s_axi_rdata`: the read gate's branch puts these
-  registers about 130 ps behind the counters that feed them. The branch is
-  to be balanced with the rest of the `axi_clk` tree, or the read data taken
-  from a register on the same branch, before hold repair sees it.
-- Top setup at placement (-4.0 ps in `g_pair.first` of the merges) and at
-  global route (-63.4 ps before repair): to be read once t1 finishes.
-- Routed repair: on r3's shard the new hold buffers left 115 router markers
-  on M2 that routing every net again did not clear, although the sign-off's
-  router check and the DRC deck find nothing. The stage took about an hour.
-- The whole top sign-off, flat timing over both levels, the clock report,
-  the top's IR drop with the doubled M8 and M9 straps, the AXI read gate's
-  clock slew and the top's DRC with the three-times clock rule: all to be run
-  on the present RTL.
-- Idle power on the present RTL: `scripts/power_ratio.sh` stops on r3's
-  shard, because only 72.9% of its register outputs match an RTL register
-  name (the new select copies and buffer entries), below the script's 90%
-  floor. The name matching is to be extended to them.
+- Top DRC: the deck runs on 516 windows of the top. A first attempt ran 61
+  of them in 37 minutes on 3 cores and was stopped, and a run of its own on
+  12 cores had not finished when this was written.
+- Top routed repair: its 3,707 hold buffers went into the spine, where every
+  signal net was routed again and the router left 2,084 markers, which the
+  sign-off's routing check does not confirm. The placement packs the merges
+  into the eastern two thirds of the spine (runs/top_route.png), which is to
+  be spread before the next run. Run t3 (df02e29) repeated the repair with an
+  8 ps margin and stopped on the same two pins without an access point
+  (DRT-1231) in `u_merge_top` as t2. It was stopped to free the machine.
+- Top slew: five pins over 320 ps at SS behind logic gates that drive long
+  spine wires, which the routed repair's upsizing of buffers does not reach.
+- Top clock slew: ten register clock pins over 60 ps at TT (69.4 ps at
+  worst, `u_merge_fd.output_data[148]`), which the tree's split step at 65 ps
+  at SS on placement wires does not catch.
+- Flat timing: the top's shard reset register drives four shards' reset pins
+  from one BUFx5, and `u_shard0`'s reset input misses setup by 14.1 ps at SS.
+  The shard's view gives that pin 1.0 fF and scalar arcs, so the top's
+  sign-off passes it. The reset needs a buffer per shard pin.
+- Clock report: skew 107.9 ps at FF in scan shift, behind clock gate 62's
+  first buffer, which drives 16 more across the spine.
+- The top's scan flush on the final netlist (`make check-scan-dragontail`):
+  SCAN_ITEM.
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
   8,388,608 power-up states of the reset records still stop `axi_clk`
   early, which needs a power-on reset to remove (listed weakness).
-- Review findings M3, M4, M5 and M13 (doc/design_review.rst) stay open.
+- Review finding M13 stays open until the top is signed off, and M4's
+  resync stall at the adverse phase is not in the resync bench
+  (doc/design_review.rst). A probe of M5 found the merge's own tag-order
+  assertion firing on correct order after a tag jump of 3 x 2^14 + 16.
+- Routed repair of the shard: on r3 the new hold buffers left 115 router
+  markers on M2 that routing every net again did not clear, although the
+  sign-off's router check and the DRC deck find nothing.
 - Mutants: at the top two survivors hold a shard's clock gate open, which
   only power shows; the bench assertion that would catch them reads inside
   the design, which the sign-off's design check does not allow.
 - CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed
-  12 steps with none failing at 2dae1b6, in 31 minutes on 4 threads of a
-  machine that was running the top's flow and a sign-off beside it. That is
-  over the 20-minute aim; mutants took 15 minutes of it and the flow 7.
+  12 steps with none failing at a6aacc9, in 26 minutes on 4 threads of a
+  machine that was running the top's flow beside it. That is over the
+  20-minute aim.
