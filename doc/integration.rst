@@ -2,13 +2,13 @@ Dragontail-MDP integration notes
 ================================
 
 Dragontail-MDP is delivered as one hard block in ASAP7 of 450.396 x 551.34 um
-(run top-10), with its eight hardened shards of 99.036 x 198.18 um (run
-route-5) inside. Signals and clocks use M1 to M7, and the supply enters on an
+(run t2), with its eight hardened shards of 99.036 x 198.18 um (run r3)
+inside. Signals and clocks use M1 to M7, and the supply enters on an
 M8 and M9 mesh from flip-chip bumps over the block. The ports, records,
 registers and behaviour are specified in the Dragontail-MDP interface
 (doc/interface.rst), and the floorplan and clocking in the Dragontail-MDP plan
-(doc/plan.rst). Every figure below comes from the routed block of run top-10
-with the shards of run route-5 unless another run is named.
+(doc/plan.rst). Every figure below comes from the routed block of run t2
+(commit 53a7245) with the shards of run r3 unless another run is named.
 
 The subsystem is not signed off. The RTL is frozen at commit 54d18c7. The
 open items are listed under What was not checked.
@@ -97,27 +97,28 @@ its ``clk`` pin plus that arrival.
      - Skew (ps)
      - Insertion, ``axi_clk`` (ps)
    * - SS
-     - 493.0
-     - 454.1 to 543.0
-     - 88.9
-     - 451.8 to 520.3
+     - 531.7
+     - 461.5 to 545.9
+     - 84.5
+     - 450.7 to 473.3
    * - TT
-     - 378.8
-     - 343.4 to 431.9
-     - 88.5
-     - 331.1 to 397.0
+     - 401.9
+     - 350.3 to 420.9
+     - 70.6
+     - 322.5 to 344.1
    * - FF
-     - 315.7
-     - 280.6 to 370.8
-     - 90.2
-     - 263.1 to 327.4
+     - 330.1
+     - 284.7 to 357.9
+     - 73.3
+     - 250.1 to 271.1
 
-The mean arrivals are those of the reference registers in the top's sign-off
-in function. Insertion and skew are flat figures in function from
-``make clock-report`` (runs/clock_report.rst). The limits are 595 ps of
-insertion (714 ps on ``axi_clk``) and 100 ps of skew. In scan shift the skew
-is 100.8 ps at TT and 107.6 ps at FF, over the limit, because the AXI
-registers join ``clk`` there and their branch arrives early.
+The mean arrivals are those of the top's registers in the flow's final
+report of run t2. Insertion and skew are flat figures in function from
+``make clock-report`` on runs r3 and t2 (runs/clock_report.rst). The limits
+are 595 ps of insertion (714 ps on ``axi_clk``) and 100 ps of skew. In scan
+shift the skew is 95.3 ps at SS, 98.4 ps at TT and 107.9 ps at FF, over the
+limit at FF, because the AXI registers join ``clk`` there and their branch
+arrives early.
 
 Resets
 ------
@@ -198,10 +199,9 @@ cross, 99 for each net at (13.04 + 50i, 13.04 + 50j) um for VSS and
 Static IR drop inside the block is held to 3.0% of the 0.63 V supply at SS
 (2.0% at the top and 1.0% in each shard), counted from the bumps with every
 SRAM at 3 mW. Any drop above the bumps, in the bumps and the package, comes
-on top of it and is your chip's share. The sign-off of run top-10 measured
-2.26% on VDD and 2.15% on VSS over the whole block from the bumps, above the
-2.0% that it allows the top. The project's own split of the same run puts
-0.167% of the VDD drop in a shard and 1.752% at the top.
+on top of it and is your chip's share. The sign-off of run t2 measured
+1.65% on VDD and 1.60% on VSS over the whole block from the bumps, within
+the 2.0% that it allows the top, and 0.27% in the shard of run r3.
 
 Hand-off views
 --------------
@@ -267,7 +267,10 @@ views are timing models of the routed blocks. They hold no paths inside a
 block and no power, and each arc assumes an ideal clock edge at the block's
 clock pin. Flat timing of the two levels together (doc/budgets.rst) found
 the top's sign-off on the shard's views 19.3 ps kinder than flat on the worst
-path, almost all of it for that reason. The block's own views are written the
+path of runs route-5 and top-10, almost all of it for that reason, and on
+run t2 it missed the reset input of one shard that the views pass, because
+a view's input pin carries only its first cell's capacitance and scalar
+arcs. The block's own views are written the
 same way, so timing on them leaves out the effect of your clock's transition
 at the ``clk`` pin, which drives the block's first clock repeater. Keep
 margin for it on paths through the block's pins until views that carry the
@@ -276,17 +279,15 @@ clock's transition replace these.
 What was not checked
 --------------------
 
-- The block is not signed off. In run top-10 setup at SS misses by 49.5 ps
-  at the root gates' enables, hold at FF by 0.4 ps at one spare register,
-  the clock-tree transition limit at SS and TT, the AXI reset in the
-  gate-level workload and static IR drop on VDD, and DRC finds 12 width
-  markers on the double-width clock wires. The shard misses setup by 42.1 ps
-  (run route-5).
-- The clock skew in scan shift is over its limit at TT and FF (above).
-- Flat timing of both levels misses setup at SS by 61.3 ps on the paths from
-  the shards' tier outputs into the merges, where the top takes more than
-  its budget (doc/budgets.rst). TT and scan shift were not run flat for this
-  hand-off.
+- The block is not signed off. Its sign-off on run t2 meets setup (+4.6 ps
+  at SS) and hold (+10.4 ps at FF), but five pins exceed the 320 ps
+  transition limit at SS, ten register clock pins exceed 60 ps at TT, and
+  its DRC had not finished when these notes were written. The shard is
+  signed off (run r3).
+- The clock skew in scan shift is over its limit at FF (above).
+- Flat timing of both levels misses setup at SS by 14.1 ps on ``u_shard0``'s
+  reset input, which one buffer drives together with three other shards'
+  (doc/budgets.rst). The block's timing views do not show that path.
 - No chip-level run has read the views. The LEF has not been checked for pin
   access from outside, and the Liberty views have not been compared with flat
   timing arc by arc.
