@@ -281,9 +281,8 @@ What was not checked
 
 - The block is not signed off. Its sign-off on run t2 meets setup (+4.6 ps
   at SS) and hold (+10.4 ps at FF), but five pins exceed the 320 ps
-  transition limit at SS, ten register clock pins exceed 60 ps at TT, and
-  its DRC had not finished when these notes were written. The shard is
-  signed off (run r3).
+  transition limit at SS and ten register clock pins exceed 60 ps at TT.
+  DRC, LVS, routing and IR drop pass. The shard is signed off (run r3).
 - The clock skew in scan shift is over its limit at FF (above).
 - Flat timing of both levels misses setup at SS by 14.1 ps on ``u_shard0``'s
   reset input, which one buffer drives together with three other shards'

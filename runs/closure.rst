@@ -358,9 +358,15 @@ rows from top-10:
        constrained, exceptions
      - pass
    * - drc
-     - not finished: the first attempt ran 61 of 516 windows in 37 minutes
-       on 3 cores and was stopped; a run of its own on 12 cores
-       (``--only drc,levels,goals``) was in progress when this was written
+     - pass on the 516 of 2,576 windows that the check draws (40 minutes on
+       12 cores, ``--only drc,levels,goals``); fails only on the stale
+       pending row. The first attempt, on 3 cores, was stopped after 61
+       windows
+   * - levels
+     - pass (fails only on the stale pending row)
+   * - goals
+     - not judged: a run with ``--only`` measures no bench or outline
+       figure, so the check had nothing to compare
    * - mutants, faults, record
      - not run on t2 (CI ran the top's mutants at a6aacc9 and passed)
 
@@ -387,4 +393,4 @@ The own scripts on t2's final database:
      - FAIL, skew 107.9 ps at FF in shift; insertion 545.9 ps at SS
        (runs/clock_report.rst)
    * - ``make check-scan-dragontail``
-     - SCAN_RESULT
+     - still running when this was written (4,500 of 4,996 shift steps)
