@@ -149,8 +149,8 @@ Open, with the next step for each:
 - Clock report: skew 107.9 ps at FF in scan shift, behind clock gate 62's
   first buffer, which drives 16 more across the spine.
 - The top's scan flush on t2's final netlist (`make check-scan-dragontail`)
-  had passed 4,500 of its 4,996 shift steps without a miss and was still
-  running when this was written.
+  had traced all 40 chains (72,001 flops) and shifted 4,500 of its 4,996
+  bits, and was still running when this was written.
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
   8,388,608 power-up states of the reset records still stop `axi_clk`
   early, which needs a power-on reset to remove (listed weakness).
