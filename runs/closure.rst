@@ -393,5 +393,4 @@ The own scripts on t2's final database:
      - FAIL, skew 107.9 ps at FF in shift; insertion 545.9 ps at SS
        (runs/clock_report.rst)
    * - ``make check-scan-dragontail``
-     - chains traced (40 chains, 72,001 flops); the flush had shifted 4,500
-       of its 4,996 bits and was still running when this was written
+     - FLUSH PASS, 40 of 40 chains (72,001 flops), 8,356 s

@@ -126,7 +126,8 @@ power, the exceptions and the constraints. The flow now repairs the paths betwee
 one corner at a time, since two corners in one session mixed the divided
 clock's latency and showed hold misses there that do not exist. The own
 scripts on t2: hold buffers 5.47%, SLVT 0%, floorplan 68 of 68, idle power
-8.19% for the subsystem, clock insertion 545.9 ps.
+8.19% for the subsystem, clock insertion 545.9 ps, and the scan flush of the
+final netlist passes 40 of 40 chains (72,001 flops, 139 minutes).
 
 Open, with the next step for each:
 
@@ -148,9 +149,6 @@ Open, with the next step for each:
   sign-off passes it. The reset needs a buffer per shard pin.
 - Clock report: skew 107.9 ps at FF in scan shift, behind clock gate 62's
   first buffer, which drives 16 more across the spine.
-- The top's scan flush on t2's final netlist (`make check-scan-dragontail`)
-  had traced all 40 chains (72,001 flops) and shifted 4,500 of its 4,996
-  bits, and was still running when this was written.
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
   8,388,608 power-up states of the reset records still stop `axi_clk`
   early, which needs a power-on reset to remove (listed weakness).
@@ -165,6 +163,6 @@ Open, with the next step for each:
   only power shows; the bench assertion that would catch them reads inside
   the design, which the sign-off's design check does not allow.
 - CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed
-  12 steps with none failing at a6aacc9, in 26 minutes on 4 threads of a
-  machine that was running the top's flow beside it. That is over the
-  20-minute aim.
+  12 steps with none failing at a6aacc9 in 26 minutes on 4 threads, and at
+  74a14db in 38 minutes on 2 threads, both on a machine that was running the
+  top's flow or sign-off beside it. That is over the 20-minute aim.
