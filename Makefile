@@ -195,7 +195,7 @@ CTS_SETTINGS = CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_VT CLOCK_SINK_CLUSTER CLOCK
 export $(CTS_SETTINGS)
 cts: $(OUT)/6_cts.odb
 $(STAMPS)/cts.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/cts.tcl flow/crossing.tcl flow/clock_tree_$(LEVEL).tcl $(SDC),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/cts.tcl flow/crossing.tcl flow/clock_split.tcl flow/clock_tree_$(LEVEL).tcl $(SDC),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
 $(OUT)/6_cts.odb: $(OUT)/5_place.odb $(STAMPS)/cts.md5
 	$(call run,6_cts,INPUT=$< DATABASE=$@.new $(OPENROAD) flow/cts.tcl)
 ifeq ($(CROSSING_REPAIR),1)
@@ -223,11 +223,11 @@ $(OUT)/7_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.md5
 # flow/eco.tcl extracts the routed layout in one session and repairs the last
 # hold, slew and capacitance misses in a second, rerouting only the nets that
 # changed. When nothing misses it writes the routed database unchanged.
-ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_LIMIT
+ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_PADDING
 export $(ECO_SETTINGS)
 eco: $(OUT)/7_eco.odb
 $(STAMPS)/eco.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/eco.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/eco.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
 $(OUT)/7_eco.odb: $(OUT)/7_route.odb $(STAMPS)/eco.md5
 	$(call run,7_eco_extract,INPUT=$< ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call run,7_eco,INPUT=$< DATABASE=$@ ECO_STEP=repair $(OPENROAD) flow/eco.tcl)

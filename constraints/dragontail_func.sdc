@@ -36,6 +36,13 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
+# Shard pins
+# The shard's timing view carries no transition limit on its pins, so the
+# library's 320 ps is set on the whole design to cover them. Without it the
+# top drove 563 shard inputs over 320 ps at SS (940 ps at worst, run t2), and
+# only flat timing saw the slow edges.
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

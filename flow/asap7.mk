@@ -95,6 +95,12 @@ ROUTE_HOLD_REPAIR = 1
 ECO_HOLD_MARGIN = 15
 ECO_SETUP_MARGIN = 5
 ECO_SLEW_LIMIT = 300
+ECO_SLEW_MARGIN = 0
+ECO_PADDING = 1
+
+# A level may split clock nets whose registers are over this transition at
+# SS on the extracted wires.
+ECO_CLOCK_SLEW =
 
 # Finishing
 FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -1,5 +1,7 @@
 # Top clock tree
 
+source flow/clock_split.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet $::env(CLOCK_PORT)]
@@ -34,21 +36,6 @@ set root_y [expr {([tcl::mathfunc::min {*}$north_y] + [tcl::mathfunc::max {*}$so
 set columns [lsort -integer -unique [lmap pin $shard_pins {lindex $pin 1}]]
 if {[llength $columns] != 4} {
   utl::error FLW 61 "expected four shard columns, found [llength $columns]"
-}
-
-# Add a placed clock cell on a new net
-# The net is named after the cell with _net added, since a netlist reader
-# rejects a cell and a net of one name.
-proc add_clock_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $net
-  return $net
 }
 
 # Take every sink off the port net
@@ -138,82 +125,6 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root
 puts "flow: clock trees built below the top branch and [llength $gated_nets] gates"
 
 # Split the clock nets whose sinks see a slow edge
-# The tree builder leaves some leaves driving 19 registers spread wide, and
-# clusters a few AXI registers 150 um from their buffer. Each net whose worst
-# register transition is over the limit at SS gives its far sinks (over 40 um
-# from the driver, or else the half farther away) to new buffers of the
-# driver's size, one per group of far sinks within 30 um of each other,
-# placed among them. Each new buffer is fed beside the driver from the
-# driver's own input, so no level is added. On run t1 a single buffer at the
-# middle of all far sinks, fed by the driver, left sinks up to 160 um apart
-# and split again twice, which made the latest 60 registers 50 to 135 ps
-# later than their branch.
-proc split_clock_net {net name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set ranked [lsort -real -index 3 [lmap sink $sinks {
-    lassign $sink iterm x y
-    list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  }]]
-  set far [lmap sink $ranked {expr {[lindex $sink 3] > 40.0 * $dbu ? $sink : [continue]}}]
-  if {[llength $far] == 0 || [llength $far] == [llength $ranked]} {
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-  }
-
-  # Feed the new buffers from the driver's input
-  set driver_inst [$driver getInst]
-  set feed $net
-  if {[string match BUF* [[$driver_inst getMaster] getName]]} {
-    set feed [[$driver_inst findITerm A] getNet]
-  }
-
-  # Group the far sinks by place
-  set groups {}
-  while {[llength $far] > 0} {
-    lassign [lindex $far end] seed seed_x seed_y
-    set group {}
-    set rest {}
-    foreach sink $far {
-      lassign $sink iterm x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30.0 * $dbu} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    lappend groups $group
-    set far $rest
-  }
-
-  # Give each group a buffer among its sinks
-  set master [[$driver_inst getMaster] getName]
-  set index 0
-  foreach group $groups {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-    foreach sink $group {
-      [lindex $sink 0] disconnect
-    }
-    set new_net [add_clock_buffer ${name}_$index $master $x $y $feed]
-    foreach sink $group {
-      [lindex $sink 0] connect $new_net
-    }
-    incr index
-  }
-  return [list [tcl::mathop::+ {*}[lmap group $groups {llength $group}]] [llength $groups]]
-}
-
 set split_limit $::env(CLOCK_SINK_SLEW)
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement

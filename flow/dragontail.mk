@@ -95,6 +95,15 @@ ROUTE_HOLD_REPAIR = 0
 # extracted wires 728 endpoints are under 8 ps. Hold moved by 4.6 ps from the
 # repair to the final extraction in t2, and by up to 8.4 ps in top-10.
 ECO_HOLD_MARGIN = 8
+
+# Repair on the extracted wires aims at 80% of the transition limit, since its
+# own estimate of a long spine net lies below the extraction.
+ECO_SLEW_MARGIN = 20
+
+# Sign-off allows 60 ps of clock transition at TT, which the extracted leaf
+# nets reach at about 63 ps at SS (73.1 ps at SS against 69.4 ps at TT, run
+# t2).
+ECO_CLOCK_SLEW = 58
 HOLD_BUFFER_PERCENT = 10
 CROSSING_REPAIR = 1
 

@@ -1,6 +1,7 @@
 # Routed repair
 
 source flow/timing.tcl
+source flow/clock_split.tcl
 set reports $::env(REPORTS)
 set spef $::env(OUT)/7_eco_extracted.spef
 
@@ -83,26 +84,40 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LA
 global_route -start_incremental
 unset_case_analysis $test_ports
 if {$electrical_misses} {
-  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
 
 # Upsize the drivers that still miss on the extracted wires
 # repair_design judges a routed net by its own estimate, which missed long
 # spine nets to three shards that extraction put at 370 ps (run top-10). A
-# buffer or inverter whose output is over the limit takes the next size up
-# until it meets it, which leaves the extracted net as it is.
+# buffer or inverter whose output or any load is over the limit takes the
+# next size up until both meet it, which leaves the extracted net as it is.
 set slew_limit $::env(ECO_SLEW_LIMIT)
 set sizes {2 3 4 5 6f 8 10 12f 16f}
+proc worst_net_slew {inst} {
+  set worst 0.0
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] == 1} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
 set upsized 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} {
+  if {![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]
+      || [[$inst findITerm Y] getNet] eq "NULL"} {
     continue
   }
   set pin [get_pins -quiet [$inst getName]/Y]
+  if {[llength $pin] != 1 || [get_property $pin slew_max] <= $slew_limit && [worst_net_slew $inst] <= $slew_limit} {
+    continue
+  }
   set index [lsearch -exact $sizes $size]
-  while {[llength $pin] == 1 && $index >= 0 && $index < [llength $sizes] - 1
-         && [get_property $pin slew_max] > $slew_limit} {
+  while {$index >= 0 && $index < [llength $sizes] - 1 && [worst_net_slew $inst] > $slew_limit} {
     incr index
     set larger [get_lib_cells -quiet */${kind}x[lindex $sizes $index]_$flavour]
     if {[llength $larger] == 0} {
@@ -113,6 +128,52 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flow: upsized $upsized drivers over $slew_limit ps on the extracted wires"
+
+# Split the clock nets whose registers see a slow edge
+# Legalization left some leaf buffers of the top's tree 40 to 50 um from
+# every register that they drive, which extraction put at 73 ps at SS
+# against sign-off's 60 ps at TT (run t2). Such a driver moves to its
+# registers, and a driver with only some registers far gives those to new
+# buffers.
+if {$::env(ECO_CLOCK_SLEW) ne ""} {
+  set slow_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
+        && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set index 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name net} $slow_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set nearest [tcl::mathfunc::min {*}[lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]]
+    set inst [$driver getInst]
+    if {$nearest > 30.0 * $dbu && [string match BUF* [[$inst getMaster] getName]]} {
+      set x [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]] / double([llength $sinks]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]] / double([llength $sinks]))}]
+      $inst setLocation $x $y
+      puts "flow: moved [$inst getName] [expr {$nearest / $dbu}] um to its [llength $sinks] registers"
+    } else {
+      lassign [split_clock_net $net clock_eco_split_$index] moved buffers
+      puts "flow: split $name, $moved registers to $buffers buffers clock_eco_split_${index}_*"
+      incr index
+    }
+  }
+}
 
 # Repair the setup misses left on the extracted wires
 # Run r3's shard kept one at global route, the root gate's enable behind
@@ -130,15 +191,24 @@ report_corners $reports/7_eco_repaired.txt
 count_misses
 
 # Legalize the new and resized cells
-# Every other cell is locked, so that only the changed cells move.
+# Every other cell is locked, so that only the changed cells move. The
+# changed cells keep a site free at both sides, because the router stopped
+# with DRT-1231 on scan flop pins next to abutting hold buffers (runs t2
+# and t3).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moving [$inst getName]
   }
+}
+if {[llength $moving] > 0} {
+  set_placement_padding -instances [get_cells $moving] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 }
 legalize
 foreach inst $locked {
@@ -185,8 +255,9 @@ puts "flow: $destroyed nets to route again"
 
 # Route the changed nets
 # The detailed router can stop with DRT-1231 on a pin of a cell that did not
-# change. The wires of each net so named are taken up and the router runs
-# again, and after three such stops every signal wire is taken up.
+# change. On runs t2 and t3 it stopped again on another such pin each time
+# the named nets were taken up, about 15 minutes into each attempt, so after
+# the first stop every signal wire is taken up.
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 proc count_markers {report} {
   if {![file exists $report]} {
@@ -242,7 +313,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "flow: took up the wires of [$net getName] for $pin"
   }
-  if {$attempt == 3 && !$rerouted} {
+  if {!$rerouted} {
     take_up_signal_wires
     set rerouted 1
   }
