@@ -26,6 +26,7 @@ BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 # 135 um, which its wires set.
 CHANNEL = 12
 SPINE_HEIGHT = 135
+CHANNEL_WINDOW = 20
 EDGE_MARGIN = 10
 CORE_MARGIN = 0.54
 MACRO_HALO = 1.08
@@ -90,11 +91,11 @@ HOLD_MARGIN = 15
 ROUTE_HOLD_REPAIR = 0
 
 # Routed repair
-# At 15 ps the routed repair took 2,860 endpoints and 3,707 hold buffers into
-# the spine, and the reroute kept 2,084 markers there (run t2). On the same
-# extracted wires 728 endpoints are under 8 ps. Hold moved by 4.6 ps from the
-# repair to the final extraction in t2, and by up to 8.4 ps in top-10.
-ECO_HOLD_MARGIN = 8
+# Routing every signal wire again after a DRT-1231 stop moves hold by up to
+# 9.2 ps (run t4, repaired to 8 ps, ended at -1.2 ps at FF), and flat timing
+# read the shard's outputs into the merge 6.8 ps worse than the top's
+# sign-off. At 15 ps, t2 ended at +10.4 ps and flat hold at +12.1 ps.
+ECO_HOLD_MARGIN = 15
 
 # Repair on the extracted wires aims at 80% of the transition limit, since its
 # own estimate of a long spine net lies below the extraction.

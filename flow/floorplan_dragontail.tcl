@@ -120,6 +120,9 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 # is free. That overflowed M2. The channels stay free for wires, and such
 # buffers go to the spine, the middle channel or the strip below the shards.
 # The blockage leaves out the end caps at both sides of the channel rows.
+# A window at half height is left open for repeaters. Without it a repeater
+# on the scan nets that climb these channels could only stand at a channel
+# end, and 200 um of wire reached 766.1 ps at SS (run t4).
 set tap_width [[$db findMaster $::env(TAP_CELL)] getWidth]
 foreach {west east} {4 5 6 7} {
   set west_box [$shard($west) getBBox]
@@ -138,9 +141,12 @@ foreach {west east} {4 5 6 7} {
   }
   set x_low [expr {[tcl::mathfunc::max {*}$row_starts] + $tap_width}]
   set x_high [expr {[tcl::mathfunc::min {*}$row_ends] - $tap_width}]
-  odb::dbBlockage_create $block $x_low [$west_box yMin] $x_high [$west_box yMax]
-  puts [format "flow: placement blocked from %.3f to %.3f um between u_shard%d and u_shard%d" \
-    [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] $west $east]
+  set middle [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+  set half_window [expr {round($::env(CHANNEL_WINDOW) * $dbu / 2)}]
+  odb::dbBlockage_create $block $x_low [$west_box yMin] $x_high [expr {$middle - $half_window}]
+  odb::dbBlockage_create $block $x_low [expr {$middle + $half_window}] $x_high [$west_box yMax]
+  puts [format "flow: placement blocked from %.3f to %.3f um between u_shard%d and u_shard%d, but for %.1f um at half height" \
+    [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] $west $east $::env(CHANNEL_WINDOW)]
 }
 
 # Write the floorplan
