@@ -108,6 +108,14 @@ Four things set a budget:
 - 5% OCV on every delay but the skew terms;
 - 40 ps of setup uncertainty, taken from the period.
 
+The budgets hold only for edges within the library's 320 ps at the shard's
+pins. The shard's timing view has scalar setup and hold arcs and no
+transition limit on its pins, so the top's sign-off would not see a slow
+edge, and the top's constraints therefore set 320 ps on the whole design
+(``set_max_transition``). Without that limit, run t2 drove 563 shard inputs
+over 320 ps at SS, and one of them, ``u_shard0``'s reset at 681.9 ps, missed
+setup in flat timing.
+
 The paths behind each figure are these:
 
 - ``dlt_valid`` leaves the ingress register through the shard select and the
@@ -245,117 +253,120 @@ the parts of the same path.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from runs r3 (shard) and t2 (top, 53a7245).
+.. Written by scripts/flat_timing.sh --budget-table from r3 and t4.
 
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget  Setup  Shard  Limit  Top    Limit  Hold   Shard  Top
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   790     298.7  436.9  460    514.3  790    49.0   34.4   14.6
-u_shard0  ``dlt_*``  out  870     571.7  295.8  380    382.5  870    164.0  58.3   105.6
-u_shard0  ``fd_*``   in   720     547.9  414.1  530    288.0  720    127.7  54.5   73.3
-u_shard0  ``fd_*``   out  720     460.1  418.7  530    371.2  720    91.7   43.8   47.9
-u_shard0  ``top_*``  in   720     425.5  492.3  530    332.3  720    178.7  59.6   119.1
-u_shard0  ``top_*``  out  720     434.3  417.3  530    398.4  720    81.5   52.7   28.9
-u_shard0  ``t5_*``   in   720     404.8  506.6  530    338.7  720    136.7  49.7   87.0
-u_shard0  ``t5_*``   out  720     496.9  483.1  530    270.0  720    72.1   56.5   15.6
-u_shard0  ``ord_*``  in   660     205.2  514.6  590    530.1  660    219.2  67.8   151.4
-u_shard0  ``ord_*``  out  720     635.3  275.8  530    338.9  720    77.4   43.0   34.4
-u_shard0  ``rst``    in   600     -14.1  319.7  650    944.4  600    582.0  78.7   503.3
-u_shard1  ``dlt_*``  in   790     334.0  431.1  460    484.9  790    105.1  39.5   65.6
-u_shard1  ``dlt_*``  out  870     579.6  296.2  380    374.2  870    110.6  59.0   51.6
-u_shard1  ``fd_*``   in   720     569.3  397.9  530    282.8  720    96.4   39.7   56.8
-u_shard1  ``fd_*``   out  720     546.0  420.0  530    284.0  720    61.7   51.9   9.8
-u_shard1  ``top_*``  in   720     502.4  452.6  530    295.0  720    115.1  49.7   65.4
-u_shard1  ``top_*``  out  720     526.0  460.8  530    263.2  720    40.2   38.7   1.5
-u_shard1  ``t5_*``   in   720     479.2  496.5  530    274.3  720    98.8   42.4   56.4
-u_shard1  ``t5_*``   out  720     549.9  523.4  530    176.7  720    20.4   41.7   -21.2
-u_shard1  ``ord_*``  in   660     257.7  494.2  590    498.1  660    186.7  64.5   122.2
-u_shard1  ``ord_*``  out  720     756.7  264.1  530    229.1  720    27.9   28.5   -0.6
-u_shard1  ``rst``    in   600     19.4   311.8  650    918.8  600    557.7  75.8   481.9
-u_shard2  ``dlt_*``  in   790     318.7  359.2  460    572.1  790    129.7  45.4   84.3
-u_shard2  ``dlt_*``  out  870     537.1  297.2  380    415.7  870    191.8  59.1   132.6
-u_shard2  ``fd_*``   in   720     466.7  409.4  530    373.9  720    139.8  45.9   93.9
-u_shard2  ``fd_*``   out  720     433.4  436.3  530    380.3  720    58.0   47.5   10.5
-u_shard2  ``top_*``  in   720     526.9  454.5  530    268.6  720    102.5  44.2   58.3
-u_shard2  ``top_*``  out  720     559.4  436.4  530    254.2  720    27.4   30.7   -3.4
-u_shard2  ``t5_*``   in   720     485.8  494.5  530    269.6  720    95.0   42.1   52.9
-u_shard2  ``t5_*``   out  720     553.6  425.0  530    271.4  720    36.1   39.8   -3.7
-u_shard2  ``ord_*``  in   660     271.1  506.4  590    472.4  660    195.9  47.1   148.8
-u_shard2  ``ord_*``  out  720     668.8  307.2  530    274.0  720    37.2   28.3   8.9
-u_shard2  ``rst``    in   600     135.6  286.5  650    827.8  600    475.4  66.4   408.9
-u_shard3  ``dlt_*``  in   790     257.3  341.4  460    651.3  790    172.7  44.7   128.0
-u_shard3  ``dlt_*``  out  870     417.9  292.6  380    539.6  870    239.2  57.6   181.6
-u_shard3  ``fd_*``   in   720     491.8  426.1  530    332.1  720    159.9  60.3   99.6
-u_shard3  ``fd_*``   out  720     364.5  424.7  530    460.8  720    80.4   50.2   30.2
-u_shard3  ``top_*``  in   720     456.3  461.1  530    332.6  720    138.0  52.3   85.6
-u_shard3  ``top_*``  out  720     434.8  453.5  530    361.7  720    51.6   40.4   11.2
-u_shard3  ``t5_*``   in   720     343.7  488.7  530    417.5  720    167.0  41.2   125.8
-u_shard3  ``t5_*``   out  720     390.7  411.0  530    448.3  720    21.0   39.9   -19.0
-u_shard3  ``ord_*``  in   660     236.2  510.0  590    503.9  660    221.1  48.7   172.4
-u_shard3  ``ord_*``  out  720     560.8  305.8  530    383.5  720    106.3  30.8   75.6
-u_shard3  ``rst``    in   600     107.2  292.8  650    850.1  600    495.4  68.8   426.7
-u_shard4  ``dlt_*``  in   790     283.9  407.5  460    558.6  790    59.3   39.6   19.7
-u_shard4  ``dlt_*``  out  870     493.9  296.3  380    459.9  870    159.3  58.6   100.6
-u_shard4  ``fd_*``   in   720     486.6  419.1  530    344.3  720    150.8  54.6   96.2
-u_shard4  ``fd_*``   out  720     443.6  428.3  530    378.1  720    66.7   43.0   23.8
-u_shard4  ``top_*``  in   720     448.6  477.3  530    324.2  720    156.2  54.3   101.8
-u_shard4  ``top_*``  out  720     454.2  433.4  530    362.4  720    66.3   33.8   32.5
-u_shard4  ``t5_*``   in   720     404.7  507.1  530    338.1  720    149.4  54.7   94.7
-u_shard4  ``t5_*``   out  720     414.5  476.7  530    358.8  720    65.6   46.9   18.7
-u_shard4  ``ord_*``  in   660     156.8  493.7  590    599.6  660    261.1  70.9   190.2
-u_shard4  ``ord_*``  out  720     634.9  279.1  530    336.0  720    91.1   33.8   57.3
-u_shard4  ``rst``    in   600     263.0  334.0  650    653.1  600    434.9  85.4   349.5
-u_shard5  ``dlt_*``  in   790     316.4  434.3  460    499.2  790    121.2  43.8   77.4
-u_shard5  ``dlt_*``  out  870     554.6  300.9  380    394.5  870    129.4  59.3   70.1
-u_shard5  ``fd_*``   in   720     598.8  396.5  530    254.7  720    87.0   39.3   47.7
-u_shard5  ``fd_*``   out  720     625.3  419.4  530    205.2  720    52.5   46.1   6.3
-u_shard5  ``top_*``  in   720     490.0  457.9  530    302.2  720    119.8  45.6   74.2
-u_shard5  ``top_*``  out  720     526.9  420.3  530    302.9  720    13.5   31.6   -18.1
-u_shard5  ``t5_*``   in   720     469.7  489.7  530    290.6  720    97.7   40.8   56.9
-u_shard5  ``t5_*``   out  720     523.0  478.3  530    248.8  720    45.3   40.2   5.1
-u_shard5  ``ord_*``  in   660     181.3  491.6  590    577.1  660    227.6  69.1   158.5
-u_shard5  ``ord_*``  out  720     804.2  299.3  530    146.4  720    33.0   30.2   2.7
-u_shard5  ``rst``    in   600     304.4  322.0  650    623.6  600    405.6  81.7   323.8
-u_shard6  ``dlt_*``  in   790     312.4  344.6  460    593.0  790    140.8  44.6   96.2
-u_shard6  ``dlt_*``  out  870     444.2  305.9  380    499.9  870    186.9  60.9   126.0
-u_shard6  ``fd_*``   in   720     537.9  397.7  530    314.5  720    107.8  38.5   69.3
-u_shard6  ``fd_*``   out  720     567.9  410.8  530    271.4  720    35.5   37.3   -1.8
-u_shard6  ``top_*``  in   720     540.9  458.8  530    250.2  720    94.1   44.7   49.4
-u_shard6  ``top_*``  out  720     577.2  436.9  530    235.8  720    32.7   31.0   1.7
-u_shard6  ``t5_*``   in   720     472.5  500.0  530    277.4  720    102.2  46.5   55.7
-u_shard6  ``t5_*``   out  720     510.5  425.1  530    314.5  720    12.1   37.6   -25.5
-u_shard6  ``ord_*``  in   660     197.2  505.7  590    547.1  660    198.3  47.9   150.4
-u_shard6  ``ord_*``  out  720     684.2  351.2  530    214.6  720    33.4   31.7   1.7
-u_shard6  ``rst``    in   600     428.2  255.8  650    565.9  600    309.4  60.7   248.7
-u_shard7  ``dlt_*``  in   790     263.7  440.5  460    545.9  790    182.6  44.6   138.0
-u_shard7  ``dlt_*``  out  870     345.2  282.3  380    622.5  870    232.7  54.0   178.6
-u_shard7  ``fd_*``   in   720     469.7  417.2  530    363.1  720    144.9  49.5   95.4
-u_shard7  ``fd_*``   out  720     379.0  418.8  530    452.2  720    56.8   56.3   0.5
-u_shard7  ``top_*``  in   720     415.8  458.0  530    376.2  720    151.9  51.1   100.8
-u_shard7  ``top_*``  out  720     442.1  433.7  530    374.1  720    32.4   33.4   -1.0
-u_shard7  ``t5_*``   in   720     367.9  505.4  530    376.7  720    168.1  53.4   114.7
-u_shard7  ``t5_*``   out  720     400.4  412.1  530    437.5  720    43.5   44.9   -1.4
-u_shard7  ``ord_*``  in   660     169.0  507.9  590    573.1  660    241.0  50.5   190.5
-u_shard7  ``ord_*``  out  720     537.5  344.4  530    368.2  720    96.3   33.1   63.2
-u_shard7  ``rst``    in   600     248.6  337.9  650    663.5  600    447.0  86.8   360.2
+u_shard0  ``dlt_*``  in   790     321.9  391.0  460    537.1  790    67.4   36.5   30.9
+u_shard0  ``dlt_*``  out  870     577.5  287.6  380    384.9  870    148.8  54.9   93.9
+u_shard0  ``fd_*``   in   720     469.1  390.6  530    390.3  720    152.3  38.6   113.7
+u_shard0  ``fd_*``   out  720     473.6  419.1  530    357.3  720    66.9   44.4   22.5
+u_shard0  ``top_*``  in   720     372.4  432.5  530    445.2  720    183.8  43.6   140.2
+u_shard0  ``top_*``  out  720     392.1  436.4  530    421.5  720    63.1   38.2   24.9
+u_shard0  ``t5_*``   in   720     396.6  486.3  530    367.0  720    152.5  44.1   108.4
+u_shard0  ``t5_*``   out  720     522.1  484.8  530    243.1  720    50.1   48.3   1.8
+u_shard0  ``ord_*``  in   660     104.7  484.6  590    660.8  660    250.7  64.2   186.5
+u_shard0  ``ord_*``  out  720     654.8  270.5  530    324.7  720    74.0   42.6   31.4
+u_shard0  ``rst``    in   600     249.2  221.1  650    779.7  600    381.0  47.1   333.9
+u_shard1  ``dlt_*``  in   790     448.2  387.3  460    414.5  790    121.0  40.2   80.8
+u_shard1  ``dlt_*``  out  870     580.3  280.0  380    389.7  870    113.2  53.6   59.6
+u_shard1  ``fd_*``   in   720     568.1  396.9  530    285.0  720    105.9  43.0   63.0
+u_shard1  ``fd_*``   out  720     481.1  419.2  530    349.7  720    34.7   41.1   -6.5
+u_shard1  ``top_*``  in   720     515.5  442.7  530    291.8  720    111.4  40.5   70.9
+u_shard1  ``top_*``  out  720     546.2  437.2  530    266.6  720    29.2   48.9   -19.7
+u_shard1  ``t5_*``   in   720     492.1  481.1  530    276.7  720    98.9   37.7   61.2
+u_shard1  ``t5_*``   out  720     578.5  453.6  530    217.9  720    1.8    40.2   -38.4
+u_shard1  ``ord_*``  in   660     211.7  489.3  590    549.1  660    199.0  66.6   132.3
+u_shard1  ``ord_*``  out  720     795.7  262.1  530    192.1  720    16.3   29.4   -13.0
+u_shard1  ``rst``    in   600     332.7  251.8  650    665.5  600    336.6  56.7   280.0
+u_shard2  ``dlt_*``  in   790     314.9  406.9  460    528.1  790    149.9  38.3   111.6
+u_shard2  ``dlt_*``  out  870     561.9  303.2  380    384.9  870    166.2  58.7   107.5
+u_shard2  ``fd_*``   in   720     451.4  404.0  530    394.6  720    145.7  43.4   102.3
+u_shard2  ``fd_*``   out  720     482.2  436.1  530    331.7  720    38.1   47.0   -9.0
+u_shard2  ``top_*``  in   720     540.4  452.2  530    257.4  720    99.0   43.7   55.3
+u_shard2  ``top_*``  out  720     548.0  440.1  530    261.9  720    16.5   31.1   -14.5
+u_shard2  ``t5_*``   in   720     479.3  494.5  530    276.2  720    99.8   43.9   55.8
+u_shard2  ``t5_*``   out  720     562.5  428.6  530    258.9  720    19.3   47.4   -28.0
+u_shard2  ``ord_*``  in   660     313.9  490.9  590    445.2  660    148.3  48.5   99.8
+u_shard2  ``ord_*``  out  720     729.5  270.8  530    249.7  720    36.1   31.4   4.6
+u_shard2  ``rst``    in   600     185.6  252.1  650    812.4  600    412.2  56.1   356.1
+u_shard3  ``dlt_*``  in   790     183.9  414.1  460    652.0  790    222.7  42.2   180.5
+u_shard3  ``dlt_*``  out  870     434.2  302.6  380    513.2  870    218.5  59.0   159.6
+u_shard3  ``fd_*``   in   720     419.0  407.2  530    423.8  720    176.5  47.7   128.9
+u_shard3  ``fd_*``   out  720     364.7  420.6  530    464.7  720    76.8   62.7   14.0
+u_shard3  ``top_*``  in   720     409.0  455.0  530    386.0  720    161.7  44.9   116.8
+u_shard3  ``top_*``  out  720     430.9  445.3  530    373.9  720    27.2   42.5   -15.2
+u_shard3  ``t5_*``   in   720     386.7  476.5  530    386.8  720    154.3  36.7   117.6
+u_shard3  ``t5_*``   out  720     306.3  411.7  530    532.0  720    16.2   41.0   -24.8
+u_shard3  ``ord_*``  in   660     209.3  489.4  590    551.3  660    207.2  45.8   161.4
+u_shard3  ``ord_*``  out  720     601.8  306.7  530    341.5  720    95.4   30.3   65.1
+u_shard3  ``rst``    in   600     145.4  259.7  650    844.9  600    443.5  60.5   383.0
+u_shard4  ``dlt_*``  in   790     452.7  406.5  460    390.8  790    65.5   36.8   28.8
+u_shard4  ``dlt_*``  out  870     536.4  294.3  380    419.4  870    138.4  58.6   79.8
+u_shard4  ``fd_*``   in   720     469.3  403.8  530    376.9  720    150.3  45.9   104.4
+u_shard4  ``fd_*``   out  720     414.6  430.6  530    404.8  720    33.9   49.5   -15.6
+u_shard4  ``top_*``  in   720     392.3  454.5  530    403.2  720    176.8  45.2   131.6
+u_shard4  ``top_*``  out  720     459.3  444.9  530    345.8  720    76.5   32.6   44.0
+u_shard4  ``t5_*``   in   720     392.8  485.8  530    371.4  720    144.8  41.7   103.1
+u_shard4  ``t5_*``   out  720     383.4  396.6  530    470.0  720    65.2   44.6   20.6
+u_shard4  ``ord_*``  in   660     131.3  486.9  590    631.8  660    274.6  66.5   208.1
+u_shard4  ``ord_*``  out  720     610.4  284.5  530    355.1  720    88.9   31.0   58.0
+u_shard4  ``rst``    in   600     446.1  232.7  650    571.1  600    278.8  48.7   230.1
+u_shard5  ``dlt_*``  in   790     504.2  277.5  460    468.2  790    83.5   39.9   43.6
+u_shard5  ``dlt_*``  out  870     633.5  291.7  380    324.7  870    82.4   58.1   24.3
+u_shard5  ``fd_*``   in   720     601.1  395.1  530    253.7  720    85.9   39.1   46.8
+u_shard5  ``fd_*``   out  720     603.8  420.1  530    226.1  720    31.3   47.2   -15.9
+u_shard5  ``top_*``  in   720     481.3  452.0  530    316.7  720    128.3  44.3   83.9
+u_shard5  ``top_*``  out  720     535.3  423.9  530    290.8  720    -6.8   32.4   -39.2
+u_shard5  ``t5_*``   in   720     514.1  487.8  530    248.1  720    92.4   43.7   48.7
+u_shard5  ``t5_*``   out  720     544.3  501.0  530    204.8  720    12.5   42.5   -30.0
+u_shard5  ``ord_*``  in   660     254.4  491.5  590    504.1  660    212.6  47.4   165.2
+u_shard5  ``ord_*``  out  720     808.1  296.8  530    145.2  720    40.4   31.0   9.4
+u_shard5  ``rst``    in   600     534.6  223.5  650    491.9  600    234.2  48.8   185.4
+u_shard6  ``dlt_*``  in   790     330.8  393.9  460    525.3  790    130.7  42.4   88.3
+u_shard6  ``dlt_*``  out  870     519.7  307.5  380    422.8  870    144.3  63.8   80.5
+u_shard6  ``fd_*``   in   720     572.1  395.9  530    281.9  720    96.1   37.7   58.4
+u_shard6  ``fd_*``   out  720     574.5  412.2  530    263.2  720    15.2   36.3   -21.2
+u_shard6  ``top_*``  in   720     528.4  460.7  530    260.9  720    101.8  45.6   56.2
+u_shard6  ``top_*``  out  720     589.4  434.6  530    225.9  720    30.9   31.2   -0.3
+u_shard6  ``t5_*``   in   720     443.5  484.4  530    322.1  720    118.9  40.9   77.9
+u_shard6  ``t5_*``   out  720     524.6  414.2  530    311.2  720    37.7   37.7   -0.1
+u_shard6  ``ord_*``  in   660     263.5  497.4  590    489.1  660    148.4  46.8   101.7
+u_shard6  ``ord_*``  out  720     698.4  330.5  530    221.0  720    38.3   36.7   1.6
+u_shard6  ``rst``    in   600     450.4  258.7  650    540.9  600    255.9  51.8   204.1
+u_shard7  ``dlt_*``  in   790     256.6  410.5  460    582.9  790    173.2  41.1   132.1
+u_shard7  ``dlt_*``  out  870     379.5  306.6  380    563.9  870    228.9  63.2   165.8
+u_shard7  ``fd_*``   in   720     459.4  400.5  530    390.2  720    154.9  44.8   110.2
+u_shard7  ``fd_*``   out  720     386.5  415.7  530    447.8  720    41.3   53.2   -11.9
+u_shard7  ``top_*``  in   720     477.4  437.8  530    334.9  720    132.2  45.8   86.5
+u_shard7  ``top_*``  out  720     454.5  430.1  530    365.4  720    23.3   34.1   -10.8
+u_shard7  ``t5_*``   in   720     358.9  485.8  530    405.3  720    165.8  42.4   123.4
+u_shard7  ``t5_*``   out  720     377.6  428.4  530    444.1  720    51.0   45.0   6.0
+u_shard7  ``ord_*``  in   660     156.4  490.1  590    603.5  660    204.5  47.5   157.0
+u_shard7  ``ord_*``  out  720     510.8  338.6  530    400.6  720    91.2   35.2   56.0
+u_shard7  ``rst``    in   600     357.4  234.0  650    658.7  600    304.9  49.0   255.9
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-
 .. flat table end
 
-On runs r3 and t2 the budgets hold at every placement for every port group
-but the reset. The merge now ends every shard output in an arrival register
-beside the pins, so the top's part of a tier output is 177 to 461 ps of its
-720 ps, and the worst tier path keeps 364.5 ps of setup. The shard's parts
-keep at least 6.6 ps of their limits (``t5_*`` outputs of ``u_shard1``, 523.4
-of 530 ps). The reset input of ``u_shard0`` misses by 14.1 ps, with the top's
-part at 944.4 ps against 600 ps, because one BUFx5 drives four shards' reset
-pins (276.7 ps of transition at its output and 681.9 ps at the shard's first
-cell). Every other copy's reset keeps 19.4 ps or more.
+On runs r3 and t4 setup holds across the boundary at every placement, and
+each side keeps its part of the budget on every port group but two. The
+top's part of the reset input is 491.9 to 844.9 ps against 600 ps, because
+the shard reset register sits at the spine centre and its buffered net runs
+up to 300 um to the outer copies; the shard's part is 221.1 to 259.7 ps of
+its 650 ps, so the reset keeps at least 145.4 ps of setup (``u_shard3``). The
+top's part of ``u_shard0``'s ``ord_*`` inputs is 660.8 ps against 660 ps. In
+run t2 one BUFx5 drove four shards' reset pins, 681.9 ps of transition
+reached ``u_shard0``'s first cell, and that reset missed setup by 14.1 ps.
+With the 320 ps limit on the shard pins, the same pin sees 58.2 ps in t4.
 
-Hold between the levels is met at every copy by at least 12.1 ps
-(``t5_*`` output of ``u_shard6``). On ten outputs the top's part of the hold
-is negative, down to -25.5 ps, so there the top relies on the shard's part,
-which is at least 28.5 ps on each of them.
+Hold between the levels misses on one copy. ``u_shard5``'s ``top_*``
+outputs reach ``u_merge_top.g_input[5].arrival_data`` with -6.8 ps at FF,
+where the top's part is -39.2 ps and the shard's +32.4 ps, and the top's
+sign-off on the shard's fast view passes the same path. The routed repair of
+t4 aimed at 8 ps of hold, and rerouting every signal net after the router's
+stop took up to 9.2 ps of it. Eighteen top-side hold parts are below zero,
+and every other path meets hold with the shard's part.
 
 The paragraphs below take apart the gap between the top's sign-off and flat
 timing that runs route-5 and top-10 showed on the tier outputs, before the

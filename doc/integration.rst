@@ -284,6 +284,10 @@ What was not checked
   transition limit at SS and ten register clock pins exceed 60 ps at TT.
   DRC, LVS, routing and IR drop pass. The shard is signed off (run r3).
 - The clock skew in scan shift is over its limit at FF (above).
+- The shard views carry no transition limit on their pins. On run t2 the
+  top drove 563 shard inputs over the library's 320 ps at SS (940 ps at
+  worst), which its sign-off did not see. The constraints now set 320 ps on
+  the whole design, and run t4 kept every shard input within it.
 - Flat timing of both levels misses setup at SS by 14.1 ps on ``u_shard0``'s
   reset input, which one buffer drives together with three other shards'
   (doc/budgets.rst). The block's timing views do not show that path.

@@ -862,8 +862,9 @@ Sign-off levels and status
 The shard is signed off whole first, then the top with the shard as a
 hardened block. Flat timing over both levels with extracted parasitics is
 the project's own run. The shard is signed off (SIGNOFF PASS, run r3 at
-4924afc). The top is not: run t2 at 53a7245 meets setup and hold in its
-sign-off, and stays open on routing, slew and clock slew (runs/closure.rst).
+4924afc). The top is not: run t4 at 5d6add5 meets setup in its sign-off
+and passes its clock checks, and stays open on hold (-1.2 ps at FF) and on
+slew at the scan nets in the south side channels (runs/closure.rst).
 
 RTL freeze
 ----------

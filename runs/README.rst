@@ -258,7 +258,8 @@ built tree after it.
      - ``closure.rst``
    * - t3
      - top
-     - routed repair again from t2's routing, in progress
+     - routed repair again from t2's routing at an 8 ps hold margin, stopped
+       after the router's DRT-1231 stop on the same pins as in t2
      - not reached
      - not reached
      - not reached
@@ -266,8 +267,18 @@ built tree after it.
      - not reached
      - not reached
      - ``closure.rst``
+   * - t4
+     - top
+     - routed, GDS, sign-off, flat timing, clock report
+     - +3.1 (SS, final report)
+     - 0
+     - -1.2 ps at FF (sign-off), flat -6.8 ps at FF
+     - 10 slew pins at SS, on scan nets in the side channels
+     - 291 router markers
+     - 76,637 after the routed repair
+     - ``closure.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
 ``top_route.png`` show the routed shard of run r3 and the finished top of
-run t2.
+run t4.

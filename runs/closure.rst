@@ -394,3 +394,133 @@ The own scripts on t2's final database:
        (runs/clock_report.rst)
    * - ``make check-scan-dragontail``
      - FLUSH PASS, 40 of 40 chains (72,001 flops), 8,356 s
+
+Top run t4
+----------
+
+Run t4 took the top at 5d6add5 on r3's shard views with ``THREADS=10``,
+from t2's synthesis (whose inputs did not change). The floorplan and every
+later stage ran again, because the constraints now set the library's
+320 ps transition limit on the whole design, so that the shard's pins,
+which carry no limit in its view, are held to it. The routed repair aimed at
+80% of that limit, split or moved the leaf clock nets over 58 ps at SS, and
+took up every signal wire after the router's first DRT-1231 stop.
+
+Shard pins and the reset input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On t2's sign-off parasitics 563 shard inputs were over 320 ps at SS (940 ps
+at worst, at ``u_shard7/dlt_data[96]``), and ``u_shard0``'s reset pin saw
+681.9 ps behind one BUFx5 that drove four shards. Neither showed in the top's
+sign-off, since the view has no limit and scalar arcs. With the limit,
+placement repaired 115 nets (t2: 101), and on t4's extracted route two shard
+inputs were over 320 ps (336.8 ps at worst) and ``u_shard0``'s reset pin saw
+58.2 ps. Flat setup into that pin went from -14.1 ps to +249.2 ps:
+
+.. code-block:: text
+
+    flat: SS func   412 s  u_shard0 setup rst input: wns 249.2 ps, tns 0.0 ps, u_shard0/reset_reg
+    flat: SS func PASS, 808 s
+
+Clock transition at TT
+~~~~~~~~~~~~~~~~~~~~~~
+
+In t2 ten registers of ``u_merge_fd.output_data`` saw 69.4 ps at TT (73.1 ps
+at SS) behind a leaf buffer that legalization had left about 50 um from all
+six of its registers. The routed repair of t4 moved one such buffer 63 um
+back to its registers and gave the far registers of seven leaf nets buffers
+of their own. Sign-off's clock check passes on t4, and fails only on the
+stale pending row.
+
+Routed repair
+~~~~~~~~~~~~~
+
+Detailed routing ended clean in 2,188 s. On the extracted wires the routed
+layout missed setup by 8.3 ps at SS and hold by 22.4 ps at FF, with 34 slew
+misses. The repair inserted 177 buffers on 128 nets for slew and 1,293 hold
+buffers for 844 endpoints, and changed 1,497 cells (t2: 3,856). Routing the
+2,958 changed nets stopped on DRT-1231 at three scan flop pins that t2 had
+not named (``u_merge_top.arrival_floor[111]_reg/SE`` and two in
+``u_merge_t5.g_input[7]``), so every signal wire was taken up and routed
+again. That ended with 291 markers (t2: 2,084), and the stage took 3,517 s
+(t2: 5,420 s). The final report::
+
+    SS  setup wns      3.1 ps  tns        0.0 ps
+    FF  hold  wns     -1.2 ps  tns       -1.2 ps
+
+Hold at the repair was 8.0 ps, so routing every wire again moved it by
+9.2 ps. The routed repair of the top goes back to 15 ps, with which t2
+ended at +10.4 ps.
+
+Scan nets in the side channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slew miss left on t4 is on a scan net that climbs a side channel of
+the south row, from the south edge to ``u_shard4`` or ``u_shard7``, or from
+``u_shard3`` down to the south edge. The channels are blocked for placement,
+so a repeater can only sit at a channel end, and about 200 um of wire is left
+between two buffers:
+
+.. code-block:: text
+
+    NET wire31856/A slew 766.1 net37245 driver wire37245 BUFx2 at (112.5, 9.6), sink at (110.1, 209.4)
+    NET wire31860/A slew 383.5 net31921 driver wire31921 BUFx16f at (112.2, 9.9), sink at (110.1, 208.6)
+
+Before the repair the worst of them was 480.8 ps. The repair at 80% of the
+limit added BUFx2 repeaters to five of them, all of which stand at channel
+ends, and took the worst to 766.1 ps. The floorplan now leaves a
+20 um window open at half height in each blocked channel (``CHANNEL_WINDOW``)
+for those repeaters. That change is not yet routed.
+
+Top sign-off on t4
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dragontail.toml -j 7 --record`` on t4's build took
+5,977 s, most of it in DRC, and gave SIGNOFF FAIL with 24 checks passed:
+
+.. code-block:: text
+
+    SIGNOFF FAIL dragontail (not signed off): 24 passed; failed: slack, clocks, levels; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on t4
+   * - slack
+     - fail: setup +3.4 ps at SS, hold -1.2 ps at FF at
+       ``u_merge_t5.g_input[3].data[234]_reg/SI`` in function and shift, one
+       endpoint of 40,465
+   * - electrical
+     - open: 10 pins over 320 ps at SS, 7 at TT and FF, all on the scan nets
+       in the side channels (above)
+   * - clocks
+     - fails only on the stale pending row, which is removed
+   * - levels
+     - failed because the build held no run of the shard's own; with r3's
+       shard run beside it (the same GDS), ``--only levels`` passes
+   * - drc
+     - pass on the 516 of 2,576 windows that the check draws
+   * - gatesim, lvs, routing, mutants, goals, crossings, equiv, grid,
+       macros, power, ir, corners, parasitics, sdc, constrained, exceptions,
+       bench, coverage, design, rtl, structure, placement, size
+     - pass
+
+The own scripts on t4's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/hold_share.tcl``
+     - PASS, hold buffers 3.61% of standard-cell area (6,408 buffers)
+   * - ``scripts/vt_share.tcl``
+     - PASS, SLVT 0%, LVT 4.84%
+   * - ``scripts/floorplan_check.tcl``
+     - 68 passed, 0 failed
+   * - ``make flat-timing``
+     - FAIL, hold -6.8 ps at FF (runs/flat_timing.rst); setup passes
+   * - ``make clock-report``
+     - FAIL, skew 117.3 to 120.5 ps in shift; insertion 541.5 ps at SS
+       (runs/clock_report.rst)

@@ -3,26 +3,26 @@ dragontail,bench_idle_from_ns,166
 dragontail,bench_idle_to_ns,3916
 dragontail,bench_ingress_per_kcycle,1000
 dragontail,bench_instrument_per_kcycle,500
-dragontail,bench_latency_cycles,7
+dragontail,bench_latency_cycles,8
 dragontail,bench_load_from_ns,666
 dragontail,bench_load_to_ns,4416
 dragontail,bench_rotation_mixed_per_kcycle,1000
 dragontail,bench_rotation_per_kcycle,1000
 dragontail,bench_shard_per_kcycle,500
-dragontail,cell_area_um2,9525.83
+dragontail,cell_area_um2,12923.9
 dragontail,core_area_um2,247221
 dragontail,die_area_um2,248321
 dragontail,excepted_endpoints,184
 dragontail,exceptions,12
-dragontail,hold_slack_ns,-0.000417
+dragontail,hold_slack_ns,-0.001194
 dragontail,max_delays_ns,1.25
 dragontail,multicycles,15
 dragontail,period_ns,1.25
-dragontail,power_mw,183.886
-dragontail,setup_slack_ns,-2.29461
-dragontail,synth_cells,44692
-dragontail,timed_endpoints,55544
-dragontail,wire_length_um,1.44769e+06
+dragontail,power_mw,12.8888
+dragontail,setup_slack_ns,0.003443
+dragontail,synth_cells,57346
+dragontail,timed_endpoints,82416
+dragontail,wire_length_um,1.48832e+06
 shard,bench_idle_from_ns,166
 shard,bench_idle_to_ns,3916
 shard,bench_ingress_per_kcycle,1000

@@ -13,39 +13,41 @@ the team's own Yosys and OpenROAD Tcl driven by make.
 
 The pictures show the finished shard of run r3 (99 x 198 um), with the four
 SRAMs in two columns at the far end and the queue, issue, conflation and tier
-buffers in the near half, and the finished top of run t2 (450 x 551 um),
+buffers in the near half, and the finished top of run t4 (450 x 551 um),
 with two rows of four shards and the merges in the spine between them.
 
 The subsystem is not signed off. The shard is: its whole `signoff run`
 gives SIGNOFF PASS (27 checks, run r3, commit 4924afc), and so does
 `signoff run --release` (28 checks with the record, commit fd99f72). The top
-of run t2 (commit 53a7245, on r3's shard) meets setup and hold at every
-corner and mode in its sign-off, and its gate-level simulation, DRC,
-routing, LVS and IR drop pass. Its sign-off is open on five slew misses and
-on ten clock pins over the clock slew limit, and flat timing misses setup by
-14.1 ps on one shard's reset input. The table gives each target against what has been measured,
-with the run (see runs/) and the commit that made it.
+of run t4 (commit 5d6add5, on r3's shard) meets setup at every corner and
+mode in its sign-off, and its clock, gate-level simulation, DRC, routing, LVS, IR
+drop and mutant checks pass. It misses hold by 1.2 ps at one endpoint at FF,
+and ten pins on scan nets that climb the south row's side channels are over
+the slew limit. Flat timing meets setup everywhere but misses hold by 6.8 ps
+at FF from `u_shard5` into the merge, and skew in scan shift is 117.3 to
+120.5 ps. The table gives each target against what has been measured, with
+the run (see runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, shard, extracted | 0 ps | +37.1 ps (sign-off) | r3, 4924afc |
 | Hold, shard, extracted | 0 ps | +10.4 ps at FF (sign-off) | r3, 4924afc |
-| Setup at SS, top, extracted | 0 ps | +4.6 ps (sign-off, function and shift) | t2, 53a7245 |
-| Hold, top, extracted | 0 ps | +10.4 ps at FF (sign-off) | t2, 53a7245 |
-| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | five of six corner and mode sessions pass; SS in function misses by 14.1 ps from the top's shard reset register into `u_shard0`'s reset input | r3 and t2 |
+| Setup at SS, top, extracted | 0 ps | +3.4 ps (sign-off, function and shift) | t4, 5d6add5 |
+| Hold, top, extracted | 0 ps | -1.2 ps at FF at one endpoint, a scan input in `u_merge_t5` (sign-off) | t4, 5d6add5 |
+| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup met at every corner and mode (+3.4 ps at SS); hold at FF -6.8 ps from `u_shard5`'s `top_*` outputs into `u_merge_top` | r3 and t4 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 4924afc |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 4924afc |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8 (the merge's arrival register adds one) | bench, 4924afc |
-| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 545.9 ps on `clk`, 473.3 ps on `axi_clk`, over both levels | r3 and t2 |
-| Skew (`make clock-report`) | within 100 ps | 84.5 ps at SS in function; 107.9 ps at FF in scan shift, between an AXI register and a full-depth merge input register | r3 and t2 |
-| Hold buffers | under 10% of cell area | shard 2.78%, top 5.47% (own script) | r3, t2 |
+| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 541.5 ps on `clk`, 459.9 ps on `axi_clk`, over both levels | r3 and t4 |
+| Skew (`make clock-report`) | within 100 ps | 78.1 ps at SS in function; 117.3 to 120.5 ps in scan shift, between an AXI register and a full-depth merge register | r3 and t4 |
+| Hold buffers | under 10% of cell area | shard 2.78%, top 3.61% (own script) | r3, t4 |
 | Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,546 placed | r3, 4924afc |
-| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 79,620 after the routed repair | t2 (53a7245) |
-| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t2 |
-| SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t2 |
+| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 76,637 after the routed repair | t4 (5d6add5) |
+| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t4 |
+| SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t4 |
 | Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.19%; shard alone 5.89% and top alone 16.85%, as information | r3 and t2 |
 | Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t2 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: DRC (516 of 2,576 windows, as the sign-off draws them), LVS and routing pass (sign-off) | r3, t2 |
+| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: DRC (516 of 2,576 windows, as the sign-off draws them), LVS and routing pass (sign-off) | r3, t4 |
 
 ## Using the repository
 
@@ -118,37 +120,46 @@ floor at the shard's pins. Its own scripts on r3: hold buffers 2.78%, SLVT
 0%, floorplan checks 26 of 26, scan flush 4 of 4 chains on the final netlist
 (9 minutes).
 
-The top is not signed off. Run t2 (commit 53a7245, runs/closure.rst) took
-it from run t1's placement to a GDS with r3's shard views. Its sign-off
-meets setup (+4.6 ps at SS) and hold (+10.4 ps at FF) in function and
-shift, and passes the gate-level simulation, DRC, LVS, IR drop (1.65%),
-power, the exceptions and the constraints. The flow now repairs the paths between `clk` and `axi_clk`
-one corner at a time, since two corners in one session mixed the divided
-clock's latency and showed hold misses there that do not exist. The own
-scripts on t2: hold buffers 5.47%, SLVT 0%, floorplan 68 of 68, idle power
-8.19% for the subsystem, clock insertion 545.9 ps, and the scan flush of the
-final netlist passes 40 of 40 chains (72,001 flops, 139 minutes).
+The top is not signed off. Run t4 (commit 5d6add5, runs/closure.rst) took
+it from t2's synthesis to a GDS with r3's shard views, with the library's
+320 ps transition limit now set on the shard pins, whose view carries none.
+Its sign-off meets setup (+3.4 ps at SS) in function and shift, and passes
+the clock slew check that t2 failed, the gate-level simulation, DRC, LVS,
+routing, IR drop, power, mutants, the exceptions and the constraints. Flat
+setup into `u_shard0`'s reset input went from -14.1 ps (t2) to +249.2 ps.
+The own scripts on t4: hold buffers 3.61%, SLVT 0%, floorplan 68 of 68.
+Run t2 (commit 53a7245) had passed hold in its sign-off, and its scan
+flush of the final netlist passed 40 of 40 chains (72,001 flops).
 
 Open, with the next step for each:
 
-- Top routed repair: its 3,707 hold buffers went into the spine, where every
-  signal net was routed again and the router left 2,084 markers, which the
-  sign-off's routing check does not confirm. The placement packs the merges
-  into the eastern two thirds of the spine (runs/top_route.png), which is to
-  be spread before the next run. Run t3 (df02e29) repeated the repair with an
-  8 ps margin and stopped on the same two pins without an access point
-  (DRT-1231) in `u_merge_top` as t2. It was stopped to free the machine.
-- Top slew: five pins over 320 ps at SS behind logic gates that drive long
-  spine wires, which the routed repair's upsizing of buffers does not reach.
-- Top clock slew: ten register clock pins over 60 ps at TT (69.4 ps at
-  worst, `u_merge_fd.output_data[148]`), which the tree's split step at 65 ps
-  at SS on placement wires does not catch.
-- Flat timing: the top's shard reset register drives four shards' reset pins
-  from one BUFx5, and `u_shard0`'s reset input misses setup by 14.1 ps at SS.
-  The shard's view gives that pin 1.0 fF and scalar arcs, so the top's
-  sign-off passes it. The reset needs a buffer per shard pin.
-- Clock report: skew 107.9 ps at FF in scan shift, behind clock gate 62's
-  first buffer, which drives 16 more across the spine.
+- Top slew: ten pins over 320 ps at SS (766.1 ps at worst) on scan nets
+  between the south edge and `u_shard3`, `u_shard4` and `u_shard7`, which
+  climb the blocked side channels of the south row with no repeater on their
+  200 um. The floorplan now leaves a 20 um window at half height in those
+  channels (`CHANNEL_WINDOW`). A trial run through global route, t5, checks
+  the placement of that change; it has not been routed.
+- Top hold: -1.2 ps at FF at one scan input. The routed repair left 8.0 ps,
+  and routing every signal wire again after the router stopped on DRT-1231
+  took 9.2 ps of it. The routed repair's margin is back at 15 ps, which gave
+  t2 +10.4 ps.
+- Flat hold: -6.8 ps at FF from `u_shard5`'s `top_*` outputs into
+  `u_merge_top.g_input[5].arrival_data`, which the top's sign-off on the
+  shard's fast view passes (the same 15 ps margin is the next step).
+- Clock report: skew in scan shift 117.3 ps at SS to 120.5 ps at FF, because
+  the AXI registers, which take `clk` through the divider's gate in shift,
+  lead the top's other registers by about 39 ps although the tree balanced
+  their branch as `axi_clk`; in function the skew is 71.2 to 78.1 ps. The
+  cause is not found. The balancing reads that branch with two corners
+  loaded, where OpenSTA mixes the corners' latency up to the gate (345.8 ps
+  at SS on t4's tree, with the gate's clock pin at 189.6 ps at SS and
+  106.3 ps at FF), and the next step is to read the branch on `clk` and to
+  compare the tree's estimate of it with its routed arrival.
+- Routed repair: the router stops with DRT-1231 on an unchanged scan flop's
+  pin about 15 minutes into each incremental attempt (t2, t3, t4 and a trial
+  on t2's routing, each on other pins), so the repair now routes every signal
+  wire again after the first stop; on t4 that left 291 markers (t2: 2,084),
+  which the sign-off's routing check passes.
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
   8,388,608 power-up states of the reset records still stop `axi_clk`
   early, which needs a power-on reset to remove (listed weakness).
