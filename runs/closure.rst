@@ -499,11 +499,17 @@ Top sign-off on t4
    * - levels
      - failed because the build held no run of the shard's own; with r3's
        shard run beside it (the same GDS), ``--only levels`` passes
+   * - power, ir
+     - pass, but without the shard's own run each shard counted only its
+       Liberty's power (12.9 mW for the block, 0.56% of drop). With r3's
+       shard run beside it, ``--only power,ir`` gives 193.1 mW, 1.65% on VDD
+       and 1.60% on VSS, as on t2. runs/signoff.csv keeps the whole run's
+       figures, 12.9 mW among them
    * - drc
      - pass on the 516 of 2,576 windows that the check draws
    * - gatesim, lvs, routing, mutants, goals, crossings, equiv, grid,
-       macros, power, ir, corners, parasitics, sdc, constrained, exceptions,
-       bench, coverage, design, rtl, structure, placement, size
+       macros, corners, parasitics, sdc, constrained, exceptions, bench,
+       coverage, design, rtl, structure, placement, size
      - pass
 
 The own scripts on t4's final database:
@@ -519,6 +525,9 @@ The own scripts on t4's final database:
      - PASS, SLVT 0%, LVT 4.84%
    * - ``scripts/floorplan_check.tcl``
      - 68 passed, 0 failed
+   * - ``scripts/power_ratio.sh``
+     - PASS for the subsystem, 8.15% (shard 5.89% and top 16.68% as
+       information)
    * - ``make flat-timing``
      - FAIL, hold -6.8 ps at FF (runs/flat_timing.rst); setup passes
    * - ``make clock-report``

@@ -45,8 +45,8 @@ the run (see runs/) and the commit that made it.
 | Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 76,637 after the routed repair | t4 (5d6add5) |
 | Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t4 |
 | SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t4 |
-| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.19%; shard alone 5.89% and top alone 16.85%, as information | r3 and t2 |
-| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t2 |
+| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.15%; shard alone 5.89% and top alone 16.68%, as information | r3 and t4 |
+| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t4 |
 | DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: DRC (516 of 2,576 windows, as the sign-off draws them), LVS and routing pass (sign-off) | r3, t4 |
 
 ## Using the repository
@@ -127,7 +127,8 @@ Its sign-off meets setup (+3.4 ps at SS) in function and shift, and passes
 the clock slew check that t2 failed, the gate-level simulation, DRC, LVS,
 routing, IR drop, power, mutants, the exceptions and the constraints. Flat
 setup into `u_shard0`'s reset input went from -14.1 ps (t2) to +249.2 ps.
-The own scripts on t4: hold buffers 3.61%, SLVT 0%, floorplan 68 of 68.
+The own scripts on t4: hold buffers 3.61%, SLVT 0%, floorplan 68 of 68,
+idle power 8.15% for the subsystem.
 Run t2 (commit 53a7245) had passed hold in its sign-off, and its scan
 flush of the final netlist passed 40 of 40 chains (72,001 flops).
 
