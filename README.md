@@ -25,8 +25,9 @@ drop and mutant checks pass. It misses hold by 1.2 ps at one endpoint at FF,
 and ten pins on scan nets that climb the south row's side channels are over
 the slew limit. Flat timing meets setup everywhere but misses hold by 6.8 ps
 at FF from `u_shard5` into the merge, and skew in scan shift is 117.3 to
-120.5 ps. The table gives each target against what has been measured, with
-the run (see runs/) and the commit that made it.
+120.5 ps. Release 1.0 has not been made, since no `make signoff` from a
+clean checkout has run yet. The table gives each target against what has
+been measured, with the run (see runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -158,7 +159,7 @@ Open, with the next step for each:
   compare the tree's estimate of it with its routed arrival.
 - Routed repair: the router stops with DRT-1231 on an unchanged scan flop's
   pin about 15 minutes into each incremental attempt (t2, t3, t4 and a trial
-  on t2's routing, each on other pins), so the repair now routes every signal
+  on t2's routing), so the repair now routes every signal
   wire again after the first stop; on t4 that left 291 markers (t2: 2,084),
   which the sign-off's routing check passes.
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
