@@ -470,7 +470,11 @@ Before the repair the worst of them was 480.8 ps. The repair at 80% of the
 limit added BUFx2 repeaters to five of them, all of which stand at channel
 ends, and took the worst to 766.1 ps. The floorplan now leaves a
 20 um window open at half height in each blocked channel (``CHANNEL_WINDOW``)
-for those repeaters. That change is not yet routed.
+for those repeaters. Run t5 (511e8d7) placed 31 and 28 repeaters in the
+two windows, and global route ended without overflow. On its extracted
+route, before the routed repair, the worst slew is 375.7 ps at SS on a
+merge gate input, where t4 had 481.2 ps on a side channel's scan net; no
+pin in the side channels is over 330 ps.
 
 Top sign-off on t4
 ~~~~~~~~~~~~~~~~~~

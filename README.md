@@ -139,8 +139,10 @@ Open, with the next step for each:
   between the south edge and `u_shard3`, `u_shard4` and `u_shard7`, which
   climb the blocked side channels of the south row with no repeater on their
   200 um. The floorplan now leaves a 20 um window at half height in those
-  channels (`CHANNEL_WINDOW`). A trial run through global route, t5, checks
-  the placement of that change; it has not been routed.
+  channels (`CHANNEL_WINDOW`). Run t5 (511e8d7) put 59 repeaters in them,
+  and its extracted route, before the routed repair, has no side-channel
+  pin over 330 ps (worst slew 375.7 ps at SS on a merge gate input, against
+  481.2 ps on t4).
 - Top hold: -1.2 ps at FF at one scan input. The routed repair left 8.0 ps,
   and routing every signal wire again after the router stopped on DRT-1231
   took 9.2 ps of it. The routed repair's margin is back at 15 ps, which gave
