@@ -537,3 +537,6 @@ The own scripts on t4's final database:
    * - ``make clock-report``
      - FAIL, skew 117.3 to 120.5 ps in shift; insertion 541.5 ps at SS
        (runs/clock_report.rst)
+   * - ``make check-scan-dragontail``
+     - traced 72,001 flops on 40 chains; the shift had reached step 3,000
+       of 4,996 when this record was written, so no flush verdict for t4

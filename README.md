@@ -131,7 +131,9 @@ setup into `u_shard0`'s reset input went from -14.1 ps (t2) to +249.2 ps.
 The own scripts on t4: hold buffers 3.61%, SLVT 0%, floorplan 68 of 68,
 idle power 8.15% for the subsystem.
 Run t2 (commit 53a7245) had passed hold in its sign-off, and its scan
-flush of the final netlist passed 40 of 40 chains (72,001 flops).
+flush of the final netlist passed 40 of 40 chains (72,001 flops). The same
+flush on t4's final netlist traced all 40 chains and had not finished its
+shift when this was written.
 
 Open, with the next step for each:
 
@@ -178,6 +180,6 @@ Open, with the next step for each:
   only power shows; the bench assertion that would catch them reads inside
   the design, which the sign-off's design check does not allow.
 - CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed
-  12 steps with none failing at a6aacc9 in 26 minutes on 4 threads, and at
-  74a14db in 38 minutes on 2 threads, both on a machine that was running the
-  top's flow or sign-off beside it. That is over the 20-minute aim.
+  12 steps with none failing at 5d6add5 in 28 minutes and at ac82c0b in 29
+  minutes, both on 4 threads on a machine that was running the top's flow
+  beside it. That is over the 20-minute aim.
