@@ -277,6 +277,17 @@ built tree after it.
      - 291 router markers
      - 76,637 after the routed repair
      - ``closure.rst``
+   * - t5
+     - top
+     - routed, GDS, sign-off of slack, electrical, clocks and levels, flat
+       timing, clock report
+     - -5.8 (SS, sign-off)
+     - -5.8
+     - -0.5 ps at FF (sign-off)
+     - 1 slew pin at SS (333.1 ps), port skew 68.0 ps
+     - 668 router markers
+     - 78,967 after the routed repair
+     - ``closure.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

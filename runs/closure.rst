@@ -538,5 +538,60 @@ The own scripts on t4's final database:
      - FAIL, skew 117.3 to 120.5 ps in shift; insertion 541.5 ps at SS
        (runs/clock_report.rst)
    * - ``make check-scan-dragontail``
-     - traced 72,001 flops on 40 chains; the shift had reached step 3,000
-       of 4,996 when this record was written, so no flush verdict for t4
+     - FLUSH PASS, 40 of 40 chains (72,001 flops), 10,839 s
+
+Top run t5
+----------
+
+Run t5 took the top at 511e8d7 (a comment in the floorplan script aside)
+on r3's shard views, from t4's synthesis, with the repeater window in the
+south side channels and the routed repair's hold margin back at 15 ps. Its
+sign-off ran only the checks that t4 had failed (``--only
+slack,electrical,clocks,levels``, 723 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t4 (5d6add5)
+     - t5 (511e8d7)
+   * - global route
+     - -13.0 ps at SS, hold -16.0 ps at FF
+     - -3.1 ps at SS, hold -30.2 ps at FF
+   * - extracted route
+     - -8.3 ps at SS, hold -22.4 ps at FF, 34 slew misses (481.2 ps)
+     - -17.1 ps at SS, hold -34.3 ps at FF, 30 slew misses (375.7 ps)
+   * - routed repair
+     - 1,293 hold buffers, 1,497 cells changed, 291 markers, 3,517 s
+     - 3,646 hold buffers, 3,838 cells changed, 668 markers, 4,031 s
+   * - sign-off slack
+     - setup +3.4 ps at SS, hold -1.2 ps at FF
+     - setup -5.8 ps at SS (``u_merge_t5.output_data[604]_reg/D``), hold
+       -0.5 ps at FF, one endpoint each
+   * - sign-off electrical
+     - 10 pins over 320 ps at SS, 766.1 ps at worst
+     - 1 pin, ``wire30220/A`` at 333.1 ps, a repeater in the window
+   * - sign-off clocks
+     - pass
+     - port skew 68.0 ps at SS against 62.5 ps at
+       ``u_merge_fd.output_data[208]_reg``
+   * - flat timing
+     - hold -6.8 ps at FF (``u_shard5`` into the merge), setup met
+     - setup -5.8 ps at SS and hold -0.5 ps at FF, the top's own misses;
+       every boundary path meets setup and hold (1,368 s)
+   * - clock report
+     - skew 71.2 to 78.1 ps in function, 117.3 to 120.5 ps in shift
+     - skew 116.6 ps at SS and 104.8 ps at TT in function, up to 123.9 ps
+       in shift, with the latest register at 558.6 ps at SS
+
+The window took the side channels' scan nets from 766.1 ps to within the
+limit but for one repeater input. Both runs stopped once on DRT-1231 in the
+routed repair and routed every signal wire again, and t5's repair to 15 ps
+of hold ended at -0.5 ps, so the full reroute moved hold by 15.5 ps and
+setup by 10.9 ps (from +5.1 ps at the repair). A second repair round on the
+rerouted layout, whose few changes the router can take incrementally, is the
+next step for both.
+
+The register behind the port skew is clocked by ``clock_split_0_5_0`` at
+x = 416.6 um, which the tree's split step feeds from its driver's input net
+at x = 272.5 um, so 144 um of clock wire lies ahead of it.

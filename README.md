@@ -66,7 +66,7 @@ Debian's `rumur`.
 | `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
 | `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, and the own target scripts, with the table in `runs/signoff_results.csv` (hours, outside CI) |
-| `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (about 10 minutes for the shard; the top took 72 minutes on its placed netlist) |
+| `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (about 10 minutes for the shard; the top took 10,839 s on the final netlist of run t4) |
 | `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL and of the synthesized netlists |
 | `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-ready-gates` | unit benches of the merge and the error capture, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
@@ -130,25 +130,31 @@ routing, IR drop, power, mutants, the exceptions and the constraints. Flat
 setup into `u_shard0`'s reset input went from -14.1 ps (t2) to +249.2 ps.
 The own scripts on t4: hold buffers 3.61%, SLVT 0%, floorplan 68 of 68,
 idle power 8.15% for the subsystem.
-Run t2 (commit 53a7245) had passed hold in its sign-off, and its scan
-flush of the final netlist passed 40 of 40 chains (72,001 flops). The same
-flush on t4's final netlist traced all 40 chains and had not finished its
-shift when this was written.
+The scan flush of t4's final netlist passes 40 of 40 chains (72,001
+flops). Run t2 (commit 53a7245) had passed hold in its sign-off. Run t5
+(commit 511e8d7, runs/closure.rst) added the repeater window below and a
+15 ps hold margin in the routed repair, and ran the sign-off checks that t4
+failed.
 
 Open, with the next step for each:
 
-- Top slew: ten pins over 320 ps at SS (766.1 ps at worst) on scan nets
-  between the south edge and `u_shard3`, `u_shard4` and `u_shard7`, which
-  climb the blocked side channels of the south row with no repeater on their
-  200 um. The floorplan now leaves a 20 um window at half height in those
-  channels (`CHANNEL_WINDOW`). Run t5 (511e8d7) put 59 repeaters in them,
-  and its extracted route, before the routed repair, has no side-channel
-  pin over 330 ps (worst slew 375.7 ps at SS on a merge gate input, against
-  481.2 ps on t4).
-- Top hold: -1.2 ps at FF at one scan input. The routed repair left 8.0 ps,
-  and routing every signal wire again after the router stopped on DRT-1231
-  took 9.2 ps of it. The routed repair's margin is back at 15 ps, which gave
-  t2 +10.4 ps.
+- Top slew: on t4, ten pins over 320 ps at SS (766.1 ps at worst) on scan
+  nets between the south edge and `u_shard3`, `u_shard4` and `u_shard7`,
+  which climb the blocked side channels of the south row with no repeater on
+  their 200 um. The floorplan now leaves a 20 um window at half height in
+  those channels (`CHANNEL_WINDOW`). Run t5 (511e8d7) put 59 repeaters
+  there, and its sign-off finds one pin over the limit, a repeater input in
+  a window at 333.1 ps.
+- Top timing after the routed repair: t4, repaired to 8 ps of hold, ended at
+  -1.2 ps at FF; t5, repaired to 15 ps, ended at -0.5 ps at FF and -5.8 ps
+  of setup at SS, one endpoint each. Both stopped on DRT-1231 and routed
+  every signal wire again, which moved hold by up to 15.5 ps and setup by
+  10.9 ps from the repair's own figures. A second repair round on the
+  rerouted layout is the next step.
+- Top clocks on t5: one port register, `u_merge_fd.output_data[208]`, is
+  68.0 ps after the mean at SS (limit 62.5 ps), behind a buffer of the tree's
+  split step that is fed over 144 um from its driver's input net; it also
+  sets t5's skew in function (116.6 ps at SS). t4 passed.
 - Flat hold: -6.8 ps at FF from `u_shard5`'s `top_*` outputs into
   `u_merge_top.g_input[5].arrival_data`, which the top's sign-off on the
   shard's fast view passes (the same 15 ps margin is the next step).
