@@ -134,7 +134,8 @@ puts "flow: upsized $upsized drivers over $slew_limit ps on the extracted wires"
 # every register that they drive, which extraction put at 73 ps at SS
 # against sign-off's 60 ps at TT (run t2). Such a driver moves to its
 # registers, and a driver with only some registers far gives those to new
-# buffers.
+# buffers. The new buffers skip the names of an earlier repair's, since a
+# repeated name stopped a second repair of t5's layout.
 if {$::env(ECO_CLOCK_SLEW) ne ""} {
   set slow_nets [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -168,6 +169,9 @@ if {$::env(ECO_CLOCK_SLEW) ne ""} {
       $inst setLocation $x $y
       puts "flow: moved [$inst getName] [expr {$nearest / $dbu}] um to its [llength $sinks] registers"
     } else {
+      while {[$block findInst clock_eco_split_${index}_0] ne "NULL"} {
+        incr index
+      }
       lassign [split_clock_net $net clock_eco_split_$index] moved buffers
       puts "flow: split $name, $moved registers to $buffers buffers clock_eco_split_${index}_*"
       incr index
