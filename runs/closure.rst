@@ -595,3 +595,20 @@ next step for both.
 The register behind the port skew is clocked by ``clock_split_0_5_0`` at
 x = 416.6 um, which the tree's split step feeds from its driver's input net
 at x = 272.5 um, so 144 um of clock wire lies ahead of it.
+
+A second routed repair of t5, as a trial outside make (8bc58fb, hold
+margin 4 ps, setup margin 3 ps, on t5's repaired layout), changed 59 cells
+and 116 nets and routed them incrementally with no DRT-1231 stop and no
+marker. Its sign-off checks of slack and electrical (``--only``):
+
+.. code-block:: text
+
+    setup at SS  met (t5: -5.8 ps)
+    hold at FF   -12.0 ps at u_merge_fd.g_input[2].spare_tag[9]_reg/D, one endpoint (t5: -0.5 ps)
+    slew at SS   1 pin, wire30142/A at 330.0 ps, a repeater in a window (t5: wire30220/A at 333.1 ps)
+
+The trial first stopped on a name that the first repair's clock split had
+already used, which 8bc58fb mends. It moved one leaf clock buffer again, and
+the new clock nets have no extracted parasitics in the repair session, so the
+hold repair judged their registers on no wire; that is the likely cause of
+the new hold miss, and it is not confirmed.
