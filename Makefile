@@ -131,7 +131,7 @@ endef
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .DEFAULT_GOAL := place
-.PHONY: $(STAGES) global-place global-route
+.PHONY: $(STAGES) global-place global-route eco-round
 
 # Synthesis
 synth: $(OUT)/1_synth.v
@@ -223,14 +223,34 @@ $(OUT)/7_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.md5
 # flow/eco.tcl extracts the routed layout in one session and repairs the last
 # hold, slew and capacitance misses in a second, rerouting only the nets that
 # changed. When nothing misses it writes the routed database unchanged.
-ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_PADDING
+# Each round after the first extracts the last round's database again; a
+# round that finds nothing to repair ends the rounds (flow/eco.tcl).
+ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_PADDING \
+  ECO_ROUNDS ECO_NEXT_HOLD_MARGIN ECO_NEXT_SETUP_MARGIN
 export $(ECO_SETTINGS)
 eco: $(OUT)/7_eco.odb
 $(STAMPS)/eco.md5: FORCE
 	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/eco.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+ifneq ($(filter-out 1 2 3 4,$(ECO_ROUNDS)),)
+$(error ECO_ROUNDS is $(ECO_ROUNDS); the routed repair takes 1 to 4 rounds)
+endif
+define eco_round
+@if [ $(1) -le $(ECO_ROUNDS) ] && [ ! -f $@.done ]; then \
+  echo "flow: $(LEVEL) routed repair round $(1)"; \
+  $(MAKE) --no-print-directory LEVEL=$(LEVEL) eco-round ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_DATABASE=$@.new ECO_DONE=$@.done; \
+fi
+endef
 $(OUT)/7_eco.odb: $(OUT)/7_route.odb $(STAMPS)/eco.md5
-	$(call run,7_eco_extract,INPUT=$< ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
-	$(call run,7_eco,INPUT=$< DATABASE=$@ ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	@rm -f $@.done $@.new
+	$(call eco_round,1,$<)
+	$(call eco_round,2,$@.new)
+	$(call eco_round,3,$@.new)
+	$(call eco_round,4,$@.new)
+	@mv -f $@.new $@
+	@rm -f $@.done
+eco-round:
+	$(call run,7_eco$(filter-out 1,$(ECO_ROUND))_extract,INPUT=$(ECO_INPUT) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run,7_eco$(filter-out 1,$(ECO_ROUND)),INPUT=$(ECO_INPUT) DATABASE=$(ECO_DATABASE) ECO_ROUND=$(ECO_ROUND) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
 
 # Finishing
 # flow/final.tcl fills the rows, extracts each corner and writes the views

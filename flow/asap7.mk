@@ -98,6 +98,12 @@ ECO_SLEW_LIMIT = 300
 ECO_SLEW_MARGIN = 0
 ECO_PADDING = 1
 
+# A level may give the routed repair more rounds, each on a new extraction
+# of the last, with the smaller margins below.
+ECO_ROUNDS = 1
+ECO_NEXT_HOLD_MARGIN = 4
+ECO_NEXT_SETUP_MARGIN = 3
+
 # A level may split clock nets whose registers are over this transition at
 # SS on the extracted wires.
 ECO_CLOCK_SLEW =

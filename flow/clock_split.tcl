@@ -21,11 +21,11 @@ proc add_clock_buffer {name master x y input_net} {
 # register transition is over the limit at SS gives its far sinks (over 40 um
 # from the driver, or else the half farther away) to new buffers of the
 # driver's size, one per group of far sinks within 30 um of each other,
-# placed among them. Each new buffer is fed beside the driver from the
-# driver's own input, so no level is added. On run t1 a single buffer at the
-# middle of all far sinks, fed by the driver, left sinks up to 160 um apart
-# and split again twice, which made the latest 60 registers 50 to 135 ps
-# later than their branch.
+# placed among them or, for a far group, halfway to them. Each new buffer is
+# fed from the driver's own input, so no level is added. On run t1 a single
+# buffer at the middle of all far sinks, fed by the driver, left sinks up to
+# 160 um apart and split again twice, which made the latest 60 registers 50
+# to 135 ps later than their branch.
 proc split_clock_net {net name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -80,10 +80,19 @@ proc split_clock_net {net name} {
   if {![string match BUF* $master]} {
     set master BUFx12f_ASAP7_75t_$::env(CLOCK_VT)
   }
+  # A group over 60 um from the driver takes its buffer halfway, so that the
+  # wire is shared between the feed and the new net. On run t5 a buffer
+  # placed among sinks 144 um from the driver, fed from there, clocked
+  # u_merge_fd.output_data[208]_reg 68.0 ps after the port registers' mean
+  # at SS (sign-off allows 62.5 ps).
   set index 0
   foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 60.0 * $dbu} {
+      set x [expr {round(($x + $driver_x) / 2.0)}]
+      set y [expr {round(($y + $driver_y) / 2.0)}]
+    }
     foreach sink $group {
       [lindex $sink 0] disconnect
     }

@@ -124,6 +124,42 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root
   -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE) -apply_ndr none
 puts "flow: clock trees built below the top branch and [llength $gated_nets] gates"
 
+# Buffer the gates that drive far loads
+# A clock gate is a weak driver. The tree builder left the AXI divider's
+# ICGx1 driving a 72 um wire to the read gate's buffer, on which the
+# estimate gave 105.8 ps and the extracted route 73.6 ps at SS, so the
+# branch that was balanced on the estimate ended 34.5 ps early (run t5). A
+# gate with a load over 20 um away drives only a buffer beside it, which
+# drives the loads.
+set buffered 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  lassign [$gate getLocation] gate_x gate_y
+  set far [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    expr {abs($x - $gate_x) + abs($y - $gate_y) > 20.0 * $dbu ? $iterm : [continue]}
+  }]
+  if {[llength $far] == 0} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set buffer_net [add_clock_buffer clock_gate_buffer_$buffered $trunk_buffer $gate_x $gate_y $net]
+  foreach iterm $loads {
+    $iterm connect $buffer_net
+  }
+  puts "flow: [$gate getName] drives [llength $loads] loads through clock_gate_buffer_$buffered, [llength $far] over 20 um away"
+  incr buffered
+}
+
 # Split the clock nets whose sinks see a slow edge
 set split_limit $::env(CLOCK_SINK_SLEW)
 for {set round 0} {$round < 3} {incr round} {

@@ -97,6 +97,11 @@ ROUTE_HOLD_REPAIR = 0
 # sign-off. At 15 ps, t2 ended at +10.4 ps and flat hold at +12.1 ps.
 ECO_HOLD_MARGIN = 15
 
+# A second repair of t5's layout on a new extraction changed 59 cells,
+# routed them without a marker and met setup; the third round mends what
+# the second one's own wires move.
+ECO_ROUNDS = 3
+
 # Repair on the extracted wires aims at 80% of the transition limit, since its
 # own estimate of a long spine net lies below the extraction.
 ECO_SLEW_MARGIN = 20

@@ -5,6 +5,19 @@ source flow/clock_split.tcl
 set reports $::env(REPORTS)
 set spef $::env(OUT)/7_eco_extracted.spef
 
+# Repair rounds
+# Each round extracts the layout that the round before left and repairs it
+# again. The first round repairs to ECO_HOLD_MARGIN and ECO_SETUP_MARGIN;
+# routing every signal wire again after a DRT-1231 stop then moved hold by
+# up to 15.5 ps and setup by 10.9 ps (run t5), so later rounds mend what is
+# left to the smaller ECO_NEXT_HOLD_MARGIN and ECO_NEXT_SETUP_MARGIN. A
+# round that finds nothing below its margins keeps the database as it is,
+# and the rounds after it are skipped.
+set round $::env(ECO_ROUND)
+set stage [expr {$round == 1 ? "7_eco" : "7_eco$round"}]
+set hold_margin [expr {$round == 1 ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_NEXT_HOLD_MARGIN)}]
+set setup_margin [expr {$round == 1 ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_NEXT_SETUP_MARGIN)}]
+
 # Extract the routed layout
 # The extractor drops the router's patches from the database, so it runs in
 # a session of its own and the repair session reads its SPEF.
@@ -19,9 +32,15 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 # Load both corners with the extracted parasitics
+# Nets are first estimated from the placement, and the extraction then
+# replaces every routed net's estimate. A net that the repair makes or
+# changes is estimated again; without the first estimate such a net has no
+# wire at all, which hid a new 169 um net that extraction put at 330 ps of
+# slew at SS (a second repair of run t5's layout).
 set corners {SS FF}
 load_corners $::env(INPUT) $corners 1
 set_dont_use $::env(DONT_USE)
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
@@ -32,7 +51,7 @@ set test_ports [get_ports $::env(TEST_PORTS)]
 # Hold is judged with scan enable and test mode free, as repair sees it, so
 # that the shift paths along the chains count too.
 proc count_misses {} {
-  global test_ports setup_misses hold_misses electrical_misses
+  global test_ports setup_misses hold_misses electrical_misses hold_margin
   unset_case_analysis $test_ports
   set hold [sta::worst_slack_cmd min]
   set_case_analysis 0 $test_ports
@@ -43,16 +62,21 @@ proc count_misses {} {
   puts [format "flow: setup wns %s ps, hold wns %s ps, %d slew, %d capacitance and %d fanout violations" \
     [sta::format_time $setup 1] [sta::format_time $hold 1] $slew $capacitance $fanout]
   set setup_misses [expr {$setup < 0}]
-  set hold_misses [expr {$hold < $::env(ECO_HOLD_MARGIN) * 1e-12}]
+  set hold_misses [expr {$hold < $hold_margin * 1e-12}]
   set electrical_misses [expr {$slew > 0 || $capacitance > 0 || $fanout > 0}]
   return [expr {$setup_misses || $hold_misses || $electrical_misses}]
 }
-report_corners $reports/7_eco_before.txt
-if {![count_misses]} {
-  puts "flow: nothing misses, the routed database is kept as it is"
+report_corners $reports/${stage}_before.txt
+puts "flow: repair round $round, hold margin $hold_margin ps, setup margin $setup_margin ps"
+proc keep_database {reason} {
+  puts "flow: $reason, the routed database is kept as it is"
+  close [open $::env(ECO_DONE) w]
   write_db $::env(DATABASE)
   puts "flow: wrote $::env(DATABASE)"
   exit
+}
+if {![count_misses]} {
+  keep_database "nothing misses"
 }
 
 # Note every cell and every net as routed
@@ -184,14 +208,14 @@ if {$::env(ECO_CLOCK_SLEW) ne ""} {
 # dlt_valid (-6.2 ps), whose path is an input buffer, one gate and a wire.
 set_case_analysis 0 $test_ports
 if {$setup_misses} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 }
 unset_case_analysis $test_ports
 if {$hold_misses} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
 set_case_analysis 0 $test_ports
-report_corners $reports/7_eco_repaired.txt
+report_corners $reports/${stage}_repaired.txt
 count_misses
 
 # Legalize the new and resized cells
@@ -256,13 +280,16 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "flow: $destroyed nets to route again"
+if {$destroyed == 0} {
+  keep_database "the repair changed no net"
+}
 
 # Route the changed nets
 # The detailed router can stop with DRT-1231 on a pin of a cell that did not
 # change. On runs t2 and t3 it stopped again on another such pin each time
 # the named nets were taken up, about 15 minutes into each attempt, so after
 # the first stop every signal wire is taken up.
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 proc count_markers {report} {
   if {![file exists $report]} {
     return 0
@@ -284,11 +311,11 @@ set rerouted 0
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $reports/7_eco_drc.rpt -output_maze $::env(OUT)/eco_maze.log \
+    detailed_route -output_drc $reports/${stage}_drc.rpt -output_maze $::env(OUT)/eco_maze.log \
       -drc_report_iter_step 5 -verbose 1
   } message]
   set text [utl::teeStringEnd]
-  if {!$failed && ($rerouted || [count_markers $reports/7_eco_drc.rpt] == 0)} {
+  if {!$failed && ($rerouted || [count_markers $reports/${stage}_drc.rpt] == 0)} {
     break
   }
 
@@ -296,7 +323,7 @@ for {set attempt 1} {1} {incr attempt} {
   # Run r3's shard kept 115 and 379 markers on M2 between new and unchanged
   # nets, which 60 router iterations did not reduce.
   if {!$failed} {
-    puts "flow: [count_markers $reports/7_eco_drc.rpt] markers after routing the changed nets"
+    puts "flow: [count_markers $reports/${stage}_drc.rpt] markers after routing the changed nets"
     take_up_signal_wires
     set rerouted 1
     continue
@@ -326,13 +353,13 @@ for {set attempt 1} {1} {incr attempt} {
 # Check the routing
 # As after routing, unrouted nets stop the flow and markers are counted for
 # sign-off to judge.
-set violations [check_antennas -report_file $reports/7_eco_antennas.txt]
+set violations [check_antennas -report_file $reports/${stage}_antennas.txt]
 puts "flow: $violations nets break the antenna rules"
 if {![design_is_routed]} {
   utl::error FLW 51 "the design has unrouted nets after the repair"
 }
-puts "flow: [count_markers $reports/7_eco_drc.rpt] routing markers, see $reports/7_eco_drc.rpt"
-report_cells $reports/7_eco_cells.txt
+puts "flow: [count_markers $reports/${stage}_drc.rpt] routing markers, see $reports/${stage}_drc.rpt"
+report_cells $reports/${stage}_cells.txt
 report_design_area
 
 # Write the database
