@@ -289,6 +289,31 @@ synthesized netlists only.
        record`` (prints 2). Run by hand, not in make, the sweep fails on a
        merge that keeps a third place while stalled, and the side-by-side
        check fails when only the full-depth merge keeps it.
+       ``+test=resync +stall_phase=late`` lowers the full-depth ready one
+       edge after the first fill record enters the output stage. It passes
+       on the RTL of b160c1e (seed 1), but it does not reach the depth of
+       ten. The first shard's records reach the merge two edges apart, so a
+       probe of the merge run by hand found one record in the stage and two
+       at the merge, the plan's seven plus one.
+       ``+test=resync +stall_phase=backlog`` lets the first fill record out
+       while the shard's records wait behind it and stalls again one edge
+       after the next record enters the empty stage. The stage then holds
+       two records and shard 1 three places at the merge (same probe). It
+       fails on b160c1e, which is a listed miss. With the fill of seven per
+       shard plus one, the two shards whose markers must wait behind a
+       delta on the top-five tier have room to start that delta, and 98 of
+       their top-five records leave in the 100 cycles in which none may.
+       Order, the full-depth record count and the republish count hold, and
+       no book is republished twice. So the double republish did not come
+       back at either phase, and the bench's fill does not match the depth
+       at the backlog phase. Neither run is in the bench list of
+       designs/dragontail.json. Run by hand, the late case fails in the
+       same way on a merge that keeps a third place while stalled
+       (tests/cases/merge_arrival_three_places.sed on a copy of
+       rtl/merge.sv). A weakness remains, because ``+test=resync`` and the
+       late case both pass on a merge whose second entry fills whenever it
+       is free (tests/cases/merge_output_fill_when_free.sed, with the
+       merge's assertion of that rule changed to match).
    * - M5
      - As M4 with nothing else held on the tier and no floor, the tags then
        jump 2^14 + 16 ahead. No resync follows, and both records leave in

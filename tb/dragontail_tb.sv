@@ -43,6 +43,12 @@ module dragontail_tb;
   // deltas before a resync for which the other shallow feed stalls
   localparam int OTHER_STALL = 2048;
 
+  // A resync stalls the full-depth feed before its fill. With +stall_phase=late the stall begins one edge after
+  // the first fill record enters the output stage, and with +stall_phase=backlog one edge after the stage takes
+  // a record from a shard that sends on consecutive edges. A stall at such a phase can leave a shard three
+  // places at the merge and two records in the stage, more than the seven plus one that the fill counts.
+  string fill_stall_phase = "";
+
   // design ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1763,6 +1769,71 @@ module dragontail_tb;
     SENT_OTHER
   } resync_sent_t;
 
+  // Drop the full-depth ready before the edge after the one that loads the first record into the output stage.
+  // The ready driver may already have run at this falling edge, so the port is driven here as well.
+  task automatic stall_after_first_record(string label);
+    longint start = clock_edge;
+    longint loaded;
+    logic empty_before;
+    while (fd_valid !== 1'b1) begin
+      @(negedge clk);
+      if (clock_edge - start > 200) begin
+        fail($sformatf("%s: no full-depth record within 200 cycles of the fill", label));
+        return;
+      end
+    end
+    loaded = clock_edge;
+    empty_before = seen.fd_valid;
+    ready_plans[FEED_FULL].held_low = 1'b1;
+    fd_ready = 1'b0;
+    @(negedge clk);
+
+    // check the phase
+    if (empty_before !== 1'b0 || seen.fd_valid !== 1'b1 || seen.fd_ready !== 1'b0) begin
+      fail($sformatf("%s: full-depth stall at edge %0d missed its phase (fd_valid %b then %b, fd_ready %b)", label,
+                     clock_edge, empty_before, seen.fd_valid, seen.fd_ready));
+    end
+    $display("[%0d] %s: first fill record entered the full-depth output stage at edge %0d, fd_ready low from edge %0d",
+             clock_edge, label, loaded, clock_edge);
+  endtask
+
+  // Let out the record on the port while the first shard's records wait behind it, and stall again one edge
+  // after the next record enters the empty stage. That shard then sends on consecutive edges, and can keep two
+  // records in the stage and three at the merge.
+  task automatic restall_after_backlog(string label);
+    longint start = clock_edge;
+    longint released;
+    while (fd_valid !== 1'b1) begin
+      @(negedge clk);
+      if (clock_edge - start > 200) begin
+        fail($sformatf("%s: no full-depth record within 200 cycles of the fill", label));
+        return;
+      end
+    end
+
+    // let the shard's records back up
+    cycles(12);
+
+    // ready high for two edges
+    ready_plans[FEED_FULL].held_low = 1'b0;
+    fd_ready = 1'b1;
+    @(negedge clk);
+    released = clock_edge;
+    if (seen.fd_valid !== 1'b1 || seen.fd_ready !== 1'b1) begin
+      fail($sformatf("%s: first fill record not taken at edge %0d", label, released));
+    end
+    @(negedge clk);
+    if (seen.fd_valid !== 1'b0) fail($sformatf("%s: output stage not empty at edge %0d", label, clock_edge));
+    ready_plans[FEED_FULL].held_low = 1'b1;
+    fd_ready = 1'b0;
+    @(negedge clk);
+    if (seen.fd_valid !== 1'b1 || seen.fd_ready !== 1'b0) begin
+      fail($sformatf("%s: full-depth stall at edge %0d missed its phase", label, clock_edge));
+    end
+    $display("[%0d] %s: first fill record left at edge %0d, the next entered the empty stage at edge %0d, fd_ready low from %0d",
+             clock_edge, label, released, released + 1, clock_edge);
+  endtask
+
   // Sort one logged record. Shard 0's rereads take the stamp of the follower once it has started.
   function automatic resync_sent_t resync_sent(logged_t entry, int position, bit [31:0] marker, bit has_follower,
                                                bit [31:0] follower);
@@ -1859,8 +1930,13 @@ module dragontail_tb;
 
     // stall and fill full-depth paths
     wait_full_drained("resync");
-    ready_plans[FEED_FULL].held_low = 1'b1;
-    $display("[%0d] resync: full-depth feed stalled, %0d deltas fill the full-depth paths", clock_edge, fill);
+    if (fill_stall_phase == "late") begin
+      $display("[%0d] resync: %0d deltas fill the full-depth paths, and the full-depth feed stalls behind the first",
+               clock_edge, fill);
+    end else begin
+      ready_plans[FEED_FULL].held_low = 1'b1;
+      $display("[%0d] resync: full-depth feed stalled, %0d deltas fill the full-depth paths", clock_edge, fill);
+    end
     foreach (roles[s]) begin
       if (roles[s] == ROLE_MARKER_BEHIND) begin
         push_unchanged(s, filled_shards == 0 ? 8 : 7);
@@ -1886,6 +1962,8 @@ module dragontail_tb;
         push(instrument, 1'b0, ACTION_ADD, best + 1, 32'd55);
       end
     end
+    if (fill_stall_phase == "late") stall_after_first_record("resync");
+    if (fill_stall_phase == "backlog") restall_after_backlog("resync");
     wait_directed();
 
     // Free the other shallow feed, so that its rereads are ready in every shard when the marker reaches the queue
@@ -2055,7 +2133,13 @@ module dragontail_tb;
   endtask
 
   task automatic test_resync();
+    string phase;
     watchdog_edges = 120000;
+    if ($value$plusargs("stall_phase=%s", phase)) begin
+      if (phase == "late" || phase == "backlog") fill_stall_phase = phase;
+      else fail($sformatf("unknown stall phase %s", phase));
+      $display("[%0d] resync: full-depth stall phase %s", clock_edge, phase);
+    end
     resync_tier(1'b1);
     resync_tier(1'b0);
     resync_under_traffic();
