@@ -608,7 +608,26 @@ marker. Its sign-off checks of slack and electrical (``--only``):
     slew at SS   1 pin, wire30142/A at 330.0 ps, a repeater in a window (t5: wire30220/A at 333.1 ps)
 
 The trial first stopped on a name that the first repair's clock split had
-already used, which 8bc58fb mends. It moved one leaf clock buffer again, and
-the new clock nets have no extracted parasitics in the repair session, so the
-hold repair judged their registers on no wire; that is the likely cause of
-the new hold miss, and it is not confirmed.
+already used, which 8bc58fb mends.
+
+Both misses of the trial were traced on its final database with its
+sign-off parasitics:
+
+- The slew pin ``wire30142/A`` hangs on a 169 um net from ``wire31905``
+  (BUFx16f), routed on M2 and M3. Repeating the repair's ``repair_design``
+  on that database showed that every net which the repair makes has no wire
+  at all in the repair session (0 fF), because the session reads the
+  extraction but never estimates. The net's placement estimate is 264 ps,
+  its extraction 330.0 ps. With the nets first estimated from the placement
+  and the extraction read over them, the same step put a BUFx16f on the
+  net in place of a BUFx2 and saw 167 ps behind it.
+- The hold miss at ``u_merge_fd.g_input[2].spare_tag[9]_reg/D`` is on a
+  path whose launch register's ``QN`` net carried 16.0 fF on t5's
+  extraction and 5.2 fF after the trial's incremental routing, which took
+  29 ps from the path. The repair judged it at +19.3 ps on t5's wires. The
+  leaf clock moves were not on this path.
+
+Commit be5f3f7 estimates every net before reading the extraction in the
+repair session, and runs the repair in up to three rounds at the top, each
+on a new extraction of the last, so that a net which routing changes is
+judged again on its own wires.

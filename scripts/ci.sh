@@ -12,14 +12,10 @@ failures=()
 started=$(date +%s)
 echo "ci: $(nproc) cores, THREADS=${THREADS:-8}, SIGNOFF_CORES=${SIGNOFF_CORES:-$(nproc)}"
 
-# Run one step, log it, and count it
-step() {
-  local name=$1
-  shift
-  local start
-  start=$(date +%s)
-  echo "ci: $name started"
-  if "$@" > "$logs/$name.log" 2>&1; then
+# Count a finished step and show its result
+report() {
+  local name=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $name passed in $(( $(date +%s) - start )) s"
     grep -E '^SIGNOFF |^check: |^floorplan check: [0-9]|^XRESET |^FLUSH ' "$logs/$name.log" | tail -n 2 | sed 's/^/    /'
@@ -32,10 +28,31 @@ step() {
   fi
 }
 
+# Run one step and log it
+step() {
+  local name=$1
+  shift
+  local start status=0
+  start=$(date +%s)
+  echo "ci: $name started"
+  "$@" > "$logs/$name.log" 2>&1 || status=$?
+  report "$name" "$status" "$start"
+}
+
+# Start coverage and mutants in the background
+# They took 841 s of the 29 minutes that CI ran one step at a time, so they
+# take half the cores beside the other steps and are counted at the end.
+cores=${SIGNOFF_CORES:-$(nproc)}
+mutant_cores=$(( cores / 2 > 0 ? cores / 2 : 1 ))
+export SIGNOFF_CORES=$(( cores - mutant_cores > 0 ? cores - mutant_cores : 1 ))
+mutant_start=$(date +%s)
+echo "ci: mutants-dragontail started on $mutant_cores cores"
+make --no-print-directory check-mutants-dragontail SIGNOFF_CORES="$mutant_cores" > "$logs/mutants-dragontail.log" 2>&1 &
+mutant_job=$!
+
 # Sources, bench and lock of both levels
 step signoff-shard make --no-print-directory check-signoff-shard
 step signoff-dragontail make --no-print-directory check-signoff-dragontail
-step mutants-dragontail make --no-print-directory check-mutants-dragontail
 
 # Unit benches of the merge output stage, its arrival registers and the
 # error capture, and the search for a feed ready behind a clock gate, each
@@ -59,6 +76,11 @@ step early-dragontail make --no-print-directory check-early-dragontail
 step floorplan-shard make --no-print-directory check-floorplan-shard
 step floorplan-dragontail make --no-print-directory check-floorplan-dragontail
 step floorplan-rejects make --no-print-directory check-floorplan-rejects
+
+# Count coverage and mutants
+mutant_status=0
+wait "$mutant_job" || mutant_status=$?
+report mutants-dragontail "$mutant_status" "$mutant_start"
 
 echo "ci: $(( ($(date +%s) - started) / 60 )) min in all"
 if [ "$failed" -gt 0 ]; then
