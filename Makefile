@@ -234,10 +234,16 @@ $(STAMPS)/eco.md5: FORCE
 ifneq ($(filter-out 1 2 3 4,$(ECO_ROUNDS)),)
 $(error ECO_ROUNDS is $(ECO_ROUNDS); the routed repair takes 1 to 4 rounds)
 endif
+# A later round that stops with an error leaves the last round's database,
+# which it writes only at its end.
 define eco_round
 @if [ $(1) -le $(ECO_ROUNDS) ] && [ ! -f $@.done ]; then \
   echo "flow: $(LEVEL) routed repair round $(1)"; \
-  $(MAKE) --no-print-directory LEVEL=$(LEVEL) eco-round ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_DATABASE=$@.new ECO_DONE=$@.done; \
+  if ! $(MAKE) --no-print-directory LEVEL=$(LEVEL) eco-round ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_DATABASE=$@.new ECO_DONE=$@.done; then \
+    if [ $(1) -eq 1 ]; then exit 1; fi; \
+    echo "flow: $(LEVEL) routed repair round $(1) stopped with an error, the database of round $$(( $(1) - 1 )) is kept"; \
+    touch $@.done; \
+  fi; \
 fi
 endef
 $(OUT)/7_eco.odb: $(OUT)/7_route.odb $(STAMPS)/eco.md5

@@ -32,15 +32,16 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 # Load both corners with the extracted parasitics
-# Nets are first estimated from the placement, and the extraction then
-# replaces every routed net's estimate. A net that the repair makes or
-# changes is estimated again; without the first estimate such a net has no
-# wire at all, which hid a new 169 um net that extraction put at 330 ps of
-# slew at SS (a second repair of run t5's layout).
+# A net that the repair makes has no wire in this session, which hid a new
+# 169 um net that extraction put at 330 ps of slew at SS (a second repair of
+# run t5's layout); the next round judges it on its extraction. Estimating
+# every net from the placement before reading the extraction gave the new
+# nets wires, but repair_timing then stopped with EST-0104 (inconsistent
+# parasitics state) on the second round of t5's layout, and without the
+# incremental global route it crashed.
 set corners {SS FF}
 load_corners $::env(INPUT) $corners 1
 set_dont_use $::env(DONT_USE)
-estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
