@@ -211,8 +211,12 @@ set_case_analysis 0 $test_ports
 if {$setup_misses} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 }
+
+# Repair hold after the setup and clock changes
+# On the second round of t5's layout the setup repair's resizing took hold
+# at FF from +4.7 ps to -9.9 ps, so hold is judged again here.
 unset_case_analysis $test_ports
-if {$hold_misses} {
+if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
 set_case_analysis 0 $test_ports
