@@ -3,6 +3,7 @@
 SCAN_TESTS = build/scantest
 SCAN_CELLS = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 SCAN_REJECTS = cut enable
+SCAN_SIMULATOR = verilator
 
 .PHONY: check-scan-shard check-scan-dragontail check-scan-rejects check-xreset check-xreset-rejects check-xreset-gates
 
@@ -10,16 +11,16 @@ SCAN_REJECTS = cut enable
 # The top links the shard's netlist under each of its eight copies.
 check-scan-shard:
 	@echo "check: scan flush of build/shard/final.v"
-	@bash tests/scan/flush.sh shard --out $(SCAN_TESTS)/shard
+	@bash tests/scan/flush.sh shard --simulator $(SCAN_SIMULATOR) --out $(SCAN_TESTS)/shard
 
 check-scan-dragontail:
 	@echo "check: scan flush of build/dragontail/final.v with build/shard/final.v in every shard"
-	@bash tests/scan/flush.sh dragontail --out $(SCAN_TESTS)/dragontail
+	@bash tests/scan/flush.sh dragontail --simulator $(SCAN_SIMULATOR) --out $(SCAN_TESTS)/dragontail
 
 # Scan flush as steps of make signoff, logged beside its other steps
 .PHONY: signoff-scan-shard signoff-scan-dragontail
 signoff-scan-shard signoff-scan-dragontail: signoff-scan-%:
-	$(call signoff_step,scan_flush-$*,bash tests/scan/flush.sh $* --out $(SCAN_TESTS)/$*)
+	$(call signoff_step,scan_flush-$*,bash tests/scan/flush.sh $* --simulator $(SCAN_SIMULATOR) --out $(SCAN_TESTS)/$*)
 
 # The flush must reject a cut chain and a flop whose scan enable is tied low,
 # both on shard chain 2, and still pass chain 3 beside them.
@@ -33,7 +34,7 @@ check-scan-reject-%:
 	@python3 tests/cases/scan_broken_chain.py --mode $* --netlist build/shard/final.v \
 	  --models "$(SCAN_CELLS)/asap7sc7p5t_*_RVT_TT_*.v" --models $(SCAN_CELLS)/empty.v \
 	  --models sim/fakeram7_64x256.sv --out $(SCAN_TESTS)/reject-$*/shard.v
-	@if bash tests/scan/flush.sh shard --netlist $(SCAN_TESTS)/reject-$*/shard.v \
+	@if bash tests/scan/flush.sh shard --simulator $(SCAN_SIMULATOR) --netlist $(SCAN_TESTS)/reject-$*/shard.v \
 	  --out $(SCAN_TESTS)/reject-$*/run > $(SCAN_TESTS)/reject-$*/flush.log 2>&1; then \
 	  echo "check: the flush passed a chain broken by $*"; exit 1; fi
 	@log=$(SCAN_TESTS)/reject-$*/flush.log; \
