@@ -238,7 +238,7 @@ so the two margins add up to the slack. For hold both parts must be at least
 zero, since every minimum budget is zero.
 
 The table below is written by ``scripts/flat_timing.sh`` from runs r3
-(shard) and t2 (top, commit 53a7245), at SS for setup and at FF for hold. The script
+(shard) and t6 (top), at SS for setup and at FF for hold. The script
 fails when a copy, a port group with a budget or either corner is missing. It
 keeps the table also as ``budget_table.csv`` and ``budget_table.rst`` in its
 output folder. When the runs change, you regenerate the block between the
@@ -246,127 +246,130 @@ markers without timing again::
 
     scripts/flat_timing.sh --summarize --reports timing --budget-table \
       --out build/flat/timing \
-      --source "runs r3 (shard) and t2 (top, 53a7245)" --doc doc/budgets.rst
+      --source "r3 and t6" --doc doc/budgets.rst
 
 All figures are in ps. Setup and hold are the worst slacks, and Shard and Top
 the parts of the same path.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from r3 and t4.
+.. Written by scripts/flat_timing.sh --budget-table from r3 and t6.
 
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget  Setup  Shard  Limit  Top    Limit  Hold   Shard  Top
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   790     321.9  391.0  460    537.1  790    67.4   36.5   30.9
-u_shard0  ``dlt_*``  out  870     577.5  287.6  380    384.9  870    148.8  54.9   93.9
-u_shard0  ``fd_*``   in   720     469.1  390.6  530    390.3  720    152.3  38.6   113.7
-u_shard0  ``fd_*``   out  720     473.6  419.1  530    357.3  720    66.9   44.4   22.5
-u_shard0  ``top_*``  in   720     372.4  432.5  530    445.2  720    183.8  43.6   140.2
-u_shard0  ``top_*``  out  720     392.1  436.4  530    421.5  720    63.1   38.2   24.9
-u_shard0  ``t5_*``   in   720     396.6  486.3  530    367.0  720    152.5  44.1   108.4
-u_shard0  ``t5_*``   out  720     522.1  484.8  530    243.1  720    50.1   48.3   1.8
-u_shard0  ``ord_*``  in   660     104.7  484.6  590    660.8  660    250.7  64.2   186.5
-u_shard0  ``ord_*``  out  720     654.8  270.5  530    324.7  720    74.0   42.6   31.4
-u_shard0  ``rst``    in   600     249.2  221.1  650    779.7  600    381.0  47.1   333.9
-u_shard1  ``dlt_*``  in   790     448.2  387.3  460    414.5  790    121.0  40.2   80.8
-u_shard1  ``dlt_*``  out  870     580.3  280.0  380    389.7  870    113.2  53.6   59.6
-u_shard1  ``fd_*``   in   720     568.1  396.9  530    285.0  720    105.9  43.0   63.0
-u_shard1  ``fd_*``   out  720     481.1  419.2  530    349.7  720    34.7   41.1   -6.5
-u_shard1  ``top_*``  in   720     515.5  442.7  530    291.8  720    111.4  40.5   70.9
-u_shard1  ``top_*``  out  720     546.2  437.2  530    266.6  720    29.2   48.9   -19.7
-u_shard1  ``t5_*``   in   720     492.1  481.1  530    276.7  720    98.9   37.7   61.2
-u_shard1  ``t5_*``   out  720     578.5  453.6  530    217.9  720    1.8    40.2   -38.4
-u_shard1  ``ord_*``  in   660     211.7  489.3  590    549.1  660    199.0  66.6   132.3
-u_shard1  ``ord_*``  out  720     795.7  262.1  530    192.1  720    16.3   29.4   -13.0
-u_shard1  ``rst``    in   600     332.7  251.8  650    665.5  600    336.6  56.7   280.0
-u_shard2  ``dlt_*``  in   790     314.9  406.9  460    528.1  790    149.9  38.3   111.6
-u_shard2  ``dlt_*``  out  870     561.9  303.2  380    384.9  870    166.2  58.7   107.5
-u_shard2  ``fd_*``   in   720     451.4  404.0  530    394.6  720    145.7  43.4   102.3
-u_shard2  ``fd_*``   out  720     482.2  436.1  530    331.7  720    38.1   47.0   -9.0
-u_shard2  ``top_*``  in   720     540.4  452.2  530    257.4  720    99.0   43.7   55.3
-u_shard2  ``top_*``  out  720     548.0  440.1  530    261.9  720    16.5   31.1   -14.5
-u_shard2  ``t5_*``   in   720     479.3  494.5  530    276.2  720    99.8   43.9   55.8
-u_shard2  ``t5_*``   out  720     562.5  428.6  530    258.9  720    19.3   47.4   -28.0
-u_shard2  ``ord_*``  in   660     313.9  490.9  590    445.2  660    148.3  48.5   99.8
-u_shard2  ``ord_*``  out  720     729.5  270.8  530    249.7  720    36.1   31.4   4.6
-u_shard2  ``rst``    in   600     185.6  252.1  650    812.4  600    412.2  56.1   356.1
-u_shard3  ``dlt_*``  in   790     183.9  414.1  460    652.0  790    222.7  42.2   180.5
-u_shard3  ``dlt_*``  out  870     434.2  302.6  380    513.2  870    218.5  59.0   159.6
-u_shard3  ``fd_*``   in   720     419.0  407.2  530    423.8  720    176.5  47.7   128.9
-u_shard3  ``fd_*``   out  720     364.7  420.6  530    464.7  720    76.8   62.7   14.0
-u_shard3  ``top_*``  in   720     409.0  455.0  530    386.0  720    161.7  44.9   116.8
-u_shard3  ``top_*``  out  720     430.9  445.3  530    373.9  720    27.2   42.5   -15.2
-u_shard3  ``t5_*``   in   720     386.7  476.5  530    386.8  720    154.3  36.7   117.6
-u_shard3  ``t5_*``   out  720     306.3  411.7  530    532.0  720    16.2   41.0   -24.8
-u_shard3  ``ord_*``  in   660     209.3  489.4  590    551.3  660    207.2  45.8   161.4
-u_shard3  ``ord_*``  out  720     601.8  306.7  530    341.5  720    95.4   30.3   65.1
-u_shard3  ``rst``    in   600     145.4  259.7  650    844.9  600    443.5  60.5   383.0
-u_shard4  ``dlt_*``  in   790     452.7  406.5  460    390.8  790    65.5   36.8   28.8
-u_shard4  ``dlt_*``  out  870     536.4  294.3  380    419.4  870    138.4  58.6   79.8
-u_shard4  ``fd_*``   in   720     469.3  403.8  530    376.9  720    150.3  45.9   104.4
-u_shard4  ``fd_*``   out  720     414.6  430.6  530    404.8  720    33.9   49.5   -15.6
-u_shard4  ``top_*``  in   720     392.3  454.5  530    403.2  720    176.8  45.2   131.6
-u_shard4  ``top_*``  out  720     459.3  444.9  530    345.8  720    76.5   32.6   44.0
-u_shard4  ``t5_*``   in   720     392.8  485.8  530    371.4  720    144.8  41.7   103.1
-u_shard4  ``t5_*``   out  720     383.4  396.6  530    470.0  720    65.2   44.6   20.6
-u_shard4  ``ord_*``  in   660     131.3  486.9  590    631.8  660    274.6  66.5   208.1
-u_shard4  ``ord_*``  out  720     610.4  284.5  530    355.1  720    88.9   31.0   58.0
-u_shard4  ``rst``    in   600     446.1  232.7  650    571.1  600    278.8  48.7   230.1
-u_shard5  ``dlt_*``  in   790     504.2  277.5  460    468.2  790    83.5   39.9   43.6
-u_shard5  ``dlt_*``  out  870     633.5  291.7  380    324.7  870    82.4   58.1   24.3
-u_shard5  ``fd_*``   in   720     601.1  395.1  530    253.7  720    85.9   39.1   46.8
-u_shard5  ``fd_*``   out  720     603.8  420.1  530    226.1  720    31.3   47.2   -15.9
-u_shard5  ``top_*``  in   720     481.3  452.0  530    316.7  720    128.3  44.3   83.9
-u_shard5  ``top_*``  out  720     535.3  423.9  530    290.8  720    -6.8   32.4   -39.2
-u_shard5  ``t5_*``   in   720     514.1  487.8  530    248.1  720    92.4   43.7   48.7
-u_shard5  ``t5_*``   out  720     544.3  501.0  530    204.8  720    12.5   42.5   -30.0
-u_shard5  ``ord_*``  in   660     254.4  491.5  590    504.1  660    212.6  47.4   165.2
-u_shard5  ``ord_*``  out  720     808.1  296.8  530    145.2  720    40.4   31.0   9.4
-u_shard5  ``rst``    in   600     534.6  223.5  650    491.9  600    234.2  48.8   185.4
-u_shard6  ``dlt_*``  in   790     330.8  393.9  460    525.3  790    130.7  42.4   88.3
-u_shard6  ``dlt_*``  out  870     519.7  307.5  380    422.8  870    144.3  63.8   80.5
-u_shard6  ``fd_*``   in   720     572.1  395.9  530    281.9  720    96.1   37.7   58.4
-u_shard6  ``fd_*``   out  720     574.5  412.2  530    263.2  720    15.2   36.3   -21.2
-u_shard6  ``top_*``  in   720     528.4  460.7  530    260.9  720    101.8  45.6   56.2
-u_shard6  ``top_*``  out  720     589.4  434.6  530    225.9  720    30.9   31.2   -0.3
-u_shard6  ``t5_*``   in   720     443.5  484.4  530    322.1  720    118.9  40.9   77.9
-u_shard6  ``t5_*``   out  720     524.6  414.2  530    311.2  720    37.7   37.7   -0.1
-u_shard6  ``ord_*``  in   660     263.5  497.4  590    489.1  660    148.4  46.8   101.7
-u_shard6  ``ord_*``  out  720     698.4  330.5  530    221.0  720    38.3   36.7   1.6
-u_shard6  ``rst``    in   600     450.4  258.7  650    540.9  600    255.9  51.8   204.1
-u_shard7  ``dlt_*``  in   790     256.6  410.5  460    582.9  790    173.2  41.1   132.1
-u_shard7  ``dlt_*``  out  870     379.5  306.6  380    563.9  870    228.9  63.2   165.8
-u_shard7  ``fd_*``   in   720     459.4  400.5  530    390.2  720    154.9  44.8   110.2
-u_shard7  ``fd_*``   out  720     386.5  415.7  530    447.8  720    41.3   53.2   -11.9
-u_shard7  ``top_*``  in   720     477.4  437.8  530    334.9  720    132.2  45.8   86.5
-u_shard7  ``top_*``  out  720     454.5  430.1  530    365.4  720    23.3   34.1   -10.8
-u_shard7  ``t5_*``   in   720     358.9  485.8  530    405.3  720    165.8  42.4   123.4
-u_shard7  ``t5_*``   out  720     377.6  428.4  530    444.1  720    51.0   45.0   6.0
-u_shard7  ``ord_*``  in   660     156.4  490.1  590    603.5  660    204.5  47.5   157.0
-u_shard7  ``ord_*``  out  720     510.8  338.6  530    400.6  720    91.2   35.2   56.0
-u_shard7  ``rst``    in   600     357.4  234.0  650    658.7  600    304.9  49.0   255.9
+u_shard0  ``dlt_*``  in   790     327.0  411.5  460    511.4  790    55.1   39.9   15.2
+u_shard0  ``dlt_*``  out  870     538.8  289.7  380    421.4  870    187.9  55.3   132.6
+u_shard0  ``fd_*``   in   720     470.4  391.9  530    387.7  720    154.5  39.3   115.2
+u_shard0  ``fd_*``   out  720     466.6  413.2  530    370.2  720    89.3   47.5   41.8
+u_shard0  ``top_*``  in   720     425.0  441.1  530    383.9  720    157.5  40.1   117.4
+u_shard0  ``top_*``  out  720     395.0  427.9  530    427.1  720    58.5   42.1   16.3
+u_shard0  ``t5_*``   in   720     427.5  489.7  530    332.8  720    128.5  44.6   83.8
+u_shard0  ``t5_*``   out  720     517.2  458.2  530    274.6  720    61.0   56.6   4.5
+u_shard0  ``ord_*``  in   660     14.6   483.4  590    752.1  660    289.4  65.1   224.4
+u_shard0  ``ord_*``  out  720     646.5  266.1  530    337.4  720    85.6   40.1   45.6
+u_shard0  ``rst``    in   600     219.2  257.2  650    773.6  600    400.0  60.6   339.4
+u_shard1  ``dlt_*``  in   790     450.0  401.0  460    399.0  790    114.3  36.5   77.9
+u_shard1  ``dlt_*``  out  870     549.2  279.8  380    421.0  870    144.5  53.1   91.4
+u_shard1  ``fd_*``   in   720     553.5  404.5  530    292.0  720    109.0  44.4   64.6
+u_shard1  ``fd_*``   out  720     497.0  428.2  530    324.7  720    49.2   40.5   8.7
+u_shard1  ``top_*``  in   720     503.9  443.6  530    302.4  720    116.5  40.9   75.6
+u_shard1  ``top_*``  out  720     555.2  440.5  530    254.3  720    62.6   32.7   29.9
+u_shard1  ``t5_*``   in   720     519.9  477.8  530    252.4  720    83.7   36.0   47.8
+u_shard1  ``t5_*``   out  720     535.1  484.1  530    230.8  720    16.5   41.2   -24.7
+u_shard1  ``ord_*``  in   660     115.7  482.2  590    652.0  660    238.5  67.6   170.9
+u_shard1  ``ord_*``  out  720     767.1  259.4  530    223.5  720    31.7   28.7   3.0
+u_shard1  ``rst``    in   600     251.0  250.1  650    748.9  600    376.0  56.9   319.0
+u_shard2  ``dlt_*``  in   790     302.1  404.6  460    543.4  790    174.0  42.0   132.0
+u_shard2  ``dlt_*``  out  870     504.2  322.0  380    423.8  870    196.7  61.1   135.5
+u_shard2  ``fd_*``   in   720     473.3  409.5  530    367.1  720    134.2  46.1   88.1
+u_shard2  ``fd_*``   out  720     456.8  436.3  530    356.9  720    47.1   49.5   -2.5
+u_shard2  ``top_*``  in   720     547.3  452.3  530    250.4  720    93.3   44.0   49.3
+u_shard2  ``top_*``  out  720     533.4  446.0  530    270.7  720    22.3   31.1   -8.7
+u_shard2  ``t5_*``   in   720     481.4  493.1  530    275.4  720    99.1   43.3   55.8
+u_shard2  ``t5_*``   out  720     584.5  427.4  530    238.1  720    29.9   44.4   -14.5
+u_shard2  ``ord_*``  in   660     292.7  493.1  590    464.2  660    192.7  49.2   143.5
+u_shard2  ``ord_*``  out  720     683.0  311.6  530    255.4  720    52.8   35.5   17.3
+u_shard2  ``rst``    in   600     377.9  248.1  650    624.0  600    308.6  54.0   254.6
+u_shard3  ``dlt_*``  in   790     192.1  406.5  460    651.4  790    253.8  51.1   202.7
+u_shard3  ``dlt_*``  out  870     427.5  292.8  380    529.7  870    232.1  56.1   175.9
+u_shard3  ``fd_*``   in   720     433.9  397.0  530    419.1  720    161.4  41.7   119.7
+u_shard3  ``fd_*``   out  720     384.4  420.8  530    444.8  720    99.8   50.5   49.4
+u_shard3  ``top_*``  in   720     445.9  455.1  530    349.1  720    142.5  45.2   97.2
+u_shard3  ``top_*``  out  720     440.9  444.4  530    364.7  720    47.3   40.8   6.4
+u_shard3  ``t5_*``   in   720     364.5  480.7  530    404.8  720    161.7  39.8   121.9
+u_shard3  ``t5_*``   out  720     368.1  423.6  530    458.3  720    40.4   47.9   -7.5
+u_shard3  ``ord_*``  in   660     166.8  487.3  590    595.9  660    255.7  64.1   191.6
+u_shard3  ``ord_*``  out  720     585.4  304.6  530    360.0  720    100.1  34.6   65.5
+u_shard3  ``rst``    in   600     292.8  226.3  650    730.9  600    354.2  47.1   307.1
+u_shard4  ``dlt_*``  in   790     316.9  443.2  460    490.0  790    55.5   36.2   19.3
+u_shard4  ``dlt_*``  out  870     548.6  290.3  380    411.1  870    137.3  57.2   80.0
+u_shard4  ``fd_*``   in   720     494.5  400.0  530    355.5  720    135.9  43.3   92.6
+u_shard4  ``fd_*``   out  720     409.3  430.5  530    410.2  720    43.0   48.3   -5.3
+u_shard4  ``top_*``  in   720     418.5  452.4  530    379.1  720    162.6  45.0   117.6
+u_shard4  ``top_*``  out  720     470.5  465.1  530    314.4  720    71.8   38.1   33.7
+u_shard4  ``t5_*``   in   720     374.6  480.2  530    395.2  720    155.6  38.5   117.1
+u_shard4  ``t5_*``   out  720     410.1  403.3  530    436.6  720    71.0   54.7   16.3
+u_shard4  ``ord_*``  in   660     48.0   485.3  590    716.7  660    280.7  64.7   216.0
+u_shard4  ``ord_*``  out  720     627.6  266.6  530    355.8  720    96.1   35.8   60.4
+u_shard4  ``rst``    in   600     414.3  234.9  650    600.8  600    282.0  49.7   232.2
+u_shard5  ``dlt_*``  in   790     509.4  288.6  460    452.1  790    82.1   45.4   36.8
+u_shard5  ``dlt_*``  out  870     631.6  289.8  380    328.5  870    91.6   57.0   34.6
+u_shard5  ``fd_*``   in   720     604.9  397.2  530    247.9  720    82.5   39.9   42.6
+u_shard5  ``fd_*``   out  720     604.2  422.3  530    223.5  720    39.5   37.2   2.3
+u_shard5  ``top_*``  in   720     519.8  455.5  530    274.7  720    108.1  45.6   62.5
+u_shard5  ``top_*``  out  720     509.7  445.0  530    295.3  720    18.5   35.8   -17.3
+u_shard5  ``t5_*``   in   720     515.5  489.1  530    245.4  720    94.3   45.1   49.2
+u_shard5  ``t5_*``   out  720     510.9  502.5  530    236.5  720    29.2   40.0   -10.9
+u_shard5  ``ord_*``  in   660     162.9  491.1  590    596.0  660    229.5  67.9   161.5
+u_shard5  ``ord_*``  out  720     797.8  336.6  530    115.5  720    34.1   31.8   2.3
+u_shard5  ``rst``    in   600     515.6  218.7  650    515.7  600    229.7  35.0   194.7
+u_shard6  ``dlt_*``  in   790     318.4  401.4  460    530.2  790    127.1  40.3   86.8
+u_shard6  ``dlt_*``  out  870     506.1  304.9  380    439.0  870    162.0  61.4   100.6
+u_shard6  ``fd_*``   in   720     582.6  395.9  530    271.5  720    88.5   37.8   50.7
+u_shard6  ``fd_*``   out  720     571.3  410.9  530    267.9  720    37.5   37.0   0.5
+u_shard6  ``top_*``  in   720     514.4  462.6  530    273.0  720    108.6  46.4   62.2
+u_shard6  ``top_*``  out  720     580.3  441.6  530    228.1  720    33.8   30.9   2.9
+u_shard6  ``t5_*``   in   720     449.5  487.2  530    313.4  720    112.3  41.5   70.8
+u_shard6  ``t5_*``   out  720     513.4  406.6  530    330.0  720    33.3   37.5   -4.3
+u_shard6  ``ord_*``  in   660     240.5  494.4  590    515.1  660    189.8  48.4   141.4
+u_shard6  ``ord_*``  out  720     700.5  325.8  530    223.7  720    40.0   33.1   6.9
+u_shard6  ``rst``    in   600     581.4  230.7  650    437.9  600    212.3  52.0   160.3
+u_shard7  ``dlt_*``  in   790     270.9  411.2  460    567.9  790    181.5  39.9   141.6
+u_shard7  ``dlt_*``  out  870     401.2  299.5  380    549.2  870    215.5  59.8   155.7
+u_shard7  ``fd_*``   in   720     455.3  383.3  530    411.4  720    147.2  34.2   113.0
+u_shard7  ``fd_*``   out  720     397.6  440.0  530    412.4  720    52.8   50.1   2.7
+u_shard7  ``top_*``  in   720     467.4  436.8  530    345.8  720    135.7  45.6   90.1
+u_shard7  ``top_*``  out  720     444.3  426.2  530    379.5  720    32.8   33.1   -0.3
+u_shard7  ``t5_*``   in   720     345.0  488.8  530    416.2  720    172.9  45.2   127.7
+u_shard7  ``t5_*``   out  720     394.7  409.4  530    445.9  720    58.3   46.0   12.3
+u_shard7  ``ord_*``  in   660     140.9  488.6  590    620.5  660    247.5  46.5   201.1
+u_shard7  ``ord_*``  out  720     532.5  337.7  530    379.8  720    92.5   31.1   61.4
+u_shard7  ``rst``    in   600     489.1  234.7  650    526.2  600    258.3  49.5   208.8
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
+
 .. flat table end
 
-On runs r3 and t4 setup holds across the boundary at every placement, and
-each side keeps its part of the budget on every port group but two. The
-top's part of the reset input is 491.9 to 844.9 ps against 600 ps, because
-the shard reset register sits at the spine centre and its buffered net runs
-up to 300 um to the outer copies; the shard's part is 221.1 to 259.7 ps of
-its 650 ps, so the reset keeps at least 145.4 ps of setup (``u_shard3``). The
-top's part of ``u_shard0``'s ``ord_*`` inputs is 660.8 ps against 660 ps. In
+On runs r3 and t6 setup holds across the boundary at every placement, by
+14.6 ps at least (``u_shard0``'s ``ord_*`` inputs), and each side keeps its
+part of the budget on every port group but two. The top's part of the reset
+input is 437.9 to 773.6 ps against 600 ps, because the shard reset register
+sits at the spine centre and its buffered net runs up to 300 um to the outer
+copies. The shard's part is 218.7 to 257.2 ps of its 650 ps, so the reset
+keeps at least 219.2 ps of setup (``u_shard0``). The top's part of the
+``ord_*`` inputs is 752.1 ps on ``u_shard0`` and 716.7 ps on ``u_shard4``
+against 660 ps, and the shard's part leaves 14.6 and 48.0 ps of slack. In
 run t2 one BUFx5 drove four shards' reset pins, 681.9 ps of transition
 reached ``u_shard0``'s first cell, and that reset missed setup by 14.1 ps.
 With the 320 ps limit on the shard pins, the same pin sees 58.2 ps in t4.
 
-Hold between the levels misses on one copy. ``u_shard5``'s ``top_*``
-outputs reach ``u_merge_top.g_input[5].arrival_data`` with -6.8 ps at FF,
-where the top's part is -39.2 ps and the shard's +32.4 ps, and the top's
-sign-off on the shard's fast view passes the same path. The routed repair of
-t4 aimed at 8 ps of hold, and rerouting every signal net after the router's
-stop took up to 9.2 ps of it. Eighteen top-side hold parts are below zero,
-and every other path meets hold with the shard's part.
+Hold between the levels meets at every copy, by 16.5 ps at least
+(``u_shard1``'s ``t5_*`` outputs into ``u_merge_t5``). Ten top-side hold
+parts are below zero, and each of those paths meets hold with the shard's
+part. In run t4 ``u_shard5``'s ``top_*`` outputs missed by 6.8 ps at FF,
+after rerouting every signal net following the router's DRT-1231 stop had
+taken up to 9.2 ps of the repair's margin. The routed repair now runs in
+rounds, each judging hold again on a new extraction.
 
 The paragraphs below take apart the gap between the top's sign-off and flat
 timing that runs route-5 and top-10 showed on the tier outputs, before the

@@ -862,9 +862,9 @@ Sign-off levels and status
 The shard is signed off whole first, then the top with the shard as a
 hardened block. Flat timing over both levels with extracted parasitics is
 the project's own run. The shard is signed off (SIGNOFF PASS, run r3 at
-4924afc). The top is not: run t4 at 5d6add5 meets setup in its sign-off
-and passes its clock checks, and stays open on hold (-1.2 ps at FF) and on
-slew at the scan nets in the south side channels (runs/closure.rst).
+4924afc). The top is not signed off until the release run: run t6 meets
+setup (+6.7 ps at SS) and hold (+5.0 ps at FF) in its sign-off and flat,
+but it is not a run that make repeats at one commit (runs/closure.rst).
 
 RTL freeze
 ----------

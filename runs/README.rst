@@ -288,8 +288,39 @@ built tree after it.
      - 668 router markers
      - 78,967 after the routed repair
      - ``closure.rst``
+   * - r4
+     - shard
+     - routed, GDS, abstract, whole sign-off (be5f3f7)
+     - +34.5 (SS, sign-off)
+     - 0
+     - +10.2 ps at FF (sign-off)
+     - none
+     - none (sign-off)
+     - 41,546 after the routed repair
+     - ``closure.rst``
+   * - e6
+     - top
+     - t5's routing repaired in three rounds, GDS, sign-off of slack,
+       electrical, clocks and levels
+     - +3.1 (SS, sign-off)
+     - 0
+     - +4.7 ps at FF (sign-off)
+     - none
+     - 631 router markers
+     - 78,641 after the routed repair
+     - ``closure.rst``
+   * - t6
+     - top
+     - routed, GDS, whole sign-off, flat timing, clock report, scan flush
+     - +6.7 (SS, sign-off)
+     - 0
+     - +5.0 ps at FF (sign-off), flat +5.0 ps
+     - none
+     - 612 router markers
+     - 78,450 after the routed repair
+     - ``closure.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
 ``top_route.png`` show the routed shard of run r3 and the finished top of
-run t4.
+run t6.

@@ -631,3 +631,87 @@ Commit be5f3f7 estimates every net before reading the extraction in the
 repair session, and runs the repair in up to three rounds at the top, each
 on a new extraction of the last, so that a net which routing changes is
 judged again on its own wires.
+
+Repair rounds and the gate buffers (runs e6, t6 and r4)
+-------------------------------------------------------
+
+Commit be5f3f7 made four changes: the routed repair runs in up to three
+rounds at the top, each on a new extraction of the last, with 4 ps of hold
+and 3 ps of setup margin after the first; the repair session estimated
+every net before reading the extraction; a split group of clock sinks over
+60 um from its driver takes its buffer halfway; and a clock gate with a
+load over 20 um away drives a buffer beside it. The estimate stopped
+``repair_timing`` with EST-0104 (inconsistent parasitics state) in the
+second round of run e6, and again in two of two sessions on the same
+database, so 8dea957 took it out and keeps the last round's database when a
+later round stops. 08ab26f judges hold again after the setup and clock
+changes of a round, since e6's second round saw hold at FF go from +4.7 ps
+to -9.9 ps in its own view after resizing for setup.
+
+Run e6 repaired t5's routed database in rounds outside make: the first
+round at be5f3f7 (DRT-1231 and a full reroute again, 5,004 s beside two
+other runs), the second and third at 8dea957. Its sign-off of slack,
+electrical and clocks (``--only``) found nothing but the three pending rows
+that no longer hold:
+
+.. code-block:: text
+
+    round 1  setup -17.1 ps, hold -34.3 ps at FF, 30 slew misses; 3,317 hold buffers, full reroute, 631 markers
+    round 2  setup -15.3 ps, hold +4.7 ps; 6 cells, 26 nets, no marker, 2,548 s
+    round 3  setup +2.0 ps, hold +4.7 ps; nothing misses
+    figures: period_ns=1.25 setup_slack_ns=0.003075 hold_slack_ns=0.004736
+
+Run t6 took the top from t5's placement through the new tree and the
+rounds, on r3's shard views, with eight threads beside e6 and r4. Its first
+round ran at be5f3f7 and stopped after writing its database, because its
+script file was replaced while it ran; rounds two and three ran at 08ab26f
+from that database, outside make, followed by ``make`` for the finishing
+stage. So t6 is not a run that ``make`` at one commit repeats, and the
+release run is still needed for that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t5 (511e8d7)
+     - t6
+   * - tree
+     - AXI branch balanced on the ICGx1's 72 um wire
+     - gates 58 and the AXI divider drive a buffer beside them; 65 delay
+       buffers in the second balance round
+   * - global route
+     - -3.1 ps at SS, hold -30.2 ps at FF
+     - -21.7 ps at SS (one endpoint, ``u_counters.g_counter[4].pending``),
+       hold -44.4 ps at FF (-232.8 ps in all)
+   * - extracted route
+     - -17.1 ps at SS, hold -34.3 ps at FF, 30 slew misses
+     - -2.7 ps at SS, hold -35.1 ps at FF, 23 slew misses
+   * - repair round 1
+     - 3,646 hold buffers, full reroute, 668 markers
+     - 2,877 cells changed, full reroute after DRT-1231, 612 markers
+   * - repair round 2
+     - not run
+     - setup -1.9 ps, hold +0.3 ps on the extraction; 8 cells, 27 nets, no
+       marker, 1,596 s
+   * - repair round 3
+     - not run
+     - setup +2.4 ps, hold +5.0 ps; nothing misses
+   * - flat timing
+     - setup -5.8 ps, hold -0.5 ps
+     - pass, setup +6.7 ps at SS, hold +5.0 ps at FF (runs/flat_timing.rst)
+   * - clock report
+     - skew 116.6 ps at SS, up to 123.9 ps in shift
+     - pass, skew 96.4 ps at SS, insertion 542.0 ps (runs/clock_report.rst)
+
+The leaf clock buffer ``clkbuf_leaf_0_core_gated_clk[38]`` is moved 30 um
+to its registers in every round, so legalization puts it back each time.
+That repeats work but changes no timing that the next round does not judge.
+
+The shard was built again at be5f3f7 as run r4 (six threads, beside the
+top's runs), to see that it still signs off with the halfway split and the
+repair session of that commit. Its routed layout matched r3's figures
+(setup +17.8 ps, hold -6.2 ps at FF before the repair), the repair hit
+DRT-1231 and routed every net again, and ``signoff run`` gave SIGNOFF PASS
+with 28 checks, setup +34.5 ps at SS and hold +10.2 ps at FF (flow 7,525 s,
+sign-off 1,245 s). Its repair session still estimated every net, which
+8dea957 removed, so the release run builds the shard once more.
