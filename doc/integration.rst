@@ -2,13 +2,13 @@ Dragontail-MDP integration notes
 ================================
 
 Dragontail-MDP is delivered as one hard block in ASAP7 of 450.396 x 551.34 um
-(run t2), with its eight hardened shards of 99.036 x 198.18 um (run r3)
+(run t6), with its eight hardened shards of 99.036 x 198.18 um (run r3)
 inside. Signals and clocks use M1 to M7, and the supply enters on an
 M8 and M9 mesh from flip-chip bumps over the block. The ports, records,
 registers and behaviour are specified in the Dragontail-MDP interface
 (doc/interface.rst), and the floorplan and clocking in the Dragontail-MDP plan
-(doc/plan.rst). Every figure below comes from the routed block of run t2
-(commit 53a7245) with the shards of run r3 unless another run is named.
+(doc/plan.rst). Every figure below comes from the routed block of run t6
+with the shards of run r3 unless another run is named.
 
 The subsystem is not signed off. The RTL is frozen at commit 54d18c7. The
 open items are listed under What was not checked.
@@ -97,28 +97,27 @@ its ``clk`` pin plus that arrival.
      - Skew (ps)
      - Insertion, ``axi_clk`` (ps)
    * - SS
-     - 531.7
-     - 461.5 to 545.9
-     - 84.5
-     - 450.7 to 473.3
+     - 530.5
+     - 445.5 to 542.0
+     - 96.4
+     - 476.8 to 504.5
    * - TT
-     - 401.9
-     - 350.3 to 420.9
-     - 70.6
-     - 322.5 to 344.1
+     - 401.2
+     - 336.8 to 414.0
+     - 77.2
+     - 347.2 to 372.4
    * - FF
-     - 330.1
-     - 284.7 to 357.9
-     - 73.3
-     - 250.1 to 271.1
+     - 330.0
+     - 276.7 to 343.6
+     - 66.8
+     - 272.3 to 296.0
 
 The mean arrivals are those of the top's registers in the flow's final
-report of run t2. Insertion and skew are flat figures in function from
-``make clock-report`` on runs r3 and t2 (runs/clock_report.rst). The limits
+report of run t6. Insertion and skew are flat figures in function from
+``make clock-report`` on runs r3 and t6 (runs/clock_report.rst). The limits
 are 595 ps of insertion (714 ps on ``axi_clk``) and 100 ps of skew. In scan
-shift the skew is 95.3 ps at SS, 98.4 ps at TT and 107.9 ps at FF, over the
-limit at FF, because the AXI registers join ``clk`` there and their branch
-arrives early.
+shift, where the AXI registers join ``clk``, the skew is the same at SS and
+TT and 71.3 ps at FF.
 
 Resets
 ------
@@ -199,7 +198,7 @@ cross, 99 for each net at (13.04 + 50i, 13.04 + 50j) um for VSS and
 Static IR drop inside the block is held to 3.0% of the 0.63 V supply at SS
 (2.0% at the top and 1.0% in each shard), counted from the bumps with every
 SRAM at 3 mW. Any drop above the bumps, in the bumps and the package, comes
-on top of it and is your chip's share. The sign-off of run t2 measured
+on top of it and is your chip's share. The sign-off of run t6 measured
 1.65% on VDD and 1.60% on VSS over the whole block from the bumps, within
 the 2.0% that it allows the top, and 0.27% in the shard of run r3.
 
@@ -279,18 +278,18 @@ clock's transition replace these.
 What was not checked
 --------------------
 
-- The block is not signed off. Its sign-off on run t2 meets setup (+4.6 ps
-  at SS) and hold (+10.4 ps at FF), but five pins exceed the 320 ps
-  transition limit at SS and ten register clock pins exceed 60 ps at TT.
-  DRC, LVS, routing and IR drop pass. The shard is signed off (run r3).
-- The clock skew in scan shift is over its limit at FF (above).
+- The block is not signed off, because no ``make signoff`` from a clean
+  checkout has run. Its sign-off on run t6 gives SIGNOFF PASS (28 checks), with setup +6.7 ps at SS
+  and hold +5.0 ps at FF, and run t6 is not one that make repeats at a
+  single commit. The shard is signed off (run r3).
+- The skew at SS is 96.4 ps against the limit of 100 ps.
 - The shard views carry no transition limit on their pins. On run t2 the
   top drove 563 shard inputs over the library's 320 ps at SS (940 ps at
   worst), which its sign-off did not see. The constraints now set 320 ps on
-  the whole design, and run t4 kept every shard input within it.
-- Flat timing of both levels misses setup at SS by 14.1 ps on ``u_shard0``'s
-  reset input, which one buffer drives together with three other shards'
-  (doc/budgets.rst). The block's timing views do not show that path.
+  the whole design, and runs t4 to t6 kept every shard input within it.
+- Flat timing of both levels passes on runs r3 and t6, but the top's part
+  of the reset and of two shards' ``ord_*`` inputs exceeds its budget
+  (doc/budgets.rst), which the block's timing views do not show.
 - No chip-level run has read the views. The LEF has not been checked for pin
   access from outside, and the Liberty views have not been compared with flat
   timing arc by arc.

@@ -703,6 +703,26 @@ release run is still needed for that.
      - skew 116.6 ps at SS, up to 123.9 ps in shift
      - pass, skew 96.4 ps at SS, insertion 542.0 ps (runs/clock_report.rst)
 
+``signoff run signoff/dragontail.toml -j 8 --record`` on t6's build, with
+the pending rows of slack, electrical and clocks taken out, took about 78
+minutes, most of it in DRC:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 798 s
+    PASS  electrical   13 of 13 items passed, 786 s
+    PASS  clocks       13 of 13 items passed, 1219 s
+    PASS  drc          3 of 3 items passed, 4474 s
+    figures: ... power_mw=193.19 period_ns=1.25 setup_slack_ns=0.006717 hold_slack_ns=0.004978 ...
+    SIGNOFF PASS dragontail: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+IR drop was 1.65% on VDD and 1.60% on VSS, as on t4. The lock check was
+not applicable because the run's folder has no locked limits beside it,
+and CI compares them. The own scripts on t6's final database: hold buffers
+4.63% (8,294 buffers), SLVT 0%, floorplan 68 of 68, idle power 8.14% for
+the subsystem (top alone 16.59%, as information), and the scan flush of
+bf7c952 in Verilator passes 40 of 40 chains in 413 s.
+
 The leaf clock buffer ``clkbuf_leaf_0_core_gated_clk[38]`` is moved 30 um
 to its registers in every round, so legalization puts it back each time.
 That repeats work but changes no timing that the next round does not judge.

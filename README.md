@@ -13,42 +13,42 @@ the team's own Yosys and OpenROAD Tcl driven by make.
 
 The pictures show the finished shard of run r3 (99 x 198 um), with the four
 SRAMs in two columns at the far end and the queue, issue, conflation and tier
-buffers in the near half, and the finished top of run t4 (450 x 551 um),
+buffers in the near half, and the finished top of run t6 (450 x 551 um),
 with two rows of four shards and the merges in the spine between them.
 
-The subsystem is not signed off. The shard is: its whole `signoff run`
-gives SIGNOFF PASS (27 checks, run r3, commit 4924afc), and so does
-`signoff run --release` (28 checks with the record, commit fd99f72). The top
-of run t4 (commit 5d6add5, on r3's shard) meets setup at every corner and
-mode in its sign-off, and its clock, gate-level simulation, DRC, routing, LVS, IR
-drop and mutant checks pass. It misses hold by 1.2 ps at one endpoint at FF,
-and ten pins on scan nets that climb the south row's side channels are over
-the slew limit. Flat timing meets setup everywhere but misses hold by 6.8 ps
-at FF from `u_shard5` into the merge, and skew in scan shift is 117.3 to
-120.5 ps. Release 1.0 has not been made, since no `make signoff` from a
-clean checkout has run yet. The table gives each target against what has
-been measured, with the run (see runs/) and the commit that made it.
+The subsystem is not signed off, because no `make signoff` from a clean
+checkout has run yet and release 1.0 has not been made. The shard's whole
+`signoff run` gives SIGNOFF PASS (27 checks, run r3, commit 4924afc), and so
+does `signoff run --release` (28 checks with the record, commit fd99f72).
+The whole `signoff run` of the top of run t6, on r3's shard, gives SIGNOFF
+PASS with 28 checks: setup +6.7 ps at SS and hold +5.0 ps at FF in function
+and shift, with no slew or clock miss. Flat timing over both levels and all eight shard copies passes
+with the same figures, and the clock report passes with 96.4 ps of skew at
+SS. Run t6 is not one that `make` repeats at a single commit, since its
+first routed repair round ran at be5f3f7 and the later ones at 08ab26f
+(runs/closure.rst). The table gives each target against what has been
+measured, with the run (see runs/) and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, 5% OCV, shard, extracted | 0 ps | +37.1 ps (sign-off) | r3, 4924afc |
 | Hold, shard, extracted | 0 ps | +10.4 ps at FF (sign-off) | r3, 4924afc |
-| Setup at SS, top, extracted | 0 ps | +3.4 ps (sign-off, function and shift) | t4, 5d6add5 |
-| Hold, top, extracted | 0 ps | -1.2 ps at FF at one endpoint, a scan input in `u_merge_t5` (sign-off) | t4, 5d6add5 |
-| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup met at every corner and mode (+3.4 ps at SS); hold at FF -6.8 ps from `u_shard5`'s `top_*` outputs into `u_merge_top` | r3 and t4 |
+| Setup at SS, top, extracted | 0 ps | +6.7 ps (sign-off, function and shift) | t6, be5f3f7 and 08ab26f |
+| Hold, top, extracted | 0 ps | +5.0 ps at FF (sign-off) | t6, be5f3f7 and 08ab26f |
+| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup +6.7 ps at SS, hold +5.0 ps at FF, every copy, corner and mode | r3 and t6 |
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 4924afc |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 4924afc |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8 (the merge's arrival register adds one) | bench, 4924afc |
-| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 541.5 ps on `clk`, 459.9 ps on `axi_clk`, over both levels | r3 and t4 |
-| Skew (`make clock-report`) | within 100 ps | 78.1 ps at SS in function; 117.3 to 120.5 ps in scan shift, between an AXI register and a full-depth merge register | r3 and t4 |
-| Hold buffers | under 10% of cell area | shard 2.78%, top 3.61% (own script) | r3, t4 |
+| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 542.0 ps on `clk`, 504.5 ps on `axi_clk`, over both levels | r3 and t6 |
+| Skew (`make clock-report`) | within 100 ps | 96.4 ps at SS, 77.2 ps at TT, 71.3 ps at FF, in function and scan shift | r3 and t6 |
+| Hold buffers | under 10% of cell area | shard 2.78%, top 4.63% (own script) | r3, t6 |
 | Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,546 placed | r3, 4924afc |
-| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 76,637 after the routed repair | t4 (5d6add5) |
-| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t4 |
-| SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t4 |
-| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.15%; shard alone 5.89% and top alone 16.68%, as information | r3 and t4 |
-| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t4 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: DRC (516 of 2,576 windows, as the sign-off draws them), LVS and routing pass (sign-off) | r3, t4 |
+| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 78,450 after the routed repair | t6 |
+| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t6 |
+| SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t6 |
+| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.14%; shard alone 5.89% and top alone 16.59%, as information | r3 and t6 |
+| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t6 |
+| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: DRC (516 of 2,576 windows, as the sign-off draws them), LVS and routing pass (sign-off) | r3, t6 |
 
 ## Using the repository
 
@@ -103,7 +103,7 @@ the merge's output stage and of its arrival registers), the protocol models,
 the RTL of both levels, the testbench (twelve runs) with the shard-level
 floor bench, the unit benches of the merge and the error capture,
 constraints by mode, the flow from RTL to GDS at both levels with a routed
-repair stage, the shard's routed abstract, `make views`, the scan flush on
+repair stage in rounds, the shard's routed abstract, `make views`, the scan flush on
 the final netlists and the four-state reset tests, flat timing and the clock
 report scripts, the IR drop split script, `make signoff`, and CI.
 
@@ -121,71 +121,72 @@ floor at the shard's pins. Its own scripts on r3: hold buffers 2.78%, SLVT
 0%, floorplan checks 26 of 26, scan flush 4 of 4 chains on the final netlist
 (9 minutes).
 
-The top is not signed off. Run t4 (commit 5d6add5, runs/closure.rst) took
-it from t2's synthesis to a GDS with r3's shard views, with the library's
-320 ps transition limit now set on the shard pins, whose view carries none.
-Its sign-off meets setup (+3.4 ps at SS) in function and shift, and passes
-the clock slew check that t2 failed, the gate-level simulation, DRC, LVS,
-routing, IR drop, power, mutants, the exceptions and the constraints. Flat
-setup into `u_shard0`'s reset input went from -14.1 ps (t2) to +249.2 ps.
-The own scripts on t4: hold buffers 3.61%, SLVT 0%, floorplan 68 of 68,
-idle power 8.15% for the subsystem.
-The scan flush of t4's final netlist passes 40 of 40 chains (72,001
-flops). Run t2 (commit 53a7245) had passed hold in its sign-off. Run t5
-(commit 511e8d7, runs/closure.rst) added the repeater window below and a
-15 ps hold margin in the routed repair, and ran the sign-off checks that t4
-failed.
+The top is not signed off, because the release run has not been made. Run
+t6 (runs/closure.rst) took it from t5's placement through the clock tree,
+routing and three rounds of routed repair to a GDS with r3's shard views.
+Each clock gate with a load over 20 um away now drives a buffer beside it,
+which brought the AXI registers back into the other registers' arrivals in
+scan shift (skew 96.4 ps at SS, against 117.3 ps on t4), and the routed
+repair judges each round's changes on a new extraction. Its whole sign-off
+gives SIGNOFF PASS with 28 checks (about 78 minutes on eight threads), among
+them slack, electrical, clocks, DRC, LVS, routing, IR drop (1.65% on VDD and
+1.60% on VSS), power, gate-level simulation and mutants. The own scripts on
+t6: hold buffers 4.63%, SLVT 0%, floorplan 68 of 68, idle power 8.14% for
+the subsystem, scan flush 40 of 40 chains (72,001 flops, 413 s in
+Verilator), and flat timing and the clock report pass. Run e6, the same repair rounds on
+t5's routing, passed its sign-off of slack, electrical and clocks. Run r4
+built the shard again at be5f3f7 and gave SIGNOFF PASS (28 checks).
 
 Open, with the next step for each:
 
-- Top slew: on t4, ten pins over 320 ps at SS (766.1 ps at worst) on scan
-  nets between the south edge and `u_shard3`, `u_shard4` and `u_shard7`,
-  which climb the blocked side channels of the south row with no repeater on
-  their 200 um. The floorplan now leaves a 20 um window at half height in
-  those channels (`CHANNEL_WINDOW`). Run t5 (511e8d7) put 59 repeaters
-  there, and its sign-off finds one pin over the limit, a repeater input in
-  a window at 333.1 ps.
-- Top timing after the routed repair: t4, repaired to 8 ps of hold, ended at
-  -1.2 ps at FF; t5, repaired to 15 ps, ended at -0.5 ps at FF and -5.8 ps
-  of setup at SS, one endpoint each. Both stopped on DRT-1231 and routed
-  every signal wire again, which moved hold by up to 15.5 ps and setup by
-  10.9 ps from the repair's own figures. A second repair round on the
-  rerouted layout is the next step.
-- Top clocks on t5: one port register, `u_merge_fd.output_data[208]`, is
-  68.0 ps after the mean at SS (limit 62.5 ps), behind a buffer of the tree's
-  split step that is fed over 144 um from its driver's input net; it also
-  sets t5's skew in function (116.6 ps at SS). t4 passed.
-- Flat hold: -6.8 ps at FF from `u_shard5`'s `top_*` outputs into
-  `u_merge_top.g_input[5].arrival_data`, which the top's sign-off on the
-  shard's fast view passes (the same 15 ps margin is the next step).
-- Clock report: skew in scan shift 117.3 ps at SS to 120.5 ps at FF, because
-  the AXI registers, which take `clk` through the divider's gate in shift,
-  lead the top's other registers by about 39 ps although the tree balanced
-  their branch as `axi_clk`; in function the skew is 71.2 to 78.1 ps. The
-  cause is not found. The balancing reads that branch with two corners
-  loaded, where OpenSTA mixes the corners' latency up to the gate (345.8 ps
-  at SS on t4's tree, with the gate's clock pin at 189.6 ps at SS and
-  106.3 ps at FF), and the next step is to read the branch on `clk` and to
-  compare the tree's estimate of it with its routed arrival.
-- Routed repair: the router stops with DRT-1231 on an unchanged scan flop's
-  pin about 15 minutes into each incremental attempt (t2, t3, t4 and a trial
-  on t2's routing), so the repair now routes every signal
-  wire again after the first stop; on t4 that left 291 markers (t2: 2,084),
-  which the sign-off's routing check passes.
+- Release 1.0: one `make signoff` from a clean checkout, then
+  `signoff run --release` per level. t6's first repair round ran at
+  be5f3f7, whose repair session also estimated every net, and the later
+  rounds at 08ab26f from its database, so t6 is not a run that `make` at
+  one commit repeats.
+- Routed repair: the router still stops with DRT-1231 on an unchanged scan
+  flop's pin in the first round (t2 to t6, e6 and the shard's r4), so that
+  round routes every signal wire again; on t6 that left 612 markers, which
+  the sign-off's routing check passes, and the later rounds routed
+  incrementally with none. A net that the last round makes is judged only
+  by sign-off, because the repair session reads the extraction alone
+  (estimating every net first stopped `repair_timing` with EST-0104). The
+  round's clock move puts `clkbuf_leaf_0_core_gated_clk[38]` back at its
+  registers in every round, and legalization moves it off again.
+- Skew at SS is 96.4 ps against 100 ps, and the top's part of the reset
+  and of the `ord_*` inputs of `u_shard0` and `u_shard4` exceeds its budget
+  while the shard's part leaves the slack (doc/budgets.rst).
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
   8,388,608 power-up states of the reset records still stop `axi_clk`
   early, which needs a power-on reset to remove (listed weakness).
-- Review finding M13 stays open until the top is signed off, and M4's
-  resync stall at the adverse phase is not in the resync bench
-  (doc/design_review.rst). A probe of M5 found the merge's own tag-order
-  assertion firing on correct order after a tag jump of 3 x 2^14 + 16.
+- Review finding M13 stays open until the top is signed off. M4's stall
+  phases have two resync runs of their own, run by hand and not in the
+  bench list of the sign-off (`+test=resync +stall_phase=late` and
+  `+stall_phase=backlog`). The late phase passes but reaches only seven
+  records plus one. The backlog phase fails (listed miss), because the
+  bench still fills seven records per shard plus one where that phase holds
+  more, so 98 top-five records leave before their markers may start, while
+  order, the record count and the republish count hold. A merge whose
+  second entry fills whenever it is free passes `+test=resync` and the late
+  run (doc/design_review.rst). A probe of M5 found the merge's own
+  tag-order assertion firing on correct order after a tag jump of
+  3 x 2^14 + 16.
 - Routed repair of the shard: on r3 the new hold buffers left 115 router
   markers on M2 that routing every net again did not clear, although the
   sign-off's router check and the DRC deck find nothing.
-- Mutants: at the top two survivors hold a shard's clock gate open, which
-  only power shows; the bench assertion that would catch them reads inside
-  the design, which the sign-off's design check does not allow.
-- CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed
-  12 steps with none failing at 5d6add5 in 28 minutes and at ac82c0b in 29
-  minutes, both on 4 threads on a machine that was running the top's flow
-  beside it. That is over the 20-minute aim.
+- Mutants: the top's draw leaves five survivors (t4, t6 and CI alike).
+  Two hold a shard's clock gate open, which only power shows, and the bench
+  assertion that would catch them reads inside the design, which the
+  sign-off's design check does not allow. Three are in the shard's control
+  logic (`tier_out.sv` line 366, `conflate.sv` line 214, `issue.sv` line
+  155); the shard's own mutant run draws other mutants, and whether its
+  bench catches these three was not run.
+- Scan flush in Verilator: two-state, so an unknown value at `scan_out` is
+  not seen (`--simulator iverilog` keeps the four-state run, about three
+  hours at the top), and the cells are the Liberty functions rather than
+  the kit's Verilog models.
+- CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) now
+  runs coverage and mutants beside the other steps. At cf1d6c7 it passed
+  12 steps with none failing in 25 minutes on 4 threads, with three flow
+  runs beside it (load about 14 on 15 cores); at ac82c0b, one step at a
+  time, it took 29. The 20-minute aim was not measured on a quiet machine.
