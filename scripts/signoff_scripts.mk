@@ -46,32 +46,49 @@ endef
 # Whole run
 # Every step runs even when an earlier one fails. The shard comes before the
 # top, whose sign-off needs the shard's passing run and whose IR drop needs
-# the shard's power.
+# the shard's power. The shard's checks run beside the top's flow, and the
+# top's sign-off beside the own scripts, since one step after another took
+# longer than a working day. Each step's own make runs serially (-j1).
+SIGNOFF_SHARD_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
+STEP = $(MAKE) --no-print-directory -j1
+.PHONY: signoff-shard-checks signoff-top-scripts signoff-flat-scripts
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/ir
 	@mkdir -p $(SIGNOFF_WORK)/power
 	@find $(SIGNOFF_WORK)/power -mindepth 1 -maxdepth 1 ! -name sim -exec rm -rf {} +
-	-@$(MAKE) --no-print-directory signoff-flow-shard
-	-@$(MAKE) --no-print-directory signoff-flow-dragontail
-	-@$(MAKE) --no-print-directory signoff-run-shard
-	-@$(MAKE) --no-print-directory signoff-run-dragontail
-	-@$(MAKE) --no-print-directory signoff-hold-shard
-	-@$(MAKE) --no-print-directory signoff-hold-dragontail
-	-@$(MAKE) --no-print-directory signoff-vt-shard
-	-@$(MAKE) --no-print-directory signoff-vt-dragontail
-	-@$(MAKE) --no-print-directory signoff-floorplan-shard
-	-@$(MAKE) --no-print-directory signoff-floorplan-dragontail
-	-@$(MAKE) --no-print-directory -k signoff-scan-shard signoff-scan-dragontail
-	-@$(MAKE) --no-print-directory signoff-power
-	-@$(MAKE) --no-print-directory signoff-ir-shard
-	-@$(MAKE) --no-print-directory signoff-ir-dragontail
-	-@$(MAKE) --no-print-directory signoff-flat-timing
-	-@$(MAKE) --no-print-directory signoff-clock-report
-	@$(MAKE) --no-print-directory signoff-table
+	-@$(STEP) signoff-flow-shard
+	-@$(MAKE) --no-print-directory -j2 -k signoff-flow-dragontail signoff-shard-checks
+	-@$(MAKE) --no-print-directory -j3 -k signoff-run-dragontail SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) \
+	  signoff-top-scripts signoff-flat-scripts
+	@$(STEP) signoff-table
+
+# Shard checks beside the top's flow
+signoff-shard-checks:
+	-@$(STEP) signoff-run-shard SIGNOFF_CORES=$(SIGNOFF_SHARD_CORES)
+	-@$(STEP) signoff-hold-shard
+	-@$(STEP) signoff-vt-shard
+	-@$(STEP) signoff-floorplan-shard
+	-@$(STEP) signoff-scan-shard
+
+# Top scripts beside the top's sign-off
+signoff-top-scripts:
+	-@$(STEP) signoff-hold-dragontail
+	-@$(STEP) signoff-vt-dragontail
+	-@$(STEP) signoff-floorplan-dragontail
+	-@$(STEP) signoff-scan-dragontail
+	-@$(STEP) signoff-power
+	-@$(STEP) signoff-ir-shard
+	-@$(STEP) signoff-ir-dragontail
+
+# Flat timing and the clock report beside them
+signoff-flat-scripts:
+	-@$(STEP) signoff-flat-timing
+	-@$(STEP) signoff-clock-report
 
 # Flow to GDS, ECOs included
 $(addprefix signoff-flow-,$(SIGNOFF_LEVELS)): signoff-flow-%:
-	$(call signoff_step,flow-$*,$(MAKE) --no-print-directory final-$*)
+	$(call signoff_step,flow-$*,$(MAKE) --no-print-directory -j1 final-$*)
 
 # Sign-off command, every check
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
