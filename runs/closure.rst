@@ -716,6 +716,8 @@ minutes, most of it in DRC:
     figures: ... power_mw=193.19 period_ns=1.25 setup_slack_ns=0.006717 hold_slack_ns=0.004978 ...
     SIGNOFF PASS dragontail: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+The run's ``--record`` wrote the top's figures to runs/signoff.csv, which
+now holds t6's (power 193.19 mW with each shard at its own run's figure).
 IR drop was 1.65% on VDD and 1.60% on VSS, as on t4. The lock check was
 not applicable because the run's folder has no locked limits beside it,
 and CI compares them. The own scripts on t6's final database: hold buffers

@@ -9,20 +9,20 @@ dragontail,bench_load_to_ns,4416
 dragontail,bench_rotation_mixed_per_kcycle,1000
 dragontail,bench_rotation_per_kcycle,1000
 dragontail,bench_shard_per_kcycle,500
-dragontail,cell_area_um2,12923.9
+dragontail,cell_area_um2,13071.3
 dragontail,core_area_um2,247221
 dragontail,die_area_um2,248321
 dragontail,excepted_endpoints,184
 dragontail,exceptions,12
-dragontail,hold_slack_ns,-0.001194
+dragontail,hold_slack_ns,0.004978
 dragontail,max_delays_ns,1.25
 dragontail,multicycles,15
 dragontail,period_ns,1.25
-dragontail,power_mw,12.8888
-dragontail,setup_slack_ns,0.003443
+dragontail,power_mw,193.187
+dragontail,setup_slack_ns,0.006717
 dragontail,synth_cells,57346
 dragontail,timed_endpoints,82416
-dragontail,wire_length_um,1.48832e+06
+dragontail,wire_length_um,1.49033e+06
 shard,bench_idle_from_ns,166
 shard,bench_idle_to_ns,3916
 shard,bench_ingress_per_kcycle,1000
