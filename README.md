@@ -105,7 +105,11 @@ floor bench, the unit benches of the merge and the error capture,
 constraints by mode, the flow from RTL to GDS at both levels with a routed
 repair stage in rounds, the shard's routed abstract, `make views`, the scan flush on
 the final netlists and the four-state reset tests, flat timing and the clock
-report scripts, the IR drop split script, `make signoff`, and CI.
+report scripts, the IR drop split script, `make signoff`, and CI. CI
+(`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
+coverage and mutants beside its other steps, and at 01afe3e it passed 12
+steps with none failing in 11 minutes on a quiet machine (15 cores,
+`THREADS` 8), within its 20-minute aim.
 
 The shard is signed off. Run r3 took it from RTL to a GDS and its routed
 abstract with make from committed files, and its whole `signoff run`
@@ -185,8 +189,3 @@ Open, with the next step for each:
   not seen (`--simulator iverilog` keeps the four-state run, about three
   hours at the top), and the cells are the Liberty functions rather than
   the kit's Verilog models.
-- CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) now
-  runs coverage and mutants beside the other steps. At cf1d6c7 it passed
-  12 steps with none failing in 25 minutes on 4 threads, with three flow
-  runs beside it (load about 14 on 15 cores); at ac82c0b, one step at a
-  time, it took 29. The 20-minute aim was not measured on a quiet machine.
