@@ -91,11 +91,12 @@ $(addprefix signoff-flow-,$(SIGNOFF_LEVELS)): signoff-flow-%:
 	$(call signoff_step,flow-$*,$(MAKE) --no-print-directory -j1 final-$*)
 
 # Sign-off command, every check
-# The run records its main figures in runs/signoff.csv, which the release run
-# (signoff run --release) then compares with; SIGNOFF_RECORD= leaves them.
-SIGNOFF_RECORD ?= --record
+# By default the whole run is the release run: every check, with nothing open
+# and the main figures within 2% of runs/signoff.csv. After a change that
+# moves those figures, SIGNOFF_RUN_FLAGS=--record renews the file instead.
+SIGNOFF_RUN_FLAGS ?= --release
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
-	$(call signoff_step,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_REPORTS)/$*)
+	$(call signoff_step,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_REPORTS)/$*)
 
 # Hold buffer and SLVT shares of the final design
 $(addprefix signoff-hold-,$(SIGNOFF_LEVELS)): signoff-hold-%:

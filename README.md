@@ -65,7 +65,7 @@ Debian's `rumur`.
 | `make all` | both levels to GDS, with the shard's routed abstract and the pictures |
 | `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
 | `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
-| `make signoff` | both levels to GDS, the whole `signoff run` of each, and the own target scripts, with the table in `runs/signoff_results.csv`; the shard's checks run beside the top's flow and the top's sign-off beside the own scripts, on `SIGNOFF_SHARD_CORES` (4) and `SIGNOFF_TOP_CORES` (8) cores (hours, outside CI) |
+| `make signoff` | both levels to GDS, the whole `signoff run --release` of each (every check, nothing open, figures within 2% of `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS=--record` renews that file instead), and the own target scripts, with the table in `runs/signoff_results.csv`; the shard's checks run beside the top's flow and the top's sign-off beside the own scripts, on `SIGNOFF_SHARD_CORES` (4) and `SIGNOFF_TOP_CORES` (8) cores (hours, outside CI) |
 | `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (in Verilator, 99 s for the shard and 408 s for the top on t4's final netlists, against 10,839 s for the top in Icarus) |
 | `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL and of the synthesized netlists |
 | `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-ready-gates` | unit benches of the merge and the error capture, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
