@@ -143,6 +143,23 @@ module shard_floor_tb;
   logic [TAG_WIDTH-1:0] last_leave_tag[3];
   bit last_leave_known[3] = '{1'b0, 1'b0, 1'b0};
 
+  // top republishes outside a resync, each expected in its place
+  typedef struct {
+    int book;
+    logic [TAG_WIDTH-1:0] tag;
+    logic [TOP_BITS-1:0] data;
+  } republish_entry;
+
+  bit conflating = 1'b0;
+  republish_entry conflated_expected[$];
+  int conflated_count = 0;
+
+  // books and sides republished per shallow tier, in order
+  int republish_order[2][$];
+
+  // full-depth floor held to the oldest delta in the shard
+  bit exact_fd_floor = 1'b0;
+
   // previous samples for the handshake rule
   logic previous_valid[3];
   logic previous_ready[3];
@@ -238,6 +255,27 @@ module shard_floor_tb;
     end
   endtask
 
+  // check a top republish against the next one expected
+  task automatic check_conflated(input logic [TAG_WIDTH-1:0] tag, input int book, input logic [TOP_BITS-1:0] data);
+    republish_entry want;
+
+    conflated_count++;
+    if (conflated_expected.size() == 0) begin
+      fail($sformatf("top republish %0d of book %0d, more than expected", conflated_count, book));
+      return;
+    end
+    want = conflated_expected.pop_front();
+    if (book != want.book) begin
+      fail($sformatf("top republish %0d is of book %0d, expected book %0d next in round-robin order",
+                     conflated_count, book, want.book));
+      return;
+    end
+    if (tag != want.tag || data != want.data) begin
+      fail($sformatf("top republish of book %0d shows tag %h data %h, expected tag %h data %h", book, tag, data,
+                     want.tag, want.data));
+    end
+  endtask
+
   // check a record that leaves on a shallow tier
   task automatic check_shallow_leave(input int tier, input logic [TAG_WIDTH-1:0] tag, input logic republish,
                                      input int book, input int side, input logic [T5_BITS-1:0] data);
@@ -259,6 +297,12 @@ module shard_floor_tb;
     if (resync_pending[tier] && marker_seen[tier] && older(tag, marker_tag[tier])) begin
       fail($sformatf("%s record tag %h left after the resync with a stamp older than the marker's %h",
                      tier_name(tier), tag, marker_tag[tier]));
+      return;
+    end
+
+    // republish of a conflated top book
+    if (republish && conflating && tier == TOP) begin
+      check_conflated(tag, book, TOP_BITS'(data));
       return;
     end
 
@@ -284,6 +328,7 @@ module shard_floor_tb;
       end
       republish_seen[tier][slot] = 1'b1;
       republished[tier]++;
+      republish_order[tier].push_back(slot);
       return;
     end
 
@@ -350,6 +395,22 @@ module shard_floor_tb;
     for (int tier = 0; tier < 3; tier++) begin
       floor_valid_history[tier][edge_count % HISTORY] = floor_valid[tier];
       floor_history[tier][edge_count % HISTORY] = floor[tier];
+    end
+
+    // The full-depth floor shows the oldest delta still in the shard, or is
+    // not valid with none. A marker would show too, so no case sends one
+    // while this is checked.
+    if (judge && exact_fd_floor) begin
+      if (outstanding.size() == 0 && floor_valid[FULL]) begin
+        fail($sformatf("full-depth floor valid with tag %h and no delta in the shard", floor[FULL]));
+      end
+      if (outstanding.size() != 0 && !floor_valid[FULL]) begin
+        fail($sformatf("full-depth floor not valid, the oldest delta in the shard has tag %h", outstanding[0].tag));
+      end
+      if (outstanding.size() != 0 && floor_valid[FULL] && floor[FULL] != outstanding[0].tag) begin
+        fail($sformatf("full-depth floor shows tag %h, the oldest delta in the shard has tag %h", floor[FULL],
+                       outstanding[0].tag));
+      end
     end
 
     // reset has acted and no delta taken since
@@ -656,6 +717,137 @@ module shard_floor_tb;
     rst = 1'b0;
   endtask
 
+  // Check that the first republish of each book came in round-robin order
+  // from wherever the scan stood. A top-five reread may serve one side and
+  // leave the other for the next round, so later ones are not judged.
+  task automatic check_round_robin(input int tier, input string where);
+    bit listed[int];
+    int order[$];
+    int descents;
+
+    foreach (republish_order[tier][index]) begin
+      int book = tier == TOP ? republish_order[tier][index] : republish_order[tier][index] / 2;
+      if (listed.exists(book)) continue;
+      listed[book] = 1'b1;
+      order.push_back(book);
+    end
+    descents = 0;
+    for (int index = 1; index < order.size(); index++) begin
+      if (order[index] < order[index - 1]) descents++;
+    end
+    if (order.size() != BOOKS || descents > 1 || (descents == 1 && order[order.size() - 1] >= order[0])) begin
+      fail($sformatf("%s: %0d books republished on the %s tier, not in round-robin order", where, order.size(),
+                     tier_name(tier)));
+      $display("[%0d] %s: order%s", edge_count, where, book_names(order));
+    end
+  endtask
+
+  function automatic string book_names(input int books[$]);
+    string names;
+    names = "";
+    foreach (books[index]) names = {names, $sformatf(" %0d", books[index])};
+    return names;
+  endfunction
+
+  // expect a top republish of the book as it stands, with the last stamp
+  function automatic void expect_republish(input int book);
+    republish_entry want;
+    want.book = book;
+    want.tag = next_tag - 16'd2;
+    want.data = top_record(book, last_seq, 1'b1);
+    conflated_expected.push_back(want);
+  endfunction
+
+  // Free one top place at a time while every book is dirty on the top tier.
+  // Each place takes one reread, and a delta that meets the full buffer then
+  // marks the book again. After a reset the scan starts at book 0, so the
+  // rereads must take the books in order, and a book just reread must wait
+  // for all the others.
+  task automatic round_robin_rereads();
+    $display("[%0d] reset, then the top feed stalled with every book dirty", edge_count);
+    hold_reset();
+    repeat (4) @(negedge clk);
+    exact_fd_floor = 1'b1;
+    conflating = 1'b1;
+    conflated_expected.delete();
+    conflated_count = 0;
+    top_ready = 1'b0;
+
+    // Fill the top buffer from a few ask sides, then mark every book. The
+    // full-depth feed stalls while the first record enters its empty buffer.
+    fd_ready = 1'b0;
+    for (int book = 0; book < TIER_DEPTH; book++) begin
+      send_delta(book, 1, ACTION_ADD, 32'd900 + 32'(book), 32'd60 + 32'(book));
+    end
+    repeat (4) @(negedge clk);
+    fd_ready = 1'b1;
+    wait_idle("top buffer filled");
+    for (int book = 0; book < BOOKS; book++) begin
+      send_delta(book, 0, ACTION_ADD, 32'd1000 + 32'(book), 32'd10 + 32'(book));
+      top_expected.delete(next_tag - 16'd2);
+    end
+    wait_idle("every book marked");
+
+    // one place at a time, with the book marked again behind its reread
+    $display("[%0d] one top place freed for each book, which a delta then marks again", edge_count);
+    for (int step = 0; step < BOOKS; step++) begin
+      expect_republish(step);
+      @(negedge clk);
+      top_ready = 1'b1;
+      @(negedge clk);
+      top_ready = 1'b0;
+      repeat (8) @(negedge clk);
+      fd_ready = 1'b0;
+      send_delta(step, 0, ACTION_CHANGE, 32'd1000 + 32'(step), 32'd30 + 32'(step));
+      top_expected.delete(next_tag - 16'd2);
+      repeat (6) @(negedge clk);
+      fd_ready = 1'b1;
+      wait_idle("book marked again");
+    end
+
+    // every book again, in order from book 0
+    for (int book = 0; book < BOOKS; book++) expect_republish(book);
+    $display("[%0d] top feed freed", edge_count);
+    top_ready = 1'b1;
+    for (int waited = 0; waited < 1000 && conflated_expected.size() != 0; waited++) @(negedge clk);
+    repeat (20) @(negedge clk);
+    if (conflated_count != 2 * BOOKS) begin
+      fail($sformatf("round robin: %0d top republishes, expected %0d", conflated_count, 2 * BOOKS));
+    end
+    check_floors_low("round robin");
+    if (top_expected.size() != 0 || t5_expected.size() != 0) begin
+      fail($sformatf("round robin: %0d top and %0d top-five records never left", top_expected.size(),
+                     t5_expected.size()));
+    end
+    conflating = 1'b0;
+    exact_fd_floor = 1'b0;
+    conflated_expected.delete();
+  endtask
+
+  // Let the top-five feed take a few records at a time while a marker's
+  // republish fills its buffer, and expect the books in round-robin order.
+  task automatic five_room_rereads(input int pulse);
+    $display("[%0d] top-five feed stalled through a resync, then %0d records at a time", edge_count, pulse);
+    t5_ready = 1'b0;
+    pulse_resync(FIVE);
+    repeat (12) @(negedge clk);
+    republish_order[FIVE].delete();
+    send_marker(2'b10);
+    repeat (40) @(negedge clk);
+    for (int round = 0; round < 4; round++) begin
+      @(negedge clk);
+      t5_ready = 1'b1;
+      repeat (pulse) @(negedge clk);
+      t5_ready = 1'b0;
+      repeat (30) @(negedge clk);
+    end
+    t5_ready = 1'b1;
+    wait_republish(FIVE);
+    resync_pending[FIVE] = 1'b0;
+    marker_seen[FIVE] = 1'b0;
+    check_round_robin(FIVE, "top-five room");
+  endtask
+
   initial begin
     for (int tier = 0; tier < 3; tier++) previous_valid[tier] = 1'b0;
     forget_shard();
@@ -733,6 +925,10 @@ module shard_floor_tb;
       fail($sformatf("readies toggling: %0d top and %0d top-five records never left", top_expected.size(),
                      t5_expected.size()));
     end
+
+    // conflation with the buffers full
+    round_robin_rereads();
+    for (int pulse = 1; pulse <= 4; pulse++) five_room_rereads(pulse);
 
     $display("[%0d] done with %0d failures", edge_count, failures);
     if (failures == 0) $display("BENCH PASS");
