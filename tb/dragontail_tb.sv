@@ -880,6 +880,7 @@ module dragontail_tb;
     bit alternate;
     bit metered;
     int allowance;
+    int open_edges;
   } ready_plan_t;
 
   ready_plan_t ready_plans [3];
@@ -895,6 +896,10 @@ module dragontail_tb;
       level[f] = !(ready_plans[f].held_low || ready_plans[f].remaining > 0);
       if (ready_plans[f].alternate) level[f] = clock_edge[0];
       if (ready_plans[f].metered) level[f] = ready_plans[f].allowance > 0;
+      if (ready_plans[f].open_edges > 0) begin
+        level[f] = 1'b1;
+        ready_plans[f].open_edges--;
+      end
     end
     top_ready = level[FEED_TOP];
     t5_ready = level[FEED_FIVE];
@@ -1623,6 +1628,65 @@ module dragontail_tb;
       one_feed_freed(shard, 1'b0);
     end
     check_books("one feed freed");
+    test_rereads();
+  endtask
+
+  // Keep a shard's queue full of deltas that change no book while every book of the shard is dirty, so that rereads
+  // take only one read slot in nine. They must still take the books in round-robin order.
+  task automatic saturated_round_robin(int shard);
+    int unchanged = REPUBLISH_BOUND / 2 + 64;
+    int books = INSTRUMENTS / SHARD_COUNT;
+    longint start;
+    $display("[%0d] rereads: every book of shard %0d dirty, then its queue kept full of unchanged deltas", clock_edge,
+             shard);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    dirty_shard(shard);
+    top_feed.log.delete();
+    top_feed.logging = 1'b1;
+    all_ready();
+    for (int k = 0; k < unchanged; k++) begin
+      push(shard + SHARD_COUNT * (k % (books - 1) + 1), 1'b0, ACTION_CHANGE, 32'h5A5A_0000 + k, 32'd1);
+    end
+    start = clock_edge;
+    wait_directed();
+    $display("[%0d] rereads: %0d unchanged deltas into shard %0d in %0d cycles", clock_edge,
+             unchanged, shard, clock_edge - start);
+    cycles(40);
+    top_feed.logging = 1'b0;
+    check_round_robin(top_feed, shard, "saturated shard");
+    drain("saturated shard");
+    check_books("saturated shard");
+  endtask
+
+  // Mark both sides of every book of a shard on the top-five tier, then let the top-five feed take a few records at a
+  // time while the top feed stays stalled. Rereads must wait for room that the records in flight leave, and take the
+  // books in round-robin order.
+  task automatic five_room_round_robin(int shard, int open_edges);
+    $display("[%0d] rereads: both sides of every book of shard %0d dirty, then the top-five feed open %0d cycles at once",
+             clock_edge, shard, open_edges);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    ready_plans[FEED_FIVE].held_low = 1'b1;
+    dirty_shard(shard);
+    five_feed.log.delete();
+    five_feed.logging = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      ready_plans[FEED_FIVE].open_edges = open_edges;
+      cycles(40);
+    end
+    ready_plans[FEED_FIVE].held_low = 1'b0;
+    cycles(400);
+    five_feed.logging = 1'b0;
+    check_round_robin(five_feed, shard, "top-five room");
+    all_ready();
+    drain("top-five room");
+    check_books("top-five room");
+  endtask
+
+  // reread order while deltas hold the read slots or the buffers are nearly full
+  task automatic test_rereads();
+    saturated_round_robin(2);
+    five_room_round_robin(4, 2);
   endtask
 
   // Stall one feed with five records per shard, wait idle, and expect every record.
@@ -2665,6 +2729,7 @@ module dragontail_tb;
       "rotation": test_rotation();
       "conflate": test_conflate();
       "republish": test_republish();
+      "rereads": test_rereads();
       "backpressure": test_backpressure();
       "resync": test_resync();
       "errors": test_errors();
