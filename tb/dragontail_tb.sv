@@ -1683,10 +1683,59 @@ module dragontail_tb;
     check_books("top-five room");
   endtask
 
+  // Free one top place of a shard at a time while every book of the shard is dirty on the top tier, and after each
+  // place mark the next book in order again with a change that meets the full buffers. A reread of the last book
+  // first leaves the scan at book 0, so each place must take the next book in order, and a book marked again must
+  // wait for all the others.
+  task automatic marked_again_round_robin(int shard);
+    int books = INSTRUMENTS / SHARD_COUNT;
+    int last = shard + SHARD_COUNT * (books - 1);
+    bit [31:0] best = model.occupied(last, 1'b0) > 0 ? model.price[last][0][0] : 32'd1011;
+    int order [$];
+    int mismatches = 0;
+    $display("[%0d] rereads: the last book of shard %0d reread, then every book dirty and one top place freed at a time",
+             clock_edge, shard);
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    for (int k = 0; k < HELD_RECORDS + 2; k++) push(last, 1'b0, ACTION_ADD, best + 1 + k, 32'd5 + k);
+    wait_directed();
+    cycles(40);
+    all_ready();
+    drain("last book reread");
+
+    ready_plans[FEED_TOP].held_low = 1'b1;
+    dirty_shard(shard);
+    top_feed.log.delete();
+    top_feed.logging = 1'b1;
+    for (int step = 0; step < books; step++) begin
+      ready_plans[FEED_TOP].open_edges = 1;
+      cycles(12);
+      push_level(shard + SHARD_COUNT * step, 1'b0, ACTION_CHANGE, 0, 32'd300 + step);
+      wait_directed();
+      cycles(12);
+    end
+    all_ready();
+    cycles(400);
+    top_feed.logging = 1'b0;
+
+    foreach (top_feed.log[r]) begin
+      if (top_feed.log[r].republish && shard_of(top_feed.log[r].instrument) == shard) begin
+        order.push_back(top_feed.log[r].instrument / SHARD_COUNT);
+      end
+    end
+    foreach (order[k]) if (order[k] != k % books) mismatches++;
+    if (order.size() != 2 * books || mismatches != 0) begin
+      fail($sformatf("marked again: shard %0d republished %0d top books, %0d out of order:%s", shard, order.size(),
+                     mismatches, book_list(order)));
+    end
+    drain("marked again");
+    check_books("marked again");
+  endtask
+
   // reread order while deltas hold the read slots or the buffers are nearly full
   task automatic test_rereads();
     saturated_round_robin(2);
     five_room_round_robin(4, 2);
+    marked_again_round_robin(7);
   endtask
 
   // Stall one feed with five records per shard, wait idle, and expect every record.
