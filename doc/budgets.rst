@@ -253,123 +253,129 @@ the parts of the same path.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from r3 and t6.
+.. Written by scripts/flat_timing.sh --budget-table from release 1.0.
 
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget  Setup  Shard  Limit  Top    Limit  Hold   Shard  Top
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   790     327.0  411.5  460    511.4  790    55.1   39.9   15.2
-u_shard0  ``dlt_*``  out  870     538.8  289.7  380    421.4  870    187.9  55.3   132.6
-u_shard0  ``fd_*``   in   720     470.4  391.9  530    387.7  720    154.5  39.3   115.2
-u_shard0  ``fd_*``   out  720     466.6  413.2  530    370.2  720    89.3   47.5   41.8
-u_shard0  ``top_*``  in   720     425.0  441.1  530    383.9  720    157.5  40.1   117.4
-u_shard0  ``top_*``  out  720     395.0  427.9  530    427.1  720    58.5   42.1   16.3
-u_shard0  ``t5_*``   in   720     427.5  489.7  530    332.8  720    128.5  44.6   83.8
-u_shard0  ``t5_*``   out  720     517.2  458.2  530    274.6  720    61.0   56.6   4.5
-u_shard0  ``ord_*``  in   660     14.6   483.4  590    752.1  660    289.4  65.1   224.4
-u_shard0  ``ord_*``  out  720     646.5  266.1  530    337.4  720    85.6   40.1   45.6
-u_shard0  ``rst``    in   600     219.2  257.2  650    773.6  600    400.0  60.6   339.4
-u_shard1  ``dlt_*``  in   790     450.0  401.0  460    399.0  790    114.3  36.5   77.9
-u_shard1  ``dlt_*``  out  870     549.2  279.8  380    421.0  870    144.5  53.1   91.4
-u_shard1  ``fd_*``   in   720     553.5  404.5  530    292.0  720    109.0  44.4   64.6
-u_shard1  ``fd_*``   out  720     497.0  428.2  530    324.7  720    49.2   40.5   8.7
-u_shard1  ``top_*``  in   720     503.9  443.6  530    302.4  720    116.5  40.9   75.6
-u_shard1  ``top_*``  out  720     555.2  440.5  530    254.3  720    62.6   32.7   29.9
-u_shard1  ``t5_*``   in   720     519.9  477.8  530    252.4  720    83.7   36.0   47.8
-u_shard1  ``t5_*``   out  720     535.1  484.1  530    230.8  720    16.5   41.2   -24.7
-u_shard1  ``ord_*``  in   660     115.7  482.2  590    652.0  660    238.5  67.6   170.9
-u_shard1  ``ord_*``  out  720     767.1  259.4  530    223.5  720    31.7   28.7   3.0
-u_shard1  ``rst``    in   600     251.0  250.1  650    748.9  600    376.0  56.9   319.0
-u_shard2  ``dlt_*``  in   790     302.1  404.6  460    543.4  790    174.0  42.0   132.0
-u_shard2  ``dlt_*``  out  870     504.2  322.0  380    423.8  870    196.7  61.1   135.5
-u_shard2  ``fd_*``   in   720     473.3  409.5  530    367.1  720    134.2  46.1   88.1
-u_shard2  ``fd_*``   out  720     456.8  436.3  530    356.9  720    47.1   49.5   -2.5
-u_shard2  ``top_*``  in   720     547.3  452.3  530    250.4  720    93.3   44.0   49.3
-u_shard2  ``top_*``  out  720     533.4  446.0  530    270.7  720    22.3   31.1   -8.7
-u_shard2  ``t5_*``   in   720     481.4  493.1  530    275.4  720    99.1   43.3   55.8
-u_shard2  ``t5_*``   out  720     584.5  427.4  530    238.1  720    29.9   44.4   -14.5
-u_shard2  ``ord_*``  in   660     292.7  493.1  590    464.2  660    192.7  49.2   143.5
-u_shard2  ``ord_*``  out  720     683.0  311.6  530    255.4  720    52.8   35.5   17.3
-u_shard2  ``rst``    in   600     377.9  248.1  650    624.0  600    308.6  54.0   254.6
-u_shard3  ``dlt_*``  in   790     192.1  406.5  460    651.4  790    253.8  51.1   202.7
-u_shard3  ``dlt_*``  out  870     427.5  292.8  380    529.7  870    232.1  56.1   175.9
-u_shard3  ``fd_*``   in   720     433.9  397.0  530    419.1  720    161.4  41.7   119.7
-u_shard3  ``fd_*``   out  720     384.4  420.8  530    444.8  720    99.8   50.5   49.4
-u_shard3  ``top_*``  in   720     445.9  455.1  530    349.1  720    142.5  45.2   97.2
-u_shard3  ``top_*``  out  720     440.9  444.4  530    364.7  720    47.3   40.8   6.4
-u_shard3  ``t5_*``   in   720     364.5  480.7  530    404.8  720    161.7  39.8   121.9
-u_shard3  ``t5_*``   out  720     368.1  423.6  530    458.3  720    40.4   47.9   -7.5
-u_shard3  ``ord_*``  in   660     166.8  487.3  590    595.9  660    255.7  64.1   191.6
-u_shard3  ``ord_*``  out  720     585.4  304.6  530    360.0  720    100.1  34.6   65.5
-u_shard3  ``rst``    in   600     292.8  226.3  650    730.9  600    354.2  47.1   307.1
-u_shard4  ``dlt_*``  in   790     316.9  443.2  460    490.0  790    55.5   36.2   19.3
-u_shard4  ``dlt_*``  out  870     548.6  290.3  380    411.1  870    137.3  57.2   80.0
-u_shard4  ``fd_*``   in   720     494.5  400.0  530    355.5  720    135.9  43.3   92.6
-u_shard4  ``fd_*``   out  720     409.3  430.5  530    410.2  720    43.0   48.3   -5.3
-u_shard4  ``top_*``  in   720     418.5  452.4  530    379.1  720    162.6  45.0   117.6
-u_shard4  ``top_*``  out  720     470.5  465.1  530    314.4  720    71.8   38.1   33.7
-u_shard4  ``t5_*``   in   720     374.6  480.2  530    395.2  720    155.6  38.5   117.1
-u_shard4  ``t5_*``   out  720     410.1  403.3  530    436.6  720    71.0   54.7   16.3
-u_shard4  ``ord_*``  in   660     48.0   485.3  590    716.7  660    280.7  64.7   216.0
-u_shard4  ``ord_*``  out  720     627.6  266.6  530    355.8  720    96.1   35.8   60.4
-u_shard4  ``rst``    in   600     414.3  234.9  650    600.8  600    282.0  49.7   232.2
-u_shard5  ``dlt_*``  in   790     509.4  288.6  460    452.1  790    82.1   45.4   36.8
-u_shard5  ``dlt_*``  out  870     631.6  289.8  380    328.5  870    91.6   57.0   34.6
-u_shard5  ``fd_*``   in   720     604.9  397.2  530    247.9  720    82.5   39.9   42.6
-u_shard5  ``fd_*``   out  720     604.2  422.3  530    223.5  720    39.5   37.2   2.3
-u_shard5  ``top_*``  in   720     519.8  455.5  530    274.7  720    108.1  45.6   62.5
-u_shard5  ``top_*``  out  720     509.7  445.0  530    295.3  720    18.5   35.8   -17.3
-u_shard5  ``t5_*``   in   720     515.5  489.1  530    245.4  720    94.3   45.1   49.2
-u_shard5  ``t5_*``   out  720     510.9  502.5  530    236.5  720    29.2   40.0   -10.9
-u_shard5  ``ord_*``  in   660     162.9  491.1  590    596.0  660    229.5  67.9   161.5
-u_shard5  ``ord_*``  out  720     797.8  336.6  530    115.5  720    34.1   31.8   2.3
-u_shard5  ``rst``    in   600     515.6  218.7  650    515.7  600    229.7  35.0   194.7
-u_shard6  ``dlt_*``  in   790     318.4  401.4  460    530.2  790    127.1  40.3   86.8
-u_shard6  ``dlt_*``  out  870     506.1  304.9  380    439.0  870    162.0  61.4   100.6
-u_shard6  ``fd_*``   in   720     582.6  395.9  530    271.5  720    88.5   37.8   50.7
-u_shard6  ``fd_*``   out  720     571.3  410.9  530    267.9  720    37.5   37.0   0.5
-u_shard6  ``top_*``  in   720     514.4  462.6  530    273.0  720    108.6  46.4   62.2
-u_shard6  ``top_*``  out  720     580.3  441.6  530    228.1  720    33.8   30.9   2.9
-u_shard6  ``t5_*``   in   720     449.5  487.2  530    313.4  720    112.3  41.5   70.8
-u_shard6  ``t5_*``   out  720     513.4  406.6  530    330.0  720    33.3   37.5   -4.3
-u_shard6  ``ord_*``  in   660     240.5  494.4  590    515.1  660    189.8  48.4   141.4
-u_shard6  ``ord_*``  out  720     700.5  325.8  530    223.7  720    40.0   33.1   6.9
-u_shard6  ``rst``    in   600     581.4  230.7  650    437.9  600    212.3  52.0   160.3
-u_shard7  ``dlt_*``  in   790     270.9  411.2  460    567.9  790    181.5  39.9   141.6
-u_shard7  ``dlt_*``  out  870     401.2  299.5  380    549.2  870    215.5  59.8   155.7
-u_shard7  ``fd_*``   in   720     455.3  383.3  530    411.4  720    147.2  34.2   113.0
-u_shard7  ``fd_*``   out  720     397.6  440.0  530    412.4  720    52.8   50.1   2.7
-u_shard7  ``top_*``  in   720     467.4  436.8  530    345.8  720    135.7  45.6   90.1
-u_shard7  ``top_*``  out  720     444.3  426.2  530    379.5  720    32.8   33.1   -0.3
-u_shard7  ``t5_*``   in   720     345.0  488.8  530    416.2  720    172.9  45.2   127.7
-u_shard7  ``t5_*``   out  720     394.7  409.4  530    445.9  720    58.3   46.0   12.3
-u_shard7  ``ord_*``  in   660     140.9  488.6  590    620.5  660    247.5  46.5   201.1
-u_shard7  ``ord_*``  out  720     532.5  337.7  530    379.8  720    92.5   31.1   61.4
-u_shard7  ``rst``    in   600     489.1  234.7  650    526.2  600    258.3  49.5   208.8
+u_shard0  ``dlt_*``  in   790     333.9  388.0  460    528.1  790    54.7   37.8   17.0
+u_shard0  ``dlt_*``  out  870     574.2  290.3  380    385.6  870    149.8  55.4   94.4
+u_shard0  ``fd_*``   in   720     487.0  391.9  530    371.1  720    140.4  40.6   99.9
+u_shard0  ``fd_*``   out  720     443.7  421.8  530    384.4  720    58.6   48.7   9.9
+u_shard0  ``top_*``  in   720     398.0  426.4  530    425.6  720    173.0  40.7   132.4
+u_shard0  ``top_*``  out  720     447.1  423.4  530    379.4  720    69.1   38.0   31.1
+u_shard0  ``t5_*``   in   720     381.9  494.8  530    373.3  720    168.6  52.0   116.6
+u_shard0  ``t5_*``   out  720     509.0  478.0  530    263.0  720    61.7   42.9   18.8
+u_shard0  ``ord_*``  in   660     118.8  487.4  590    643.7  660    271.8  64.9   206.9
+u_shard0  ``ord_*``  out  720     609.3  275.0  530    365.8  720    81.6   42.6   39.1
+u_shard0  ``rst``    in   600     181.4  224.8  650    843.8  600    424.4  49.1   375.3
+u_shard1  ``dlt_*``  in   790     435.6  384.6  460    429.8  790    122.9  45.8   77.2
+u_shard1  ``dlt_*``  out  870     573.5  279.6  380    396.9  870    113.9  53.3   60.6
+u_shard1  ``fd_*``   in   720     522.9  396.1  530    331.0  720    118.5  40.2   78.3
+u_shard1  ``fd_*``   out  720     495.4  429.9  530    324.7  720    60.7   39.6   21.1
+u_shard1  ``top_*``  in   720     491.2  453.7  530    305.0  720    126.3  44.8   81.4
+u_shard1  ``top_*``  out  720     558.9  442.7  530    248.4  720    34.7   52.8   -18.1
+u_shard1  ``t5_*``   in   720     500.3  475.3  530    274.4  720    97.8   37.9   59.8
+u_shard1  ``t5_*``   out  720     552.5  473.0  530    224.5  720    15.0   41.0   -26.0
+u_shard1  ``ord_*``  in   660     240.8  491.1  590    518.1  660    211.3  68.5   142.8
+u_shard1  ``ord_*``  out  720     772.5  266.5  530    211.0  720    22.7   27.7   -5.0
+u_shard1  ``rst``    in   600     286.8  241.4  650    721.8  600    367.9  55.5   312.4
+u_shard2  ``dlt_*``  in   790     221.8  411.5  460    616.8  790    177.9  43.7   134.2
+u_shard2  ``dlt_*``  out  870     541.7  302.2  380    406.2  870    169.0  58.4   110.6
+u_shard2  ``fd_*``   in   720     507.3  404.1  530    338.6  720    120.6  43.9   76.7
+u_shard2  ``fd_*``   out  720     466.4  439.1  530    344.4  720    32.5   45.6   -13.1
+u_shard2  ``top_*``  in   720     512.7  432.5  530    304.8  720    108.5  41.5   67.0
+u_shard2  ``top_*``  out  720     551.3  437.5  530    261.2  720    20.6   30.3   -9.6
+u_shard2  ``t5_*``   in   720     462.1  492.4  530    295.4  720    109.0  44.3   64.7
+u_shard2  ``t5_*``   out  720     571.4  431.0  530    247.6  720    11.4   41.3   -30.0
+u_shard2  ``ord_*``  in   660     325.5  497.6  590    426.9  660    161.4  47.2   114.3
+u_shard2  ``ord_*``  out  720     705.3  328.8  530    215.9  720    49.2   30.5   18.7
+u_shard2  ``rst``    in   600     182.6  227.8  650    839.6  600    419.6  49.3   370.3
+u_shard3  ``dlt_*``  in   790     110.8  404.8  460    734.4  790    212.0  37.6   174.5
+u_shard3  ``dlt_*``  out  870     401.3  304.8  380    543.9  870    236.4  58.6   177.7
+u_shard3  ``fd_*``   in   720     431.1  411.4  530    407.5  720    168.5  50.7   117.8
+u_shard3  ``fd_*``   out  720     383.5  424.5  530    442.0  720    74.3   52.9   21.5
+u_shard3  ``top_*``  in   720     429.6  453.1  530    367.3  720    147.5  43.8   103.7
+u_shard3  ``top_*``  out  720     409.6  458.4  530    382.0  720    37.9   40.9   -3.0
+u_shard3  ``t5_*``   in   720     358.4  476.8  530    414.8  720    165.2  39.6   125.7
+u_shard3  ``t5_*``   out  720     402.5  431.6  530    415.9  720    41.7   38.8   2.9
+u_shard3  ``ord_*``  in   660     207.2  498.7  590    544.1  660    216.2  45.6   170.6
+u_shard3  ``ord_*``  out  720     622.2  274.8  530    353.0  720    94.9   34.1   60.9
+u_shard3  ``rst``    in   600     48.4   252.3  650    949.3  600    484.1  55.5   428.6
+u_shard4  ``dlt_*``  in   790     361.8  417.4  460    470.8  790    50.4   32.5   17.9
+u_shard4  ``dlt_*``  out  870     524.7  311.2  380    414.1  870    127.4  64.5   62.9
+u_shard4  ``fd_*``   in   720     496.7  383.8  530    369.4  720    141.1  35.6   105.4
+u_shard4  ``fd_*``   out  720     414.8  432.2  530    403.0  720    26.2   43.3   -17.1
+u_shard4  ``top_*``  in   720     419.4  437.1  530    393.5  720    158.0  44.0   114.0
+u_shard4  ``top_*``  out  720     458.9  444.0  530    347.1  720    37.6   33.6   4.0
+u_shard4  ``t5_*``   in   720     390.8  481.3  530    377.9  720    156.1  43.1   113.0
+u_shard4  ``t5_*``   out  720     402.1  399.4  530    448.5  720    66.3   40.8   25.5
+u_shard4  ``ord_*``  in   660     55.3   486.3  590    708.4  660    273.9  64.5   209.4
+u_shard4  ``ord_*``  out  720     628.4  298.9  530    322.8  720    96.0   30.4   65.6
+u_shard4  ``rst``    in   600     381.5  227.0  650    641.4  600    317.4  49.5   267.9
+u_shard5  ``dlt_*``  in   790     503.9  280.1  460    466.0  790    100.6  30.2   70.4
+u_shard5  ``dlt_*``  out  870     638.6  290.0  380    321.4  870    73.4   57.2   16.2
+u_shard5  ``fd_*``   in   720     601.3  399.9  530    248.8  720    85.2   42.2   43.1
+u_shard5  ``fd_*``   out  720     591.8  425.7  530    232.5  720    13.0   41.0   -28.1
+u_shard5  ``top_*``  in   720     511.3  454.4  530    284.3  720    112.4  44.6   67.8
+u_shard5  ``top_*``  out  720     517.5  445.5  530    287.1  720    -5.0   32.3   -37.3
+u_shard5  ``t5_*``   in   720     523.6  484.7  530    241.7  720    92.0   45.5   46.4
+u_shard5  ``t5_*``   out  720     549.1  495.0  530    205.9  720    31.6   40.6   -8.9
+u_shard5  ``ord_*``  in   660     174.5  482.9  590    592.6  660    228.1  68.3   159.8
+u_shard5  ``ord_*``  out  720     786.6  275.4  530    188.0  720    27.8   30.7   -2.9
+u_shard5  ``rst``    in   600     468.8  232.0  650    549.2  600    274.1  53.2   220.8
+u_shard6  ``dlt_*``  in   790     292.1  414.2  460    543.7  790    134.7  40.5   94.2
+u_shard6  ``dlt_*``  out  870     531.8  293.7  380    424.5  870    135.9  58.2   77.6
+u_shard6  ``fd_*``   in   720     578.7  397.3  530    274.1  720    90.9   39.3   51.6
+u_shard6  ``fd_*``   out  720     572.1  414.5  530    263.4  720    11.8   35.7   -23.9
+u_shard6  ``top_*``  in   720     520.0  458.0  530    272.0  720    102.3  43.7   58.6
+u_shard6  ``top_*``  out  720     561.2  436.8  530    252.1  720    34.6   32.6   2.0
+u_shard6  ``t5_*``   in   720     449.3  474.8  530    325.9  720    119.4  38.1   81.2
+u_shard6  ``t5_*``   out  720     541.6  403.6  530    304.8  720    34.5   43.8   -9.3
+u_shard6  ``ord_*``  in   660     275.3  498.2  590    476.6  660    207.3  49.3   158.0
+u_shard6  ``ord_*``  out  720     705.8  333.8  530    210.4  720    33.4   32.0   1.4
+u_shard6  ``rst``    in   600     423.0  251.8  650    575.2  600    272.5  53.9   218.7
+u_shard7  ``dlt_*``  in   790     208.0  388.6  460    653.4  790    189.3  44.5   144.8
+u_shard7  ``dlt_*``  out  870     399.9  305.5  380    544.6  870    203.5  60.3   143.2
+u_shard7  ``fd_*``   in   720     432.1  389.4  530    428.6  720    156.2  39.0   117.3
+u_shard7  ``fd_*``   out  720     400.1  447.9  530    402.0  720    66.8   44.2   22.6
+u_shard7  ``top_*``  in   720     458.4  448.2  530    343.4  720    148.5  49.5   99.0
+u_shard7  ``top_*``  out  720     435.5  437.9  530    376.6  720    41.3   37.3   4.0
+u_shard7  ``t5_*``   in   720     355.0  481.4  530    413.6  720    173.1  43.2   130.0
+u_shard7  ``t5_*``   out  720     421.0  412.3  530    416.7  720    55.2   41.1   14.2
+u_shard7  ``ord_*``  in   660     172.9  493.6  590    583.4  660    264.6  46.2   218.3
+u_shard7  ``ord_*``  out  720     566.6  324.2  530    359.2  720    92.8   26.8   66.0
+u_shard7  ``rst``    in   600     315.2  239.1  650    695.7  600    328.7  52.1   276.6
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-On runs r3 and t6 setup holds across the boundary at every placement, by
-14.6 ps at least (``u_shard0``'s ``ord_*`` inputs), and each side keeps its
-part of the budget on every port group but two. The top's part of the reset
-input is 437.9 to 773.6 ps against 600 ps, because the shard reset register
-sits at the spine centre and its buffered net runs up to 300 um to the outer
-copies. The shard's part is 218.7 to 257.2 ps of its 650 ps, so the reset
-keeps at least 219.2 ps of setup (``u_shard0``). The top's part of the
-``ord_*`` inputs is 752.1 ps on ``u_shard0`` and 716.7 ps on ``u_shard4``
-against 660 ps, and the shard's part leaves 14.6 and 48.0 ps of slack. In
+In release 1.0 setup holds across the boundary at every placement, by
+48.4 ps at least (``u_shard3``'s reset input), and each side keeps its part
+of the setup budget on every port group but two. The top's part of the
+reset input is 549.2 to 949.3 ps against 600 ps, because the shard reset
+register sits at the spine centre and its buffered net runs up to 300 um to
+the outer copies. The shard's part is 224.8 to 252.3 ps of its 650 ps, so
+the reset keeps its slack. The top's part of ``u_shard4``'s ``ord_*``
+inputs is 708.4 ps against 660 ps, and the shard's part leaves 55.3 ps. In
 run t2 one BUFx5 drove four shards' reset pins, 681.9 ps of transition
 reached ``u_shard0``'s first cell, and that reset missed setup by 14.1 ps.
 With the 320 ps limit on the shard pins, the same pin sees 58.2 ps in t4.
 
-Hold between the levels meets at every copy, by 16.5 ps at least
-(``u_shard1``'s ``t5_*`` outputs into ``u_merge_t5``). Ten top-side hold
-parts are below zero, and each of those paths meets hold with the shard's
-part. In run t4 ``u_shard5``'s ``top_*`` outputs missed by 6.8 ps at FF,
-after rerouting every signal net following the router's DRT-1231 stop had
-taken up to 9.2 ps of the repair's margin. The routed repair now runs in
-rounds, each judging hold again on a new extraction.
+Hold between the levels misses at one copy. ``u_shard5``'s ``top_*``
+outputs miss by 5.0 ps at FF into ``u_merge_top.g_input[5].arrival_data``
+(two endpoints, -8.0 ps in all), in function and in shift, although the
+top's sign-off on the shard's FF view passes every hold path by 10.8 ps or
+more. The path leaves ``u_top_fifo.entry[186]_reg`` at 295.2 ps, passes one
+OAI21 and the output buffer, and reaches the arrival register, whose clock
+comes through two delay buffers at 358.8 ps. The shard's part is +32.3 ps
+and the top's part -37.3 ps. Run t4 missed on the same registers by 6.8 ps.
+The view gives each output one arc from the shard's clock pin, and how much
+of this 16 ps gap comes from the spread of the FIFO entries' clock arrivals
+behind that arc was not measured. Every other copy and port group meets
+hold at FF, by 11.4 ps at least (``t5_*`` outputs). Until the cause is fixed
+in the views or the top's hold margin, the top's sign-off is kinder than
+flat on this interface, and the miss stands in signoff/pending.
 
 The paragraphs below take apart the gap between the top's sign-off and flat
 timing that runs route-5 and top-10 showed on the tier outputs, before the

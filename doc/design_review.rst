@@ -410,9 +410,12 @@ synthesized netlists only.
        a worst slack of 213.3 ps to ``t5_data`` (309.3 ps without the
        change), 224.7 ps to ``top_data`` (337.0 ps) and 336.7 ps to
        ``fd_data`` (512.9 ps). The east-side wires were not included.
-     - open
-     - None until placement.
-     - Top placement and sign-off timing of the feed outputs
+     - no defect
+     - None. In the sign-off of release 1.0 (run rel) the worst feed
+       output path at SS is ``u_merge_top.read_slot_reg`` to
+       ``top_data[24]`` through the multiplexer, with 41.7 ps of slack
+       against the output budget.
+     - Sign-off timing of the feed outputs, release 1.0
 
 Review of the merge arrival registers
 -------------------------------------

@@ -1,17 +1,20 @@
 Dragontail-MDP integration notes
 ================================
 
-Dragontail-MDP is delivered as one hard block in ASAP7 of 450.396 x 551.34 um
-(run t6), with its eight hardened shards of 99.036 x 198.18 um (run r3)
-inside. Signals and clocks use M1 to M7, and the supply enters on an
+Dragontail-MDP is delivered as one hard block in ASAP7 of 450.396 x 551.34 um,
+with its eight hardened shards of 99.036 x 198.18 um inside. Signals and clocks use M1 to M7, and the supply enters on an
 M8 and M9 mesh from flip-chip bumps over the block. The ports, records,
 registers and behaviour are specified in the Dragontail-MDP interface
 (doc/interface.rst), and the floorplan and clocking in the Dragontail-MDP plan
-(doc/plan.rst). Every figure below comes from the routed block of run t6
-with the shards of run r3 unless another run is named.
+(doc/plan.rst). Every figure below comes from release 1.0, the
+``make signoff`` run at commit 1c35f05 (run rel), unless another run is
+named.
 
-The subsystem is not signed off. The RTL is frozen at commit 54d18c7. The
-open items are listed under What was not checked.
+Release 1.0 gives SIGNOFF PASS from ``signoff run --release`` for the
+shard and for the top, but flat timing over both levels misses hold by
+5.0 ps at FF on two paths from ``u_shard5`` into the merge, so the
+subsystem is not signed off. The RTL is frozen at
+commit 54d18c7. The open items are listed under What was not checked.
 
 Placing the block
 -----------------
@@ -198,9 +201,10 @@ cross, 99 for each net at (13.04 + 50i, 13.04 + 50j) um for VSS and
 Static IR drop inside the block is held to 3.0% of the 0.63 V supply at SS
 (2.0% at the top and 1.0% in each shard), counted from the bumps with every
 SRAM at 3 mW. Any drop above the bumps, in the bumps and the package, comes
-on top of it and is your chip's share. The sign-off of run t6 measured
+on top of it and is your chip's share. The sign-off of release 1.0 measured
 1.65% on VDD and 1.60% on VSS over the whole block from the bumps, within
-the 2.0% that it allows the top, and 0.27% in the shard of run r3.
+the 2.0% that it allows the top, and 0.18% on VDD and 0.26% on VSS in the
+shard.
 
 Hand-off views
 --------------
@@ -278,18 +282,19 @@ clock's transition replace these.
 What was not checked
 --------------------
 
-- The block is not signed off, because no ``make signoff`` from a clean
-  checkout has run. Its sign-off on run t6 gives SIGNOFF PASS (28 checks), with setup +6.7 ps at SS
-  and hold +5.0 ps at FF, and run t6 is not one that make repeats at a
-  single commit. The shard is signed off (run r3).
+- The DRC deck ran only on the windows that the sign-off draws, 516 of
+  2,576 at the top and 40 of 200 in the shard.
 - The skew at SS is 96.4 ps against the limit of 100 ps.
 - The shard views carry no transition limit on their pins. On run t2 the
   top drove 563 shard inputs over the library's 320 ps at SS (940 ps at
   worst), which its sign-off did not see. The constraints now set 320 ps on
-  the whole design, and runs t4 to t6 kept every shard input within it.
-- Flat timing of both levels passes on runs r3 and t6, but the top's part
-  of the reset and of two shards' ``ord_*`` inputs exceeds its budget
-  (doc/budgets.rst), which the block's timing views do not show.
+  the whole design, and in release 1.0 every pin stays within it (299.8 ps at worst, at SS).
+- Flat timing of both levels in release 1.0 misses hold by 5.0 ps at FF
+  from ``u_shard5``'s ``top_*`` outputs into
+  ``u_merge_top.g_input[5].arrival_data``, which the top's sign-off on the
+  shard's views passes. The top's part of the reset and of ``u_shard4``'s
+  ``ord_*`` inputs exceeds its budget (doc/budgets.rst), which the block's
+  timing views do not show.
 - No chip-level run has read the views. The LEF has not been checked for pin
   access from outside, and the Liberty views have not been compared with flat
   timing arc by arc.

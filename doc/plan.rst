@@ -861,10 +861,10 @@ Sign-off levels and status
 
 The shard is signed off whole first, then the top with the shard as a
 hardened block. Flat timing over both levels with extracted parasitics is
-the project's own run. The shard is signed off (SIGNOFF PASS, run r3 at
-4924afc). The top is not signed off until the release run: run t6 meets
-setup (+6.7 ps at SS) and hold (+5.0 ps at FF) in its sign-off and flat,
-but it is not a run that make repeats at one commit (runs/closure.rst).
+the project's own run. Release 1.0, one ``make signoff`` from a clean
+checkout at 1c35f05, gives SIGNOFF PASS from ``signoff run --release`` at
+both levels, and flat timing misses hold by 5.0 ps at FF between
+``u_shard5`` and the merge (runs/release.rst).
 
 RTL freeze
 ----------

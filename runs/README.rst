@@ -319,8 +319,29 @@ built tree after it.
      - 612 router markers
      - 78,450 after the routed repair
      - ``closure.rst``
+   * - rel
+     - shard
+     - release 1.0 at 1c35f05: GDS, abstract, sign-off with ``--release``,
+       own scripts
+     - +32.2 (SS, sign-off)
+     - 0
+     - +10.0 ps at FF (sign-off)
+     - none
+     - none (sign-off)
+     - 41,550 after the routed repair
+     - ``release.rst``
+   * - rel
+     - top
+     - release 1.0 at 1c35f05: RTL to GDS, sign-off with ``--release``, own
+       scripts, flat timing, clock report
+     - +11.0 (SS, sign-off)
+     - 0
+     - +10.8 ps at FF (sign-off), flat -5.0 ps at FF
+     - none
+     - 573 router markers in the flow's check, none in sign-off
+     - 77,731 after the routed repair
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
-``top_route.png`` show the routed shard of run r3 and the finished top of
-run t6.
+``top_route.png`` show the finished shard and top of release 1.0 (run rel).

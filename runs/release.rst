@@ -1,0 +1,202 @@
+Release 1.0
+===========
+
+Release 1.0 is one run of ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11``
+from a clean clone of commit 1c35f05, in a build folder of its own on the
+15-core machine. It took both levels from RTL to GDS with their routed
+repair stages, ran each level's whole ``signoff run`` with the release bars
+(``--release``: every check, nothing open, the locked limits compared and
+the main figures within 2% of runs/signoff.csv), and ran the own scripts.
+The run is called rel in the run table. The verdicts are SIGNOFF PASS for
+``shard`` (29 checks) and SIGNOFF PASS for ``dragontail`` (30 checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Time
+     - Result
+   * - shard flow, RTL to GDS
+     - 16:13
+     - 5,479 s
+     - complete
+   * - shard sign-off on 4 cores, beside the top's flow
+     - 16:40
+     - 1,617 s
+     - SIGNOFF PASS, 29 checks
+   * - shard's own scripts
+     - 16:42
+     - 129 s
+     - hold buffers, SLVT, floorplan and scan flush pass
+   * - top flow, RTL to GDS
+     - 18:58
+     - 9,934 s
+     - complete
+   * - top sign-off on 11 cores, beside the own scripts
+     - 20:05
+     - 4,003 s
+     - SIGNOFF PASS, 30 checks
+   * - top's own scripts, idle power and IR drop split
+     - 19:29
+     - 1,820 s
+     - all pass
+   * - flat timing, beside the top's sign-off
+     - 20:19
+     - 4,689 s
+     - FAIL, hold -5.0 ps at FF in function and shift
+
+The verdicts are SIGNOFF PASS at both levels, and every own script but
+flat timing passes, so the subsystem is not signed off.
+
+Shard
+-----
+
+The shard's flow took 91 minutes, 42 of them in the routed repair. The
+repair changed 685 cells, met DRT-1231 on the scan pin of
+``u_level_update.result_other[69]_reg`` and routed every signal wire again,
+as on r3 and r4, which left 129 markers in the flow's own check and none in
+the sign-off's routing and DRC checks. The layout's figures equal r4's within a few tenths of a
+percent, and the sign-off's figures lie within 2% of r3's, which
+runs/signoff.csv holds, so the record check passed without a new record.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 796 s
+    PASS  ir           2 of 2 items passed, 1176 s
+    PASS  drc          3 of 3 items passed, 1470 s
+    PASS  mutants      2 of 2 items passed, 1608 s
+    PASS  record       24 of 24 items passed, 0 s
+    figures: ... cell_area_um2=5808.5 wire_length_um=3.1178e+05 power_mw=22.526 period_ns=1.25 setup_slack_ns=0.032243 hold_slack_ns=0.010012 ...
+    SIGNOFF PASS shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+    hold_share: shard: PASS hold buffers are 2.78% of standard-cell area, under 10.0%
+    vt_share: shard: PASS SLVT share 0.00% against a limit of 28.0%
+    floorplan check: 26 passed, 0 failed, 0 open, 0 skipped
+    flush: 4 of 4 chains pass
+
+Static IR drop in the sign-off is 0.18% on VDD and 0.26% on VSS. The
+mutants check, which at a release counts the top's bench alone, catches 26
+of 30 (86.7%, at least 85%) and 18 of 20 control mutants, and leaves six
+survivors in the shard's control logic, the same as on r3.
+
+Top
+---
+
+The top was built from its RTL at this commit, not from an earlier
+placement as t6 was. Its floorplan waited for the shard's abstract and
+timing views, written from the routed shard one corner a session. The
+tree's balance rounds put the branches at 545.5 to 576.5 ps against the
+shard registers' 573.5 ps, with 332 delay buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - clock tree
+     - +6.9 ps
+     - +9.1 ps
+   * - global route
+     - -7.1 ps
+     - -6.2 ps
+   * - extracted route, before repair
+     - -12.4 ps
+     - -11.5 ps (-135.2 ps in all)
+   * - repair round 1 (15 ps of hold margin, 5 ps of setup)
+     - +8.2 ps
+     - +15.0 ps, 2 slew misses
+   * - repair round 2, on a new extraction
+     - +11.0 ps
+     - +11.0 ps, nothing misses
+   * - sign-off
+     - +11.0 ps
+     - +10.8 ps (shift), +11.0 ps (function)
+
+Detailed routing ended with no marker. Round 1 of the repair changed 2,883
+cells, met DRT-1231 on ``u_merge_t5.g_input[0].spare_data[75]_reg/D`` and
+routed every signal wire again, which left 573 markers in the flow's own
+check; the sign-off's routing and DRC checks pass. Round 2 found nothing to
+repair, so round 3 did not run.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 640 s
+    PASS  electrical   13 of 13 items passed, 629 s
+    PASS  clocks       13 of 13 items passed, 1119 s
+    PASS  ir           2 of 2 items passed, 1264 s
+    PASS  routing      6 of 6 items passed, 2212 s
+    PASS  drc          3 of 3 items passed, 3988 s
+            note: the deck ran on 516 of the die's 2576 windows; --seed draws others
+    PASS  record       26 of 26 items passed, 0 s
+    figures: ... synth_cells=57346 cell_area_um2=13006 wire_length_um=1.4915e+06 power_mw=193.11 period_ns=1.25 setup_slack_ns=0.010971 hold_slack_ns=0.010848 ...
+    SIGNOFF PASS dragontail: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The worst setup path runs from ``u_merge_fd.floor_held[4]_reg`` to
+``u_merge_fd.g_row[0].g_column[5].g_pair.first_reg``, and the worst hold
+path in function ends at ``u_merge_t5.g_input[3].spare_data[249]_reg``. The
+worst slew at SS is 299.8 ps against 320 ps. Port skew at SS is 31.3 ps on
+``clk`` (at most 62.5 ps) and 11.9 ps on ``axi_clk``. IR drop from the
+99 bumps is 1.65% on VDD and 1.60% on VSS. The mutants check catches 28 of
+30 (93.3%) and 17 of 20 control mutants, with the five survivors listed in
+the README.
+
+.. code-block:: text
+
+    hold_share: dragontail: PASS hold buffers are 4.24% of standard-cell area, under 10.0%
+    vt_share: dragontail: PASS SLVT share 0.00% against a limit of 28.0%
+    floorplan check: 68 passed, 0 failed, 0 open, 0 skipped
+    flush: 40 of 40 chains pass
+    subsystem           58.7064         4.7639     8.11%      15%  PASS
+    ir_drop: dragontail VDD: PASS worst drop 7.94 mV, 1.261% of 0.63 V, limit 2.0%, at u_shard4
+    ir_drop: shard VSS: PASS worst drop 1.42 mV, 0.226% of 0.63 V, limit 1.0%, at clkbuf_leaf_95_gated_clk
+
+The scan flush ran in Verilator on the final netlist in 486 s. Idle power is
+8.11% of the workload's for the subsystem. The top alone reads 16.50% and
+the shard alone 5.89%, as information. The IR split script, which
+spreads each shard's power over its supply pins (doc/power.rst), reads
+1.26% at the top against the sign-off's 1.65%.
+
+Flat timing and the clock report
+--------------------------------
+
+Flat timing reads both levels' final netlists and every shard copy's
+extracted parasitics, with 5% OCV. It passes at SS and TT and misses hold
+at FF:
+
+.. code-block:: text
+
+    flat: SS func   373 s  setup wns 11.0 ps, tns 0.0 ps
+    flat: SS func   384 s  hold wns 28.6 ps, tns 0.0 ps
+    flat: TT func   408 s  hold wns 9.0 ps, tns 0.0 ps
+    flat: FF func   366 s  hold wns -5.0 ps, tns -8.0 ps
+    flat: FF func   720 s  u_shard5 hold top_* output: wns -5.0 ps, tns -8.0 ps, u_merge_top.g_input[5].arrival_data[1]_reg
+    flat: FF shift   247 s  hold wns -5.0 ps, tns -8.0 ps
+    flat: FAIL in 2 of the sessions and tables
+
+The path leaves ``u_shard5/u_tier_out.u_top_fifo.entry[186]_reg`` at
+295.2 ps, passes one OAI21 and the shard's output buffer, and reaches
+``u_merge_top.g_input[5].arrival_data[1]_reg`` at 359.7 ps. That register's
+clock arrives at 358.8 ps through two delay buffers of the tree's balance,
+and with 10.0 ps of uncertainty, 10.8 ps of reconvergence credit and a hold
+time of 6.6 ps the path misses by 5.0 ps. The top's sign-off reads the same
+path through the shard's FF view and passes every hold path by 10.8 ps or
+more, so the view is at least 16 ps kinder than flat here. Run t4 missed on
+the same registers by 6.8 ps, when the miss was put down to the full
+reroute after DRT-1231. The cause in the view was not found in this run,
+and the miss stands in signoff/pending. doc/budgets.rst holds the table of
+every copy and port group from this run.
+
+What was not run
+----------------
+
+``make views`` ran afterwards in the same folder in 199 s. It wrote the
+top's LEF and its Liberty views at SS, TT and FF, each in a session of its
+own, and collected both levels' GDS, LEF, Liberty, netlist, SPEF and
+constraints under build/views; nothing of the shard was built again. No DRC window beyond the 516 (top) and 40 (shard) that the
+sign-off draws was run. Everything listed as open in the README stays open.

@@ -9,46 +9,44 @@ bits). It is built in ASAP7 at 800 MHz as eight identical hardened book shards
 (`shard`, four `fakeram7_64x256` each) and the top logic (`dragontail`), with
 the team's own Yosys and OpenROAD Tcl driven by make.
 
-![Routed shard](runs/shard_route.png) ![Routed top](runs/top_route.png)
+The subsystem is not signed off. Release 1.0 is the `make signoff` run
+from a clean checkout at commit 1c35f05 (runs/release.rst). Its verdicts
+are SIGNOFF PASS for `shard` (29 checks) and SIGNOFF PASS for `dragontail`
+(30 checks), each from `signoff run --release`, but flat timing over both
+levels misses hold by 5.0 ps at FF on two paths from `u_shard5`'s `top_*`
+outputs into the merge's arrival registers, which the top's sign-off on the
+shard's timing view passes. That miss is the one row in signoff/pending.
 
-The pictures show the finished shard of run r3 (99 x 198 um), with the four
-SRAMs in two columns at the far end and the queue, issue, conflation and tier
-buffers in the near half, and the finished top of run t6 (450 x 551 um),
-with two rows of four shards and the merges in the spine between them.
+<img src="runs/top_route.png" alt="Routed top of release 1.0" width="360">
 
-The subsystem is not signed off, because no `make signoff` from a clean
-checkout has run yet and release 1.0 has not been made. The shard's whole
-`signoff run` gives SIGNOFF PASS (27 checks, run r3, commit 4924afc), and so
-does `signoff run --release` (28 checks with the record, commit fd99f72).
-The whole `signoff run` of the top of run t6, on r3's shard, gives SIGNOFF
-PASS with 28 checks: setup +6.7 ps at SS and hold +5.0 ps at FF in function
-and shift, with no slew or clock miss. Flat timing over both levels and all eight shard copies passes
-with the same figures, and the clock report passes with 96.4 ps of skew at
-SS. Run t6 is not one that `make` repeats at a single commit, since its
-first routed repair round ran at be5f3f7 and the later ones at 08ab26f
-(runs/closure.rst). The table gives each target against what has been
-measured, with the run (see runs/) and the commit that made it.
+The picture shows the finished top of release 1.0 (450 x 551 um), with two
+rows of four shards and the merges in the spine between them. The table
+gives each target against the release run's figure. Every figure comes from
+run rel at 1c35f05 unless another run is named (see runs/).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, 5% OCV, shard, extracted | 0 ps | +37.1 ps (sign-off) | r3, 4924afc |
-| Hold, shard, extracted | 0 ps | +10.4 ps at FF (sign-off) | r3, 4924afc |
-| Setup at SS, top, extracted | 0 ps | +6.7 ps (sign-off, function and shift) | t6, be5f3f7 and 08ab26f |
-| Hold, top, extracted | 0 ps | +5.0 ps at FF (sign-off) | t6, be5f3f7 and 08ab26f |
-| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup +6.7 ps at SS, hold +5.0 ps at FF, every copy, corner and mode | r3 and t6 |
-| Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 | bench, 4924afc |
-| Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 | bench, 4924afc |
-| Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8 (the merge's arrival register adds one) | bench, 4924afc |
-| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 542.0 ps on `clk`, 504.5 ps on `axi_clk`, over both levels | r3 and t6 |
-| Skew (`make clock-report`) | within 100 ps | 96.4 ps at SS, 77.2 ps at TT, 71.3 ps at FF, in function and scan shift | r3 and t6 |
-| Hold buffers | under 10% of cell area | shard 2.78%, top 4.63% (own script) | r3, t6 |
-| Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,546 placed | r3, 4924afc |
-| Top cells (plan about 57,000) | at most 90,000 | 57,354 after synthesis, 78,450 after the routed repair | t6 |
-| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) | r3, t6 |
-| SLVT share per level | at most 28% | shard 0%, top 0% (own script) | r3, t6 |
-| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.14%; shard alone 5.89% and top alone 16.59%, as information | r3 and t6 |
-| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.27% (sign-off); top 1.65% on VDD and 1.60% on VSS (sign-off) | r3, t6 |
-| DRC, LVS | clean | shard: DRC, LVS and routing pass (sign-off); top: DRC (516 of 2,576 windows, as the sign-off draws them), LVS and routing pass (sign-off) | r3, t6 |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, 5% OCV, shard, extracted | 0 ps | +32.2 ps (sign-off) |
+| Hold, shard, extracted | 0 ps | +10.0 ps at FF (sign-off) |
+| Setup at SS, top, extracted | 0 ps | +11.0 ps (sign-off, function and shift) |
+| Hold, top, extracted | 0 ps | +11.0 ps at FF in function, +10.8 ps in shift (sign-off) |
+| Flat timing, both levels, 5% OCV (`make flat-timing`) | 0 ps | setup +11.0 ps at SS; hold -5.0 ps at FF (two endpoints, miss), +9.0 ps at TT, +28.6 ps at SS, in function and shift |
+| Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 (sign-off bench) |
+| Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 (sign-off bench) |
+| Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8, of which the merge's arrival register adds one (sign-off bench) |
+| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 542.0 ps on `clk`, 504.5 ps on `axi_clk`, over both levels (runs r3 and t6) |
+| Skew (`make clock-report`) | within 100 ps | 96.4 ps at SS, 77.2 ps at TT, 71.3 ps at FF, in function and scan shift (runs r3 and t6) |
+| Port skew at SS | at most 62.5 ps on `clk` and 125 ps on `axi_clk` | 31.3 ps on `clk`, 11.9 ps on `axi_clk` (top sign-off) |
+| Hold buffers | under 10% of cell area | shard 2.78%, top 4.24% (own script) |
+| Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,550 after the routed repair |
+| Top cells (plan about 57,000) | at most 90,000 | 57,346 after synthesis, 77,731 after the routed repair |
+| Outline | shard at most 19,630 um², top at most 248,400 um² | shard 99.036 x 198.18 um (19,627 um²), top 450.396 x 551.34 um (248,321 um²) |
+| SLVT share per level | at most 28% | shard 0%, top 0% (own script) |
+| Idle standard-cell power against the workload at SS | at most 15%, for the subsystem | subsystem 8.11%; shard alone 5.89% and top alone 16.50%, as information (own script) |
+| Static IR drop, bumps at 50 um | shard 1.0%, top 2.0% | shard 0.18% on VDD and 0.26% on VSS, top 1.65% on VDD and 1.60% on VSS (sign-off) |
+| Scan flush through every chain of the final netlist | every chain | shard 4 of 4, top 40 of 40 (own script, Verilator) |
+| DRC, LVS, routing | clean | pass at both levels (sign-off; top DRC on 516 of 2,576 windows, shard on 40 of 200, as the sign-off draws them) |
+| Mutants caught, top bench at a release | at least 85% (70% of control) | shard 86.7% (90%), top 93.3% (85%) (sign-off) |
 
 ## Using the repository
 
@@ -103,89 +101,88 @@ the merge's output stage and of its arrival registers), the protocol models,
 the RTL of both levels, the testbench (twelve runs) with the shard-level
 floor bench, the unit benches of the merge and the error capture,
 constraints by mode, the flow from RTL to GDS at both levels with a routed
-repair stage in rounds, the shard's routed abstract, `make views`, the scan flush on
-the final netlists and the four-state reset tests, flat timing and the clock
-report scripts, the IR drop split script, `make signoff`, and CI. CI
-(`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
-coverage and mutants beside its other steps, and at 01afe3e it passed 12
-steps with none failing in 11 minutes on a quiet machine (15 cores,
-`THREADS` 8), within its 20-minute aim.
+repair stage in rounds, the shard's routed abstract, `make views`, the scan
+flush on the final netlists, the four-state reset tests, flat timing and the
+clock report scripts, the IR drop split script, `make signoff`, and CI.
 
-The shard is signed off. Run r3 took it from RTL to a GDS and its routed
-abstract with make from committed files, and its whole `signoff run`
-(`build/signoff/shard`, commit 4924afc) gives SIGNOFF PASS with 27 checks:
-setup +37.1 ps at SS and hold +10.4 ps at FF on extracted parasitics, IR
-drop 0.27%, mutants 93.3%, no DRC or router marker. The RTL changes since
-the freeze at 54d18c7 each name the report that asked for them
-(runs/closure.rst): the update and tier stages of the shard moved work out
-of the update cycle, the tier buffers load through enables so that the
-shard's tree stays at about 300 ps, the delta bus and resync budgets take
-the root gate's measured lead, and the merge registers every tier record and
-floor at the shard's pins. Its own scripts on r3: hold buffers 2.78%, SLVT
-0%, floorplan checks 26 of 26, scan flush 4 of 4 chains on the final netlist
-(9 minutes).
+Release 1.0 brought both levels to SIGNOFF PASS from one run.
+`make signoff` at 1c35f05 ran from a clean clone with `THREADS=10`: the
+shard's flow (91 minutes), then the top's flow (166 minutes) beside the
+shard's sign-off, then the top's sign-off (67 minutes on 11 cores) beside
+the own scripts, flat timing (78 minutes) and the clock report. Each level's sign-off ran with the release
+bars, so nothing was open, the locked limits were compared, and the figures
+lay within 2% of runs/signoff.csv. The top's routed repair met setup and hold
+in two rounds, and its sign-off found no slew, capacitance or clock miss.
+Runs r3, t6 and r4 before it are kept in runs/closure.rst.
 
-The top is not signed off, because the release run has not been made. Run
-t6 (runs/closure.rst) took it from t5's placement through the clock tree,
-routing and three rounds of routed repair to a GDS with r3's shard views.
-Each clock gate with a load over 20 um away now drives a buffer beside it,
-which brought the AXI registers back into the other registers' arrivals in
-scan shift (skew 96.4 ps at SS, against 117.3 ps on t4), and the routed
-repair judges each round's changes on a new extraction. Its whole sign-off
-gives SIGNOFF PASS with 28 checks (about 78 minutes on eight threads), among
-them slack, electrical, clocks, DRC, LVS, routing, IR drop (1.65% on VDD and
-1.60% on VSS), power, gate-level simulation and mutants. The own scripts on
-t6: hold buffers 4.63%, SLVT 0%, floorplan 68 of 68, idle power 8.14% for
-the subsystem, scan flush 40 of 40 chains (72,001 flops, 413 s in
-Verilator), and flat timing and the clock report pass. Run e6, the same repair rounds on
-t5's routing, passed its sign-off of slack, electrical and clocks. Run r4
-built the shard again at be5f3f7 and gave SIGNOFF PASS (28 checks).
+CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
+coverage and mutants beside its other steps. It passed 12 steps with none
+failing in 11 minutes at 01afe3e on a quiet machine (15 cores, `THREADS` 8),
+within its 20-minute aim, and in 24 minutes on four cores beside the
+release run at 1c35f05 and at 22940f3.
 
-Open, with the next step for each:
+Open, and listed as weaknesses:
 
-- Release 1.0: one `make signoff` from a clean checkout, then
-  `signoff run --release` per level. t6's first repair round ran at
-  be5f3f7, whose repair session also estimated every net, and the later
-  rounds at 08ab26f from its database, so t6 is not a run that `make` at
-  one commit repeats.
-- Routed repair: the router still stops with DRT-1231 on an unchanged scan
-  flop's pin in the first round (t2 to t6, e6 and the shard's r4), so that
-  round routes every signal wire again; on t6 that left 612 markers, which
-  the sign-off's routing check passes, and the later rounds routed
-  incrementally with none. A net that the last round makes is judged only
-  by sign-off, because the repair session reads the extraction alone
-  (estimating every net first stopped `repair_timing` with EST-0104). The
-  round's clock move puts `clkbuf_leaf_0_core_gated_clk[38]` back at its
-  registers in every round, and legalization moves it off again.
-- Skew at SS is 96.4 ps against 100 ps, and the top's part of the reset
-  and of the `ord_*` inputs of `u_shard0` and `u_shard4` exceeds its budget
-  while the shard's part leaves the slack (doc/budgets.rst).
+- Routed repair: the router stops with DRT-1231 on an unchanged flop's pin in
+  the first round of every run so far (release: `u_merge_t5.g_input[0].spare_data[75]_reg/D`
+  at the top and `u_level_update.result_other[69]_reg/SE` in the shard), so
+  that round routes every signal wire again. At the top that left 573
+  markers in the flow's own check, which the sign-off's routing and DRC
+  checks pass. A net that the last round makes is judged only by sign-off,
+  because the repair session reads the extraction alone.
+- Flat hold at FF misses by 5.0 ps from `u_shard5`'s `top_*` outputs into
+  `u_merge_top.g_input[5].arrival_data` (doc/budgets.rst), in function and
+  shift. The top's sign-off on the shard's FF view passes every hold path by
+  10.8 ps or more, so the view is 16 ps kinder than flat on this path. Run
+  t4 missed on the same registers by 6.8 ps, and the repair rounds that
+  followed did not remove the cause. Whether the view's one arc per output
+  hides the spread of the FIFO entries' clock arrivals was not measured.
+- Budgets: the top's part of the reset input (549.2 to 949.3 ps against
+  600 ps) and of `u_shard4`'s `ord_*` inputs (708.4 ps against 660 ps)
+  exceeds its budget, while the shard's part leaves the slack.
 - Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
   8,388,608 power-up states of the reset records still stop `axi_clk`
-  early, which needs a power-on reset to remove (listed weakness).
-- Review finding M13 stays open until the top is signed off. M4's stall
-  phases have two resync runs of their own, run by hand and not in the
-  bench list of the sign-off (`+test=resync +stall_phase=late` and
-  `+stall_phase=backlog`). The late phase passes but reaches only seven
-  records plus one. The backlog phase fails (listed miss), because the
-  bench still fills seven records per shard plus one where that phase holds
-  more, so 98 top-five records leave before their markers may start, while
-  order, the record count and the republish count hold. A merge whose
-  second entry fills whenever it is free passes `+test=resync` and the late
-  run (doc/design_review.rst). A probe of M5 found the merge's own
-  tag-order assertion firing on correct order after a tag jump of
-  3 x 2^14 + 16.
-- Routed repair of the shard: on r3 the new hold buffers left 115 router
-  markers on M2 that routing every net again did not clear, although the
-  sign-off's router check and the DRC deck find nothing.
-- Mutants: the top's draw leaves five survivors (t4, t6 and CI alike).
-  Two hold a shard's clock gate open, which only power shows, and the bench
-  assertion that would catch them reads inside the design, which the
-  sign-off's design check does not allow. Three are in the shard's control
-  logic (`tier_out.sv` line 366, `conflate.sv` line 214, `issue.sv` line
-  155); the shard's own mutant run draws other mutants, and whether its
-  bench catches these three was not run.
+  early, which needs a power-on reset to remove.
+- Review finding M4: its stall phases have two resync runs of
+  their own, run by hand and not in the bench list of the sign-off
+  (`+test=resync +stall_phase=late` and `+stall_phase=backlog`). The late
+  phase passes but reaches only seven records plus one. The backlog phase
+  fails (listed miss), because the bench still fills seven records per
+  shard plus one where that phase holds more, so 98 top-five records leave
+  before their markers may start, while order, the record count and the
+  republish count hold. A merge whose second entry fills whenever it is
+  free passes `+test=resync` and the late run (doc/design_review.rst). A
+  probe of M5 found the merge's own tag-order assertion firing on correct
+  order after a tag jump of 3 x 2^14 + 16.
+- Routed repair of the shard: the repair changed 685 cells and left 129
+  router markers in the flow's own check (115 on r3, on M2), which routing
+  every net again did not clear, although the sign-off's routing check and
+  the DRC deck find nothing.
+- Mutants. The release's draw left five survivors at the top and six in the
+  shard, by the top's bench alone. Later commits (bca6438, 9d57a9c, 22940f3)
+  add reread order cases to the end of the republish run and to the shard's
+  floor bench. In a clone of 22940f3, `--only coverage,mutants` then
+  catches the top's survivor at `conflate.sv` line 214, and every shard
+  survivor but `issue.sv` line 142, whose missing reset term only allows a
+  start whose loads are reset on the same edge. A release counts the top's
+  bench alone, which now catches the shard's survivors at `conflate.sv`
+  line 195 and `tier_out.sv` line 212. Those at `tier_fifo.sv` line 184 and
+  `tier_out.sv` lines 359 and 371, and the top's at `tier_out.sv` line 366
+  (a floor shown as the newest tag, never lower than a competing record),
+  change only the timing of the top's ports or nothing, by a comparison of
+  per-cycle port checksums over all twelve runs, so a release will still
+  list them. The top's survivor at `issue.sv` line 155 shifts shard 6's
+  republish order by one book after a top-five resync, which no check
+  reads, because the clean design also skips books there. Catching it needs
+  a model of each tier's room at every read slot. Two survivors hold a
+  shard's clock gate open, which changes only power. No release run has
+  been made on these commits.
+- The testbench allows at most twelve runs, so the new reread cases run at
+  the end of `+test=republish` (also alone as `+test=rereads`, outside the
+  list).
 - Scan flush in Verilator: two-state, so an unknown value at `scan_out` is
   not seen (`--simulator iverilog` keeps the four-state run, about three
   hours at the top), and the cells are the Liberty functions rather than
   the kit's Verilog models.
+
+signoff/pending is empty, since nothing that the sign-off checks is open.
