@@ -370,9 +370,11 @@ more. The path leaves ``u_top_fifo.entry[186]_reg`` at 295.2 ps, passes one
 OAI21 and the output buffer, and reaches the arrival register, whose clock
 comes through two delay buffers at 358.8 ps. The shard's part is +32.3 ps
 and the top's part -37.3 ps. Run t4 missed on the same registers by 6.8 ps.
-The view gives each output one arc from the shard's clock pin, and how much
-of this 16 ps gap comes from the spread of the FIFO entries' clock arrivals
-behind that arc was not measured. Every other copy and port group meets
+The view gives each output one arc from the shard's clock pin, taken from
+its slowest path. For ``top_data[1]`` that arc is 293 to 296 ps at FF, from
+``g_head[0].select_copy_reg`` through an OR2, while the path from the FIFO
+entry arrives 214.0 ps after the pin in the shard alone, so the top's flow
+repairs no hold on it. Every other copy and port group meets
 hold at FF, by 11.4 ps at least (``t5_*`` outputs). Until the cause is fixed
 in the views or the top's hold margin, the top's sign-off is kinder than
 flat on this interface, and the miss stands in signoff/pending.

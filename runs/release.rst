@@ -188,8 +188,23 @@ time of 6.6 ps the path misses by 5.0 ps. The top's sign-off reads the same
 path through the shard's FF view and passes every hold path by 10.8 ps or
 more, so the view is at least 16 ps kinder than flat here. Run t4 missed on
 the same registers by 6.8 ps, when the miss was put down to the full
-reroute after DRT-1231. The cause in the view was not found in this run,
-and the miss stands in signoff/pending. doc/budgets.rst holds the table of
+reroute after DRT-1231. The miss stands in signoff/pending.
+
+The cause is in the shard's timing view. ``write_timing_model`` gives each
+output one arc, and for ``top_data[1]`` it is the slowest path, from
+``u_tier_out.u_top_fifo.g_head[0].select_copy_reg`` through a buffer, an OR2
+and the OAI21 (293.4 to 295.7 ps at FF for 1.4 to 2.9 fF). The same
+constraints on the shard alone at FF, with the extracted parasitics, give::
+
+    top_data[1] (output)                   10.00  214.00  204.00 (MET)
+    place6939/Y ... _57466_/Y (OR2x2_ASAP7_75t_R) ... top_data[1] (out)  320.26 data arrival time
+
+so the fastest path reaches the pin about 80 ps before the view's arc, and
+the top's flow, which repairs hold on the views, sees nothing to repair on
+it. Where the top's tree delays a merge register to balance it, as for
+``u_shard5`` here, flat hold misses. A view of the fastest paths, read by
+the top's flow with ``read_liberty -min`` beside the present one, would let
+its hold repair see them. doc/budgets.rst holds the table of
 every copy and port group from this run.
 
 What was not run

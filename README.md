@@ -133,10 +133,15 @@ Open, and listed as weaknesses:
 - Flat hold at FF misses by 5.0 ps from `u_shard5`'s `top_*` outputs into
   `u_merge_top.g_input[5].arrival_data` (doc/budgets.rst), in function and
   shift. The top's sign-off on the shard's FF view passes every hold path by
-  10.8 ps or more, so the view is 16 ps kinder than flat on this path. Run
-  t4 missed on the same registers by 6.8 ps, and the repair rounds that
-  followed did not remove the cause. Whether the view's one arc per output
-  hides the spread of the FIFO entries' clock arrivals was not measured.
+  10.8 ps or more. The cause is in the shard's timing view: `write_timing_model`
+  gives each output one arc, from its slowest path, so `top_data[1]` reads
+  293 to 296 ps at FF, while its fastest path (from a FIFO entry through one
+  OAI21) arrives 214.0 ps after the clock pin in the shard alone. The top's
+  flow and sign-off therefore see these outputs about 80 ps late and repair
+  no hold on them. Run t4 missed on the same registers by 6.8 ps. The fix
+  that follows is a view of the fastest paths per corner, read with
+  `read_liberty -min` by the top's flow, so that its hold repair sees them;
+  it needs a new top run.
 - Budgets: the top's part of the reset input (549.2 to 949.3 ps against
   600 ps) and of `u_shard4`'s `ord_*` inputs (708.4 ps against 660 ps)
   exceeds its budget, while the shard's part leaves the slack.
