@@ -193,13 +193,29 @@ reroute after DRT-1231. The miss stands in signoff/pending.
 The cause is in the shard's timing view. ``write_timing_model`` gives each
 output one arc, and for ``top_data[1]`` it is the slowest path, from
 ``u_tier_out.u_top_fifo.g_head[0].select_copy_reg`` through a buffer, an OR2
-and the OAI21 (293.4 to 295.7 ps at FF for 1.4 to 2.9 fF). The same
-constraints on the shard alone at FF, with the extracted parasitics, give::
+and the OAI21 (293.4 to 295.7 ps at FF for 1.4 to 2.9 fF). The shard alone at FF,
+with its extracted parasitics, gives::
 
+    min_delay/hold group clk
     top_data[1] (output)                   10.00  214.00  204.00 (MET)
-    place6939/Y ... _57466_/Y (OR2x2_ASAP7_75t_R) ... top_data[1] (out)  320.26 data arrival time
 
-so the fastest path reaches the pin about 80 ps before the view's arc, and
+    Path Type: max
+     174.01  174.01   clock network delay (propagated)
+       0.00  174.01 ^ u_tier_out.u_top_fifo.g_head[0].select_copy_reg/CLK (SDFHx4_ASAP7_75t_R)
+      43.92  217.94 v u_tier_out.u_top_fifo.g_head[0].select_copy_reg/QN (SDFHx4_ASAP7_75t_R)
+      38.11  256.05 v place6939/Y (BUFx5_ASAP7_75t_R)
+      34.58  290.63 v _57466_/Y (OR2x2_ASAP7_75t_R)
+       5.92  296.55 ^ _57467_/Y (OAI21x1_ASAP7_75t_R)
+      22.58  319.14 ^ output796/Y (BUFx2_ASAP7_75t_R)
+       1.12  320.26 ^ top_data[1] (out)
+
+The max path carries the 5% late derate and the min path the 5% early one.
+The report came from an ad hoc OpenROAD session on the shard's final
+database with the function constraints, FF Liberty and FF parasitics, the
+clock's source latency zeroed as in ``flow/abstract.tcl``, and a zero output
+delay on the two pins.
+
+The fastest path therefore reaches the pin about 80 ps before the view's arc, and
 the top's flow, which repairs hold on the views, sees nothing to repair on
 it. Where the top's tree delays a merge register to balance it, as for
 ``u_shard5`` here, flat hold misses. A view of the fastest paths, read by
