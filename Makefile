@@ -72,6 +72,7 @@ views:
 	  cp $$out/final.sdc $$dest/$$level.sdc; \
 	  for corner in SS TT FF; do \
 	    cp $$out/$${level}_$$corner.lib $$dest/$${level}_$$corner.lib; \
+	    cp $$out/$${level}_$${corner}_min.lib $$dest/$${level}_$${corner}_min.lib; \
 	    cp $$out/final_$$corner.spef $$dest/$${level}_$$corner.spef; \
 	  done; \
 	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$dest/$${level}_$$mode.sdc; done; \
@@ -191,7 +192,8 @@ $(OUT)/5_place.odb: $(OUT)/5_global_place.odb $(STAMPS)/place.md5
 # in each session (CROSSING_REPAIR), since two corners together mix a
 # generated clock's latency.
 CTS_SETTINGS = CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_VT CLOCK_SINK_CLUSTER CLOCK_BUFFER_DISTANCE CLOCK_SINK_SLEW \
-  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF CROSSING_REPAIR
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF \
+  MACRO_MIN_LIBS_SS MACRO_MIN_LIBS_TT MACRO_MIN_LIBS_FF CROSSING_REPAIR
 export $(CTS_SETTINGS)
 cts: $(OUT)/6_cts.odb
 $(STAMPS)/cts.md5: FORCE
@@ -263,7 +265,7 @@ eco-round:
 # that sign-off reads. klayout then streams the GDS from the final DEF with
 # the cell layouts merged in.
 FINAL_SETTINGS = FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY SETUP_MARGIN HOLD_MARGIN \
-  MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
+  MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF MACRO_MIN_LIBS_SS MACRO_MIN_LIBS_TT MACRO_MIN_LIBS_FF
 export $(FINAL_SETTINGS)
 FINAL_VIEWS = $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.sdc $(OUT)/final.lyt \
   $(foreach corner,SS TT FF,$(OUT)/final_$(corner).spef)
@@ -286,13 +288,15 @@ $(OUT)/final.gds: $(OUT)/final.def $(OUT)/final.lyt
 ABSTRACT_FROM ?= final
 ABSTRACT_DB = $(if $(filter cts,$(ABSTRACT_FROM)),$(OUT)/6_cts.odb,$(OUT)/final.odb)
 ABSTRACT_SPEF = $(if $(filter cts,$(ABSTRACT_FROM)),,$(OUT)/final_%.spef)
-abstract: $(OUT)/$(TOP).lef $(foreach corner,SS TT FF,$(OUT)/$(TOP)_$(corner).lib)
+abstract: $(OUT)/$(TOP).lef $(foreach corner,SS TT FF,$(OUT)/$(TOP)_$(corner).lib $(OUT)/$(TOP)_$(corner)_min.lib)
 $(STAMPS)/abstract.md5: FORCE
 	$(call stamp,$(FLOW_TCL) flow/abstract.tcl $(SDC),$(LAYOUT_SETTINGS) ABSTRACT_FROM)
 $(OUT)/$(TOP).lef: $(ABSTRACT_DB) $(STAMPS)/abstract.md5
 	$(call run,9_abstract_lef,INPUT=$< VIEW=$@ $(OPENROAD) flow/abstract.tcl)
 $(OUT)/$(TOP)_%.lib: $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(STAMPS)/abstract.md5
 	$(call run,9_abstract_$*,INPUT=$< SPEF=$(if $(ABSTRACT_SPEF),$(OUT)/final_$*.spef) VIEW=$@ CORNER=$* $(OPENROAD) flow/abstract.tcl)
+$(OUT)/$(TOP)_%_min.lib: $(OUT)/$(TOP)_%.lib
+	@test -f $@
 
 # Layout pictures
 # A level names the databases to draw in PICTURES. The window is drawn off

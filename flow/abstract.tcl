@@ -43,6 +43,66 @@ if {[file extension $view] eq ".lef"} {
   }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $view
+
+  # Measure each output's fastest and slowest path from the registers
+  # write_timing_model gives an output one arc, from its slowest path. On
+  # release 1.0 top_data[1] read 293 ps at FF while its fastest path arrived
+  # 77 ps sooner, so the top repaired no hold on it and flat timing missed by
+  # 5.0 ps. The view's derates are the top's, so these are nominal.
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set_output_delay 0 -clock [get_clocks $::env(CLOCK_PORT)] [all_outputs]
+  set arrivals [dict create]
+  set outputs [all_outputs]
+  set launch [all_registers -clock_pins]
+  set shifts [dict create]
+  foreach edge {rise fall} {
+    foreach delay {min max} {
+      sta::redirect_string_begin
+      report_checks -path_delay $delay -from $launch -${edge}_to $outputs -format end \
+        -group_path_count [llength $outputs] -endpoint_path_count 1
+      set text [sta::redirect_string_end]
+      foreach {line name value} [regexp -all -inline -line {^(\S+) \(output\)\s+\S+\s+(\S+)\s+\S+} $text] {
+        dict set arrivals $edge $delay $name $value
+      }
+    }
+    dict for {name value} [dict get $arrivals $edge max] {
+      if {[dict exists $arrivals $edge min $name]} {
+        dict set shifts $name $edge [expr {[dict get $arrivals $edge min $name] - $value}]
+      }
+    }
+  }
+
+  # Write the fastest-path view beside it
+  # Each output arc is moved by its pin's difference, since both paths end in
+  # the same output buffer. The top's flow reads it for hold alone.
+  set min_view [file rootname $view]_min.lib
+  set source [open $view]
+  set target [open $min_view w]
+  set pin ""
+  set table ""
+  set moved 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set table ""
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+    } elseif {$table ne "" && [dict exists $shifts $pin $table] && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      set shift [dict get $shifts $pin $table]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+      set table ""
+      incr moved
+    }
+    if {[regexp {^\s*library\s*\(} $line]} {
+      regsub {library\s*\(([^)]*)\)} $line {library (\1_min)} line
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$moved == 0} {
+    utl::error FLW 40 "no output arc of $view was moved into $min_view"
+  }
+  puts "flow: wrote $min_view, $moved output tables moved to their fastest paths"
 }
 
 puts "flow: wrote $view"

@@ -13,13 +13,17 @@ MACRO_LIBS = $(BUILD)/shard/shard_SS.lib
 MACRO_LIBS_SS = $(BUILD)/shard/shard_SS.lib
 MACRO_LIBS_TT = $(BUILD)/shard/shard_TT.lib
 MACRO_LIBS_FF = $(BUILD)/shard/shard_FF.lib
+MACRO_MIN_LIBS_SS = $(BUILD)/shard/shard_SS_min.lib
+MACRO_MIN_LIBS_TT = $(BUILD)/shard/shard_TT_min.lib
+MACRO_MIN_LIBS_FF = $(BUILD)/shard/shard_FF_min.lib
 MACRO_LEFS = $(BUILD)/shard/shard.lef
 
 # Hardened block
 # The top's floorplan waits for the shard's abstract and timing views. Views
 # written before the shard is routed make top timing an estimate.
 BLOCK = shard
-BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
+BLOCK_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF) \
+  $(MACRO_MIN_LIBS_SS) $(MACRO_MIN_LIBS_TT) $(MACRO_MIN_LIBS_FF)
 
 # Floorplan
 # Channels between shards in a row are at most 12 um, and the spine starts at

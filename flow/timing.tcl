@@ -17,6 +17,15 @@ proc load_corners {database corners {clock_tree_built 0}} {
     foreach lib [concat $::env(${corner}_LIBS) $macro_libs] {
       read_liberty -corner $corner $lib
     }
+
+    # Time hold on the block's fastest paths
+    # Its own view gives each output the slowest path's arc, which hides hold
+    # misses at the top's registers that the block drives.
+    if {[info exists ::env(MACRO_MIN_LIBS_$corner)]} {
+      foreach lib $::env(MACRO_MIN_LIBS_$corner) {
+        read_liberty -corner $corner -min $lib
+      }
+    }
   }
   read_db $database
   set ::clock_tree_built $clock_tree_built
