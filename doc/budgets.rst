@@ -375,9 +375,11 @@ its slowest path. For ``top_data[1]`` that arc is 293 to 296 ps at FF, from
 ``g_head[0].select_copy_reg`` through an OR2, while the path from the FIFO
 entry arrives 214.0 ps after the pin in the shard alone, so the top's flow
 repairs no hold on it. Every other copy and port group meets
-hold at FF, by 11.4 ps at least (``t5_*`` outputs). Until the cause is fixed
-in the views or the top's hold margin, the top's sign-off is kinder than
-flat on this interface, and the miss stands in signoff/pending.
+hold at FF, by 11.4 ps at least (``t5_*`` outputs). The sign-off reads the slowest-path view and stays kinder than flat on this
+interface. ``flow/abstract.tcl`` therefore also writes a view of the
+fastest paths for each corner, which the top's flow reads for hold alone,
+so that its repair sees these paths as flat timing does. No top run has
+been built with it yet, and the miss stands in signoff/pending.
 
 The paragraphs below take apart the gap between the top's sign-off and flat
 timing that runs route-5 and top-10 showed on the tier outputs, before the

@@ -213,7 +213,13 @@ Hand-off views
 ``build/views/LEVEL``. The top's own views are part of the hand-off, since
 the chip carries four of these subsystems and is built from the block's
 abstract. Each Liberty view is written in an OpenROAD session of its own, so
-that every corner keeps its own delays.
+that every corner keeps its own delays. Each output arc of a Liberty view
+is its slowest path from the clock pin. The ``_min`` views move each output
+arc to its fastest path, so read them with ``read_liberty -min`` beside the
+others, or hold at your registers that the block drives is optimistic. Written
+from release 1.0's shard, the fastest paths are up to 99 ps faster than the
+arcs at FF (65 ps at the median) and up to 188 ps at SS. The ``_min`` views come from commit 6ad9c10 and were not part of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +236,10 @@ that every corner keeps its own delays.
    * - Liberty at SS, TT and FF
      - ``shard_SS.lib``, ``shard_TT.lib``, ``shard_FF.lib``
      - ``dragontail_SS.lib``, ``dragontail_TT.lib``, ``dragontail_FF.lib``
+   * - Liberty of the fastest paths, for hold
+     - ``shard_SS_min.lib``, ``shard_TT_min.lib``, ``shard_FF_min.lib``
+     - ``dragontail_SS_min.lib``, ``dragontail_TT_min.lib``,
+       ``dragontail_FF_min.lib``
    * - netlist
      - ``shard.v``
      - ``dragontail.v``, with the shards as instances

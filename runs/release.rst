@@ -218,9 +218,19 @@ delay on the two pins.
 The fastest path therefore reaches the pin about 80 ps before the view's arc, and
 the top's flow, which repairs hold on the views, sees nothing to repair on
 it. Where the top's tree delays a merge register to balance it, as for
-``u_shard5`` here, flat hold misses. A view of the fastest paths, read by
-the top's flow with ``read_liberty -min`` beside the present one, would let
-its hold repair see them. doc/budgets.rst holds the table of
+``u_shard5`` here, flat hold misses. Commit 6ad9c10, after the release, writes a view of the fastest paths
+beside each corner's view (``shard_FF_min.lib``), with each output's arcs
+moved by the difference between its fastest and slowest path at nominal
+derates, and the top's flow reads it with ``read_liberty -min``. Written
+from the release's shard it moves 1,502 output tables, and ``top_data[1]``
+starts at 216.9 ps in place of 293.4 ps. The top's own timing at FF on the
+release's final database then shows the miss that flat timing found::
+
+    u_shard5/top_data[1] (shard)  205.09  359.25
+    -5.34   slack (VIOLATED)
+    u_merge_top.g_input[5].arrival_data[11]_reg/D (SDFHx1_ASAP7_75t_R)  366.28  363.09   -3.19 (VIOLATED)
+
+No top run has been built with it yet. doc/budgets.rst holds the table of
 every copy and port group from this run.
 
 What was not run

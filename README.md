@@ -138,10 +138,14 @@ Open, and listed as weaknesses:
   293 to 296 ps at FF, while its fastest path (from a FIFO entry through one
   OAI21) arrives 214.0 ps after the clock pin in the shard alone. The top's
   flow and sign-off therefore see these outputs about 80 ps late and repair
-  no hold on them. Run t4 missed on the same registers by 6.8 ps. The fix
-  that follows is a view of the fastest paths per corner, read with
-  `read_liberty -min` by the top's flow, so that its hold repair sees them;
-  it needs a new top run.
+  no hold on them. Run t4 missed on the same registers by 6.8 ps. Commit
+  6ad9c10 writes a second view per corner (`shard_FF_min.lib` and the
+  like), in which each output arc is moved to its fastest path, and the
+  top's flow reads it with `read_liberty -min`. On release 1.0's databases
+  the top's own FF timing then gives -5.3 ps and -3.2 ps at the two
+  endpoints that flat timing misses by 5.0 ps in all, with setup still on
+  the slowest arcs. No top run has been built with it yet, so the miss
+  stays in signoff/pending until a new release run.
 - Budgets: the top's part of the reset input (549.2 to 949.3 ps against
   600 ps) and of `u_shard4`'s `ord_*` inputs (708.4 ps against 660 ps)
   exceeds its budget, while the shard's part leaves the slack.
