@@ -100,27 +100,27 @@ its ``clk`` pin plus that arrival.
      - Skew (ps)
      - Insertion, ``axi_clk`` (ps)
    * - SS
-     - 530.5
-     - 445.5 to 542.0
-     - 96.4
-     - 476.8 to 504.5
+     - 532.6
+     - 460.0 to 530.6
+     - 70.6
+     - 480.7 to 512.8
    * - TT
-     - 401.2
-     - 336.8 to 414.0
-     - 77.2
-     - 347.2 to 372.4
+     - 403.7
+     - 342.9 to 411.5
+     - 68.6
+     - 349.9 to 380.1
    * - FF
-     - 330.0
-     - 276.7 to 343.6
-     - 66.8
-     - 272.3 to 296.0
+     - 332.4
+     - 278.0 to 345.5
+     - 67.5
+     - 274.7 to 303.5
 
 The mean arrivals are those of the top's registers in the flow's final
-report of run t6. Insertion and skew are flat figures in function from
-``make clock-report`` on runs r3 and t6 (runs/clock_report.rst). The limits
+report of release 1.0. Insertion and skew are flat figures in function from
+``make clock-report`` on the same run (runs/clock_report.rst). The limits
 are 595 ps of insertion (714 ps on ``axi_clk``) and 100 ps of skew. In scan
 shift, where the AXI registers join ``clk``, the skew is the same at SS and
-TT and 71.3 ps at FF.
+TT and 70.8 ps at FF.
 
 Resets
 ------
@@ -294,7 +294,6 @@ What was not checked
 
 - The DRC deck ran only on the windows that the sign-off draws, 516 of
   2,576 at the top and 40 of 200 in the shard.
-- The skew at SS is 96.4 ps against the limit of 100 ps.
 - The shard views carry no transition limit on their pins. On run t2 the
   top drove 563 shard inputs over the library's 320 ps at SS (940 ps at
   worst), which its sign-off did not see. The constraints now set 320 ps on

@@ -45,9 +45,16 @@ The run is called rel in the run table. The verdicts are SIGNOFF PASS for
      - 20:19
      - 4,689 s
      - FAIL, hold -5.0 ps at FF in function and shift
+   * - clock report
+     - 20:47
+     - 1,876 s
+     - PASS, skew 70.6 ps at SS, insertion 530.6 ps
 
-The verdicts are SIGNOFF PASS at both levels, and every own script but
-flat timing passes, so the subsystem is not signed off.
+The run took 21,979 s (6 hours and 6 minutes) and ended with make's
+status 2, since flat timing failed. The verdicts are SIGNOFF PASS at both
+levels, and every own script but flat timing passes, so the subsystem is
+not signed off. The table of results (runs/signoff_results.csv) counts 178
+passed and one failed.
 
 Shard
 -----
@@ -164,6 +171,10 @@ spreads each shard's power over its supply pins (doc/power.rst), reads
 
 Flat timing and the clock report
 --------------------------------
+
+The clock report passes at every corner and mode, with 70.6 ps of skew and
+insertion of 460.0 to 530.6 ps on ``clk`` at SS, and 480.7 to 512.8 ps on
+``axi_clk`` (runs/clock_report.rst).
 
 Flat timing reads both levels' final netlists and every shard copy's
 extracted parasitics, with 5% OCV. It passes at SS and TT and misses hold

@@ -34,8 +34,8 @@ run rel at 1c35f05 unless another run is named (see runs/).
 | Throughput over instruments (`bench_ingress_per_kcycle`) | at least 995 | 1000 (sign-off bench) |
 | Throughput on one instrument (`bench_instrument_per_kcycle`) | at least 495 | 500 (sign-off bench) |
 | Ingress to any feed without contention (`bench_latency_cycles`) | at most 10 cycles | 8, of which the merge's arrival register adds one (sign-off bench) |
-| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 542.0 ps on `clk`, 504.5 ps on `axi_clk`, over both levels (runs r3 and t6) |
-| Skew (`make clock-report`) | within 100 ps | 96.4 ps at SS, 77.2 ps at TT, 71.3 ps at FF, in function and scan shift (runs r3 and t6) |
+| Insertion delay at SS (`make clock-report`) | at most 595 ps (714 ps on `axi_clk`) | 530.6 ps on `clk`, 512.8 ps on `axi_clk`, over both levels |
+| Skew (`make clock-report`) | within 100 ps | 70.6 ps at SS, 68.6 ps at TT, 67.5 ps at FF (70.8 ps in scan shift), over both levels |
 | Port skew at SS | at most 62.5 ps on `clk` and 125 ps on `axi_clk` | 31.3 ps on `clk`, 11.9 ps on `axi_clk` (top sign-off) |
 | Hold buffers | under 10% of cell area | shard 2.78%, top 4.24% (own script) |
 | Shard cells (plan about 37,000 at `QUEUE_DEPTH` 5) | at most 50,000 | 36,795 after synthesis, 41,550 after the routed repair |
@@ -109,7 +109,10 @@ Release 1.0 brought both levels to SIGNOFF PASS from one run.
 `make signoff` at 1c35f05 ran from a clean clone with `THREADS=10`: the
 shard's flow (91 minutes), then the top's flow (166 minutes) beside the
 shard's sign-off, then the top's sign-off (67 minutes on 11 cores) beside
-the own scripts, flat timing (78 minutes) and the clock report. Each level's sign-off ran with the release
+the own scripts and flat timing (78 minutes), and last the clock report
+(31 minutes), 6 hours and 6 minutes in all. Its table
+(runs/signoff_results.csv) counts 178 results passed and flat timing
+failed. Each level's sign-off ran with the release
 bars, so nothing was open, the locked limits were compared, and the figures
 lay within 2% of runs/signoff.csv. The top's routed repair met setup and hold
 in two rounds, and its sign-off found no slew, capacitance or clock miss.
