@@ -341,6 +341,17 @@ built tree after it.
      - 573 router markers in the flow's check, none in sign-off
      - 77,731 after the routed repair
      - ``release.rst``
+   * - m1
+     - top
+     - the release's routing with 6ad9c10's fastest-path views: clock tree
+       and the first routed repair round
+     - +8.2 (SS, repair round 1)
+     - 0
+     - +15.0 ps at FF (repair round 1, before routing)
+     - none
+     - not reached
+     - 2,901 cells changed in the round
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

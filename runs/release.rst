@@ -241,7 +241,15 @@ release's final database then shows the miss that flat timing found::
     -5.34   slack (VIOLATED)
     u_merge_top.g_input[5].arrival_data[11]_reg/D (SDFHx1_ASAP7_75t_R)  366.28  363.09   -3.19 (VIOLATED)
 
-No top run has been built with it yet. doc/budgets.rst holds the table of
+No top run has been built with it yet. Trial run m1 took the release's
+build with 6ad9c10 and its views. The top's clock tree stage gave the same
+74,846 cells as the release, since no shard output missed hold there by the
+margin. Its first routed repair round, from the release's routing, read
+hold at FF as -11.5 ps with -140.6 ps in all (the release: -135.2 ps), and
+after the repair every hold path at FF kept 15.0 ps in the round's own
+timing, with 2,901 cells changed against the release's 2,883. The round's
+routing, the later rounds and flat timing of m1 had not ended when this
+record was written. doc/budgets.rst holds the table of
 every copy and port group from this run.
 
 What was not run

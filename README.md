@@ -121,8 +121,8 @@ Runs r3, t6 and r4 before it are kept in runs/closure.rst.
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
 coverage and mutants beside its other steps. It passed 12 steps with none
 failing in 11 minutes at 01afe3e on a quiet machine (15 cores, `THREADS` 8),
-within its 20-minute aim, and in 24 minutes on four cores beside the
-release run at 1c35f05 and at 22940f3.
+within its 20-minute aim, and in 24 minutes on four cores beside other runs
+at 1c35f05, 22940f3 and 6ad9c10.
 
 Open, and listed as weaknesses:
 
@@ -147,7 +147,9 @@ Open, and listed as weaknesses:
   top's flow reads it with `read_liberty -min`. On release 1.0's databases
   the top's own FF timing then gives -5.3 ps and -3.2 ps at the two
   endpoints that flat timing misses by 5.0 ps in all, with setup still on
-  the slowest arcs. No top run has been built with it yet, so the miss
+  the slowest arcs. In trial run m1, the first routed repair round on the
+  release's routing with these views left every FF hold path 15.0 ps in its
+  own timing, but m1's routing and flat timing had not ended, so the miss
   stays in signoff/pending until a new release run.
 - Budgets: the top's part of the reset input (549.2 to 949.3 ps against
   600 ps) and of `u_shard4`'s `ord_*` inputs (708.4 ps against 660 ps)
