@@ -344,13 +344,13 @@ built tree after it.
    * - m1
      - top
      - the release's routing with 6ad9c10's fastest-path views: clock tree
-       and the first routed repair round
-     - +8.2 (SS, repair round 1)
+       and two routed repair rounds
+     - +11.3 (SS, repair round 2)
      - 0
-     - +15.0 ps at FF (repair round 1, before routing)
-     - none
-     - not reached
-     - 2,901 cells changed in the round
+     - +10.2 ps at FF (repair round 2, fastest-path views)
+     - not checked
+     - 583 router markers in the flow's check
+     - 2,901 cells changed in round 1
      - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and

@@ -247,9 +247,11 @@ build with 6ad9c10 and its views. The top's clock tree stage gave the same
 margin. Its first routed repair round, from the release's routing, read
 hold at FF as -11.5 ps with -140.6 ps in all (the release: -135.2 ps), and
 after the repair every hold path at FF kept 15.0 ps in the round's own
-timing, with 2,901 cells changed against the release's 2,883. The round's
-routing, the later rounds and flat timing of m1 had not ended when this
-record was written. doc/budgets.rst holds the table of
+timing, with 2,901 cells changed against the release's 2,883. The round routed
+every signal wire again after DRT-1231 (583 markers in the flow's check).
+Round 2, on a new extraction with the fastest-path views, read setup
++11.3 ps at SS and hold +10.2 ps at FF and found nothing to repair. Flat
+timing and sign-off of m1 had not run when this record was written. doc/budgets.rst holds the table of
 every copy and port group from this run.
 
 What was not run

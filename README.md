@@ -147,10 +147,10 @@ Open, and listed as weaknesses:
   top's flow reads it with `read_liberty -min`. On release 1.0's databases
   the top's own FF timing then gives -5.3 ps and -3.2 ps at the two
   endpoints that flat timing misses by 5.0 ps in all, with setup still on
-  the slowest arcs. In trial run m1, the first routed repair round on the
-  release's routing with these views left every FF hold path 15.0 ps in its
-  own timing, but m1's routing and flat timing had not ended, so the miss
-  stays in signoff/pending until a new release run.
+  the slowest arcs. In trial run m1, the routed repair on the release's
+  routing with these views ended with hold +10.2 ps at FF and setup
+  +11.3 ps at SS on a new extraction, but flat timing and sign-off of m1 did
+  not run, so the miss stays in signoff/pending until a new release run.
 - Budgets: the top's part of the reset input (549.2 to 949.3 ps against
   600 ps) and of `u_shard4`'s `ord_*` inputs (708.4 ps against 660 ps)
   exceeds its budget, while the shard's part leaves the slack.
