@@ -343,11 +343,12 @@ built tree after it.
      - ``release.rst``
    * - m1
      - top
-     - the release's routing with 6ad9c10's fastest-path views: clock tree
-       and two routed repair rounds
+     - the release's routing with 6ad9c10's fastest-path views: clock tree,
+       two routed repair rounds and flat timing
      - +11.3 (SS, repair round 2)
      - 0
-     - +10.2 ps at FF (repair round 2, fastest-path views)
+     - +10.2 ps at FF (repair round 2, fastest-path views); flat +10.2 ps
+       at FF, setup +11.3 ps at SS, pass at every corner and mode
      - not checked
      - 583 router markers in the flow's check
      - 2,901 cells changed in round 1

@@ -250,9 +250,29 @@ after the repair every hold path at FF kept 15.0 ps in the round's own
 timing, with 2,901 cells changed against the release's 2,883. The round routed
 every signal wire again after DRT-1231 (583 markers in the flow's check).
 Round 2, on a new extraction with the fastest-path views, read setup
-+11.3 ps at SS and hold +10.2 ps at FF and found nothing to repair. Flat
-timing and sign-off of m1 had not run when this record was written. doc/budgets.rst holds the table of
-every copy and port group from this run.
++11.3 ps at SS and hold +10.2 ps at FF and found nothing to repair.
+doc/budgets.rst holds the table of every copy and port group from run rel.
+
+``make flat-timing FLAT_JOBS=2 FLAT_THREADS=2`` then ran on m1's final
+netlists and parasitics (the release's shard, m1's top) and passed at every
+corner and mode, the sessions taking 662 to 926 s::
+
+    flat: FF func   797 s  u_shard5 hold top_* output: wns 14.9 ps, tns 0.0 ps, u_merge_top.g_input[5].arrival_data[13]_reg
+    flat:   SS func PASS, 736 s
+    flat:   SS shift PASS, 662 s
+    flat:   TT func PASS, 826 s
+    flat:   TT shift PASS, 738 s
+    flat:   FF func PASS, 926 s
+    flat:   FF shift PASS, 817 s
+    flat: PASS
+
+Its worst setup is +11.3 ps at SS in function, and its worst hold +10.2 ps
+at FF (a path inside the top, ``u_merge_t5.g_input[3].arrival_data[249]_reg``
+to ``spare_data[249]_reg``), +23.8 ps at TT and +41.1 ps at SS, in both
+modes. The ``u_shard5`` outputs that missed by 5.0 ps in the release now
+keep 14.9 ps, and hold inside each shard copy keeps 12.3 ps at FF. Sign-off
+of m1 did not run, and m1 is a trial, not a release: its top is the
+release's routing repaired again, not a run from a clean checkout.
 
 What was not run
 ----------------

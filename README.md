@@ -149,8 +149,11 @@ Open, and listed as weaknesses:
   endpoints that flat timing misses by 5.0 ps in all, with setup still on
   the slowest arcs. In trial run m1, the routed repair on the release's
   routing with these views ended with hold +10.2 ps at FF and setup
-  +11.3 ps at SS on a new extraction, but flat timing and sign-off of m1 did
-  not run, so the miss stays in signoff/pending until a new release run.
+  +11.3 ps at SS on a new extraction, and flat timing of m1 passed at every
+  corner and mode (hold +10.2 ps at FF, the `u_shard5` outputs +14.9 ps;
+  setup +11.3 ps at SS). m1 is a trial on the release's routing, and its
+  sign-off did not run, so the miss stays in signoff/pending until a release
+  run from a clean checkout passes.
 - Budgets: the top's part of the reset input (549.2 to 949.3 ps against
   600 ps) and of `u_shard4`'s `ord_*` inputs (708.4 ps against 660 ps)
   exceeds its budget, while the shard's part leaves the slack.
