@@ -270,9 +270,17 @@ Its worst setup is +11.3 ps at SS in function, and its worst hold +10.2 ps
 at FF (a path inside the top, ``u_merge_t5.g_input[3].arrival_data[249]_reg``
 to ``spare_data[249]_reg``), +23.8 ps at TT and +41.1 ps at SS, in both
 modes. The ``u_shard5`` outputs that missed by 5.0 ps in the release now
-keep 14.9 ps, and hold inside each shard copy keeps 12.3 ps at FF. Sign-off
-of m1 did not run, and m1 is a trial, not a release: its top is the
-release's routing repaired again, not a run from a clean checkout.
+keep 14.9 ps, and hold inside each shard copy keeps 12.3 ps at FF. A part
+of the top's sign-off ran on m1 (``signoff run signoff/dragontail.toml
+--only slack,clocks,electrical,parasitics,corners,placement,power,record``,
+4 cores, 959 s): slack, clocks, electrical, parasitics, corners, placement
+and power passed, with setup +11.3 ps and hold +10.2 ps. Record failed on
+power alone (12.9 mW against 193.19 mW), because without a shard sign-off
+report in m1's folder the power check counts no shard power (the release's
+whole run counts 180.2 mW for the eight shards on the same top figures).
+The rest of the sign-off did not run on m1, and m1 is a trial, not a
+release: its top is the release's routing repaired again, not a run from a
+clean checkout.
 
 What was not run
 ----------------
