@@ -353,6 +353,27 @@ built tree after it.
      - 583 router markers in the flow's check
      - 2,901 cells changed in round 1
      - ``release.rst``
+   * - rel2
+     - shard
+     - release run at 5f14739: GDS, sign-off with ``--release``, own scripts
+     - +34.5 (SS, sign-off)
+     - 0
+     - +10.2 ps at FF (sign-off)
+     - none
+     - 132 router markers in the flow's check, none in sign-off
+     - 41,546 after the routed repair
+     - ``release.rst``
+   * - rel2
+     - top
+     - release run at 5f14739: RTL to the second routed repair round,
+       stopped there
+     - +6.1 (SS, repair round 2's own timing, before its reroute)
+     - 0
+     - +9.1 ps at FF (repair round 2's own timing)
+     - not checked
+     - not finished
+     - 75,184 after the clock tree
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

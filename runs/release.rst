@@ -282,6 +282,95 @@ The rest of the sign-off did not run on m1, and m1 is a trial, not a
 release: its top is the release's routing repaired again, not a run from a
 clean checkout.
 
+Release 1.1 run (rel2), not finished
+------------------------------------
+
+Run rel2 is ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11`` from a clean
+clone of 5f14739, the first commit with the fastest-path views (6ad9c10)
+and the records since, in a build folder of its own. It started at 22:48
+UTC, and it had not finished when this record was written: the top's
+second routed repair round was routing every signal wire again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - shard flow, RTL to GDS
+     - 5,710 s
+     - complete
+   * - shard sign-off with ``--release`` on 4 cores, beside the top's flow
+     - 1,753 s
+     - SIGNOFF PASS, 29 checks
+   * - shard's own scripts
+     - 175 s
+     - hold buffers 2.78%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4
+       (153 s), all pass
+   * - top flow, RTL to GDS
+     - over 10,000 s
+     - not finished (in repair round 2)
+
+The shard's flow rebuilt from its clock tree, since flow/timing.tcl had
+changed. Its netlist differs from release 1.0's, while its area (5,807.3
+um2) and hold buffer share (2.78%) are the same. The routed repair changed
+690 cells and stopped on DRT-1231 at
+``u_tier_out.u_top_fifo.entry[128]_reg/SI``, so every signal wire was
+routed again (132 markers in the flow's own check). The shard's whole
+sign-off with the release bars gave::
+
+    slack setup/func/SS 0.034469 ns (at least 0), dlt_tag[5] to u_tier_out.ord_fd_floor[5]_reg/D
+    ir drop/VSS 0.2654 % (at most 1), 1.67 mV at clkbuf_leaf_95_gated_clk (63.45, 106.92)
+    ir drop/VDD 0.17841 % (at most 1), 1.12 mV at clkbuf_leaf_95_gated_clk (63.45, 107.19)
+    mutants all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with hold +10.2 ps at FF. The survivors are ``tier_fifo.sv`` line 184,
+``tier_out.sv`` lines 359 and 371, and ``issue.sv`` line 142 (control), the
+four that the README lists as open.
+
+The top was built from its RTL on the new shard's views. Its clock tree
+stage gave 75,184 cells (release 1.0: 74,846). At global route its own
+timing read setup -25.0 ps at SS (release 1.0: -7.1 ps), on
+``u_merge_fd.output_data[33]_reg`` and ``u_merge_t5.g_input[6].data``,
+and hold -2.5 ps at FF. Detailed routing took 2,459 s. The routed repair's
+rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (SS setup, FF hold)
+     - After (own timing)
+     - Routing
+   * - 1
+     - -32.1 ps, -4.1 ps (tns -15.6 ps), 6 slew misses
+     - +9.5 ps, +15.0 ps
+     - DRT-1231 at ``u_merge_t5.g_input[0].spare_data[3]_reg/D``, every
+       signal wire routed again; the stage took 4,417 s
+   * - 2
+     - -16.7 ps (one endpoint), +9.1 ps
+     - +6.1 ps, +9.1 ps, 2 cells changed, 4 nets
+     - DRT-1231 at ``u_counters.g_counter[1].value[22]_reg/SI``, a cell
+       that the round did not change; every signal wire routed again
+
+So the full reroute after round 1 cost 26.2 ps of the setup that round 1
+had repaired, and round 2's two changed cells brought a second full
+reroute of about an hour. With the top's sign-off (about 67 minutes), flat
+timing (about 78 minutes) and the clock report (about 31 minutes) still to
+come, the run could not end before the machine was stopped, and its
+results stop here. Every completed stage is kept in the build folder under
+its content stamp, so that ``make signoff`` at a commit with the same flow
+files goes on from the last finished stage.
+
+A probe of the cause: ``pin_access`` alone (4 threads, 687 s) on release
+1.0's routed top before its repair (build/dragontail/7_route.odb) ends
+without DRT-1231, so an unchanged routed database gives every pin an access
+point, and the stop comes only with the repair's changes or in the
+detailed router's own setup. The cause itself was not found.
+
 What was not run
 ----------------
 

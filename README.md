@@ -16,6 +16,11 @@ are SIGNOFF PASS for `shard` (29 checks) and SIGNOFF PASS for `dragontail`
 levels misses hold by 5.0 ps at FF on two paths from `u_shard5`'s `top_*`
 outputs into the merge's arrival registers, which the top's sign-off on the
 shard's timing view passes. That miss is the one row in signoff/pending.
+Commit 6ad9c10 gives the top's flow a fastest-path view of each shard
+corner; on release 1.0's routing, repaired again with it (trial m1), flat
+timing passes at every corner and mode. The release run at 5f14739 (rel2)
+gave SIGNOFF PASS for `shard` again, but was stopped in the top's routed
+repair, so no release carries the fix yet (runs/release.rst).
 
 <img src="runs/top_route.png" alt="Routed top of release 1.0" width="360">
 
@@ -118,6 +123,15 @@ lay within 2% of runs/signoff.csv. The top's routed repair met setup and hold
 in two rounds, and its sign-off found no slew, capacitance or clock miss.
 Runs r3, t6 and r4 before it are kept in runs/closure.rst.
 
+The next release run, rel2 at 5f14739, ran the same `make signoff` from a
+clean clone. Its shard passed its whole sign-off with the release bars
+(setup +34.5 ps at SS, hold +10.2 ps at FF, mutants 90% and 95%) and its own
+scripts. The top's routed repair met DRT-1231 in both of its first two
+rounds, the second time on a cell that the round did not change, and routed
+every signal wire again each time. The run was stopped in the second of
+those reroutes, before the top's sign-off, flat timing and the clock
+report. Its finished stages stay in its build folder (runs/release.rst).
+
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
 coverage and mutants beside its other steps. It passed 12 steps with none
 failing in 11 minutes at 01afe3e on a quiet machine (15 cores, `THREADS` 8),
@@ -127,12 +141,16 @@ at 1c35f05, 22940f3 and 6ad9c10.
 Open, and listed as weaknesses:
 
 - Routed repair: the router stops with DRT-1231 on an unchanged flop's pin in
-  the first round of every run so far (release: `u_merge_t5.g_input[0].spare_data[75]_reg/D`
-  at the top and `u_level_update.result_other[69]_reg/SE` in the shard), so
-  that round routes every signal wire again. At the top that left 573
-  markers in the flow's own check, which the sign-off's routing and DRC
-  checks pass. A net that the last round makes is judged only by sign-off,
-  because the repair session reads the extraction alone.
+  the first round of every run so far (release 1.0:
+  `u_merge_t5.g_input[0].spare_data[75]_reg/D` at the top and
+  `u_level_update.result_other[69]_reg/SE` in the shard), so that round
+  routes every signal wire again. At the top that left 573 markers in the
+  flow's own check, which the sign-off's routing and DRC checks pass. On
+  run rel2 it stopped in the top's second round too, at
+  `u_counters.g_counter[1].value[22]_reg/SI` with two cells changed. Each
+  full reroute of the top takes about an hour, and on rel2 the first one
+  moved setup from +9.5 ps to -16.7 ps. A net that the last round makes is
+  judged only by sign-off, because the repair session reads the extraction alone.
 - Flat hold at FF misses by 5.0 ps from `u_shard5`'s `top_*` outputs into
   `u_merge_top.g_input[5].arrival_data` (doc/budgets.rst), in function and
   shift. The top's sign-off on the shard's FF view passes every hold path by
