@@ -367,9 +367,13 @@ files goes on from the last finished stage.
 
 A probe of the cause: ``pin_access`` alone (4 threads, 687 s) on release
 1.0's routed top before its repair (build/dragontail/7_route.odb) ends
-without DRT-1231, so an unchanged routed database gives every pin an access
-point, and the stop comes only with the repair's changes or in the
-detailed router's own setup. The cause itself was not found.
+without DRT-1231, and so does the same probe (681 s) on rel2's top after
+its first round, the database that round 2 started from. An unchanged
+routed database therefore gives every pin an access point. In round 2 the
+stop came at the start of the detailed router's first iteration, after
+two cells had changed and four nets had lost their wires, so it comes with
+the repair's changes, on a pin that the router then has to reach past the
+wires of unchanged nets. The cause itself was not found.
 
 What was not run
 ----------------
