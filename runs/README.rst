@@ -365,14 +365,14 @@ built tree after it.
      - ``release.rst``
    * - rel2
      - top
-     - release run at 5f14739: RTL to the second routed repair round,
-       stopped there
-     - +6.1 (SS, repair round 2's own timing, before its reroute)
+     - release run at 5f14739: RTL through three routed repair rounds,
+       stopped before the top's sign-off
+     - +6.1 (SS, repair round 3's own timing)
      - 0
-     - +9.1 ps at FF (repair round 2's own timing)
+     - +9.1 ps at FF (repair round 3's own timing)
      - not checked
-     - not finished
-     - 75,184 after the clock tree
+     - 15 router markers in the flow's check
+     - 78,064 after the routed repair
      - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and

@@ -289,7 +289,9 @@ Run rel2 is ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11`` from a clean
 clone of 5f14739, the first commit with the fastest-path views (6ad9c10)
 and the records since, in a build folder of its own. It started at 22:48
 UTC, and it had not finished when this record was written: the top's
-second routed repair round was routing every signal wire again.
+flow had finished, and of the steps after it only the hold buffer and
+SLVT scripts had ended; the top's sign-off and flat timing had just
+started.
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +310,13 @@ second routed repair round was routing every signal wire again.
      - hold buffers 2.78%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4
        (153 s), all pass
    * - top flow, RTL to GDS
-     - over 10,000 s
-     - not finished (in repair round 2)
+     - about 15,000 s
+     - three routed repair rounds, ending with setup +6.1 ps at SS and
+       hold +9.1 ps at FF in the flow's own timing; 78,064 cells after
+       the repair
+   * - top's hold buffer and SLVT scripts
+     - 18 s and less
+     - hold buffers 4.44%, SLVT 0%, both pass
 
 The shard's flow rebuilt from its clock tree, since flow/timing.tcl had
 changed. Its netlist differs from release 1.0's, while its area (5,807.3
@@ -354,16 +361,23 @@ rounds read:
      - -16.7 ps (one endpoint), +9.1 ps
      - +6.1 ps, +9.1 ps, 2 cells changed, 4 nets
      - DRT-1231 at ``u_counters.g_counter[1].value[22]_reg/SI``, a cell
-       that the round did not change; every signal wire routed again
+       that the round did not change; every signal wire routed again, 15
+       markers in the flow's check; the stage took 3,986 s
+   * - 3
+     - +6.1 ps, +9.1 ps
+     - nothing to repair
+     - none; 170 s
 
 So the full reroute after round 1 cost 26.2 ps of the setup that round 1
 had repaired, and round 2's two changed cells brought a second full
-reroute of about an hour. With the top's sign-off (about 67 minutes), flat
-timing (about 78 minutes) and the clock report (about 31 minutes) still to
-come, the run could not end before the machine was stopped, and its
-results stop here. Every completed stage is kept in the build folder under
-its content stamp, so that ``make signoff`` at a commit with the same flow
-files goes on from the last finished stage.
+reroute of 66 minutes, after which setup kept its +6.1 ps. The top's flow
+thus reached its final stage about 5 hours and 50 minutes into the run.
+With the top's sign-off (about 67 minutes), flat timing (about 78 minutes)
+and the clock report (about 31 minutes) still to come, the run could not
+end before the machine was stopped, and its results stop here. Every
+completed stage is kept in the build folder under its content stamp, so
+that ``make signoff`` at a commit with the same flow files goes on from the
+top's final stage.
 
 A probe of the cause: ``pin_access`` alone (4 threads, 687 s) on release
 1.0's routed top before its repair (build/dragontail/7_route.odb) ends

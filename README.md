@@ -19,8 +19,8 @@ shard's timing view passes. That miss is the one row in signoff/pending.
 Commit 6ad9c10 gives the top's flow a fastest-path view of each shard
 corner; on release 1.0's routing, repaired again with it (trial m1), flat
 timing passes at every corner and mode. The release run at 5f14739 (rel2)
-gave SIGNOFF PASS for `shard` again, but was stopped in the top's routed
-repair, so no release carries the fix yet (runs/release.rst).
+gave SIGNOFF PASS for `shard` again, but was stopped before the top's
+sign-off, so no release carries the fix yet (runs/release.rst).
 
 <img src="runs/top_route.png" alt="Routed top of release 1.0" width="360">
 
@@ -128,9 +128,11 @@ clean clone. Its shard passed its whole sign-off with the release bars
 (setup +34.5 ps at SS, hold +10.2 ps at FF, mutants 90% and 95%) and its own
 scripts. The top's routed repair met DRT-1231 in both of its first two
 rounds, the second time on a cell that the round did not change, and routed
-every signal wire again each time. The run was stopped in the second of
-those reroutes, before the top's sign-off, flat timing and the clock
-report. Its finished stages stay in its build folder (runs/release.rst).
+every signal wire again each time. Its top reached the final stage with
+setup +6.1 ps at SS and hold +9.1 ps at FF in the flow's own timing, and
+the run was stopped there, before the top's sign-off, flat timing and the
+clock report. Its finished stages stay in its build folder
+(runs/release.rst).
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
 coverage and mutants beside its other steps. It passed 12 steps with none
