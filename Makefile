@@ -132,7 +132,7 @@ endef
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .DEFAULT_GOAL := place
-.PHONY: $(STAGES) global-place global-route eco-round
+.PHONY: $(STAGES) global-place global-route eco-round shift-repair
 
 # Synthesis
 synth: $(OUT)/1_synth.v
@@ -260,6 +260,31 @@ eco-round:
 	$(call run,7_eco$(filter-out 1,$(ECO_ROUND))_extract,INPUT=$(ECO_INPUT) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call run,7_eco$(filter-out 1,$(ECO_ROUND)),INPUT=$(ECO_INPUT) DATABASE=$(ECO_DATABASE) ECO_ROUND=$(ECO_ROUND) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
 
+# Repair in scan shift
+# The rounds above time the function constraints alone, where the AXI ports
+# count from axi_clk. In shift, clk reaches the AXI registers through the
+# divider's open gate about 90 ps after the registers' mean arrival, from
+# which the ports count, and release run rel3's sign-off found hold at
+# u_axi_regs.s_axi_arready_reg 2.2 ps short at TT. A level with SHIFT_REPAIR
+# set runs one more round of flow/eco.tcl on its shift constraints, to
+# SHIFT_HOLD_MARGIN, since the repair loads SS and FF but not TT.
+ifeq ($(SHIFT_REPAIR),1)
+FINAL_INPUT = $(OUT)/7_shift.odb
+else
+FINAL_INPUT = $(OUT)/7_eco.odb
+endif
+SHIFT_SDC = constraints/$(LEVEL)_shift.sdc
+shift-repair: $(OUT)/7_shift.odb
+$(STAMPS)/shift.md5: FORCE
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/eco.tcl $(SDC) $(SHIFT_SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) SHIFT_HOLD_MARGIN)
+$(OUT)/7_shift.odb: $(OUT)/7_eco.odb $(STAMPS)/shift.md5
+	@rm -f $@.done $@.new
+	$(call run,7_ecoshift_extract,INPUT=$< ECO_STEP=extract ECO_ROUND=shift $(OPENROAD) flow/eco.tcl)
+	$(call run,7_ecoshift,INPUT=$< DATABASE=$@.new ECO_ROUND=shift ECO_STEP=repair ECO_DONE=$@.done \
+	  SDC=$(SHIFT_SDC) ECO_NEXT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl)
+	@mv -f $@.new $@
+	@rm -f $@.done
+
 # Finishing
 # flow/final.tcl fills the rows, extracts each corner and writes the views
 # that sign-off reads. klayout then streams the GDS from the final DEF with
@@ -272,7 +297,7 @@ FINAL_VIEWS = $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.sdc 
 final: $(OUT)/final.gds
 $(STAMPS)/final.md5: FORCE
 	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/final.tcl $(SDC),$(LAYOUT_SETTINGS) $(FINAL_SETTINGS))
-$(FINAL_VIEWS) &: $(OUT)/7_eco.odb $(STAMPS)/final.md5
+$(FINAL_VIEWS) &: $(FINAL_INPUT) $(STAMPS)/final.md5
 	$(call run,8_final,INPUT=$< OUT=$(OUT) $(OPENROAD) flow/final.tcl)
 $(OUT)/final.gds: $(OUT)/final.def $(OUT)/final.lyt
 	$(call run,8_gds,klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(CELL_GDS)" \

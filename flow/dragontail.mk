@@ -117,6 +117,12 @@ ECO_CLOCK_SLEW = 58
 HOLD_BUFFER_PERCENT = 10
 CROSSING_REPAIR = 1
 
+# Repair in shift
+# TT, which the repair does not load, read the AXI registers' shift hold
+# 1.2 ps below FF (run rel3).
+SHIFT_REPAIR = 1
+SHIFT_HOLD_MARGIN = 10
+
 # Finishing
 # The top's stream takes in the routed shard's layout, whose memories stay
 # black boxes.
