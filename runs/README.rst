@@ -374,6 +374,29 @@ built tree after it.
      - 15 router markers in the flow's check
      - 78,064 after the routed repair
      - ``release.rst``
+   * - rel3
+     - shard
+     - release run at c624ec0 on rel2's stages: sign-off with ``--release``,
+       own scripts
+     - +34.5 (SS, sign-off)
+     - 0
+     - +10.2 ps at FF (sign-off)
+     - none
+     - none in sign-off
+     - 41,546 after the routed repair
+     - ``release.rst``
+   * - rel3
+     - top
+     - release run at c624ec0 on rel2's stages: sign-off with ``--release``,
+       own scripts, flat timing, clock report
+     - +6.1 (SS, sign-off)
+     - 0
+     - -2.2 ps at TT in shift (sign-off, ``s_axi_arready_reg``), +9.1 ps at
+       FF in function; flat pass, hold +9.1 ps at FF
+     - none
+     - none in sign-off
+     - 78,064 after the routed repair
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

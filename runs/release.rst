@@ -389,6 +389,102 @@ two cells had changed and four nets had lost their wires, so it comes with
 the repair's changes, on a pin that the router then has to reach past the
 wires of unchanged nets. The cause itself was not found.
 
+Release 1.1 run (rel3), hold miss in shift
+-------------------------------------------
+
+Run rel3 is ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11`` from a clean
+clone of c624ec0 whose build folder is rel2's. Between 5f14739 and c624ec0
+only records changed, so every flow stage's content stamp matched and both
+flows ended in 1 s each. The stages that rel3 signed off were therefore
+made by rel2's run at 5f14739 in the same folder. Everything after the
+flows ran again: both sign-offs, the own scripts, flat timing and the clock
+report. The run took 10,100 s (2 hours and 48 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - both flows, from rel2's stages
+     - 1 s each
+     - complete
+   * - shard sign-off with ``--release`` on 4 cores
+     - 1,904 s
+     - SIGNOFF PASS, 29 checks, setup +34.5 ps at SS, hold +10.2 ps at FF
+   * - shard's own scripts
+     - 160 s
+     - hold buffers 2.78%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4,
+       all pass
+   * - top sign-off with ``--release`` on 11 cores
+     - 4,458 s
+     - SIGNOFF FAIL, 29 passed, slack failed (hold in shift, below)
+   * - top's own scripts, idle power and IR drop split
+     - 2,215 s
+     - hold buffers 4.44%, SLVT 0%, floorplan 68 of 68, scan flush 40 of 40,
+       idle power 8.23% for the subsystem, IR drop 1.26% (VDD) and 1.22%
+       (VSS) at the top; all pass
+   * - flat timing
+     - 5,205 s
+     - PASS at every corner and mode
+   * - clock report
+     - 2,582 s
+     - PASS, skew 86.3 ps at SS, insertion 546.9 ps on ``clk``
+
+The table (runs/signoff_results.csv at c624ec0) counted 177 passed and 3
+failed: the top's sign-off, its slack check, and the flat_timing row of
+signoff/pending, under which nothing failed any more.
+
+Flat timing passed with the fastest-path views of 6ad9c10. It read setup
++6.1 ps at SS, and hold +9.1 ps at FF, +21.5 ps at TT and +34.9 ps at SS in
+function, and +5.3 ps at FF, +8.9 ps at TT and +13.9 ps at SS in shift. The
+outputs of ``u_shard5`` that release 1.0 missed by 5.0 ps no longer lead
+the hold list.
+
+The top's sign-off failed on one path in shift, at every corner::
+
+    fail hold/shift/SS: -0.002081 ns (at least 0), s_axi_arvalid to u_axi_regs.s_axi_arready_reg/D; 1 of 40465 endpoints miss
+    fail hold/shift/TT: -0.002175 ns (at least 0), s_axi_arvalid to u_axi_regs.s_axi_arready_reg/D; 1 of 40465 endpoints miss
+    fail hold/shift/FF: -0.000952 ns (at least 0), s_axi_arvalid to u_axi_regs.s_axi_arready_reg/D; 1 of 40465 endpoints miss
+    SIGNOFF FAIL dragontail (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +6.1 ps at SS and every other check passing, the record check
+included (26 of 26). In shift the divider's gate is held open, so ``clk``
+reaches the AXI registers through it, 549.8 ps after the clock port at SS,
+while the port budgets of the shift constraints count from the registers'
+mean arrival, 459.7 ps. An input that changes at that mean therefore needs
+about 90 ps of path before it reaches an AXI register. In function the same
+ports count from ``axi_clk``. Release 1.0's layout gave these paths enough
+delay (+10.8 ps in shift). The routed repair times the function constraints alone, so
+nothing in the flow saw the path. Flat timing picks its reference pin by the same helper over the registers
+of both levels (``u_merge_t5.arrival_floor[32]_reg``), and read +5.3 ps at
+FF in shift where the sign-off reads -1.0 ps.
+
+A probe in the flow's timer on the same database (one corner, FF) found no
+path to ``s_axi_arready_reg/D`` with ``scan_mode`` held at 1, and -1.1 ps
+with it left free. The timer passes no rising edge through a clock gate
+whose test enable is held at 1, which leaves the AXI registers unclocked
+there. Flat timing already frees ``scan_mode`` and cuts its paths for this
+reason.
+
+Fix
+~~~
+
+Commit 92a5363 adds one more routed repair round for the top, on the shift
+constraints (``SHIFT_REPAIR``, stage ``7_shift`` before the final stage,
+``make LEVEL=dragontail shift-repair``). It runs flow/eco.tcl unchanged, with
+the shift SDC and a hold margin of 10 ps (``SHIFT_HOLD_MARGIN``), since TT,
+which the repair does not load, read 1.2 ps below FF. The repair judges
+hold with the test ports free, as the function rounds do, so the AXI
+registers are clocked. On rel2's final database it found 33 endpoints,
+all in ``u_axi_regs`` (the worst -77.5 ps at ``write_mapped_reg/SE`` from
+``scan_en``, which the sign-off holds constant), and inserted 14 hold
+buffers, after which hold read +10.1 ps at FF and +29.1 ps at SS with the
+test ports free. Its reroute of 24 nets stopped with DRT-1231 at
+``u_counters.g_counter[1].value[22]_reg/SI``, the same pin as rel2's
+second function round, which lies far from the changed cells, and every
+signal wire was routed again.
+
 What was not run
 ----------------
 
