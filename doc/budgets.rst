@@ -253,133 +253,134 @@ the parts of the same path.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from release 1.0.
+.. Written by scripts/flat_timing.sh --budget-table from release 1.1 (run rel4 at b77b508).
 
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget  Setup  Shard  Limit  Top    Limit  Hold   Shard  Top
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   790     333.9  388.0  460    528.1  790    54.7   37.8   17.0
-u_shard0  ``dlt_*``  out  870     574.2  290.3  380    385.6  870    149.8  55.4   94.4
-u_shard0  ``fd_*``   in   720     487.0  391.9  530    371.1  720    140.4  40.6   99.9
-u_shard0  ``fd_*``   out  720     443.7  421.8  530    384.4  720    58.6   48.7   9.9
-u_shard0  ``top_*``  in   720     398.0  426.4  530    425.6  720    173.0  40.7   132.4
-u_shard0  ``top_*``  out  720     447.1  423.4  530    379.4  720    69.1   38.0   31.1
-u_shard0  ``t5_*``   in   720     381.9  494.8  530    373.3  720    168.6  52.0   116.6
-u_shard0  ``t5_*``   out  720     509.0  478.0  530    263.0  720    61.7   42.9   18.8
-u_shard0  ``ord_*``  in   660     118.8  487.4  590    643.7  660    271.8  64.9   206.9
-u_shard0  ``ord_*``  out  720     609.3  275.0  530    365.8  720    81.6   42.6   39.1
-u_shard0  ``rst``    in   600     181.4  224.8  650    843.8  600    424.4  49.1   375.3
-u_shard1  ``dlt_*``  in   790     435.6  384.6  460    429.8  790    122.9  45.8   77.2
-u_shard1  ``dlt_*``  out  870     573.5  279.6  380    396.9  870    113.9  53.3   60.6
-u_shard1  ``fd_*``   in   720     522.9  396.1  530    331.0  720    118.5  40.2   78.3
-u_shard1  ``fd_*``   out  720     495.4  429.9  530    324.7  720    60.7   39.6   21.1
-u_shard1  ``top_*``  in   720     491.2  453.7  530    305.0  720    126.3  44.8   81.4
-u_shard1  ``top_*``  out  720     558.9  442.7  530    248.4  720    34.7   52.8   -18.1
-u_shard1  ``t5_*``   in   720     500.3  475.3  530    274.4  720    97.8   37.9   59.8
-u_shard1  ``t5_*``   out  720     552.5  473.0  530    224.5  720    15.0   41.0   -26.0
-u_shard1  ``ord_*``  in   660     240.8  491.1  590    518.1  660    211.3  68.5   142.8
-u_shard1  ``ord_*``  out  720     772.5  266.5  530    211.0  720    22.7   27.7   -5.0
-u_shard1  ``rst``    in   600     286.8  241.4  650    721.8  600    367.9  55.5   312.4
-u_shard2  ``dlt_*``  in   790     221.8  411.5  460    616.8  790    177.9  43.7   134.2
-u_shard2  ``dlt_*``  out  870     541.7  302.2  380    406.2  870    169.0  58.4   110.6
-u_shard2  ``fd_*``   in   720     507.3  404.1  530    338.6  720    120.6  43.9   76.7
-u_shard2  ``fd_*``   out  720     466.4  439.1  530    344.4  720    32.5   45.6   -13.1
-u_shard2  ``top_*``  in   720     512.7  432.5  530    304.8  720    108.5  41.5   67.0
-u_shard2  ``top_*``  out  720     551.3  437.5  530    261.2  720    20.6   30.3   -9.6
-u_shard2  ``t5_*``   in   720     462.1  492.4  530    295.4  720    109.0  44.3   64.7
-u_shard2  ``t5_*``   out  720     571.4  431.0  530    247.6  720    11.4   41.3   -30.0
-u_shard2  ``ord_*``  in   660     325.5  497.6  590    426.9  660    161.4  47.2   114.3
-u_shard2  ``ord_*``  out  720     705.3  328.8  530    215.9  720    49.2   30.5   18.7
-u_shard2  ``rst``    in   600     182.6  227.8  650    839.6  600    419.6  49.3   370.3
-u_shard3  ``dlt_*``  in   790     110.8  404.8  460    734.4  790    212.0  37.6   174.5
-u_shard3  ``dlt_*``  out  870     401.3  304.8  380    543.9  870    236.4  58.6   177.7
-u_shard3  ``fd_*``   in   720     431.1  411.4  530    407.5  720    168.5  50.7   117.8
-u_shard3  ``fd_*``   out  720     383.5  424.5  530    442.0  720    74.3   52.9   21.5
-u_shard3  ``top_*``  in   720     429.6  453.1  530    367.3  720    147.5  43.8   103.7
-u_shard3  ``top_*``  out  720     409.6  458.4  530    382.0  720    37.9   40.9   -3.0
-u_shard3  ``t5_*``   in   720     358.4  476.8  530    414.8  720    165.2  39.6   125.7
-u_shard3  ``t5_*``   out  720     402.5  431.6  530    415.9  720    41.7   38.8   2.9
-u_shard3  ``ord_*``  in   660     207.2  498.7  590    544.1  660    216.2  45.6   170.6
-u_shard3  ``ord_*``  out  720     622.2  274.8  530    353.0  720    94.9   34.1   60.9
-u_shard3  ``rst``    in   600     48.4   252.3  650    949.3  600    484.1  55.5   428.6
-u_shard4  ``dlt_*``  in   790     361.8  417.4  460    470.8  790    50.4   32.5   17.9
-u_shard4  ``dlt_*``  out  870     524.7  311.2  380    414.1  870    127.4  64.5   62.9
-u_shard4  ``fd_*``   in   720     496.7  383.8  530    369.4  720    141.1  35.6   105.4
-u_shard4  ``fd_*``   out  720     414.8  432.2  530    403.0  720    26.2   43.3   -17.1
-u_shard4  ``top_*``  in   720     419.4  437.1  530    393.5  720    158.0  44.0   114.0
-u_shard4  ``top_*``  out  720     458.9  444.0  530    347.1  720    37.6   33.6   4.0
-u_shard4  ``t5_*``   in   720     390.8  481.3  530    377.9  720    156.1  43.1   113.0
-u_shard4  ``t5_*``   out  720     402.1  399.4  530    448.5  720    66.3   40.8   25.5
-u_shard4  ``ord_*``  in   660     55.3   486.3  590    708.4  660    273.9  64.5   209.4
-u_shard4  ``ord_*``  out  720     628.4  298.9  530    322.8  720    96.0   30.4   65.6
-u_shard4  ``rst``    in   600     381.5  227.0  650    641.4  600    317.4  49.5   267.9
-u_shard5  ``dlt_*``  in   790     503.9  280.1  460    466.0  790    100.6  30.2   70.4
-u_shard5  ``dlt_*``  out  870     638.6  290.0  380    321.4  870    73.4   57.2   16.2
-u_shard5  ``fd_*``   in   720     601.3  399.9  530    248.8  720    85.2   42.2   43.1
-u_shard5  ``fd_*``   out  720     591.8  425.7  530    232.5  720    13.0   41.0   -28.1
-u_shard5  ``top_*``  in   720     511.3  454.4  530    284.3  720    112.4  44.6   67.8
-u_shard5  ``top_*``  out  720     517.5  445.5  530    287.1  720    -5.0   32.3   -37.3
-u_shard5  ``t5_*``   in   720     523.6  484.7  530    241.7  720    92.0   45.5   46.4
-u_shard5  ``t5_*``   out  720     549.1  495.0  530    205.9  720    31.6   40.6   -8.9
-u_shard5  ``ord_*``  in   660     174.5  482.9  590    592.6  660    228.1  68.3   159.8
-u_shard5  ``ord_*``  out  720     786.6  275.4  530    188.0  720    27.8   30.7   -2.9
-u_shard5  ``rst``    in   600     468.8  232.0  650    549.2  600    274.1  53.2   220.8
-u_shard6  ``dlt_*``  in   790     292.1  414.2  460    543.7  790    134.7  40.5   94.2
-u_shard6  ``dlt_*``  out  870     531.8  293.7  380    424.5  870    135.9  58.2   77.6
-u_shard6  ``fd_*``   in   720     578.7  397.3  530    274.1  720    90.9   39.3   51.6
-u_shard6  ``fd_*``   out  720     572.1  414.5  530    263.4  720    11.8   35.7   -23.9
-u_shard6  ``top_*``  in   720     520.0  458.0  530    272.0  720    102.3  43.7   58.6
-u_shard6  ``top_*``  out  720     561.2  436.8  530    252.1  720    34.6   32.6   2.0
-u_shard6  ``t5_*``   in   720     449.3  474.8  530    325.9  720    119.4  38.1   81.2
-u_shard6  ``t5_*``   out  720     541.6  403.6  530    304.8  720    34.5   43.8   -9.3
-u_shard6  ``ord_*``  in   660     275.3  498.2  590    476.6  660    207.3  49.3   158.0
-u_shard6  ``ord_*``  out  720     705.8  333.8  530    210.4  720    33.4   32.0   1.4
-u_shard6  ``rst``    in   600     423.0  251.8  650    575.2  600    272.5  53.9   218.7
-u_shard7  ``dlt_*``  in   790     208.0  388.6  460    653.4  790    189.3  44.5   144.8
-u_shard7  ``dlt_*``  out  870     399.9  305.5  380    544.6  870    203.5  60.3   143.2
-u_shard7  ``fd_*``   in   720     432.1  389.4  530    428.6  720    156.2  39.0   117.3
-u_shard7  ``fd_*``   out  720     400.1  447.9  530    402.0  720    66.8   44.2   22.6
-u_shard7  ``top_*``  in   720     458.4  448.2  530    343.4  720    148.5  49.5   99.0
-u_shard7  ``top_*``  out  720     435.5  437.9  530    376.6  720    41.3   37.3   4.0
-u_shard7  ``t5_*``   in   720     355.0  481.4  530    413.6  720    173.1  43.2   130.0
-u_shard7  ``t5_*``   out  720     421.0  412.3  530    416.7  720    55.2   41.1   14.2
-u_shard7  ``ord_*``  in   660     172.9  493.6  590    583.4  660    264.6  46.2   218.3
-u_shard7  ``ord_*``  out  720     566.6  324.2  530    359.2  720    92.8   26.8   66.0
-u_shard7  ``rst``    in   600     315.2  239.1  650    695.7  600    328.7  52.1   276.6
+u_shard0  ``dlt_*``  in   790     349.5  357.9  460    542.6  790    51.5   39.7   11.8
+u_shard0  ``dlt_*``  out  870     539.8  290.1  380    420.1  870    187.9  55.0   132.9
+u_shard0  ``fd_*``   in   720     469.0  391.9  530    389.0  720    149.1  38.3   110.8
+u_shard0  ``fd_*``   out  720     490.2  421.2  530    338.6  720    89.2   49.9   39.3
+u_shard0  ``top_*``  in   720     389.1  444.9  530    416.0  720    176.3  42.5   133.8
+u_shard0  ``top_*``  out  720     405.8  418.4  530    425.9  720    84.7   38.2   46.5
+u_shard0  ``t5_*``   in   720     420.4  481.8  530    347.7  720    137.9  44.4   93.6
+u_shard0  ``t5_*``   out  720     461.6  478.2  530    310.2  720    67.9   41.7   26.3
+u_shard0  ``ord_*``  in   660     51.9   480.7  590    717.4  660    258.3  65.5   192.8
+u_shard0  ``ord_*``  out  720     677.4  257.2  530    315.5  720    77.4   41.5   35.9
+u_shard0  ``rst``    in   600     228.0  249.1  650    772.9  600    397.3  56.5   340.8
+u_shard1  ``dlt_*``  in   790     450.0  366.8  460    433.2  790    117.1  47.0   70.1
+u_shard1  ``dlt_*``  out  870     563.3  277.3  380    409.4  870    150.7  52.2   98.5
+u_shard1  ``fd_*``   in   720     571.2  396.7  530    282.1  720    102.5  41.6   60.9
+u_shard1  ``fd_*``   out  720     501.2  421.0  530    327.8  720    59.9   51.0   8.9
+u_shard1  ``top_*``  in   720     501.5  432.1  530    316.4  720    117.0  43.2   73.8
+u_shard1  ``top_*``  out  720     540.7  463.2  530    246.1  720    53.0   49.3   3.6
+u_shard1  ``t5_*``   in   720     512.9  477.1  530    260.0  720    87.9   38.8   49.1
+u_shard1  ``t5_*``   out  720     548.9  486.1  530    215.0  720    19.5   44.2   -24.7
+u_shard1  ``ord_*``  in   660     145.1  476.6  590    628.4  660    208.4  67.3   141.1
+u_shard1  ``ord_*``  out  720     786.7  263.9  530    199.4  720    32.1   35.8   -3.8
+u_shard1  ``rst``    in   600     258.0  241.7  650    750.2  600    373.8  52.3   321.5
+u_shard2  ``dlt_*``  in   790     218.6  403.5  460    627.9  790    170.2  38.7   131.4
+u_shard2  ``dlt_*``  out  870     538.2  298.0  380    413.7  870    190.7  57.7   133.0
+u_shard2  ``fd_*``   in   720     488.3  394.9  530    366.9  720    129.8  38.2   91.6
+u_shard2  ``fd_*``   out  720     473.3  436.0  530    340.7  720    34.4   45.7   -11.4
+u_shard2  ``top_*``  in   720     527.5  452.0  530    270.5  720    106.4  44.6   61.8
+u_shard2  ``top_*``  out  720     552.1  445.4  530    252.5  720    18.0   31.4   -13.3
+u_shard2  ``t5_*``   in   720     465.1  488.5  530    296.5  720    117.1  45.2   71.9
+u_shard2  ``t5_*``   out  720     569.0  420.9  530    260.1  720    26.0   45.8   -19.7
+u_shard2  ``ord_*``  in   660     292.4  490.0  590    467.5  660    209.4  50.9   158.5
+u_shard2  ``ord_*``  out  720     684.0  328.7  530    237.3  720    24.0   31.0   -7.1
+u_shard2  ``rst``    in   600     378.1  245.4  650    626.5  600    317.6  54.0   263.6
+u_shard3  ``dlt_*``  in   790     109.6  387.4  460    753.0  790    237.8  52.0   185.8
+u_shard3  ``dlt_*``  out  870     418.4  299.7  380    531.9  870    250.4  57.8   192.6
+u_shard3  ``fd_*``   in   720     415.1  400.9  530    434.0  720    173.6  43.5   130.0
+u_shard3  ``fd_*``   out  720     373.2  426.0  530    450.8  720    72.5   53.9   18.6
+u_shard3  ``top_*``  in   720     409.8  451.9  530    388.3  720    160.7  44.9   115.8
+u_shard3  ``top_*``  out  720     431.5  455.9  530    362.6  720    20.4   40.2   -19.8
+u_shard3  ``t5_*``   in   720     385.5  470.6  530    393.9  720    152.7  37.9   114.8
+u_shard3  ``t5_*``   out  720     331.4  414.8  530    503.8  720    12.8   40.1   -27.3
+u_shard3  ``ord_*``  in   660     152.5  488.6  590    608.9  660    272.4  68.3   204.1
+u_shard3  ``ord_*``  out  720     611.6  309.6  530    328.8  720    86.5   29.9   56.6
+u_shard3  ``rst``    in   600     273.0  229.3  650    747.7  600    376.7  48.9   327.8
+u_shard4  ``dlt_*``  in   790     487.8  390.4  460    371.8  790    46.6   38.3   8.3
+u_shard4  ``dlt_*``  out  870     547.3  288.9  380    413.8  870    151.9  56.7   95.2
+u_shard4  ``fd_*``   in   720     482.2  407.8  530    360.1  720    143.1  46.0   97.1
+u_shard4  ``fd_*``   out  720     452.6  432.9  530    364.5  720    70.0   49.1   20.9
+u_shard4  ``top_*``  in   720     391.6  442.7  530    415.7  720    174.9  47.4   127.4
+u_shard4  ``top_*``  out  720     482.9  466.8  530    300.3  720    77.9   32.0   45.8
+u_shard4  ``t5_*``   in   720     395.0  469.9  530    385.1  720    151.9  37.1   114.8
+u_shard4  ``t5_*``   out  720     401.8  464.2  530    384.0  720    73.0   52.8   20.2
+u_shard4  ``ord_*``  in   660     113.2  484.6  590    652.3  660    259.4  65.6   193.8
+u_shard4  ``ord_*``  out  720     631.6  291.8  530    326.5  720    75.0   34.3   40.7
+u_shard4  ``rst``    in   600     412.3  248.1  650    589.6  600    278.4  54.8   223.6
+u_shard5  ``dlt_*``  in   790     515.5  294.2  460    440.3  790    74.6   45.2   29.4
+u_shard5  ``dlt_*``  out  870     635.9  289.3  380    324.8  870    101.2  55.8   45.4
+u_shard5  ``fd_*``   in   720     586.1  394.0  530    269.9  720    93.1   37.5   55.6
+u_shard5  ``fd_*``   out  720     631.2  422.7  530    196.1  720    45.4   48.0   -2.6
+u_shard5  ``top_*``  in   720     484.0  454.4  530    311.6  720    125.4  45.4   80.0
+u_shard5  ``top_*``  out  720     516.6  435.5  530    298.0  720    21.8   35.1   -13.3
+u_shard5  ``t5_*``   in   720     511.6  480.8  530    257.6  720    95.9   44.2   51.7
+u_shard5  ``t5_*``   out  720     545.7  494.1  530    210.2  720    39.3   45.1   -5.9
+u_shard5  ``ord_*``  in   660     235.4  488.6  590    526.0  660    212.0  68.9   143.1
+u_shard5  ``ord_*``  out  720     808.4  302.9  530    138.7  720    26.4   31.7   -5.2
+u_shard5  ``rst``    in   600     535.5  246.9  650    467.6  600    215.9  45.3   170.6
+u_shard6  ``dlt_*``  in   790     303.7  406.0  460    540.4  790    117.7  37.0   80.7
+u_shard6  ``dlt_*``  out  870     520.6  300.4  380    429.0  870    162.9  59.8   103.1
+u_shard6  ``fd_*``   in   720     563.0  392.6  530    294.5  720    103.4  35.8   67.6
+u_shard6  ``fd_*``   out  720     584.8  413.5  530    251.7  720    39.6   35.6   3.9
+u_shard6  ``top_*``  in   720     518.9  456.5  530    274.5  720    104.6  44.5   60.1
+u_shard6  ``top_*``  out  720     596.0  440.4  530    213.5  720    23.2   30.9   -7.7
+u_shard6  ``t5_*``   in   720     424.3  476.7  530    349.0  720    132.3  40.7   91.6
+u_shard6  ``t5_*``   out  720     565.8  387.6  530    296.6  720    26.3   38.6   -12.3
+u_shard6  ``ord_*``  in   660     243.3  500.7  590    506.0  660    192.4  50.4   142.0
+u_shard6  ``ord_*``  out  720     691.4  329.9  530    228.7  720    23.7   31.7   -8.0
+u_shard6  ``rst``    in   600     582.4  227.6  650    440.0  600    214.3  50.5   163.8
+u_shard7  ``dlt_*``  in   790     210.8  394.8  460    644.4  790    179.0  39.8   139.2
+u_shard7  ``dlt_*``  out  870     407.2  298.6  380    544.3  870    228.2  59.3   168.9
+u_shard7  ``fd_*``   in   720     430.3  400.1  530    419.6  720    177.6  44.1   133.4
+u_shard7  ``fd_*``   out  720     431.0  459.8  530    359.2  720    70.2   53.2   16.9
+u_shard7  ``top_*``  in   720     463.9  437.9  530    348.3  720    136.1  45.1   91.0
+u_shard7  ``top_*``  out  720     453.3  436.0  530    360.6  720    21.5   33.6   -12.1
+u_shard7  ``t5_*``   in   720     363.2  490.0  530    396.8  720    164.9  48.0   117.0
+u_shard7  ``t5_*``   out  720     460.4  406.1  530    383.5  720    40.9   43.6   -2.7
+u_shard7  ``ord_*``  in   660     143.8  487.6  590    618.6  660    254.7  47.2   207.5
+u_shard7  ``ord_*``  out  720     533.6  324.5  530    392.0  720    78.5   34.4   44.1
+u_shard7  ``rst``    in   600     492.9  226.7  650    530.4  600    261.4  49.4   212.0
 ========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-In release 1.0 setup holds across the boundary at every placement, by
-48.4 ps at least (``u_shard3``'s reset input), and each side keeps its part
-of the setup budget on every port group but two. The top's part of the
-reset input is 549.2 to 949.3 ps against 600 ps, because the shard reset
+In release 1.1 setup holds across the boundary at every placement, by
+51.9 ps at least (``u_shard0``'s ``ord_*`` inputs), and each side keeps its
+part of the setup budget on every port group but two. The top's part of the
+reset input is 440.0 to 772.9 ps against 600 ps, because the shard reset
 register sits at the spine centre and its buffered net runs up to 300 um to
-the outer copies. The shard's part is 224.8 to 252.3 ps of its 650 ps, so
-the reset keeps its slack. The top's part of ``u_shard4``'s ``ord_*``
-inputs is 708.4 ps against 660 ps, and the shard's part leaves 55.3 ps. In
+the outer copies. The shard's part is 226.7 to 249.1 ps of its 650 ps, so
+the reset keeps its slack. The top's part of ``u_shard0``'s ``ord_*``
+inputs is 717.4 ps against 660 ps, and the shard's part leaves 51.9 ps. In
 run t2 one BUFx5 drove four shards' reset pins, 681.9 ps of transition
 reached ``u_shard0``'s first cell, and that reset missed setup by 14.1 ps.
 With the 320 ps limit on the shard pins, the same pin sees 58.2 ps in t4.
 
-Hold between the levels misses at one copy. ``u_shard5``'s ``top_*``
-outputs miss by 5.0 ps at FF into ``u_merge_top.g_input[5].arrival_data``
-(two endpoints, -8.0 ps in all), in function and in shift, although the
-top's sign-off on the shard's FF view passes every hold path by 10.8 ps or
-more. The path leaves ``u_top_fifo.entry[186]_reg`` at 295.2 ps, passes one
-OAI21 and the output buffer, and reaches the arrival register, whose clock
-comes through two delay buffers at 358.8 ps. The shard's part is +32.3 ps
-and the top's part -37.3 ps. Run t4 missed on the same registers by 6.8 ps.
+Hold between the levels is met at every copy, by 12.8 ps at least at FF
+(``u_shard3``'s ``t5_*`` outputs). The top's part of an output's hold is
+below zero on several copies (down to -27.3 ps there), and the shard's part
+covers it. In release 1.0, ``u_shard5``'s ``top_*`` outputs missed by
+5.0 ps at FF into ``u_merge_top.g_input[5].arrival_data``, in function and
+in shift, although the top's sign-off on the shard's FF view passed every
+hold path by 10.8 ps or more. The path left ``u_top_fifo.entry[186]_reg``
+at 295.2 ps, passed one OAI21 and the output buffer, and reached the
+arrival register, whose clock came through two delay buffers at 358.8 ps.
 The view gives each output one arc from the shard's clock pin, taken from
 its slowest path. For ``top_data[1]`` that arc is 293 to 296 ps at FF, from
 ``g_head[0].select_copy_reg`` through an OR2, while the path from the FIFO
 entry arrives 214.0 ps after the pin in the shard alone, so the top's flow
-repairs no hold on it. Every other copy and port group meets
-hold at FF, by 11.4 ps at least (``t5_*`` outputs). The sign-off reads the slowest-path view and stays kinder than flat on this
-interface. ``flow/abstract.tcl`` therefore also writes a view of the
-fastest paths for each corner, which the top's flow reads for hold alone,
-so that its repair sees these paths as flat timing does. No top run has
-been built with it yet, and the miss stands in signoff/pending.
+repaired no hold on it. ``flow/abstract.tcl`` therefore also writes a view
+of the fastest paths for each corner (``shard_FF_min.lib`` and the like),
+which the top's flow reads with ``read_liberty -min`` for hold, so that
+its repair sees these paths as flat timing does. Release 1.1 is the first
+release built with it. The top's sign-off still reads the slowest-path
+view alone.
 
 The paragraphs below take apart the gap between the top's sign-off and flat
 timing that runs route-5 and top-10 showed on the tier outputs, before the

@@ -411,11 +411,11 @@ synthesized netlists only.
        change), 224.7 ps to ``top_data`` (337.0 ps) and 336.7 ps to
        ``fd_data`` (512.9 ps). The east-side wires were not included.
      - no defect
-     - None. In the sign-off of release 1.0 (run rel) the worst feed
-       output path at SS is ``u_merge_top.read_slot_reg`` to
-       ``top_data[24]`` through the multiplexer, with 41.7 ps of slack
-       against the output budget.
-     - Sign-off timing of the feed outputs, release 1.0
+     - None. In the sign-off of release 1.1 (run rel4) the worst feed
+       output path at SS is ``u_merge_fd.read_slot_reg`` to
+       ``fd_data[8]``, with 36.6 ps of slack against the output budget
+       (release 1.0: ``top_data[24]``, 41.7 ps).
+     - Sign-off timing of the feed outputs, release 1.1
 
 Review of the merge arrival registers
 -------------------------------------

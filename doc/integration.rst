@@ -6,15 +6,15 @@ with its eight hardened shards of 99.036 x 198.18 um inside. Signals and clocks 
 M8 and M9 mesh from flip-chip bumps over the block. The ports, records,
 registers and behaviour are specified in the Dragontail-MDP interface
 (doc/interface.rst), and the floorplan and clocking in the Dragontail-MDP plan
-(doc/plan.rst). Every figure below comes from release 1.0, the
-``make signoff`` run at commit 1c35f05 (run rel), unless another run is
-named.
+(doc/plan.rst). Every figure below comes from release 1.1, the
+``make signoff`` run at commit b77b508 (run rel4, on the stages of runs
+rel2 and rel3 in the same build folder, runs/release.rst), unless another
+run is named.
 
-Release 1.0 gives SIGNOFF PASS from ``signoff run --release`` for the
-shard and for the top, but flat timing over both levels misses hold by
-5.0 ps at FF on two paths from ``u_shard5`` into the merge, so the
-subsystem is not signed off. The RTL is frozen at
-commit 54d18c7. The open items are listed under What was not checked.
+Release 1.1 gives SIGNOFF PASS from ``signoff run --release`` for the
+shard and for the top, and flat timing over both levels passes at every
+corner and mode. The RTL is frozen at commit 54d18c7. The open items are
+listed under What was not checked.
 
 Placing the block
 -----------------
@@ -100,27 +100,27 @@ its ``clk`` pin plus that arrival.
      - Skew (ps)
      - Insertion, ``axi_clk`` (ps)
    * - SS
-     - 532.6
-     - 460.0 to 530.6
-     - 70.6
-     - 480.7 to 512.8
+     - 533.9
+     - 459.1 to 544.7
+     - 85.6
+     - 489.8 to 513.5
    * - TT
-     - 403.7
-     - 342.9 to 411.5
-     - 68.6
-     - 349.9 to 380.1
+     - 404.2
+     - 346.9 to 420.9
+     - 74.0
+     - 356.0 to 378.9
    * - FF
-     - 332.4
-     - 278.0 to 345.5
-     - 67.5
-     - 274.7 to 303.5
+     - 332.5
+     - 284.1 to 352.7
+     - 68.6
+     - 279.5 to 302.8
 
 The mean arrivals are those of the top's registers in the flow's final
-report of release 1.0. Insertion and skew are flat figures in function from
+report of release 1.1. Insertion and skew are flat figures in function from
 ``make clock-report`` on the same run (runs/clock_report.rst). The limits
 are 595 ps of insertion (714 ps on ``axi_clk``) and 100 ps of skew. In scan
 shift, where the AXI registers join ``clk``, the skew is the same at SS and
-TT and 70.8 ps at FF.
+TT and 73.2 ps at FF.
 
 Resets
 ------
@@ -201,9 +201,9 @@ cross, 99 for each net at (13.04 + 50i, 13.04 + 50j) um for VSS and
 Static IR drop inside the block is held to 3.0% of the 0.63 V supply at SS
 (2.0% at the top and 1.0% in each shard), counted from the bumps with every
 SRAM at 3 mW. Any drop above the bumps, in the bumps and the package, comes
-on top of it and is your chip's share. The sign-off of release 1.0 measured
+on top of it and is your chip's share. The sign-off of release 1.1 measured
 1.65% on VDD and 1.60% on VSS over the whole block from the bumps, within
-the 2.0% that it allows the top, and 0.18% on VDD and 0.26% on VSS in the
+the 2.0% that it allows the top, and 0.18% on VDD and 0.27% on VSS in the
 shard.
 
 Hand-off views
@@ -218,8 +218,8 @@ is its slowest path from the clock pin. The ``_min`` views move each output
 arc to its fastest path, so read them with ``read_liberty -min`` beside the
 others, or hold at your registers that the block drives is optimistic. Written
 from release 1.0's shard, the fastest paths are up to 99 ps faster than the
-arcs at FF (65 ps at the median) and up to 188 ps at SS. The ``_min`` views come from commit 6ad9c10 and were not part of
-release 1.0.
+arcs at FF (65 ps at the median) and up to 188 ps at SS. The ``_min`` views come from commit 6ad9c10, and release 1.1 is
+the first release whose top was built with them.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +297,13 @@ What was not checked
 - The shard views carry no transition limit on their pins. On run t2 the
   top drove 563 shard inputs over the library's 320 ps at SS (940 ps at
   worst), which its sign-off did not see. The constraints now set 320 ps on
-  the whole design, and in release 1.0 every pin stays within it (299.8 ps at worst, at SS).
-- Flat timing of both levels in release 1.0 misses hold by 5.0 ps at FF
-  from ``u_shard5``'s ``top_*`` outputs into
-  ``u_merge_top.g_input[5].arrival_data``, which the top's sign-off on the
-  shard's views passes. The top's part of the reset and of ``u_shard4``'s
-  ``ord_*`` inputs exceeds its budget (doc/budgets.rst), which the block's
-  timing views do not show.
+  the whole design, and in release 1.1 every pin stays within it (291.8 ps at worst, at SS, on ``u_shard3``'s ``dlt_data[68]``).
+- The top's sign-off reads the shard's slowest-path views alone, which in
+  release 1.0 hid a flat hold miss of 5.0 ps at FF from ``u_shard5``'s
+  ``top_*`` outputs. Release 1.1's flat timing passes, but only flat timing
+  judges the boundary's hold. The top's part of the reset and of
+  ``u_shard0``'s ``ord_*`` inputs exceeds its budget (doc/budgets.rst),
+  which the block's timing views do not show.
 - No chip-level run has read the views. The LEF has not been checked for pin
   access from outside, and the Liberty views have not been compared with flat
   timing arc by arc.

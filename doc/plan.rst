@@ -861,10 +861,11 @@ Sign-off levels and status
 
 The shard is signed off whole first, then the top with the shard as a
 hardened block. Flat timing over both levels with extracted parasitics is
-the project's own run. Release 1.0, one ``make signoff`` from a clean
-checkout at 1c35f05, gives SIGNOFF PASS from ``signoff run --release`` at
-both levels, and flat timing misses hold by 5.0 ps at FF between
-``u_shard5`` and the merge (runs/release.rst).
+the project's own run. Release 1.1, ``make signoff`` at b77b508 on the
+stages of two earlier runs at the same flow files, gives SIGNOFF PASS from
+``signoff run --release`` at both levels, and flat timing passes at every
+corner and mode (runs/release.rst). Release 1.0 at 1c35f05 missed flat hold
+by 5.0 ps at FF between ``u_shard5`` and the merge.
 
 RTL freeze
 ----------

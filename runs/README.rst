@@ -397,7 +397,31 @@ built tree after it.
      - none in sign-off
      - 78,064 after the routed repair
      - ``release.rst``
+   * - rel4
+     - shard
+     - release 1.1 at b77b508 on rel2's stages: sign-off with
+       ``--release``, own scripts
+     - +34.5 (SS, sign-off)
+     - 0
+     - +10.2 ps at FF (sign-off)
+     - none
+     - none in sign-off
+     - 41,546 after the routed repair
+     - ``release.rst``
+   * - rel4
+     - top
+     - release 1.1 at b77b508: rel2's stages, the repair round in shift
+       (92a5363), final stage, sign-off with ``--release``, own scripts,
+       flat timing, clock report
+     - +7.2 (SS, sign-off)
+     - 0
+     - +11.6 ps at FF in function, +9.3 ps in shift (sign-off); flat
+       +10.3 ps at FF
+     - none
+     - 21 router markers in the flow's check, none in sign-off
+     - 78,078 after the shift round
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
-``top_route.png`` show the finished shard and top of release 1.0 (run rel).
+``top_route.png`` show the finished shard and top of release 1.1 (run rel4).

@@ -1,5 +1,144 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is run rel4, ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11``
+in a clean clone of b77b508 on the 15-core machine. Its build folder was the
+one of runs rel2 and rel3, so the stages whose content stamps matched were
+taken from there and not run again:
+
+- Both levels' stages through the function repair rounds come from rel2's
+  ``make signoff`` at 5f14739, whose flow files equal b77b508's apart from
+  the shift repair round below.
+- The top's shift repair round (``7_shift``) was run in the same clone at
+  92a5363 with ``make LEVEL=dragontail shift-repair THREADS=10`` (4,085 s),
+  just before rel4 started, as ``make signoff`` would have run it.
+
+rel4 then ran the top's final stage again on that database, both levels'
+whole ``signoff run --release``, the own scripts, flat timing and the clock
+report. The verdicts are SIGNOFF PASS for ``shard`` (29 checks) and SIGNOFF
+PASS for ``dragontail`` (30 checks), and flat timing and every own script
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - shard flow, from rel2's stages
+     - 1 s
+     - complete
+   * - top's final stage on the shift round's database
+     - 348 s
+     - setup +7.2 ps at SS, hold +11.5 ps at FF in the flow's own timing
+   * - shard sign-off on 4 cores
+     - 1,692 s
+     - SIGNOFF PASS, 29 checks
+   * - shard's own scripts
+     - 162 s
+     - hold buffers 2.78%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4,
+       all pass
+   * - top sign-off on 11 cores
+     - 4,359 s
+     - SIGNOFF PASS, 30 checks
+   * - top's own scripts, idle power and IR drop split
+     - 1,795 s
+     - hold buffers 4.44%, SLVT 0%, floorplan 68 of 68, scan flush 40 of 40,
+       idle power 8.23% for the subsystem, all pass
+   * - flat timing
+     - 5,183 s
+     - PASS at every corner and mode
+   * - clock report
+     - 2,421 s
+     - PASS, skew 85.6 ps at SS, insertion 544.7 ps on ``clk``
+
+rel4 took 9,460 s (2 hours and 38 minutes), and its table
+(runs/signoff_results.csv) counts 179 results passed and none failed. With
+the stages it took from rel2 (about 5 hours and
+50 minutes of flows) and the shift round, the work of one ``make signoff``
+from an empty folder is about 9 hours, which no single working stretch
+holds while the routed repair routes every signal wire again after each
+DRT-1231 stop (README).
+
+Shard
+~~~~~
+
+The shard is rel2's, unchanged since. Its sign-off gave the same figures as
+rel2 and rel3::
+
+    slack setup/func/SS 0.034469 ns (at least 0), dlt_tag[5] to u_tier_out.ord_fd_floor[5]_reg/D
+    slack hold/func/FF 0.010221 ns (at least 0), dlt_data[58] to u_delta_queue.entry_data[580]_reg/D
+    ir drop/VDD 0.17841 % (at most 1), 1.12 mV at clkbuf_leaf_95_gated_clk (63.45, 107.19)
+    ir drop/VSS 0.2654 % (at most 1), 1.67 mV at clkbuf_leaf_95_gated_clk (63.45, 106.92)
+    mutants all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The survivors are ``tier_fifo.sv`` line 184, ``tier_out.sv`` lines 359 and
+371, and ``issue.sv`` line 142 (control).
+
+Top
+~~~
+
+The top's layout is rel2's after its three function rounds (setup +6.1 ps
+at SS, hold +9.1 ps at FF), with the shift round on top. That round
+inserted 14 hold buffers on the AXI registers' inputs (runs rel3 and the
+fix below). Its reroute of 24 nets stopped with DRT-1231 at
+``u_counters.g_counter[1].value[22]_reg/SI``, as rel2's second round had,
+and every signal wire was routed again (21 markers in the flow's own
+check). The final stage then read setup +7.2 ps at SS and hold +11.5 ps at
+FF in function, with 78,078 cells.
+
+.. code-block:: text
+
+    slack setup/func/SS 0.007246 ns (at least 0), u_merge_t5.input_valid[1]_reg/QN to u_merge_t5.output_data[234]_reg/D
+    slack hold/func/FF 0.01155 ns (at least 0), u_merge_t5.g_input[4].spare_data[10]_reg/QN to u_merge_t5.g_input[4].data[10]_reg/D
+    slack hold/shift/TT 0.011345 ns (at least 0), s_axi_araddr[10] to u_axi_regs.read_mapped_reg/D
+    slack hold/shift/FF 0.009252 ns (at least 0), s_axi_bready to u_axi_regs.s_axi_bvalid_reg/D
+    ir drop/VDD 1.6489 % (at most 2), 10.4 mV at u_shard4 (59.31, 108.993)
+    ir drop/VSS 1.6043 % (at most 2), 10.1 mV at u_shard2 (280.494, 441.963)
+    mutants all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    mutants control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dragontail: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hold misses of rel3 in shift are now +13.8 ps at SS, +11.3 ps at TT
+and +9.3 ps at FF. Port skew at SS is 48.8 ps on ``clk`` (at most 62.5 ps)
+and 12.2 ps on ``axi_clk``, and the worst clock slew at TT 53.3 ps against
+60 ps. The mutants' survivors are the four that the README lists
+(``clock_gate.sv`` line 10 and ``enable_join.sv`` line 20, which change
+only power, ``tier_out.sv`` line 366 and ``issue.sv`` line 155).
+
+.. code-block:: text
+
+    hold_share: dragontail: PASS hold buffers are 4.44% of standard-cell area, under 10.0%
+    vt_share: dragontail: PASS SLVT share 0.00% against a limit of 28.0%
+    floorplan check: 68 passed, 0 failed, 0 open, 0 skipped
+    flush: 40 of 40 chains pass
+    subsystem           58.7772         4.8345     8.23%      15%  PASS
+    ir_drop: dragontail VDD: PASS worst drop 7.94 mV, 1.261% of 0.63 V, limit 2.0%, at u_shard4
+    ir_drop: shard VSS: PASS worst drop 1.42 mV, 0.225% of 0.63 V, limit 1.0%, at clkbuf_leaf_95_gated_clk
+
+Idle power is 8.23% of the workload's for the subsystem, the top alone
+16.97% and the shard alone 5.89%, as information.
+
+Flat timing and the clock report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing passes at every corner and mode, with setup +7.2 ps at SS and
+hold +10.3 ps at FF, +21.6 ps at TT and +31.1 ps at SS in function and
+shift (runs/flat_timing.rst). Every copy's boundary meets hold, by 12.8 ps
+at least (``u_shard3``'s ``t5_*`` outputs). The clock report passes with
+insertion 459.1 to 544.7 ps at SS on ``clk`` and 489.8 to 513.5 ps on
+``axi_clk``, and skew 85.6 ps at SS, 74.0 ps at TT and 68.6 ps at FF over
+both levels (runs/clock_report.rst).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is one run of ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11``
 from a clean clone of commit 1c35f05, in a build folder of its own on the
@@ -57,7 +196,7 @@ not signed off. The table of results (runs/signoff_results.csv) counts 178
 passed and one failed.
 
 Shard
------
+~~~~~
 
 The shard's flow took 91 minutes, 42 of them in the routed repair. The
 repair changed 685 cells, met DRT-1231 on the scan pin of
@@ -91,7 +230,7 @@ of 30 (86.7%, at least 85%) and 18 of 20 control mutants, and leaves six
 survivors in the shard's control logic, the same as on r3.
 
 Top
----
+~~~
 
 The top was built from its RTL at this commit, not from an earlier
 placement as t6 was. Its floorplan waited for the shard's abstract and
@@ -170,7 +309,7 @@ spreads each shard's power over its supply pins (doc/power.rst), reads
 1.26% at the top against the sign-off's 1.65%.
 
 Flat timing and the clock report
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock report passes at every corner and mode, with 70.6 ps of skew and
 insertion of 460.0 to 530.6 ps on ``clk`` at SS, and 480.7 to 512.8 ps on
@@ -282,8 +421,8 @@ The rest of the sign-off did not run on m1, and m1 is a trial, not a
 release: its top is the release's routing repaired again, not a run from a
 clean checkout.
 
-Release 1.1 run (rel2), not finished
-------------------------------------
+Run rel2, stopped before the top's sign-off
+-------------------------------------------
 
 Run rel2 is ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11`` from a clean
 clone of 5f14739, the first commit with the fastest-path views (6ad9c10)
@@ -389,8 +528,8 @@ two cells had changed and four nets had lost their wires, so it comes with
 the repair's changes, on a pin that the router then has to reach past the
 wires of unchanged nets. The cause itself was not found.
 
-Release 1.1 run (rel3), hold miss in shift
--------------------------------------------
+Run rel3, hold miss in shift
+----------------------------
 
 Run rel3 is ``make signoff THREADS=10 SIGNOFF_TOP_CORES=11`` from a clean
 clone of c624ec0 whose build folder is rel2's. Between 5f14739 and c624ec0
@@ -456,7 +595,7 @@ mean arrival, 459.7 ps. An input that changes at that mean therefore needs
 about 90 ps of path before it reaches an AXI register. In function the same
 ports count from ``axi_clk``. Release 1.0's layout gave these paths enough
 delay (+10.8 ps in shift). The routed repair times the function constraints alone, so
-nothing in the flow saw the path. Flat timing picks its reference pin by the same helper over the registers
+nothing in the flow saw the path. Flat timing picks its reference pin with the same ``at_mean_arrival`` procedure over the registers
 of both levels (``u_merge_t5.arrival_floor[32]_reg``), and read +5.3 ps at
 FF in shift where the sign-off reads -1.0 ps.
 
@@ -483,13 +622,16 @@ buffers, after which hold read +10.1 ps at FF and +29.1 ps at SS with the
 test ports free. Its reroute of 24 nets stopped with DRT-1231 at
 ``u_counters.g_counter[1].value[22]_reg/SI``, the same pin as rel2's
 second function round, which lies far from the changed cells, and every
-signal wire was routed again.
+signal wire was routed again. Release 1.1 (run rel4, above) was made
+with this round, and its sign-off reads hold in shift +9.3 ps at FF.
 
 What was not run
 ----------------
 
-``make views`` ran afterwards in the same folder in 199 s. It wrote the
-top's LEF and its Liberty views at SS, TT and FF, each in a session of its
-own, and collected both levels' GDS, LEF, Liberty, netlist, SPEF and
-constraints under build/views; nothing of the shard was built again. No DRC window beyond the 516 (top) and 40 (shard) that the
-sign-off draws was run. Everything listed as open in the README stays open.
+``make views`` ran after rel4 in the same folder in 305 s. It wrote
+the top's LEF and its Liberty views at SS, TT and FF, each in a session of
+its own, and collected both levels' GDS, LEF, Liberty, netlist, SPEF and
+constraints under build/views. No DRC window beyond the 516 (top) and 40
+(shard) that the sign-off draws was run. Release 1.1 was not run from an
+empty build folder in one go (about 9 hours), and its flow stages come from
+three runs, as above. Everything listed as open in the README stays open.
