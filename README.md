@@ -138,7 +138,8 @@ CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
 coverage and mutants beside its other steps. It passed 12 steps with none
 failing in 11 minutes at 01afe3e on a quiet machine (15 cores, `THREADS` 8),
 within its 20-minute aim, and in 24 to 26 minutes on four cores beside other
-runs at 1c35f05, 22940f3, 6ad9c10 and 2da460e.
+runs at 1c35f05, 22940f3, 6ad9c10 and 2da460e. At ef4e835, the record of
+release 1.1, it passed in 1,017 s on the quiet machine.
 
 Open, and listed as weaknesses:
 
