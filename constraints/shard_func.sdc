@@ -30,29 +30,37 @@ set core [at_mean_arrival clk]
 
 # Delta bus from ingress and credit return
 set delta_inputs [get_ports {dlt_valid dlt_data* dlt_tag* dlt_seq_error dlt_marker*}]
-set_input_delay {*}$core -max 790 $delta_inputs
+set_input_delay {*}$core -max 800 $delta_inputs
 set_input_delay {*}$core -min 0 $delta_inputs
-set_output_delay {*}$core -max 870 [get_ports dlt_credit]
+set_output_delay {*}$core -max 750 [get_ports dlt_credit]
 set_output_delay {*}$core -min 0 [get_ports dlt_credit]
 
 # Tier outputs to the merge input registers
-set tier_outputs [get_ports {top_valid top_data* top_tag* t5_valid t5_data* t5_tag* fd_valid fd_data* fd_tag*}]
-set_output_delay {*}$core -max 720 $tier_outputs
-set_output_delay {*}$core -min 0 $tier_outputs
-set tier_readies [get_ports {top_ready t5_ready fd_ready}]
-set_input_delay {*}$core -max 720 $tier_readies
-set_input_delay {*}$core -min 0 $tier_readies
+# The outputs hold for 40 ps after the mean arrival (45 ps on the top-five
+# tier), because the merge's arrival registers are clocked up to 51 ps after
+# the shards' mean at SS and only 27 ps after it at FF, so no single figure
+# lets both sides keep a hold budget of zero (doc/budgets.rst).
+set_output_delay {*}$core -max 600 [get_ports {top_valid top_data* top_tag*}]
+set_output_delay {*}$core -min -40 [get_ports {top_valid top_data* top_tag*}]
+set_output_delay {*}$core -max 630 [get_ports {t5_valid t5_data* t5_tag*}]
+set_output_delay {*}$core -min -45 [get_ports {t5_valid t5_data* t5_tag*}]
+set_output_delay {*}$core -max 620 [get_ports {fd_valid fd_data* fd_tag*}]
+set_output_delay {*}$core -min -40 [get_ports {fd_valid fd_data* fd_tag*}]
+set_input_delay {*}$core -max 600 [get_ports top_ready]
+set_input_delay {*}$core -max 580 [get_ports t5_ready]
+set_input_delay {*}$core -max 640 [get_ports fd_ready]
+set_input_delay {*}$core -min 0 [get_ports {top_ready t5_ready fd_ready}]
 
 # Order floors and tier resync
 set floors [get_ports {ord_top_floor* ord_t5_floor* ord_fd_floor*}]
-set_output_delay {*}$core -max 720 $floors
-set_output_delay {*}$core -min 0 $floors
+set_output_delay {*}$core -max 660 $floors
+set_output_delay {*}$core -min -40 $floors
 set resyncs [get_ports {ord_top_resync ord_t5_resync}]
-set_input_delay {*}$core -max 660 $resyncs
+set_input_delay {*}$core -max 730 $resyncs
 set_input_delay {*}$core -min 0 $resyncs
 
 # Synchronous reset from the top
-set_input_delay {*}$core -max 600 [get_ports rst]
+set_input_delay {*}$core -max 890 [get_ports rst]
 set_input_delay {*}$core -min 0 [get_ports rst]
 
 # Test ports

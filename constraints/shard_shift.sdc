@@ -31,3 +31,9 @@ set_input_delay {*}$core -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Tier outputs and order floors
+# They hold for their function budgets in shift too, since the hold paths
+# across the shard's edge are the same in both modes.
+set_output_delay {*}$core -min -40 [get_ports {top_valid top_data* top_tag* fd_valid fd_data* fd_tag* ord_top_floor* ord_t5_floor* ord_fd_floor*}]
+set_output_delay {*}$core -min -45 [get_ports {t5_valid t5_data* t5_tag*}]

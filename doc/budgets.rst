@@ -8,7 +8,13 @@ that interface. A budget is the external delay at the shard pin, counted from
 the mean clock arrival at the shard's registers, exactly as
 ``signoff/shard.toml`` and ``constraints/shard_func.sdc`` give it. An input
 budget is the time that the top takes before the pin, and an output budget is
-the time that the top needs after it.
+the time that the top needs after it. A minimum budget is the earliest change
+that each side allows the other.
+
+The first budgets were estimated from the planned floorplan, as the next
+sections show. The budgets in use were derived again from the parts that
+each side took in release 1.1, over all eight copies, three corners and both
+modes (see Budgets from the measured parts).
 
 Floorplan
 ---------
@@ -94,8 +100,8 @@ need S are added up from the table, with the skew outside the derate. The slack
 that remains, 1210 - T - S, is split evenly, so the budget is T plus half the
 slack, rounded to 10 ps.
 
-Derivation
-----------
+First estimate
+--------------
 
 Four things set a budget:
 
@@ -210,18 +216,180 @@ sides would be 7 ps short, so the pin rule above is a condition of these budgets
 The floorplan check in ``scripts/floorplan_check.tcl`` holds the shard's pins to
 it.
 
-The same budgets are given to the shard's sign-off in ``signoff/shard.toml``
-and to its constraints in ``constraints/shard_func.sdc``. The top has no
-constraint of its own at the shard's pins. Its sign-off times the paths
-through them on the shard's timing view, so nothing holds the top to its side
-of a budget except the flat timing below.
+Budgets from the measured parts
+-------------------------------
+
+Release 1.1 showed that the first estimate did not hold at every copy. The
+top took up to 772.9 ps of the 600 ps reset budget, because the shard reset
+register sits at the spine centre and its buffered net runs up to 300 um to
+the outer copies, and 717.4 ps of the 660 ps budget of ``u_shard0``'s
+``ord_*`` inputs. On the outputs the top's part of hold was below zero at
+most copies, so the minimum budget of zero was not the contract that flat
+timing met.
+
+Each maximum budget is therefore set from the largest part that each side
+took in release 1.1 over the eight copies, the three corners and both modes,
+as the table of flat timing below gives them. The room between the top's
+largest part T and the period less the shard's largest part S is split
+evenly, so the budget is T + (1250 - T - S) / 2, rounded to 10 ps. All
+largest parts are at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - T, top (ps)
+     - S, shard (ps)
+     - Budget (ns)
+     - Top margin (ps)
+     - Shard margin (ps)
+   * - ``dlt_*``
+     - in
+     - 753.0 (``u_shard3``)
+     - 406.0 (``u_shard6``)
+     - 0.80
+     - 47.0
+     - 44.0
+   * - ``dlt_*``
+     - out
+     - 544.3 (``u_shard7``)
+     - 300.4 (``u_shard6``)
+     - 0.75
+     - 205.7
+     - 199.6
+   * - ``top_*``
+     - in
+     - 416.0 (``u_shard0``)
+     - 456.5 (``u_shard6``)
+     - 0.60
+     - 184.0
+     - 193.5
+   * - ``top_*``
+     - out
+     - 425.9 (``u_shard0``)
+     - 466.8 (``u_shard4``)
+     - 0.60
+     - 174.1
+     - 183.2
+   * - ``t5_*``
+     - in
+     - 396.8 (``u_shard7``)
+     - 490.0 (``u_shard7``)
+     - 0.58
+     - 183.2
+     - 180.0
+   * - ``t5_*``
+     - out
+     - 503.8 (``u_shard3``)
+     - 494.1 (``u_shard5``)
+     - 0.63
+     - 126.2
+     - 125.9
+   * - ``fd_*``
+     - in
+     - 434.0 (``u_shard3``)
+     - 407.8 (``u_shard4``)
+     - 0.64
+     - 206.0
+     - 202.2
+   * - ``fd_*``
+     - out
+     - 450.8 (``u_shard3``)
+     - 459.8 (``u_shard7``)
+     - 0.62
+     - 169.2
+     - 170.2
+   * - ``ord_*``
+     - in
+     - 717.4 (``u_shard0``)
+     - 500.7 (``u_shard6``)
+     - 0.73
+     - 12.6
+     - 19.3
+   * - ``ord_*``
+     - out
+     - 392.0 (``u_shard7``)
+     - 329.9 (``u_shard6``)
+     - 0.66
+     - 268.0
+     - 260.1
+   * - ``rst``
+     - in
+     - 772.9 (``u_shard0``)
+     - 249.1 (``u_shard0``)
+     - 0.89
+     - 117.1
+     - 110.9
+
+The ``ord_*`` inputs keep the least room, 31.9 ps in all, because the
+resync pulses leave the merges at the spine centre for the outer copies and
+open the shard's root clock gate, which sits ahead of its tree. The shard's
+outputs now carry their hold buffers (see below), which adds a few ps to
+their setup parts, well inside the margins above.
+
+The minimum budgets of the inputs stay at zero. At FF the top's part of the
+delta bus is 8.3 ps at ``u_shard4`` and the shard's part 37.0 ps at
+``u_shard6``, and the other inputs leave more on both sides. On the outputs
+no figure serves every corner. The merge's arrival registers are clocked
+later than the shards' mean arrival, by more at SS than at FF, so the top
+needs an output to hold for up to 51.2 ps at SS (``t5_*`` at ``u_shard1``),
+while the shard holds it for as little as 29.9 ps at FF (``ord_*`` at
+``u_shard3``). Both sides therefore change. Each output group gets the mean
+of the two figures as its minimum budget, rounded up to 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Shard's smallest part (ps)
+     - Top's smallest part (ps)
+     - Minimum budget (ns)
+   * - ``dlt_credit``
+     - 52.2 at FF
+     - 43.3 at TT
+     - 0
+   * - ``top_*``
+     - 30.9 at FF
+     - -44.4 at SS
+     - -0.040
+   * - ``t5_*``
+     - 38.6 at FF
+     - -51.2 at SS
+     - -0.045
+   * - ``fd_*``
+     - 35.6 at FF
+     - -39.6 at SS
+     - -0.040
+   * - ``ord_*`` floors
+     - 29.9 at FF
+     - -46.2 at SS
+     - -0.040
+
+The shard must then hold each tier output and floor for 40 ps after its
+mean arrival (45 ps on the top-five tier) at every corner. Its constraints
+set the budget as a negative minimum output delay in both modes, so the
+shard's flow repairs hold on its outputs and its sign-off holds it there.
+The top must take no less than -40 ps (-45 ps) at every corner.
+``flow/abstract.tcl`` makes the top's flow hold to that: in the
+fastest-path view that the top's flow reads for hold, no output arc is later
+than the hold requirement that the shard's own constraints set at the pin,
+which is the shard's mean arrival from the clock pin plus the budget and the
+10 ps of hold uncertainty. The top's flow then repairs hold against the
+budget and not against the shard's own margin over it. The top's sign-off
+still reads the slowest-path view, with the shard's arcs as laid out.
+
+The figures are given to the shard's sign-off in ``signoff/shard.toml`` and
+to its constraints in ``constraints/shard_func.sdc`` and
+``constraints/shard_shift.sdc``. The top has no constraint of its own at the
+shard's pins, and flat timing judges both sides of every budget.
 
 Flat timing against the budgets
 -------------------------------
 
 ``make flat-timing`` times both levels flat with each copy's extracted
-parasitics and writes, for every copy and port group, the worst setup path at
-SS and the worst hold path at FF in function. Each worst path is split at the
+parasitics and writes, for every copy, port group, corner and mode, the
+worst setup path and the worst hold path. Each worst path is split at the
 copy's pins into the shard's part and the top's part, both counted from the
 copy's own mean clock arrival at its flops, as the budgets are:
 
@@ -234,138 +402,148 @@ copy's own mean clock arrival at its flops, as the budgets are:
 
 The wire across the pin therefore counts to the top. For setup the shard's
 part is held to the period less the budget, and the top's part to the budget,
-so the two margins add up to the slack. For hold both parts must be at least
-zero, since every minimum budget is zero.
+so the two margins add up to the slack. For hold the top's part is held to
+the minimum budget and the shard's part to its negative. ``make
+flat-timing`` fails when either side's part is outside its budget at any
+copy, port group, corner or mode, and it writes every part to
+``budget_parts.csv`` in its output folder. ``make check-flat-rejects`` shows
+it failing on a small case with a setup budget below the top's part and with
+a hold budget beyond the shard's (``tests/cases/flat_budgets_setup.toml``
+and ``tests/cases/flat_budgets_hold.toml``).
 
-The table below is written by ``scripts/flat_timing.sh`` from runs r3
-(shard) and t6 (top), at SS for setup and at FF for hold. The script
-fails when a copy, a port group with a budget or either corner is missing. It
+The table below is written by ``scripts/flat_timing.sh``. It shows setup at
+SS in function and, for hold, each side's smallest part over every corner
+and mode. The script fails when a copy, a port group with a budget or the SS
+or FF session is missing. It
 keeps the table also as ``budget_table.csv`` and ``budget_table.rst`` in its
 output folder. When the runs change, you regenerate the block between the
 markers without timing again::
 
     scripts/flat_timing.sh --summarize --reports timing --budget-table \
       --out build/flat/timing \
-      --source "r3 and t6" --doc doc/budgets.rst
+      --source "run rel4" --doc doc/budgets.rst
 
-All figures are in ps. Setup and hold are the worst slacks, and Shard and Top
-the parts of the same path.
+All figures are in ps. Budget gives the minimum and the maximum. Setup is
+the worst slack at SS, and its Shard and Top are the parts of the same path.
+Hold is the worst slack over every corner and mode, and its Shard and Top are
+each side's smallest part, which may come from different paths and corners.
+The table is release 1.1's layout judged against the budgets above, so it
+shows the hold parts that the new budgets were set to change. Release 1.1's
+own budgets were those of the first estimate.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from release 1.1 (run rel4 at b77b508).
+.. Written by scripts/flat_timing.sh --budget-table from release 1.1 (run rel4 at b77b508) against the budgets that constraints/shard_func.sdc now sets.
 
-========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-Copy      Ports      Dir  Budget  Setup  Shard  Limit  Top    Limit  Hold   Shard  Top
-========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   790     349.5  357.9  460    542.6  790    51.5   39.7   11.8
-u_shard0  ``dlt_*``  out  870     539.8  290.1  380    420.1  870    187.9  55.0   132.9
-u_shard0  ``fd_*``   in   720     469.0  391.9  530    389.0  720    149.1  38.3   110.8
-u_shard0  ``fd_*``   out  720     490.2  421.2  530    338.6  720    89.2   49.9   39.3
-u_shard0  ``top_*``  in   720     389.1  444.9  530    416.0  720    176.3  42.5   133.8
-u_shard0  ``top_*``  out  720     405.8  418.4  530    425.9  720    84.7   38.2   46.5
-u_shard0  ``t5_*``   in   720     420.4  481.8  530    347.7  720    137.9  44.4   93.6
-u_shard0  ``t5_*``   out  720     461.6  478.2  530    310.2  720    67.9   41.7   26.3
-u_shard0  ``ord_*``  in   660     51.9   480.7  590    717.4  660    258.3  65.5   192.8
-u_shard0  ``ord_*``  out  720     677.4  257.2  530    315.5  720    77.4   41.5   35.9
-u_shard0  ``rst``    in   600     228.0  249.1  650    772.9  600    397.3  56.5   340.8
-u_shard1  ``dlt_*``  in   790     450.0  366.8  460    433.2  790    117.1  47.0   70.1
-u_shard1  ``dlt_*``  out  870     563.3  277.3  380    409.4  870    150.7  52.2   98.5
-u_shard1  ``fd_*``   in   720     571.2  396.7  530    282.1  720    102.5  41.6   60.9
-u_shard1  ``fd_*``   out  720     501.2  421.0  530    327.8  720    59.9   51.0   8.9
-u_shard1  ``top_*``  in   720     501.5  432.1  530    316.4  720    117.0  43.2   73.8
-u_shard1  ``top_*``  out  720     540.7  463.2  530    246.1  720    53.0   49.3   3.6
-u_shard1  ``t5_*``   in   720     512.9  477.1  530    260.0  720    87.9   38.8   49.1
-u_shard1  ``t5_*``   out  720     548.9  486.1  530    215.0  720    19.5   44.2   -24.7
-u_shard1  ``ord_*``  in   660     145.1  476.6  590    628.4  660    208.4  67.3   141.1
-u_shard1  ``ord_*``  out  720     786.7  263.9  530    199.4  720    32.1   35.8   -3.8
-u_shard1  ``rst``    in   600     258.0  241.7  650    750.2  600    373.8  52.3   321.5
-u_shard2  ``dlt_*``  in   790     218.6  403.5  460    627.9  790    170.2  38.7   131.4
-u_shard2  ``dlt_*``  out  870     538.2  298.0  380    413.7  870    190.7  57.7   133.0
-u_shard2  ``fd_*``   in   720     488.3  394.9  530    366.9  720    129.8  38.2   91.6
-u_shard2  ``fd_*``   out  720     473.3  436.0  530    340.7  720    34.4   45.7   -11.4
-u_shard2  ``top_*``  in   720     527.5  452.0  530    270.5  720    106.4  44.6   61.8
-u_shard2  ``top_*``  out  720     552.1  445.4  530    252.5  720    18.0   31.4   -13.3
-u_shard2  ``t5_*``   in   720     465.1  488.5  530    296.5  720    117.1  45.2   71.9
-u_shard2  ``t5_*``   out  720     569.0  420.9  530    260.1  720    26.0   45.8   -19.7
-u_shard2  ``ord_*``  in   660     292.4  490.0  590    467.5  660    209.4  50.9   158.5
-u_shard2  ``ord_*``  out  720     684.0  328.7  530    237.3  720    24.0   31.0   -7.1
-u_shard2  ``rst``    in   600     378.1  245.4  650    626.5  600    317.6  54.0   263.6
-u_shard3  ``dlt_*``  in   790     109.6  387.4  460    753.0  790    237.8  52.0   185.8
-u_shard3  ``dlt_*``  out  870     418.4  299.7  380    531.9  870    250.4  57.8   192.6
-u_shard3  ``fd_*``   in   720     415.1  400.9  530    434.0  720    173.6  43.5   130.0
-u_shard3  ``fd_*``   out  720     373.2  426.0  530    450.8  720    72.5   53.9   18.6
-u_shard3  ``top_*``  in   720     409.8  451.9  530    388.3  720    160.7  44.9   115.8
-u_shard3  ``top_*``  out  720     431.5  455.9  530    362.6  720    20.4   40.2   -19.8
-u_shard3  ``t5_*``   in   720     385.5  470.6  530    393.9  720    152.7  37.9   114.8
-u_shard3  ``t5_*``   out  720     331.4  414.8  530    503.8  720    12.8   40.1   -27.3
-u_shard3  ``ord_*``  in   660     152.5  488.6  590    608.9  660    272.4  68.3   204.1
-u_shard3  ``ord_*``  out  720     611.6  309.6  530    328.8  720    86.5   29.9   56.6
-u_shard3  ``rst``    in   600     273.0  229.3  650    747.7  600    376.7  48.9   327.8
-u_shard4  ``dlt_*``  in   790     487.8  390.4  460    371.8  790    46.6   38.3   8.3
-u_shard4  ``dlt_*``  out  870     547.3  288.9  380    413.8  870    151.9  56.7   95.2
-u_shard4  ``fd_*``   in   720     482.2  407.8  530    360.1  720    143.1  46.0   97.1
-u_shard4  ``fd_*``   out  720     452.6  432.9  530    364.5  720    70.0   49.1   20.9
-u_shard4  ``top_*``  in   720     391.6  442.7  530    415.7  720    174.9  47.4   127.4
-u_shard4  ``top_*``  out  720     482.9  466.8  530    300.3  720    77.9   32.0   45.8
-u_shard4  ``t5_*``   in   720     395.0  469.9  530    385.1  720    151.9  37.1   114.8
-u_shard4  ``t5_*``   out  720     401.8  464.2  530    384.0  720    73.0   52.8   20.2
-u_shard4  ``ord_*``  in   660     113.2  484.6  590    652.3  660    259.4  65.6   193.8
-u_shard4  ``ord_*``  out  720     631.6  291.8  530    326.5  720    75.0   34.3   40.7
-u_shard4  ``rst``    in   600     412.3  248.1  650    589.6  600    278.4  54.8   223.6
-u_shard5  ``dlt_*``  in   790     515.5  294.2  460    440.3  790    74.6   45.2   29.4
-u_shard5  ``dlt_*``  out  870     635.9  289.3  380    324.8  870    101.2  55.8   45.4
-u_shard5  ``fd_*``   in   720     586.1  394.0  530    269.9  720    93.1   37.5   55.6
-u_shard5  ``fd_*``   out  720     631.2  422.7  530    196.1  720    45.4   48.0   -2.6
-u_shard5  ``top_*``  in   720     484.0  454.4  530    311.6  720    125.4  45.4   80.0
-u_shard5  ``top_*``  out  720     516.6  435.5  530    298.0  720    21.8   35.1   -13.3
-u_shard5  ``t5_*``   in   720     511.6  480.8  530    257.6  720    95.9   44.2   51.7
-u_shard5  ``t5_*``   out  720     545.7  494.1  530    210.2  720    39.3   45.1   -5.9
-u_shard5  ``ord_*``  in   660     235.4  488.6  590    526.0  660    212.0  68.9   143.1
-u_shard5  ``ord_*``  out  720     808.4  302.9  530    138.7  720    26.4   31.7   -5.2
-u_shard5  ``rst``    in   600     535.5  246.9  650    467.6  600    215.9  45.3   170.6
-u_shard6  ``dlt_*``  in   790     303.7  406.0  460    540.4  790    117.7  37.0   80.7
-u_shard6  ``dlt_*``  out  870     520.6  300.4  380    429.0  870    162.9  59.8   103.1
-u_shard6  ``fd_*``   in   720     563.0  392.6  530    294.5  720    103.4  35.8   67.6
-u_shard6  ``fd_*``   out  720     584.8  413.5  530    251.7  720    39.6   35.6   3.9
-u_shard6  ``top_*``  in   720     518.9  456.5  530    274.5  720    104.6  44.5   60.1
-u_shard6  ``top_*``  out  720     596.0  440.4  530    213.5  720    23.2   30.9   -7.7
-u_shard6  ``t5_*``   in   720     424.3  476.7  530    349.0  720    132.3  40.7   91.6
-u_shard6  ``t5_*``   out  720     565.8  387.6  530    296.6  720    26.3   38.6   -12.3
-u_shard6  ``ord_*``  in   660     243.3  500.7  590    506.0  660    192.4  50.4   142.0
-u_shard6  ``ord_*``  out  720     691.4  329.9  530    228.7  720    23.7   31.7   -8.0
-u_shard6  ``rst``    in   600     582.4  227.6  650    440.0  600    214.3  50.5   163.8
-u_shard7  ``dlt_*``  in   790     210.8  394.8  460    644.4  790    179.0  39.8   139.2
-u_shard7  ``dlt_*``  out  870     407.2  298.6  380    544.3  870    228.2  59.3   168.9
-u_shard7  ``fd_*``   in   720     430.3  400.1  530    419.6  720    177.6  44.1   133.4
-u_shard7  ``fd_*``   out  720     431.0  459.8  530    359.2  720    70.2   53.2   16.9
-u_shard7  ``top_*``  in   720     463.9  437.9  530    348.3  720    136.1  45.1   91.0
-u_shard7  ``top_*``  out  720     453.3  436.0  530    360.6  720    21.5   33.6   -12.1
-u_shard7  ``t5_*``   in   720     363.2  490.0  530    396.8  720    164.9  48.0   117.0
-u_shard7  ``t5_*``   out  720     460.4  406.1  530    383.5  720    40.9   43.6   -2.7
-u_shard7  ``ord_*``  in   660     143.8  487.6  590    618.6  660    254.7  47.2   207.5
-u_shard7  ``ord_*``  out  720     533.6  324.5  530    392.0  720    78.5   34.4   44.1
-u_shard7  ``rst``    in   600     492.9  226.7  650    530.4  600    261.4  49.4   212.0
-========  =========  ===  ======  =====  =====  =====  =====  =====  =====  =====  =====
+========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Copy      Ports      Dir  Budget   Setup  Shard  Limit  Top    Limit  Hold   Shard  Limit  Top    Limit
+========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+u_shard0  ``dlt_*``  in   0/800    349.5  357.9  450    542.6  800    51.5   39.7   0      11.8   0
+u_shard0  ``dlt_*``  out  0/750    539.8  290.1  500    420.1  750    187.9  55.0   0      132.9  0
+u_shard0  ``fd_*``   in   0/640    469.0  391.9  610    389.0  640    149.1  38.3   0      110.8  0
+u_shard0  ``fd_*``   out  -40/620  490.2  421.2  630    338.6  620    89.2   49.9   40     38.4   -40
+u_shard0  ``top_*``  in   0/600    389.1  444.9  650    416.0  600    176.3  42.5   0      133.8  0
+u_shard0  ``top_*``  out  -40/600  405.8  418.4  650    425.9  600    84.7   38.2   40     46.5   -40
+u_shard0  ``t5_*``   in   0/580    420.4  481.8  670    347.7  580    137.9  44.4   0      93.6   0
+u_shard0  ``t5_*``   out  -45/630  461.6  478.2  620    310.2  630    67.9   41.7   45     -0.5   -45
+u_shard0  ``ord_*``  in   0/730    51.9   480.7  520    717.4  730    258.3  65.5   0      192.8  0
+u_shard0  ``ord_*``  out  -40/660  677.4  257.2  590    315.5  660    77.4   41.5   40     35.9   -40
+u_shard0  ``rst``    in   0/890    228.0  249.1  360    772.9  890    397.3  56.5   0      340.8  0
+u_shard1  ``dlt_*``  in   0/800    450.0  366.8  450    433.2  800    117.1  47.0   0      70.1   0
+u_shard1  ``dlt_*``  out  0/750    563.3  277.3  500    409.4  750    150.7  52.2   0      98.5   0
+u_shard1  ``fd_*``   in   0/640    571.2  396.7  610    282.1  640    102.5  41.6   0      60.9   0
+u_shard1  ``fd_*``   out  -40/620  501.2  421.0  630    327.8  620    59.9   51.0   40     -19.3  -40
+u_shard1  ``top_*``  in   0/600    501.5  432.1  650    316.4  600    117.0  43.2   0      73.8   0
+u_shard1  ``top_*``  out  -40/600  540.7  463.2  650    246.1  600    53.0   49.3   40     -14.2  -40
+u_shard1  ``t5_*``   in   0/580    512.9  477.1  670    260.0  580    87.9   38.8   0      49.1   0
+u_shard1  ``t5_*``   out  -45/630  548.9  486.1  620    215.0  630    19.5   44.2   45     -51.2  -45
+u_shard1  ``ord_*``  in   0/730    145.1  476.6  520    628.4  730    208.4  67.3   0      141.1  0
+u_shard1  ``ord_*``  out  -40/660  786.7  263.9  590    199.4  660    32.1   35.8   40     -35.9  -40
+u_shard1  ``rst``    in   0/890    258.0  241.7  360    750.2  890    373.8  52.3   0      321.5  0
+u_shard2  ``dlt_*``  in   0/800    218.6  403.5  450    627.9  800    170.2  38.7   0      131.4  0
+u_shard2  ``dlt_*``  out  0/750    538.2  298.0  500    413.7  750    190.7  57.7   0      133.0  0
+u_shard2  ``fd_*``   in   0/640    488.3  394.9  610    366.9  640    129.8  38.2   0      91.6   0
+u_shard2  ``fd_*``   out  -40/620  473.3  436.0  630    340.7  620    34.4   45.7   40     -31.9  -40
+u_shard2  ``top_*``  in   0/600    527.5  452.0  650    270.5  600    106.4  44.6   0      61.8   0
+u_shard2  ``top_*``  out  -40/600  552.1  445.4  650    252.5  600    18.0   31.4   40     -43.6  -40
+u_shard2  ``t5_*``   in   0/580    465.1  488.5  670    296.5  580    117.1  45.2   0      71.9   0
+u_shard2  ``t5_*``   out  -45/630  569.0  420.9  620    260.1  630    26.0   45.8   45     -38.3  -45
+u_shard2  ``ord_*``  in   0/730    292.4  490.0  520    467.5  730    209.4  50.9   0      158.5  0
+u_shard2  ``ord_*``  out  -40/660  684.0  328.7  590    237.3  660    24.0   31.0   40     -43.7  -40
+u_shard2  ``rst``    in   0/890    378.1  245.4  360    626.5  890    317.6  54.0   0      263.6  0
+u_shard3  ``dlt_*``  in   0/800    109.6  387.4  450    753.0  800    237.8  52.0   0      185.8  0
+u_shard3  ``dlt_*``  out  0/750    418.4  299.7  500    531.9  750    250.4  57.8   0      192.6  0
+u_shard3  ``fd_*``   in   0/640    415.1  400.9  610    434.0  640    173.6  43.5   0      130.0  0
+u_shard3  ``fd_*``   out  -40/620  373.2  426.0  630    450.8  620    72.5   53.9   40     18.6   -40
+u_shard3  ``top_*``  in   0/600    409.8  451.9  650    388.3  600    160.7  44.9   0      115.8  0
+u_shard3  ``top_*``  out  -40/600  431.5  455.9  650    362.6  600    20.4   40.2   40     -44.4  -40
+u_shard3  ``t5_*``   in   0/580    385.5  470.6  670    393.9  580    152.7  37.9   0      114.8  0
+u_shard3  ``t5_*``   out  -45/630  331.4  414.8  620    503.8  630    12.8   40.1   45     -49.2  -45
+u_shard3  ``ord_*``  in   0/730    152.5  488.6  520    608.9  730    272.4  68.3   0      204.1  0
+u_shard3  ``ord_*``  out  -40/660  611.6  309.6  590    328.8  660    86.5   29.9   40     56.6   -40
+u_shard3  ``rst``    in   0/890    273.0  229.3  360    747.7  890    376.7  48.9   0      327.8  0
+u_shard4  ``dlt_*``  in   0/800    487.8  390.4  450    371.8  800    46.6   38.3   0      8.3    0
+u_shard4  ``dlt_*``  out  0/750    547.3  288.9  500    413.8  750    151.9  56.7   0      95.2   0
+u_shard4  ``fd_*``   in   0/640    482.2  407.8  610    360.1  640    143.1  46.0   0      97.1   0
+u_shard4  ``fd_*``   out  -40/620  452.6  432.9  630    364.5  620    70.0   49.1   40     1.1    -40
+u_shard4  ``top_*``  in   0/600    391.6  442.7  650    415.7  600    174.9  47.4   0      127.4  0
+u_shard4  ``top_*``  out  -40/600  482.9  466.8  650    300.3  600    77.9   32.0   40     44.8   -40
+u_shard4  ``t5_*``   in   0/580    395.0  469.9  670    385.1  580    151.9  37.1   0      114.8  0
+u_shard4  ``t5_*``   out  -45/630  401.8  464.2  620    384.0  630    73.0   52.8   45     15.5   -45
+u_shard4  ``ord_*``  in   0/730    113.2  484.6  520    652.3  730    259.4  65.6   0      193.8  0
+u_shard4  ``ord_*``  out  -40/660  631.6  291.8  590    326.5  660    75.0   34.3   40     34.2   -40
+u_shard4  ``rst``    in   0/890    412.3  248.1  360    589.6  890    278.4  54.8   0      223.6  0
+u_shard5  ``dlt_*``  in   0/800    515.5  294.2  450    440.3  800    74.6   45.2   0      29.4   0
+u_shard5  ``dlt_*``  out  0/750    635.9  289.3  500    324.8  750    101.2  55.8   0      43.3   0
+u_shard5  ``fd_*``   in   0/640    586.1  394.0  610    269.9  640    93.1   37.5   0      55.6   0
+u_shard5  ``fd_*``   out  -40/620  631.2  422.7  630    196.1  620    45.4   48.0   40     -39.6  -40
+u_shard5  ``top_*``  in   0/600    484.0  454.4  650    311.6  600    125.4  45.4   0      80.0   0
+u_shard5  ``top_*``  out  -40/600  516.6  435.5  650    298.0  600    21.8   35.1   40     -28.5  -40
+u_shard5  ``t5_*``   in   0/580    511.6  480.8  670    257.6  580    95.9   44.2   0      51.7   0
+u_shard5  ``t5_*``   out  -45/630  545.7  494.1  620    210.2  630    39.3   45.1   45     -32.4  -45
+u_shard5  ``ord_*``  in   0/730    235.4  488.6  520    526.0  730    212.0  68.9   0      143.1  0
+u_shard5  ``ord_*``  out  -40/660  808.4  302.9  590    138.7  660    26.4   31.7   40     -45.7  -40
+u_shard5  ``rst``    in   0/890    535.5  246.9  360    467.6  890    215.9  45.3   0      170.6  0
+u_shard6  ``dlt_*``  in   0/800    303.7  406.0  450    540.4  800    117.7  37.0   0      80.7   0
+u_shard6  ``dlt_*``  out  0/750    520.6  300.4  500    429.0  750    162.9  59.8   0      103.1  0
+u_shard6  ``fd_*``   in   0/640    563.0  392.6  610    294.5  640    103.4  35.8   0      67.6   0
+u_shard6  ``fd_*``   out  -40/620  584.8  413.5  630    251.7  620    39.6   35.6   40     -28.2  -40
+u_shard6  ``top_*``  in   0/600    518.9  456.5  650    274.5  600    104.6  44.5   0      60.1   0
+u_shard6  ``top_*``  out  -40/600  596.0  440.4  650    213.5  600    23.2   30.9   40     -41.3  -40
+u_shard6  ``t5_*``   in   0/580    424.3  476.7  670    349.0  580    132.3  40.7   0      91.6   0
+u_shard6  ``t5_*``   out  -45/630  565.8  387.6  620    296.6  630    26.3   38.6   45     -39.6  -45
+u_shard6  ``ord_*``  in   0/730    243.3  500.7  520    506.0  730    192.4  50.4   0      142.0  0
+u_shard6  ``ord_*``  out  -40/660  691.4  329.9  590    228.7  660    23.7   31.7   40     -46.2  -40
+u_shard6  ``rst``    in   0/890    582.4  227.6  360    440.0  890    214.3  50.5   0      163.8  0
+u_shard7  ``dlt_*``  in   0/800    210.8  394.8  450    644.4  800    179.0  39.8   0      139.2  0
+u_shard7  ``dlt_*``  out  0/750    407.2  298.6  500    544.3  750    228.2  59.3   0      168.9  0
+u_shard7  ``fd_*``   in   0/640    430.3  400.1  610    419.6  640    177.6  44.1   0      133.4  0
+u_shard7  ``fd_*``   out  -40/620  431.0  459.8  630    359.2  620    70.2   53.2   40     -4.1   -40
+u_shard7  ``top_*``  in   0/600    463.9  437.9  650    348.3  600    136.1  45.1   0      91.0   0
+u_shard7  ``top_*``  out  -40/600  453.3  436.0  650    360.6  600    21.5   33.6   40     -28.7  -40
+u_shard7  ``t5_*``   in   0/580    363.2  490.0  670    396.8  580    164.9  48.0   0      117.0  0
+u_shard7  ``t5_*``   out  -45/630  460.4  406.1  620    383.5  630    40.9   43.6   45     -12.4  -45
+u_shard7  ``ord_*``  in   0/730    143.8  487.6  520    618.6  730    254.7  47.2   0      207.5  0
+u_shard7  ``ord_*``  out  -40/660  533.6  324.5  590    392.0  660    78.5   34.4   40     40.2   -40
+u_shard7  ``rst``    in   0/890    492.9  226.7  360    530.4  890    261.4  49.4   0      212.0  0
+========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
 In release 1.1 setup holds across the boundary at every placement, by
-51.9 ps at least (``u_shard0``'s ``ord_*`` inputs), and each side keeps its
-part of the setup budget on every port group but two. The top's part of the
-reset input is 440.0 to 772.9 ps against 600 ps, because the shard reset
-register sits at the spine centre and its buffered net runs up to 300 um to
-the outer copies. The shard's part is 226.7 to 249.1 ps of its 650 ps, so
-the reset keeps its slack. The top's part of ``u_shard0``'s ``ord_*``
-inputs is 717.4 ps against 660 ps, and the shard's part leaves 51.9 ps. In
-run t2 one BUFx5 drove four shards' reset pins, 681.9 ps of transition
-reached ``u_shard0``'s first cell, and that reset missed setup by 14.1 ps.
-With the 320 ps limit on the shard pins, the same pin sees 58.2 ps in t4.
+51.9 ps at least (``u_shard0``'s ``ord_*`` inputs), and both sides keep
+their parts of the new setup budgets everywhere. In run t2 one BUFx5 drove
+four shards' reset pins, 681.9 ps of transition reached ``u_shard0``'s
+first cell, and that reset missed setup by 14.1 ps. With the 320 ps limit on
+the shard pins, the same pin sees 58.2 ps in t4.
 
 Hold between the levels is met at every copy, by 12.8 ps at least at FF
-(``u_shard3``'s ``t5_*`` outputs). The top's part of an output's hold is
-below zero on several copies (down to -27.3 ps there), and the shard's part
-covers it. In release 1.0, ``u_shard5``'s ``top_*`` outputs missed by
+(``u_shard3``'s ``t5_*`` outputs). Against the new minimum budgets, 54 parts
+of release 1.1 fall short: the shard's hold of its outputs at FF on 38
+copy, group and mode entries, and the top's part at SS on 16. These are the
+changes that the shard's output hold repair and the budget-bound view make.
+
+In release 1.0, ``u_shard5``'s ``top_*`` outputs missed by
 5.0 ps at FF into ``u_merge_top.g_input[5].arrival_data``, in function and
 in shift, although the top's sign-off on the shard's FF view passed every
 hold path by 10.8 ps or more. The path left ``u_top_fifo.entry[186]_reg``
@@ -377,10 +555,9 @@ its slowest path. For ``top_data[1]`` that arc is 293 to 296 ps at FF, from
 entry arrives 214.0 ps after the pin in the shard alone, so the top's flow
 repaired no hold on it. ``flow/abstract.tcl`` therefore also writes a view
 of the fastest paths for each corner (``shard_FF_min.lib`` and the like),
-which the top's flow reads with ``read_liberty -min`` for hold, so that
-its repair sees these paths as flat timing does. Release 1.1 is the first
-release built with it. The top's sign-off still reads the slowest-path
-view alone.
+which the top's flow reads with ``read_liberty -min`` for hold. Release 1.1
+was the first release built with it. Its arcs are now held to the hold
+budgets as well.
 
 The paragraphs below take apart the gap between the top's sign-off and flat
 timing that runs route-5 and top-10 showed on the tier outputs, before the
@@ -472,17 +649,21 @@ slow edge without counting the tap twice.
 Hold
 ----
 
-Every minimum budget is 0 ns. The shard meets hold for inputs that change no
-earlier than its mean clock arrival, and its outputs change no earlier than
-that. The top must keep its side of that bargain where its launch clock runs
-earlier than the shard's, which is most likely at the nearest placements
-(shards 1, 2, 5 and 6 for the merge, 0 and 4 for ingress). Hold across the edge
-is closed in flat timing over both levels.
+The minimum budgets of the inputs are 0 ns. The shard meets hold for inputs
+that change no earlier than its mean clock arrival, and the top changes them
+no earlier than that. The outputs of the tiers and the order floors hold for
+40 ps after the shard's mean arrival (45 ps on the top-five tier), and
+``dlt_credit`` and the scan outputs for 0 ps. The top's part is judged at
+every corner, and it is smallest at SS, where the merge's arrival registers
+are clocked furthest behind the shards.
 
 Scan shift
 ----------
 
-In shift every shard port has 4.0 ns in and out against the 10 ns shift clock.
+In shift every shard port has 4.0 ns in and out against the 10 ns shift
+clock, and the tier outputs and floors keep their minimum budgets of
+function, since the hold paths across the shard's edge are the same in both
+modes.
 The top's test ports carry 3.0 ns, and the route from the south pins at
 (218, 0) to the far corner of a north shard's edge is 1.1 x (208 + 335) = 597
 um. With a port buffer (50 ps) and the skew, the top takes

@@ -301,9 +301,11 @@ What was not checked
 - The top's sign-off reads the shard's slowest-path views alone, which in
   release 1.0 hid a flat hold miss of 5.0 ps at FF from ``u_shard5``'s
   ``top_*`` outputs. Release 1.1's flat timing passes, but only flat timing
-  judges the boundary's hold. The top's part of the reset and of
-  ``u_shard0``'s ``ord_*`` inputs exceeds its budget (doc/budgets.rst),
-  which the block's timing views do not show.
+  judges the boundary's hold. In release 1.1 the top's part of the reset and
+  of ``u_shard0``'s ``ord_*`` inputs exceeded its budget. The shard budgets
+  have since been derived again from the measured parts, with minimum
+  budgets on the shard's outputs, and a release built with them has not
+  been run (doc/budgets.rst).
 - No chip-level run has read the views. The LEF has not been checked for pin
   access from outside, and the Liberty views have not been compared with flat
   timing arc by arc.

@@ -51,6 +51,22 @@ if {[file extension $view] eq ".lef"} {
   # 5.0 ps. The view's derates are the top's, so these are nominal.
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
+
+  # Measure each output's hold budget
+  # The hold requirement that the level's own constraints set at an output is
+  # the earliest change that its sign-off allows. The fastest-path view
+  # gives no arc later than that, so the top's flow repairs hold against the
+  # budget and not against this layout's own margin over it.
+  set hold_budget [dict create]
+  sta::redirect_string_begin
+  report_checks -path_delay min -to [all_outputs] -format end -group_path_count [llength [all_outputs]] -endpoint_path_count 1
+  set text [sta::redirect_string_end]
+  foreach {line name required} [regexp -all -inline -line {^(\S+) \(output\)\s+(\S+)\s+\S+\s+\S+} $text] {
+    dict set hold_budget $name $required
+  }
+  if {[dict size $hold_budget] == 0} {
+    utl::error FLW 41 "no output of $view has a hold requirement"
+  }
   set_output_delay 0 -clock [get_clocks $::env(CLOCK_PORT)] [all_outputs]
   set arrivals [dict create]
   set outputs [all_outputs]
@@ -75,20 +91,31 @@ if {[file extension $view] eq ".lef"} {
 
   # Write the fastest-path view beside it
   # Each output arc is moved by its pin's difference, since both paths end in
-  # the same output buffer. The top's flow reads it for hold alone.
+  # the same output buffer, and then held to the pin's hold budget. The top's
+  # flow reads it for hold alone.
   set min_view [file rootname $view]_min.lib
   set source [open $view]
   set target [open $min_view w]
   set pin ""
   set table ""
   set moved 0
+  set held 0
   while {[gets $source line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set table ""
     } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
     } elseif {$table ne "" && [dict exists $shifts $pin $table] && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
       set shift [dict get $shifts $pin $table]
-      set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+      set arcs {}
+      foreach value [split $values ,] {
+        set arc [expr {[string trim $value] + $shift}]
+        if {[dict exists $hold_budget $pin] && $arc > [dict get $hold_budget $pin]} {
+          set arc [dict get $hold_budget $pin]
+          incr held
+        }
+        lappend arcs [format %.5f $arc]
+      }
+      set line $head[join $arcs ,]$tail
       set table ""
       incr moved
     }
@@ -102,7 +129,7 @@ if {[file extension $view] eq ".lef"} {
   if {$moved == 0} {
     utl::error FLW 40 "no output arc of $view was moved into $min_view"
   }
-  puts "flow: wrote $min_view, $moved output tables moved to their fastest paths"
+  puts "flow: wrote $min_view, $moved output tables moved to their fastest paths, $held entries held to the hold budget"
 }
 
 puts "flow: wrote $view"

@@ -32,7 +32,7 @@ corner and mode, and checks the clock tree over both levels.
   --time-limit S       seconds for each session (default 3600)
   --no-spef            read no parasitics; for development only, never sign-off
   --port-groups LIST   shard port groups of the boundary report (default dlt_* fd_* top_* t5_* ord_* rst)
-  --budget-table       write the port budget table from setup at SS and hold at FF in func
+  --budget-table       judge each side's part against the port budgets in every session, and write the table
   --budgets FILE       port budgets as [[timing.port]] entries (default signoff/shard.toml)
   --source TEXT        the runs that made the inputs, named in the tables
   --doc FILE           rewrite the generated flat timing table in FILE
@@ -341,26 +341,36 @@ groups = groups.split()
 copies = ["u_shard%d" % index for index in range(int(shard_count))]
 problems = []
 
-# Budgets of the port groups in function
+# Budgets of the port groups in each mode
+# A group takes the entry of its own name in a mode, or else the entry "*"
+# of that mode, as the shard's sign-off resolves them.
+entries = tomllib.loads(Path(budget_file).read_text()).get("timing", {}).get("port", [])
 budgets = {}
-for entry in tomllib.loads(Path(budget_file).read_text()).get("timing", {}).get("port", []):
-    if entry.get("name") not in groups or "func" not in entry.get("modes", ["func"]):
-        continue
-    for direction in ("input", "output"):
-        if direction + "_ns" in entry:
-            low, high = entry[direction + "_ns"]
-            budgets[(entry["name"], direction)] = (1000 * low, 1000 * high)
+own_budget = set()
+for mode in ("func", "shift"):
+    for group in groups:
+        for direction in ("input", "output"):
+            chosen = None
+            for name in ("*", group):
+                for entry in entries:
+                    if entry.get("name") == name and mode in entry.get("modes", ["func", "shift"]) and direction + "_ns" in entry:
+                        chosen = entry[direction + "_ns"]
+                        named = name == group
+            if chosen is not None:
+                budgets[(mode, group, direction)] = (1000 * chosen[0], 1000 * chosen[1])
+                if named:
+                    own_budget.add((mode, group, direction))
 for group in groups:
-    if not any(key[0] == group for key in budgets):
+    if not any(key[0] == "func" and key[1] == group for key in budgets):
         problems.append("no budget for %s in %s" % (group, budget_file))
 
-# Boundary rows of setup at SS and hold at FF
+# Boundary rows of every session
 rows = {}
 if (out / "boundary.csv").is_file():
     with open(out / "boundary.csv") as stream:
         for row in csv.DictReader(stream):
             rows[(row["corner"], row["mode"], row["check"], row["copy"], row["group"], row["direction"])] = row
-sessions = {(key[0], key[1]) for key in rows}
+sessions = sorted({(key[0], key[1]) for key in rows})
 for corner in ("SS", "FF"):
     if (corner, "func") not in sessions:
         problems.append("no %s func session in %s" % (corner, out / "boundary.csv"))
@@ -368,6 +378,10 @@ for corner in ("SS", "FF"):
 
 def number(row, key):
     return float(row[key])
+
+
+def whole(value):
+    return "%.0f" % value if round(value) != 0 else "0"
 
 
 # Split the worst path at the boundary
@@ -387,61 +401,98 @@ def split(row, check, direction):
     return slack - arrival, arrival
 
 
+# Judge both parts of every copy, port group, corner and mode
+# For setup the top's part is held to the maximum budget and the shard's to
+# the period less it. For hold the top's part is held to the minimum budget
+# and the shard's to its negative, in both directions.
+parts = {}
+violations = []
+for (corner, mode) in sessions:
+    for copy in copies:
+        for group in groups:
+            for direction in ("input", "output"):
+                if (mode, group, direction) not in budgets:
+                    continue
+                low, high = budgets[(mode, group, direction)]
+                for check in ("setup", "hold"):
+                    row = rows.get((corner, mode, check, copy, group, direction))
+                    where = "%s %s %s at %s %s" % (copy, group, direction, corner, mode)
+                    if row is None:
+                        problems.append("no %s row at %s for %s %s %s" % (check, corner, copy, group, direction))
+                        continue
+                    if int(row["pins"]) == 0:
+                        if (mode, group, direction) in own_budget:
+                            problems.append("no %s pin of %s matches %s" % (direction, copy, group))
+                        continue
+                    if not row["slack_ps"]:
+                        problems.append("no %s path at %s through the %s pins of %s %s" % (check, corner, direction, copy, group))
+                        continue
+                    shard, top = split(row, check, direction)
+                    if check == "setup":
+                        shard_limit, top_limit = number(row, "edge_ps") - high, high
+                        over = [("shard", shard, shard_limit), ("top", top, top_limit)]
+                        for side, part, limit in over:
+                            if part > limit:
+                                violations.append("%s: the %s's setup part %.1f ps is over its budget of %s ps" % (where, side, part, whole(limit)))
+                    else:
+                        shard_limit, top_limit = -low, low
+                        for side, part, limit in (("shard", shard, shard_limit), ("top", top, top_limit)):
+                            if part < limit:
+                                violations.append("%s: the %s's hold part %.1f ps is under its budget of %s ps" % (where, side, part, whole(limit)))
+                    parts[(corner, mode, check, copy, group, direction)] = {
+                        "slack": number(row, "slack_ps"), "shard": shard, "top": top, "shard_limit": shard_limit, "top_limit": top_limit,
+                        "start": row["startpoint"], "end": row["endpoint"]}
+
+# Table rows, one per copy, group and direction
+# Setup is shown at SS in function. Hold shows each side's smallest part
+# over every corner and mode, since the sides bind at different corners.
 table = []
 for copy in copies:
     for group in groups:
         for direction in ("input", "output"):
-            if (group, direction) not in budgets:
+            setup = parts.get(("SS", "func", "setup", copy, group, direction))
+            holds = [(key, value) for key, value in parts.items() if key[2] == "hold" and key[3:] == (copy, group, direction)]
+            if setup is None or not holds:
                 continue
-            low, high = budgets[(group, direction)]
-            entry = {"copy": copy, "group": group, "direction": direction, "budget_ps": "%.0f" % high}
-            for check, corner in (("setup", "SS"), ("hold", "FF")):
-                row = rows.get((corner, "func", check, copy, group, direction))
-                if (corner, "func") not in sessions:
-                    continue
-                if row is None:
-                    problems.append("no %s row at %s for %s %s %s" % (check, corner, copy, group, direction))
-                    continue
-                if int(row["pins"]) == 0:
-                    problems.append("no %s pin of %s matches %s" % (direction, copy, group))
-                    continue
-                if not row["slack_ps"]:
-                    problems.append("no %s path at %s through the %s pins of %s %s" % (check, corner, direction, copy, group))
-                    continue
-                shard, top = split(row, check, direction)
-                # Seen from the copy's clock pin, as its timing view gives it
-                if direction == "output":
-                    from_clock_pin = number(row, "pin_arrival_ps") - number(row, "clock_pin_ps")
-                else:
-                    from_clock_pin = number(row, "edge_ps") + number(row, "clock_pin_ps") - number(row, "pin_arrival_ps") - number(row, "slack_ps")
-                entry[check] = {"slack": number(row, "slack_ps"), "shard": shard, "top": top, "edge": number(row, "edge_ps"),
-                                "pin": row["shard_pin"], "start": row["startpoint"], "end": row["endpoint"],
-                                "from_clock_pin": from_clock_pin}
-            if "setup" in entry and "hold" in entry:
-                table.append(entry)
+            low, high = budgets[("func", group, direction)]
+            shard_key, shard_hold = min(holds, key=lambda item: item[1]["shard"])
+            top_key, top_hold = min(holds, key=lambda item: item[1]["top"])
+            table.append({"copy": copy, "group": group, "direction": direction, "low": low, "high": high, "setup": setup,
+                          "hold_slack": min(value["slack"] for key, value in holds),
+                          "hold_shard": shard_hold["shard"], "hold_shard_at": "%s %s" % shard_key[:2],
+                          "hold_top": top_hold["top"], "hold_top_at": "%s %s" % top_key[:2]})
 
 # Table as CSV
-fields = ["copy", "group", "direction", "budget_ps", "setup_slack_ps", "shard_ps", "shard_limit_ps", "top_ps", "top_limit_ps",
-          "shard_from_clock_pin_ps", "setup_startpoint", "setup_endpoint", "hold_slack_ps", "hold_shard_ps", "hold_top_ps",
-          "hold_startpoint", "hold_endpoint"]
+fields = ["copy", "group", "direction", "min_budget_ps", "max_budget_ps", "setup_slack_ps", "shard_ps", "shard_limit_ps", "top_ps",
+          "top_limit_ps", "setup_startpoint", "setup_endpoint", "hold_slack_ps", "hold_shard_ps", "hold_shard_limit_ps",
+          "hold_shard_at", "hold_top_ps", "hold_top_limit_ps", "hold_top_at"]
 with open(out / "budget_table.csv", "w", newline="") as stream:
     writer = csv.writer(stream, lineterminator="\n")
     writer.writerow(fields)
     for entry in table:
-        setup, hold, budget = entry["setup"], entry["hold"], float(entry["budget_ps"])
-        writer.writerow([entry["copy"], entry["group"], entry["direction"], entry["budget_ps"],
-                         "%.1f" % setup["slack"], "%.1f" % setup["shard"], "%.0f" % (setup["edge"] - budget),
-                         "%.1f" % setup["top"], "%.0f" % budget, "%.1f" % setup["from_clock_pin"], setup["start"], setup["end"],
-                         "%.1f" % hold["slack"], "%.1f" % hold["shard"], "%.1f" % hold["top"], hold["start"], hold["end"]])
+        setup = entry["setup"]
+        writer.writerow([entry["copy"], entry["group"], entry["direction"], whole(entry["low"]), "%.0f" % entry["high"],
+                         "%.1f" % setup["slack"], "%.1f" % setup["shard"], "%.0f" % setup["shard_limit"], "%.1f" % setup["top"],
+                         "%.0f" % setup["top_limit"], setup["start"], setup["end"], "%.1f" % entry["hold_slack"],
+                         "%.1f" % entry["hold_shard"], whole(-entry["low"]), entry["hold_shard_at"],
+                         "%.1f" % entry["hold_top"], whole(entry["low"]), entry["hold_top_at"]])
+with open(out / "budget_parts.csv", "w", newline="") as stream:
+    writer = csv.writer(stream, lineterminator="\n")
+    writer.writerow(["corner", "mode", "check", "copy", "group", "direction", "slack_ps", "shard_ps", "shard_limit_ps", "top_ps",
+                     "top_limit_ps", "startpoint", "endpoint"])
+    for key, value in sorted(parts.items()):
+        writer.writerow(list(key) + ["%.1f" % value["slack"], "%.1f" % value["shard"], whole(value["shard_limit"]),
+                                     "%.1f" % value["top"], whole(value["top_limit"]), value["start"], value["end"]])
 
 # Table as reStructuredText
-header = ("Copy", "Ports", "Dir", "Budget", "Setup", "Shard", "Limit", "Top", "Limit", "Hold", "Shard", "Top")
+header = ("Copy", "Ports", "Dir", "Budget", "Setup", "Shard", "Limit", "Top", "Limit", "Hold", "Shard", "Limit", "Top", "Limit")
 body = []
 for entry in table:
-    setup, hold, budget = entry["setup"], entry["hold"], float(entry["budget_ps"])
+    setup = entry["setup"]
     body.append((entry["copy"], "``%s``" % entry["group"], "in" if entry["direction"] == "input" else "out",
-                 entry["budget_ps"], "%.1f" % setup["slack"], "%.1f" % setup["shard"], "%.0f" % (setup["edge"] - budget),
-                 "%.1f" % setup["top"], "%.0f" % budget, "%.1f" % hold["slack"], "%.1f" % hold["shard"], "%.1f" % hold["top"]))
+                 "%s/%s" % (whole(entry["low"]), whole(entry["high"])), "%.1f" % setup["slack"], "%.1f" % setup["shard"],
+                 "%.0f" % setup["shard_limit"], "%.1f" % setup["top"], "%.0f" % setup["top_limit"], "%.1f" % entry["hold_slack"],
+                 "%.1f" % entry["hold_shard"], whole(-entry["low"]), "%.1f" % entry["hold_top"], whole(entry["low"])))
 widths = [max([len(header[index])] + [len(line[index]) for line in body]) for index in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 lines = [".. Written by scripts/flat_timing.sh --budget-table from " + source + ".", "", rule,
@@ -450,7 +501,8 @@ lines += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstr
 lines.append(rule)
 text = "\n".join(lines) + "\n"
 (out / "budget_table.rst").write_text(text)
-print("flat: budget table in %s and %s" % (out / "budget_table.csv", out / "budget_table.rst"))
+print("flat: budget table in %s and %s, every part in %s" % (out / "budget_table.csv", out / "budget_table.rst",
+                                                             out / "budget_parts.csv"))
 
 # Worst entry of each group and direction
 for group in groups:
@@ -458,11 +510,12 @@ for group in groups:
         entries = [entry for entry in table if entry["group"] == group and entry["direction"] == direction]
         if not entries:
             continue
-        worst = min(entries, key=lambda entry: entry["setup"]["slack"])
-        setup = worst["setup"]
-        print("flat:   %-6s %-6s worst setup %7.1f ps at %s: shard %6.1f of %4.0f ps, top %6.1f of %s ps; worst hold %6.1f ps"
-              % (group, direction, setup["slack"], worst["copy"], setup["shard"], setup["edge"] - float(worst["budget_ps"]),
-                 setup["top"], worst["budget_ps"], min(entry["hold"]["slack"] for entry in entries)))
+        setup_margin = min(min(entry["setup"]["shard_limit"] - entry["setup"]["shard"], entry["setup"]["top_limit"] - entry["setup"]["top"])
+                           for entry in entries)
+        hold_margin = min(min(entry["hold_shard"] + entry["low"], entry["hold_top"] - entry["low"]) for entry in entries)
+        print("flat:   %-6s %-6s worst setup %7.1f ps, hold %6.1f ps; smallest margin to a budget %6.1f ps in setup, %6.1f ps in hold"
+              % (group, direction, min(entry["setup"]["slack"] for entry in entries), min(entry["hold_slack"] for entry in entries),
+                 setup_margin, hold_margin))
 
 # Generated block of the document
 if doc and not problems:
@@ -477,9 +530,11 @@ if doc and not problems:
         path.write_text(head + begin + "\n\n" + text + "\n" + end + tail)
         print("flat: rewrote the table in " + doc)
 
-for problem in problems:
+for problem in problems + violations:
     print("flat: FAIL budget table: " + problem)
-sys.exit(1 if problems else 0)
+if violations:
+    print("flat: FAIL %d parts over their budgets" % len(violations))
+sys.exit(1 if problems or violations else 0)
 EOF
   then
     failed=$((failed + 1))

@@ -452,6 +452,8 @@ check-flat-rejects:
 	$(call flat_case,table_no_pins,1,FAIL budget table: no input pin of u_shard0 matches absent_in,--reports timing --port-groups "din dout absent_in" $(FLAT_CASE_TABLE)) \
 	$(call flat_case,table_no_path,1,FAIL budget table: no setup path at SS through the input pins of u_shard0 din,--reports timing --sdc tests/cases/flat_case_cut_input.sdc $(FLAT_CASE_TABLE)) \
 	$(call flat_case,table_unmarked,1,FAIL budget table: .*unmarked_doc.rst holds no single,--reports timing $(FLAT_CASE_TABLE) --doc $(FLAT_REJECTS)/unmarked_doc.rst) \
+	$(call flat_case,table_over_setup,1,FAIL budget table: u_shard0 din input at SS func: the top.s setup part 118.6 ps is over its budget of 100 ps,--reports timing $(FLAT_CASE_TABLE) --budgets tests/cases/flat_budgets_setup.toml) \
+	$(call flat_case,table_under_hold,1,FAIL budget table: u_shard1 dout output at FF func: the shard.s hold part 40.2 ps is under its budget of 50 ps,--reports timing $(FLAT_CASE_TABLE) --budgets tests/cases/flat_budgets_hold.toml) \
 	$(call flat_without,table,table_no_copy,boundary,$(flat_comma)u_shard1$(flat_comma)) \
 	$(call flat_case,table_no_copy,1,FAIL budget table: no setup row at SS for u_shard1 din input,--summarize --reports timing $(FLAT_CASE_TABLE)) \
 	$(call flat_case,clock_insertion,1,FAIL clk insertion .* over the limit of 5 ps,--clock-limits tests/cases/clock_tight_insertion.txt) \

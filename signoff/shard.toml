@@ -29,37 +29,37 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "dlt_*"
 modes = ["func"]
-input_ns = [0.0, 0.79]
-output_ns = [0.0, 0.87]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "top_*"
 modes = ["func"]
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
+input_ns = [0.0, 0.60]
+output_ns = [-0.040, 0.60]
 
 [[timing.port]]
 name = "t5_*"
 modes = ["func"]
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
+input_ns = [0.0, 0.58]
+output_ns = [-0.045, 0.63]
 
 [[timing.port]]
 name = "fd_*"
 modes = ["func"]
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
+input_ns = [0.0, 0.64]
+output_ns = [-0.040, 0.62]
 
 [[timing.port]]
 name = "ord_*"
 modes = ["func"]
-input_ns = [0.0, 0.66]
-output_ns = [0.0, 0.72]
+input_ns = [0.0, 0.73]
+output_ns = [-0.040, 0.66]
 
 [[timing.port]]
 name = "rst"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.89]
 
 # Scan ports carry no data in function, so their budget there is nominal
 [[timing.port]]
@@ -73,6 +73,27 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The tier outputs and floors keep their hold budgets in shift
+[[timing.port]]
+name = "top_*"
+modes = ["shift"]
+output_ns = [-0.040, 4.0]
+
+[[timing.port]]
+name = "t5_*"
+modes = ["shift"]
+output_ns = [-0.045, 4.0]
+
+[[timing.port]]
+name = "fd_*"
+modes = ["shift"]
+output_ns = [-0.040, 4.0]
+
+[[timing.port]]
+name = "ord_*"
+modes = ["shift"]
+output_ns = [-0.040, 4.0]
 
 [[timing.port]]
 name = "*"
