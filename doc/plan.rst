@@ -3,8 +3,10 @@ Dragontail-MDP plan
 
 Dragontail-MDP is built in ASAP7 for an 800 MHz core clock as eight identical
 hardened partitions ``shard`` (``u_shard0`` to ``u_shard7``) around the top
-logic of ``dragontail``, in all about 215,000 cells and 32
-``fakeram7_64x256`` SRAMs. A delta enters on the west edge, is routed by
+logic of ``dragontail``, in all about 353,000 cells after synthesis (eight
+shards of about 37,000 and a top of about 57,000, against a first estimate of
+about 215,000 for the whole) and 32 ``fakeram7_64x256`` SRAMs. Release 1.1
+had 410,446 cells after its routed repairs. A delta enters on the west edge, is routed by
 instrument bits 2:0 to one shard, updates that shard's book in SRAM, and
 leaves as up to three records that the top merges into the three feeds on the
 east edge. Together with the Dragontail-MDP interface (doc/interface.rst),

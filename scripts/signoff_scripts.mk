@@ -70,6 +70,7 @@ signoff-shard-checks:
 	-@$(STEP) signoff-vt-shard
 	-@$(STEP) signoff-floorplan-shard
 	-@$(STEP) signoff-scan-shard
+	-@$(STEP) signoff-scan-four-state-shard
 
 # Top scripts beside the top's sign-off
 signoff-top-scripts:
@@ -238,6 +239,20 @@ for script, pattern, limit in (("hold_share", r"hold buffers are ([0-9.]+%)", "u
             figure = "no clock tree in the final database"
         add(script, level, "PASS" if status == 0 and found else "FAIL", figure, limit, script + "-" + level)
 
+# Scan flush
+for level in levels:
+    for stem, simulator in (("scan_flush", "Verilator, two-state"), ("scan_flush_four_state", "Icarus, four-state")):
+        if stem == "scan_flush_four_state" and level != "shard":
+            continue
+        status, text = step(stem + "-" + level)
+        found = re.findall(r"^flush: (\d+) of (\d+) chains pass", text or "", re.M)
+        if status is None:
+            add(stem, level, "FAIL", "not run", "every chain", stem + "-" + level)
+            continue
+        passed = status == 0 and found and found[-1][0] == found[-1][1] and re.search(r"^FLUSH PASS", text, re.M)
+        figure = (found[-1][0] + " of " + found[-1][1] + " chains (" + simulator + ")") if found else last_error(text)
+        add(stem, level, "PASS" if passed else "FAIL", figure, "every chain", stem + "-" + level)
+
 # Idle power
 status, text = step("idle_power")
 for level in levels + ["subsystem"]:
@@ -317,7 +332,7 @@ for row in rows:
             row["result"] = "PENDING"
             used.add(listed)
             break
-own = ("hold_share-", "vt_share-", "idle_power-", "ir_drop-", "flat_timing", "clock_report")
+own = ("hold_share-", "vt_share-", "idle_power-", "ir_drop-", "scan_flush", "flat_timing", "clock_report")
 for listed in sorted(pending):
     if listed.startswith(own) and listed not in used:
         add("pending/" + listed, "", "FAIL", "listed in " + args.pending + " but nothing fails under it")

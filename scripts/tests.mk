@@ -18,9 +18,14 @@ check-scan-dragontail:
 	@bash tests/scan/flush.sh dragontail --simulator $(SCAN_SIMULATOR) --out $(SCAN_TESTS)/dragontail
 
 # Scan flush as steps of make signoff, logged beside its other steps
-.PHONY: signoff-scan-shard signoff-scan-dragontail
+# The shard is also flushed in Icarus, whose cell models keep X and Z. The
+# top's Icarus flush takes about three hours, so the top's runs only in
+# Verilator, which is two-state.
+.PHONY: signoff-scan-shard signoff-scan-dragontail signoff-scan-four-state-shard
 signoff-scan-shard signoff-scan-dragontail: signoff-scan-%:
 	$(call signoff_step,scan_flush-$*,bash tests/scan/flush.sh $* --simulator $(SCAN_SIMULATOR) --out $(SCAN_TESTS)/$*)
+signoff-scan-four-state-shard:
+	$(call signoff_step,scan_flush_four_state-shard,bash tests/scan/flush.sh shard --simulator iverilog --out $(SCAN_TESTS)/shard-four-state)
 
 # The flush must reject a cut chain and a flop whose scan enable is tied low,
 # both on shard chain 2, and still pass chain 3 beside them.

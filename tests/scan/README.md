@@ -8,8 +8,13 @@ model of `fakeram7_64x256` in `sim/`. Verilator runs it by default, with cell
 models made from the ASAP7 Liberty files. Icarus runs it with the platform's
 Verilog cell models when you set `SCAN_SIMULATOR=iverilog` on the make
 command line or give `--simulator iverilog` to the script. `make signoff`
-runs the flush of both levels and logs it in
-`build/signoff-scripts/logs/scan_flush-LEVEL.log`.
+runs the flush of both levels in Verilator and logs it in
+`build/signoff-scripts/logs/scan_flush-LEVEL.log`. It flushes the shard a
+second time in Icarus (`scan_flush_four_state-shard.log`), because
+Verilator's models are two-state and would pass an X or Z that reaches a
+chain. The top is flushed in Verilator only, since its Icarus flush takes
+about three hours. An unknown value on a chain of the top outside the shards
+is therefore not caught by `make signoff`.
 
 The run times below were measured on t4's final netlists (the top of run t4
 with the shard of run r3), with four build jobs. The Icarus run of the shard
