@@ -47,20 +47,24 @@ endef
 # Every step runs even when an earlier one fails. The shard comes before the
 # top, whose sign-off needs the shard's passing run and whose IR drop needs
 # the shard's power. The shard's checks run beside the top's flow, and the
-# top's sign-off beside the own scripts, since one step after another took
-# longer than a working day. Each step's own make runs serially (-j1).
+# top's sign-off beside the own scripts, flat timing and the clock report,
+# since one step after another took longer than a working day. Each step's
+# own make runs serially (-j1). A flat timing session holds about 7 GB, so
+# flat timing runs SIGNOFF_FLAT_JOBS sessions at a time and the clock report
+# one, beside the top's sign-off.
 SIGNOFF_SHARD_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_FLAT_JOBS ?= 2
 STEP = $(MAKE) --no-print-directory -j1
-.PHONY: signoff-shard-checks signoff-top-scripts signoff-flat-scripts
+.PHONY: signoff-shard-checks signoff-top-scripts
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_WORK)/ir
 	@mkdir -p $(SIGNOFF_WORK)/power
 	@find $(SIGNOFF_WORK)/power -mindepth 1 -maxdepth 1 ! -name sim -exec rm -rf {} +
 	-@$(STEP) signoff-flow-shard
 	-@$(MAKE) --no-print-directory -j2 -k signoff-flow-dragontail signoff-shard-checks
-	-@$(MAKE) --no-print-directory -j3 -k signoff-run-dragontail SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) \
-	  signoff-top-scripts signoff-flat-scripts
+	-@$(MAKE) --no-print-directory -j4 -k signoff-run-dragontail SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) \
+	  signoff-top-scripts signoff-flat-timing signoff-clock-report
 	@$(STEP) signoff-table
 
 # Shard checks beside the top's flow
@@ -81,11 +85,6 @@ signoff-top-scripts:
 	-@$(STEP) signoff-power
 	-@$(STEP) signoff-ir-shard
 	-@$(STEP) signoff-ir-dragontail
-
-# Flat timing and the clock report beside them
-signoff-flat-scripts:
-	-@$(STEP) signoff-flat-timing
-	-@$(STEP) signoff-clock-report
 
 # Flow to GDS, ECOs included
 $(addprefix signoff-flow-,$(SIGNOFF_LEVELS)): signoff-flow-%:
@@ -131,7 +130,7 @@ $(addprefix signoff-ir-,$(SIGNOFF_LEVELS)): signoff-ir-%:
 
 # Steps for the flat timing and clock report targets
 signoff-flat-timing:
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_JOBS=$(SIGNOFF_FLAT_JOBS))
 
 signoff-clock-report:
 	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock-report)
