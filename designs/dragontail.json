@@ -58,7 +58,7 @@
       "+test=conflate",
       "+test=republish",
       "+test=backpressure",
-      "+test=resync",
+      "+test=resync +five_again=backlog",
       "+test=errors",
       "+test=reset",
       "+test=reset +seed=2",

@@ -282,38 +282,39 @@ synthesized netlists only.
        (s and s + 1), the depth for each phase in a table, and that seven
        plus one are certain when the merge is empty as the stall begins.
        The interface's Order of the feeds section gives the same bounds.
-       No full-depth stall at this phase was added to ``+test=resync``, so
-       whether it brings back the double republish is still not shown.
+       ``+test=resync +stall_phase=backlog`` failed on b160c1e, because the
+       bench's fill did not match the depth at that phase, and the design
+       was as specified. The stage held two records and shard 1 three
+       places at the merge, so the two shards whose markers must wait
+       behind a delta on the top-five tier had room to start that delta,
+       and 98 of their top-five records left in the 100 cycles in which
+       none may. The bench now lets the full-depth feed out and stalls it
+       again as soon as the first two fill shards have filled, and tops
+       them up to their depth at that phase before the other shards fill.
+       The first keeps nine records (five in its tier buffer, two at the
+       merge and two in the stage), and the second eight (three at the
+       merge), as a probe of the merge run by hand found.
      - ``check-merge-output``, ``depth by stall phase`` (s from f - 3 to
        f + 2, passes at 3dea081, seeds 1 to 3) and ``stall at the first
-       record`` (prints 2). Run by hand, not in make, the sweep fails on a
-       merge that keeps a third place while stalled, and the side-by-side
-       check fails when only the full-depth merge keeps it.
-       ``+test=resync +stall_phase=late`` lowers the full-depth ready one
-       edge after the first fill record enters the output stage. It passes
-       on the RTL of b160c1e (seed 1), but it does not reach the depth of
-       ten. The first shard's records reach the merge two edges apart, so a
-       probe of the merge run by hand found one record in the stage and two
-       at the merge, the plan's seven plus one.
-       ``+test=resync +stall_phase=backlog`` lets the first fill record out
-       while the shard's records wait behind it and stalls again one edge
-       after the next record enters the empty stage. The stage then holds
-       two records and shard 1 three places at the merge (same probe). It
-       fails on b160c1e, which is a listed miss. With the fill of seven per
-       shard plus one, the two shards whose markers must wait behind a
-       delta on the top-five tier have room to start that delta, and 98 of
-       their top-five records leave in the 100 cycles in which none may.
-       Order, the full-depth record count and the republish count hold, and
-       no book is republished twice. So the double republish did not come
-       back at either phase, and the bench's fill does not match the depth
-       at the backlog phase. Neither run is in the bench list of
-       designs/dragontail.json. Run by hand, the late case fails in the
-       same way on a merge that keeps a third place while stalled
-       (tests/cases/merge_arrival_three_places.sed on a copy of
-       rtl/merge.sv). A weakness remains, because ``+test=resync`` and the
-       late case both pass on a merge whose second entry fills whenever it
-       is free (tests/cases/merge_output_fill_when_free.sed, with the
-       merge's assertion of that rule changed to match).
+       record`` (prints 2). ``+test=resync +five_again=backlog``, in the
+       bench list of both levels, resyncs the top-five tier a second time
+       with the stall at the backlog phase. The markers of both shards that
+       wait behind a delta waited 100 cycles with none of their top-five
+       records out, every book was republished once and no second resync
+       followed (seeds 1 to 3). The run takes 6.7 s of Verilator wall time,
+       against 6.0 s for ``+test=resync`` alone on the same build, and the
+       sign-off's bench check gave 9.9 s for it and 16.3 s for all twelve
+       runs. ``+stall_phase=late`` and
+       ``+stall_phase=backlog``, which set the phase of both tiers, pass by
+       hand (seed 1), but the late phase still reaches only seven records
+       per shard plus one (same probe). Run by hand, not in make, the sign-off
+       run fails in its first top-five resync, stalled from idle, on a merge
+       that keeps a third place while stalled
+       (merge_arrival_three_places.sed, 98 records out early), and in the
+       backlog resync on a merge whose second entry fills whenever it is
+       free (merge_output_fill_when_free.sed, with the merge's assertion of
+       that rule changed to match), because the stage is not empty at the
+       second ready edge.
    * - M5
      - As M4 with nothing else held on the tier and no floor, the tags then
        jump 2^14 + 16 ahead. No resync follows, and both records leave in
@@ -334,11 +335,22 @@ synthesized netlists only.
      - Fixed in 3dea081: the interface's Tier resync section exempts both
        records of the output stage from the age limit, the one on the port
        and the one behind it, because both have passed every comparison.
-       The assertion's exposure stays open, since the RTL is frozen.
+       The merge's order assertion (``feed_order`` in rtl/merge.sv, code for
+       simulation only and the one change to the frozen RTL) now measures
+       both tags behind ``newest_tag``, as the merge orders its fronts, and
+       waits for the next load once the last record loaded is half the tag
+       range behind.
      - ``check-merge-output``, ``age of the second entry``, which now fails
-       if a resync follows (passes at 3dea081, seeds 1 to 3). Run by hand,
-       not in make, it fails on a merge whose age check includes the second
-       entry.
+       if a resync follows (passes at 3dea081, seeds 1 to 3), and ``long
+       age jump``, which jumps the tags 3 x 2^14 + 16 past two records in
+       the stage and past one alone on the port, then sends one new record.
+       All leave in order with no resync (seeds 1 to 3, 0.2 s a seed). The
+       case stops on the assertion of the earlier merge at the jump.
+       ``check-merge-order-reject`` shows ``feed_order`` as the first check
+       to fire on a merge that orders its fronts as plain unsigned tags
+       (tests/cases/merge_output_order_unsigned.sed), where records cross
+       the wrap of the tag. Run by hand, not in make, ``age of the second
+       entry`` fails on a merge whose age check includes the second entry.
    * - M6
      - A resync while both entries are held, with the port's ready low or
        high on the resync edge. Over 40 rounds per seed, seeds 1 to 3 found
@@ -551,3 +563,101 @@ passed on this RTL. Figures are given for seeds 1, 2 and 3.
        no error), the one-shard run and the owed-marker variant keep five,
        and doc/models.rst says what the cut leaves out.
      - ``make model`` (passes at a5a5a64 in 3 min 48 s)
+
+Surviving mutants of release 1.1
+--------------------------------
+
+Release 1.1's mutation check (run rel4, with ``--release``, so by each
+level's own bench alone) left four survivors in the top's draw and four in
+the shard's. Each was run on the sign-off's own mutated design with the top
+bench, the shard's also with the shard floor bench, and beside an unmutated
+copy with every port compared at every edge over the twelve runs of the top
+bench at 3922e4a (a probe run by hand, not committed). The mutation checks were then run again with
+``signoff run --only mutants`` on this bench, where the shard floor bench
+counts for the shard. The top's draw keeps 28 of 30 and 18 of 20, as at
+rel4. The shard's now catches 30 of 30 (one more proved equivalent) and 19
+of 20, against 27 and 19 at rel4, which its own bench alone still gives.
+No proof of equivalence was completed for any survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - V1
+     - Top, rtl/clock_gate.sv line 10: the test enable of shard 4's root
+       gate stuck at 1, so the gate never closes. The top's ports are equal
+       at every edge in all twelve runs.
+     - power only, survives at the top
+     - The root gate bench tests/shard_gate_tb.sv holds one shard's gate
+       open through reset, at every transfer and resync pulse and while
+       work is held, and closed from the first edge at which the ports show
+       the shard idle.
+     - ``check-shard-gate`` (passes, 0 of 300 idle edges let through after
+       each case), and ``test_enable_high``, ``late_high``,
+       ``without_delta`` and ``without_reset`` in its rejects
+   * - V2
+     - Top, rtl/enable_join.sv line 20: the late input of shard 6's enable
+       join stuck at 1, with the same effect as V1.
+     - power only, survives at the top
+     - As V1.
+     - ``late_high`` in ``check-shard-gate-rejects``
+   * - V3
+     - Top, rtl/tier_out.sv line 366: shard 2's floors always valid. With
+       nothing held a floor shows the bus tag, which ingress drives with the
+       next tag, so it is never below a competing record. The top's ports
+       are equal at every edge in all twelve runs.
+     - survives at the top
+     - None at the top. The shard floor bench fails on the same change in a
+       shard (floors valid with nothing left in it).
+     - shard floor bench, by hand on a copy of rtl/tier_out.sv
+   * - V4
+     - Top, rtl/issue.sv line 155: a reread starts while the top-five tier
+       waits for its marker and the top tier has no room. It serves
+       nothing, but the scan moves past its book, so shard 6's top
+       republishes in the second resync of ``+test=resync`` come one book
+       out of step. The top bench has no model of each tier's room at every
+       read slot, and the clean design also passes over books there.
+     - survives at the top
+     - New case ``drop after room`` in the shard floor bench: after a reset,
+       with both shallow feeds stalled and books 0 to 7 dirty, one
+       top-five place frees and the tier is dropped on the next edge. The
+       top rereads must then start at book 0.
+     - shard floor bench (passes), which by hand fails on the same change
+       in a shard (book 1 first)
+   * - V5
+     - Shard, rtl/tier_fifo.sv line 184: the full-depth floor shows an
+       older tag for one edge. The top's ports are equal at every edge.
+     - caught
+     - None needed. The shard floor bench holds the full-depth floor to the
+       oldest delta in the shard.
+     - shard's mutation check, by ``shard_floor_tb``
+   * - V6
+     - Shard, rtl/tier_out.sv line 359: the top-five floor valid with
+       nothing held while the tier's ready is low.
+     - caught
+     - None needed.
+     - shard's mutation check, by ``shard_floor_tb``
+   * - V7
+     - Shard, rtl/tier_out.sv line 371: the top-five floor valid during
+       reset and for two edges after ``rst`` falls.
+     - caught
+     - None needed.
+     - shard's mutation check, by ``shard_floor_tb``
+   * - V8
+     - Shard, rtl/issue.sv line 142: a read slot counts as free in reset.
+       A start on the first reset edge loads only the start stamp and the
+       memories' read registers, each of which is loaded again before it is
+       read. The shard's ports were compared with an unmutated copy under
+       random traffic and readies, with a reset every 300 cycles or so and
+       a delta on the first edge that the shard takes after each: no port
+       differed in 6 seeds of 200,000 edges, with 333 and 349 starts in
+       reset in the two seeds counted.
+     - survives, no port effect found
+     - None. A proof at the shard's ports needs its memories and its gated
+       clock and was not run.
+     - listed here

@@ -474,16 +474,29 @@ module merge
   logic [2:0][TAG_WIDTH-1:0] tag_history;
   logic [TAG_WIDTH-1:0] last_sent;
   logic sent_before;
+  logic sent_far;
   logic ready_before;
+  logic [TAG_WIDTH-1:0] last_behind;
+  logic [TAG_WIDTH-1:0] head_behind;
+
+  // The order check measures both tags behind the newest tag, as the merge orders its fronts. Once the last
+  // record loaded is half the tag range behind, every live record is newer and the distance would soon wrap,
+  // so the check waits for the next load.
+  assign last_behind = newest_tag - last_sent;
+  assign head_behind = newest_tag - head_tag;
 
   always_ff @(posedge clk) begin
     tag_history <= {tag_history[1:0], newest_tag};
     ready_before <= port_ready;
     if (reset) begin
       sent_before <= 1'b0;
+      sent_far <= 1'b0;
     end else if (output_load) begin
       sent_before <= 1'b1;
+      sent_far <= 1'b0;
       last_sent <= head_tag;
+    end else if (last_behind[TAG_WIDTH-1]) begin
+      sent_far <= 1'b1;
     end
   end
 
@@ -518,8 +531,8 @@ module merge
       end
 
       // the feed leaves in tag order
-      if (output_load && sent_before) begin
-        assert (not_newer(last_sent, head_tag));
+      if (output_load && sent_before && !sent_far && !last_behind[TAG_WIDTH-1]) begin
+        feed_order: assert (head_behind <= last_behind);
       end
     end
   end

@@ -43,3 +43,52 @@ check-merge-arrival-reject-%:
 	if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed a merge broken by $*"; exit 1; fi; \
 	grep -m 2 -i 'error' $$log
 	@echo "check: the bench rejects the merge broken by $*"
+
+# Shard root gate bench
+
+SHARD_GATE_TESTS = $(BUILD)/shard_gate
+SHARD_GATE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/shard.json"))["files"]))')
+SHARD_GATE_MODELS = sim/fakeram7_64x256.sv tests/power/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: check-shard-gate check-shard-gate-rejects
+
+# One shard's root gate: open through reset, at every transfer and resync pulse and while work is held, and
+# closed from the first edge at which the ports show the shard idle
+check-shard-gate:
+	@mkdir -p $(SHARD_GATE_TESTS)
+	@echo "check: building the shard gate bench on the shard's RTL"
+	@$(UNIT_VERILATOR) --top-module shard_gate_tb --Mdir $(SHARD_GATE_TESTS)/gate -o shard_gate_tb \
+	  $(SHARD_GATE_MODELS) $(SHARD_GATE_FILES) tests/shard_gate_tb.sv > $(SHARD_GATE_TESTS)/build.log 2>&1 \
+	  || { echo "check: the bench build failed, see $(SHARD_GATE_TESTS)/build.log"; exit 1; }
+	@log=$(SHARD_GATE_TESTS)/run.log; \
+	timeout 60 $(SHARD_GATE_TESTS)/gate/shard_gate_tb > $$log 2>&1 || { echo "check: the bench stopped, see $$log"; exit 1; }; \
+	grep -h 'root gate\|error\|^BENCH' $$log; \
+	grep -q '^BENCH PASS' $$log || { echo "check: no BENCH PASS in $$log"; exit 1; }
+	@echo "check: the shard's root gate passes"
+
+# The bench must reject a shard whose gate never closes, as the sign-off's survivors at clock_gate.sv line 10
+# and enable_join.sv line 20 leave it, and one whose gate misses a transfer or the reset.
+SHARD_GATE_REJECTS = test_enable_high late_high without_delta without_reset
+SHARD_GATE_FILE_test_enable_high = shard
+SHARD_GATE_FILE_late_high = enable_join
+SHARD_GATE_FILE_without_delta = shard
+SHARD_GATE_FILE_without_reset = shard
+
+check-shard-gate-rejects: $(addprefix check-shard-gate-reject-,$(SHARD_GATE_REJECTS))
+	@echo "check: the shard gate bench rejects every broken gate enable"
+
+check-shard-gate-reject-%:
+	@mkdir -p $(SHARD_GATE_TESTS)/reject-$*
+	@sed -f tests/cases/shard_gate_$*.sed rtl/$(SHARD_GATE_FILE_$*).sv > $(SHARD_GATE_TESTS)/reject-$*/$(SHARD_GATE_FILE_$*).sv
+	@if cmp -s rtl/$(SHARD_GATE_FILE_$*).sv $(SHARD_GATE_TESTS)/reject-$*/$(SHARD_GATE_FILE_$*).sv; then \
+	  echo "check: tests/cases/shard_gate_$*.sed changed nothing in rtl/$(SHARD_GATE_FILE_$*).sv"; exit 1; fi
+	@echo "check: shard gate bench on a shard broken by $*"
+	@$(UNIT_VERILATOR) --top-module shard_gate_tb --Mdir $(SHARD_GATE_TESTS)/reject-$*/obj -o shard_gate_tb $(SHARD_GATE_MODELS) \
+	  $(subst rtl/$(SHARD_GATE_FILE_$*).sv,$(SHARD_GATE_TESTS)/reject-$*/$(SHARD_GATE_FILE_$*).sv,$(SHARD_GATE_FILES)) \
+	  tests/shard_gate_tb.sv > $(SHARD_GATE_TESTS)/reject-$*/build.log 2>&1 \
+	  || { echo "check: the build failed, see $(SHARD_GATE_TESTS)/reject-$*/build.log"; exit 1; }
+	@log=$(SHARD_GATE_TESTS)/reject-$*/run.log; \
+	timeout 60 $(SHARD_GATE_TESTS)/reject-$*/obj/shard_gate_tb > $$log 2>&1 || true; \
+	if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed a shard broken by $*"; exit 1; fi; \
+	grep -m 2 'error: .*root gate' $$log || { echo "check: $* failed for another reason"; tail -n 5 $$log; exit 1; }
+	@echo "check: the bench rejects the shard broken by $*"

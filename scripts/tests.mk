@@ -95,7 +95,7 @@ MERGE_REJECTS = fill_when_free resync_keeps_both resync_drops_port write_on_port
 UNIT_VERILATOR = verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 READY_GATE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dragontail.json"))["files"]))')
 
-.PHONY: check-merge-output check-merge-output-rejects check-error-capture check-error-capture-rejects
+.PHONY: check-merge-output check-merge-output-rejects check-merge-order-reject check-error-capture check-error-capture-rejects
 .PHONY: check-ready-gates check-ready-gates-rejects
 
 # Merge output stage against its port model, three seeds
@@ -111,14 +111,35 @@ check-merge-output:
 	  timeout 120 $(MERGE_TESTS)/merge/merge_output_tb +seed=$$seed > $$log 2>&1 \
 	    || { echo "check: the bench stopped, see $$log"; grep -m 5 -i 'error' $$log; exit 1; }; \
 	  grep -q '^BENCH PASS' $$log || { echo "check: no BENCH PASS in $$log"; grep -m 5 'error' $$log; exit 1; }; \
-	  grep -h 'stall at the first record: the stage\|age of the second entry: the stage\|resync: two held\|^BENCH PASS' $$log; \
+	  grep -h 'stall at the first record: the stage\|age of the second entry: the stage\|long age jump: the stage\|resync: two held\|^BENCH PASS' $$log; \
 	done
 	@echo "check: the merge output stage passes on every seed"
 
 # The bench must reject each broken copy of the merge, either by its port
 # model or by an assertion in the merge.
-check-merge-output-rejects: $(addprefix check-merge-output-reject-,$(MERGE_REJECTS))
+check-merge-output-rejects: $(addprefix check-merge-output-reject-,$(MERGE_REJECTS)) check-merge-order-reject
 	@echo "check: the merge output bench rejects every broken merge"
+
+# The merge's order assertion, which measures tags behind the newest tag,
+# must be the first to fire on a merge that orders its fronts as plain
+# unsigned tags and so sends records out of order across the tag's wrap.
+check-merge-order-reject:
+	@mkdir -p $(MERGE_TESTS)/reject-order
+	@sed -f tests/cases/merge_output_order_unsigned.sed rtl/merge.sv > $(MERGE_TESTS)/reject-order/merge.sv
+	@if cmp -s rtl/merge.sv $(MERGE_TESTS)/reject-order/merge.sv; then \
+	  echo "check: tests/cases/merge_output_order_unsigned.sed changed nothing in rtl/merge.sv"; exit 1; fi
+	@echo "check: merge output bench on a merge that orders by unsigned tags"
+	@$(UNIT_VERILATOR) --top-module merge_output_tb --Mdir $(MERGE_TESTS)/reject-order/obj -o merge_output_tb \
+	  rtl/dragontail_pkg.sv $(MERGE_TESTS)/reject-order/merge.sv tests/merge_output_tb.sv \
+	  > $(MERGE_TESTS)/reject-order/build.log 2>&1 \
+	  || { echo "check: the build failed, see $(MERGE_TESTS)/reject-order/build.log"; exit 1; }
+	@log=$(MERGE_TESTS)/reject-order/run.log; \
+	timeout 120 $(MERGE_TESTS)/reject-order/obj/merge_output_tb +seed=1 > $$log 2>&1 || true; \
+	if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed a merge that orders by unsigned tags"; exit 1; fi; \
+	first=$$(grep -m 1 'error: \|Assertion failed' $$log); echo "$$first"; \
+	echo "$$first" | grep -q 'Assertion failed in merge_output_tb.dut.feed_order' \
+	  || { echo "check: the order assertion was not the first to fire, see $$log"; exit 1; }
+	@echo "check: the merge's order assertion rejects the merge that orders by unsigned tags"
 
 check-merge-output-reject-%:
 	@mkdir -p $(MERGE_TESTS)/reject-$*

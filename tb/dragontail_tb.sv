@@ -45,9 +45,15 @@ module dragontail_tb;
 
   // A resync stalls the full-depth feed before its fill. With +stall_phase=late the stall begins one edge after
   // the first fill record enters the output stage, and with +stall_phase=backlog one edge after the stage takes
-  // a record from a shard that sends on consecutive edges. A stall at such a phase can leave a shard three
-  // places at the merge and two records in the stage, more than the seven plus one that the fill counts.
+  // a record from a shard that sends on consecutive edges. +five_again=PHASE resyncs the top-five tier once more,
+  // with the stall at that phase.
   string fill_stall_phase = "";
+
+  // Records that the first two fill shards keep on their full-depth paths at the backlog phase. The first keeps
+  // five in its tier buffer, two at the merge and two in the output stage, after one has left. The second sends
+  // to the merge in the two edges after the feed was ready and keeps three there.
+  localparam int BACKLOG_FIRST = 9;
+  localparam int BACKLOG_SECOND = 8;
 
   // design ports
   logic clk = 1'b0;
@@ -1947,6 +1953,20 @@ module dragontail_tb;
              clock_edge, label, released, released + 1, clock_edge);
   endtask
 
+  // Fill one shard's full-depth path while the feed stalls. The first shard also takes the feed's output register.
+  // At the backlog phase the feed is let out and stalled again once the first two shards have filled, so that they
+  // alone gain places, and both are then topped up to their depth at that phase.
+  task automatic fill_shard(int shard, int index, int first_shard, string phase);
+    push_unchanged(shard, index == 0 ? 8 : 7);
+    if (phase != "backlog" || index != 1) return;
+    wait_directed();
+    restall_after_backlog("resync");
+    push_unchanged(first_shard, BACKLOG_FIRST + 1 - 8);
+    push_unchanged(shard, BACKLOG_SECOND - 7);
+    $display("[%0d] resync: shards %0d and %0d topped up to %0d and %0d full-depth records at the backlog phase",
+             clock_edge, first_shard, shard, BACKLOG_FIRST, BACKLOG_SECOND);
+  endtask
+
   // Sort one logged record. Shard 0's rereads take the stamp of the follower once it has started.
   function automatic resync_sent_t resync_sent(logged_t entry, int position, bit [31:0] marker, bit has_follower,
                                                bit [31:0] follower);
@@ -1964,7 +1984,7 @@ module dragontail_tb;
   // the marker at an empty queue head with no full-depth room. On the top-five tier three shards do, and two
   // hold a top-level change ahead of the marker that cannot start. In shard 0 a change on instrument 0's bid
   // side waits behind the marker, so it starts in the next read slot once the shard is freed.
-  task automatic resync_tier(bit on_top);
+  task automatic resync_tier(bit on_top, string phase);
     string name = on_top ? "top" : "top-five";
     tier_checker feed = on_top ? top_feed : five_feed;
     int tier = on_top ? FEED_TOP : FEED_FIVE;
@@ -1976,6 +1996,9 @@ module dragontail_tb;
     longint release_edge;
     int window;
     int fill = 1;
+    int first_held = 8;
+    int second_held = 7;
+    int first_shard = 0;
     int filled_shards = 0;
     int behind_shards = 0;
     int spacer_shard = -1;
@@ -2005,6 +2028,12 @@ module dragontail_tb;
     end
 
     // Count the deltas that fill full-depth paths, seven per shard and one more for the feed's output register.
+    // At the backlog phase the first two shards also take the record that leaves and the places they gain.
+    if (phase == "backlog") begin
+      first_held = BACKLOG_FIRST;
+      second_held = BACKLOG_SECOND;
+      fill += BACKLOG_FIRST + 1 - 8 + BACKLOG_SECOND - 7;
+    end
     foreach (roles[s]) begin
       if (roles[s] == ROLE_MARKER_AT_HEAD) fill += 7;
       if (roles[s] == ROLE_MARKER_BEHIND) fill += 8;
@@ -2043,7 +2072,7 @@ module dragontail_tb;
 
     // stall and fill full-depth paths
     wait_full_drained("resync");
-    if (fill_stall_phase == "late") begin
+    if (phase == "late") begin
       $display("[%0d] resync: %0d deltas fill the full-depth paths, and the full-depth feed stalls behind the first",
                clock_edge, fill);
     end else begin
@@ -2052,7 +2081,8 @@ module dragontail_tb;
     end
     foreach (roles[s]) begin
       if (roles[s] == ROLE_MARKER_BEHIND) begin
-        push_unchanged(s, filled_shards == 0 ? 8 : 7);
+        if (filled_shards == 0) first_shard = s;
+        fill_shard(s, filled_shards, first_shard, phase);
         filled_shards++;
       end
     end
@@ -2062,7 +2092,8 @@ module dragontail_tb;
     if (behind_shards != 0) push_unchanged(spacer_shard, 1);
     foreach (roles[s]) begin
       if (roles[s] == ROLE_MARKER_AT_HEAD) begin
-        push_unchanged(s, filled_shards == 0 ? 8 : 7);
+        if (filled_shards == 0) first_shard = s;
+        fill_shard(s, filled_shards, first_shard, phase);
         filled_shards++;
       end
     end
@@ -2075,8 +2106,7 @@ module dragontail_tb;
         push(instrument, 1'b0, ACTION_ADD, best + 1, 32'd55);
       end
     end
-    if (fill_stall_phase == "late") stall_after_first_record("resync");
-    if (fill_stall_phase == "backlog") restall_after_backlog("resync");
+    if (phase == "late") stall_after_first_record("resync");
     wait_directed();
 
     // Free the other shallow feed, so that its rereads are ready in every shard when the marker reaches the queue
@@ -2131,7 +2161,7 @@ module dragontail_tb;
       if (early != 0) fail($sformatf("%0d %s records left a shard before its marker started", early, name));
       check_register(on_top ? REG_TOP_RESYNCS : REG_T5_RESYNCS);
       ready_plans[FEED_FULL].metered = 1'b1;
-      ready_plans[FEED_FULL].allowance = 1 + 7 * behind_shards;
+      ready_plans[FEED_FULL].allowance = first_held + (behind_shards > 1 ? second_held + 7 * (behind_shards - 2) : 0);
       release_edge = clock_edge;
       while (ready_plans[FEED_FULL].allowance != 0 && clock_edge - release_edge < 200) @(negedge clk);
       if (ready_plans[FEED_FULL].allowance != 0) fail("resync: the oldest full-depth records did not leave");
@@ -2228,15 +2258,16 @@ module dragontail_tb;
     check_register(REG_T5_RESYNCS);
   endtask
 
-  // on past the 16-bit order tag, with short stalls on every feed
+  // on past the 16-bit order tag, with short stalls on every feed, for at least 15,000 deltas
   task automatic tag_wrap();
+    longint start = accepted_total;
     $display("[%0d] resync: random deltas past the wrap of the order tag", clock_edge);
     source = SOURCE_RANDOM;
     fickle = 1'b1;
     random_stalls(FEED_TOP, 10, 1, 30);
     random_stalls(FEED_FIVE, 10, 1, 30);
     random_stalls(FEED_FULL, 4, 1, 20);
-    while (accepted_total < 68000) begin
+    while (accepted_total < 68000 || accepted_total - start < 15000) begin
       cycles(2000);
       $display("[%0d] resync: %0d deltas accepted", clock_edge, accepted_total);
     end
@@ -2247,14 +2278,22 @@ module dragontail_tb;
 
   task automatic test_resync();
     string phase;
-    watchdog_edges = 120000;
+    string again = "";
+    watchdog_edges = 140000;
     if ($value$plusargs("stall_phase=%s", phase)) begin
       if (phase == "late" || phase == "backlog") fill_stall_phase = phase;
       else fail($sformatf("unknown stall phase %s", phase));
       $display("[%0d] resync: full-depth stall phase %s", clock_edge, phase);
     end
-    resync_tier(1'b1);
-    resync_tier(1'b0);
+    if ($value$plusargs("five_again=%s", again)) begin
+      if (again != "late" && again != "backlog") fail($sformatf("unknown stall phase %s", again));
+    end
+    resync_tier(1'b1, fill_stall_phase);
+    resync_tier(1'b0, fill_stall_phase);
+    if (again != "") begin
+      $display("[%0d] resync: the top-five tier again, full-depth stall phase %s", clock_edge, again);
+      resync_tier(1'b0, again);
+    end
     resync_under_traffic();
     tag_wrap();
   endtask

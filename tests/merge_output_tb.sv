@@ -154,6 +154,7 @@ module merge_output_tb;
   int spread_min = 6;
   int spread_max = 6;
   bit jump_requested = 1'b0;
+  int jump_size = AGE_LIMIT + 16;
   int marker_delay = 0;
 
   // bench state
@@ -172,6 +173,7 @@ module merge_output_tb;
   longint first_enter_edge = 0;
   logic [TAG_WIDTH-1:0] last_sent_tag;
   bit sent_any = 1'b0;
+  bit sent_far = 1'b0;
   bit previous_reset = 1'b1;
   bit previous_valid = 1'b0;
   bit previous_ready = 1'b0;
@@ -196,9 +198,9 @@ module merge_output_tb;
     end
   endtask
 
-  // a is not newer than b, modulo 2^16
-  function automatic bit not_newer(input logic [TAG_WIDTH-1:0] a, input logic [TAG_WIDTH-1:0] b);
-    return TAG_WIDTH'(b - a) < TAG_WIDTH'(1 << (TAG_WIDTH - 1));
+  // tags behind the newest tag
+  function automatic int behind(input logic [TAG_WIDTH-1:0] tag);
+    return int'(TAG_WIDTH'(newest_tag - tag));
   endfunction
 
   // the record as the feed must show it
@@ -311,17 +313,22 @@ module merge_output_tb;
         fail($sformatf("port shows record %0d, the model expects record %0d", port_data[31:0], stage[0]));
       end
 
+      // Order goes by distance behind the newest tag. A record sent half the tag range ago is older than every
+      // live record, so it is not compared.
+      if (sent_any && behind(last_sent_tag) >= 1 << (TAG_WIDTH - 1)) sent_far = 1'b1;
+
       taken = port_valid && port_ready;
       if (port_ready) ready_edges++;
       if (taken) begin
         id = stage[0];
         if (record_fate[id] != FATE_OPEN) fail($sformatf("record %0d left the port twice", id));
         record_fate[id] = FATE_SENT;
-        if (sent_any && !not_newer(last_sent_tag, record_tag[id])) begin
+        if (sent_any && !sent_far && behind(record_tag[id]) > behind(last_sent_tag)) begin
           fail($sformatf("record %0d tag %h left after tag %h", id, record_tag[id], last_sent_tag));
         end
         last_sent_tag = record_tag[id];
         sent_any = 1'b1;
+        sent_far = 1'b0;
         transfers++;
         last_transfer_edge = edge_count;
       end
@@ -432,7 +439,8 @@ module merge_output_tb;
 
     // age every held record past the limit at once
     if (jump_requested) begin
-      newest_tag = newest_tag + TAG_WIDTH'(AGE_LIMIT + 16);
+      if (sent_any && behind(last_sent_tag) + jump_size >= 1 << (TAG_WIDTH - 1)) sent_far = 1'b1;
+      newest_tag = newest_tag + TAG_WIDTH'(jump_size);
       jump_requested = 1'b0;
     end
 
@@ -638,6 +646,36 @@ module merge_output_tb;
     if (held_most != 2) fail($sformatf("age of the second entry: the stage held %0d records, two expected", held_most));
     if (resyncs != resyncs_before) fail("age of the second entry: a record in the output stage forced a resync");
     drain("age of the second entry");
+
+    // Jump the tags three quarters of the range past the records in the stage, two and then one alone on the
+    // port, and send one new record behind them. All leave in order with no resync.
+    for (int held = 2; held >= 1; held--) begin
+      longint transfers_before;
+      $display("[%0d] long age jump: %0d held, the tags jump %0d ahead, then one new record", edge_count, held,
+               3 * AGE_LIMIT + 16);
+      ready_mode = READY_DROP_ON_VALID;
+      held_most = 0;
+      resyncs_before = resyncs;
+      transfers_before = transfers;
+      burst = held;
+      edges(20);
+      jump_size = 3 * AGE_LIMIT + 16;
+      jump_requested = 1'b1;
+      edges(4);
+      burst = 1;
+      edges(20);
+      ready_mode = READY_HIGH;
+      edges(20);
+      jump_size = AGE_LIMIT + 16;
+      $display("[%0d] long age jump: the stage held %0d, %0d records left, %0d resyncs", edge_count, held_most,
+               transfers - transfers_before, resyncs - resyncs_before);
+      if (held_most != held) fail($sformatf("long age jump: the stage held %0d records, %0d expected", held_most, held));
+      if (transfers - transfers_before != held + 1) begin
+        fail($sformatf("long age jump: %0d records left, %0d expected", transfers - transfers_before, held + 1));
+      end
+      if (resyncs != resyncs_before) fail("long age jump: a resync followed the jump");
+      drain("long age jump");
+    end
 
     // resyncs with the stage in every state
     $display("[%0d] resync: %0d rounds of a stall, an age jump and a marker", edge_count, rounds);

@@ -848,6 +848,57 @@ module shard_floor_tb;
     check_round_robin(FIVE, "top-five room");
   endtask
 
+  // A top-five drop on the edge after a place frees in the top-five buffer, while the top buffer is full. The
+  // candidate that the free place chose may not take a read slot, since neither tier can be served, so the top
+  // rereads still start at book 0 once the top feed is freed.
+  task automatic drop_after_room();
+    $display("[%0d] reset, both shallow feeds stalled with books 0 to 7 dirty", edge_count);
+    hold_reset();
+    repeat (4) @(negedge clk);
+    conflating = 1'b1;
+    conflated_expected.delete();
+    conflated_count = 0;
+    top_ready = 1'b0;
+    t5_ready = 1'b0;
+    for (int book = 0; book < TIER_DEPTH; book++) begin
+      send_delta(40 + book, 0, ACTION_ADD, 32'd1200 + 32'(book), 32'd8 + 32'(book));
+    end
+    for (int book = 0; book < 8; book++) begin
+      send_delta(book, 0, ACTION_ADD, 32'd1300 + 32'(book), 32'd20 + 32'(book));
+      top_expected.delete(next_tag - 16'd2);
+      t5_expected.delete(next_tag - 16'd2);
+    end
+    wait_idle("books marked");
+
+    // one top-five place, then the drop on the next edge
+    $display("[%0d] one top-five place freed, and the top-five tier dropped on the next edge", edge_count);
+    @(negedge clk);
+    t5_ready = 1'b1;
+    @(negedge clk);
+    t5_ready = 1'b0;
+    ord_t5_resync = 1'b1;
+    @(negedge clk);
+    ord_t5_resync = 1'b0;
+    repeat (20) @(negedge clk);
+
+    // the top rereads from book 0, then the marker and every top-five book
+    for (int book = 0; book < 8; book++) expect_republish(book);
+    $display("[%0d] top feed freed", edge_count);
+    top_ready = 1'b1;
+    for (int waited = 0; waited < 500 && conflated_expected.size() != 0; waited++) @(negedge clk);
+    repeat (20) @(negedge clk);
+    if (conflated_count != 8) fail($sformatf("drop after room: %0d top republishes, expected 8", conflated_count));
+    conflating = 1'b0;
+    conflated_expected.delete();
+    send_marker(2'b10);
+    t5_ready = 1'b1;
+    wait_republish(FIVE);
+    resync_pending[FIVE] = 1'b0;
+    marker_seen[FIVE] = 1'b0;
+    wait_idle("drop after room");
+    check_floors_low("drop after room");
+  endtask
+
   initial begin
     for (int tier = 0; tier < 3; tier++) previous_valid[tier] = 1'b0;
     forget_shard();
@@ -929,6 +980,7 @@ module shard_floor_tb;
     // conflation with the buffers full
     round_robin_rereads();
     for (int pulse = 1; pulse <= 4; pulse++) five_room_rereads(pulse);
+    drop_after_room();
 
     $display("[%0d] done with %0d failures", edge_count, failures);
     if (failures == 0) $display("BENCH PASS");
