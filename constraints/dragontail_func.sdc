@@ -87,6 +87,13 @@ set reset_ports [get_ports {rst_n s_axi_aresetn}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Time the clear arcs of the synchronizer flops
+# The fall of s_axi_aresetn clears the slave's five handshake outputs through the second stage of the axi_clk
+# synchronizer, without a clock edge. Turn on the clear arcs, which the timer leaves out by default, so that the
+# bound above covers this path and the timing view gets its arc. The 1000 ps output delay counts in, which leaves
+# 250 ps from pin to port.
+set sta_preset_clear_arcs_enabled 1
+
 # Test ports
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]

@@ -48,3 +48,6 @@ set_output_delay {*}$core -min 0 [all_outputs]
 set reset_ports [get_ports {rst_n s_axi_aresetn}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# The clear arcs from s_axi_aresetn to the AXI handshake outputs stay untimed in shift, unlike function. The pin
+# is held high while scan shifts and captures, and the 3000 ps output delay would leave the path no time.

@@ -661,3 +661,171 @@ No proof of equivalence was completed for any survivor.
      - None. A proof at the shard's ports needs its memories and its gated
        clock and was not run.
      - listed here
+
+Review of the AXI port clear
+----------------------------
+
+This review read the plan to clear the AXI slave's five handshake outputs
+when ``s_axi_aresetn`` falls, against the requirements and the interface. It
+did not read the RTL or the tests. The plan's cycle claims were checked with
+a cycle model of the three synchronizers, the slave's synchronous reset,
+idle readies and the clear, for the AXI reset alone in both phases and for
+power-up with ``axi_clk`` stopped in each release order. That model is not
+committed, and it found those claims sound. Edges are counted as in the
+interface. The first ``axi_clk`` edge after the fall of the pin is A1, and
+R1 is the first edge after its rise at which the synchronizer takes the 1.
+The results of the tests named below are recorded in runs/reset_record.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - AW and W are both accepted at one edge and the pin falls before A1.
+       The slave's first reset edge is A2, so ``bvalid`` rises and the write
+       takes effect at A1, and a ``COUNTER_CLEAR`` in it clears the core's
+       counters with no response. The interface said that the reset aborts
+       every transaction and leaves the counters alone.
+     - defect of the specification
+     - The interface (Requests that meet) states that such a write takes
+       effect without a response unless a response was pending. The RTL is
+       unchanged, because a flop that sampled the asynchronous clear could
+       go metastable.
+     - ``+test=reset``, a ``COUNTER_CLEAR`` write with the pin dropped in
+       the next cycle, then a read of the counters
+   * - P2
+     - ``bvalid`` and ``rvalid`` now fall with the pin and without a
+       transfer, which the handshake rule forbade. The interface gave no
+       earliest edge for a ready after the release, so a bench written from
+       it could not check the release.
+     - defect of the specification
+     - The handshake rule names the AXI reset as its exception. Resets names
+       the five outputs and gives the readies low at the first five
+       ``axi_clk`` edges after the rise, or six when the rise meets the
+       first edge, and a request accepted within 8.
+     - ``check-xreset``, outputs low from one ``clk`` cycle after the fall
+       to R5, and the mid-transfer cases
+   * - P3
+     - From power-up the divider stops before the slave's first reset edge,
+       with the ``axi_clk`` synchronizer's two retiming flops at 1, and
+       ``s_axi_aresetn`` rises first or with ``rst_n``. The slave is not
+       reset at R1 and R2 while the clear keeps its outputs low. A write
+       that the slave's power-up state holds, or one from a master that
+       keeps its valids high through the reset, takes effect there, and its
+       clear acts on a core that may already be out of reset.
+     - hazard
+     - The interface now requires the AMBA reset rule of the master, which
+       removes the master's part. The tests then found the rest in 4 of
+       8,388,608 power-up states, in which the core also leaves its reset
+       before the slave's first reset edge and reads the slave's power-up
+       ``CONTROL`` and clears. ``clock_reset`` now holds the slave's
+       controls to the core at their reset values (``axi_settling``) while
+       the ``clk`` copy of the AXI reset is asserted and for eight ``clk``
+       edges after it releases, by which the slave has been reset. The
+       mask is a plain shift register on ``clk``, so no asynchronous term
+       reaches the core.
+     - power_up.py release orders (``--order axi``, ``core``, ``both``),
+       which count the states in which the core sees an unreset slave, and
+       the runs xreset_frozen_core_first, xreset_frozen_together and
+       xreset_state_stopped of ``check-xreset``
+   * - P4
+     - The plan said that ``clear = !active_n`` fails only the stopped-clock
+       runs. That variant shows the registers on the ports until A2, so any
+       run that drops the pin while a ready or valid is high must fail. The
+       claim that the ports fall at once in mid-traffic, and the main
+       bench's judging from the first edge, had no failing input.
+     - defect of the plan
+     - AXI reset alone in both phases, with ``awready`` high, with
+       ``bvalid`` pending and ``bready`` low, and with ``rvalid`` pending.
+       The output check runs to R5.
+     - ``check-xreset`` mid-transfer cases, ``xreset_no_clear`` and
+       ``xreset_clear_late`` in ``check-xreset-rejects``, ``+test=reset``
+   * - P5
+     - The planned check that no ready falls without a handshake is not a
+       rule of the interface. A master that drives AW, W and AR through the
+       restart sees every open ready fall with a handshake and both
+       requests lost, without the check failing. A slave that lowers
+       ``arready`` while a write is open would fail it.
+     - defect of the plan
+     - A response scoreboard replaces it. Every AW and W pair and every AR
+       accepted at the port after a release gets its B or R before the next
+       fall.
+     - ``check-xreset`` response scoreboard
+   * - P6
+     - The pin-to-port path had only a typical-corner figure and a 250 ps
+       budget that nothing derived, and the plan committed to a
+       ``set_max_delay`` before any miss.
+     - defect of the plan
+     - The function constraints turn on the timer's clear arcs, so the
+       reset ports' bound of one ``clk`` period covers the path. With the
+       1000 ps output delay it leaves 250 ps from pin to port, as the plan
+       derives. No exception was added. The synthesized netlist reads
+       232.4 ps at SS with derates and no wires (run reset-3).
+     - sign-off slack in function at SS on the placed top, not yet run
+   * - P7
+     - A timing view written with clear arcs off has no arc from
+       ``s_axi_aresetn`` to the five outputs, so chip integration never sees
+       that the pin drives them.
+     - hazard
+     - flow/abstract.tcl reads the function constraints, which turn the
+       arcs on. A view written from the synthesized netlist at SS and TT
+       has a combinational arc from the pin to each of the five outputs,
+       and none with the arcs off (run reset-3).
+     - views of the placed top, not yet written
+   * - P8
+     - ``+freeze_axi_clock`` opened the gate at the first pin rise, so in
+       the AXI-first case ``axi_clk`` ran on the divider's unknown records
+       before the core reset released, and the run was not the stopped
+       state of P3.
+     - hazard in the test
+     - The divider restarts when the ``clk`` copy of the AXI reset
+       releases, four ``clk`` edges after the first pin rise, not when the
+       core reset ends, so the bench holds the gate closed until then and
+       prints the first ``axi_clk`` edge. The orders that reach P3 are
+       ``rst_n`` first and both together.
+     - ``check-xreset`` with tests/cases/xreset_frozen_core_first.args,
+       xreset_frozen_together.args and xreset_frozen_axi_first.args
+   * - P9
+     - The five outputs now change at the fall, out of step with
+       ``axi_clk``. A master outside reset that sees the fall within the
+       output window samples a changing ready or valid and can go
+       metastable.
+     - defect of the specification
+     - The interface requires the master to be reset by ``s_axi_aresetn``,
+       as the AMBA AXI and ACE Protocol Specification does (section
+       A3.1.2), and to
+       ignore the outputs while the pin is low.
+     - none, a rule for the integrator
+   * - P10
+     - ``second_n`` is not a scan flop and the pin is held high in shift and
+       capture, so scan cannot test stuck-at faults on the path from the
+       pin to the outputs or on the ``second_n`` input of the clear gates.
+     - hazard
+     - The plan (Clocks, resets and modes) says that these faults count as
+       untestable. No capture procedure pulses the pin.
+     - none, the project makes no fault coverage figure
+   * - P11
+     - The gate-level check was seen to fail only on release 1.1's
+       netlists, which are not committed, so the failure cannot be
+       repeated from the repository.
+     - defect of the plan
+     - The gate-level rejects apply ``xreset_no_clear`` and
+       ``xreset_no_settle`` to the RTL, synthesize the copy and run its
+       netlist.
+     - ``check-xreset-gates-rejects``
+   * - P12
+     - The crossing check judges structure only. The pin still reaches only
+       the first two stages, and the last stage may feed any logic, so a
+       two-flop fallback would pass as well and the run cannot confirm the
+       clear.
+     - hazard
+     - The plan and the crossing entry's reason in signoff/dragontail.toml
+       say that the clear rests on the four-state reset bench and on
+       power_up.py, not on the crossing run.
+     - ``check-xreset``, power_up.py release orders, ``crossings`` for the
+       structure only

@@ -145,6 +145,21 @@ cleared, and ``axi_clk`` starts again with a known phase when they are
 released. Inside the block the wire from each reset pin to its first
 synchronizer stage is bounded to one ``clk`` period.
 
+The slave's five handshake outputs (``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``) fall with
+``s_axi_aresetn`` without an ``axi_clk`` edge, and stay low until the slave
+has been reset and released, whatever state the block powered up in. The
+path from the pin to these outputs is bounded inside the block to 250 ps,
+the reset ports' bound of 1250 ps less the 1000 ps AXI output budget, so
+your side sees them low within one ``clk`` period of the fall. Reset the AXI
+master from the same pin, as the AMBA AXI and ACE Protocol Specification
+requires (section A3.1.2, Reset): it must hold its valids low while the pin
+is low, raise them no earlier than the first ``axi_clk`` edge after the pin
+rises, and ignore the slave's outputs while the pin is low. A pending
+``s_axi_bvalid`` or ``s_axi_rvalid`` falls without a transfer, and a write
+whose address and data were both accepted before the fall may still take
+effect (doc/interface.rst, Requests that meet).
+
 Port budgets
 ------------
 
@@ -306,6 +321,10 @@ What was not checked
   have since been derived again from the measured parts, with minimum
   budgets on the shard's outputs, and a release built with them has not
   been run (doc/budgets.rst).
+- The top's timing views carry no arcs on the ``s_axi_*`` ports, which are
+  clocked by ``axi_clk`` from the block's own divider (release 1.1's
+  ``dragontail_SS.lib`` has none on any of them), so your timing of the AXI
+  port rests on the budgets of the Port budgets table alone.
 - No chip-level run has read the views. The LEF has not been checked for pin
   access from outside, and the Liberty views have not been compared with flat
   timing arc by arc.

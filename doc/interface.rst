@@ -21,9 +21,10 @@ runs on ``clk`` can align to it.
 
 A transfer takes place on a rising edge at which both valid and ready are
 high. Once an output valid is high it stays high, with its data unchanged,
-until the transfer. An output ready may rise and fall at any time. Inputs
-follow the same rule as seen from the other side, but the subsystem does not
-rely on it.
+until the transfer. The one exception is the AXI reset, which drops
+``s_axi_bvalid`` and ``s_axi_rvalid`` without a transfer (see Resets). An
+output ready may rise and fall at any time. Inputs follow the same rule as
+seen from the other side, but the subsystem does not rely on it.
 
 Ports of ``dragontail``
 -----------------------
@@ -495,6 +496,12 @@ Requests that meet
    * - AXI write address and write data
      - May arrive in either order or together; the write takes place once
        both have arrived.
+   * - AXI reset and a write whose address and data were both accepted
+     - If no response was pending when ``s_axi_aresetn`` fell, the write
+       takes effect before the reset acts, without a response. A clear in
+       it acts as usual, and ``INGRESS_ENABLE`` holds the written value
+       until the reset sets ``CONTROL`` one ``axi_clk`` edge later.
+       Otherwise the write is aborted.
 
 Registers
 ---------
@@ -603,7 +610,25 @@ A reset has acted from the fifth edge of its own clock after its pin falls
 (``clk`` for ``rst_n``, ``axi_clk`` for ``s_axi_aresetn``). From that edge on,
 the outputs of its side show the reset as the table gives it. Before that
 edge, after power-up or in mid-traffic, those outputs are undefined and must
-not be used.
+not be used, except for the AXI handshake outputs below.
+
+The five handshake outputs of the slave (``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``)
+are also cleared asynchronously. They fall with ``s_axi_aresetn``, are low
+within one ``clk`` period of the fall, and stay low until the slave's reset
+releases. This holds from power-up too, whatever the state of the rest of
+the subsystem, as long as the pin is low. A pending ``s_axi_bvalid`` or
+``s_axi_rvalid`` therefore falls without a transfer. A beat at the first
+``axi_clk`` edge after the fall may still be taken inside the slave while
+the port shows ready low. It has no effect, because the slave is reset from
+the next edge. When the fall meets an ``axi_clk`` edge, a beat at that edge
+may count as accepted before the fall.
+
+The AXI master must be reset by ``s_axi_aresetn`` as well, as the AMBA AXI
+and ACE Protocol Specification requires (section A3.1.2, Reset). It holds
+``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` low while the pin is
+low, raises them no earlier than the first ``axi_clk`` edge after the pin
+rises, and ignores the slave's outputs while the pin is low.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +644,10 @@ not be used.
        counter read during the reset returns zero.
    * - ``s_axi_aresetn`` low
      - 16 ``clk`` cycles (8 ``axi_clk`` cycles)
-     - Aborts any AXI transaction without a response, and sets ``CONTROL`` to
-       its reset value. The ready and valid outputs of the slave are low while
-       it acts. Books, feeds and counters are not touched.
+     - Aborts any AXI transaction without a response, apart from a write
+       already accepted (see Requests that meet), and sets ``CONTROL`` to its
+       reset value. The ready and valid outputs of the slave are low from
+       the fall of the pin. Books, feeds and counters are not touched.
    * - both low
      - as above, together
      - As both alone. The divider's phase is cleared only while both are
@@ -631,8 +657,11 @@ not be used.
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` rises, ``in_ready`` rises within 8 ``clk`` cycles. After
-``s_axi_aresetn`` rises, the slave accepts a request within 8 ``axi_clk``
-cycles. Reset forces every clock gate open, so gated registers are reset too.
+``s_axi_aresetn`` rises, the slave's readies are low at least at the first
+five ``axi_clk`` edges, so a request can be accepted from the sixth edge on
+(the seventh when the rise meets the first edge), and the slave accepts a
+request within 8 ``axi_clk`` cycles. Reset forces every clock gate open, so
+gated registers are reset too.
 
 Ports of ``shard``
 ------------------

@@ -445,6 +445,59 @@ leaves the subsystem on ``axi_phase``. Counters and error capture run on
 ``clk``, and ``axi_regs`` reads them over the synchronous path between the
 two clocks.
 
+The AXI synchronizer also gives the slave a clear, the inverse of
+``second_n`` AND ``active_n``, which holds its five handshake outputs low.
+It asserts as the pin falls, through the asynchronous clear of
+``second_n``, and releases with the slave's reset, because ``active_n`` rises
+two ``axi_clk`` edges after ``second_n``. The registers behind the outputs
+are therefore reset before the clear lets them through, and the readies
+rise at the fifth ``axi_clk`` edge after the release. The clear gates the
+outputs only. ``aw_accept``, ``busy`` and every other term read the
+registers, so no flop samples the asynchronous clear and no flop gains an
+asynchronous pin. The ``clk`` copy of the reset is kept out of the clear,
+so the output paths stay on ``axi_clk``. The cost is 7 cells in synthesis
+(57,346 to 57,353 standard cells, run reset-3).
+
+The path from ``s_axi_aresetn`` through the clear arc of ``second_n`` to the
+five outputs is timed in function. The timer leaves clear arcs out by
+default, so constraints/dragontail_func.sdc turns them on. The path then
+falls under the reset ports' bound of one ``clk`` period (1250 ps), from
+which the 1000 ps AXI output delay is taken, leaving 250 ps from pin to
+port. The outputs are then low at the master's flops within one ``clk``
+period of the fall. Only the fall is timed, since the release reaches the
+outputs through the synchronizer as an ``axi_clk`` path. The same setting
+gives the top's timing view its arc from ``s_axi_aresetn`` to these outputs.
+In shift the arcs stay off, because the pin is held high there. On the
+synthesized netlist the path takes 232.4 ps at SS and 154.8 ps at TT, with
+the constraints' derates and no wires (run reset-3). Most of it is the
+115 ps from the pin through the clear of ``second_n``, so the placed top has
+only 17.6 ps at SS for wires to the five ports.
+
+Because ``s_axi_aresetn`` is held high in shift and capture, scan cannot test
+stuck-at faults on the path from the pin to the outputs or on the
+``second_n`` input of the clear gates. Any fault coverage figure must count
+them as untestable. The crossing check of sign-off judges structure only.
+The pin still reaches only ``first_n`` and ``second_n``, and ``second_n``, the
+last stage, may feed any logic, so the check cannot show that the clear is
+safe. That rests on the four-state reset bench in tests/xreset, with its
+stopped-clock and mid-transfer cases, and on the release orders of
+tests/xreset/power_up.py.
+
+From power-up, in the states in which the divider stops before the slave's
+first reset edge, the slave may not be reset at the first one or two
+``axi_clk`` edges after the restart when ``s_axi_aresetn`` is released first
+or together with ``rst_n``. The clear keeps the outputs low there, but a
+write that the slave's power-up state holds can still take effect, and the
+core may leave its own reset before the slave's first reset edge. The core
+therefore reads the slave's ``CONTROL`` and clears through a mask on
+``clk``, ``axi_settling`` in ``clock_reset``, which holds them at their
+reset values (``INGRESS_ENABLE`` set, no clear) while the ``clk`` copy of the
+AXI reset is asserted and for eight ``clk`` edges after it releases. The
+slave takes its first reset edge no later than six ``clk`` edges after that
+release, so it has been reset before the mask lets its controls through.
+The mask is an 8-bit shift register without reset, loaded while the ``clk``
+copy is asserted, and it changes nothing after a reset of ``rst_n`` alone.
+
 Floorplan
 ---------
 

@@ -3,6 +3,7 @@
 module axi_regs (
   input  logic axi_clk,
   input  logic axi_reset,
+  input  logic axi_clear,
   input  logic read_clk,
   output logic read_enable,
 
@@ -43,6 +44,11 @@ module axi_regs (
     return index < 10'd14 && index != 10'd3;
   endfunction
 
+  logic awready;
+  logic wready;
+  logic arready;
+  logic bvalid;
+  logic rvalid;
   logic write_address_held;
   logic write_data_held;
   logic read_address_held;
@@ -67,12 +73,12 @@ module axi_regs (
   logic w_held_next;
   logic ar_held_next;
 
-  assign aw_accept = s_axi_awvalid && s_axi_awready;
-  assign w_accept = s_axi_wvalid && s_axi_wready;
-  assign ar_accept = s_axi_arvalid && s_axi_arready;
+  assign aw_accept = s_axi_awvalid && awready;
+  assign w_accept = s_axi_wvalid && wready;
+  assign ar_accept = s_axi_arvalid && arready;
 
   // one request at a time, a complete write first
-  assign busy = s_axi_bvalid || s_axi_rvalid;
+  assign busy = bvalid || rvalid;
   assign do_write = write_address_held && write_data_held && !busy;
   assign do_read = read_address_held && !busy && !(write_address_held && write_data_held);
   assign control_write = do_write && write_is_control && write_strobe;
@@ -103,11 +109,11 @@ module axi_regs (
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+      arready <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
       write_error <= 1'b0;
       read_error <= 1'b0;
       ingress_enable <= 1'b1;
@@ -117,22 +123,22 @@ module axi_regs (
       write_address_held <= aw_held_next;
       write_data_held <= w_held_next;
       read_address_held <= ar_held_next;
-      s_axi_awready <= !aw_held_next;
-      s_axi_wready <= !w_held_next;
-      s_axi_arready <= !ar_held_next;
+      awready <= !aw_held_next;
+      wready <= !w_held_next;
+      arready <= !ar_held_next;
 
       if (do_write) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid <= 1'b1;
         write_error <= !write_mapped;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
 
       if (do_read) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
         read_error <= !read_mapped;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
 
       if (control_write) begin
@@ -142,6 +148,14 @@ module axi_regs (
       error_clear <= control_write && write_bits[2];
     end
   end
+
+  // hold the handshakes low from the fall of s_axi_aresetn
+  // The clear is asynchronous, so it gates the ports only. Every flop reads the registers.
+  assign s_axi_awready = awready && !axi_clear;
+  assign s_axi_wready = wready && !axi_clear;
+  assign s_axi_arready = arready && !axi_clear;
+  assign s_axi_bvalid = bvalid && !axi_clear;
+  assign s_axi_rvalid = rvalid && !axi_clear;
 
   assign s_axi_bresp = {write_error, 1'b0};
   assign s_axi_rresp = {read_error, 1'b0};

@@ -15,16 +15,20 @@ module clock_reset #(
   output logic core_reset,
   output logic shard_reset,
   output logic axi_reset,
+  output logic axi_clear,
+  output logic axi_settling,
   output logic [CORE_GATES-1:0] core_gated_clk,
   output logic [AXI_GATES-1:0] axi_gated_clk
 );
 
   localparam int RECORD_EDGES = 8;
+  localparam int SETTLE_EDGES = 8;
 
   logic axi_reset_on_clk;
   logic axi_reset_on_axi_clk;
   logic [RECORD_EDGES-1:0] core_reset_seen;
   logic [RECORD_EDGES-1:0] axi_reset_seen;
+  logic [SETTLE_EDGES-1:0] slave_settle;
   logic resets_acted;
   logic phase;
 
@@ -32,21 +36,24 @@ module clock_reset #(
   reset_sync u_core_sync (
     .clk(clk),
     .reset_n(rst_n),
-    .reset(core_reset)
+    .reset(core_reset),
+    .clear()
   );
 
   // AXI reset on clk, for the divider
   reset_sync u_axi_divider_sync (
     .clk(clk),
     .reset_n(s_axi_aresetn),
-    .reset(axi_reset_on_clk)
+    .reset(axi_reset_on_clk),
+    .clear()
   );
 
-  // AXI reset on axi_clk
+  // AXI reset on axi_clk, and the slave's port clear
   reset_sync u_axi_sync (
     .clk(axi_clk),
     .reset_n(s_axi_aresetn),
-    .reset(axi_reset_on_axi_clk)
+    .reset(axi_reset_on_axi_clk),
+    .clear(axi_clear)
   );
 
   // reset the slave from either copy
@@ -54,6 +61,20 @@ module clock_reset #(
   // every axi_clk edge from then on resets the slave. The axi_clk copy releases last and keeps the release on
   // the slave's own clock.
   assign axi_reset = axi_reset_on_axi_clk || axi_reset_on_clk;
+
+  // hold the slave's controls to the core for eight clk edges after the clk copy releases
+  // With the divider stopped from power-up, the slave takes its first reset edge up to six clk edges after the
+  // clk copy releases, which may be after the core has left its own reset. Until then the core must not see the
+  // slave's power-up CONTROL or clear pulses.
+  always_ff @(posedge clk) begin
+    if (axi_reset_on_clk) begin
+      slave_settle <= '1;
+    end else begin
+      slave_settle <= {slave_settle[SETTLE_EDGES-2:0], 1'b0};
+    end
+  end
+
+  assign axi_settling = axi_reset_on_clk || slave_settle[SETTLE_EDGES-1];
 
   // count both resets on clk
   // The phase is cleared once both clk copies have been high for eight edges, which hold at least four

@@ -61,6 +61,8 @@ module dragontail
   logic core_reset;
   logic shard_reset;
   logic axi_reset;
+  logic axi_clear;
+  logic axi_settling;
   logic [CORE_GATES-1:0] core_enable;
   logic [CORE_GATES-1:0] core_gated_clk;
   logic read_enable;
@@ -120,6 +122,9 @@ module dragontail
   logic ingress_enable;
   logic counter_clear;
   logic error_clear;
+  logic core_ingress_enable;
+  logic core_counter_clear;
+  logic core_error_clear;
   logic accepted;
   logic accepted_seq_error;
   logic rejected;
@@ -147,6 +152,8 @@ module dragontail
     .core_reset(core_reset),
     .shard_reset(shard_reset),
     .axi_reset(axi_reset),
+    .axi_clear(axi_clear),
+    .axi_settling(axi_settling),
     .core_gated_clk(core_gated_clk),
     .axi_gated_clk(read_clk)
   );
@@ -166,7 +173,7 @@ module dragontail
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
-    .ingress_enable(ingress_enable),
+    .ingress_enable(core_ingress_enable),
     .marker_request({t5_marker_request, top_marker_request}),
     .marker_sent(marker_sent),
     .newest_tag(newest_tag),
@@ -565,17 +572,23 @@ module dragontail
     .rejected_instrument(fd_data[104:96]),
     .rejected_status(fd_data[110:108]),
     .rejected_seq(fd_data[31:0]),
-    .counter_clear(counter_clear),
-    .error_clear(error_clear),
+    .counter_clear(core_counter_clear),
+    .error_clear(core_error_clear),
     .count(count),
     .error_info(error_info),
     .error_seq(error_seq)
   );
 
+  // hold the slave's controls at their reset values while it settles
+  assign core_ingress_enable = ingress_enable || axi_settling;
+  assign core_counter_clear = counter_clear && !axi_settling;
+  assign core_error_clear = error_clear && !axi_settling;
+
   // AXI4-Lite registers
   axi_regs u_axi_regs (
     .axi_clk(axi_clk),
     .axi_reset(axi_reset),
+    .axi_clear(axi_clear),
     .read_clk(read_clk),
     .read_enable(read_enable),
     .s_axi_awvalid(s_axi_awvalid),

@@ -3,7 +3,8 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic clear
 );
 
   logic first_n;
@@ -29,5 +30,10 @@ module reset_sync (
   end
 
   assign reset = !active_n;
+
+  // clear at once, release with reset
+  // The clear asserts through second_n, which the pin clears without a clock, and releases with active_n,
+  // which rises two edges after second_n. Use it only to hold outputs low, never as a flop input.
+  assign clear = !(second_n && active_n);
 
 endmodule

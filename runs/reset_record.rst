@@ -135,3 +135,153 @@ AXI reset and the slave reset from its ``axi_clk`` copy alone. In the
 four-state gate run, resets too short to fill the records leave the phase
 unknown for good (16 errors with the one-cycle case), which on silicon means
 only that the divider does not stop.
+
+Release from power-up
+---------------------
+
+The 4 states above are counted at the stop. A model of the release, which
+carries the same flops on through the rise of the pins after 20 low edges,
+found more. With ``s_axi_aresetn`` released first or both pins together, 42
+of the 8,388,608 states open the slave's readies at the first ``axi_clk``
+edge after the restart and reset the slave only at the second or third, so
+a transfer taken in between is lost. The 4 are among the 42. With ``rst_n`` released
+first there are none, because the ``clk`` copy then resets the slave at every
+edge after the restart.
+
+Cause
+~~~~~
+
+While ``axi_clk`` is stopped, the two retiming flops of the slave's
+``axi_clk`` synchronizer keep their power-up values. If ``active_n`` holds
+1, the ``axi_clk`` copy of the reset is released at the first edge after the
+restart, and at the second too if ``settle_n`` also holds 1. The ``clk`` copy
+has released already, since its own release restarted the divider. The
+slave's registers then reach the ports. A
+four-state run of the committed RTL with power-up state 2072464 deposited
+shows it, one line per ``clk`` edge. ``areset`` is the slave's reset,
+``sec`` and ``act`` are the synchronizer's ``second_n`` and ``active_n``,
+``aw`` is the port ``s_axi_awready`` and ``awq`` its register::
+
+    trace c=25 rst_n=0 aresetn=1 phase=1 clear=z areset=0 sec=0 act=1 aw=0 w=0 b=0 ar=0 r=0 awq=0 in_ready=0
+    trace c=26 rst_n=0 aresetn=1 phase=0 clear=z areset=1 sec=0 act=0 aw=1 w=1 b=0 ar=1 r=0 awq=1 in_ready=0
+    trace c=27 rst_n=0 aresetn=1 phase=1 clear=z areset=1 sec=0 act=0 aw=1 w=1 b=0 ar=1 r=0 awq=1 in_ready=0
+    trace c=28 rst_n=0 aresetn=1 phase=0 clear=z areset=1 sec=1 act=0 aw=0 w=0 b=0 ar=0 r=0 awq=0 in_ready=0
+    xreset: s_axi_awready fell at cycle 28 after the release with no request, FAIL
+
+This state had reset the slave before the stop, and still showed the
+readies high for one ``axi_clk`` cycle while the slave was in reset.
+
+Fix
+~~~
+
+The five handshake outputs of the slave are now gated by a clear from the
+``axi_clk`` synchronizer, the inverse of ``second_n`` AND ``active_n``. It
+asserts with the pin, since the pin clears ``second_n`` without a clock, and
+it releases with the slave's reset. While ``s_axi_aresetn`` is low the
+outputs are therefore 0 whatever the other flops hold. The divider and its
+records are unchanged, so the 4 states still stop ``axi_clk`` early, but the
+slave can no longer show a ready there. The same run with the clear keeps
+``aw`` at 0 until cycle 34, after the reset, while ``awq`` still rises at
+cycle 26::
+
+    trace c=26 rst_n=0 aresetn=1 phase=0 clear=1 areset=1 sec=0 act=0 aw=0 w=0 b=0 ar=0 r=0 awq=1 in_ready=0
+    trace c=34 rst_n=1 aresetn=1 phase=0 clear=0 areset=0 sec=1 act=1 aw=1 w=1 b=0 ar=1 r=0 awq=1 in_ready=1
+
+The tests of the change then found the core's side of the same states.
+With the divider stopped from power-up and ``rst_n`` released first or with
+``s_axi_aresetn``, the core left its reset up to six ``clk`` edges before
+the slave's first reset edge, and read the slave's power-up ``CONTROL`` and
+clears. In four-state simulation ``ACCEPTED`` then read 2 or 6 in RTL and
+unknown at gate level, even in the default run::
+
+    xreset: read of 0x010 returned 0x00000006 00 at cycle 101, expected 0x00000000 OKAY, FAIL
+    xreset: in_ready      unknown as late as cycle 28, known from cycle 26 required, FAIL
+
+``clock_reset`` now gives the core the slave's controls through a mask on
+``clk`` (``axi_settling``), which holds them at their reset values while the
+``clk`` copy of the AXI reset is asserted and for eight ``clk`` edges after it
+releases. In the release model, masks of four and five edges still leave one
+state in the together order, and six or more leave none. In the bench six
+edges pass the stopped-clock runs, so the eight edges leave two to spare.
+
+doc/plan.rst (Clocks, resets and modes) gives the timing of the new path
+and the limits that remain.
+
+Results
+~~~~~~~
+
+Run reset-3 is commit 3a3779f with the port clear, synthesized with the
+flow's synthesis in its own build folder. Its ``before`` column is the same
+commit unchanged, whose synthesized netlist matches release 1.1's. Run
+reset-4 adds the settle mask and the tests of tests/xreset, with both levels
+synthesized in their own build folder. The release model's figures in the
+first row come from its first version, run on the RTL before and after the
+port clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before
+     - reset-3
+     - reset-4
+   * - release model, states that open a port before the slave's first
+       reset edge or reset it after, ``s_axi_aresetn`` first, both, ``rst_n``
+       first
+     - 42, 42, 0 of 8,388,608
+     - 0, 0, 0
+     - 0, 0, 0 (``power_up.py``)
+   * - ``power_up.py``, states in which the core sees an unreset slave,
+       ``rst_n`` first and both
+     - not counted
+     - 4 and 4
+     - 0 and 0 (``--no-settle`` gives 4 and 4)
+   * - ``synth_cells``, flops
+     - 57,346, 19,599
+     - 57,353, 19,599
+     - not counted
+   * - ``make check-xreset`` (nine runs and the model)
+     - fails every new run
+     - three runs fail (stopped clock, ``rst_n`` first or both)
+     - pass, 55 s
+   * - ``make check-xreset-rejects`` (eight cases and two model options)
+     - not run
+     - not run
+     - every case fails for its own reason, 87 s
+   * - ``make check-xreset-gates`` on the synthesized netlists (four runs)
+     - fails every run
+     - three runs fail on ``ACCEPTED`` unknown
+     - pass, 143 s
+   * - ``make check-xreset-gates-rejects`` (no clear, no mask)
+     - not run
+     - not run
+     - both fail for their own reason, 160 s
+   * - ``signoff --only lock,design,bench``
+     - not run here
+     - 2 of 2, 14 of 14, 15 of 15 (122 s)
+     - 2 of 2, 14 of 14, 15 of 15 (67 s for the bench)
+   * - ``signoff --early`` on the synthesized netlist (sdc, constrained,
+       exceptions)
+     - not run here
+     - 22 of 22, 19 of 19, 3 of 3
+     - not run
+   * - pin to port, ``s_axi_aresetn`` to the five outputs, synthesized, SS
+       and TT, no wires
+     - not timed
+     - 232.4 ps and 154.8 ps against 250 ps
+     - not timed
+   * - arc from ``s_axi_aresetn`` to the five outputs in the timing view
+       written from the synthesized netlist
+     - none
+     - present at SS and TT
+     - not written
+
+Not checked
+~~~~~~~~~~~
+
+The change has no layout, so sign-off timing on the placed top, the final
+netlist's ``gatesim``, ``crossings``, ``equiv`` and ``rtl``, and the views of
+the placed top were not run. At SS the pin-to-port path has 17.6 ps of slack
+before any wire, so the placed top may miss it. ``mutants`` and ``coverage``
+were not run. The final netlist of the new RTL does not exist, so the
+gate-level runs on it (``XRESET_NETLISTS=final``) were not made.

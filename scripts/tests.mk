@@ -6,6 +6,7 @@ SCAN_REJECTS = cut enable
 SCAN_SIMULATOR = verilator
 
 .PHONY: check-scan-shard check-scan-dragontail check-scan-rejects check-xreset check-xreset-rejects check-xreset-gates
+.PHONY: check-xreset-gates-rejects
 
 # Scan flush through every chain of a level's final netlist
 # The top links the shard's netlist under each of its eight copies.
@@ -53,40 +54,95 @@ check-scan-reject-%:
 	fi
 	@echo "check: the flush rejects shard chain 2 broken by $*"
 
-# Four-state reset of the RTL top
+# Four-state reset of the RTL top, in each release order and with axi_clk stopped
+# from power-up, then every power-up state of the divider in a cycle model
+XRESET_RUNS = default $(addprefix tests/cases/xreset_,$(addsuffix .args,axi_first together valids_held \
+  frozen_core_first frozen_axi_first frozen_together state_reopen state_stopped))
 check-xreset:
+	@mkdir -p $(SCAN_TESTS)
 	@echo "check: four-state reset simulation of the RTL"
-	@bash tests/xreset/run.sh --out $(SCAN_TESTS)/xreset
+	@status=0; \
+	bash tests/xreset/run.sh $(addprefix --plusargs ,$(XRESET_RUNS)) --out $(SCAN_TESTS)/xreset || status=1; \
+	echo "check: power-up states of the divider and the slave"; \
+	python3 tests/xreset/power_up.py || status=1; \
+	exit $$status
 
-# Four-state reset of the synthesized netlists, where an unknown value is not
-# resolved as kindly as in RTL
+# Four-state reset of the netlists, where an unknown value is not resolved as
+# kindly as in RTL. Each netlist in XRESET_NETLISTS must exist.
+XRESET_NETLISTS = synth final
+XRESET_GATE_RUNS = default $(addprefix tests/cases/xreset_,$(addsuffix .args,frozen_core_first frozen_axi_first frozen_together))
 check-xreset-gates:
-	@echo "check: four-state reset simulation of $(BUILD)/dragontail/1_synth.v and $(BUILD)/shard/1_synth.v"
-	@bash tests/xreset/run.sh --gates --out $(SCAN_TESTS)/xreset-gates
+	@status=0; \
+	for netlist in $(XRESET_NETLISTS); do \
+	  echo "check: four-state reset simulation of the $$netlist netlists in $(BUILD)"; \
+	  bash tests/xreset/run.sh --gates --netlist $$netlist $(addprefix --plusargs ,$(XRESET_GATE_RUNS)) \
+	    --out $(SCAN_TESTS)/xreset-gates-$$netlist || status=1; \
+	done; \
+	exit $$status
 
 # The reset check must reject resets far below their minimum lengths, a
-# missing core reset, and a flag left out of the AXI slave's reset.
+# missing core reset, a flag left out of the AXI slave's reset, the port clear
+# left out, asserted late or released early, and the settle mask on the
+# slave's controls to the core left out or cut to five edges. The cycle model
+# must count the states that the design without the clear or without the mask
+# leaves unsafe.
+XRESET_REJECT = \
+	if bash tests/xreset/run.sh $(2) --out $(SCAN_TESTS)/xreset-$(1) > $(SCAN_TESTS)/xreset-$(1).log 2>&1; then \
+	  echo "check: the reset check passed $(1)"; exit 1; fi; \
+	grep -m 3 -E '$(strip $(3))' $(SCAN_TESTS)/xreset-$(1).log || { \
+	  echo "check: $(1) failed for another reason"; tail -n 5 $(SCAN_TESTS)/xreset-$(1).log; exit 1; }
 check-xreset-rejects:
 	@mkdir -p $(SCAN_TESTS)
 	@echo "check: four-state reset against tests/cases/xreset_short_reset.args"
-	@if bash tests/xreset/run.sh --plusargs tests/cases/xreset_short_reset.args \
-	  --out $(SCAN_TESTS)/xreset-short > $(SCAN_TESTS)/xreset-short.log 2>&1; then \
-	  echo "check: the reset check passed a one-cycle reset"; exit 1; fi
-	@grep '^xreset: in_ready is x at the end of the core reset' $(SCAN_TESTS)/xreset-short.log || { \
-	  echo "check: the one-cycle reset failed for another reason"; tail -n 5 $(SCAN_TESTS)/xreset-short.log; exit 1; }
+	@$(call XRESET_REJECT,short,--plusargs tests/cases/xreset_short_reset.args,^xreset: in_ready is x at the end of the core reset)
 	@echo "check: four-state reset against tests/cases/xreset_no_core_reset.args"
-	@if bash tests/xreset/run.sh --plusargs tests/cases/xreset_no_core_reset.args \
-	  --out $(SCAN_TESTS)/xreset-none > $(SCAN_TESTS)/xreset-none.log 2>&1; then \
-	  echo "check: the reset check passed without a core reset"; exit 1; fi
-	@grep '^xreset: in_ready .*unknown as late as' $(SCAN_TESTS)/xreset-none.log || { \
-	  echo "check: the missing core reset failed for another reason"; tail -n 5 $(SCAN_TESTS)/xreset-none.log; exit 1; }
+	@$(call XRESET_REJECT,none,--plusargs tests/cases/xreset_no_core_reset.args,^xreset: in_ready .*unknown as late as)
 	@echo "check: four-state reset against tests/cases/xreset_unreset_flag.sed on rtl/axi_regs.sv"
-	@if bash tests/xreset/run.sh --edit tests/cases/xreset_unreset_flag.sed --file rtl/axi_regs.sv \
-	  --out $(SCAN_TESTS)/xreset-flag > $(SCAN_TESTS)/xreset-flag.log 2>&1; then \
-	  echo "check: the reset check passed an unreset flag"; exit 1; fi
-	@grep '^xreset: s_axi_wready .*unknown as late as' $(SCAN_TESTS)/xreset-flag.log || { \
-	  echo "check: the unreset flag failed for another reason"; tail -n 5 $(SCAN_TESTS)/xreset-flag.log; exit 1; }
+	@$(call XRESET_REJECT,flag,--edit tests/cases/xreset_unreset_flag.sed --file rtl/axi_regs.sv,^xreset: s_axi_wready .*unknown as late as)
+	@echo "check: four-state reset against tests/cases/xreset_no_clear.sed on rtl/axi_regs.sv"
+	@$(call XRESET_REJECT,no-clear,--edit tests/cases/xreset_no_clear.sed --file rtl/axi_regs.sv,\
+	  ^xreset: s_axi_awready is 1 at cycle [0-9]+ in ready high. fall before an axi_clk edge. 0 cycles after)
+	@echo "check: four-state reset against tests/cases/xreset_clear_late.sed on rtl/reset_sync.sv"
+	@$(call XRESET_REJECT,clear-late,--edit tests/cases/xreset_clear_late.sed --file rtl/reset_sync.sv,\
+	  ^xreset: s_axi_awready is 1 at cycle [0-9]+ in ready high. fall before a plain clk edge. 0 cycles after)
+	@echo "check: four-state reset against tests/cases/xreset_clear_early.sed on rtl/reset_sync.sv, axi_clk stopped"
+	@$(call XRESET_REJECT,clear-early,--edit tests/cases/xreset_clear_early.sed --file rtl/reset_sync.sv \
+	  --plusargs tests/cases/xreset_frozen_axi_first.args,^xreset: s_axi_awready is x at cycle [0-9]+ in power-up. before axi_clk edge 3 after)
+	@echo "check: four-state reset against tests/cases/xreset_no_settle.sed on rtl/dragontail.sv, axi_clk stopped"
+	@$(call XRESET_REJECT,no-settle,--edit tests/cases/xreset_no_settle.sed --file rtl/dragontail.sv \
+	  --plusargs tests/cases/xreset_frozen_core_first.args,^xreset: read of 0x010 returned 0x00000002 00 at cycle [0-9]+. expected 0x00000000)
+	@echo "check: four-state reset against tests/cases/xreset_settle_short.sed on rtl/clock_reset.sv, axi_clk stopped"
+	@$(call XRESET_REJECT,settle-short,--edit tests/cases/xreset_settle_short.sed --file rtl/clock_reset.sv \
+	  --plusargs tests/cases/xreset_frozen_together.args,^xreset: read of 0x010 returned 0x0000000[1-9a-f] 00 at cycle [0-9]+. expected 0x00000000)
+	@echo "check: power-up states of the design without the port clear"
+	@if python3 tests/xreset/power_up.py --no-clear > $(SCAN_TESTS)/xreset-model.log 2>&1; then \
+	  echo "check: the cycle model passed the design without the clear"; exit 1; fi
+	@grep -E '^power_up: release order (axi|both): (4 of 8388608 states open a port|42 of 8388608 states reset the slave)' \
+	  $(SCAN_TESTS)/xreset-model.log | grep -c . | grep -qx 4 || { \
+	  echo "check: the cycle model did not count 4 and 42 states in both orders"; cat $(SCAN_TESTS)/xreset-model.log; exit 1; }
+	@grep -E '^power_up: release order (axi|both): (4|42) of' $(SCAN_TESTS)/xreset-model.log
+	@echo "check: power-up states of the design without the settle mask"
+	@if python3 tests/xreset/power_up.py --no-settle > $(SCAN_TESTS)/xreset-model-settle.log 2>&1; then \
+	  echo "check: the cycle model passed the design without the mask"; exit 1; fi
+	@counted=$$(grep -E '^power_up: release order [a-z]+: [1-9][0-9]* of' $(SCAN_TESTS)/xreset-model-settle.log); \
+	echo "$$counted"; \
+	expected=$$(echo "$$counted" | grep -cE '^power_up: release order (core|both): 4 of 8388608 states let the core see'); \
+	[ "$$expected" = 2 ] && [ "$$(echo "$$counted" | grep -c .)" = 2 ] || { \
+	  echo "check: the cycle model did not count 4 states in the core-first and together orders alone"; \
+	  cat $(SCAN_TESTS)/xreset-model-settle.log; exit 1; }
 	@echo "check: the reset check rejects every bad case"
+
+# The netlist run must reject the top synthesized without the port clear or
+# without the settle mask.
+check-xreset-gates-rejects:
+	@mkdir -p $(SCAN_TESTS)
+	@echo "check: four-state reset of the synthesized top against tests/cases/xreset_no_clear.sed on rtl/axi_regs.sv"
+	@$(call XRESET_REJECT,gates-no-clear,--gates --netlist synth --edit tests/cases/xreset_no_clear.sed --file rtl/axi_regs.sv,\
+	  ^xreset: s_axi_awready is 1 at cycle [0-9]+ in ready high. fall before an axi_clk edge. 0 cycles after)
+	@echo "check: four-state reset of the synthesized top against tests/cases/xreset_no_settle.sed on rtl/dragontail.sv"
+	@$(call XRESET_REJECT,gates-no-settle,--gates --netlist synth --edit tests/cases/xreset_no_settle.sed --file rtl/dragontail.sv \
+	  --plusargs tests/cases/xreset_frozen_core_first.args,^xreset: read of 0x010 returned 0x[0-9a-fx]{8} 00 at cycle [0-9]+. expected 0x00000000)
+	@echo "check: the netlist run rejects the top without the port clear or the settle mask"
 
 # Merge output stage and error capture unit benches
 MERGE_TESTS = $(BUILD)/merge_output

@@ -47,7 +47,7 @@ output_ns = [0.0, 0.5]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "both resets are asynchronous at their pins and each reaches only its two-flop synchronizers"
+reason = "both resets are asynchronous at their pins and each reaches only its two-flop synchronizers. The last stage of the axi_clk synchronizer also holds the slave's handshake outputs low, which the four-state reset bench checks and this check does not judge"
 
 [[crossing]]
 scheme = "reset"

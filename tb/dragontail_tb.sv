@@ -29,11 +29,15 @@ module dragontail_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 16;
 
-  // Outputs are not judged from a reset's fall until it has acted. A reset passes two synchronizer flops and two
-  // plain flops, and the registers clear on the next edge, so the window is five edges of the reset's own clock.
+  // Core outputs are not judged from the core reset's fall until it has acted. The reset passes two synchronizer
+  // flops and two plain flops, and the registers clear on the next edge, so the window is five clk edges.
   localparam int RESET_FLOPS = 4;
   localparam int CORE_RESET_WINDOW = RESET_FLOPS + 1;
-  localparam int AXI_RESET_WINDOW = 2 * (RESET_FLOPS + 1);
+
+  // The AXI handshake outputs are cleared from the fall of s_axi_aresetn and stay low up to the fifth axi_clk
+  // edge after its rise, so a request raised after the first edge is taken at the sixth.
+  localparam int AXI_CLOSED_EDGES = 5;
+  localparam int AXI_FIRST_HANDSHAKE_EDGE = 6;
 
   // feeds in ready plans
   localparam int FEED_TOP = 0;
@@ -211,9 +215,10 @@ module dragontail_tb;
   longint core_rises [$];
   int axi_low_edges = 0;
   int axi_high_edges = 0;
-  int axi_last_low_run = 0;
   int both_low_edges = 0;
   int edges_since_both_low = 0;
+  bit axi_fall_judged = 1'b0;
+  int axi_edges_since_rise = 0;
 
   // register model
   bit control_enable = 1'b1;
@@ -437,12 +442,14 @@ module dragontail_tb;
         read_address_seen = 1'b0;
         read_response_waiting = 1'b0;
       end
+      if (axi_low_edges == 0) axi_fall_judged = judging;
       axi_low_edges++;
       axi_high_edges = 0;
+      axi_edges_since_rise = 0;
     end else begin
-      if (axi_low_edges != 0) axi_last_low_run = axi_low_edges;
       axi_low_edges = 0;
       if (axi_high_edges < 1000000) axi_high_edges++;
+      if (seen.axi_phase === 1'b1 && axi_edges_since_rise < 1000000) axi_edges_since_rise++;
     end
     if (seen.rst_n !== 1'b1 && seen.axi_resetn !== 1'b1) begin
       both_low_edges++;
@@ -469,10 +476,17 @@ module dragontail_tb;
         if (seen.t5_valid) fail("t5_valid high during the core reset");
         if (seen.fd_valid) fail("fd_valid high during the core reset");
       end
-      if (axi_low_edges > AXI_RESET_WINDOW ||
-          (axi_high_edges >= 1 && axi_high_edges <= 2 && axi_last_low_run > AXI_RESET_WINDOW)) begin
-        if (seen.awready || seen.wready || seen.arready) fail("AXI ready high during the AXI reset");
-        if (seen.bvalid || seen.rvalid) fail("AXI response valid during the AXI reset");
+      // hold the AXI handshakes low from the first clk edge after the fall to the fifth axi_clk edge after the rise
+      if (axi_fall_judged && (axi_low_edges >= 1 || axi_edges_since_rise < AXI_CLOSED_EDGES ||
+                              (axi_edges_since_rise == AXI_CLOSED_EDGES && seen.axi_phase === 1'b1))) begin
+        if (seen.awready !== 1'b0 || seen.wready !== 1'b0 || seen.arready !== 1'b0) begin
+          fail($sformatf("AXI ready %b%b%b in the AXI reset, %0d edges after the fall, %0d axi_clk edges after the rise",
+                         seen.awready, seen.wready, seen.arready, axi_low_edges, axi_edges_since_rise));
+        end
+        if (seen.bvalid !== 1'b0 || seen.rvalid !== 1'b0) begin
+          fail($sformatf("AXI response valid %b%b in the AXI reset, %0d edges after the fall, %0d axi_clk edges after the rise",
+                         seen.bvalid, seen.rvalid, axi_low_edges, axi_edges_since_rise));
+        end
       end
 
       // let in_ready rise within eight cycles of the core reset
@@ -1130,6 +1144,135 @@ module dragontail_tb;
         s_axi_aresetn = 1'b1;
       end
     join
+  endtask
+
+  // AXI reset in the clk cycle before an axi_clk edge (phase 1) or before a plain edge (phase 0). A master that
+  // holds its valids keeps them through the reset, which the specification does not allow.
+  task automatic assert_axi_reset_in_phase(int length, bit phase, bit hold);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end while (axi_phase !== phase);
+    s_axi_aresetn = 1'b0;
+    if (!hold) axi_idle();
+    #(period_ns * length);
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // Raise a write and a read after the first axi_clk edge of the release, or keep the held ones, and require
+  // every handshake at the sixth edge.
+  task automatic first_handshakes_after_axi_reset(string label, bit held);
+    int edge_index = 0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit read_done = 1'b0;
+    // skip the negedge that still reports the edge before the rise
+    while (!s_axi_aresetn) @(negedge clk);
+    @(negedge clk);
+    if (!held) begin
+      axi_edge();
+      edge_index = 1;
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_CONTROL;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'h0000_0001;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = REG_ID;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!(address_done && data_done && read_done) && edge_index < 16) begin
+      axi_edge();
+      edge_index++;
+      if ((axi_aw_fire || axi_w_fire || axi_ar_fire) && edge_index != AXI_FIRST_HANDSHAKE_EDGE) begin
+        fail($sformatf("%s: handshake at axi_clk edge %0d after the AXI reset, expected edge %0d", label, edge_index,
+                       AXI_FIRST_HANDSHAKE_EDGE));
+      end
+      if (axi_aw_fire) begin
+        s_axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (axi_w_fire) begin
+        s_axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (axi_ar_fire) begin
+        s_axi_arvalid = 1'b0;
+        read_done = 1'b1;
+      end
+    end
+    if (!(address_done && data_done && read_done)) fail($sformatf("%s: requests not taken after the AXI reset", label));
+    repeat (8) axi_edge();
+    axi_idle();
+    $display("[%0d] %s: write and read taken at axi_clk edge %0d after the AXI reset", clock_edge, label,
+             AXI_FIRST_HANDSHAKE_EDGE);
+  endtask
+
+  // AXI reset with the slave in each mid-transfer state, at both phases
+  task automatic axi_reset_mid_transfer();
+    string states [4] = '{"address taken, data pending", "write taken, response pending",
+                          "read taken, rvalid pending", "valids held"};
+    string label;
+    string next_edge;
+    int waited;
+    for (int state = 0; state < 4; state++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        next_edge = "a plain clk";
+        if (phase) next_edge = "an axi_clk";
+        label = $sformatf("AXI reset with %s, before %s edge", states[state], next_edge);
+        axi_out_of_reset();
+        waited = 0;
+        case (state)
+          0: begin
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = REG_CONTROL;
+            do begin
+              axi_edge();
+              waited++;
+            end while (!axi_aw_fire && waited < 16);
+            s_axi_awvalid = 1'b0;
+          end
+          1: begin
+            s_axi_bready = 1'b0;
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = REG_CONTROL;
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = 32'h0000_0001;
+            s_axi_wstrb = 4'hF;
+            do begin
+              axi_edge();
+              waited++;
+              if (axi_aw_fire) s_axi_awvalid = 1'b0;
+              if (axi_w_fire) s_axi_wvalid = 1'b0;
+            end while (!seen.bvalid && waited < 16);
+          end
+          2: begin
+            s_axi_rready = 1'b0;
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = REG_ID;
+            do begin
+              axi_edge();
+              waited++;
+              if (axi_ar_fire) s_axi_arvalid = 1'b0;
+            end while (!seen.rvalid && waited < 16);
+          end
+          default: begin
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = REG_CONTROL;
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = 32'h0000_0001;
+            s_axi_wstrb = 4'hF;
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = REG_ID;
+          end
+        endcase
+        if (waited >= 16) fail($sformatf("%s: state not reached", label));
+        $display("[%0d] reset: %s", clock_edge, label);
+        assert_axi_reset_in_phase(AXI_RESET_CYCLES, phase[0], state == 3);
+        first_handshakes_after_axi_reset(label, state == 3);
+      end
+    end
   endtask
 
   // Offer a delta from the end of a core reset on, and report when the first was taken.
@@ -2611,6 +2754,10 @@ module dragontail_tb;
       join
       first_access_after_axi_reset($sformatf("AXI reset %0d cycles into a read", k));
     end
+
+    $display("[%0d] reset: AXI reset in mid-transfer at both phases, then the first requests", clock_edge);
+    axi_reset_mid_transfer();
+    check_all_registers("AXI reset in mid-transfer");
 
     $display("[%0d] reset: core reset in each cycle of a counter read", clock_edge);
     for (int k = 0; k < 8; k++) begin
