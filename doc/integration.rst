@@ -370,3 +370,13 @@ The block has 40 scan chains. Bits 31:0 of ``scan_in`` and ``scan_out`` pass
 through the shards, four per shard (shard n on bits 4n+3 to 4n), and bits
 39:32 are the top's own chains. In shift every clock gate is forced open, so
 every flop shifts on ``clk``.
+
+If you time scan shift in OpenSTA or OpenROAD with the kit's SEQ Liberty,
+every register behind a clock gate comes out unclocked, and ``check_setup``
+does not report it. The gate's fall arc from CLK to GCLK has the condition
+ENA or SE, and once case analysis makes that condition 1 the timer drops
+the unconditional arc, which carries the only rise. Read the SEQ files
+through ``flow/clock_gate_view.tcl``, which writes a copy at run time with
+that condition removed, as the flow and flat timing do. With ENA and SE
+free, or both low, the copy times exactly as the kit's file
+(runs/shift_timing.rst).

@@ -40,22 +40,50 @@ if {$::env(ECO_STEP) eq "extract"} {
 # parasitics state) on the second round of t5's layout, and without the
 # incremental global route it crashed.
 set corners {SS FF}
+
+# Read the clock gates from views that pass the clock when held open
+# In shift, scan_mode holds every gate open, and OpenSTA then passes no rising
+# edge through the kit's view, which left the gated registers untimed here
+# while sign-off times them.
+source flow/clock_gate_view.tcl
+foreach corner $corners {
+  set ::env(${corner}_LIBS) [lmap library $::env(${corner}_LIBS) {clock_gate_view $library $::env(OUT)/clock_gate_views}]
+}
 load_corners $::env(INPUT) $corners 1
 set_dont_use $::env(DONT_USE)
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints again on the extracted wires
+# load_corners reads them before any wire is known, and at_mean_arrival then
+# took the port budgets of rel4's layout in shift from scan_lockup_35_4,
+# whose extracted arrival lies 11.7 ps before sign-off's reference at SS.
+read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set test_ports [get_ports $::env(TEST_PORTS)]
 
+# Free the test ports for hold and hold them low for setup
+# The function rounds free scan enable and test mode for hold, so that the
+# shift paths along the chains count too. The shift round keeps the values
+# that its own constraints give them, as sign-off does.
+proc free_test_ports {} {
+  if {$::round ne "shift"} {
+    unset_case_analysis $::test_ports
+  }
+}
+proc hold_test_ports {} {
+  if {$::round ne "shift"} {
+    set_case_analysis 0 $::test_ports
+  }
+}
+
 # Count the misses
-# Hold is judged with scan enable and test mode free, as repair sees it, so
-# that the shift paths along the chains count too.
 proc count_misses {} {
-  global test_ports setup_misses hold_misses electrical_misses hold_margin
-  unset_case_analysis $test_ports
+  global setup_misses hold_misses electrical_misses hold_margin
+  free_test_ports
   set hold [sta::worst_slack_cmd min]
-  set_case_analysis 0 $test_ports
+  hold_test_ports
   set setup [sta::worst_slack_cmd max]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
@@ -107,7 +135,7 @@ foreach net [$block getNets] {
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -start_incremental
-unset_case_analysis $test_ports
+free_test_ports
 if {$electrical_misses} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
@@ -207,7 +235,7 @@ if {$::env(ECO_CLOCK_SLEW) ne ""} {
 # Repair the setup misses left on the extracted wires
 # Run r3's shard kept one at global route, the root gate's enable behind
 # dlt_valid (-6.2 ps), whose path is an input buffer, one gate and a wire.
-set_case_analysis 0 $test_ports
+hold_test_ports
 if {$setup_misses} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 }
@@ -215,11 +243,11 @@ if {$setup_misses} {
 # Repair hold after the setup and clock changes
 # On the second round of t5's layout the setup repair's resizing took hold
 # at FF from +4.7 ps to -9.9 ps, so hold is judged again here.
-unset_case_analysis $test_ports
+free_test_ports
 if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
-set_case_analysis 0 $test_ports
+hold_test_ports
 report_corners $reports/${stage}_repaired.txt
 count_misses
 

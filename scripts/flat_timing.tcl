@@ -45,6 +45,14 @@ proc fail_on_warnings {step text {allowed {}}} {
   }
 }
 
+# Clock gate views
+# OpenSTA passes no rising edge through a clock gate that the kit's view
+# describes and case analysis holds open, so every gate is read from a copy
+# that passes the clock, as sign-off reads it.
+source [file join $::env(FLAT_SCRIPTS) .. flow clock_gate_view.tcl]
+set ::env(FLAT_LIBS) [lmap library $::env(FLAT_LIBS) {clock_gate_view $library $run_dir/liberty}]
+progress "wrote the clock gate views in $run_dir/liberty"
+
 # Liberty
 # The standard cells come first, so that the session works in their ps and fF.
 foreach library $::env(FLAT_LIBS) {
@@ -148,28 +156,18 @@ if {$::env(FLAT_TOP_SPEF) eq ""} {
 }
 
 # Constraints
-# The port budgets count from the registers' mean clock arrival once the tree is built.
+# The port budgets count from the registers' mean clock arrival once the tree
+# is built. Sign-off reads the top with each shard copy as a hardened block,
+# whose registers are no sinks, so the clock is stopped at every copy's clock
+# pin while the constraints are read. The budgets then count from the same
+# register as there.
 set ::clock_tree_built 1
+set shard_clocks [get_pins [lmap shard $shards {string cat $shard /clk}]]
+set_disable_timing $shard_clocks
 set text [captured [list read_sdc $::env(FLAT_SDC)]]
 fail_on_warnings "reading $::env(FLAT_SDC)" $text
+unset_disable_timing $shard_clocks
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, which would leave every gated flop unclocked in shift. Free the
-# test enable there and cut its paths instead, since it is static.
-write_sdc -no_timestamp $run_dir/constraints_as_read.sdc
-set channel [open $run_dir/constraints_as_read.sdc]
-set as_read [read $channel]
-close $channel
-if {[regexp -line {^set_case_analysis 1 \[get_ports \{?scan_mode\}?\]$} $as_read]} {
-  unset_case_analysis [get_ports scan_mode]
-  set_false_path -from [get_ports scan_mode]
-  puts "flat: scan_mode is left free with its paths cut, so that clk passes the open clock gates"
-}
-
-foreach name [array names ::clock_arrival::chosen] {
-  puts "flat: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
-}
 
 # The shard's own constraints are not read, so carry over their 10% derate
 # on the book memories, whose view is typical only.
@@ -177,6 +175,39 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 write_sdc -no_timestamp $run_dir/constraints.sdc
 progress "read $::env(FLAT_SDC)"
+
+# Check the port budgets' reference pins
+set channel [open $run_dir/constraints.sdc]
+set written [read $channel]
+close $channel
+array set references {}
+foreach line [split $written \n] {
+  if {![string match *-reference_pin* $line]} continue
+  if {![regexp {^set_(?:input|output)_delay .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    error "unparsed reference pin in $run_dir/constraints.sdc: $line"
+  }
+  set references($pin) 1
+}
+foreach pin [lsort [array names references]] {
+  puts "flat: port budgets count from $pin"
+  if {[regexp {^u_shard\d+/} $pin]} {
+    fail "the port budgets count from $pin inside a shard copy, where sign-off sees no register"
+  }
+}
+
+# Check that every register gets a rising clock edge
+# A clock pin that case analysis holds constant sits behind a closed gate.
+set stopped {}
+foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend stopped [get_full_name $pin]
+  }
+}
+if {[llength $stopped] > 0} {
+  fail "[llength $stopped] register clock pins get no rising clock edge, the first [lindex $stopped 0]"
+}
 
 # Check the derates
 # Every cell and net delay needs at least 5% early and late over the whole design.

@@ -448,7 +448,17 @@ check-flat-rejects:
 	@misses=0; \
 	$(call flat_case,plain,0,^flat: PASS$$,) \
 	$(call flat_case,no_spef,0,NOT SIGN-OFF: no parasitics were read,--no-spef) \
-	$(call flat_case,shift,0,scan_mode is left free,--modes shift --sdc tests/cases/flat_case_shift.sdc) \
+	$(call flat_case,shift,0,^flat: PASS$$,--modes shift --sdc tests/cases/flat_case_shift.sdc) \
+	$(call flat_case,shift_mean,0,port budgets count from r_phase/CLK,--modes shift --sdc tests/cases/flat_case_shift_mean.sdc) \
+	$(call flat_case,stopped_gate,1,FAIL 1 register clock pins get no rising clock edge,--modes shift --sdc tests/cases/flat_case_stopped_gate.sdc) \
+	$(call flat_case,shard_reference,1,FAIL the port budgets count from u_shard0/r_out/CLK inside a shard copy,--sdc tests/cases/flat_case_shard_reference.sdc) \
+	printf 'source flow/clock_gate_view.tcl\nclock_gate_view tests/cases/clock_gate_no_arc.lib $(FLAT_REJECTS)/views\n' > $(FLAT_REJECTS)/gate_view.tcl; \
+	if ! tclsh $(FLAT_REJECTS)/gate_view.tcl > $(FLAT_REJECTS)/gate_view.log 2>&1 && grep -q 'holds 1 clock gates but 0 arcs' $(FLAT_REJECTS)/gate_view.log; then \
+	  echo "check: the clock gate view rejects tests/cases/clock_gate_no_arc.lib"; \
+	else \
+	  echo "check: MISS the clock gate view took tests/cases/clock_gate_no_arc.lib, see $(FLAT_REJECTS)/gate_view.log"; \
+	  misses=$$((misses + 1)); \
+	fi; \
 	$(call flat_case,table,0,rewrote the table in,$(FLAT_CASE_TABLE) --jobs 2 --doc $(FLAT_REJECTS)/table_doc.rst) \
 	$(call flat_case,missing_spef,1,FAIL missing input: .*flat_shard_absent.spef,--shard-spef tests/cases/flat_shard_absent.spef) \
 	$(call flat_case,partial_spef,1,FAIL the SPEF leaves 4 drivers unannotated,--shard-spef tests/cases/flat_shard_partial.spef) \
