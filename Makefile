@@ -232,7 +232,7 @@ ECO_SETTINGS = RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_LIMIT ECO_SLE
 export $(ECO_SETTINGS)
 eco: $(OUT)/7_eco.odb
 $(STAMPS)/eco.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/clock_gate_view.tcl flow/eco.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/clock_gate_view.tcl flow/eco.tcl flow/eco_route.tcl $(SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
 ifneq ($(filter-out 1 2 3 4,$(ECO_ROUNDS)),)
 $(error ECO_ROUNDS is $(ECO_ROUNDS); the routed repair takes 1 to 4 rounds)
 endif
@@ -276,7 +276,7 @@ endif
 SHIFT_SDC = constraints/$(LEVEL)_shift.sdc
 shift-repair: $(OUT)/7_shift.odb
 $(STAMPS)/shift.md5: FORCE
-	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/clock_gate_view.tcl flow/eco.tcl $(SDC) $(SHIFT_SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) SHIFT_HOLD_MARGIN)
+	$(call stamp,$(FLOW_TCL) flow/timing.tcl flow/clock_split.tcl flow/clock_gate_view.tcl flow/eco.tcl flow/eco_route.tcl $(SDC) $(SHIFT_SDC),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) SHIFT_HOLD_MARGIN)
 $(OUT)/7_shift.odb: $(OUT)/7_eco.odb $(STAMPS)/shift.md5
 	@rm -f $@.done $@.new
 	$(call run,7_ecoshift_extract,INPUT=$< ECO_STEP=extract ECO_ROUND=shift $(OPENROAD) flow/eco.tcl)

@@ -317,84 +317,168 @@ if {$destroyed == 0} {
   keep_database "the repair changed no net"
 }
 
+# Take up the unchanged wires over the changed cells
+# The detailed router leaves an unchanged net's wires where they lie. On the
+# shard's first repair, 137 of the 141 markers left after two router
+# iterations lay on such wires across the new hold buffers, and the repair
+# of those markers met DRT-1231 (run eco-2). Every net with a wire or via on
+# M1 or M2 over a changed cell is routed again with the changed nets.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set outlines [dict create]
+foreach name [dict keys $changed] {
+  set box [[$block findInst $name] getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend outlines $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc crosses_changed_cells {wire} {
+  global outlines bin paths path path_shape
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+      } elseif {[$shape getTechVia] ne "NULL"} {
+        set layer [[$shape getTechVia] getBottomLayer]
+      } else {
+        set layer [[$shape getVia] getBottomLayer]
+      }
+      if {[$layer getName] ni {M1 M2}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          if {![dict exists $outlines $i,$j]} {
+            continue
+          }
+          foreach box [dict get $outlines $i,$j] {
+            lassign $box left bottom right top
+            if {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL" && [crosses_changed_cells $wire]} {
+    odb::dbWire_destroy $wire
+    incr crossing
+  }
+}
+puts "flow: $crossing unchanged nets cross the changed cells and are routed again"
+
 # Route the changed nets
-# The detailed router can stop with DRT-1231 on a pin of a cell that did not
-# change. On runs t2 and t3 it stopped again on another such pin each time
-# the named nets were taken up, about 15 minutes into each attempt, so after
-# the first stop every signal wire is taken up.
+# Each attempt routes in a session of its own (flow/eco_route.tcl) from the
+# database written here. A retry in the same session after DRT-1231 kept the
+# stopped attempt's 132 markers in its report through 60 iterations, although
+# no wire lay under any of them (runs eco-4 and rel2).
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+set ::env(ECO_STAGE) $stage
+set unrouted $::env(OUT)/${stage}_unrouted.odb
+set routed $::env(OUT)/${stage}_routed.odb
+set stops $::env(OUT)/${stage}_stops.txt
+set drc_report $reports/${stage}_drc.rpt
 proc count_markers {report} {
   if {![file exists $report]} {
-    return 0
+    utl::error FLW 54 "the router wrote no report $report"
   }
   set channel [open $report]
   set markers [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   return $markers
 }
-proc take_up_signal_wires {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+proc take_up {net reason} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "flow: took up the wires of [$net getName] for $reason"
   }
-  puts "flow: took up every signal wire"
 }
-set rerouted 0
+
+# Retry with the nets of the stopped cells or of the markers
+# Both DRT-1231 stops met so far named a scan pin that an edge of the
+# router's windows cuts, with the pin's access point before the edge (the
+# shard's entry[128]_reg/SI at x = 57.0 um, the top's value[22]_reg/SI at
+# x = 227.43 um). The next attempt takes up every net of such a cell, or of
+# any marker that is left. After three attempts the fourth takes up every
+# signal wire.
+set attempts 3
+set full_reroute 0
 for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
+  file delete -force $routed $stops $drc_report
+  write_db $unrouted
+  puts "flow: routing attempt $attempt"
   set failed [catch {
-    detailed_route -output_drc $reports/${stage}_drc.rpt -output_maze $::env(OUT)/eco_maze.log \
-      -drc_report_iter_step 5 -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed && ($rerouted || [count_markers $reports/${stage}_drc.rpt] == 0)} {
-    break
-  }
-
-  # Route every signal net again when the changed nets leave markers
-  # Run r3's shard kept 115 and 379 markers on M2 between new and unchanged
-  # nets, which 60 router iterations did not reduce.
-  if {!$failed} {
-    puts "flow: [count_markers $reports/${stage}_drc.rpt] markers after routing the changed nets"
-    take_up_signal_wires
-    set rerouted 1
-    continue
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0 || $attempt > 3} {
-    utl::error FLW 52 "detailed routing stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 53 "no cell for pin $pin"
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_route.tcl \
+      >@ stdout 2>@ stderr
+  } message options]
+  if {$failed && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
+      && [lindex [dict get $options -errorcode] 2] == 2 && [file exists $stops]} {
+    set channel [open $stops]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+    if {$full_reroute} {
+      utl::error FLW 52 "detailed routing stopped with DRT-1231 at [join $pins {, }] after every wire was taken up"
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  } elseif {$failed} {
+    utl::error FLW 55 "detailed routing failed: $message"
+  } else {
+    set markers [count_markers $drc_report]
+    puts "flow: $markers routing markers after attempt $attempt"
+    if {$markers == 0 || $full_reroute} {
+      break
     }
-    puts "flow: took up the wires of [$net getName] for $pin"
   }
-  if {!$rerouted} {
-    take_up_signal_wires
-    set rerouted 1
+  if {$attempt >= $attempts} {
+    puts "flow: FALLBACK, attempt $attempt failed, every signal wire is taken up and routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set full_reroute 1
+  } elseif {$failed} {
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 53 "no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        take_up [$iterm getNet] $pin
+      }
+    }
+  } else {
+    set channel [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    foreach name $names {
+      take_up [$block findNet [string range $name 4 end]] "a marker"
+    }
   }
 }
-
-# Check the routing
-# As after routing, unrouted nets stop the flow and markers are counted for
-# sign-off to judge.
-set violations [check_antennas -report_file $reports/${stage}_antennas.txt]
-puts "flow: $violations nets break the antenna rules"
-if {![design_is_routed]} {
-  utl::error FLW 51 "the design has unrouted nets after the repair"
-}
-puts "flow: [count_markers $reports/${stage}_drc.rpt] routing markers, see $reports/${stage}_drc.rpt"
-report_cells $reports/${stage}_cells.txt
-report_design_area
 
 # Write the database
-write_db $::env(DATABASE)
+# The router's session wrote the routed database, and this session's cells
+# are the same.
+report_cells $reports/${stage}_cells.txt
+report_design_area
+file rename -force $routed $::env(DATABASE)
+file delete $unrouted
+puts "flow: [count_markers $drc_report] routing markers in $attempt attempts, see $drc_report"
 puts "flow: wrote $::env(DATABASE)"
