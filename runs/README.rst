@@ -421,6 +421,63 @@ built tree after it.
      - 21 router markers in the flow's check, none in sign-off
      - 78,078 after the shift round
      - ``release.rst``
+   * - eco-6
+     - shard
+     - the routed repair's first round with the new routing of the
+       changes, from rel2's ``7_route.odb`` at b77b508's constraints
+     - +30.3 (SS, own extraction)
+     - 0
+     - +11.9 ps at FF (own extraction)
+     - none
+     - 0 router markers; routing, drc and lvs pass in sign-off
+     - 690 cells changed
+     - ``eco_routing.rst``
+   * - eco-7
+     - top
+     - the shift round with the new routing of the changes, on rel2's
+       ``7_eco.odb``; one DRT-1231 stop, clean at the second attempt
+     - +6.1 (SS, own extraction)
+     - 0
+     - +10.2 ps in shift, +11.0 ps in function (own extraction)
+     - none
+     - 0 router markers
+     - 14 cells changed
+     - ``eco_routing.rst``
+   * - shift-1
+     - both
+     - flat timing and the shift round's timing on rel4's layout with the
+       clock gates read from run-time copies that pass a gate held open
+     - flat +194.0 at TT, +258.4 at FF, equal to sign-off
+     - 0
+     - shift +13.8, +11.3 and +9.3 ps at SS, TT and FF, equal to
+       sign-off (was +31.1, +21.6 and +10.3)
+     - not run
+     - not run
+     - rel4's
+     - ``shift_timing.rst``
+   * - reset-4
+     - top
+     - synthesis of the AXI port clear with the settle mask, the
+       four-state reset runs on the RTL and the synthesized netlists
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - both levels synthesized
+     - ``reset_record.rst``
+   * - b1
+     - shard
+     - the new port budgets and the new routing of the repair at 40a52da,
+       from synthesis in its own folder, then ``signoff run`` without
+       ``--release``
+     - +4.9 (SS, sign-off)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none
+     - 0 router markers; every sign-off check passes but ``record``
+     - 41,638 after the routed repair
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

@@ -625,6 +625,75 @@ second function round, which lies far from the changed cells, and every
 signal wire was routed again. Release 1.1 (run rel4, above) was made
 with this round, and its sign-off reads hold in shift +9.3 ps at FF.
 
+Run b1, the shard with the new budgets
+--------------------------------------
+
+Run b1 is a clean clone of 40a52da with its own build folder, into which
+release 1.1's shard stages were copied first, so that the content stamps
+decided what ran again. The shard's RTL is unchanged, and its constraints
+are not, so the shard ran again from synthesis (24 s, the same netlist).
+The run first went to the routed repair at 31f9bd0 with four threads, and
+was stopped there and resumed at 40a52da with ten, so that the repair ran
+with the new routing of the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shard
+     - release 1.1
+     - b1
+   * - hold buffers inserted after the tree (CTS stage)
+     - 1,375
+     - 1,434
+   * - routed repair, round 1
+     - 2,528 s, two attempts, the second over every wire, 132 markers
+     - 785 s on 10 threads, one attempt, 0 markers
+   * - cells after the routed repair
+     - 41,546
+     - 41,638
+   * - setup at SS, hold at FF (sign-off)
+     - +34.5 ps, +10.2 ps
+     - +4.9 ps, +12.7 ps
+   * - sign-off verdicts
+     - SIGNOFF PASS with ``--release``
+     - every check passes but ``record`` (run without ``--release``)
+   * - mutants (the shard's and the shard floor bench)
+     - 90% and 95% by the shard's bench alone
+     - 100% and 95%
+
+``record`` fails because the figures moved from those in runs/signoff.csv,
+setup by more than its 25 ps: ``fail setup_slack_ns: 0.004944, recorded as
+0.037145 (within 0.025)``. The worst setup path runs from ``dlt_tag[2]``
+through a hold buffer to ``u_tier_out.ord_top_floor[2]_reg``, and the delta
+bus budget moved from 0.79 to 0.80 ns. The sign-off's hold check includes
+the tier outputs and floors against their new minimum budgets, and passes
+at every corner. In b1's fastest-path views every output arc is held to
+its hold budget (10,514 of 10,514 table entries at FF), as in a view of
+release 1.1's shard written with the new constraints, so the nominal
+fastest arcs lay above the budgets in both.
+
+CI
+--
+
+CI is ``make ci``, which ``.ci/run`` calls on a clean clone with an empty
+HOME. It runs coverage and mutants beside its other steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Machine
+     - Result
+   * - 01afe3e
+     - quiet, 15 cores, ``THREADS`` 8
+     - 12 steps passed in 11 minutes, within the 20-minute aim
+   * - 1c35f05, 22940f3, 6ad9c10, 2da460e
+     - four cores beside other runs
+     - passed in 24 to 26 minutes
+   * - ef4e835 (record of release 1.1)
+     - quiet
+     - 12 steps passed in 1,017 s
+
 What was not run
 ----------------
 

@@ -9,15 +9,13 @@ bits). It is built in ASAP7 at 800 MHz as eight identical hardened book shards
 (`shard`, four `fakeram7_64x256` each) and the top logic (`dragontail`), with
 the team's own Yosys and OpenROAD Tcl driven by make.
 
-The subsystem is signed off. Release 1.1 is run rel4, `make signoff` in a
-clean clone of commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF
-PASS for `shard` (29 checks) and SIGNOFF PASS for `dragontail` (30 checks),
-each from `signoff run --release`, and flat timing over both levels and
-every own script pass. rel4's build folder held the stages of the runs
-before it at the same flow files: both levels' flows up to the top's
-function repair rounds from run rel2 at 5f14739, and the top's repair round
-in shift, run by hand at 92a5363 just before. rel4 ran the top's final stage,
-both sign-offs, the own scripts, flat timing and the clock report.
+The signed-off release is 1.1, run rel4, `make signoff` in a clean clone of
+commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF PASS for
+`shard` (29 checks) and SIGNOFF PASS for `dragontail` (30 checks), each from
+`signoff run --release`, and flat timing over both levels and every own
+script pass. Its flow stages came from three runs on one build folder. The
+commits after b77b508 change the budgets, the AXI reset and the flow, and
+have not been released (see Status).
 
 <img src="runs/top_route.png" alt="Routed top of release 1.1" width="360">
 
@@ -66,10 +64,10 @@ Debian's `rumur`.
 | `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
 | `make LEVEL=dragontail shift-repair` | the top's repair round on the shift constraints, between the routed repair and the final stage, which `make final-dragontail` runs as well |
 | `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
-| `make signoff` | both levels to GDS, the whole `signoff run --release` of each (every check, nothing open, figures within 2% of `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS=--record` renews that file instead), and the own target scripts, with the table in `runs/signoff_results.csv`; the shard's checks run beside the top's flow and the top's sign-off beside the own scripts, on `SIGNOFF_SHARD_CORES` (4) and `SIGNOFF_TOP_CORES` (8) cores (hours, outside CI) |
+| `make signoff` | both levels to GDS, the whole `signoff run --release` of each (every check, nothing open, figures within 2% of `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS=--record` renews that file instead), and the own target scripts, with the table in `runs/signoff_results.csv`; the shard's checks run beside the top's flow, and the top's sign-off beside the own scripts, flat timing (`SIGNOFF_FLAT_JOBS` sessions, 2) and the clock report, on `SIGNOFF_SHARD_CORES` (4) and `SIGNOFF_TOP_CORES` (8) cores (hours, outside CI) |
 | `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (in Verilator, 99 s for the shard and 408 s for the top on t4's final netlists, against 10,839 s for the top in Icarus) |
-| `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL and of the synthesized netlists |
-| `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-ready-gates` | unit benches of the merge and the error capture, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
+| `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL, with the release model `tests/xreset/power_up.py`, and of the synthesized and final netlists (`XRESET_NETLISTS`) |
+| `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-shard-gate`, `make check-ready-gates` | unit benches of the merge, the error capture and a shard's root clock gate, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
 
 `signoff` is the sign-off; the own scripts under `scripts/` and `tests/`
@@ -99,115 +97,99 @@ split between the levels. Each is seen to fail on a bad input in
 
 ## Status
 
+Release 1.1 (run rel4 at b77b508) is the signed-off release, and the table
+above gives its figures. The commits since change the design and its flow,
+and no release run has been made with them yet:
+
+- The shard port budgets were derived again from release 1.1's measured
+  parts at every copy, corner and mode, with minimum budgets on the shard's
+  tier and floor outputs and a fastest-path view held to them, and `make
+  flat-timing` now fails when either side's part is outside its budget
+  (doc/budgets.rst). Release 1.1's layout falls short of the new hold
+  budgets on 54 parts, which the new budgets were set to change.
+- The AXI slave's handshake outputs fall with `s_axi_aresetn` without an
+  `axi_clk` edge, and the core reads the slave's controls through a mask
+  until the slave has been reset. The change was reviewed first (rows P1
+  to P12 of doc/design_review.rst), and `power_up.py` now finds no unsafe
+  power-up state in any release order (runs/reset_record.rst).
+- Review findings M4 and M5 are closed, and the mutant survivors of release
+  1.1 have tests of their own (rows V1 to V8 of doc/design_review.rst).
+- `make signoff` flushes the shard's final netlist in Icarus as well, and
+  runs flat timing and the clock report beside the top's sign-off.
+- Scan shift is timed with each clock gate read from a run-time copy of the
+  kit's SEQ Liberty that passes the clock through a gate held open, as
+  sign-off reads it (`flow/clock_gate_view.tcl`, runs/shift_timing.rst).
+  With the kit's file OpenSTA leaves every gated register unclocked in
+  shift. On release 1.1's layout flat timing in shift and the top's shift
+  round now read sign-off's hold figures, to 0.001 ps and 0.2 ps on the
+  AXI path, where flat timing read up to 10.3 ps kinder before.
+- The routed repair routes the changed nets and the unchanged wires over the
+  changed cells, and retries a DRT-1231 stop in a fresh router session with
+  the named cells' nets, so that no round routes every wire again. On
+  release 1.1's inputs the shard's round took 985 s against 2,528 s and the
+  top's shift round 1,931 s against 4,009 s, both with no router marker
+  left (runs/eco_routing.rst).
+
 Closed: the specification and plan, the review table (with the reviews of
-the merge's output stage and of its arrival registers), the protocol models,
-the RTL of both levels, the testbench (twelve runs) with the shard-level
-floor bench, the unit benches of the merge and the error capture,
-constraints by mode, the flow from RTL to GDS at both levels with a routed
-repair stage in rounds, the shard's routed abstract, `make views`, the scan
-flush on the final netlists, the four-state reset tests, flat timing and the
-clock report scripts, the IR drop split script, the top's repair round in
-shift, `make signoff`, and CI.
+the merge's output stage, of its arrival registers and of the AXI port
+clear), the protocol models, the RTL of both levels, the testbench (twelve
+runs) with the shard-level floor and root gate benches, the unit benches of
+the merge and the error capture, constraints by mode, the flow from RTL to
+GDS at both levels with a routed repair stage in rounds, the shard's routed
+abstract, `make views`, the scan flush on the final netlists, the
+four-state reset tests, flat timing with the budget check and the clock
+report scripts, the IR drop split script, the top's repair round in shift,
+`make signoff`, and CI. runs/release.rst records every release run and CI
+run.
 
-Release 1.0 brought both levels to SIGNOFF PASS from one run.
-`make signoff` at 1c35f05 ran from a clean clone with `THREADS=10`: the
-shard's flow (91 minutes), then the top's flow (166 minutes) beside the
-shard's sign-off, then the top's sign-off (67 minutes on 11 cores) beside
-the own scripts and flat timing (78 minutes), and last the clock report
-(31 minutes), 6 hours and 6 minutes in all. Flat timing missed hold by
-5.0 ps at FF from `u_shard5`'s `top_*` outputs, because the shard's timing
-view gave each output its slowest path's arc. Commit 6ad9c10 writes a
-fastest-path view of each corner beside it, which the top's flow reads with
-`read_liberty -min`. Runs r3, t6 and r4 before release 1.0 are kept in
-runs/closure.rst.
-
-Release 1.1 took three runs in one build folder. rel2, a clean clone of
-5f14739, built both levels from RTL, and the shard passed its sign-off. The
-top's routed repair met DRT-1231 in two rounds and routed every signal wire
-again each time, so its flow took about 4 hours and 20 minutes, and the
-run was stopped before the top's sign-off. rel3, at c624ec0 (only records
-changed), took rel2's stages and ran everything after the flows. Flat
-timing passed at every corner and mode, but the top's sign-off missed hold
-in shift by 2.2 ps at `u_axi_regs.s_axi_arready_reg`, a path that the
-function-only repair rounds never timed. Commit 92a5363 adds a repair
-round on the shift constraints (`SHIFT_REPAIR`), and rel4 passed with it.
-rel4 took 9,460 s (2 hours and 38 minutes), and its table
-(runs/signoff_results.csv) counts 179 results passed and none failed.
-
-CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) runs
-coverage and mutants beside its other steps. It passed 12 steps with none
-failing in 11 minutes at 01afe3e on a quiet machine (15 cores, `THREADS` 8),
-within its 20-minute aim, and in 24 to 26 minutes on four cores beside other
-runs at 1c35f05, 22940f3, 6ad9c10 and 2da460e. At ef4e835, the record of
-release 1.1, it passed in 1,017 s on the quiet machine.
+CI_LINE
 
 Open, and listed as weaknesses:
 
-- Routed repair: the router stops with DRT-1231 on an unchanged flop's pin in
-  the first round of every run so far (release 1.0:
-  `u_merge_t5.g_input[0].spare_data[75]_reg/D` at the top and
-  `u_level_update.result_other[69]_reg/SE` in the shard), so that round
-  routes every signal wire again. On run rel2 it stopped in the top's
-  second round too, at `u_counters.g_counter[1].value[22]_reg/SI` with two
-  cells changed, and release 1.1's shift round stopped on the same pin
-  after changing 14 cells in the AXI registers, far from it. Each full
-  reroute of the top takes about an hour, and on rel2 the first one moved
-  setup from +9.5 ps to -16.7 ps. With three such reroutes a
-  `make signoff` from an empty folder takes about 9 hours, so release 1.1
-  was made in three runs on one build folder. A net that the last round
-  makes is judged only by sign-off, because the repair session reads the
-  extraction alone.
-- Timing in shift: the flow's timer passes no rising edge through a clock
-  gate whose test enable is held at 1, so with the shift constraints as
-  written the AXI registers have no clock in the flow, while the sign-off
-  times them. The shift round therefore judges hold with the test ports
-  free, which also repairs paths from `scan_en` that the sign-off holds
-  constant. Flat timing frees `scan_mode` for the same reason and counts
-  the shift budgets from a reference pin chosen over both levels, so on
-  rel3 it read the AXI hold miss as +5.3 ps at FF where the top's sign-off
-  read -1.0 ps.
-- Budgets: the top's part of the reset input (440.0 to 772.9 ps against
-  600 ps, over it on `u_shard0` to `u_shard3`) and of `u_shard0`'s `ord_*`
-  inputs (717.4 ps against 660 ps) exceeds its budget, while the shard's
-  part leaves the slack (flat timing of rel4, doc/budgets.rst).
-- Gate-level four-state reset test (`make check-xreset-gates`): 4 of the
-  8,388,608 power-up states of the reset records still stop `axi_clk`
-  early, which needs a power-on reset to remove.
-- Review finding M4: its stall phases have two resync runs of
-  their own, run by hand and not in the bench list of the sign-off
-  (`+test=resync +stall_phase=late` and `+stall_phase=backlog`). The late
-  phase passes but reaches only seven records plus one. The backlog phase
-  fails (listed miss), because the bench still fills seven records per
-  shard plus one where that phase holds more, so 98 top-five records leave
-  before their markers may start, while order, the record count and the
-  republish count hold. A merge whose second entry fills whenever it is
-  free passes `+test=resync` and the late run (doc/design_review.rst). A
-  probe of M5 found the merge's own tag-order assertion firing on correct
-  order after a tag jump of 3 x 2^14 + 16.
-- Routed repair of the shard: on rel2 the repair changed 690 cells and left
-  132 router markers in the flow's own check (115 on r3, on M2), which
-  routing every net again did not clear, although the sign-off's routing
-  check and the DRC deck find nothing.
-- Mutants. Release 1.1's draw, by the top's bench alone, left four
-  survivors at the top and four in the shard. Those at `tier_fifo.sv` line
-  184 and `tier_out.sv` lines 359 and 371 in the shard, and the top's at
-  `tier_out.sv` line 366 (a floor shown as the newest tag, never lower than
-  a competing record), change only the timing of the top's ports or
-  nothing, by a comparison of per-cycle port checksums over all twelve
-  runs. The shard's at `issue.sv` line 142 misses a reset term that only
-  allows a start whose loads are reset on the same edge. The top's at
-  `issue.sv` line 155 shifts shard 6's republish order by one book after a
-  top-five resync, which no check reads, because the clean design also
-  skips books there. Catching it needs a model of each tier's room at
-  every read slot. Two survivors at the top (`clock_gate.sv` line 10 and
-  `enable_join.sv` line 20) hold a shard's clock gate open, which changes
-  only power.
-- The testbench allows at most twelve runs, so the new reread cases run at
-  the end of `+test=republish` (also alone as `+test=rereads`, outside the
+- Release 1.2 has not been run. Everything since b77b508 has been checked
+  only up to what `make ci`, the unit benches and the runs named in their
+  records show.
+- Routed repair: the DRT-1231 stop still comes at the top, at
+  `u_counters.g_counter[1].value[22]_reg/SI`, whose pin an edge of the
+  router's windows cuts, and only the retry works round it. The retry after
+  leftover markers, the fallback that routes every wire and the error exits
+  have run only against a stand-in router. No top round has run with the
+  new routing from an empty folder, so the time of a full `make signoff`
+  from empty is not yet measured (about 9 hours for release 1.1, aim 5.5).
+- Timing in shift: no repair round has run with the copied clock gate views,
+  and the shift round, which loads SS and FF together, takes its reference
+  pin from both corners, while sign-off takes one per corner (within 0.2 ps
+  on release 1.1's layout). The flow's check for unclocked registers
+  (`check_setup -no_clock`) cannot see a register behind a stopped gate.
+  The table above gives release 1.1's flat hold figures, which were up to
+  10.3 ps kinder than sign-off in shift.
+- Budgets: the shard built alone with the new budgets (run b1) signs off
+  every check but `record`, with setup at +4.9 ps on the delta bus, where
+  release 1.1 had +34.5 ps. The `ord_*` inputs keep the least room, 31.9 ps
+  over both sides at `u_shard0` in release 1.1, so their budget of 0.73 ns
+  leaves 12.6 ps to the top and 19.3 ps to the shard. The minimum output
+  budgets bind the top's flow only through the fastest-path view, and no
+  top has been routed with it. A release with new figures must renew
+  runs/signoff.csv (`SIGNOFF_RUN_FLAGS=--record`) before `--release` can
+  pass its `record` check.
+- AXI reset: the path from `s_axi_aresetn` to the five handshake outputs
+  took 232.4 ps of its 250 ps at SS on the synthesized netlist, before any
+  wire, so the placed top may miss it. Scan cannot test the clear's path,
+  and the sign-off's crossing check judges its structure only.
+- Mutants: at the top, `tier_out.sv` line 366, `issue.sv` line 155,
+  `clock_gate.sv` line 10 and `enable_join.sv` line 20 still survive the
+  top's bench, which is all that counts at a release, although the shard
+  floor and root gate benches catch the last three in a shard. In the
+  shard, `issue.sv` line 142 survives with no port effect found in 1.2
+  million edges, and no equivalence proof was completed.
+- The backlog depths of `+test=resync +five_again=backlog` (nine and eight
+  records) come from a probe of the merge, not from the plan's table.
+- The top's scan flush runs in Verilator only, which is two-state, since
+  its Icarus run takes about three hours.
+- The top's timing views carry no arcs on the `s_axi_*` ports
+  (doc/integration.rst).
+- The testbench allows at most twelve runs, so the reread cases run at the
+  end of `+test=republish` (also alone as `+test=rereads`, outside the
   list).
-- Scan flush in Verilator: two-state, so an unknown value at `scan_out` is
-  not seen (`--simulator iverilog` keeps the four-state run, about three
-  hours at the top), and the cells are the Liberty functions rather than
-  the kit's Verilog models.
 
 signoff/pending is empty, since nothing that the sign-off checks is open.
