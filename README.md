@@ -142,7 +142,9 @@ report scripts, the IR drop split script, the top's repair round in shift,
 `make signoff`, and CI. runs/release.rst records every release run and CI
 run.
 
-CI_LINE
+CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
+steps with none failing at d58e96e in 1,003 s, beside a shard flow run on
+four threads.
 
 Open, and listed as weaknesses:
 
