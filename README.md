@@ -112,8 +112,9 @@ and no release run has been made with them yet:
   until the slave has been reset. The change was reviewed first (rows P1
   to P12 of doc/design_review.rst), and `power_up.py` now finds no unsafe
   power-up state in any release order (runs/reset_record.rst).
-- Review findings M4 and M5 are closed, and the mutant survivors of release
-  1.1 have tests of their own (rows V1 to V8 of doc/design_review.rst).
+- Review findings M4 and M5 are closed, and seven of the eight mutant
+  survivors of release 1.1 fail a bench of their level (rows V1 to V8 of
+  doc/design_review.rst).
 - `make signoff` flushes the shard's final netlist in Icarus as well, and
   runs flat timing and the clock report beside the top's sign-off.
 - Scan shift is timed with each clock gate read from a run-time copy of the
@@ -181,9 +182,11 @@ Open, and listed as weaknesses:
 - Mutants: at the top, `tier_out.sv` line 366, `issue.sv` line 155,
   `clock_gate.sv` line 10 and `enable_join.sv` line 20 still survive the
   top's bench, which is all that counts at a release, although the shard
-  floor and root gate benches catch the last three in a shard. In the
-  shard, `issue.sv` line 142 survives with no port effect found in 1.2
-  million edges, and no equivalence proof was completed.
+  floor and root gate benches fail on the same changes in a shard. In the
+  shard, `tier_fifo.sv` line 184 and `tier_out.sv` lines 359 and 371 are
+  caught by the shard floor bench, which counts only outside a release,
+  and `issue.sv` line 142 survives with no port effect found in 1.2 million
+  edges. No equivalence proof was completed.
 - The backlog depths of `+test=resync +five_again=backlog` (nine and eight
   records) come from a probe of the merge, not from the plan's table.
 - The top's scan flush runs in Verilator only, which is two-state, since
