@@ -234,7 +234,12 @@ arc to its fastest path, so read them with ``read_liberty -min`` beside the
 others, or hold at your registers that the block drives is optimistic. Written
 from release 1.0's shard, the fastest paths are up to 99 ps faster than the
 arcs at FF (65 ps at the median) and up to 188 ps at SS. The ``_min`` views come from commit 6ad9c10, and release 1.1 is
-the first release whose top was built with them.
+the first release whose top was built with them. Since commit b97fd45 no
+arc of a ``_min`` view is later than the hold requirement that the block's
+own constraints set at that output, its mean clock arrival plus the
+minimum output budget and the 10 ps of hold uncertainty, so the view gives
+what the block's sign-off guarantees rather than one layout's margin over
+it. No release has been made with these views yet.
 
 .. list-table::
    :header-rows: 1
