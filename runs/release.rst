@@ -672,6 +672,41 @@ its hold budget (10,514 of 10,514 table entries at FF), as in a view of
 release 1.1's shard written with the new constraints, so the nominal
 fastest arcs lay above the budgets in both.
 
+The same clone then built the top on b1's shard views with ``THREADS=8``
+through global routing, the first top built with the budget-bound
+fastest-path views and the AXI port clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - release 1.1 (rel2's stages)
+     - b1
+   * - hold endpoints and buffers repaired after the tree
+     - 4,481 and 5,254
+     - 6,633 and 7,488
+   * - SS hold before that repair (WNS, TNS)
+     - -67.1 ps, -6,926.1 ps
+     - -69.4 ps, -39,223.4 ps
+   * - cells after global routing
+     - not recorded
+     - 78,294
+   * - setup at SS after global routing (flow's estimate)
+     - -25.0 ps
+     - +5.2 ps
+   * - hold at SS and FF after global routing (flow's estimate)
+     - +15.9 ps, -2.5 ps
+     - -21.8 ps, -13.6 ps
+   * - ``s_axi_aresetn`` to ``s_axi_arready`` after the tree, SS
+     - no such path
+     - 203.9 ps of 250 ps
+
+The budget-bound views show the shards' tier outputs changing 40 ps
+(45 ps) after their mean arrival, where release 1.1's views gave each
+output's own fastest path, so the top's hold repair at SS grew by 2,234
+buffers. The hold misses left after global routing are for the routed
+repair rounds, which were running when this record was written.
+
 CI
 --
 
@@ -693,6 +728,12 @@ HOME. It runs coverage and mutants beside its other steps.
    * - ef4e835 (record of release 1.1)
      - quiet
      - 12 steps passed in 1,017 s
+   * - d58e96e
+     - beside a shard flow on four threads
+     - 12 steps passed in 1,003 s
+   * - b9f6023
+     - beside a top flow on eight threads
+     - 12 steps passed in 820 s
 
 What was not run
 ----------------

@@ -144,8 +144,8 @@ report scripts, the IR drop split script, the top's repair round in shift,
 run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
-steps with none failing at d58e96e in 1,003 s, beside a shard flow run on
-four threads.
+steps with none failing at b9f6023 in 820 s, beside a top flow run on eight
+threads.
 
 Open, and listed as weaknesses:
 
