@@ -171,13 +171,14 @@ Open, and listed as weaknesses:
   release 1.1 had +34.5 ps. The `ord_*` inputs keep the least room, 31.9 ps
   over both sides at `u_shard0` in release 1.1, so their budget of 0.73 ns
   leaves 12.6 ps to the top and 19.3 ps to the shard. The minimum output
-  budgets bind the top's flow only through the fastest-path view, and no
-  top has been routed with it. A release with new figures must renew
+  budgets bind the top's flow only through the fastest-path view. Run b1's
+  top repaired 7,488 hold buffers after the tree with it, against 5,254 in
+  release 1.1, and no top has been routed with it. A release with new figures must renew
   runs/signoff.csv (`SIGNOFF_RUN_FLAGS=--record`) before `--release` can
   pass its `record` check.
 - AXI reset: the path from `s_axi_aresetn` to the five handshake outputs
-  took 232.4 ps of its 250 ps at SS on the synthesized netlist, before any
-  wire, so the placed top may miss it. Scan cannot test the clear's path,
+  took 232.4 ps of its 250 ps at SS on the synthesized netlist, and 203.9 ps
+  after the tree in run b1, on estimated wires. No routed top has it yet. Scan cannot test the clear's path,
   and the sign-off's crossing check judges its structure only.
 - Mutants: at the top, `tier_out.sv` line 366, `issue.sv` line 155,
   `clock_gate.sv` line 10 and `enable_join.sv` line 20 still survive the
