@@ -478,6 +478,17 @@ built tree after it.
      - 0 router markers; every sign-off check passes but ``record``
      - 41,638 after the routed repair
      - ``release.rst``
+   * - b1
+     - top
+     - the top on b1's shard views at 40a52da: flow through two routed
+       repair rounds, round 3 started
+     - +2.3 (SS, round 3's extraction)
+     - 0
+     - +2.0 ps at SS, +2.6 ps at FF (round 3's extraction)
+     - none at global routing
+     - 0 router markers after routing and after rounds 1 and 2
+     - 83,519 after round 1
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

@@ -704,8 +704,39 @@ fastest-path views and the AXI port clear.
 The budget-bound views show the shards' tier outputs changing 40 ps
 (45 ps) after their mean arrival, where release 1.1's views gave each
 output's own fastest path, so the top's hold repair at SS grew by 2,234
-buffers. The hold misses left after global routing are for the routed
-repair rounds, which were running when this record was written.
+buffers.
+
+The top then went on with ``THREADS=12`` through detailed routing and the
+routed repair rounds, the first top rounds with the new routing of the
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - release 1.1 (rel2, ``THREADS=10``)
+     - b1 (``THREADS=12``)
+   * - detailed routing
+     - about 41 minutes, 0 markers
+     - 1,408 s, 0 markers
+   * - round 1: cells changed, stage time
+     - 2,840, 4,417 s
+     - 5,249, 1,253 s
+   * - round 1: routing
+     - DRT-1231 at ``u_merge_t5.g_input[0].spare_data[3]_reg/D``, every
+       wire routed again, 571 markers left
+     - one attempt with 6,734 crossing nets, 0 markers
+   * - round 2: cells changed, stage time
+     - 2, with a DRT-1231 stop and a full reroute
+     - 272, 945 s, one attempt, 0 markers
+   * - round 3 on its extraction: setup at SS, hold at SS and FF
+     - not comparable
+     - +2.3 ps, +2.0 ps and +2.6 ps, repairing when this record was written
+
+Round 1 left hold at -14.3 ps at SS and -19.9 ps at FF on its own
+extraction, which round 2 repaired. The round 3, the shift round, the final
+stage and the top's sign-off of b1 had not run when this record was
+written, so b1 gives no verdict for the top.
 
 CI
 --

@@ -156,9 +156,11 @@ Open, and listed as weaknesses:
   `u_counters.g_counter[1].value[22]_reg/SI`, whose pin an edge of the
   router's windows cuts, and only the retry works round it. The retry after
   leftover markers, the fallback that routes every wire and the error exits
-  have run only against a stand-in router. No top round has run with the
-  new routing from an empty folder, so the time of a full `make signoff`
-  from empty is not yet measured (about 9 hours for release 1.1, aim 5.5).
+  have run only against a stand-in router. Run b1's top took 1,253 s and
+  945 s for its first two rounds from its own routing, each in one attempt
+  with no marker and no stop, but its later stages have not run, so the time
+  of a full `make signoff` from empty is not yet measured (about 9 hours
+  for release 1.1, aim 5.5).
 - Timing in shift: no repair round has run with the copied clock gate views,
   and the shift round, which loads SS and FF together, takes its reference
   pin from both corners, while sign-off takes one per corner (within 0.2 ps
