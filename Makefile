@@ -83,6 +83,7 @@ views:
 -include scripts/signoff_scripts.mk
 -include scripts/tests.mk
 -include scripts/review_tests.mk
+-include scripts/formal.mk
 
 else
 

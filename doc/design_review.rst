@@ -657,10 +657,16 @@ No proof of equivalence was completed for any survivor.
        a delta on the first edge that the shard takes after each: no port
        differed in 6 seeds of 200,000 edges, with 333 and 349 starts in
        reset in the two seeds counted.
-     - survives, no port effect found
-     - None. A proof at the shard's ports needs its memories and its gated
-       clock and was not run.
-     - listed here
+     - survives, proven equal at the ports
+     - A miter of the shard against the mutated shard (tests/formal). Every
+       valid, ``dlt_credit`` and ``scan_out`` is equal in every cycle, and
+       data, tags and floors are equal whenever their valid is high or the
+       shard is out of reset, from an equal all-zero start, with the
+       memories taken as equal and the clock gates as enables. ``fd_data``
+       can differ while ``fd_valid`` is low in reset.
+     - ``check-v8-proof`` (passes by 1-induction in 4,895 s), which fails
+       in ``check-v8-proof-rejects`` on a mutant that reads on a write-back
+       edge
 
 Review of the AXI port clear
 ----------------------------

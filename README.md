@@ -52,7 +52,7 @@ run rel4 at b77b508 unless another run is named (see runs/).
 
 You need the tools of this machine's image: `signoff`, Yosys with
 `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3
-and make, and the ASAP7 platform
+SymbiYosys (`sby`) with Yices, and make, and the ASAP7 platform
 at `$FLOW_HOME/platforms/asap7`. `signoff` is the project's sign-off command;
 only its SIGNOFF PASS counts as signed off. The Murphi models also need
 Debian's `rumur`.
@@ -69,6 +69,7 @@ Debian's `rumur`.
 | `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL, with the release model `tests/xreset/power_up.py`, and of the synthesized and final netlists (`XRESET_NETLISTS`) |
 | `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-shard-gate`, `make check-ready-gates` | unit benches of the merge, the error capture and a shard's root clock gate, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
+| `make check-v8-proof`, `make check-v8-proof-rejects` | proof that mutant V8 of `rtl/issue.sv` line 142 leaves the shard's ports equal, and the same proof failing on a mutant of that line that reads on a write-back edge (outside CI, 82 minutes and 3 minutes on one core, tests/formal/README.md) |
 
 `signoff` is the sign-off; the own scripts under `scripts/` and `tests/`
 cover only what it does not measure: the scan flush, the four-state reset
@@ -188,8 +189,11 @@ Open, and listed as weaknesses:
   floor and root gate benches fail on the same changes in a shard. In the
   shard, `tier_fifo.sv` line 184 and `tier_out.sv` lines 359 and 371 are
   caught by the shard floor bench, which counts only outside a release,
-  and `issue.sv` line 142 survives with no port effect found in 1.2 million
-  edges. No equivalence proof was completed.
+  and `issue.sv` line 142 (V8) survives. `make check-v8-proof` proves the
+  shard's ports equal with V8 by induction, from an equal all-zero start
+  and with the memories and clock gates modelled (tests/formal/README.md),
+  but `fd_data` can differ while `fd_valid` is low in reset. The top's four
+  have no such proof.
 - The backlog depths of `+test=resync +five_again=backlog` (nine and eight
   records) come from a probe of the merge, not from the plan's table.
 - The top's scan flush runs in Verilator only, which is two-state, since
