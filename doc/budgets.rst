@@ -387,7 +387,8 @@ timing the shard's part of the delta bus kept 44.0 ps under the new budget.
 The two figures come from different layouts, and b1's path carries a hold
 buffer of 28.9 ps on ``dlt_tag[2]``, which the zero minimum budget of these
 inputs asks for, so the gap is not the difference of the two timers on one
-path. Flat timing of b1 with a top built on it has not been run. The CTS
+path. Run rel6 built both levels with these budgets from RTL, and its
+shard is b1's to the figure. Its flat timing is in the table below. The CTS
 stage of b1 inserted 1,434 hold buffers against release 1.1's
 1,375, so the output hold budgets cost 59 buffers in the shard.
 
@@ -433,125 +434,143 @@ markers without timing again::
 
     scripts/flat_timing.sh --summarize --reports timing --budget-table \
       --out build/flat/timing \
-      --source "run rel4" --doc doc/budgets.rst
+      --source "run rel6 at 0f57ad3" --doc doc/budgets.rst
 
 All figures are in ps. Budget gives the minimum and the maximum. Setup is
 the worst slack at SS, and its Shard and Top are the parts of the same path.
 Hold is the worst slack over every corner and mode, and its Shard and Top are
 each side's smallest part, which may come from different paths and corners.
-The table is release 1.1's layout judged against the budgets above, so it
-shows the hold parts that the new budgets were set to change. Release 1.1's
-own budgets were those of the first estimate.
+The table is run rel6, the first layout of both levels built with the
+budgets above (runs/release.rst). It is not a release, and 43 of its parts
+are outside their budgets.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from release 1.1 (run rel4 at b77b508) against the budgets that constraints/shard_func.sdc now sets.
+.. Written by scripts/flat_timing.sh --budget-table from run rel6 at 0f57ad3.
 
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget   Setup  Shard  Limit  Top    Limit  Hold   Shard  Limit  Top    Limit
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   0/800    349.5  357.9  450    542.6  800    51.5   39.7   0      11.8   0
-u_shard0  ``dlt_*``  out  0/750    539.8  290.1  500    420.1  750    187.9  55.0   0      132.9  0
-u_shard0  ``fd_*``   in   0/640    469.0  391.9  610    389.0  640    149.1  38.3   0      110.8  0
-u_shard0  ``fd_*``   out  -40/620  490.2  421.2  630    338.6  620    89.2   49.9   40     38.4   -40
-u_shard0  ``top_*``  in   0/600    389.1  444.9  650    416.0  600    176.3  42.5   0      133.8  0
-u_shard0  ``top_*``  out  -40/600  405.8  418.4  650    425.9  600    84.7   38.2   40     46.5   -40
-u_shard0  ``t5_*``   in   0/580    420.4  481.8  670    347.7  580    137.9  44.4   0      93.6   0
-u_shard0  ``t5_*``   out  -45/630  461.6  478.2  620    310.2  630    67.9   41.7   45     -0.5   -45
-u_shard0  ``ord_*``  in   0/730    51.9   480.7  520    717.4  730    258.3  65.5   0      192.8  0
-u_shard0  ``ord_*``  out  -40/660  677.4  257.2  590    315.5  660    77.4   41.5   40     35.9   -40
-u_shard0  ``rst``    in   0/890    228.0  249.1  360    772.9  890    397.3  56.5   0      340.8  0
-u_shard1  ``dlt_*``  in   0/800    450.0  366.8  450    433.2  800    117.1  47.0   0      70.1   0
-u_shard1  ``dlt_*``  out  0/750    563.3  277.3  500    409.4  750    150.7  52.2   0      98.5   0
-u_shard1  ``fd_*``   in   0/640    571.2  396.7  610    282.1  640    102.5  41.6   0      60.9   0
-u_shard1  ``fd_*``   out  -40/620  501.2  421.0  630    327.8  620    59.9   51.0   40     -19.3  -40
-u_shard1  ``top_*``  in   0/600    501.5  432.1  650    316.4  600    117.0  43.2   0      73.8   0
-u_shard1  ``top_*``  out  -40/600  540.7  463.2  650    246.1  600    53.0   49.3   40     -14.2  -40
-u_shard1  ``t5_*``   in   0/580    512.9  477.1  670    260.0  580    87.9   38.8   0      49.1   0
-u_shard1  ``t5_*``   out  -45/630  548.9  486.1  620    215.0  630    19.5   44.2   45     -51.2  -45
-u_shard1  ``ord_*``  in   0/730    145.1  476.6  520    628.4  730    208.4  67.3   0      141.1  0
-u_shard1  ``ord_*``  out  -40/660  786.7  263.9  590    199.4  660    32.1   35.8   40     -35.9  -40
-u_shard1  ``rst``    in   0/890    258.0  241.7  360    750.2  890    373.8  52.3   0      321.5  0
-u_shard2  ``dlt_*``  in   0/800    218.6  403.5  450    627.9  800    170.2  38.7   0      131.4  0
-u_shard2  ``dlt_*``  out  0/750    538.2  298.0  500    413.7  750    190.7  57.7   0      133.0  0
-u_shard2  ``fd_*``   in   0/640    488.3  394.9  610    366.9  640    129.8  38.2   0      91.6   0
-u_shard2  ``fd_*``   out  -40/620  473.3  436.0  630    340.7  620    34.4   45.7   40     -31.9  -40
-u_shard2  ``top_*``  in   0/600    527.5  452.0  650    270.5  600    106.4  44.6   0      61.8   0
-u_shard2  ``top_*``  out  -40/600  552.1  445.4  650    252.5  600    18.0   31.4   40     -43.6  -40
-u_shard2  ``t5_*``   in   0/580    465.1  488.5  670    296.5  580    117.1  45.2   0      71.9   0
-u_shard2  ``t5_*``   out  -45/630  569.0  420.9  620    260.1  630    26.0   45.8   45     -38.3  -45
-u_shard2  ``ord_*``  in   0/730    292.4  490.0  520    467.5  730    209.4  50.9   0      158.5  0
-u_shard2  ``ord_*``  out  -40/660  684.0  328.7  590    237.3  660    24.0   31.0   40     -43.7  -40
-u_shard2  ``rst``    in   0/890    378.1  245.4  360    626.5  890    317.6  54.0   0      263.6  0
-u_shard3  ``dlt_*``  in   0/800    109.6  387.4  450    753.0  800    237.8  52.0   0      185.8  0
-u_shard3  ``dlt_*``  out  0/750    418.4  299.7  500    531.9  750    250.4  57.8   0      192.6  0
-u_shard3  ``fd_*``   in   0/640    415.1  400.9  610    434.0  640    173.6  43.5   0      130.0  0
-u_shard3  ``fd_*``   out  -40/620  373.2  426.0  630    450.8  620    72.5   53.9   40     18.6   -40
-u_shard3  ``top_*``  in   0/600    409.8  451.9  650    388.3  600    160.7  44.9   0      115.8  0
-u_shard3  ``top_*``  out  -40/600  431.5  455.9  650    362.6  600    20.4   40.2   40     -44.4  -40
-u_shard3  ``t5_*``   in   0/580    385.5  470.6  670    393.9  580    152.7  37.9   0      114.8  0
-u_shard3  ``t5_*``   out  -45/630  331.4  414.8  620    503.8  630    12.8   40.1   45     -49.2  -45
-u_shard3  ``ord_*``  in   0/730    152.5  488.6  520    608.9  730    272.4  68.3   0      204.1  0
-u_shard3  ``ord_*``  out  -40/660  611.6  309.6  590    328.8  660    86.5   29.9   40     56.6   -40
-u_shard3  ``rst``    in   0/890    273.0  229.3  360    747.7  890    376.7  48.9   0      327.8  0
-u_shard4  ``dlt_*``  in   0/800    487.8  390.4  450    371.8  800    46.6   38.3   0      8.3    0
-u_shard4  ``dlt_*``  out  0/750    547.3  288.9  500    413.8  750    151.9  56.7   0      95.2   0
-u_shard4  ``fd_*``   in   0/640    482.2  407.8  610    360.1  640    143.1  46.0   0      97.1   0
-u_shard4  ``fd_*``   out  -40/620  452.6  432.9  630    364.5  620    70.0   49.1   40     1.1    -40
-u_shard4  ``top_*``  in   0/600    391.6  442.7  650    415.7  600    174.9  47.4   0      127.4  0
-u_shard4  ``top_*``  out  -40/600  482.9  466.8  650    300.3  600    77.9   32.0   40     44.8   -40
-u_shard4  ``t5_*``   in   0/580    395.0  469.9  670    385.1  580    151.9  37.1   0      114.8  0
-u_shard4  ``t5_*``   out  -45/630  401.8  464.2  620    384.0  630    73.0   52.8   45     15.5   -45
-u_shard4  ``ord_*``  in   0/730    113.2  484.6  520    652.3  730    259.4  65.6   0      193.8  0
-u_shard4  ``ord_*``  out  -40/660  631.6  291.8  590    326.5  660    75.0   34.3   40     34.2   -40
-u_shard4  ``rst``    in   0/890    412.3  248.1  360    589.6  890    278.4  54.8   0      223.6  0
-u_shard5  ``dlt_*``  in   0/800    515.5  294.2  450    440.3  800    74.6   45.2   0      29.4   0
-u_shard5  ``dlt_*``  out  0/750    635.9  289.3  500    324.8  750    101.2  55.8   0      43.3   0
-u_shard5  ``fd_*``   in   0/640    586.1  394.0  610    269.9  640    93.1   37.5   0      55.6   0
-u_shard5  ``fd_*``   out  -40/620  631.2  422.7  630    196.1  620    45.4   48.0   40     -39.6  -40
-u_shard5  ``top_*``  in   0/600    484.0  454.4  650    311.6  600    125.4  45.4   0      80.0   0
-u_shard5  ``top_*``  out  -40/600  516.6  435.5  650    298.0  600    21.8   35.1   40     -28.5  -40
-u_shard5  ``t5_*``   in   0/580    511.6  480.8  670    257.6  580    95.9   44.2   0      51.7   0
-u_shard5  ``t5_*``   out  -45/630  545.7  494.1  620    210.2  630    39.3   45.1   45     -32.4  -45
-u_shard5  ``ord_*``  in   0/730    235.4  488.6  520    526.0  730    212.0  68.9   0      143.1  0
-u_shard5  ``ord_*``  out  -40/660  808.4  302.9  590    138.7  660    26.4   31.7   40     -45.7  -40
-u_shard5  ``rst``    in   0/890    535.5  246.9  360    467.6  890    215.9  45.3   0      170.6  0
-u_shard6  ``dlt_*``  in   0/800    303.7  406.0  450    540.4  800    117.7  37.0   0      80.7   0
-u_shard6  ``dlt_*``  out  0/750    520.6  300.4  500    429.0  750    162.9  59.8   0      103.1  0
-u_shard6  ``fd_*``   in   0/640    563.0  392.6  610    294.5  640    103.4  35.8   0      67.6   0
-u_shard6  ``fd_*``   out  -40/620  584.8  413.5  630    251.7  620    39.6   35.6   40     -28.2  -40
-u_shard6  ``top_*``  in   0/600    518.9  456.5  650    274.5  600    104.6  44.5   0      60.1   0
-u_shard6  ``top_*``  out  -40/600  596.0  440.4  650    213.5  600    23.2   30.9   40     -41.3  -40
-u_shard6  ``t5_*``   in   0/580    424.3  476.7  670    349.0  580    132.3  40.7   0      91.6   0
-u_shard6  ``t5_*``   out  -45/630  565.8  387.6  620    296.6  630    26.3   38.6   45     -39.6  -45
-u_shard6  ``ord_*``  in   0/730    243.3  500.7  520    506.0  730    192.4  50.4   0      142.0  0
-u_shard6  ``ord_*``  out  -40/660  691.4  329.9  590    228.7  660    23.7   31.7   40     -46.2  -40
-u_shard6  ``rst``    in   0/890    582.4  227.6  360    440.0  890    214.3  50.5   0      163.8  0
-u_shard7  ``dlt_*``  in   0/800    210.8  394.8  450    644.4  800    179.0  39.8   0      139.2  0
-u_shard7  ``dlt_*``  out  0/750    407.2  298.6  500    544.3  750    228.2  59.3   0      168.9  0
-u_shard7  ``fd_*``   in   0/640    430.3  400.1  610    419.6  640    177.6  44.1   0      133.4  0
-u_shard7  ``fd_*``   out  -40/620  431.0  459.8  630    359.2  620    70.2   53.2   40     -4.1   -40
-u_shard7  ``top_*``  in   0/600    463.9  437.9  650    348.3  600    136.1  45.1   0      91.0   0
-u_shard7  ``top_*``  out  -40/600  453.3  436.0  650    360.6  600    21.5   33.6   40     -28.7  -40
-u_shard7  ``t5_*``   in   0/580    363.2  490.0  670    396.8  580    164.9  48.0   0      117.0  0
-u_shard7  ``t5_*``   out  -45/630  460.4  406.1  620    383.5  630    40.9   43.6   45     -12.4  -45
-u_shard7  ``ord_*``  in   0/730    143.8  487.6  520    618.6  730    254.7  47.2   0      207.5  0
-u_shard7  ``ord_*``  out  -40/660  533.6  324.5  590    392.0  660    78.5   34.4   40     40.2   -40
-u_shard7  ``rst``    in   0/890    492.9  226.7  360    530.4  890    261.4  49.4   0      212.0  0
+u_shard0  ``dlt_*``  in   0/800    222.5  416.6  450    611.0  800    79.3   40.0   0      39.3   0
+u_shard0  ``dlt_*``  out  0/750    490.7  262.3  500    497.0  750    154.4  46.4   0      108.0  0
+u_shard0  ``fd_*``   in   0/640    518.0  384.2  610    347.8  640    147.6  45.9   0      101.6  0
+u_shard0  ``fd_*``   out  -40/620  341.2  449.5  630    459.3  620    69.5   50.5   40     19.0   -40
+u_shard0  ``top_*``  in   0/600    400.7  464.6  650    384.7  600    175.8  44.9   0      130.8  0
+u_shard0  ``top_*``  out  -40/600  407.5  441.3  650    401.2  600    81.8   36.9   40     44.9   -40
+u_shard0  ``t5_*``   in   0/580    425.8  482.2  670    342.0  580    163.5  48.0   0      115.5  0
+u_shard0  ``t5_*``   out  -45/630  457.1  525.9  620    267.1  630    51.5   39.9   45     11.7   -45
+u_shard0  ``ord_*``  in   0/730    208.4  449.5  520    592.1  730    242.5  42.9   0      199.6  0
+u_shard0  ``ord_*``  out  -40/660  662.2  257.5  590    330.3  660    53.8   43.2   40     10.6   -40
+u_shard0  ``rst``    in   0/890    458.1  233.6  360    558.3  890    239.1  45.6   0      193.5  0
+u_shard1  ``dlt_*``  in   0/800    340.1  433.5  450    476.4  800    112.0  31.1   0      80.9   0
+u_shard1  ``dlt_*``  out  0/750    593.4  277.1  500    379.5  750    110.1  50.7   0      59.4   0
+u_shard1  ``fd_*``   in   0/640    590.3  386.4  610    273.2  640    112.2  48.2   0      64.0   0
+u_shard1  ``fd_*``   out  -40/620  475.9  459.1  630    315.1  620    61.5   43.0   40     17.1   -40
+u_shard1  ``top_*``  in   0/600    499.7  458.2  650    292.1  600    119.1  42.4   0      76.7   0
+u_shard1  ``top_*``  out  -40/600  511.6  433.7  650    304.7  600    31.7   31.9   40     -0.1   -40
+u_shard1  ``t5_*``   in   0/580    510.3  475.4  670    264.3  580    120.8  41.4   0      79.4   0
+u_shard1  ``t5_*``   out  -45/630  528.2  508.0  620    213.8  630    38.7   36.8   45     1.9    -45
+u_shard1  ``ord_*``  in   0/730    314.1  483.1  520    452.9  730    208.8  38.6   0      170.2  0
+u_shard1  ``ord_*``  out  -40/660  827.4  301.6  590    121.0  660    36.2   36.9   40     -0.6   -40
+u_shard1  ``rst``    in   0/890    541.1  249.2  360    459.7  890    199.9  52.6   0      147.3  0
+u_shard2  ``dlt_*``  in   0/800    346.7  445.5  450    457.8  800    139.6  33.4   0      106.3  0
+u_shard2  ``dlt_*``  out  0/750    440.5  271.8  500    537.8  750    185.3  49.3   0      136.0  0
+u_shard2  ``fd_*``   in   0/640    470.4  379.1  610    400.5  640    146.3  40.8   0      105.4  0
+u_shard2  ``fd_*``   out  -40/620  408.4  460.7  630    380.9  620    53.5   42.1   40     11.3   -40
+u_shard2  ``top_*``  in   0/600    542.8  474.2  650    233.1  600    100.7  48.0   0      52.7   0
+u_shard2  ``top_*``  out  -40/600  536.7  447.7  650    265.5  600    34.0   30.9   40     3.1    -40
+u_shard2  ``t5_*``   in   0/580    506.5  480.5  670    263.1  580    121.5  43.0   0      78.5   0
+u_shard2  ``t5_*``   out  -45/630  606.0  519.7  620    124.3  630    45.8   34.5   45     11.3   -45
+u_shard2  ``ord_*``  in   0/730    332.3  457.1  520    460.6  730    199.1  51.8   0      147.3  0
+u_shard2  ``ord_*``  out  -40/660  680.6  304.3  590    265.1  660    31.7   30.5   40     1.2    -40
+u_shard2  ``rst``    in   0/890    653.4  245.7  360    350.9  890    155.1  48.5   0      106.6  0
+u_shard3  ``dlt_*``  in   0/800    233.9  433.7  450    582.4  800    190.4  33.4   0      157.0  0
+u_shard3  ``dlt_*``  out  0/750    348.5  271.3  500    630.2  750    225.4  49.0   0      176.4  0
+u_shard3  ``fd_*``   in   0/640    416.5  389.3  610    444.2  640    181.2  47.1   0      134.1  0
+u_shard3  ``fd_*``   out  -40/620  307.4  447.1  630    495.5  620    62.5   41.5   40     21.0   -40
+u_shard3  ``top_*``  in   0/600    439.0  444.2  650    366.8  600    139.1  42.0   0      97.1   0
+u_shard3  ``top_*``  out  -40/600  419.7  436.7  650    393.6  600    45.0   35.8   40     9.1    -40
+u_shard3  ``t5_*``   in   0/580    348.2  468.1  670    433.7  580    193.1  38.4   0      154.7  0
+u_shard3  ``t5_*``   out  -45/630  414.1  418.5  620    417.4  630    57.0   37.1   45     19.9   -45
+u_shard3  ``ord_*``  in   0/730    221.8  449.2  520    579.0  730    249.8  37.4   0      212.4  0
+u_shard3  ``ord_*``  out  -40/660  549.4  297.0  590    403.6  660    43.2   32.6   40     10.6   -40
+u_shard3  ``rst``    in   0/890    567.5  233.5  360    449.0  890    196.3  44.7   0      151.6  0
+u_shard4  ``dlt_*``  in   0/800    382.8  425.8  450    441.4  800    73.2   36.6   0      36.6   0
+u_shard4  ``dlt_*``  out  0/750    647.4  268.4  500    334.2  750    129.4  48.5   0      81.0   0
+u_shard4  ``fd_*``   in   0/640    569.0  389.8  610    291.2  640    123.1  49.9   0      73.2   0
+u_shard4  ``fd_*``   out  -40/620  394.6  460.3  630    395.1  620    58.0   45.3   40     12.7   -40
+u_shard4  ``top_*``  in   0/600    463.5  454.9  650    331.6  600    135.7  46.8   0      88.9   0
+u_shard4  ``top_*``  out  -40/600  399.2  526.2  650    324.7  600    66.2   35.0   40     31.1   -40
+u_shard4  ``t5_*``   in   0/580    407.1  478.8  670    364.1  580    171.3  46.2   0      125.1  0
+u_shard4  ``t5_*``   out  -45/630  373.8  544.2  620    332.0  630    82.4   43.0   45     39.4   -45
+u_shard4  ``ord_*``  in   0/730    27.8   453.2  520    768.9  730    258.3  40.9   0      217.4  0
+u_shard4  ``ord_*``  out  -40/660  638.3  299.5  590    312.2  660    80.5   43.1   40     37.3   -40
+u_shard4  ``rst``    in   0/890    587.6  235.6  360    426.8  890    161.9  42.2   0      119.7  0
+u_shard5  ``dlt_*``  in   0/800    469.4  427.1  450    353.5  800    86.6   42.7   0      43.9   0
+u_shard5  ``dlt_*``  out  0/750    617.1  276.4  500    356.4  750    101.0  50.9   0      50.2   0
+u_shard5  ``fd_*``   in   0/640    667.4  382.6  610    200.0  640    71.6   43.2   0      28.4   0
+u_shard5  ``fd_*``   out  -40/620  508.3  451.8  630    289.9  620    56.5   42.3   40     14.2   -40
+u_shard5  ``top_*``  in   0/600    515.2  466.0  650    268.8  600    101.2  43.0   0      58.2   0
+u_shard5  ``top_*``  out  -40/600  496.8  492.5  650    260.7  600    30.9   32.5   40     -1.6   -40
+u_shard5  ``t5_*``   in   0/580    488.3  477.1  670    284.6  580    119.3  44.5   0      74.8   0
+u_shard5  ``t5_*``   out  -45/630  532.1  547.8  620    170.0  630    47.5   42.6   45     4.9    -45
+u_shard5  ``ord_*``  in   0/730    138.3  452.3  520    659.4  730    194.5  42.1   0      152.4  0
+u_shard5  ``ord_*``  out  -40/660  811.0  311.3  590    127.8  660    49.7   31.7   40     12.1   -40
+u_shard5  ``rst``    in   0/890    676.4  250.3  360    323.3  890    115.4  47.0   0      68.4   0
+u_shard6  ``dlt_*``  in   0/800    134.4  235.3  450    880.3  800    122.8  38.7   0      84.0   0
+u_shard6  ``dlt_*``  out  0/750    575.2  289.8  500    385.0  750    165.0  50.9   0      114.2  0
+u_shard6  ``fd_*``   in   0/640    592.3  390.1  610    267.7  640    94.7   44.5   0      50.2   0
+u_shard6  ``fd_*``   out  -40/620  474.8  448.5  630    326.7  620    44.1   42.1   40     2.0    -40
+u_shard6  ``top_*``  in   0/600    518.0  463.3  650    268.7  600    101.2  42.7   0      58.6   0
+u_shard6  ``top_*``  out  -40/600  559.9  452.9  650    237.2  600    32.3   30.4   40     2.0    -40
+u_shard6  ``t5_*``   in   0/580    417.5  482.7  670    349.9  580    164.0  47.9   0      116.1  0
+u_shard6  ``t5_*``   out  -45/630  483.8  407.4  620    358.8  630    43.6   38.4   45     5.2    -45
+u_shard6  ``ord_*``  in   0/730    200.2  460.1  520    589.8  730    181.0  41.0   0      140.0  0
+u_shard6  ``ord_*``  out  -40/660  710.7  322.4  590    216.9  660    62.2   41.2   40     21.1   -40
+u_shard6  ``rst``    in   0/890    692.0  240.5  360    317.5  890    118.6  39.0   0      79.5   0
+u_shard7  ``dlt_*``  in   0/800    89.3   252.0  450    908.7  800    181.8  38.7   0      143.0  0
+u_shard7  ``dlt_*``  out  0/750    464.4  301.1  500    484.5  750    211.4  53.2   0      158.2  0
+u_shard7  ``fd_*``   in   0/640    487.4  395.7  610    366.9  640    152.0  49.7   0      102.3  0
+u_shard7  ``fd_*``   out  -40/620  302.4  459.8  630    487.8  620    50.7   40.1   40     10.5   -40
+u_shard7  ``top_*``  in   0/600    442.8  441.3  650    365.8  600    140.0  41.2   0      98.8   0
+u_shard7  ``top_*``  out  -40/600  404.0  433.6  650    412.4  600    28.4   34.2   40     -5.8   -40
+u_shard7  ``t5_*``   in   0/580    341.3  481.4  670    427.3  580    204.7  47.1   0      157.6  0
+u_shard7  ``t5_*``   out  -45/630  379.4  422.0  620    448.6  630    47.2   44.9   45     2.3    -45
+u_shard7  ``ord_*``  in   0/730    96.7   449.7  520    703.6  730    302.0  51.5   0      250.5  0
+u_shard7  ``ord_*``  out  -40/660  531.2  294.9  590    423.9  660    107.8  47.8   40     60.0   -40
+u_shard7  ``rst``    in   0/890    633.6  252.3  360    364.1  890    170.3  53.8   0      116.5  0
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-In release 1.1 setup holds across the boundary at every placement, by
-51.9 ps at least (``u_shard0``'s ``ord_*`` inputs), and both sides keep
-their parts of the new setup budgets everywhere. In run t2 one BUFx5 drove
+In rel6 setup holds across the boundary at every placement, by 27.8 ps at
+least (``u_shard4``'s ``ord_*`` inputs), and hold by 28.4 ps at least. The
+parts do not all keep their budgets:
+
+- The shard's part of the output hold is 30.4 to 44.9 ps against 40 ps
+  (45 ps on ``t5_*``) on 20 copy and port-group pairs at FF, in function
+  and in shift alike, at every copy. The shard's own sign-off holds the
+  same outputs to the same budget and passes, by 15.4 ps at FF, so flat
+  timing and the shard's constraints do not count the shard's part from
+  the same clock reference. In rel6 the shard's flops span 50.9 ps of
+  insertion in flat timing at SS, against 34.7 ps in release 1.1, which
+  moves the mean from which both count.
+- The top's setup part is over its budget on the ``dlt_*`` inputs of
+  ``u_shard6`` (880.3 ps against 800 ps) and ``u_shard7`` (908.7 ps), and
+  on the ``ord_*`` inputs of ``u_shard4`` (768.9 ps against 730 ps). The
+  shard's part of the same paths is small (235.3 ps on ``u_shard6``), so
+  setup is met with 134.4 ps to spare.
+
+In release 1.1 setup held across the boundary at every placement, by
+51.9 ps at least, and both sides kept their parts of the new setup budgets
+everywhere. In run t2 one BUFx5 drove
 four shards' reset pins, 681.9 ps of transition reached ``u_shard0``'s
 first cell, and that reset missed setup by 14.1 ps. With the 320 ps limit on
 the shard pins, the same pin sees 58.2 ps in t4.
 
-Hold between the levels is met at every copy, by 12.8 ps at least at FF
-(``u_shard3``'s ``t5_*`` outputs). Against the new minimum budgets, 54 parts
-of release 1.1 fall short: the shard's hold of its outputs at FF on 38
+In release 1.1 hold between the levels was met at every copy, by 12.8 ps
+at least at FF (``u_shard3``'s ``t5_*`` outputs). Against the new minimum
+budgets, 54 parts of release 1.1 fell short: the shard's hold of its outputs at FF on 38
 copy, group and mode entries, and the top's part at SS on 16. These are the
 changes that the shard's output hold repair and the budget-bound view make.
 

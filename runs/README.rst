@@ -489,6 +489,40 @@ built tree after it.
      - 0 router markers after routing and after rounds 1 and 2
      - 83,519 after round 1
      - ``release.rst``
+   * - v8-proof
+     - shard
+     - miter of the shard against mutant V8 (``issue.sv`` line 142),
+       1-induction on one core, on 0f57ad3's RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - RTL
+     - ``tests/formal/README.md``
+   * - rel6
+     - shard
+     - ``make signoff`` from an empty folder at 0f57ad3, then ``signoff
+       run --release``
+     - +4.9 (SS, sign-off)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none
+     - 0 router markers; routing, drc and lvs pass in sign-off
+     - 41,638 after the routed repair
+     - ``release.rst``
+   * - rel6
+     - top
+     - the same run: flow from RTL, four routed repair rounds in one
+       attempt each, sign-off with ``--record``, own scripts, flat timing,
+       clock report
+     - +2.2 (SS, flow and flat)
+     - 0
+     - +10.3 ps at SS and TT, +9.6 ps at FF (flow); flat +9.6 ps at FF
+     - none
+     - 0 router markers; 34 M6 spacing violations in sign-off
+     - 83,888 after the shift round
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

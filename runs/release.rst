@@ -1,6 +1,229 @@
 Releases
 ========
 
+Run rel6, the release 1.2 candidate
+-----------------------------------
+
+Run rel6 is one ``make signoff THREADS=12 SIGNOFF_TOP_CORES=11
+SIGNOFF_RUN_FLAGS=--record`` in a clean clone of 0f57ad3 with an empty
+build folder of its own, on the 15-core machine, started at 23:20. Every
+stage of both levels ran from RTL. The figures had moved from those of
+release 1.1, so the run renewed runs/signoff.csv (``--record``), and the
+shard's whole ``signoff run --release`` followed on the same build folder.
+rel6 is not a release. The shard passes every check with the release bars,
+but the top's sign-off fails its routing check, and flat timing and the
+clock report fail:
+
+- ``dragontail`` routing: 34 M6 spacing violations between the top's clock
+  trunk and root nets and signal nets that the routed repair routed again.
+- Clock report: skew 112.1 ps at SS over both levels against 100 ps.
+- Flat timing: every session passes, with setup +2.2 ps at SS and hold
+  +9.6 ps at FF, but 43 parts of the port budgets are outside their
+  budgets (doc/budgets.rst).
+
+The top's ``signoff run --release`` was not started, since its routing
+check already fails.
+
+An earlier run of the same command at the same commit, rel5, ended after
+both flows and the shard's sign-off, when the machine was restarted. It had
+used ``THREADS=10``. Wherever both runs recorded a figure it is the same:
+the cells after each level's routed repair, the cells that the top's
+second round changed, the markers, the top's final slack in the flow, and
+the shard's sign-off slack, cells and power. Nothing of rel5 is used
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Time
+     - Result
+   * - shard flow, RTL to GDS
+     - 00:14
+     - 3,265 s
+     - complete, routed repair in one attempt with 0 markers
+   * - shard sign-off (``--record``) on 4 cores, beside the top's flow
+     - 00:39
+     - 1,476 s
+     - SIGNOFF PASS, 28 checks (``record`` writes the file)
+   * - shard's own scripts
+     - 00:47
+     - 483 s
+     - hold buffers 2.96%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4
+       in Verilator and in Icarus (four-state), all pass
+   * - shard ``signoff run --release`` on 4 cores, beside the top's flow
+     - 01:18
+     - 1,389 s
+     - SIGNOFF PASS, 29 checks
+   * - top flow, RTL to GDS
+     - 03:06
+     - 10,303 s
+     - complete, each of four routed repair rounds in one attempt with 0
+       markers
+   * - top sign-off (``--record``) on 11 cores, beside the own scripts,
+       flat timing and the clock report
+     - 04:18
+     - 4,334 s
+     - SIGNOFF FAIL, 28 passed, ``routing`` failed (34 M6 spacing
+       violations)
+   * - top's own scripts, idle power and IR drop split
+     - 03:39
+     - 1,973 s
+     - hold buffers 7.26%, SLVT 0%, floorplan 68 of 68, scan flush 40 of
+       40, idle power 8.05% for the subsystem, IR drop 1.26% and 1.22%,
+       all pass
+   * - flat timing, two sessions at a time
+     - 03:49
+     - 2,591 s
+     - FAIL, 43 parts outside their budgets, every session passes
+   * - clock report
+     - 03:42
+     - 2,123 s
+     - FAIL, skew 112.1 ps at SS
+
+The flows took 13,568 s (3 hours and 46 minutes), and the whole ``make
+signoff`` 17,902 s (4 hours and 58 minutes), with the shard's ``--release``
+run beside the top's flow. A release needs the top's ``--release`` run as
+well, about 4,300 s more, since it can only compare its figures once the
+``--record`` run has renewed them. After the run, ``make
+check-xreset-gates XRESET_NETLISTS=final`` passed in the same clone in
+387 s (runs/reset_record.rst), and the budget table was written again from
+flat timing's reports (doc/budgets.rst).
+
+The top's sign-off passes every check but ``routing``::
+
+    slack setup/func/SS: pass 0.002221 ns (at least 0), u_merge_t5.input_valid[6]_reg/QN to u_merge_t5.output_data[612]_reg/D
+    slack hold/func/FF: pass 0.009645 ns (at least 0), u_merge_t5.g_input[3].spare_data[288]_reg/QN to u_merge_t5.g_input[3].data[288]_reg/D
+    slack hold/shift/TT: pass 0.014994 ns (at least 0), s_axi_araddr[10] to u_axi_regs.read_mapped_reg/D
+    slack output_setup/func/SS: pass 0.045449 ns (at least 0), s_axi_aresetn to s_axi_bvalid
+    clocks port_skew/func/SS/clk: pass 0.030816 ns (at most 0.0625), u_merge_t5.arrival_tags[114]_reg/CLK at 0.5241, mean 0.4933
+    clocks slew/func/TT: pass 54.388 ps (at most 60), u_merge_t5.arrival_tags[59]_reg/CLK; 0 of 19704 pins over
+    ir drop/VDD: pass 1.6486 % (at most 2), 10.4 mV at u_shard4 (59.31, 108.993)
+    mutants all: pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    mutants control: pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    SIGNOFF FAIL dragontail (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``--record`` runs wrote both levels' figures to runs/signoff.csv, the
+top's from a run that fails. Against release 1.1 the top's cell area grew
+3.1% and its wire 2.1%, so its ``--release`` run would have needed the
+renewed file too. The results table (runs/signoff_results.csv) counts 178
+passed and 4 failed.
+
+Flows
+~~~~~
+
+No routed repair round at either level met a DRT-1231 stop or left a
+router marker, so no round routed every wire again. The top's stages took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Time
+     - Result
+   * - synthesis, floorplan, scan, power grid
+     - 74 s
+     - 54,160 cells at the floorplan
+   * - the shard's abstract, LEF and Liberty at SS, TT and FF
+     - 108 s
+     -
+   * - global and detailed placement
+     - 1,496 s
+     - setup -0.5 ps at SS on ideal clocks, 67,189 cells
+   * - clock tree, with the crossing repair at SS and FF
+     - 538 s
+     -
+   * - global and detailed routing
+     - 2,629 s
+     - 0 markers
+   * - routed repair, function rounds 1 to 3
+     - 4,024 s
+     - 5,249, 272 and 7 cells changed, 10,146, 525 and 14 nets routed
+       again, one attempt each, 0 markers
+   * - routed repair in shift
+     - 1,155 s
+     - 94 cells changed, hold +10.0 ps
+   * - final stage and GDS
+     - 279 s
+     - setup +2.2 ps at SS, hold +10.3 ps at SS and TT and +9.6 ps at FF
+       in the flow's own timing, 83,888 cells
+
+The shard took 376 s to its placement, 148 s for its tree, 1,760 s to route
+and 877 s for its one repair round, in which 696 cells changed and 1,382
+changed nets with 1,244 unchanged ones over them were routed again. It has
+41,638 cells. Its sign-off with the release bars reads::
+
+    slack setup/func/SS: pass 0.004944 ns (at least 0), dlt_tag[2] to u_tier_out.ord_top_floor[2]_reg/D
+    slack hold/func/FF: pass 0.012698 ns (at least 0), dlt_data[50] to u_delta_queue.entry_data[200]_reg/D
+    slack output_hold/func/FF: pass 0.015443 ns (at least 0), u_tier_out.ord_fd_floor[12]_reg/QN to ord_fd_floor[12]
+    ir drop/VDD: pass 0.16524 % (at most 1), 1.04 mV at u_bid_lo.u_ram (17.201, 127.392)
+    mutants all: pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    mutants control: pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top routing
+~~~~~~~~~~~
+
+The flow's router check found no marker after any round, but the top's
+sign-off finds 34 M6 spacing violations, measured at the LEF's spacing,
+not at the clock rule's::
+
+    FAIL  routing      5 of 6 items passed, 3039 s
+        fail rules/Metal_Spacing/M6: 34 in .../routing/violations.txt: clock_root_net and net28581 at 335.760 275.552 um,
+        clock_trunk_east_net and net24990 at 320.322 340.320 um, ...
+
+Every violation lies beside ``clock_root_net``, ``clock_trunk_east_net``
+or ``clock_trunk_west_net``, whose M6 and M7 wires are three times the
+width (``clock_double`` rule). Those nets have the same wire length, to
+the database unit, in the routed database before the repair
+(``7_route.odb``) and in the final one, and the repair did not take them
+up. The signal nets beside them were routed again. ``net24990`` ran on M6 at y = 340.480 um
+after routing and, after the repair, also at y = 340.352 um, next to the
+trunk. ``net24353`` moved from y = 340.736 um to 340.352 and 340.416 um.
+So the repair's router, which starts from the routed database and routes
+only the taken-up nets, puts signal wires on tracks beside the wide clock
+wires that the full router kept free, and its own check does not count
+them. Release 1.1's rounds ended in a full reroute after each DRT-1231
+stop, and its routing check passed.
+
+Clock skew
+~~~~~~~~~~
+
+The clock report (``make clock-report``) fails at SS, in function and in
+shift::
+
+    flat:   SS      func   top            clk      19546  454.8   558.4   103.7    -       -
+    flat:   SS      func   u_shard0       clk      6555   446.3   506.1   59.8     239.9   112.1
+    flat:   SS      func   all            clk      71986  446.3   558.4   112.1    -       -
+    flat: FAIL clk skew 112.1 ps between u_shard0/u_issue.write_hi[118]_reg/CLK and u_merge_t5.g_input[3].tag[3]_reg/CLK is over the limit of 100 ps
+
+TT and FF pass. Against release 1.1 (459.1 to 544.7 ps at SS) the latest
+top sinks come 13.7 ps later and the earliest shard flops 25.6 ps earlier,
+and a shard's flops span 50.9 ps against 34.7 ps. Two findings bear on it,
+and neither is a whole cause yet:
+
+- The repair rounds took up and routed again the wires of 733 of the top's
+  2,090 clock nets (631 leaf nets). Only 40 of them had a terminal that
+  moved or changed. The other 693 were taken up because their M1 or M2
+  wires lay over a changed cell, a rule that does not leave clock nets
+  out.
+- The latest sink hangs below ``clknet_1_0__leaf_core_gated_clk[35]``,
+  a 214 um net from a BUFx12f to ten BUFx16f leaf buffers. Its wire adds
+  73.7 ps, and the edge at the leaf buffer is 245.4 ps at SS. The net was
+  as long after routing, so the tree stage left it.
+
+Flat timing and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing passes in all six sessions (setup +2.2 ps at SS, hold +9.6 ps at
+FF, +15.0 ps at TT and +15.2 ps at SS), but the budget table fails on 43
+parts: the shard's part of the output hold at FF on 20 copy and port-group
+pairs in each mode (30.4 to 44.9 ps against 40 and 45 ps), and the top's
+setup part on three inputs (up to 908.7 ps against 800 ps on ``u_shard7``'s
+``dlt_*``). doc/budgets.rst gives the table and the likely reasons.
+
 Release 1.1
 -----------
 

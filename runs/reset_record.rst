@@ -285,3 +285,15 @@ the placed top were not run. At SS the pin-to-port path has 17.6 ps of slack
 before any wire, so the placed top may miss it. ``mutants`` and ``coverage``
 were not run. The final netlist of the new RTL does not exist, so the
 gate-level runs on it (``XRESET_NETLISTS=final``) were not made.
+
+Final netlist of run rel6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run rel6 built the change to a routed top at 0f57ad3 (runs/release.rst).
+On its final netlists ``make check-xreset-gates XRESET_NETLISTS=final``
+passes all four runs (default, both frozen-clock orders and both frozen
+together) in 387 s. The top's sign-off of rel6 passes ``gatesim``,
+``crossings``, ``equiv`` and ``rtl`` on the same netlist. With extracted
+wires the path from ``s_axi_aresetn`` to the five handshake outputs has
+45.4 ps of slack at SS (``s_axi_bvalid``) and 109.0 ps at TT against its
+250 ps, where the synthesized netlist had 17.6 ps at SS before any wire.

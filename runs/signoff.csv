@@ -9,20 +9,20 @@ dragontail,bench_load_to_ns,4416
 dragontail,bench_rotation_mixed_per_kcycle,1000
 dragontail,bench_rotation_per_kcycle,1000
 dragontail,bench_shard_per_kcycle,500
-dragontail,cell_area_um2,13071.3
+dragontail,cell_area_um2,13473.7
 dragontail,core_area_um2,247221
 dragontail,die_area_um2,248321
-dragontail,excepted_endpoints,184
+dragontail,excepted_endpoints,206
 dragontail,exceptions,12
-dragontail,hold_slack_ns,0.004978
+dragontail,hold_slack_ns,0.009645
 dragontail,max_delays_ns,1.25
 dragontail,multicycles,15
 dragontail,period_ns,1.25
-dragontail,power_mw,193.187
-dragontail,setup_slack_ns,0.006717
-dragontail,synth_cells,57346
-dragontail,timed_endpoints,82416
-dragontail,wire_length_um,1.49033e+06
+dragontail,power_mw,193.215
+dragontail,setup_slack_ns,0.002221
+dragontail,synth_cells,57453
+dragontail,timed_endpoints,82444
+dragontail,wire_length_um,1.52113e+06
 shard,bench_idle_from_ns,166
 shard,bench_idle_to_ns,3916
 shard,bench_ingress_per_kcycle,1000
@@ -33,15 +33,15 @@ shard,bench_load_to_ns,4416
 shard,bench_rotation_mixed_per_kcycle,1000
 shard,bench_rotation_per_kcycle,1000
 shard,bench_shard_per_kcycle,500
-shard,cell_area_um2,5807.26
+shard,cell_area_um2,5801.63
 shard,core_area_um2,19254.2
 shard,die_area_um2,19627
 shard,excepted_endpoints,0
 shard,exceptions,4
-shard,hold_slack_ns,0.01037
+shard,hold_slack_ns,0.012698
 shard,period_ns,1.25
-shard,power_mw,22.5262
-shard,setup_slack_ns,0.037145
+shard,power_mw,22.5234
+shard,setup_slack_ns,0.004944
 shard,synth_cells,36795
 shard,timed_endpoints,29842
-shard,wire_length_um,311458
+shard,wire_length_um,309939

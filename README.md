@@ -15,7 +15,9 @@ commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF PASS for
 `signoff run --release`, and flat timing over both levels and every own
 script pass. Its flow stages came from three runs on one build folder. The
 commits after b77b508 change the budgets, the AXI reset and the flow, and
-have not been released (see Status).
+have not been released. Their first run from an empty folder, rel6 at
+0f57ad3, fails the top's routing check, flat timing's budgets and the clock
+skew target (see Status).
 
 <img src="runs/top_route.png" alt="Routed top of release 1.1" width="360">
 
@@ -98,39 +100,49 @@ split between the levels. Each is seen to fail on a bad input in
 
 ## Status
 
-Release 1.1 (run rel4 at b77b508) is the signed-off release, and the table
-above gives its figures. The commits since change the design and its flow,
-and no release run has been made with them yet:
+Release 1.1 (run rel4 at b77b508) remains the signed-off release, and the
+table above gives its figures. The commits since change the budgets, the
+AXI reset and the flow:
 
 - The shard port budgets were derived again from release 1.1's measured
   parts at every copy, corner and mode, with minimum budgets on the shard's
   tier and floor outputs and a fastest-path view held to them, and `make
-  flat-timing` now fails when either side's part is outside its budget
-  (doc/budgets.rst). Release 1.1's layout falls short of the new hold
-  budgets on 54 parts, which the new budgets were set to change.
+  flat-timing` fails when either side's part is outside its budget
+  (doc/budgets.rst).
 - The AXI slave's handshake outputs fall with `s_axi_aresetn` without an
   `axi_clk` edge, and the core reads the slave's controls through a mask
   until the slave has been reset. The change was reviewed first (rows P1
-  to P12 of doc/design_review.rst), and `power_up.py` now finds no unsafe
+  to P12 of doc/design_review.rst), and `power_up.py` finds no unsafe
   power-up state in any release order (runs/reset_record.rst).
-- Review findings M4 and M5 are closed, and seven of the eight mutant
-  survivors of release 1.1 fail a bench of their level (rows V1 to V8 of
+- Review findings M4 and M5 are closed. Seven of the eight mutant
+  survivors of release 1.1 fail a bench of their level, and the eighth
+  (V8) is proven to leave the shard's ports equal (rows V1 to V8 of
   doc/design_review.rst).
 - `make signoff` flushes the shard's final netlist in Icarus as well, and
   runs flat timing and the clock report beside the top's sign-off.
 - Scan shift is timed with each clock gate read from a run-time copy of the
   kit's SEQ Liberty that passes the clock through a gate held open, as
   sign-off reads it (`flow/clock_gate_view.tcl`, runs/shift_timing.rst).
-  With the kit's file OpenSTA leaves every gated register unclocked in
-  shift. On release 1.1's layout flat timing in shift and the top's shift
-  round now read sign-off's hold figures, to 0.001 ps and 0.2 ps on the
-  AXI path, where flat timing read up to 10.3 ps kinder before.
 - The routed repair routes the changed nets and the unchanged wires over the
   changed cells, and retries a DRT-1231 stop in a fresh router session with
-  the named cells' nets, so that no round routes every wire again. On
-  release 1.1's inputs the shard's round took 985 s against 2,528 s and the
-  top's shift round 1,931 s against 4,009 s, both with no router marker
-  left (runs/eco_routing.rst).
+  the named cells' nets, so that no round routes every wire again
+  (runs/eco_routing.rst).
+
+Run rel6 is one `make signoff` from an empty build folder in a clean clone
+of 0f57ad3, the candidate for release 1.2. It is not a release, since the
+top's sign-off, flat timing and the clock report fail (runs/release.rst):
+
+| Step | Result in rel6 |
+|---|---|
+| shard sign-off with the release bars | SIGNOFF PASS, 29 checks. Setup +4.9 ps at SS, hold +12.7 ps at FF, mutants 90% and 95% |
+| top sign-off (`--record`) | SIGNOFF FAIL, 28 passed, `routing` failed (34 M6 spacing violations). Setup +2.2 ps at SS, hold +9.6 ps at FF, +15.0 ps in shift at TT, IR drop 1.65%, mutants 93.3% and 90% |
+| flat timing | every session passes (setup +2.2 ps at SS, hold +9.6 ps at FF), but 43 budget parts are outside their budgets |
+| clock report | FAIL, skew 112.1 ps at SS against 100 ps (TT and FF pass) |
+| own scripts | all pass: hold buffers 2.96% and 7.26%, SLVT 0%, floorplan 26 of 26 and 68 of 68, scan flush 4 of 4 (Verilator and Icarus) and 40 of 40, idle power 8.05% for the subsystem, IR drop 0.17% and 1.26% |
+| time | flows 13,568 s, the whole `make signoff` 17,902 s (4 h 58 min), the top's `--release` run not started |
+
+No routed repair round in rel6 met a DRT-1231 stop or left a router
+marker, and no round routed every wire again.
 
 Closed: the specification and plan, the review table (with the reviews of
 the merge's output stage, of its arrival registers and of the AXI port
@@ -145,44 +157,45 @@ report scripts, the IR drop split script, the top's repair round in shift,
 run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
-steps with none failing at b9f6023 in 820 s, beside a top flow run on eight
-threads.
+steps with none failing at 0f57ad3 in 743 s on the quiet machine.
 
-Open, and listed as weaknesses:
+Open, and listed as weaknesses (signoff/pending holds the first three):
 
-- Release 1.2 has not been run. Everything since b77b508 has been checked
-  only up to what `make ci`, the unit benches and the runs named in their
-  records show.
-- Routed repair: the DRT-1231 stop still comes at the top, at
-  `u_counters.g_counter[1].value[22]_reg/SI`, whose pin an edge of the
-  router's windows cuts, and only the retry works round it. The retry after
-  leftover markers, the fallback that routes every wire and the error exits
-  have run only against a stand-in router. Run b1's top took 1,253 s and
-  945 s for its first two rounds from its own routing, each in one attempt
-  with no marker and no stop, but its later stages have not run, so the time
-  of a full `make signoff` from empty is not yet measured (about 9 hours
-  for release 1.1, aim 5.5).
-- Timing in shift: no repair round has run with the copied clock gate views,
-  and the shift round, which loads SS and FF together, takes its reference
-  pin from both corners, while sign-off takes one per corner (within 0.2 ps
-  on release 1.1's layout). The flow's check for unclocked registers
-  (`check_setup -no_clock`) cannot see a register behind a stopped gate.
-  The table above gives release 1.1's flat hold figures, which were up to
-  10.3 ps kinder than sign-off in shift.
-- Budgets: the shard built alone with the new budgets (run b1) signs off
-  every check but `record`, with setup at +4.9 ps on the delta bus, where
-  release 1.1 had +34.5 ps. The `ord_*` inputs keep the least room, 31.9 ps
-  over both sides at `u_shard0` in release 1.1, so their budget of 0.73 ns
-  leaves 12.6 ps to the top and 19.3 ps to the shard. The minimum output
-  budgets bind the top's flow only through the fastest-path view. Run b1's
-  top repaired 7,488 hold buffers after the tree with it, against 5,254 in
-  release 1.1, and no top has been routed with it. A release with new figures must renew
-  runs/signoff.csv (`SIGNOFF_RUN_FLAGS=--record`) before `--release` can
-  pass its `record` check.
-- AXI reset: the path from `s_axi_aresetn` to the five handshake outputs
-  took 232.4 ps of its 250 ps at SS on the synthesized netlist, and 203.9 ps
-  after the tree in run b1, on estimated wires. No routed top has it yet. Scan cannot test the clear's path,
-  and the sign-off's crossing check judges its structure only.
+- Top routing: the routed repair's router puts signal wires on M6 tracks
+  beside the clock trunk and root wires, which are three times the width,
+  where the full router left them free. The top's sign-off finds 34 spacing
+  violations there at the LEF's spacing, and the router's own check finds
+  none.
+- Clock skew: 112.1 ps at SS over both levels in rel6, against 85.6 ps in
+  release 1.1. The repair rounds routed the wires of 733 of the top's
+  2,090 clock nets again, 693 of them only because their M1 or M2 wires
+  lay over a changed cell, and one level of the tree under
+  `core_gated_clk[35]` spans 214 um with a 245.4 ps edge at SS. The cause
+  is not settled.
+- Budgets: in rel6's flat timing the shard's part of the output hold is
+  30.4 to 44.9 ps against 40 and 45 ps on 40 copy, port-group and mode
+  entries at FF, though the shard's own sign-off holds those outputs to the
+  same budgets and passes. The top's setup part is over its budget on
+  `u_shard6` and `u_shard7`'s `dlt_*` inputs (up to 908.7 against 800 ps)
+  and `u_shard4`'s `ord_*` inputs (768.9 against 730 ps). Setup and hold
+  are met flat.
+- Time: a full `make signoff` from empty took 4 hours and 58 minutes
+  (17,902 s) in rel6, within the aim of 5.5 hours. When the figures move,
+  a release also needs the top's `--release` run after the `--record` one,
+  about 72 minutes more.
+- Routed repair: the retry after a DRT-1231 stop and after leftover markers,
+  and the fallback that routes every wire, have run only against a stand-in
+  router, since neither rel6 round met a stop.
+- Timing in shift: the shift round, which loads SS and FF together, takes
+  its reference pin from both corners, while sign-off takes one per corner
+  (within 0.2 ps on release 1.1's layout). The flow's check for unclocked
+  registers (`check_setup -no_clock`) cannot see a register behind a
+  stopped gate.
+- Hold buffers at the top are 7.26% of the cell area in rel6, against
+  4.44% in release 1.1, since the top's flow repairs hold against the
+  shard's minimum output budgets.
+- AXI reset: scan cannot test the clear's path, and the sign-off's crossing
+  check judges its structure only.
 - Mutants: at the top, `tier_out.sv` line 366, `issue.sv` line 155,
   `clock_gate.sv` line 10 and `enable_join.sv` line 20 still survive the
   top's bench, which is all that counts at a release, although the shard
@@ -204,4 +217,5 @@ Open, and listed as weaknesses:
   end of `+test=republish` (also alone as `+test=rereads`, outside the
   list).
 
-signoff/pending is empty, since nothing that the sign-off checks is open.
+signoff/pending lists the top's routing check, flat timing and the clock
+report, each with its figure from rel6.

@@ -43,7 +43,7 @@ Every other input is free, the same for both copies.
 | --- | --- | --- | --- | --- |
 | `proof` | V8 | every valid, `dlt_credit` and `scan_out` in every cycle, data, tags and floors whenever their valid is high or `rst` has been low for two edges | 1-induction, `smtbmc yices`, 90 minutes at most | PASS |
 | `rejects` | line 142 without `!write_valid` | as `proof` | BMC to 20 steps, `abc bmc3` | FAIL with a trace |
-| `strict` | V8 | every port bit in every cycle | BMC to 20 steps, `abc bmc3` | FAIL with a trace |
+| `strict` | V8 | every port bit in every cycle | BMC to 20 steps, `abc bmc3` | FAIL with a trace (`fd_data` in reset) |
 
 The induction needs more than the port asserts. `state_match.tcl` asserts
 every register of one copy equal to its twin, outside a short window after
@@ -72,7 +72,7 @@ proven:
 - `formalff -declockgate` stands for the clock gates, which is exact only
   for enables that settle before the clock's edge.
 
-The `strict` task compares every port bit in every cycle. It is expected
-to fail, because a reread started on the first reset edge changes `fd_data`
-while `fd_valid` is low in reset, a value that the interface does not
-define.
+The `strict` task compares every port bit in every cycle. It fails, as
+expected, on `fd_data` at step 11 (about 4 minutes on one core), because a
+reread started on the first reset edge changes `fd_data` while `fd_valid`
+is low in reset, a value that the interface does not define.
