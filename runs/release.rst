@@ -224,6 +224,10 @@ pairs in each mode (30.4 to 44.9 ps against 40 and 45 ps), and the top's
 setup part on three inputs (up to 908.7 ps against 800 ps on ``u_shard7``'s
 ``dlt_*``). doc/budgets.rst gives the table and the likely reasons.
 
+Not run on rel6: the top's ``signoff run --release``, ``make views`` and
+the pictures. The README keeps release 1.1's picture and table. The
+repair's change that the three failures point to was not made or tried.
+
 Release 1.1
 -----------
 
@@ -988,6 +992,12 @@ HOME. It runs coverage and mutants beside its other steps.
    * - b9f6023
      - beside a top flow on eight threads
      - 12 steps passed in 820 s
+   * - 0f57ad3
+     - quiet
+     - 12 steps passed in 743 s
+   * - f982869 (record of rel6)
+     - quiet
+     - 12 steps passed in 997 s
 
 What was not run
 ----------------

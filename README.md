@@ -157,7 +157,7 @@ report scripts, the IR drop split script, the top's repair round in shift,
 run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
-steps with none failing at 0f57ad3 in 743 s on the quiet machine.
+steps with none failing at f982869 in 997 s on the quiet machine.
 
 Open, and listed as weaknesses (signoff/pending holds the first three):
 
