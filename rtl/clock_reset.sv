@@ -29,6 +29,7 @@ module clock_reset #(
   logic [RECORD_EDGES-1:0] core_reset_seen;
   logic [RECORD_EDGES-1:0] axi_reset_seen;
   logic [SETTLE_EDGES-1:0] slave_settle;
+  logic axi_reset_on_clk_held;
   logic resets_acted;
   logic phase;
 
@@ -62,19 +63,21 @@ module clock_reset #(
   // the slave's own clock.
   assign axi_reset = axi_reset_on_axi_clk || axi_reset_on_clk;
 
-  // hold the slave's controls to the core for eight clk edges after the clk copy releases
+  // hold the slave's controls to the core from the second clk edge of the clk copy to the eighth after it releases
   // With the divider stopped from power-up, the slave takes its first reset edge up to six clk edges after the
   // clk copy releases, which may be after the core has left its own reset. Until then the core must not see the
-  // slave's power-up CONTROL or clear pulses.
+  // slave's power-up CONTROL or clear pulses. A running slave takes its first reset edge at one of the two clk
+  // edges after the clk copy asserts, and until then its controls act as usual, so the mask loads at the second.
   always_ff @(posedge clk) begin
-    if (axi_reset_on_clk) begin
+    axi_reset_on_clk_held <= axi_reset_on_clk;
+    if (axi_reset_on_clk && axi_reset_on_clk_held) begin
       slave_settle <= '1;
     end else begin
       slave_settle <= {slave_settle[SETTLE_EDGES-2:0], 1'b0};
     end
   end
 
-  assign axi_settling = axi_reset_on_clk || slave_settle[SETTLE_EDGES-1];
+  assign axi_settling = slave_settle[SETTLE_EDGES-1];
 
   // count both resets on clk
   // The phase is cleared once both clk copies have been high for eight edges, which hold at least four

@@ -52,9 +52,11 @@ def release(order, with_clear, with_settle, index):
     clear_pulse = np.zeros(count, np.int8)
     opened = low.copy()
 
-    # Start the settle register at 0. It has no reset, and 0 masks the least of every power-up value, because
-    # the register only loads ones and shifts in zeros.
+    # Start the settle register and the held copy at 0. They have no reset, and 0 masks the least of every
+    # power-up value, because the register only loads ones, at an edge where the held copy is high too, and shifts
+    # in zeros.
     slave_settle = [low.copy() for _ in range(SETTLE_EDGES)]
+    copy_held = low.copy()
     stop_unreset = low.copy()
     bad = {"open": low.copy(), "reset": low.copy(), "core": low.copy()}
 
@@ -76,7 +78,7 @@ def release(order, with_clear, with_settle, index):
         copy_reset = ~state["copy_active_n"]
         slave_reset = ~state["axi_active_n"] | copy_reset
         clear = ~(state["axi_second_n"] & state["axi_active_n"]) if with_clear else low
-        settling = copy_reset | slave_settle[SETTLE_EDGES - 1] if with_settle else low
+        settling = slave_settle[SETTLE_EDGES - 1] if with_settle else low
         acted = np.logical_and.reduce([state[name] for name in NAMES if "_seen[" in name])
         hold = core_reset & copy_reset & acted
         axi_edge = state["phase"]
@@ -124,8 +126,10 @@ def release(order, with_clear, with_settle, index):
         for sync, pin in (("core", rst_n), ("copy", aresetn)):
             state[f"{sync}_active_n"], state[f"{sync}_settle_n"], state[f"{sync}_second_n"], state[f"{sync}_first_n"] = (
                 state[f"{sync}_settle_n"], state[f"{sync}_second_n"], state[f"{sync}_first_n"], high if pin else low)
+        load = copy_reset & copy_held
         for bit in reversed(range(SETTLE_EDGES)):
-            slave_settle[bit] = copy_reset | slave_settle[bit - 1] if bit else copy_reset
+            slave_settle[bit] = load | slave_settle[bit - 1] if bit else load
+        copy_held = copy_reset
         inputs = {"core": core_reset, "axi": copy_reset}
         for record in ["core", "axi"]:
             for bit in reversed(range(RECORD_EDGES)):
