@@ -730,11 +730,11 @@ The results of the tests named below are recorded in runs/reset_record.rst.
        8,388,608 power-up states, in which the core also leaves its reset
        before the slave's first reset edge and reads the slave's power-up
        ``CONTROL`` and clears. ``clock_reset`` now holds the slave's
-       controls to the core at their reset values (``axi_settling``) while
-       the ``clk`` copy of the AXI reset is asserted and for eight ``clk``
-       edges after it releases, by which the slave has been reset. The
-       mask is a plain shift register on ``clk``, so no asynchronous term
-       reaches the core.
+       controls to the core at their reset values (``axi_settling``) from
+       the second ``clk`` edge at which the ``clk`` copy of the AXI reset is
+       asserted until eight ``clk`` edges after it releases, by which the
+       slave has been reset. The mask is a plain shift register on
+       ``clk``, so no asynchronous term reaches the core.
      - power_up.py release orders (``--order axi``, ``core``, ``both``),
        which count the states in which the core sees an unreset slave, and
        the runs xreset_frozen_core_first, xreset_frozen_together and

@@ -491,12 +491,16 @@ write that the slave's power-up state holds can still take effect, and the
 core may leave its own reset before the slave's first reset edge. The core
 therefore reads the slave's ``CONTROL`` and clears through a mask on
 ``clk``, ``axi_settling`` in ``clock_reset``, which holds them at their
-reset values (``INGRESS_ENABLE`` set, no clear) while the ``clk`` copy of the
-AXI reset is asserted and for eight ``clk`` edges after it releases. The
-slave takes its first reset edge no later than six ``clk`` edges after that
-release, so it has been reset before the mask lets its controls through.
-The mask is an 8-bit shift register without reset, loaded while the ``clk``
-copy is asserted, and it changes nothing after a reset of ``rst_n`` alone.
+reset values (``INGRESS_ENABLE`` set, no clear) from the second ``clk`` edge
+at which the ``clk`` copy of the AXI reset is asserted until eight ``clk``
+edges after it releases. The slave takes its first reset edge no later than
+six ``clk`` edges after that release, so it has been reset before the mask
+lets its controls through. A running slave takes its first reset edge at one
+of the two ``clk`` edges after the copy asserts, so a ``CONTROL`` write that
+takes effect before that edge still acts on the core as usual. The mask is an
+8-bit shift register without reset, loaded at every ``clk`` edge at which the
+copy has been asserted for two edges, and it changes nothing after a reset of
+``rst_n`` alone.
 
 Floorplan
 ---------
