@@ -183,8 +183,9 @@ Each instrument has a bid book and an ask book of eight levels each. Level 0
 is the best level. Bids are sorted by falling price and asks by rising price,
 prices compared as unsigned numbers. A level holds a price and a quantity. A
 quantity of zero marks an empty level, and an empty level also reads price
-zero. Occupied levels always sit at the lowest indices, so a book with n
-levels occupies levels 0 to n-1. After a core reset every book is empty.
+zero, but only occupied levels are matched against a delta's price. Occupied
+levels always sit at the lowest indices, so a book with n levels occupies
+levels 0 to n-1. After a core reset every book is empty.
 
 A delta is applied to the book of its instrument and side as follows. A price
 is "better" than another when it is higher on the bid side and lower on the
@@ -399,15 +400,21 @@ side. A republish carries ``republish`` = 1 and the stamp of the last delta
 that its shard had started before the reread: that delta's sequence in the
 record, and its tag for the order of the feed. So a republish never overtakes
 a record of an older delta, nor follows one of a newer delta that had started
-before it.
+before it. A reread in the read slot after a delta of its instrument may repeat
+that delta's record, with ``republish`` set.
 
 A reread takes a read slot when the shard's queue is empty, when the delta at
 the head of the queue cannot start because its full-depth buffer is full, or
 when a dirty mark has waited through ``REREAD_WAIT`` = 8 delta slots, so that one slot in
 nine goes to rereads while a shard with marks is saturated. The shard serves
 dirty instruments in round-robin order. With all 64 instruments of a shard
-dirty and its queue never empty, every dirty instrument is republished within
-64 x 9 read slots (1,152 ``clk`` cycles) after its feed becomes ready again.
+dirty and its queue never empty, every dirty instrument has been republished
+on the port within 1,160 ``clk`` cycles (1,161 on the top-five feed) after the
+edge at which its feed's ready rises and stays high. The bound includes the
+records of the tier that the shard holds, which leave first, and each
+republish's trip from its read slot to the port. It assumes that no other
+shard holds records of the tier and that the shard's deltas give no further
+records of it.
 A reread is started only for a tier whose buffer has room, and it serves only
 the marks of the tiers that have room. While one shallow feed stays stalled
 and the other becomes ready, the instruments dirty on the ready tier are
@@ -442,13 +449,13 @@ tag, and carries the sequence of the latest accepted delta. While ingress
 sends the marker, ``in_ready`` is low for at least one cycle. When a shard
 starts the marker, it marks every one of its instruments dirty on that tier
 and takes the marker as its last started delta. Every book is therefore
-republished once on the tier, with the marker's stamp, and the feed goes on in
-order. Records of the tier from deltas that a shard starts between the drop
-and its marker are dropped too, and a shard makes no reread on the tier and
-owes no stamp on it until its marker starts. No new resync of a tier begins
-until every shard has started the last marker of that tier. Records with
-equal stamps may leave in any order, and a republish may repeat the contents
-of a record with the same stamp. ``TOP_RESYNCS`` and ``T5_RESYNCS`` count the
+republished once on the tier, with the marker's stamp or that of a later delta
+of its shard, and the feed goes on in order. Records of the tier from deltas
+that a shard starts between the drop and its marker are dropped too, and a
+shard makes no reread on the tier and owes no stamp on it until its marker
+starts. No new resync of a tier begins until every shard has started the last
+marker of that tier. Records with equal stamps may leave in any order, and a
+republish may repeat the contents of a record with the same stamp. ``TOP_RESYNCS`` and ``T5_RESYNCS`` count the
 drops.
 
 The full-depth feed never drops, and a marker gives no full-depth record.
@@ -497,11 +504,12 @@ Requests that meet
      - May arrive in either order or together; the write takes place once
        both have arrived.
    * - AXI reset and a write whose address and data were both accepted
-     - If no response was pending when ``s_axi_aresetn`` fell, the write
-       takes effect before the reset acts, without a response. A clear in
-       it acts as usual, and ``INGRESS_ENABLE`` holds the written value
-       until the reset sets ``CONTROL`` one ``axi_clk`` edge later.
-       Otherwise the write is aborted.
+     - If no earlier response was waiting on ``s_axi_bvalid`` or
+       ``s_axi_rvalid`` when ``s_axi_aresetn`` fell, the write takes effect
+       before the reset acts, without a response. A clear in it acts as
+       usual, and ``INGRESS_ENABLE`` holds the written value until the reset
+       sets ``CONTROL`` one ``axi_clk`` edge later. Otherwise the write is
+       aborted.
 
 Registers
 ---------
@@ -510,7 +518,9 @@ The AXI4-Lite slave decodes address bits 11:2. Bits 1:0 are ignored. Reads of
 an unmapped address return zero with ``SLVERR`` (2). Writes to an unmapped
 address are ignored and answered with ``SLVERR``. Writes to read-only
 registers are ignored and answered with ``OKAY``. ``wstrb`` bit 0 enables
-writes to ``CONTROL`` bits 7:0; the other strobe bits are ignored.
+writes to the bits of ``CONTROL``, and the other strobe bits are ignored. The
+bits of ``CONTROL`` and ``STATUS`` that the table does not name read as zero,
+and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +570,8 @@ writes to ``CONTROL`` bits 7:0; the other strobe bits are ignored.
      - ``SEQ_ERRORS``
      - RO
      - 0
-     - accepted deltas whose sequence did not rise
+     - accepted deltas whose sequence did not rise, each counted at the edge
+       that accepts it
    * - 0x024
      - ``REJECTED``
      - RO
@@ -570,24 +581,26 @@ writes to ``CONTROL`` bits 7:0; the other strobe bits are ignored.
      - ``TOP_RESYNCS``
      - RO
      - 0
-     - top-tier drops
+     - top-tier drops, each counted no later than ``in_ready`` falls for its
+       marker
    * - 0x02C
      - ``T5_RESYNCS``
      - RO
      - 0
-     - top-five-tier drops
+     - top-five-tier drops, each counted no later than ``in_ready`` falls for
+       its marker
    * - 0x030
      - ``ERROR_INFO``
      - RO
      - 0
      - the first full-depth transfer with status 1 to 4 since reset or
        ``ERROR_CLEAR``: bit 31 captured, bits 24:16 instrument, bits 2:0
-       status
+       status. Zero while nothing is captured.
    * - 0x034
      - ``ERROR_SEQ``
      - RO
      - 0
-     - that transfer's sequence
+     - that transfer's sequence, zero while nothing is captured
 
 Counters are 32 bits wide and wrap. They count on ``clk`` and are reset by the
 core reset. ``CONTROL`` is reset by the AXI reset.
@@ -595,9 +608,9 @@ core reset. ``CONTROL`` is reset by the AXI reset.
 A write takes effect at the ``axi_clk`` edge at which ``bvalid`` rises. A
 clear acts at the two ``clk`` edges that follow that edge; an event at one of
 those two edges is not counted. With ``INGRESS_ENABLE`` written to 0,
-``in_ready`` is low from the second ``clk`` edge after that edge on. A read
-returns the value that the register held at the ``axi_clk`` edge at which
-``rvalid`` rises.
+``in_ready`` is low at the second ``clk`` edge after that edge and later. A
+read returns the value that the register held just before the ``axi_clk`` edge
+at which ``rvalid`` rises.
 
 Resets
 ------
