@@ -62,10 +62,10 @@ output register.
      - Each merge sends its oldest record to its feed output register at the
        east end.
 
-A shard starts at most one delta every two cycles, on a fixed cadence. Reads
-fall on even edges and write-backs on odd edges, so no SRAM sees a read and a
-write on the same edge. The write-back at E5 lands one edge after the next
-delta's read at E4. That delta therefore takes the previous result through
+A shard starts at most every second edge, counted from its last start, and
+never at the edge of a write-back, so no SRAM sees a read and a write on the
+same edge. The write-back at E5 lands one edge after the next delta's read at
+E4. That delta therefore takes the previous result through
 the forwarding mux whenever both are on the same instrument, on either side,
 with the ever-written bits as well as the levels. The sorted update with its
 forwarding mux must complete in the one cycle from E2 to E3.
@@ -73,11 +73,13 @@ forwarding mux must complete in the one cycle from E2 to E3.
 Latency
 ~~~~~~~
 
-A delta that finds its shard idle reaches the feed output registers at E7,
-seven edges after it was accepted. A delta that reaches its queue on the odd
-phase waits one edge for its read slot and takes eight, which is the bench's
-``bench_latency_cycles``. The limit is ten cycles, so two cycles remain. Of
-the three that the first plan left, the merge's arrival register took one
+A delta that finds its shard idle starts at the edge after it reaches its
+queue, whatever the phase of its arrival, and reaches the feed output
+registers at E7, seven edges after it was accepted. A delta that reaches its
+queue at an edge at which its shard starts, or at the edge before a
+write-back, waits one edge for its read slot and takes eight, which is the
+bench's ``bench_latency_cycles``. The limit is ten cycles, so two cycles
+remain. Of the three that the first plan left, the merge's arrival register took one
 (see Record buffers). No register station is added on the trips between the top and
 the shards, because the longest of them fits one cycle (see Budgets).
 
@@ -309,8 +311,12 @@ once after a stall that leaves one record in the stage. That record leaves
 at the first edge with the ready high, but nothing can enter at that edge,
 because the ready was low at the edge before. The next edge therefore finds
 the port empty, so with the ready high from then on N records leave in N + 1
-edges. A stall that leaves two records in the stage loses no cycle. A resync
-keeps the record on the port and drops the entry behind it.
+edges, or in N + 2 edges when all of them come from one shard and number four
+or more. The merge then holds that shard's front and spare, its ready to the
+shard is still low at that first edge, and the shard's next record reaches
+the front only after the front has emptied. A stall that leaves two records
+in the stage loses no cycle. A resync keeps the record on the port and drops
+the entry behind it.
 
 The stage and the shards' ready both see the feed's ready through a flop, so
 a stall reaches them late. Take s as the first edge at which the feed's
@@ -322,8 +328,12 @@ therefore keeps one record in the stage and two places per shard, and the
 full-depth path ahead of it keeps its depth of seven records per shard plus
 the one on the port. Records that reach the merge before edge s can add a
 third place, a second record in the stage, or both. The table gives the
-depth for one shard that streams from idle with the feed ready, where f is
-the edge that loads its first record into the stage.
+depth for one shard whose records reach the merge on consecutive cycles from
+idle with the feed ready, as the merge output bench drives them, where f is
+the edge that loads its first record into the stage. A shard that streams
+from idle finishes one record every two cycles, and it keeps eight records
+(five in its tier buffer, two at the merge and one in the stage) whatever the
+stall's phase.
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +362,12 @@ Rereads
 
 A dirty mark that has waited through ``REREAD_WAIT`` = 8 delta slots takes
 the next read slot, so a saturated shard with marks gives one slot in nine to
-rereads. With all 64 instruments of a shard dirty, the last one is
-republished after 64 x 9 = 576 read slots, or 1,152 cycles (1.44 us). A
-larger value would keep more of the shard's rate but leave books stale for
-longer.
+rereads. With all 64 instruments of a shard dirty, the rereads span
+64 x 9 = 576 read slots, or 1,152 cycles (1.44 us). The records that the shard
+holds on the tier leave first and each republish then passes the pipeline, so
+the last one reaches the port later, within the bound that the interface
+gives (Order of the feeds). A larger value would keep more of the shard's
+rate but leave books stale for longer.
 
 Order tag and age limit
 ~~~~~~~~~~~~~~~~~~~~~~~
