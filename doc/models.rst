@@ -185,7 +185,8 @@ The model checks the following properties.
   every delta started before it.
 * No SRAM macro is read and written on one edge.
 * No record of a shallow tier repeats the stamp of an earlier record of its
-  instrument (and side).
+  instrument (and side). The RTL can repeat one (rule 5), which the model
+  leaves out.
 * A queue head that can start never loses two read slots in a row.
 * While every feed is ready, a marked instrument is republished within
   INSTRUMENTS x (``REREAD_WAIT`` + 1) read slots.
@@ -201,7 +202,7 @@ Rules the models assume
 -----------------------
 
 The interface specification leaves the following points open. The models fix
-them as listed, and the RTL must follow them.
+them as listed, and the RTL follows them except where a rule says otherwise.
 
 #. The resync pulse also clears the dirty marks of its tier in every shard.
    The marker sets them all again with a fresh stamp.
@@ -213,9 +214,14 @@ them as listed, and the RTL must follow them.
    input registers and every valid floor of the tier. A floor that is old only
    because of a queued delta can therefore cause a resync. This is harmless,
    and at full size it cannot happen because a queue is never 2^14 tags old.
-#. A reread decides which tiers and sides to republish in its record stage
-   (E4), from the marks as they stand then. A record that finds room clears
-   its mark in the same stage.
+#. A record that finds room clears its mark in its record stage (E4). The RTL
+   decides which tiers and sides a reread republishes at the reread's start
+   (E2), from the marks as they stood before that edge. A reread in the read
+   slot after a delta of its instrument therefore republishes the book even
+   when that delta's record found room, and repeats that record's contents
+   and stamp with ``republish`` set, as the interface allows (Order of the
+   feeds). The pipeline model decides in the reread's record stage, from the
+   marks as they stand then, and so leaves this repeat out.
 #. The reread scanner chooses from the marks as they stood before the edge.
    No mark written at an edge reaches the choice made at that edge.
 #. A marker clears the drop state and sets its marks in its record stage, so
@@ -248,7 +254,8 @@ The next delta, on the bid side of instrument 0, finds room and sends its
 top-five record, which clears that mark at its E4. On the same edge the
 scanner, still seeing the old marks, issues a reread of instrument 0. No
 delta starts between them, so the reread carries the same stamp and sends a
-second bid record of instrument 0 with the same content. Rule 5 removes it.
+second bid record of instrument 0 with the same content. Rule 5 removes it
+from the model. The RTL sends this repeat, which the interface allows.
 
 The pipeline model also shows that marks are not served during a full-depth
 stall. A shard with marks and a queued delta keeps its read slots idle while
