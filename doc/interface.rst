@@ -497,9 +497,11 @@ Requests that meet
      - The event is lost when it falls on one of the two ``clk`` edges at
        which the clear acts (see ``CONTROL``).
    * - AXI write and read of one register
-     - The slave handles one request at a time. When a write (both address
-       and data) and a read are both waiting, the write goes first, so the
-       read returns the new value.
+     - The slave handles one request at a time. A request waits from the
+       ``axi_clk`` edge that accepts its last beat until no response is
+       waiting on ``s_axi_bvalid`` or ``s_axi_rvalid``. When a write (both
+       address and data) and a read are both waiting, the write goes first,
+       so the read returns the new value.
    * - AXI write address and write data
      - May arrive in either order or together; the write takes place once
        both have arrived.
