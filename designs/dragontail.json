@@ -62,7 +62,7 @@
       "+test=errors",
       "+test=reset",
       "+test=reset +seed=2",
-      "+test=registers",
+      "+test=registers +then=axi_reset_write",
       "+test=idle"
     ]
   },

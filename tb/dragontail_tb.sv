@@ -39,6 +39,9 @@ module dragontail_tb;
   localparam int AXI_CLOSED_EDGES = 5;
   localparam int AXI_FIRST_HANDSHAKE_EDGE = 6;
 
+  // A write whose address and data are taken together at an axi_clk edge takes effect at the next one.
+  localparam int WRITE_EFFECT_EDGES = 2;
+
   // feeds in ready plans
   localparam int FEED_TOP = 0;
   localparam int FEED_FIVE = 1;
@@ -701,6 +704,7 @@ module dragontail_tb;
   int rotation_count = 0;
   int round_robin = 0;
   bit [31:0] next_sequence = 32'd1000;
+  int reset_write_instrument = 0;
   bit fickle = 1'b0;
   bit offer_generated = 1'b0;
   bit stop_at_ready_drop = 1'b0;
@@ -2922,6 +2926,222 @@ module dragontail_tb;
     drain("registers");
   endtask
 
+  // CONTROL writes taken just before an AXI reset
+
+  // offer a CONTROL write with address and data together, and give the edge that took its last beat
+  task automatic control_beats(bit [31:0] data, bit [3:0] strobe, output longint accept_edge);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int waited = 0;
+    accept_edge = -1;
+    axi_out_of_reset();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_CONTROL;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    while (!(address_done && data_done) && waited < 16) begin
+      axi_edge();
+      waited++;
+      if (axi_aw_fire) begin
+        s_axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (axi_w_fire) begin
+        s_axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+    end
+    if (address_done && data_done) accept_edge = clock_edge;
+    else fail("CONTROL write beats not taken within 16 axi_clk edges");
+  endtask
+
+  // Drop s_axi_aresetn a fraction of a clk period after the edge that follows the write's last beat (before it
+  // when negative), with a delta offered on every edge, then check the clear and INGRESS_ENABLE.
+  task automatic axi_reset_after_write(bit [31:0] data, bit [3:0] strobe, real fall_periods);
+    bit counter_clear = strobe[0] && data[1];
+    bit error_clear = strobe[0] && data[2];
+    bit ingress_off = strobe[0] && !data[0];
+    int fall_ps = int'(fall_periods * period_ns * 1000.0);
+    string label;
+    longint accept_edge;
+    longint effect_edge;
+    longint low_edge = -1;
+    longint reopen_edge = -1;
+    longint base_total = -1;
+    longint expected_total;
+    bit taken [int];
+    bit ready [int];
+    bit error_taken [int];
+    bit error_seen = 1'b0;
+    bit [31:0] error_sequence = '0;
+    bit [31:0] error_word = '0;
+    bit [31:0] value;
+    bit [31:0] sequence_value;
+    bit [2:0] status;
+
+    if (fall_ps < 0) label = $sformatf("CONTROL 0x%01h strobe 0x%01h, fall %0d ps before H+1", data, strobe, -fall_ps);
+    else label = $sformatf("CONTROL 0x%01h strobe 0x%01h, fall %0d ps after H+1", data, strobe, fall_ps);
+
+    // check the slave is idle
+    axi_out_of_reset();
+    if (write_response_waiting || read_response_waiting) begin
+      fail($sformatf("%s: a response is waiting before the write", label));
+    end
+
+    // start one delta per edge, each on the next shard
+    for (int k = 0; k < 48; k++) begin
+      push(reset_write_instrument, 1'b0, ACTION_INVALID, 32'd1000 + k, 32'd1);
+      reset_write_instrument = (reset_write_instrument + 1) % INSTRUMENTS;
+    end
+    cycles(10);
+
+    // take the write, then drop the pin and watch the edges around it
+    control_beats(data, strobe, accept_edge);
+    if (accept_edge < 0) return;
+    effect_edge = accept_edge + WRITE_EFFECT_EDGES;
+    fork
+      begin
+        #(period_ns * (0.5 + fall_periods));
+        s_axi_aresetn = 1'b0;
+        axi_idle();
+        #(period_ns * AXI_RESET_CYCLES);
+        s_axi_aresetn = 1'b1;
+      end
+      begin
+        while (clock_edge <= effect_edge + AXI_RESET_CYCLES + 2) begin
+          taken[int'(clock_edge - accept_edge)] = in_taken;
+          ready[int'(clock_edge - accept_edge)] = seen.in_ready === 1'b1;
+          status = seen.fd_data[110:108];
+          error_taken[int'(clock_edge - accept_edge)] = seen.fd_valid === 1'b1 && seen.fd_ready === 1'b1 &&
+                                                        status >= STATUS_BAD_ACTION && status <= STATUS_NOT_FOUND;
+          if (error_taken[int'(clock_edge - accept_edge)] && clock_edge > effect_edge + 2 && !error_seen) begin
+            error_seen = 1'b1;
+            error_sequence = seen.fd_data[31:0];
+            error_word = {1'b1, 6'b0, seen.fd_data[104:96], 13'b0, status};
+          end
+          if (low_edge < 0 && seen.axi_resetn !== 1'b1) low_edge = clock_edge;
+          if (reopen_edge < 0 && clock_edge > effect_edge + 2 && in_taken) reopen_edge = clock_edge;
+          if (clock_edge == effect_edge + 2) base_total = accepted_total;
+          @(negedge clk);
+        end
+      end
+    join
+
+    // check the pin fell in the intended cycle
+    if (low_edge != accept_edge + (fall_periods < 0 ? 1 : 2)) begin
+      fail($sformatf("%s: pin first seen low at edge H+%0d", label, low_edge - accept_edge));
+    end
+
+    // check the edges that pin the clear window
+    for (int offset = 0; offset <= WRITE_EFFECT_EDGES + 4; offset++) begin
+      if (!ingress_off && !taken[offset]) begin
+        fail($sformatf("%s: no delta accepted at edge H+%0d, so the clear window is not pinned", label, offset));
+      end
+      if (error_clear && offset >= WRITE_EFFECT_EDGES && !error_taken[offset]) begin
+        fail($sformatf("%s: no rejected full-depth transfer at edge H+%0d, so the clear window is not pinned", label,
+                       offset));
+      end
+    end
+
+    // check INGRESS_ENABLE reached ingress and the reset set it again
+    if (ingress_off) begin
+      if (ready[WRITE_EFFECT_EDGES + 2]) begin
+        fail($sformatf("%s: in_ready high at edge H+%0d, two edges after the write took effect", label,
+                       WRITE_EFFECT_EDGES + 2));
+      end else if (reopen_edge < 0) begin
+        fail($sformatf("%s: no delta accepted in the %0d edges after the reset set CONTROL", label, AXI_RESET_CYCLES));
+      end else begin
+        $display("[%0d] %s: in_ready low at H+%0d, deltas accepted again from H+%0d", clock_edge, label,
+                 WRITE_EFFECT_EDGES + 2, reopen_edge - accept_edge);
+      end
+    end
+
+    // apply the write to the counter model where it took effect
+    if (counter_clear) counters.clear_counters(effect_edge);
+    if (error_clear) counters.clear_errors(effect_edge);
+
+    // read back once the slave takes requests and the deltas have left
+    first_access_after_axi_reset(label);
+    wait_directed();
+    cycles(16);
+    read_register(REG_ACCEPTED, value);
+    expected_total = accepted_total - base_total;
+    if (counter_clear) begin
+      if (value != expected_total) begin
+        fail($sformatf("%s: ACCEPTED %0d, expected %0d, the deltas from edge H+%0d on", label, value, expected_total,
+                       WRITE_EFFECT_EDGES + 3));
+      end else begin
+        $display("[%0d] %s: ACCEPTED %0d, the deltas from edge H+%0d on", clock_edge, label, value,
+                 WRITE_EFFECT_EDGES + 3);
+      end
+    end else if (value <= expected_total) begin
+      fail($sformatf("%s: ACCEPTED %0d, cleared by a write without COUNTER_CLEAR", label, value));
+    end else begin
+      $display("[%0d] %s: ACCEPTED %0d, not cleared", clock_edge, label, value);
+    end
+    if (error_clear) begin
+      read_register(REG_ERROR_INFO, value);
+      read_register(REG_ERROR_SEQ, sequence_value);
+      if (!error_seen) begin
+        fail($sformatf("%s: no rejected transfer after the clear window", label));
+      end else if (value != error_word || sequence_value != error_sequence) begin
+        fail($sformatf("%s: ERROR_INFO 0x%08h ERROR_SEQ %0d, expected 0x%08h and %0d from edge H+%0d", label, value,
+                       sequence_value, error_word, error_sequence, WRITE_EFFECT_EDGES + 3));
+      end else begin
+        $display("[%0d] %s: ERROR_INFO 0x%08h ERROR_SEQ %0d, the first rejection from edge H+%0d", clock_edge, label,
+                 value, sequence_value, WRITE_EFFECT_EDGES + 3);
+      end
+    end
+  endtask
+
+  // CONTROL writes met by an AXI reset, at both fall phases
+  task automatic test_axi_reset_write();
+    real falls_before [4] = '{-0.10, -0.22, -0.34, -0.46};
+    real falls_after [4] = '{0.04, 0.28, 0.52, 0.76};
+    longint accept_edge;
+    int waited = 0;
+
+    // time a plain write from its last beat to its response
+    $display("[%0d] axi_reset_write: H is the edge that takes a CONTROL write's last beat", clock_edge);
+    control_beats(32'h0000_0001, 4'hF, accept_edge);
+    s_axi_bready = 1'b1;
+    while (!axi_b_fire && waited < 16) begin
+      axi_edge();
+      waited++;
+    end
+    s_axi_bready = 1'b0;
+    if (!axi_b_fire) fail("plain CONTROL write took no response");
+    else if (axi_write_edge - accept_edge != WRITE_EFFECT_EDGES) begin
+      fail($sformatf("plain CONTROL write took effect %0d clk edges after its last beat, expected %0d",
+                     axi_write_edge - accept_edge, WRITE_EFFECT_EDGES));
+    end else begin
+      $display("[%0d] axi_reset_write: a plain write takes effect at H+%0d, the next axi_clk edge", clock_edge,
+               WRITE_EFFECT_EDGES);
+    end
+
+    $display("[%0d] axi_reset_write: COUNTER_CLEAR, pin falls between H and H+1", clock_edge);
+    foreach (falls_before[k]) axi_reset_after_write(32'h0000_0003, 4'hF, falls_before[k]);
+
+    $display("[%0d] axi_reset_write: COUNTER_CLEAR, pin falls between H+1 and H+2", clock_edge);
+    foreach (falls_after[k]) axi_reset_after_write(32'h0000_0003, 4'hF, falls_after[k]);
+
+    $display("[%0d] axi_reset_write: INGRESS_ENABLE 0 with COUNTER_CLEAR", clock_edge);
+    axi_reset_after_write(32'h0000_0002, 4'hF, falls_before[0]);
+    axi_reset_after_write(32'h0000_0002, 4'hF, falls_after[3]);
+
+    $display("[%0d] axi_reset_write: ERROR_CLEAR", clock_edge);
+    axi_reset_after_write(32'h0000_0005, 4'hF, falls_before[2]);
+    axi_reset_after_write(32'h0000_0005, 4'hF, falls_after[0]);
+
+    $display("[%0d] axi_reset_write: strobe 0x7 writes CONTROL, strobe 0x6 leaves it", clock_edge);
+    axi_reset_after_write(32'h0000_0003, 4'h7, falls_before[1]);
+    axi_reset_after_write(32'h0000_0003, 4'h7, falls_after[2]);
+    axi_reset_after_write(32'h0000_0003, 4'h6, falls_before[3]);
+    axi_reset_after_write(32'h0000_0003, 4'h6, falls_after[1]);
+    drain("axi reset write");
+  endtask
+
   // no deltas, every feed ready
   task automatic test_idle();
     $display("[%0d] idle: no deltas for 3000 cycles", clock_edge);
@@ -2934,8 +3154,28 @@ module dragontail_tb;
   endtask
 
   // Run
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "rotation": test_rotation();
+      "conflate": test_conflate();
+      "republish": test_republish();
+      "rereads": test_rereads();
+      "backpressure": test_backpressure();
+      "resync": test_resync();
+      "errors": test_errors();
+      "reset": test_reset();
+      "registers": test_registers();
+      "axi_reset_write": test_axi_reset_write();
+      "idle": test_idle();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : run
     string test_name = "workload";
+    string then_name;
     int seed = 1;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2958,21 +3198,13 @@ module dragontail_tb;
     while (!judging) @(negedge clk);
     cycles(12);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "rotation": test_rotation();
-      "conflate": test_conflate();
-      "republish": test_republish();
-      "rereads": test_rereads();
-      "backpressure": test_backpressure();
-      "resync": test_resync();
-      "errors": test_errors();
-      "reset": test_reset();
-      "registers": test_registers();
-      "idle": test_idle();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // The bench check allows twelve runs, so a run may name a second test that follows the first.
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("[%0d] then test %s", clock_edge, then_name);
+      run_test(then_name);
+    end
 
     // final checks
     drain("end of run");
