@@ -297,3 +297,70 @@ together) in 387 s. The top's sign-off of rel6 passes ``gatesim``,
 wires the path from ``s_axi_aresetn`` to the five handshake outputs has
 45.4 ps of slack at SS (``s_axi_bvalid``) and 109.0 ps at TT against its
 250 ps, where the synthesized netlist had 17.6 ps at SS before any wire.
+
+A CONTROL write met by an AXI reset
+===================================
+
+The interface lets a ``CONTROL`` write whose address and data were both
+accepted take effect before an AXI reset that falls after them, with its
+clear acting at the two ``clk`` edges after the write's edge. The design lost
+that clear when ``s_axi_aresetn`` fell in the first two ``clk`` cycles after
+the axi_clk edge H that took the write's last beat.
+
+Cause
+-----
+
+The write takes effect at H+2, since the slave's reset reaches it only from
+its next ``axi_clk`` edge, so ``counter_clear`` and ``error_clear`` of
+``axi_regs`` are high from H+2 to H+4. The core reads them through the
+settle mask, which followed the ``clk`` copy of the AXI reset at once. That
+copy asserts two ``clk`` edges after the pin falls: after H+2 for a fall
+before H+1, which masked both clear edges and held ``INGRESS_ENABLE`` set,
+and after H+3 for a fall between H+1 and H+2, which masked the second. The
+mask serves the power-up case of review row P3, where the slave has not been
+reset, and a running slave is reset at one of the two ``clk`` edges after
+the ``clk`` copy asserts.
+
+Fix
+---
+
+5e0bb4c loads the mask at a ``clk`` edge only when the ``clk`` copy has been
+asserted for two edges, and drops the copy's own term from it, so the mask
+starts after the running slave's first reset edge and still ends eight
+``clk`` edges after the copy releases. ``power_up.py`` models the new flop,
+with a power-up value of 0, which masks least. The bench test
+``axi_reset_write`` (6e794d6, run after ``+test=registers``) drops the pin
+at eight phases around H+1 with a delta on every ``clk`` edge.
+
+Results
+-------
+
+The ``before`` column is ``rtl/clock_reset.sv`` of 3d133ad with the new
+bench, built by Verilator outside the repository. The ``after`` column is
+5e0bb4c and later, on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before
+     - after
+   * - ``+test=axi_reset_write``
+     - BENCH FAIL, 36 failures. Fall before H+1: ``ACCEPTED`` 48 against
+       32 (clear lost, 4 of 4 falls), ``in_ready`` high at H+4 after a write
+       of ``INGRESS_ENABLE`` 0, ``ERROR_SEQ`` 1000 against 1488. Fall after
+       H+1: ``ACCEPTED`` 33 against 32 (clear at H+3 only, 4 of 4)
+     - BENCH PASS, 0.15 s
+   * - ``power_up.py``, states in which the core sees an unreset slave, in
+       each release order
+     - 0 of 8,388,608
+     - 0 of 8,388,608 (``--no-settle`` still gives 4 and 4)
+   * - ``make check-xreset``
+     - pass (CI at f982869)
+     - pass
+   * - ``make check-xreset-rejects``
+     - every case fails for its own reason (CI at f982869)
+     - every case fails for its own reason
+   * - ``signoff --only lock,design,bench`` (twelve runs)
+     - not run
+     - 2 of 2, 14 of 14, 15 of 15

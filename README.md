@@ -127,6 +127,12 @@ AXI reset and the flow:
   changed cells, and retries a DRT-1231 stop in a fresh router session with
   the named cells' nets, so that no round routes every wire again
   (runs/eco_routing.rst).
+- A `CONTROL` write that an AXI reset meets after both of its beats takes
+  effect with its clear acting at exactly the two `clk` edges after the
+  write's edge, and a written `INGRESS_ENABLE` of 0 reaches ingress until
+  the reset sets `CONTROL`. The settle mask now loads at the second `clk`
+  edge of the reset's `clk` copy (5e0bb4c), and the bench's registers run
+  also runs `axi_reset_write` (runs/reset_record.rst).
 
 Run rel6 is one `make signoff` from an empty build folder in a clean clone
 of 0f57ad3, the candidate for release 1.2. It is not a release, since the
@@ -215,7 +221,14 @@ Open, and listed as weaknesses (signoff/pending holds the first three):
   (doc/integration.rst).
 - The testbench allows at most twelve runs, so the reread cases run at the
   end of `+test=republish` (also alone as `+test=rereads`, outside the
-  list).
+  list), and `axi_reset_write` after `+test=registers`.
+- `axi_reset_write` drops the pin at eight fixed phases with one seed, and
+  its deltas never change a book. Its `INGRESS_ENABLE` case with the fall
+  after H+1 also passes with a mask that starts with the reset's `clk` copy
+  (`rtl/clock_reset.sv` of 3d133ad), since the interface gives only the edge
+  at which `in_ready` falls. The test updates the bench's
+  counter model itself, since that model has no rule for a write that takes
+  effect without a response.
 
 signoff/pending lists the top's routing check, flat timing and the clock
 report, each with its figure from rel6.
