@@ -738,7 +738,9 @@ The results of the tests named below are recorded in runs/reset_record.rst.
      - power_up.py release orders (``--order axi``, ``core``, ``both``),
        which count the states in which the core sees an unreset slave, and
        the runs xreset_frozen_core_first, xreset_frozen_together and
-       xreset_state_stopped of ``check-xreset``
+       xreset_state_stopped of ``check-xreset``, and the bench's
+       ``axi_reset_write`` (after ``+test=registers``), which fails when the
+       mask starts before a running slave's first reset edge
    * - P4
      - The plan said that ``clear = !active_n`` fails only the stopped-clock
        runs. That variant shows the registers on the ports until A2, so any

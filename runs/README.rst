@@ -523,6 +523,28 @@ built tree after it.
      - 0 router markers; 34 M6 spacing violations in sign-off
      - 83,888 after the shift round
      - ``release.rst``
+   * - rel7
+     - shard
+     - shard flow at 3d133ad (shard inputs equal to 6e794d6's), then
+       ``make signoff --record`` and ``signoff run --release`` at 6e794d6
+     - +4.9 (SS, sign-off)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none
+     - 0 router markers; routing, drc and lvs pass in sign-off
+     - 41,638 after the routed repair
+     - ``release.rst``
+   * - rel7
+     - top
+     - the same ``make signoff`` at 6e794d6, flow from RTL; reached its
+       first routed repair round when recorded
+     - -5.5 (SS, flow, detailed route)
+     - -20.3
+     - -31.8 ps at SS, -14.2 ps at FF before the repair (flow)
+     - 0 at global route
+     - 0 router markers after detailed route
+     - 79,086 at global route
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Run rel7, the AXI reset mask fix
+--------------------------------
+
+Run rel7 builds commit 6e794d6, which changes ``rtl/clock_reset.sv`` (the
+settle mask, runs/reset_record.rst) and the top's bench over rel6's
+0f57ad3, on a new machine with an empty build folder. It is a clean clone
+with its build folder under /var/cache.
+
+The shard flow ran first, by ``make THREADS=12 final-shard abstract-shard
+picture-shard`` at 3d133ad, whose shard inputs (RTL, flow, constraints and
+``designs/shard.json``) equal 6e794d6's. ``make signoff THREADS=12
+SIGNOFF_TOP_CORES=11 SIGNOFF_RUN_FLAGS=--record`` at 6e794d6 then found the
+shard's stages complete by their content stamps (``flow-shard`` 1 s) and
+started the top from synthesis at 18:12. A first start of the same command
+at 55619bc was stopped after 9 minutes, before the test commit, so that the
+whole run has one commit.
+
+The shard reproduces rel6 in every figure read: 41,638 cells after one
+routed repair round with 0 markers (696 cells changed), and sign-off setup
++4.944 ps at SS and hold +12.698 ps at FF. This machine (15 cores of a
+2.0 GHz Xeon) took about 1.8 times rel6's time for each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - shard flow, RTL to GDS, at 3d133ad
+     - 6,000 s (16:21 to 18:01), of which detailed routing 2,517 s and the
+       repair round 1,804 s
+     - complete, 0 markers
+   * - shard sign-off (``--record``) on 4 cores, beside the top's flow
+     - 2,491 s
+     - SIGNOFF PASS, 28 checks
+   * - shard's own scripts
+     - 602 s
+     - hold buffers 2.96%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4
+       in Verilator and in Icarus (four-state), all pass
+   * - top flow, stages to global route
+     - synthesis 69 s, global placement 1,623 s, placement 874 s, tree
+       792 s, global route 1,390 s
+     - detailed route 3,521 s with 0 markers; setup -5.5 ps and hold
+       -31.8 ps at SS before the repair. The first routed repair round
+       (6,048 cells changed, 11,800 nets to route again) was routing when
+       this was written
+   * - ``make check-xreset-gates XRESET_NETLISTS=synth``, beside the top's flow
+     - 313 s
+     - pass, four runs
+   * - CI (``.ci/run``, clean clone of 6e794d6, empty HOME,
+       ``SIGNOFF_CORES=3 THREADS=3``), beside the top's flow
+     - 2,887 s
+     - 12 passed, 0 failed
+   * - shard ``signoff run --release`` on 2 cores, beside the top's flow
+     - 4,823 s
+     - SIGNOFF PASS, 29 checks, with the same figures and the same four
+       mutant survivors as rel6
+
+Not run on rel7 at this commit: the top's sign-off, flat timing, the clock
+report, the top's own scripts and the gate-level reset runs on the final
+netlist, since the top's flow had not finished. Their figures in the README
+are still rel6's, of the RTL before the fix.
+
 Run rel6, the release 1.2 candidate
 -----------------------------------
 

@@ -361,6 +361,9 @@ bench, built by Verilator outside the repository. The ``after`` column is
    * - ``make check-xreset-rejects``
      - every case fails for its own reason (CI at f982869)
      - every case fails for its own reason
+   * - ``make check-xreset-gates XRESET_NETLISTS=synth`` (four runs)
+     - pass (run reset-4)
+     - pass, 313 s, on run rel7's synthesized netlists
    * - ``signoff --only lock,design,bench`` (twelve runs)
      - not run
      - 2 of 2, 14 of 14, 15 of 15

@@ -17,7 +17,9 @@ script pass. Its flow stages came from three runs on one build folder. The
 commits after b77b508 change the budgets, the AXI reset and the flow, and
 have not been released. Their first run from an empty folder, rel6 at
 0f57ad3, fails the top's routing check, flat timing's budgets and the clock
-skew target (see Status).
+skew target (see Status). Commit 5e0bb4c then changes the AXI reset's
+settle mask, and run rel7 of it has not yet reached the top's sign-off, so
+the top's figures of the current RTL are not measured.
 
 <img src="runs/top_route.png" alt="Routed top of release 1.1" width="360">
 
@@ -150,6 +152,13 @@ top's sign-off, flat timing and the clock report fail (runs/release.rst):
 No routed repair round in rel6 met a DRT-1231 stop or left a router
 marker, and no round routed every wire again.
 
+Run rel7 builds 6e794d6, with the fixed settle mask, from an empty build
+folder. Its shard is rel6's in every figure read and passes sign-off with
+the release bars (SIGNOFF PASS, 29 checks, setup +4.9 ps at SS and hold +12.7 ps at FF). Its top had reached the routed
+repair when this was written, so the top's sign-off, flat timing, the clock
+report and the top's own scripts have not run on the current RTL, and the
+rel6 figures above stand for the RTL before the fix (runs/release.rst).
+
 Closed: the specification and plan, the review table (with the reviews of
 the merge's output stage, of its arrival registers and of the AXI port
 clear), the protocol models, the RTL of both levels, the testbench (twelve
@@ -163,7 +172,8 @@ report scripts, the IR drop split script, the top's repair round in shift,
 run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
-steps with none failing at f982869 in 997 s on the quiet machine.
+steps with none failing at 6e794d6 in 2,887 s on 3 cores, beside rel7's
+top flow.
 
 Open, and listed as weaknesses (signoff/pending holds the first three):
 
