@@ -45,8 +45,8 @@ routed repair round with 0 markers (696 cells changed), and sign-off setup
        792 s, global route 1,390 s
      - detailed route 3,521 s with 0 markers; setup -5.5 ps and hold
        -31.8 ps at SS before the repair. The first routed repair round
-       (6,048 cells changed, 11,800 nets to route again) was routing when
-       this was written
+       (6,048 cells changed, 11,800 nets to route again) met DRT-1231 in
+       attempts 1 and 2 and was in attempt 3 when this was written
    * - ``make check-xreset-gates XRESET_NETLISTS=synth``, beside the top's flow
      - 313 s
      - pass, four runs
@@ -58,6 +58,21 @@ routed repair round with 0 markers (696 cells changed), and sign-off setup
      - 4,823 s
      - SIGNOFF PASS, 29 checks, with the same figures and the same four
        mutant survivors as rel6
+
+The first repair round's router stopped twice on a scan pin of the
+top-five merge, each time after about 40 minutes::
+
+    [ERROR DRT-1231] Pin u_merge_t5.floor_tag\[9\]_reg/SE does not have access point
+    flow: took up the wires of clknet_4_8__leaf_core_gated_clk\[56\] for u_merge_t5.floor_tag\[9\]_reg/SE
+    flow: routing attempt 2
+    [ERROR DRT-1231] Pin u_merge_t5.g_input\[4\].arrival_data\[102\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin u_merge_t5.g_input\[1\].data\[147\]_reg/SI does not have access point
+    flow: routing attempt 3
+
+So the retry in a fresh router session with the named cells' nets now
+meets the real router, and each attempt names other pins. A third stop
+would take up every signal wire (the fallback). rel6's rounds, on the RTL
+before the fix, met no stop.
 
 Not run on rel7 at this commit: the top's sign-off, flat timing, the clock
 report, the top's own scripts and the gate-level reset runs on the final
