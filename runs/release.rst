@@ -46,7 +46,8 @@ routed repair round with 0 markers (696 cells changed), and sign-off setup
      - detailed route 3,521 s with 0 markers; setup -5.5 ps and hold
        -31.8 ps at SS before the repair. The first routed repair round
        (6,048 cells changed, 11,800 nets to route again) met DRT-1231 in
-       attempts 1 and 2 and was in attempt 3 when this was written
+       attempts 1 and 2 and ended in attempt 3 with 0 markers and 85,105
+       cells (8,446 s); round 2 had started when this was written
    * - ``make check-xreset-gates XRESET_NETLISTS=synth``, beside the top's flow
      - 313 s
      - pass, four runs
@@ -69,9 +70,9 @@ top-five merge, each time after about 40 minutes::
     [ERROR DRT-1231] Pin u_merge_t5.g_input\[1\].data\[147\]_reg/SI does not have access point
     flow: routing attempt 3
 
-So the retry in a fresh router session with the named cells' nets now
-meets the real router, and each attempt names other pins. A third stop
-would take up every signal wire (the fallback). rel6's rounds, on the RTL
+Attempt 3 routed clean, with 0 markers, without the fallback. So the
+retry in a fresh router session with the named cells' nets has now met the
+real router and settled the stop, at about 40 minutes an attempt. rel6's rounds, on the RTL
 before the fix, met no stop.
 
 Not run on rel7 at this commit: the top's sign-off, flat timing, the clock

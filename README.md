@@ -155,8 +155,8 @@ marker, and no round routed every wire again.
 Run rel7 builds 6e794d6, with the fixed settle mask, from an empty build
 folder. Its shard is rel6's in every figure read and passes sign-off with
 the release bars (SIGNOFF PASS, 29 checks, setup +4.9 ps at SS and hold +12.7 ps at FF). Its top had reached the routed
-repair, whose first round met DRT-1231 in two attempts, when this was
-written, so the top's sign-off, flat timing, the clock
+repair, whose first round met DRT-1231 in two attempts and routed clean
+in the third, when this was written, so the top's sign-off, flat timing, the clock
 report and the top's own scripts have not run on the current RTL, and the
 rel6 figures above stand for the RTL before the fix (runs/release.rst).
 
@@ -201,9 +201,10 @@ Open, and listed as weaknesses (signoff/pending holds the first three):
   a release also needs the top's `--release` run after the `--record` one,
   about 72 minutes more.
 - Routed repair: in rel7 the retry after a DRT-1231 stop met the real
-  router, and its second attempt stopped on two other scan pins of the same
-  merge. The retry after leftover markers and the fallback that routes
-  every wire have run only against a stand-in router.
+  router. Its second attempt stopped on two other scan pins of the same
+  merge, and the third routed clean, at about 40 minutes an attempt. The
+  retry after leftover markers and the fallback that routes every wire
+  have run only against a stand-in router.
 - Timing in shift: the shift round, which loads SS and FF together, takes
   its reference pin from both corners, while sign-off takes one per corner
   (within 0.2 ps on release 1.1's layout). The flow's check for unclocked
