@@ -47,7 +47,9 @@ routed repair round with 0 markers (696 cells changed), and sign-off setup
        -31.8 ps at SS before the repair. The first routed repair round
        (6,048 cells changed, 11,800 nets to route again) met DRT-1231 in
        attempts 1 and 2 and ended in attempt 3 with 0 markers and 85,105
-       cells (8,446 s); round 2 had started when this was written
+       cells (8,446 s). Round 2 (332 cells, 594 nets) met DRT-1231 in
+       attempt 1 at ``u_merge_top.g_input[1].arrival_data[80]_reg/D`` and
+       was in attempt 2 when this was written
    * - ``make check-xreset-gates XRESET_NETLISTS=synth``, beside the top's flow
      - 313 s
      - pass, four runs
