@@ -440,126 +440,122 @@ All figures are in ps. Budget gives the minimum and the maximum. Setup is
 the worst slack at SS, and its Shard and Top are the parts of the same path.
 Hold is the worst slack over every corner and mode, and its Shard and Top are
 each side's smallest part, which may come from different paths and corners.
-The table is run rel6, the first layout of both levels built with the
-budgets above (runs/release.rst). It is not a release, and 43 of its parts
-are outside their budgets.
+The table is run rel7, the layout of the current RTL, built with the
+budgets above like rel6 before it (runs/release.rst). It is not a release,
+and 44 of its parts are outside their budgets.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from run rel6 at 0f57ad3.
+.. Written by scripts/flat_timing.sh --budget-table from run rel7 at 6e794d6.
 
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget   Setup  Shard  Limit  Top    Limit  Hold   Shard  Limit  Top    Limit
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   0/800    222.5  416.6  450    611.0  800    79.3   40.0   0      39.3   0
-u_shard0  ``dlt_*``  out  0/750    490.7  262.3  500    497.0  750    154.4  46.4   0      108.0  0
-u_shard0  ``fd_*``   in   0/640    518.0  384.2  610    347.8  640    147.6  45.9   0      101.6  0
-u_shard0  ``fd_*``   out  -40/620  341.2  449.5  630    459.3  620    69.5   50.5   40     19.0   -40
-u_shard0  ``top_*``  in   0/600    400.7  464.6  650    384.7  600    175.8  44.9   0      130.8  0
-u_shard0  ``top_*``  out  -40/600  407.5  441.3  650    401.2  600    81.8   36.9   40     44.9   -40
-u_shard0  ``t5_*``   in   0/580    425.8  482.2  670    342.0  580    163.5  48.0   0      115.5  0
-u_shard0  ``t5_*``   out  -45/630  457.1  525.9  620    267.1  630    51.5   39.9   45     11.7   -45
-u_shard0  ``ord_*``  in   0/730    208.4  449.5  520    592.1  730    242.5  42.9   0      199.6  0
-u_shard0  ``ord_*``  out  -40/660  662.2  257.5  590    330.3  660    53.8   43.2   40     10.6   -40
-u_shard0  ``rst``    in   0/890    458.1  233.6  360    558.3  890    239.1  45.6   0      193.5  0
-u_shard1  ``dlt_*``  in   0/800    340.1  433.5  450    476.4  800    112.0  31.1   0      80.9   0
-u_shard1  ``dlt_*``  out  0/750    593.4  277.1  500    379.5  750    110.1  50.7   0      59.4   0
-u_shard1  ``fd_*``   in   0/640    590.3  386.4  610    273.2  640    112.2  48.2   0      64.0   0
-u_shard1  ``fd_*``   out  -40/620  475.9  459.1  630    315.1  620    61.5   43.0   40     17.1   -40
-u_shard1  ``top_*``  in   0/600    499.7  458.2  650    292.1  600    119.1  42.4   0      76.7   0
-u_shard1  ``top_*``  out  -40/600  511.6  433.7  650    304.7  600    31.7   31.9   40     -0.1   -40
-u_shard1  ``t5_*``   in   0/580    510.3  475.4  670    264.3  580    120.8  41.4   0      79.4   0
-u_shard1  ``t5_*``   out  -45/630  528.2  508.0  620    213.8  630    38.7   36.8   45     1.9    -45
-u_shard1  ``ord_*``  in   0/730    314.1  483.1  520    452.9  730    208.8  38.6   0      170.2  0
-u_shard1  ``ord_*``  out  -40/660  827.4  301.6  590    121.0  660    36.2   36.9   40     -0.6   -40
-u_shard1  ``rst``    in   0/890    541.1  249.2  360    459.7  890    199.9  52.6   0      147.3  0
-u_shard2  ``dlt_*``  in   0/800    346.7  445.5  450    457.8  800    139.6  33.4   0      106.3  0
-u_shard2  ``dlt_*``  out  0/750    440.5  271.8  500    537.8  750    185.3  49.3   0      136.0  0
-u_shard2  ``fd_*``   in   0/640    470.4  379.1  610    400.5  640    146.3  40.8   0      105.4  0
-u_shard2  ``fd_*``   out  -40/620  408.4  460.7  630    380.9  620    53.5   42.1   40     11.3   -40
-u_shard2  ``top_*``  in   0/600    542.8  474.2  650    233.1  600    100.7  48.0   0      52.7   0
-u_shard2  ``top_*``  out  -40/600  536.7  447.7  650    265.5  600    34.0   30.9   40     3.1    -40
-u_shard2  ``t5_*``   in   0/580    506.5  480.5  670    263.1  580    121.5  43.0   0      78.5   0
-u_shard2  ``t5_*``   out  -45/630  606.0  519.7  620    124.3  630    45.8   34.5   45     11.3   -45
-u_shard2  ``ord_*``  in   0/730    332.3  457.1  520    460.6  730    199.1  51.8   0      147.3  0
-u_shard2  ``ord_*``  out  -40/660  680.6  304.3  590    265.1  660    31.7   30.5   40     1.2    -40
-u_shard2  ``rst``    in   0/890    653.4  245.7  360    350.9  890    155.1  48.5   0      106.6  0
-u_shard3  ``dlt_*``  in   0/800    233.9  433.7  450    582.4  800    190.4  33.4   0      157.0  0
-u_shard3  ``dlt_*``  out  0/750    348.5  271.3  500    630.2  750    225.4  49.0   0      176.4  0
-u_shard3  ``fd_*``   in   0/640    416.5  389.3  610    444.2  640    181.2  47.1   0      134.1  0
-u_shard3  ``fd_*``   out  -40/620  307.4  447.1  630    495.5  620    62.5   41.5   40     21.0   -40
-u_shard3  ``top_*``  in   0/600    439.0  444.2  650    366.8  600    139.1  42.0   0      97.1   0
-u_shard3  ``top_*``  out  -40/600  419.7  436.7  650    393.6  600    45.0   35.8   40     9.1    -40
-u_shard3  ``t5_*``   in   0/580    348.2  468.1  670    433.7  580    193.1  38.4   0      154.7  0
-u_shard3  ``t5_*``   out  -45/630  414.1  418.5  620    417.4  630    57.0   37.1   45     19.9   -45
-u_shard3  ``ord_*``  in   0/730    221.8  449.2  520    579.0  730    249.8  37.4   0      212.4  0
-u_shard3  ``ord_*``  out  -40/660  549.4  297.0  590    403.6  660    43.2   32.6   40     10.6   -40
-u_shard3  ``rst``    in   0/890    567.5  233.5  360    449.0  890    196.3  44.7   0      151.6  0
-u_shard4  ``dlt_*``  in   0/800    382.8  425.8  450    441.4  800    73.2   36.6   0      36.6   0
-u_shard4  ``dlt_*``  out  0/750    647.4  268.4  500    334.2  750    129.4  48.5   0      81.0   0
-u_shard4  ``fd_*``   in   0/640    569.0  389.8  610    291.2  640    123.1  49.9   0      73.2   0
-u_shard4  ``fd_*``   out  -40/620  394.6  460.3  630    395.1  620    58.0   45.3   40     12.7   -40
-u_shard4  ``top_*``  in   0/600    463.5  454.9  650    331.6  600    135.7  46.8   0      88.9   0
-u_shard4  ``top_*``  out  -40/600  399.2  526.2  650    324.7  600    66.2   35.0   40     31.1   -40
-u_shard4  ``t5_*``   in   0/580    407.1  478.8  670    364.1  580    171.3  46.2   0      125.1  0
-u_shard4  ``t5_*``   out  -45/630  373.8  544.2  620    332.0  630    82.4   43.0   45     39.4   -45
-u_shard4  ``ord_*``  in   0/730    27.8   453.2  520    768.9  730    258.3  40.9   0      217.4  0
-u_shard4  ``ord_*``  out  -40/660  638.3  299.5  590    312.2  660    80.5   43.1   40     37.3   -40
-u_shard4  ``rst``    in   0/890    587.6  235.6  360    426.8  890    161.9  42.2   0      119.7  0
-u_shard5  ``dlt_*``  in   0/800    469.4  427.1  450    353.5  800    86.6   42.7   0      43.9   0
-u_shard5  ``dlt_*``  out  0/750    617.1  276.4  500    356.4  750    101.0  50.9   0      50.2   0
-u_shard5  ``fd_*``   in   0/640    667.4  382.6  610    200.0  640    71.6   43.2   0      28.4   0
-u_shard5  ``fd_*``   out  -40/620  508.3  451.8  630    289.9  620    56.5   42.3   40     14.2   -40
-u_shard5  ``top_*``  in   0/600    515.2  466.0  650    268.8  600    101.2  43.0   0      58.2   0
-u_shard5  ``top_*``  out  -40/600  496.8  492.5  650    260.7  600    30.9   32.5   40     -1.6   -40
-u_shard5  ``t5_*``   in   0/580    488.3  477.1  670    284.6  580    119.3  44.5   0      74.8   0
-u_shard5  ``t5_*``   out  -45/630  532.1  547.8  620    170.0  630    47.5   42.6   45     4.9    -45
-u_shard5  ``ord_*``  in   0/730    138.3  452.3  520    659.4  730    194.5  42.1   0      152.4  0
-u_shard5  ``ord_*``  out  -40/660  811.0  311.3  590    127.8  660    49.7   31.7   40     12.1   -40
-u_shard5  ``rst``    in   0/890    676.4  250.3  360    323.3  890    115.4  47.0   0      68.4   0
-u_shard6  ``dlt_*``  in   0/800    134.4  235.3  450    880.3  800    122.8  38.7   0      84.0   0
-u_shard6  ``dlt_*``  out  0/750    575.2  289.8  500    385.0  750    165.0  50.9   0      114.2  0
-u_shard6  ``fd_*``   in   0/640    592.3  390.1  610    267.7  640    94.7   44.5   0      50.2   0
-u_shard6  ``fd_*``   out  -40/620  474.8  448.5  630    326.7  620    44.1   42.1   40     2.0    -40
-u_shard6  ``top_*``  in   0/600    518.0  463.3  650    268.7  600    101.2  42.7   0      58.6   0
-u_shard6  ``top_*``  out  -40/600  559.9  452.9  650    237.2  600    32.3   30.4   40     2.0    -40
-u_shard6  ``t5_*``   in   0/580    417.5  482.7  670    349.9  580    164.0  47.9   0      116.1  0
-u_shard6  ``t5_*``   out  -45/630  483.8  407.4  620    358.8  630    43.6   38.4   45     5.2    -45
-u_shard6  ``ord_*``  in   0/730    200.2  460.1  520    589.8  730    181.0  41.0   0      140.0  0
-u_shard6  ``ord_*``  out  -40/660  710.7  322.4  590    216.9  660    62.2   41.2   40     21.1   -40
-u_shard6  ``rst``    in   0/890    692.0  240.5  360    317.5  890    118.6  39.0   0      79.5   0
-u_shard7  ``dlt_*``  in   0/800    89.3   252.0  450    908.7  800    181.8  38.7   0      143.0  0
-u_shard7  ``dlt_*``  out  0/750    464.4  301.1  500    484.5  750    211.4  53.2   0      158.2  0
-u_shard7  ``fd_*``   in   0/640    487.4  395.7  610    366.9  640    152.0  49.7   0      102.3  0
-u_shard7  ``fd_*``   out  -40/620  302.4  459.8  630    487.8  620    50.7   40.1   40     10.5   -40
-u_shard7  ``top_*``  in   0/600    442.8  441.3  650    365.8  600    140.0  41.2   0      98.8   0
-u_shard7  ``top_*``  out  -40/600  404.0  433.6  650    412.4  600    28.4   34.2   40     -5.8   -40
-u_shard7  ``t5_*``   in   0/580    341.3  481.4  670    427.3  580    204.7  47.1   0      157.6  0
-u_shard7  ``t5_*``   out  -45/630  379.4  422.0  620    448.6  630    47.2   44.9   45     2.3    -45
-u_shard7  ``ord_*``  in   0/730    96.7   449.7  520    703.6  730    302.0  51.5   0      250.5  0
-u_shard7  ``ord_*``  out  -40/660  531.2  294.9  590    423.9  660    107.8  47.8   40     60.0   -40
-u_shard7  ``rst``    in   0/890    633.6  252.3  360    364.1  890    170.3  53.8   0      116.5  0
+u_shard0  ``dlt_*``  in   0/800    324.8  417.5  450    507.7  800    81.4   37.1   0      44.3   0
+u_shard0  ``dlt_*``  out  0/750    478.5  268.3  500    503.2  750    156.9  46.8   0      110.0  0
+u_shard0  ``fd_*``   in   0/640    523.8  384.3  610    341.8  640    145.5  45.8   0      99.7   0
+u_shard0  ``fd_*``   out  -40/620  353.2  452.7  630    444.1  620    54.1   50.9   40     3.2    -40
+u_shard0  ``top_*``  in   0/600    430.3  462.7  650    357.0  600    150.1  43.1   0      107.0  0
+u_shard0  ``top_*``  out  -40/600  397.7  442.1  650    410.2  600    69.0   45.3   40     23.7   -40
+u_shard0  ``t5_*``   in   0/580    458.7  478.2  670    313.1  580    133.9  42.7   0      91.3   0
+u_shard0  ``t5_*``   out  -45/630  440.9  544.9  620    264.2  630    70.4   41.6   45     28.8   -45
+u_shard0  ``ord_*``  in   0/730    183.3  474.7  520    591.9  730    186.0  53.9   0      132.1  0
+u_shard0  ``ord_*``  out  -40/660  642.6  257.6  590    349.8  660    68.7   36.8   40     31.9   -40
+u_shard0  ``rst``    in   0/890    250.8  258.0  360    741.2  890    381.9  55.8   0      326.1  0
+u_shard1  ``dlt_*``  in   0/800    435.7  423.1  450    391.1  800    112.1  37.3   0      74.8   0
+u_shard1  ``dlt_*``  out  0/750    578.9  279.1  500    392.0  750    116.0  49.5   0      66.5   0
+u_shard1  ``fd_*``   in   0/640    605.5  388.1  610    256.4  640    106.7  47.3   0      59.4   0
+u_shard1  ``fd_*``   out  -40/620  402.1  456.0  630    391.9  620    45.3   42.2   40     3.1    -40
+u_shard1  ``top_*``  in   0/600    527.6  471.1  650    251.3  600    106.9  46.5   0      60.3   0
+u_shard1  ``top_*``  out  -40/600  462.6  452.2  650    335.2  600    47.3   32.7   40     14.6   -40
+u_shard1  ``t5_*``   in   0/580    538.7  478.6  670    232.7  580    90.3   41.8   0      48.5   0
+u_shard1  ``t5_*``   out  -45/630  526.2  525.1  620    198.7  630    48.0   40.6   45     7.4    -45
+u_shard1  ``ord_*``  in   0/730    276.1  473.7  520    500.3  730    157.0  46.7   0      110.3  0
+u_shard1  ``ord_*``  out  -40/660  798.9  307.0  590    144.1  660    52.0   33.6   40     18.4   -40
+u_shard1  ``rst``    in   0/890    276.9  252.9  360    720.2  890    360.9  52.2   0      308.8  0
+u_shard2  ``dlt_*``  in   0/800    321.0  424.5  450    504.6  800    156.2  36.3   0      119.9  0
+u_shard2  ``dlt_*``  out  0/750    452.4  274.4  500    523.1  750    169.0  48.7   0      120.3  0
+u_shard2  ``fd_*``   in   0/640    500.2  387.0  610    362.7  640    130.0  43.7   0      86.3   0
+u_shard2  ``fd_*``   out  -40/620  418.5  466.2  630    365.3  620    40.1   38.2   40     1.9    -40
+u_shard2  ``top_*``  in   0/600    561.7  478.0  650    210.3  600    88.8   48.4   0      40.4   0
+u_shard2  ``top_*``  out  -40/600  503.3  452.9  650    293.8  600    48.1   32.1   40     16.0   -40
+u_shard2  ``t5_*``   in   0/580    540.2  483.8  670    226.0  580    95.4   44.5   0      51.0   0
+u_shard2  ``t5_*``   out  -45/630  603.3  523.8  620    122.8  630    51.4   33.5   45     17.9   -45
+u_shard2  ``ord_*``  in   0/730    279.4  478.3  520    492.3  730    198.3  37.8   0      160.4  0
+u_shard2  ``ord_*``  out  -40/660  665.0  296.0  590    289.0  660    60.4   27.8   40     32.6   -40
+u_shard2  ``rst``    in   0/890    433.5  244.1  360    572.5  890    271.7  46.8   0      224.8  0
+u_shard3  ``dlt_*``  in   0/800    230.0  407.6  450    612.4  800    189.3  34.5   0      154.9  0
+u_shard3  ``dlt_*``  out  0/750    342.9  275.0  500    632.2  750    222.6  48.9   0      173.7  0
+u_shard3  ``fd_*``   in   0/640    406.7  380.2  610    463.2  640    180.8  43.0   0      137.9  0
+u_shard3  ``fd_*``   out  -40/620  263.7  462.4  630    523.8  620    57.4   46.5   40     10.9   -40
+u_shard3  ``top_*``  in   0/600    466.4  436.4  650    347.2  600    126.8  38.5   0      88.3   0
+u_shard3  ``top_*``  out  -40/600  410.4  442.7  650    396.9  600    45.2   34.7   40     10.5   -40
+u_shard3  ``t5_*``   in   0/580    409.2  471.5  670    369.4  580    159.3  39.3   0      120.0  0
+u_shard3  ``t5_*``   out  -45/630  377.0  426.9  620    446.2  630    49.3   41.5   45     7.8    -45
+u_shard3  ``ord_*``  in   0/730    171.2  453.8  520    625.0  730    251.4  50.8   0      200.7  0
+u_shard3  ``ord_*``  out  -40/660  490.8  323.3  590    435.9  660    93.9   36.8   40     57.1   -40
+u_shard3  ``rst``    in   0/890    347.8  232.2  360    670.0  890    315.9  43.6   0      272.2  0
+u_shard4  ``dlt_*``  in   0/800    295.3  416.7  450    538.0  800    72.0   39.3   0      32.7   0
+u_shard4  ``dlt_*``  out  0/750    581.6  289.6  500    378.8  750    152.7  52.6   0      100.1  0
+u_shard4  ``fd_*``   in   0/640    520.8  392.5  610    336.7  640    142.5  48.2   0      94.3   0
+u_shard4  ``fd_*``   out  -40/620  343.5  463.4  630    443.2  620    62.2   40.1   40     22.1   -40
+u_shard4  ``top_*``  in   0/600    477.2  451.5  650    321.3  600    123.9  44.2   0      79.6   0
+u_shard4  ``top_*``  out  -40/600  400.9  519.0  650    330.1  600    44.8   35.1   40     9.7    -40
+u_shard4  ``t5_*``   in   0/580    393.9  480.8  670    375.4  580    164.7  45.6   0      119.1  0
+u_shard4  ``t5_*``   out  -45/630  354.9  423.6  620    471.6  630    71.6   48.6   45     23.0   -45
+u_shard4  ``ord_*``  in   0/730    215.2  486.3  520    548.5  730    248.4  39.3   0      209.1  0
+u_shard4  ``ord_*``  out  -40/660  615.6  317.0  590    317.5  660    71.8   34.6   40     37.2   -40
+u_shard4  ``rst``    in   0/890    450.1  234.2  360    565.7  890    254.8  44.6   0      210.2  0
+u_shard5  ``dlt_*``  in   0/800    404.8  407.3  450    437.9  800    98.0   44.2   0      48.1   0
+u_shard5  ``dlt_*``  out  0/750    611.8  277.4  500    360.8  750    91.2   49.3   0      42.0   0
+u_shard5  ``fd_*``   in   0/640    648.3  386.6  610    215.1  640    82.3   43.7   0      38.6   0
+u_shard5  ``fd_*``   out  -40/620  509.2  465.4  630    275.4  620    48.6   40.6   40     7.9    -40
+u_shard5  ``top_*``  in   0/600    570.2  468.8  650    211.0  600    78.8   43.9   0      34.9   0
+u_shard5  ``top_*``  out  -40/600  516.1  455.0  650    278.8  600    31.3   28.8   40     2.5    -40
+u_shard5  ``t5_*``   in   0/580    515.2  484.7  670    250.1  580    107.7  47.9   0      59.9   0
+u_shard5  ``t5_*``   out  -45/630  487.8  562.1  620    200.1  630    46.9   46.2   45     0.7    -45
+u_shard5  ``ord_*``  in   0/730    263.1  476.5  520    510.4  730    193.1  39.0   0      154.1  0
+u_shard5  ``ord_*``  out  -40/660  793.8  311.8  590    144.4  660    41.4   26.8   40     14.5   -40
+u_shard5  ``rst``    in   0/890    533.8  259.4  360    456.8  890    211.7  49.5   0      162.2  0
+u_shard6  ``dlt_*``  in   0/800    317.3  410.0  450    522.6  800    118.3  35.5   0      82.8   0
+u_shard6  ``dlt_*``  out  0/750    577.2  303.7  500    369.1  750    149.9  52.6   0      97.3   0
+u_shard6  ``fd_*``   in   0/640    656.1  391.8  610    202.1  640    64.6   44.3   0      20.3   0
+u_shard6  ``fd_*``   out  -40/620  441.9  451.0  630    357.1  620    42.9   44.3   40     -1.4   -40
+u_shard6  ``top_*``  in   0/600    568.2  446.1  650    235.7  600    75.1   41.2   0      33.9   0
+u_shard6  ``top_*``  out  -40/600  535.3  456.1  650    258.5  600    48.4   31.6   40     16.8   -40
+u_shard6  ``t5_*``   in   0/580    456.8  490.1  670    303.1  580    139.2  50.4   0      88.8   0
+u_shard6  ``t5_*``   out  -45/630  432.2  418.3  620    399.5  630    54.6   36.6   45     18.0   -45
+u_shard6  ``ord_*``  in   0/730    244.8  486.3  520    518.9  730    153.6  38.3   0      115.4  0
+u_shard6  ``ord_*``  out  -40/660  662.1  341.7  590    246.1  660    73.3   27.6   40     45.7   -40
+u_shard6  ``rst``    in   0/890    617.8  235.6  360    396.5  890    184.3  46.1   0      138.1  0
+u_shard7  ``dlt_*``  in   0/800    224.3  375.0  450    650.8  800    172.5  33.3   0      139.2  0
+u_shard7  ``dlt_*``  out  0/750    441.3  303.5  500    505.2  750    221.0  51.1   0      169.8  0
+u_shard7  ``fd_*``   in   0/640    522.2  401.5  610    326.3  640    131.6  50.9   0      80.7   0
+u_shard7  ``fd_*``   out  -40/620  342.3  453.0  630    454.7  620    47.1   47.4   40     -0.3   -40
+u_shard7  ``top_*``  in   0/600    454.1  441.9  650    354.0  600    123.9  40.2   0      83.7   0
+u_shard7  ``top_*``  out  -40/600  332.2  433.8  650    484.0  600    30.1   32.0   40     -1.9   -40
+u_shard7  ``t5_*``   in   0/580    382.3  478.2  670    389.5  580    174.2  43.8   0      130.4  0
+u_shard7  ``t5_*``   out  -45/630  360.4  419.0  620    470.7  630    43.4   42.4   45     1.0    -45
+u_shard7  ``ord_*``  in   0/730    125.6  457.1  520    667.3  730    203.9  38.9   0      165.0  0
+u_shard7  ``ord_*``  out  -40/660  498.7  297.7  590    453.6  660    129.5  36.7   40     92.8   -40
+u_shard7  ``rst``    in   0/890    515.7  242.1  360    492.1  890    236.6  47.3   0      189.4  0
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-In rel6 setup holds across the boundary at every placement, by 27.8 ps at
-least (``u_shard4``'s ``ord_*`` inputs), and hold by 28.4 ps at least. The
-parts do not all keep their budgets:
+In rel7 setup holds across the boundary at every placement, by 125.6 ps
+at least (``u_shard7``'s ``ord_*`` inputs), and hold by 30.1 ps at least
+(``u_shard7``'s ``top_*`` outputs). Every top part keeps its budget. The
+shard's parts of the output hold do not:
 
-- The shard's part of the output hold is 30.4 to 44.9 ps against 40 ps
-  (45 ps on ``t5_*``) on 20 copy and port-group pairs at FF, in function
+- The shard's part of the output hold is 26.8 to 42.4 ps against 40 ps
+  (45 ps on ``t5_*``) on 22 copy and port-group pairs at FF, in function
   and in shift alike, at every copy. The shard's own sign-off holds the
   same outputs to the same budget and passes, by 15.4 ps at FF, so flat
   timing and the shard's constraints do not count the shard's part from
-  the same clock reference. In rel6 the shard's flops span 50.9 ps of
-  insertion in flat timing at SS, against 34.7 ps in release 1.1, which
-  moves the mean from which both count.
-- The top's setup part is over its budget on the ``dlt_*`` inputs of
-  ``u_shard6`` (880.3 ps against 800 ps) and ``u_shard7`` (908.7 ps), and
-  on the ``ord_*`` inputs of ``u_shard4`` (768.9 ps against 730 ps). The
-  shard's part of the same paths is small (235.3 ps on ``u_shard6``), so
-  setup is met with 134.4 ps to spare.
+  the same clock reference. In rel7, as in rel6, the shard's flops span
+  50.9 ps of insertion in flat timing at SS, against 34.7 ps in release
+  1.1, which moves the mean from which both count.
 
 In release 1.1 setup held across the boundary at every placement, by
 51.9 ps at least, and both sides kept their parts of the new setup budgets

@@ -364,6 +364,9 @@ bench, built by Verilator outside the repository. The ``after`` column is
    * - ``make check-xreset-gates XRESET_NETLISTS=synth`` (four runs)
      - pass (run reset-4)
      - pass, 313 s, on run rel7's synthesized netlists
+   * - ``make check-xreset-gates XRESET_NETLISTS=final`` (four runs)
+     - pass on rel6's final netlists, 387 s
+     - pass, 471 s, on run rel7's final netlists
    * - ``signoff --only lock,design,bench`` (twelve runs)
      - not run
      - 2 of 2, 14 of 14, 15 of 15
