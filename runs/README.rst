@@ -536,16 +536,21 @@ built tree after it.
      - ``release.rst``
    * - rel7
      - top
-     - the same ``make signoff`` at 6e794d6, flow from RTL; reached its
-       first routed repair round when recorded
-     - -5.5 (SS, flow, detailed route)
-     - -20.3
-     - -31.8 ps at SS, -14.2 ps at FF before the repair (flow)
-     - 0 at global route
-     - 0 router markers after detailed route
-     - 79,086 at global route
+     - the same ``make signoff`` at 6e794d6, flow from RTL; three routed
+       repair rounds (DRT-1231 twice in round 1 and once in round 2, each
+       settled by the next attempt), a shift round, sign-off with
+       ``--record``, own scripts, flat timing, clock report
+     - +8.5 (SS, flow and flat)
+     - 0
+     - +10.5 ps at SS, +14.2 ps at TT, +3.2 ps at FF (flow); flat +10.2 ps
+       at FF
+     - none
+     - 0 router markers; 32 M6 spacing violations in sign-off
+     - 85,469 after the shift round
      - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
-``top_route.png`` show the finished shard and top of release 1.1 (run rel4).
+``top_route.png`` show the finished shard and top of release 1.1 (run rel4),
+and ``rel7_top_route.png`` the finished top of run rel7, drawn by ``make
+LEVEL=dragontail picture`` (``flow/picture.tcl``).

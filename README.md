@@ -15,18 +15,18 @@ commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF PASS for
 `signoff run --release`, and flat timing over both levels and every own
 script pass. Its flow stages came from three runs on one build folder. The
 commits after b77b508 change the budgets, the AXI reset and the flow, and
-have not been released. Their first run from an empty folder, rel6 at
-0f57ad3, fails the top's routing check, flat timing's budgets and the clock
-skew target (see Status). Commit 5e0bb4c then changes the AXI reset's
-settle mask, and run rel7 of it has not yet reached the top's sign-off, so
-the top's figures of the current RTL are not measured.
+have not been released. Run rel7 builds the current RTL and flow (6e794d6)
+from an empty folder. Its shard passes sign-off with the release bars, and
+its top fails the routing check, flat timing's budgets and the clock skew
+target (see Status).
 
-<img src="runs/top_route.png" alt="Routed top of release 1.1" width="360">
+<img src="runs/rel7_top_route.png" alt="Routed top of run rel7" width="360">
 
-The picture shows the finished top of release 1.1 (450 x 551 um), with two
-rows of four shards and the merges in the spine between them. The table
-gives each target against the release run's figure. Every figure comes from
-run rel4 at b77b508 unless another run is named (see runs/).
+The picture shows the finished top of run rel7 (450 x 551 um), with two
+rows of four shards and the merges in the spine between them, each unit in
+its own colour. The table gives each target against the signed-off release's
+figure. Every figure comes from run rel4 at b77b508 unless another run is
+named (see runs/); Status gives rel7's.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -136,29 +136,29 @@ AXI reset and the flow:
   edge of the reset's `clk` copy (5e0bb4c), and the bench's registers run
   also runs `axi_reset_write` (runs/reset_record.rst).
 
-Run rel6 is one `make signoff` from an empty build folder in a clean clone
-of 0f57ad3, the candidate for release 1.2. It is not a release, since the
-top's sign-off, flat timing and the clock report fail (runs/release.rst):
+Run rel7 is `make signoff THREADS=12 SIGNOFF_TOP_CORES=11
+SIGNOFF_RUN_FLAGS=--record` from an empty build folder in a clean clone of
+6e794d6, whose RTL has the fixed settle mask. The machine stopped it in the
+top's second routed repair round, and the same command ran again on the
+same build folder after rounds 2 and 3 had been run by the repair rule's own
+calls (runs/release.rst). It is not a release, since the top's sign-off,
+flat timing and the clock report fail:
 
-| Step | Result in rel6 |
+| Step | Result in rel7 |
 |---|---|
-| shard sign-off with the release bars | SIGNOFF PASS, 29 checks. Setup +4.9 ps at SS, hold +12.7 ps at FF, mutants 90% and 95% |
-| top sign-off (`--record`) | SIGNOFF FAIL, 28 passed, `routing` failed (34 M6 spacing violations). Setup +2.2 ps at SS, hold +9.6 ps at FF, +15.0 ps in shift at TT, IR drop 1.65%, mutants 93.3% and 90% |
-| flat timing | every session passes (setup +2.2 ps at SS, hold +9.6 ps at FF), but 43 budget parts are outside their budgets |
-| clock report | FAIL, skew 112.1 ps at SS against 100 ps (TT and FF pass) |
-| own scripts | all pass: hold buffers 2.96% and 7.26%, SLVT 0%, floorplan 26 of 26 and 68 of 68, scan flush 4 of 4 (Verilator and Icarus) and 40 of 40, idle power 8.05% for the subsystem, IR drop 0.17% and 1.26% |
-| time | flows 13,568 s, the whole `make signoff` 17,902 s (4 h 58 min), the top's `--release` run not started |
+| shard sign-off with the release bars | SIGNOFF PASS, 29 checks. Setup +4.9 ps at SS, hold +12.7 ps at FF, mutants 90% and 95%, the same figures as rel6 |
+| top sign-off (`--record`) | SIGNOFF OPEN, 28 passed, `routing` open under its pending row (32 M6 spacing violations). Setup +8.5 ps at SS, hold +10.2 ps at FF, +12.2 ps in shift at TT, IR drop 1.65%, mutants 93.3% and 90% |
+| flat timing | every session passes (setup +8.5 ps at SS, hold +10.2 ps at FF), but 44 budget parts are outside their budgets |
+| clock report | FAIL, skew 117.3 ps at SS and 104.0 ps at TT against 100 ps (FF passes at 99.3 ps) |
+| own scripts | all pass: hold buffers 2.96% and 8.13%, SLVT 0%, floorplan 26 of 26 and 68 of 68, scan flush 4 of 4 (Verilator and Icarus) and 40 of 40, idle power 8.14% for the subsystem, IR drop 0.17% and 1.26% |
+| reset runs on the final netlists | `make check-xreset-gates XRESET_NETLISTS=final` passes all four runs |
+| time | on a machine about 1.8 times slower than rel6's: shard flow 6,000 s, top flow 25,322 s of stages, 16,455 s of them in the routed repair rounds, the top's `--release` run not started |
 
-No routed repair round in rel6 met a DRT-1231 stop or left a router
-marker, and no round routed every wire again.
-
-Run rel7 builds 6e794d6, with the fixed settle mask, from an empty build
-folder. Its shard is rel6's in every figure read and passes sign-off with
-the release bars (SIGNOFF PASS, 29 checks, setup +4.9 ps at SS and hold +12.7 ps at FF). Its top had reached the routed
-repair, whose first round met DRT-1231 in two attempts and routed clean
-in the third, when this was written, so the top's sign-off, flat timing, the clock
-report and the top's own scripts have not run on the current RTL, and the
-rel6 figures above stand for the RTL before the fix (runs/release.rst).
+Its top's routed repair met DRT-1231 in three attempts, two in round 1
+and one in round 2. Each retry in a fresh router session
+routed clean, with 0 markers. Run rel6 at 0f57ad3, on the RTL before the
+fix, met no stop and failed the same three steps (34 M6 spacing
+violations, 43 budget parts, skew 112.1 ps at SS).
 
 Closed: the specification and plan, the review table (with the reviews of
 the merge's output stage, of its arrival registers and of the AXI port
@@ -178,40 +178,51 @@ top flow.
 
 Open, and listed as weaknesses (signoff/pending holds the first three):
 
-- Top routing: the routed repair's router puts signal wires on M6 tracks
-  beside the clock trunk and root wires, which are three times the width,
-  where the full router left them free. The top's sign-off finds 34 spacing
-  violations there at the LEF's spacing, and the router's own check finds
-  none.
-- Clock skew: 112.1 ps at SS over both levels in rel6, against 85.6 ps in
-  release 1.1. The repair rounds routed the wires of 733 of the top's
-  2,090 clock nets again, 693 of them only because their M1 or M2 wires
-  lay over a changed cell, and one level of the tree under
-  `core_gated_clk[35]` spans 214 um with a 245.4 ps edge at SS. The cause
-  is not settled.
-- Budgets: in rel6's flat timing the shard's part of the output hold is
-  30.4 to 44.9 ps against 40 and 45 ps on 40 copy, port-group and mode
-  entries at FF, though the shard's own sign-off holds those outputs to the
-  same budgets and passes. The top's setup part is over its budget on
-  `u_shard6` and `u_shard7`'s `dlt_*` inputs (up to 908.7 against 800 ps)
-  and `u_shard4`'s `ord_*` inputs (768.9 against 730 ps). Setup and hold
-  are met flat.
+- Top routing: the routed repair's router puts wires on M6 tracks beside
+  the clock trunk and root wires, which are three times the width, where the
+  full router left them free. The top's sign-off finds 32 spacing
+  violations there at the LEF's spacing in rel7 (34 in rel6), and the
+  router's own check finds none. In rel7 two of the nets beside the trunk
+  are nets of the clock tree itself.
+- Clock skew: 117.3 ps at SS and 104.0 ps at TT over both levels in rel7,
+  and 112.1 ps at SS in rel6, against 85.6 ps in release 1.1. In rel7 the
+  spread lies within the top's own registers, from 464.5 ps at
+  `u_counters.held_seq[13]_reg` to 581.8 ps at
+  `u_merge_t5.g_input[7].tag[5]_reg`. In rel6 the repair rounds routed the
+  wires of 733 of the top's 2,090 clock nets again, 693 of them only
+  because their M1 or M2 wires lay over a changed cell, and one level of
+  the tree under `core_gated_clk[35]` spanned 214 um with a 245.4 ps edge
+  at SS. The cause is not settled.
+- Budgets: in rel7's flat timing the shard's part of the output hold is
+  26.8 to 42.4 ps against 40 and 45 ps on 44 copy, port-group and mode
+  entries at FF, at every copy, though the shard's own sign-off holds
+  those outputs to the same budgets and passes. Every top part keeps its
+  budget (rel6's top setup parts were over on three inputs). Setup and
+  hold are met flat.
 - Time: a full `make signoff` from empty took 4 hours and 58 minutes
-  (17,902 s) in rel6, within the aim of 5.5 hours. When the figures move,
-  a release also needs the top's `--release` run after the `--record` one,
-  about 72 minutes more.
+  (17,902 s) in rel6, within the aim of 5.5 hours. On rel7's machine,
+  about 1.8 times slower, the top's flow stages alone took 25,322 s, which
+  is longer than a working stretch. When the figures move, a release also
+  needs the top's `--release` run after the `--record` one.
+- Top sign-off memory: rel7's first top sign-off was killed by the kernel
+  for want of memory (its process at 19 GB on a 47 GB machine) while flat
+  timing's two sessions, the clock report and the top's IR drop script ran
+  beside it, as `make signoff` runs them. It passed its first 22 checks
+  before that. The second ran with flat timing beside it for its first ten
+  minutes, and then the four-state reset runs and the picture, and passed
+  its 28 checks but the open routing one.
 - Routed repair: in rel7 the retry after a DRT-1231 stop met the real
-  router. Its second attempt stopped on two other scan pins of the same
-  merge, and the third routed clean, at about 40 minutes an attempt. The
-  retry after leftover markers and the fallback that routes every wire
-  have run only against a stand-in router.
+  router three times, in rounds 1 and 2, and each stop was settled by the
+  next attempt, at 20 to 40 minutes an attempt. The retry after leftover
+  markers and the fallback that routes every wire have run only against
+  a stand-in router.
 - Timing in shift: the shift round, which loads SS and FF together, takes
   its reference pin from both corners, while sign-off takes one per corner
   (within 0.2 ps on release 1.1's layout). The flow's check for unclocked
   registers (`check_setup -no_clock`) cannot see a register behind a
   stopped gate.
-- Hold buffers at the top are 7.26% of the cell area in rel6, against
-  4.44% in release 1.1, since the top's flow repairs hold against the
+- Hold buffers at the top are 8.13% of the cell area in rel7 (7.26% in
+  rel6), against 4.44% in release 1.1, since the top's flow repairs hold against the
   shard's minimum output budgets.
 - AXI reset: scan cannot test the clear's path, and the sign-off's crossing
   check judges its structure only.
@@ -244,4 +255,4 @@ Open, and listed as weaknesses (signoff/pending holds the first three):
   effect without a response.
 
 signoff/pending lists the top's routing check, flat timing and the clock
-report, each with its figure from rel6.
+report, each with its figure from rel7.
