@@ -173,8 +173,9 @@ report scripts, the IR drop split script, the top's repair round in shift,
 run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
-steps with none failing at 6e794d6 in 2,887 s on 3 cores, beside rel7's
-top flow.
+steps with none failing at 06ec08a in 30 minutes with `SIGNOFF_CORES=12
+THREADS=12`, after rel7, and at 6e794d6 in 2,887 s on 3 cores, beside
+rel7's top flow.
 
 Open, and listed as weaknesses (signoff/pending holds the first three):
 
