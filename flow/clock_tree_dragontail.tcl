@@ -183,6 +183,58 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "flow: clock sinks over $split_limit ps at SS after splitting: [llength [lmap pin [all_registers -clock_pins] {expr {[get_property $pin slew_max] > $split_limit ? $pin : [continue]}}]]"
 
+# Upsize the tree buffers that drive a slow edge
+# The tree builder drives nets of up to 243 um with BUFx12f and BUFx16f,
+# and the splits above hang more buffers on them. On run rel7's layout
+# (rebuilt as run rel8) the branch behind core_gated_clk[39] drove its 377
+# registers through two BUFx12f on nets of 161 and 189 um, whose buffer
+# loads saw up to 162 ps at SS, and the branch came 38 ps after every other
+# gate's. A buffer below the trunk whose loads see more than buffer_limit at
+# SS takes the root's larger size. On a trial of rel8's placement that
+# upsized 34 buffers and took the gap to 31 ps, since most of the slow edge
+# is the wire's own. The trunk and the shard pin buffers keep their sizes.
+set buffer_limit 100.0
+set large_buffer $::env(CLOCK_ROOT_BUFFER)
+set trunk_cells {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east}
+proc slow_tree_drivers {limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || $master eq $::large_buffer || [$inst getName] in $::trunk_cells
+        || [string match clock_pin_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 1 && [get_property $pin slew_max] > $limit} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set slow [slow_tree_drivers $buffer_limit]
+  foreach inst $slow {
+    replace_cell [get_cells [$inst getName]] $large_buffer
+  }
+  puts "flow: round $round, [llength $slow] tree buffers driving loads over $buffer_limit ps at SS take $large_buffer"
+  if {[llength $slow] == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+puts "flow: tree buffers driving loads over $buffer_limit ps at SS after upsizing: [llength [slow_tree_drivers $buffer_limit]]"
+
 # Measure each branch below the top net
 # A branch is the registers behind one top-level gate, or the free
 # registers behind their first buffer. Arrivals are late ones at the slow
@@ -296,9 +348,21 @@ puts [format "flow: shard sinks %.1f to %.1f ps behind the pin, balanced to %.1f
 # counts 15 ps and rounds to the nearest buffer. The trunk halves take up
 # any lead of the shard registers. The shard's
 # insertion takes the same 5% late derate as the top's cells.
+#
+# The balancing only adds delay, so a branch that the tree leaves later
+# than the rest sets the skew by itself. The target is therefore also no
+# earlier than branch_allowance before the latest branch. On run rel8, the
+# layout of rel7 rebuilt, the branch behind core_gated_clk[39] lay 38 ps
+# after the next at the tree, and the skew of the top's registers was
+# 115.1 ps there and 115.0 ps on the extracted routing, as in rel7's clock
+# report (117.3 ps). The later target raises the shard pins by as much.
+# They arrived at 267 to 275 ps at SS on rel8's extracted routing, and the
+# shard's view puts its latest sink 272 ps behind the pin, about 50 ps
+# inside the insertion limit, so the allowance is not smaller.
 set_propagated_clock [all_clocks]
 set roots {clock_repeater_0 clock_repeater_1 clock_root clock_top clock_trunk_west clock_trunk_east
   clock_pin_0 clock_pin_1 clock_pin_2 clock_pin_3 clock_pin_4 clock_pin_5 clock_pin_6 clock_pin_7}
+set branch_allowance 30.0
 foreach {round delay_step rounding} {1 20.0 0.0 2 15.0 0.5} {
   set means [branch_arrivals $roots]
   set order [lsort -real -index 1 [lmap {head value} $means {list $head {*}$value}]]
@@ -317,7 +381,7 @@ foreach {round delay_step rounding} {1 20.0 0.0 2 15.0 0.5} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     set shard_late [expr {max($shard_late, [$path arrival] * 1e12 + 1.05 * $shard_insertion)}]
   }
-  set target [expr {max($target, $shard_late)}]
+  set target [expr {max($target, $shard_late, [lindex $order end 1] - $branch_allowance)}]
   set added 0
   foreach item $order {
     lassign $item head mean
