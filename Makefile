@@ -334,4 +334,19 @@ $(STAMPS)/picture.md5: FORCE
 $(REPORTS)/%.png: $(OUT)/%.odb $(STAMPS)/picture.md5
 	$(call run,$*_picture,INPUT=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash flow/picture.tcl)
 
+
+# Clock arrival by branch
+# A report, not a check: the nominal clock arrival at every register of one
+# stage database (DB) at one corner (CORNER, SS by default), grouped by
+# clock gate and by driver, with the clock paths of the earliest and latest
+# registers (scripts/clock_branches.tcl). SPEF gives extracted parasitics,
+# such as final_SS.spef for the final database; without it the script
+# estimates from the global routes or the placement.
+.PHONY: clock-branches
+clock-branches:
+	@test -n "$(DB)" || { echo "clock-branches: give DB=database"; exit 1; }
+	INPUT=$(DB) BRANCH_SPEF=$(SPEF) BRANCH_CORNER=$(or $(CORNER),SS) \
+	  BRANCH_OUT=$(or $(BRANCH_OUT),$(REPORTS)/clock_branches/$(basename $(notdir $(DB)))_$(or $(CORNER),SS)) \
+	  $(OPENROAD) scripts/clock_branches.tcl
+
 endif
