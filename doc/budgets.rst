@@ -440,120 +440,121 @@ All figures are in ps. Budget gives the minimum and the maximum. Setup is
 the worst slack at SS, and its Shard and Top are the parts of the same path.
 Hold is the worst slack over every corner and mode, and its Shard and Top are
 each side's smallest part, which may come from different paths and corners.
-The table is run rel7, the layout of the current RTL, built with the
-budgets above like rel6 before it (runs/release.rst). It is not a release,
-and 44 of its parts are outside their budgets.
+The table is run rel8, the layout of the current RTL with the top's
+mended clock tree, built with the budgets above like rel6 and rel7 before
+it (runs/release.rst). It is not a release, and 44 of its parts are
+outside their budgets.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from run rel7 at 6e794d6.
+.. Written by scripts/flat_timing.sh --budget-table from run rel8 at 8e6ff0e.
 
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget   Setup  Shard  Limit  Top    Limit  Hold   Shard  Limit  Top    Limit
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-u_shard0  ``dlt_*``  in   0/800    324.8  417.5  450    507.7  800    81.4   37.1   0      44.3   0
-u_shard0  ``dlt_*``  out  0/750    478.5  268.3  500    503.2  750    156.9  46.8   0      110.0  0
-u_shard0  ``fd_*``   in   0/640    523.8  384.3  610    341.8  640    145.5  45.8   0      99.7   0
-u_shard0  ``fd_*``   out  -40/620  353.2  452.7  630    444.1  620    54.1   50.9   40     3.2    -40
-u_shard0  ``top_*``  in   0/600    430.3  462.7  650    357.0  600    150.1  43.1   0      107.0  0
-u_shard0  ``top_*``  out  -40/600  397.7  442.1  650    410.2  600    69.0   45.3   40     23.7   -40
-u_shard0  ``t5_*``   in   0/580    458.7  478.2  670    313.1  580    133.9  42.7   0      91.3   0
-u_shard0  ``t5_*``   out  -45/630  440.9  544.9  620    264.2  630    70.4   41.6   45     28.8   -45
-u_shard0  ``ord_*``  in   0/730    183.3  474.7  520    591.9  730    186.0  53.9   0      132.1  0
-u_shard0  ``ord_*``  out  -40/660  642.6  257.6  590    349.8  660    68.7   36.8   40     31.9   -40
-u_shard0  ``rst``    in   0/890    250.8  258.0  360    741.2  890    381.9  55.8   0      326.1  0
-u_shard1  ``dlt_*``  in   0/800    435.7  423.1  450    391.1  800    112.1  37.3   0      74.8   0
-u_shard1  ``dlt_*``  out  0/750    578.9  279.1  500    392.0  750    116.0  49.5   0      66.5   0
-u_shard1  ``fd_*``   in   0/640    605.5  388.1  610    256.4  640    106.7  47.3   0      59.4   0
-u_shard1  ``fd_*``   out  -40/620  402.1  456.0  630    391.9  620    45.3   42.2   40     3.1    -40
-u_shard1  ``top_*``  in   0/600    527.6  471.1  650    251.3  600    106.9  46.5   0      60.3   0
-u_shard1  ``top_*``  out  -40/600  462.6  452.2  650    335.2  600    47.3   32.7   40     14.6   -40
-u_shard1  ``t5_*``   in   0/580    538.7  478.6  670    232.7  580    90.3   41.8   0      48.5   0
-u_shard1  ``t5_*``   out  -45/630  526.2  525.1  620    198.7  630    48.0   40.6   45     7.4    -45
-u_shard1  ``ord_*``  in   0/730    276.1  473.7  520    500.3  730    157.0  46.7   0      110.3  0
-u_shard1  ``ord_*``  out  -40/660  798.9  307.0  590    144.1  660    52.0   33.6   40     18.4   -40
-u_shard1  ``rst``    in   0/890    276.9  252.9  360    720.2  890    360.9  52.2   0      308.8  0
-u_shard2  ``dlt_*``  in   0/800    321.0  424.5  450    504.6  800    156.2  36.3   0      119.9  0
-u_shard2  ``dlt_*``  out  0/750    452.4  274.4  500    523.1  750    169.0  48.7   0      120.3  0
-u_shard2  ``fd_*``   in   0/640    500.2  387.0  610    362.7  640    130.0  43.7   0      86.3   0
-u_shard2  ``fd_*``   out  -40/620  418.5  466.2  630    365.3  620    40.1   38.2   40     1.9    -40
-u_shard2  ``top_*``  in   0/600    561.7  478.0  650    210.3  600    88.8   48.4   0      40.4   0
-u_shard2  ``top_*``  out  -40/600  503.3  452.9  650    293.8  600    48.1   32.1   40     16.0   -40
-u_shard2  ``t5_*``   in   0/580    540.2  483.8  670    226.0  580    95.4   44.5   0      51.0   0
-u_shard2  ``t5_*``   out  -45/630  603.3  523.8  620    122.8  630    51.4   33.5   45     17.9   -45
-u_shard2  ``ord_*``  in   0/730    279.4  478.3  520    492.3  730    198.3  37.8   0      160.4  0
-u_shard2  ``ord_*``  out  -40/660  665.0  296.0  590    289.0  660    60.4   27.8   40     32.6   -40
-u_shard2  ``rst``    in   0/890    433.5  244.1  360    572.5  890    271.7  46.8   0      224.8  0
-u_shard3  ``dlt_*``  in   0/800    230.0  407.6  450    612.4  800    189.3  34.5   0      154.9  0
-u_shard3  ``dlt_*``  out  0/750    342.9  275.0  500    632.2  750    222.6  48.9   0      173.7  0
-u_shard3  ``fd_*``   in   0/640    406.7  380.2  610    463.2  640    180.8  43.0   0      137.9  0
-u_shard3  ``fd_*``   out  -40/620  263.7  462.4  630    523.8  620    57.4   46.5   40     10.9   -40
-u_shard3  ``top_*``  in   0/600    466.4  436.4  650    347.2  600    126.8  38.5   0      88.3   0
-u_shard3  ``top_*``  out  -40/600  410.4  442.7  650    396.9  600    45.2   34.7   40     10.5   -40
-u_shard3  ``t5_*``   in   0/580    409.2  471.5  670    369.4  580    159.3  39.3   0      120.0  0
-u_shard3  ``t5_*``   out  -45/630  377.0  426.9  620    446.2  630    49.3   41.5   45     7.8    -45
-u_shard3  ``ord_*``  in   0/730    171.2  453.8  520    625.0  730    251.4  50.8   0      200.7  0
-u_shard3  ``ord_*``  out  -40/660  490.8  323.3  590    435.9  660    93.9   36.8   40     57.1   -40
-u_shard3  ``rst``    in   0/890    347.8  232.2  360    670.0  890    315.9  43.6   0      272.2  0
-u_shard4  ``dlt_*``  in   0/800    295.3  416.7  450    538.0  800    72.0   39.3   0      32.7   0
-u_shard4  ``dlt_*``  out  0/750    581.6  289.6  500    378.8  750    152.7  52.6   0      100.1  0
-u_shard4  ``fd_*``   in   0/640    520.8  392.5  610    336.7  640    142.5  48.2   0      94.3   0
-u_shard4  ``fd_*``   out  -40/620  343.5  463.4  630    443.2  620    62.2   40.1   40     22.1   -40
-u_shard4  ``top_*``  in   0/600    477.2  451.5  650    321.3  600    123.9  44.2   0      79.6   0
-u_shard4  ``top_*``  out  -40/600  400.9  519.0  650    330.1  600    44.8   35.1   40     9.7    -40
-u_shard4  ``t5_*``   in   0/580    393.9  480.8  670    375.4  580    164.7  45.6   0      119.1  0
-u_shard4  ``t5_*``   out  -45/630  354.9  423.6  620    471.6  630    71.6   48.6   45     23.0   -45
-u_shard4  ``ord_*``  in   0/730    215.2  486.3  520    548.5  730    248.4  39.3   0      209.1  0
-u_shard4  ``ord_*``  out  -40/660  615.6  317.0  590    317.5  660    71.8   34.6   40     37.2   -40
-u_shard4  ``rst``    in   0/890    450.1  234.2  360    565.7  890    254.8  44.6   0      210.2  0
-u_shard5  ``dlt_*``  in   0/800    404.8  407.3  450    437.9  800    98.0   44.2   0      48.1   0
-u_shard5  ``dlt_*``  out  0/750    611.8  277.4  500    360.8  750    91.2   49.3   0      42.0   0
-u_shard5  ``fd_*``   in   0/640    648.3  386.6  610    215.1  640    82.3   43.7   0      38.6   0
-u_shard5  ``fd_*``   out  -40/620  509.2  465.4  630    275.4  620    48.6   40.6   40     7.9    -40
-u_shard5  ``top_*``  in   0/600    570.2  468.8  650    211.0  600    78.8   43.9   0      34.9   0
-u_shard5  ``top_*``  out  -40/600  516.1  455.0  650    278.8  600    31.3   28.8   40     2.5    -40
-u_shard5  ``t5_*``   in   0/580    515.2  484.7  670    250.1  580    107.7  47.9   0      59.9   0
-u_shard5  ``t5_*``   out  -45/630  487.8  562.1  620    200.1  630    46.9   46.2   45     0.7    -45
-u_shard5  ``ord_*``  in   0/730    263.1  476.5  520    510.4  730    193.1  39.0   0      154.1  0
-u_shard5  ``ord_*``  out  -40/660  793.8  311.8  590    144.4  660    41.4   26.8   40     14.5   -40
-u_shard5  ``rst``    in   0/890    533.8  259.4  360    456.8  890    211.7  49.5   0      162.2  0
-u_shard6  ``dlt_*``  in   0/800    317.3  410.0  450    522.6  800    118.3  35.5   0      82.8   0
-u_shard6  ``dlt_*``  out  0/750    577.2  303.7  500    369.1  750    149.9  52.6   0      97.3   0
-u_shard6  ``fd_*``   in   0/640    656.1  391.8  610    202.1  640    64.6   44.3   0      20.3   0
-u_shard6  ``fd_*``   out  -40/620  441.9  451.0  630    357.1  620    42.9   44.3   40     -1.4   -40
-u_shard6  ``top_*``  in   0/600    568.2  446.1  650    235.7  600    75.1   41.2   0      33.9   0
-u_shard6  ``top_*``  out  -40/600  535.3  456.1  650    258.5  600    48.4   31.6   40     16.8   -40
-u_shard6  ``t5_*``   in   0/580    456.8  490.1  670    303.1  580    139.2  50.4   0      88.8   0
-u_shard6  ``t5_*``   out  -45/630  432.2  418.3  620    399.5  630    54.6   36.6   45     18.0   -45
-u_shard6  ``ord_*``  in   0/730    244.8  486.3  520    518.9  730    153.6  38.3   0      115.4  0
-u_shard6  ``ord_*``  out  -40/660  662.1  341.7  590    246.1  660    73.3   27.6   40     45.7   -40
-u_shard6  ``rst``    in   0/890    617.8  235.6  360    396.5  890    184.3  46.1   0      138.1  0
-u_shard7  ``dlt_*``  in   0/800    224.3  375.0  450    650.8  800    172.5  33.3   0      139.2  0
-u_shard7  ``dlt_*``  out  0/750    441.3  303.5  500    505.2  750    221.0  51.1   0      169.8  0
-u_shard7  ``fd_*``   in   0/640    522.2  401.5  610    326.3  640    131.6  50.9   0      80.7   0
-u_shard7  ``fd_*``   out  -40/620  342.3  453.0  630    454.7  620    47.1   47.4   40     -0.3   -40
-u_shard7  ``top_*``  in   0/600    454.1  441.9  650    354.0  600    123.9  40.2   0      83.7   0
-u_shard7  ``top_*``  out  -40/600  332.2  433.8  650    484.0  600    30.1   32.0   40     -1.9   -40
-u_shard7  ``t5_*``   in   0/580    382.3  478.2  670    389.5  580    174.2  43.8   0      130.4  0
-u_shard7  ``t5_*``   out  -45/630  360.4  419.0  620    470.7  630    43.4   42.4   45     1.0    -45
-u_shard7  ``ord_*``  in   0/730    125.6  457.1  520    667.3  730    203.9  38.9   0      165.0  0
-u_shard7  ``ord_*``  out  -40/660  498.7  297.7  590    453.6  660    129.5  36.7   40     92.8   -40
-u_shard7  ``rst``    in   0/890    515.7  242.1  360    492.1  890    236.6  47.3   0      189.4  0
+u_shard0  ``dlt_*``  in   0/800    319.6  416.0  450    514.4  800    89.3   36.8   0      52.4   0
+u_shard0  ``dlt_*``  out  0/750    489.9  268.7  500    491.4  750    144.6  46.1   0      98.5   0
+u_shard0  ``fd_*``   in   0/640    505.9  385.7  610    358.4  640    148.7  44.8   0      103.9  0
+u_shard0  ``fd_*``   out  -40/620  347.9  453.6  630    448.4  620    60.6   49.3   40     11.2   -40
+u_shard0  ``top_*``  in   0/600    429.8  463.3  650    356.9  600    152.9  42.2   0      110.6  0
+u_shard0  ``top_*``  out  -40/600  397.7  442.6  650    409.7  600    50.4   44.4   40     5.9    -40
+u_shard0  ``t5_*``   in   0/580    448.3  487.9  670    313.8  580    151.3  48.7   0      102.7  0
+u_shard0  ``t5_*``   out  -45/630  433.1  514.5  620    302.4  630    70.6   46.9   45     23.7   -45
+u_shard0  ``ord_*``  in   0/730    137.5  475.5  520    637.0  730    189.9  49.9   0      140.0  0
+u_shard0  ``ord_*``  out  -40/660  665.6  259.9  590    324.5  660    60.3   37.9   40     22.4   -40
+u_shard0  ``rst``    in   0/890    238.5  264.1  360    747.4  890    390.3  56.0   0      334.3  0
+u_shard1  ``dlt_*``  in   0/800    424.8  424.2  450    401.0  800    119.1  36.3   0      82.8   0
+u_shard1  ``dlt_*``  out  0/750    592.4  280.9  500    376.6  750    100.6  49.1   0      51.5   0
+u_shard1  ``fd_*``   in   0/640    580.9  390.2  610    278.9  640    116.3  47.1   0      69.2   0
+u_shard1  ``fd_*``   out  -40/620  425.0  457.6  630    367.4  620    44.1   41.7   40     2.4    -40
+u_shard1  ``top_*``  in   0/600    507.5  471.2  650    271.2  600    117.8  45.4   0      72.3   0
+u_shard1  ``top_*``  out  -40/600  478.9  451.7  650    319.5  600    38.8   29.0   40     9.8    -40
+u_shard1  ``t5_*``   in   0/580    521.2  478.6  670    250.1  580    102.2  40.3   0      61.9   0
+u_shard1  ``t5_*``   out  -45/630  531.5  540.3  620    178.2  630    39.9   40.1   45     -0.2   -45
+u_shard1  ``ord_*``  in   0/730    232.5  474.9  520    542.6  730    172.0  45.7   0      126.3  0
+u_shard1  ``ord_*``  out  -40/660  801.5  310.3  590    138.2  660    45.9   34.8   40     11.1   -40
+u_shard1  ``rst``    in   0/890    265.9  258.5  360    725.5  890    368.6  52.9   0      315.7  0
+u_shard2  ``dlt_*``  in   0/800    304.1  426.0  450    519.9  800    146.6  33.8   0      112.8  0
+u_shard2  ``dlt_*``  out  0/750    461.9  275.0  500    513.1  750    158.5  47.8   0      110.7  0
+u_shard2  ``fd_*``   in   0/640    471.4  394.0  610    384.7  640    144.7  45.1   0      99.7   0
+u_shard2  ``fd_*``   out  -40/620  409.6  469.4  630    371.0  620    41.5   37.3   40     4.1    -40
+u_shard2  ``top_*``  in   0/600    565.7  472.0  650    212.2  600    85.7   44.8   0      40.8   0
+u_shard2  ``top_*``  out  -40/600  519.8  452.1  650    278.1  600    43.7   28.8   40     14.9   -40
+u_shard2  ``t5_*``   in   0/580    540.8  482.7  670    226.5  580    95.1   42.4   0      52.7   0
+u_shard2  ``t5_*``   out  -45/630  594.6  517.3  620    138.2  630    47.4   34.8   45     12.6   -45
+u_shard2  ``ord_*``  in   0/730    253.0  477.8  520    519.2  730    218.5  36.5   0      182.0  0
+u_shard2  ``ord_*``  out  -40/660  677.1  298.2  590    274.7  660    55.6   30.0   40     25.7   -40
+u_shard2  ``rst``    in   0/890    428.2  244.6  360    577.3  890    274.4  46.2   0      228.2  0
+u_shard3  ``dlt_*``  in   0/800    210.0  409.6  450    630.4  800    204.9  32.6   0      172.3  0
+u_shard3  ``dlt_*``  out  0/750    328.3  276.9  500    644.8  750    227.0  48.2   0      178.8  0
+u_shard3  ``fd_*``   in   0/640    367.9  381.8  610    500.3  640    209.0  42.4   0      166.5  0
+u_shard3  ``fd_*``   out  -40/620  262.9  463.6  630    523.5  620    66.5   44.7   40     21.8   -40
+u_shard3  ``top_*``  in   0/600    458.6  437.7  650    353.7  600    131.5  37.7   0      93.8   0
+u_shard3  ``top_*``  out  -40/600  429.9  443.8  650    376.3  600    48.5   36.0   40     12.5   -40
+u_shard3  ``t5_*``   in   0/580    389.5  473.0  670    387.5  580    167.9  38.4   0      129.5  0
+u_shard3  ``t5_*``   out  -45/630  397.6  425.7  620    426.7  630    52.6   44.2   45     8.4    -45
+u_shard3  ``ord_*``  in   0/730    140.8  457.1  520    652.0  730    279.8  39.0   0      240.8  0
+u_shard3  ``ord_*``  out  -40/660  530.0  316.3  590    403.7  660    88.2   37.4   40     50.8   -40
+u_shard3  ``rst``    in   0/890    350.9  231.1  360    668.0  890    313.2  41.7   0      271.4  0
+u_shard4  ``dlt_*``  in   0/800    277.8  418.8  450    553.4  800    77.6   38.6   0      39.0   0
+u_shard4  ``dlt_*``  out  0/750    606.0  284.2  500    359.8  750    134.4  49.9   0      84.5   0
+u_shard4  ``fd_*``   in   0/640    494.6  401.7  610    353.7  640    153.7  51.7   0      102.1  0
+u_shard4  ``fd_*``   out  -40/620  331.9  464.9  630    453.1  620    59.6   39.6   40     20.1   -40
+u_shard4  ``top_*``  in   0/600    473.1  463.5  650    313.4  600    128.4  41.5   0      86.9   0
+u_shard4  ``top_*``  out  -40/600  424.3  520.7  650    305.1  600    46.1   33.5   40     12.6   -40
+u_shard4  ``t5_*``   in   0/580    370.4  485.0  670    394.6  580    180.9  46.7   0      134.2  0
+u_shard4  ``t5_*``   out  -45/630  359.1  428.9  620    462.0  630    59.4   48.3   45     11.2   -45
+u_shard4  ``ord_*``  in   0/730    146.7  485.4  520    617.9  730    270.1  39.0   0      231.0  0
+u_shard4  ``ord_*``  out  -40/660  607.6  322.3  590    320.1  660    59.0   34.5   40     24.5   -40
+u_shard4  ``rst``    in   0/890    432.7  239.2  360    578.1  890    264.0  45.0   0      219.0  0
+u_shard5  ``dlt_*``  in   0/800    389.2  410.9  450    449.8  800    108.5  34.5   0      73.9   0
+u_shard5  ``dlt_*``  out  0/750    629.4  277.0  500    343.6  750    94.5   48.6   0      45.8   0
+u_shard5  ``fd_*``   in   0/640    629.6  386.4  610    234.0  640    88.9   42.0   0      46.9   0
+u_shard5  ``fd_*``   out  -40/620  534.3  465.3  630    250.4  620    50.2   40.2   40     10.0   -40
+u_shard5  ``top_*``  in   0/600    547.9  469.3  650    232.8  600    86.5   43.0   0      43.5   0
+u_shard5  ``top_*``  out  -40/600  518.2  459.6  650    272.3  600    32.6   31.3   40     1.3    -40
+u_shard5  ``t5_*``   in   0/580    492.1  488.9  670    269.0  580    124.2  48.8   0      75.4   0
+u_shard5  ``t5_*``   out  -45/630  468.4  564.5  620    217.0  630    49.5   45.5   45     4.1    -45
+u_shard5  ``ord_*``  in   0/730    186.5  477.9  520    585.6  730    211.0  38.6   0      172.5  0
+u_shard5  ``ord_*``  out  -40/660  787.9  313.2  590    148.8  660    38.9   26.5   40     12.4   -40
+u_shard5  ``rst``    in   0/890    528.3  257.3  360    464.4  890    216.4  47.4   0      168.9  0
+u_shard6  ``dlt_*``  in   0/800    321.3  419.1  450    509.7  800    127.5  35.6   0      91.9   0
+u_shard6  ``dlt_*``  out  0/750    579.9  298.9  500    371.2  750    146.3  49.2   0      97.2   0
+u_shard6  ``fd_*``   in   0/640    635.3  394.5  610    220.2  640    78.1   44.1   0      34.0   0
+u_shard6  ``fd_*``   out  -40/620  455.4  452.0  630    342.6  620    40.4   40.7   40     -0.3   -40
+u_shard6  ``top_*``  in   0/600    540.7  447.9  650    261.4  600    90.6   40.3   0      50.2   0
+u_shard6  ``top_*``  out  -40/600  546.1  454.7  650    249.2  600    45.7   33.4   40     12.3   -40
+u_shard6  ``t5_*``   in   0/580    458.0  490.0  670    302.0  580    137.5  48.8   0      88.7   0
+u_shard6  ``t5_*``   out  -45/630  438.7  419.1  620    392.3  630    55.1   36.0   45     19.1   -45
+u_shard6  ``ord_*``  in   0/730    266.2  497.7  520    486.1  730    168.3  38.3   0      130.0  0
+u_shard6  ``ord_*``  out  -40/660  669.7  340.5  590    239.8  660    67.5   26.7   40     29.3   -40
+u_shard6  ``rst``    in   0/890    607.2  233.8  360    409.0  890    187.6  44.0   0      143.6  0
+u_shard7  ``dlt_*``  in   0/800    225.6  420.6  450    603.8  800    188.8  33.3   0      155.5  0
+u_shard7  ``dlt_*``  out  0/750    457.5  298.8  500    493.7  750    212.3  48.9   0      163.4  0
+u_shard7  ``fd_*``   in   0/640    487.3  402.7  610    360.0  640    147.6  50.9   0      96.6   0
+u_shard7  ``fd_*``   out  -40/620  343.4  453.9  630    452.7  620    47.0   47.3   40     -0.4   -40
+u_shard7  ``top_*``  in   0/600    444.3  443.6  650    362.1  600    134.0  39.5   0      94.5   0
+u_shard7  ``top_*``  out  -40/600  352.9  435.0  650    462.1  600    38.7   34.7   40     4.0    -40
+u_shard7  ``t5_*``   in   0/580    360.3  476.7  670    413.1  580    188.0  41.1   0      146.8  0
+u_shard7  ``t5_*``   out  -45/630  389.5  420.3  620    440.3  630    46.8   42.2   45     4.6    -45
+u_shard7  ``ord_*``  in   0/730    131.2  490.7  520    628.1  730    223.0  37.7   0      185.3  0
+u_shard7  ``ord_*``  out  -40/660  501.5  299.3  590    449.2  660    125.3  27.0   40     98.3   -40
+u_shard7  ``rst``    in   0/890    509.1  242.5  360    498.4  890    238.3  46.2   0      192.1  0
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-In rel7 setup holds across the boundary at every placement, by 125.6 ps
-at least (``u_shard7``'s ``ord_*`` inputs), and hold by 30.1 ps at least
-(``u_shard7``'s ``top_*`` outputs). Every top part keeps its budget. The
+In rel8 setup holds across the boundary at every placement, by 131.2 ps
+at least (``u_shard7``'s ``ord_*`` inputs), and hold by 32.6 ps at least
+(``u_shard5``'s ``top_*`` outputs). Every top part keeps its budget. The
 shard's parts of the output hold do not:
 
-- The shard's part of the output hold is 26.8 to 42.4 ps against 40 ps
+- The shard's part of the output hold is 26.5 to 44.2 ps against 40 ps
   (45 ps on ``t5_*``) on 22 copy and port-group pairs at FF, in function
-  and in shift alike, at every copy. The shard's own sign-off holds the
+  and in shift alike, at every copy (rel7: 26.8 to 42.4 ps on 22 pairs). The shard's own sign-off holds the
   same outputs to the same budget and passes, by 15.4 ps at FF, so flat
   timing and the shard's constraints do not count the shard's part from
-  the same clock reference. In rel7, as in rel6, the shard's flops span
+  the same clock reference. In rel8, as in rel6 and rel7, the shard's flops span
   50.9 ps of insertion in flat timing at SS, against 34.7 ps in release
   1.1, which moves the mean from which both count.
 

@@ -548,9 +548,35 @@ built tree after it.
      - 0 router markers; 32 M6 spacing violations in sign-off
      - 85,469 after the shift round
      - ``release.rst``
+   * - rel8
+     - shard
+     - shard flow at 59475fa (inputs equal to rel7's), ``make
+       signoff-shard-checks`` with ``--record``
+     - +4.9 (SS, sign-off)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none
+     - 0 router markers; routing, drc and lvs pass in sign-off
+     - 696 cells changed in the routed repair, as in rel7
+     - ``release.rst``
+   * - rel8
+     - top
+     - rel7's inputs to detailed routing at 59475fa (skew 115.0 ps at SS
+       on the extracted routing), then from the tree at 8e6ff0e: three
+       routed repair rounds (DRT-1231 in attempts 1 and 2 of round 1), a
+       shift round, sign-off with ``--record``, clock report, flat timing
+     - +0.4 (SS, flow and flat)
+     - 0
+     - +9.9 ps at SS, +12.1 ps at TT, +7.8 ps at FF (flow); flat +9.2 ps
+       at FF
+     - none
+     - 0 router markers; 28 M6 spacing violations in sign-off
+     - 84,778 after the shift round
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
 ``top_route.png`` show the finished shard and top of release 1.1 (run rel4),
-and ``rel7_top_route.png`` the finished top of run rel7, drawn by ``make
+``rel7_top_route.png`` and ``rel8_top_route.png`` the finished tops of
+runs rel7 and rel8, drawn by ``make
 LEVEL=dragontail picture`` (``flow/picture.tcl``).
