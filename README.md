@@ -15,18 +15,19 @@ commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF PASS for
 `signoff run --release`, and flat timing over both levels and every own
 script pass. Its flow stages came from three runs on one build folder. The
 commits after b77b508 change the budgets, the AXI reset and the flow, and
-have not been released. Run rel7 builds the current RTL and flow (6e794d6)
-from an empty folder. Its shard passes sign-off with the release bars, and
-its top fails the routing check, flat timing's budgets and the clock skew
-target (see Status).
+have not been released. Run rel8 builds the current RTL and flow (8e6ff0e),
+with the top's clock tree mended after run rel7's skew of 117.3 ps. Its
+shard passes sign-off and its clock report passes at every corner and
+mode, with 77.0 ps of skew at SS; its top fails sign-off on the routing
+check and on one slew miss, and flat timing on budget parts (see Status).
 
-<img src="runs/rel7_top_route.png" alt="Routed top of run rel7" width="360">
+<img src="runs/rel8_top_route.png" alt="Routed top of run rel8" width="360">
 
-The picture shows the finished top of run rel7 (450 x 551 um), with two
+The picture shows the finished top of run rel8 (450 x 551 um), with two
 rows of four shards and the merges in the spine between them, each unit in
 its own colour. The table gives each target against the signed-off release's
 figure. Every figure comes from run rel4 at b77b508 unless another run is
-named (see runs/); Status gives rel7's.
+named (see runs/); Status gives rel8's.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -136,29 +137,29 @@ AXI reset and the flow:
   edge of the reset's `clk` copy (5e0bb4c), and the bench's registers run
   also runs `axi_reset_write` (runs/reset_record.rst).
 
-Run rel7 is `make signoff THREADS=12 SIGNOFF_TOP_CORES=11
-SIGNOFF_RUN_FLAGS=--record` from an empty build folder in a clean clone of
-6e794d6, whose RTL has the fixed settle mask. The machine stopped it in the
-top's second routed repair round, and the same command ran again on the
-same build folder after rounds 2 and 3 had been run by the repair rule's own
-calls (runs/release.rst). It is not a release, since the top's sign-off,
-flat timing and the clock report fail:
+Run rel8 rebuilt rel7's layout in a clean clone with an empty build
+folder, on a machine about three times as fast, and found that the top's
+clock tree stage alone set rel7's skew: its registers spread over 115.1 ps
+there and 115.0 ps on the extracted routing, with the 377 registers behind
+`core_gated_clk[39]` 38 ps after every other gate's branch, which the
+balancing, adding delay only, could not take back. The tree script now
+upsizes the tree buffers that drive slow edges and keeps the balancing
+target within 30 ps of the latest branch (8e6ff0e, runs/release.rst, with
+the trials that led to it). `make clock-branches` gives the arrivals by
+branch for any stage database. The top then ran from its tree at 8e6ff0e,
+and the steps after the flow ran one by one:
 
-| Step | Result in rel7 |
+| Step | Result in rel8 |
 |---|---|
-| shard sign-off with the release bars | SIGNOFF PASS, 29 checks. Setup +4.9 ps at SS, hold +12.7 ps at FF, mutants 90% and 95%, the same figures as rel6 |
-| top sign-off (`--record`) | SIGNOFF OPEN, 28 passed, `routing` open under its pending row (32 M6 spacing violations). Setup +8.5 ps at SS, hold +10.2 ps at FF, +12.2 ps in shift at TT, IR drop 1.65%, mutants 93.3% and 90% |
-| flat timing | every session passes (setup +8.5 ps at SS, hold +10.2 ps at FF), but 44 budget parts are outside their budgets |
-| clock report | FAIL, skew 117.3 ps at SS and 104.0 ps at TT against 100 ps (FF passes at 99.3 ps) |
-| own scripts | all pass: hold buffers 2.96% and 8.13%, SLVT 0%, floorplan 26 of 26 and 68 of 68, scan flush 4 of 4 (Verilator and Icarus) and 40 of 40, idle power 8.14% for the subsystem, IR drop 0.17% and 1.26% |
-| reset runs on the final netlists | `make check-xreset-gates XRESET_NETLISTS=final` passes all four runs |
-| time | on a machine about 1.8 times slower than rel6's: shard flow 6,000 s, top flow 25,322 s of stages, 16,455 s of them in the routed repair rounds, the top's `--release` run not started |
+| shard flow and sign-off (`--record`) | inputs equal to rel7's; 696 cells changed in the repair, as in rel7. SIGNOFF PASS, 27 checks with `lock` not applicable in the clone; the lock check passed alone. Setup +4.9 ps at SS, the same figures as rel7. Own scripts pass |
+| clock report | PASS in every session: skew 77.0 ps at SS, 66.5 ps at TT, 71.0 ps at FF (80.6 ps in shift), insertion 565.1 ps on `clk` and 541.8 ps on `axi_clk` at SS |
+| top sign-off (`--record`) | SIGNOFF FAIL, 27 passed. `electrical` fails on one slew miss at `u_shard6/dlt_data[105]` (367.3 ps against 320 ps), and `routing` is open under its pending row (28 M6 spacing violations). Setup +0.4 ps at SS, hold +9.2 ps at FF, +12.5 ps in shift at TT, port skew 27.1 ps, IR drop 1.65%, mutants 93.3%; drc, lvs and every other check pass |
+| flat timing | FAIL on budgets only: every session passes (setup +0.4 ps at SS, hold +9.2 ps at FF), and 44 parts are outside their budgets, all of them the shard's output hold part at FF, 26.5 to 44.2 ps against 40 and 45 ps on 22 copy and port-group pairs in each mode (rel7: 26.8 ps at least, 22 pairs) |
+| own scripts of the top | hold buffers 7.71%, SLVT 0%, floorplan 68 of 68, scan flush 40 of 40 (Verilator) pass; idle power and the IR drop split had not ended when this was written |
+| time | shard flow 2,898 s; the top's stages from the tree 9,705 s, of which the first repair round 3,862 s with two DRT-1231 stops, each settled by the next attempt |
 
-Its top's routed repair met DRT-1231 in three attempts, two in round 1
-and one in round 2. Each retry in a fresh router session
-routed clean, with 0 markers. Run rel6 at 0f57ad3, on the RTL before the
-fix, met no stop and failed the same three steps (34 M6 spacing
-violations, 43 budget parts, skew 112.1 ps at SS).
+Not run on rel8: the shard's and the top's `signoff run --release`, and
+`make check-xreset-gates` on the final netlists.
 
 Closed: the specification and plan, the review table (with the reviews of
 the merge's output stage, of its arrival registers and of the AXI port
@@ -174,37 +175,41 @@ run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
 steps with none failing at 06ec08a in 30 minutes with `SIGNOFF_CORES=12
-THREADS=12`, after rel7, and at 6e794d6 in 2,887 s on 3 cores, beside
-rel7's top flow.
+THREADS=12`, after rel7, and at f7bab71 in 43 minutes on 3 cores, beside
+rel8's top flow.
 
-Open, and listed as weaknesses (signoff/pending holds the first three):
+Open, and listed as weaknesses (signoff/pending holds the first, second and fourth):
 
 - Top routing: the routed repair's router puts wires on M6 tracks beside
   the clock trunk and root wires, which are three times the width, where the
-  full router left them free. The top's sign-off finds 32 spacing
-  violations there at the LEF's spacing in rel7 (34 in rel6), and the
-  router's own check finds none. In rel7 two of the nets beside the trunk
-  are nets of the clock tree itself.
-- Clock skew: 117.3 ps at SS and 104.0 ps at TT over both levels in rel7,
-  and 112.1 ps at SS in rel6, against 85.6 ps in release 1.1. In rel7 the
-  spread lies within the top's own registers, from 464.5 ps at
-  `u_counters.held_seq[13]_reg` to 581.8 ps at
-  `u_merge_t5.g_input[7].tag[5]_reg`. In rel6 the repair rounds routed the
-  wires of 733 of the top's 2,090 clock nets again, 693 of them only
-  because their M1 or M2 wires lay over a changed cell, and one level of
-  the tree under `core_gated_clk[35]` spanned 214 um with a 245.4 ps edge
-  at SS. The cause is not settled.
-- Budgets: in rel7's flat timing the shard's part of the output hold is
-  26.8 to 42.4 ps against 40 and 45 ps on 44 copy, port-group and mode
-  entries at FF, at every copy, though the shard's own sign-off holds
-  those outputs to the same budgets and passes. Every top part keeps its
+  full router left them free. The top's sign-off finds 28 spacing
+  violations there at the LEF's spacing in rel8 (32 in rel7, 34 in rel6),
+  and the router's own check finds none. In rel8 three of the nets beside
+  the trunk are nets of the clock tree itself.
+- Top slew: in rel8 one shard input, `u_shard6/dlt_data[105]`, sees
+  367.3 ps of transition against the 320 ps limit on the shard pins. Every
+  routed repair round counted this one slew miss and left it; its cause
+  is not read yet, and no ECO was made for it.
+- Clock skew: met in rel8 (77.0 ps at SS), but the top's latest branch,
+  behind `core_gated_clk[39]`, still comes about 30 ps after the rest at
+  the tree, since its 377 registers lie up to 190 um apart; the balancing
+  now raises the other branches to within 30 ps of it, which costs
+  insertion (565.1 ps against 595 ps at SS).
+- Budgets: in rel8's flat timing the shard's part of the output hold is
+  26.5 to 44.2 ps against 40 and 45 ps on 44 copy, port-group and mode
+  entries at FF, at every copy (rel7: 26.8 to 42.4 ps, rel6: 30.4 ps at
+  least on 20 pairs a mode), though the shard's own sign-off holds those
+  outputs to the same budgets and passes. The mended tree did not move
+  these parts back to rel6's figures, and their cause is not settled. Every top part keeps its
   budget (rel6's top setup parts were over on three inputs). Setup and
   hold are met flat.
 - Time: a full `make signoff` from empty took 4 hours and 58 minutes
   (17,902 s) in rel6, within the aim of 5.5 hours. On rel7's machine,
   about 1.8 times slower, the top's flow stages alone took 25,322 s, which
-  is longer than a working stretch. When the figures move, a release also
-  needs the top's `--release` run after the `--record` one.
+  is longer than a working stretch; on rel8's, about three times faster
+  than rel7's, the shard flow took 2,898 s and the top's stages from the
+  tree 9,705 s. When the figures move, a release also needs the top's
+  `--release` run after the `--record` one.
 - Top sign-off memory: rel7's first top sign-off was killed by the kernel
   for want of memory (its process at 19 GB on a 47 GB machine) while flat
   timing's two sessions, the clock report and the top's IR drop script ran
@@ -213,8 +218,9 @@ Open, and listed as weaknesses (signoff/pending holds the first three):
   minutes, and then the four-state reset runs and the picture, and passed
   its 28 checks but the open routing one.
 - Routed repair: in rel7 the retry after a DRT-1231 stop met the real
-  router three times, in rounds 1 and 2, and each stop was settled by the
-  next attempt, at 20 to 40 minutes an attempt. The retry after leftover
+  router three times, in rounds 1 and 2, and in rel8 twice, in round 1;
+  each stop was settled by the next attempt, at 20 to 40 minutes an
+  attempt on rel7's machine and 15 to 20 on rel8's. The retry after leftover
   markers and the fallback that routes every wire have run only against
   a stand-in router.
 - Timing in shift: the shift round, which loads SS and FF together, takes
@@ -222,8 +228,8 @@ Open, and listed as weaknesses (signoff/pending holds the first three):
   (within 0.2 ps on release 1.1's layout). The flow's check for unclocked
   registers (`check_setup -no_clock`) cannot see a register behind a
   stopped gate.
-- Hold buffers at the top are 8.13% of the cell area in rel7 (7.26% in
-  rel6), against 4.44% in release 1.1, since the top's flow repairs hold against the
+- Hold buffers at the top are 7.71% of the cell area in rel8 (8.13% in
+  rel7, 7.26% in rel6), against 4.44% in release 1.1, since the top's flow repairs hold against the
   shard's minimum output budgets.
 - AXI reset: scan cannot test the clear's path, and the sign-off's crossing
   check judges its structure only.
@@ -255,5 +261,5 @@ Open, and listed as weaknesses (signoff/pending holds the first three):
   counter model itself, since that model has no rule for a write that takes
   effect without a response.
 
-signoff/pending lists the top's routing check, flat timing and the clock
-report, each with its figure from rel7.
+signoff/pending lists the top's routing check and slew items with their
+figures from rel8, and flat timing with its figure from rel8.
