@@ -240,7 +240,7 @@ for corner in $corners; do
   done
 done
 failed=$(grep -c ' FAIL' "$out/verdicts.txt")
-for table in timing clock boundary; do
+for table in timing clock boundary pin_parts; do
   rm -f "$out/$table.csv"
   for corner in $corners; do
     for mode in $modes; do
@@ -516,6 +516,42 @@ for group in groups:
         print("flat:   %-6s %-6s worst setup %7.1f ps, hold %6.1f ps; smallest margin to a budget %6.1f ps in setup, %6.1f ps in hold"
               % (group, direction, min(entry["setup"]["slack"] for entry in entries), min(entry["hold_slack"] for entry in entries),
                  setup_margin, hold_margin))
+
+# Shard hold parts of every output pin
+# A report beside the verdicts above, which judge each group's worst path:
+# for each copy and output group, the pins whose own part is under the
+# shard's hold budget in the session where most are, and the lowest part.
+pin_rows = []
+if (out / "pin_parts.csv").is_file():
+    with open(out / "pin_parts.csv") as stream:
+        pin_rows = list(csv.DictReader(stream))
+if not pin_rows:
+    problems.append("no per-pin hold parts in %s" % (out / "pin_parts.csv"))
+pin_summary = []
+for copy in copies:
+    for group in groups:
+        if ("func", group, "output") not in budgets:
+            continue
+        limit = -budgets[("func", group, "output")][0]
+        selected = [row for row in pin_rows if row["copy"] == copy and row["group"] == group]
+        if not selected:
+            continue
+        sessions_seen = sorted({(row["corner"], row["mode"]) for row in selected})
+        under = {session: [row for row in selected if (row["corner"], row["mode"]) == session and float(row["part_ps"]) < limit]
+                 for session in sessions_seen}
+        worst_session = max(sessions_seen, key=lambda session: len(under[session]))
+        pins = len([row for row in selected if (row["corner"], row["mode"]) == worst_session])
+        lowest = min(selected, key=lambda row: float(row["part_ps"]))
+        pin_summary.append([copy, group, "%s %s" % worst_session, str(pins), str(len(under[worst_session])), whole(limit),
+                            "%.1f" % float(lowest["part_ps"]), lowest["pin"], "%s %s" % (lowest["corner"], lowest["mode"])])
+        print("flat:   %s %-6s output pins: %d of %d under the shard's hold budget of %s ps at %s, lowest part %.1f ps at %s (%s %s)"
+              % (copy, group, len(under[worst_session]), pins, whole(limit), "%s %s" % worst_session, float(lowest["part_ps"]),
+                 lowest["pin"], lowest["corner"], lowest["mode"]))
+with open(out / "pin_summary.csv", "w", newline="") as stream:
+    writer = csv.writer(stream, lineterminator="\n")
+    writer.writerow(["copy", "group", "session", "pins", "pins_under", "shard_limit_ps", "lowest_part_ps", "lowest_pin", "lowest_at"])
+    writer.writerows(pin_summary)
+print("flat: shard hold parts of every output pin in %s, by copy and group in %s" % (out / "pin_parts.csv", out / "pin_summary.csv"))
 
 # Generated block of the document
 if doc and not problems:

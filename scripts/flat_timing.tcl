@@ -279,6 +279,61 @@ if {"timing" in $::env(FLAT_REPORTS)} {
   }
   array unset flop_arrivals
 
+  # Hold part of every output pin
+  # The boundary rows below split only the worst hold path of each port
+  # group, whose shard part is that of the pin with the least hold slack,
+  # and the top's hold repair decides which pin that is. Here every output
+  # pin of a port group gets the shard's part as the budget table counts it:
+  # the earliest arrival at the copy's driver of the pin, less the copy's
+  # mean clock arrival and the hold uncertainty. A report, not a check. An
+  # output driven by a tie cell has no arrival and is counted as constant.
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) clk$} $written -> hold_uncertainty]} {
+    error "no hold uncertainty on clk in $run_dir/constraints.sdc"
+  }
+  set pin_table [open $run_dir/pin_parts.csv w]
+  puts $pin_table "corner,mode,copy,group,pin,driver,arrival_ps,mean_clock_ps,uncertainty_ps,part_ps"
+  foreach shard $shards {
+    set counted 0
+    set constant 0
+    foreach pin [get_pins -quiet $shard/* -filter "direction == output"] {
+      set name [string range [get_full_name $pin] [string length $shard/] end]
+      set group ""
+      foreach pattern $::env(FLAT_PORT_GROUPS) {
+        if {[string match $pattern $name]} {
+          set group $pattern
+          break
+        }
+      }
+      if {$group eq ""} continue
+      set drivers {}
+      foreach inner [get_pins -quiet -of_objects [get_nets -quiet $shard/$name]] {
+        if {[get_property $inner direction] eq "output" && ![get_property $inner is_hierarchical]} {
+          lappend drivers $inner
+        }
+      }
+      if {[llength $drivers] != 1} {
+        error "$shard/$name has [llength $drivers] drivers inside the copy"
+      }
+      set driver [lindex $drivers 0]
+      set arrival [expr {min([get_property $driver arrival_min_rise], [get_property $driver arrival_min_fall])}]
+      if {abs($arrival) > 1e9} {
+        if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          error "$shard/$name gets no arrival from [get_full_name $driver]"
+        }
+        incr constant
+        continue
+      }
+      puts $pin_table [format "%s,%s,%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f" $corner $mode $shard $group $name [get_full_name $driver] \
+                         $arrival $mean_arrival($shard) $hold_uncertainty [expr {$arrival - $mean_arrival($shard) - $hold_uncertainty}]]
+      incr counted
+    }
+    if {$counted == 0} {
+      error "no output pin of $shard in a port group has an arrival"
+    }
+    progress "$shard: hold parts of $counted output pins, $constant constant"
+  }
+  close $pin_table
+
   # Port groups
   # A boundary pin belongs to the first group that its name matches, and the
   # pins of no group but the clock pin form the group "other".
