@@ -14,7 +14,7 @@ export BUILD
 export TMPDIR = /tmp
 
 LEVELS = shard dragontail
-STAGES = synth floorplan scan pdn place cts route eco final abstract picture
+STAGES = synth floorplan scan pdn place cts route eco ties final abstract picture
 
 .PHONY: all ci-flow clean-flow FORCE
 FORCE:
@@ -148,7 +148,7 @@ $(OUT)/1_synth.v: $(STAMPS)/synth.md5
 ifneq ($(BLOCK),)
 MACRO_VIEWS = $(BLOCK_VIEWS)
 $(BLOCK_VIEWS) &: FORCE
-	@env $(addprefix -u ,$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(BLOCK) abstract
+	@env $(addprefix -u ,$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(TIE_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(BLOCK) abstract
 endif
 
 # Floorplan
@@ -285,6 +285,25 @@ $(OUT)/7_shift.odb: $(OUT)/7_eco.odb $(STAMPS)/shift.md5
 	  SDC=$(SHIFT_SDC) ECO_NEXT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl)
 	@mv -f $@.new $@
 	@rm -f $@.done
+
+# Tie cell repair
+# A level that sets TIE_DISTANCE gives every load farther than that from its
+# tie cell a tie cell beside it, on the routed layout after the repair
+# rounds, and routes the changed nets again (flow/tie_repair.tcl).
+TIE_SETTINGS = TIE_DISTANCE
+export $(TIE_SETTINGS)
+ifneq ($(TIE_DISTANCE),)
+TIE_INPUT := $(FINAL_INPUT)
+FINAL_INPUT = $(OUT)/7_ties.odb
+endif
+ties: $(OUT)/7_ties.odb
+$(STAMPS)/ties.md5: FORCE
+	$(call stamp,$(FLOW_TCL) flow/tie_repair.tcl flow/eco_route.tcl,$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(TIE_SETTINGS))
+$(OUT)/7_ties.odb: $(TIE_INPUT) $(STAMPS)/ties.md5
+	@test -n "$(TIE_DISTANCE)" || { echo "flow: $(LEVEL) sets no TIE_DISTANCE"; exit 1; }
+	@rm -f $@.new
+	$(call run,7_ties,INPUT=$< DATABASE=$@.new $(OPENROAD) flow/tie_repair.tcl)
+	@mv -f $@.new $@
 
 # Finishing
 # flow/final.tcl fills the rows, extracts each corner and writes the views

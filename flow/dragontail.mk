@@ -123,6 +123,12 @@ CROSSING_REPAIR = 1
 SHIFT_REPAIR = 1
 SHIFT_HOLD_MARGIN = 10
 
+# Tie cell repair
+# Legalization took one tie cell 213 um from the shard pin that it holds low,
+# which reached 367 ps of transition at SS (run rel8). Every other tie cell
+# of rel8's routed top lay within 10 um of its loads.
+TIE_DISTANCE = 20
+
 # Finishing
 # The top's stream takes in the routed shard's layout, whose memories stay
 # black boxes.
