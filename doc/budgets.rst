@@ -424,6 +424,17 @@ it failing on a small case with a setup budget below the top's part and with
 a hold budget beyond the shard's (``tests/cases/flat_budgets_setup.toml``
 and ``tests/cases/flat_budgets_hold.toml``).
 
+The worst hold path of a group is the one with the least slack, so its
+shard part is that of one pin, which the top's hold repair chooses: the
+repair adds delay on the top's side of the pins whose shard part is low.
+Each session therefore also writes the shard's part of every output pin of
+a port group (``pin_parts.csv``): the earliest arrival at the copy's driver
+of the pin, less the copy's mean clock arrival and the hold uncertainty.
+The budget table then prints, for each copy and output group, how many pins
+are under the shard's hold budget and the lowest part, and keeps them in
+``pin_summary.csv``. These are a report beside the verdicts, which judge
+the worst paths only.
+
 The table below is written by ``scripts/flat_timing.sh``. It shows setup at
 SS in function and, for hold, each side's smallest part over every corner
 and mode. The script fails when a copy, a port group with a budget or the SS
@@ -434,20 +445,19 @@ markers without timing again::
 
     scripts/flat_timing.sh --summarize --reports timing --budget-table \
       --out build/flat/timing \
-      --source "run rel6 at 0f57ad3" --doc doc/budgets.rst
+      --source "run rel9 at 35807ee" --doc doc/budgets.rst
 
 All figures are in ps. Budget gives the minimum and the maximum. Setup is
 the worst slack at SS, and its Shard and Top are the parts of the same path.
 Hold is the worst slack over every corner and mode, and its Shard and Top are
 each side's smallest part, which may come from different paths and corners.
-The table is run rel8, the layout of the current RTL with the top's
-mended clock tree, built with the budgets above like rel6 and rel7 before
-it (runs/release.rst). It is not a release, and 44 of its parts are
-outside their budgets.
+The table is run rel9, the layout of the current RTL and flow, built with
+the budgets above (runs/release.rst). It is not a release, and 44 of its
+parts are outside their budgets.
 
 .. flat table begin
 
-.. Written by scripts/flat_timing.sh --budget-table from run rel8 at 8e6ff0e.
+.. Written by scripts/flat_timing.sh --budget-table from run rel9 at 35807ee.
 
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Copy      Ports      Dir  Budget   Setup  Shard  Limit  Top    Limit  Hold   Shard  Limit  Top    Limit
@@ -462,7 +472,7 @@ u_shard0  ``t5_*``   in   0/580    448.3  487.9  670    313.8  580    151.3  48.
 u_shard0  ``t5_*``   out  -45/630  433.1  514.5  620    302.4  630    70.6   46.9   45     23.7   -45
 u_shard0  ``ord_*``  in   0/730    137.5  475.5  520    637.0  730    189.9  49.9   0      140.0  0
 u_shard0  ``ord_*``  out  -40/660  665.6  259.9  590    324.5  660    60.3   37.9   40     22.4   -40
-u_shard0  ``rst``    in   0/890    238.5  264.1  360    747.4  890    390.3  56.0   0      334.3  0
+u_shard0  ``rst``    in   0/890    238.6  264.1  360    747.3  890    390.2  56.0   0      334.2  0
 u_shard1  ``dlt_*``  in   0/800    424.8  424.2  450    401.0  800    119.1  36.3   0      82.8   0
 u_shard1  ``dlt_*``  out  0/750    592.4  280.9  500    376.6  750    100.6  49.1   0      51.5   0
 u_shard1  ``fd_*``   in   0/640    580.9  390.2  610    278.9  640    116.3  47.1   0      69.2   0
@@ -473,7 +483,7 @@ u_shard1  ``t5_*``   in   0/580    521.2  478.6  670    250.1  580    102.2  40.
 u_shard1  ``t5_*``   out  -45/630  531.5  540.3  620    178.2  630    39.9   40.1   45     -0.2   -45
 u_shard1  ``ord_*``  in   0/730    232.5  474.9  520    542.6  730    172.0  45.7   0      126.3  0
 u_shard1  ``ord_*``  out  -40/660  801.5  310.3  590    138.2  660    45.9   34.8   40     11.1   -40
-u_shard1  ``rst``    in   0/890    265.9  258.5  360    725.5  890    368.6  52.9   0      315.7  0
+u_shard1  ``rst``    in   0/890    266.1  258.5  360    725.4  890    368.5  52.9   0      315.6  0
 u_shard2  ``dlt_*``  in   0/800    304.1  426.0  450    519.9  800    146.6  33.8   0      112.8  0
 u_shard2  ``dlt_*``  out  0/750    461.9  275.0  500    513.1  750    158.5  47.8   0      110.7  0
 u_shard2  ``fd_*``   in   0/640    471.4  394.0  610    384.7  640    144.7  45.1   0      99.7   0
@@ -484,7 +494,7 @@ u_shard2  ``t5_*``   in   0/580    540.8  482.7  670    226.5  580    95.1   42.
 u_shard2  ``t5_*``   out  -45/630  594.6  517.3  620    138.2  630    47.4   34.8   45     12.6   -45
 u_shard2  ``ord_*``  in   0/730    253.0  477.8  520    519.2  730    218.5  36.5   0      182.0  0
 u_shard2  ``ord_*``  out  -40/660  677.1  298.2  590    274.7  660    55.6   30.0   40     25.7   -40
-u_shard2  ``rst``    in   0/890    428.2  244.6  360    577.3  890    274.4  46.2   0      228.2  0
+u_shard2  ``rst``    in   0/890    428.3  244.6  360    577.1  890    274.3  46.2   0      228.1  0
 u_shard3  ``dlt_*``  in   0/800    210.0  409.6  450    630.4  800    204.9  32.6   0      172.3  0
 u_shard3  ``dlt_*``  out  0/750    328.3  276.9  500    644.8  750    227.0  48.2   0      178.8  0
 u_shard3  ``fd_*``   in   0/640    367.9  381.8  610    500.3  640    209.0  42.4   0      166.5  0
@@ -495,7 +505,7 @@ u_shard3  ``t5_*``   in   0/580    389.5  473.0  670    387.5  580    167.9  38.
 u_shard3  ``t5_*``   out  -45/630  397.6  425.7  620    426.7  630    52.6   44.2   45     8.4    -45
 u_shard3  ``ord_*``  in   0/730    140.8  457.1  520    652.0  730    279.8  39.0   0      240.8  0
 u_shard3  ``ord_*``  out  -40/660  530.0  316.3  590    403.7  660    88.2   37.4   40     50.8   -40
-u_shard3  ``rst``    in   0/890    350.9  231.1  360    668.0  890    313.2  41.7   0      271.4  0
+u_shard3  ``rst``    in   0/890    351.1  231.1  360    667.8  890    313.1  41.7   0      271.3  0
 u_shard4  ``dlt_*``  in   0/800    277.8  418.8  450    553.4  800    77.6   38.6   0      39.0   0
 u_shard4  ``dlt_*``  out  0/750    606.0  284.2  500    359.8  750    134.4  49.9   0      84.5   0
 u_shard4  ``fd_*``   in   0/640    494.6  401.7  610    353.7  640    153.7  51.7   0      102.1  0
@@ -506,7 +516,7 @@ u_shard4  ``t5_*``   in   0/580    370.4  485.0  670    394.6  580    180.9  46.
 u_shard4  ``t5_*``   out  -45/630  359.1  428.9  620    462.0  630    59.4   48.3   45     11.2   -45
 u_shard4  ``ord_*``  in   0/730    146.7  485.4  520    617.9  730    270.1  39.0   0      231.0  0
 u_shard4  ``ord_*``  out  -40/660  607.6  322.3  590    320.1  660    59.0   34.5   40     24.5   -40
-u_shard4  ``rst``    in   0/890    432.7  239.2  360    578.1  890    264.0  45.0   0      219.0  0
+u_shard4  ``rst``    in   0/890    432.8  239.2  360    578.0  890    263.9  45.0   0      218.9  0
 u_shard5  ``dlt_*``  in   0/800    389.2  410.9  450    449.8  800    108.5  34.5   0      73.9   0
 u_shard5  ``dlt_*``  out  0/750    629.4  277.0  500    343.6  750    94.5   48.6   0      45.8   0
 u_shard5  ``fd_*``   in   0/640    629.6  386.4  610    234.0  640    88.9   42.0   0      46.9   0
@@ -517,8 +527,8 @@ u_shard5  ``t5_*``   in   0/580    492.1  488.9  670    269.0  580    124.2  48.
 u_shard5  ``t5_*``   out  -45/630  468.4  564.5  620    217.0  630    49.5   45.5   45     4.1    -45
 u_shard5  ``ord_*``  in   0/730    186.5  477.9  520    585.6  730    211.0  38.6   0      172.5  0
 u_shard5  ``ord_*``  out  -40/660  787.9  313.2  590    148.8  660    38.9   26.5   40     12.4   -40
-u_shard5  ``rst``    in   0/890    528.3  257.3  360    464.4  890    216.4  47.4   0      168.9  0
-u_shard6  ``dlt_*``  in   0/800    321.3  419.1  450    509.7  800    127.5  35.6   0      91.9   0
+u_shard5  ``rst``    in   0/890    528.3  257.3  360    464.3  890    216.3  47.4   0      168.9  0
+u_shard6  ``dlt_*``  in   0/800    321.3  419.0  450    509.6  800    127.5  35.6   0      91.9   0
 u_shard6  ``dlt_*``  out  0/750    579.9  298.9  500    371.2  750    146.3  49.2   0      97.2   0
 u_shard6  ``fd_*``   in   0/640    635.3  394.5  610    220.2  640    78.1   44.1   0      34.0   0
 u_shard6  ``fd_*``   out  -40/620  455.4  452.0  630    342.6  620    40.4   40.7   40     -0.3   -40
@@ -528,7 +538,7 @@ u_shard6  ``t5_*``   in   0/580    458.0  490.0  670    302.0  580    137.5  48.
 u_shard6  ``t5_*``   out  -45/630  438.7  419.1  620    392.3  630    55.1   36.0   45     19.1   -45
 u_shard6  ``ord_*``  in   0/730    266.2  497.7  520    486.1  730    168.3  38.3   0      130.0  0
 u_shard6  ``ord_*``  out  -40/660  669.7  340.5  590    239.8  660    67.5   26.7   40     29.3   -40
-u_shard6  ``rst``    in   0/890    607.2  233.8  360    409.0  890    187.6  44.0   0      143.6  0
+u_shard6  ``rst``    in   0/890    607.4  233.8  360    408.8  890    187.5  44.0   0      143.5  0
 u_shard7  ``dlt_*``  in   0/800    225.6  420.6  450    603.8  800    188.8  33.3   0      155.5  0
 u_shard7  ``dlt_*``  out  0/750    457.5  298.8  500    493.7  750    212.3  48.9   0      163.4  0
 u_shard7  ``fd_*``   in   0/640    487.3  402.7  610    360.0  640    147.6  50.9   0      96.6   0
@@ -539,24 +549,43 @@ u_shard7  ``t5_*``   in   0/580    360.3  476.7  670    413.1  580    188.0  41.
 u_shard7  ``t5_*``   out  -45/630  389.5  420.3  620    440.3  630    46.8   42.2   45     4.6    -45
 u_shard7  ``ord_*``  in   0/730    131.2  490.7  520    628.1  730    223.0  37.7   0      185.3  0
 u_shard7  ``ord_*``  out  -40/660  501.5  299.3  590    449.2  660    125.3  27.0   40     98.3   -40
-u_shard7  ``rst``    in   0/890    509.1  242.5  360    498.4  890    238.3  46.2   0      192.1  0
+u_shard7  ``rst``    in   0/890    509.3  242.5  360    498.2  890    238.2  46.2   0      192.0  0
 ========  =========  ===  =======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. flat table end
 
-In rel8 setup holds across the boundary at every placement, by 131.2 ps
+In rel9 setup holds across the boundary at every placement, by 131.2 ps
 at least (``u_shard7``'s ``ord_*`` inputs), and hold by 32.6 ps at least
 (``u_shard5``'s ``top_*`` outputs). Every top part keeps its budget. The
 shard's parts of the output hold do not:
 
-- The shard's part of the output hold is 26.5 to 44.2 ps against 40 ps
-  (45 ps on ``t5_*``) on 22 copy and port-group pairs at FF, in function
-  and in shift alike, at every copy (rel7: 26.8 to 42.4 ps on 22 pairs). The shard's own sign-off holds the
-  same outputs to the same budget and passes, by 15.4 ps at FF, so flat
-  timing and the shard's constraints do not count the shard's part from
-  the same clock reference. In rel8, as in rel6 and rel7, the shard's flops span
-  50.9 ps of insertion in flat timing at SS, against 34.7 ps in release
-  1.1, which moves the mean from which both count.
+- On the worst hold path of each group, the shard's part is 26.5 to
+  44.2 ps against 40 ps (45 ps on ``t5_*``) on 22 copy and port-group
+  pairs at FF, in function and in shift alike, at every copy.
+- Pin by pin, the part is under its budget at every copy, at FF in
+  function: on 325 of the 408 ``ord_*`` outputs of the eight copies (34 to
+  45 of 51 a copy, lowest 25.1 ps at ``u_shard7``'s
+  ``ord_fd_floor[12]``), 124 of 1,488 ``top_*`` outputs (lowest 28.2 ps),
+  193 of 3,016 ``t5_*`` outputs (lowest 32.9 ps) and 21 of 1,056 ``fd_*``
+  outputs (lowest 37.3 ps). Which of these pins carries a group's worst
+  path moves the figure of the worst paths from run to run. The parts
+  come with the shard's layout, the same in rel6 to rel9, and from the top
+  only through its load on each pin and its clock path to the copy. The
+  per-pin parts were first written in rel9; rel6's and rel7's were not
+  read.
+- The shard's own sign-off holds the same outputs to the same budgets and
+  passes, by 15.4 ps at FF. Flat timing counts the launching register at
+  its early clock arrival and the copy's mean at the midpoint of the early
+  and late arrivals, with no credit for the clock path that they share, so
+  5% of the register's whole clock latency falls on the shard's part. At
+  ``u_shard5``'s ``ord_fd_floor[2]`` in rel9 that register is clocked at
+  310.4 ps early, against a mean of 335.1 ps; at the 0.95 early derate its
+  midpoint is about 326.7 ps, so about 16 ps of the 24.7 ps between the
+  two come from the derate, of which about 9 ps from the top's 176 ps of clock path to the
+  copy's pin, and the path from the register to the pin takes 61.3 ps
+  early. Its part is 26.5 ps. The shard's flops span 50.9 ps of insertion
+  in flat timing at SS, against 34.7 ps in release 1.1, which moves the
+  mean as well.
 
 In release 1.1 setup held across the boundary at every placement, by
 51.9 ps at least, and both sides kept their parts of the new setup budgets

@@ -573,10 +573,25 @@ built tree after it.
      - 0 router markers; 28 M6 spacing violations in sign-off
      - 84,778 after the shift round
      - ``release.rst``
+   * - rel9
+     - top
+     - rel8's routed top after its shift round, the tie stage and the final
+       stage at 35807ee; sign-off with ``--record`` at 8199313, clock
+       report, flat timing with the per-pin hold parts, reset runs on the
+       final netlists
+     - +0.4 (SS, flow and flat)
+     - 0
+     - +9.9 ps at SS, +12.1 ps at TT, +7.8 ps at FF (flow); flat +9.2 ps
+       at FF
+     - none
+     - 0 router markers in the tie stage; 28 M6 spacing violations in
+       sign-off
+     - 84,778, the tie stage moved one cell
+     - ``release.rst``
 
 ``shard_place.png`` is the placed shard of run place-4, and
 ``top_place.png`` the placed top of run top-3. ``shard_route.png`` and
 ``top_route.png`` show the finished shard and top of release 1.1 (run rel4),
-``rel7_top_route.png`` and ``rel8_top_route.png`` the finished tops of
-runs rel7 and rel8, drawn by ``make
+``rel7_top_route.png``, ``rel8_top_route.png`` and ``rel9_top_route.png``
+the finished tops of runs rel7, rel8 and rel9, drawn by ``make
 LEVEL=dragontail picture`` (``flow/picture.tcl``).

@@ -22,7 +22,7 @@ dragontail,power_mw,193.309
 dragontail,setup_slack_ns,0.000361
 dragontail,synth_cells,57451
 dragontail,timed_endpoints,82452
-dragontail,wire_length_um,1.51337e+06
+dragontail,wire_length_um,1.51315e+06
 shard,bench_idle_from_ns,166
 shard,bench_idle_to_ns,3916
 shard,bench_ingress_per_kcycle,1000

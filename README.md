@@ -15,19 +15,19 @@ commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF PASS for
 `signoff run --release`, and flat timing over both levels and every own
 script pass. Its flow stages came from three runs on one build folder. The
 commits after b77b508 change the budgets, the AXI reset and the flow, and
-have not been released. Run rel8 builds the current RTL and flow (8e6ff0e),
-with the top's clock tree mended after run rel7's skew of 117.3 ps. Its
-shard passes sign-off and its clock report passes at every corner and
-mode, with 77.0 ps of skew at SS; its top fails sign-off on the routing
-check and on one slew miss, and flat timing on budget parts (see Status).
+have not been released. Run rel9 is the layout of the current RTL and
+flow: its shard passes sign-off, and its clock report and the top's slew
+check pass at every corner and mode; the top's sign-off leaves its
+routing check open, and flat timing fails on the shard's output hold parts
+(see Status).
 
-<img src="runs/rel8_top_route.png" alt="Routed top of run rel8" width="360">
+<img src="runs/rel9_top_route.png" alt="Routed top of run rel9" width="360">
 
-The picture shows the finished top of run rel8 (450 x 551 um), with two
+The picture shows the finished top of run rel9 (450 x 551 um), with two
 rows of four shards and the merges in the spine between them, each unit in
 its own colour. The table gives each target against the signed-off release's
 figure. Every figure comes from run rel4 at b77b508 unless another run is
-named (see runs/); Status gives rel8's.
+named (see runs/); Status gives rel9's.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -66,8 +66,9 @@ Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: sign-off of sources, bench and mutants, the unit benches, the four-state reset test, the flow through the shard's global placement and the top's power grid, early constraint checks (the top's on its synthesized netlist) and the floorplan checks |
 | `make all` | both levels to GDS, with the shard's routed abstract and the pictures |
-| `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, final, abstract, picture) |
+| `make synth-shard`, `make route-dragontail`, ... | one stage of one level (synth, floorplan, scan, pdn, place, cts, route, eco, ties, final, abstract, picture) |
 | `make LEVEL=dragontail shift-repair` | the top's repair round on the shift constraints, between the routed repair and the final stage, which `make final-dragontail` runs as well |
+| `make LEVEL=dragontail ties` | the top's tie stage after the shift round (`flow/tie_repair.tcl`): each load farther than `TIE_DISTANCE` (20 um) from its tie cell gets a tie cell beside it, and the changed nets are routed again; `make final-dragontail` runs it as well |
 | `make views` | both levels to GDS, then each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and constraints under `build/views/LEVEL` |
 | `make signoff` | both levels to GDS, the whole `signoff run --release` of each (every check, nothing open, figures within 2% of `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS=--record` renews that file instead), and the own target scripts, with the table in `runs/signoff_results.csv`; the shard's checks run beside the top's flow, and the top's sign-off beside the own scripts, flat timing (`SIGNOFF_FLAT_JOBS` sessions, 2) and the clock report, on `SIGNOFF_SHARD_CORES` (4) and `SIGNOFF_TOP_CORES` (8) cores (hours, outside CI) |
 | `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (in Verilator, 99 s for the shard and 408 s for the top on t4's final netlists, against 10,839 s for the top in Icarus) |
@@ -137,29 +138,38 @@ AXI reset and the flow:
   edge of the reset's `clk` copy (5e0bb4c), and the bench's registers run
   also runs `axi_reset_write` (runs/reset_record.rst).
 
-Run rel8 rebuilt rel7's layout in a clean clone with an empty build
-folder, on a machine about three times as fast, and found that the top's
-clock tree stage alone set rel7's skew: its registers spread over 115.1 ps
-there and 115.0 ps on the extracted routing, with the 377 registers behind
-`core_gated_clk[39]` 38 ps after every other gate's branch, which the
-balancing, adding delay only, could not take back. The tree script now
-upsizes the tree buffers that drive slow edges and keeps the balancing
-target within 30 ps of the latest branch (8e6ff0e, runs/release.rst, with
-the trials that led to it). `make clock-branches` gives the arrivals by
-branch for any stage database. The top then ran from its tree at 8e6ff0e,
-and the steps after the flow ran one by one:
+- The top's clock tree upsizes the tree buffers that drive slow edges and
+  keeps the balancing target within 30 ps of the latest branch (8e6ff0e).
+  `make LEVEL=dragontail clock-branches DB=database [SPEF=file]
+  [CORNER=SS]` reports the nominal clock arrival at every register of a
+  stage database, by clock gate and by driver (a report, not a check).
+- A tie stage after the routed repair gives each load farther than 20 um
+  from its tie cell a tie cell beside it, and routes the changed nets
+  again (35807ee). The routed repair sizes and buffers drivers, but a tie
+  cell has no arc, so it had left a tie that legalization put 213 um from
+  its shard pin.
+- Flat timing also writes the shard's hold part at every output pin of a
+  port group, beside the worst paths that its verdicts judge (faf7234,
+  doc/budgets.rst).
 
-| Step | Result in rel8 |
+The current layout is run rel9 (runs/release.rst): the shard of rel8,
+whose inputs equal rel7's, and the top of rel8 from its clock tree at
+8e6ff0e, with the tie stage of 35807ee run on its routed database and the
+final stage after it. The steps after the flow ran at 35807ee and, for the
+sign-off of both levels, at 8199313, which only takes the mended slew rows
+out of signoff/pending:
+
+| Step | Result in rel9 |
 |---|---|
-| shard flow and sign-off (`--record`) | inputs equal to rel7's; 696 cells changed in the repair, as in rel7. SIGNOFF PASS, 27 checks with `lock` not applicable in the clone; the lock check passed alone. Setup +4.9 ps at SS, the same figures as rel7. Own scripts pass |
-| clock report | PASS in every session: skew 77.0 ps at SS, 66.5 ps at TT, 71.0 ps at FF (80.6 ps in shift), insertion 565.1 ps on `clk` and 541.8 ps on `axi_clk` at SS |
-| top sign-off (`--record`) | SIGNOFF FAIL, 27 passed. `electrical` fails on one slew miss at `u_shard6/dlt_data[105]` (367.3 ps against 320 ps), and `routing` is open under its pending row (28 M6 spacing violations). Setup +0.4 ps at SS, hold +9.2 ps at FF, +12.5 ps in shift at TT, port skew 27.1 ps, IR drop 1.65%, mutants 93.3%; drc, lvs and every other check pass |
-| flat timing | FAIL on budgets only: every session passes (setup +0.4 ps at SS, hold +9.2 ps at FF), and 44 parts are outside their budgets, all of them the shard's output hold part at FF, 26.5 to 44.2 ps against 40 and 45 ps on 22 copy and port-group pairs in each mode (rel7: 26.8 ps at least, 22 pairs) |
-| own scripts of the top | pass: hold buffers 7.71%, SLVT 0%, floorplan 68 of 68, scan flush 40 of 40 (Verilator), idle power 8.34% for the subsystem, IR drop of the shard 0.17%, of the top 1.26% on VDD and VSS had not ended when this was written |
-| time | shard flow 2,898 s; the top's stages from the tree 9,705 s, of which the first repair round 3,862 s with two DRT-1231 stops, each settled by the next attempt |
+| tie stage and final stage | one tie cell, `_49043_`, moved 213.2 um to `u_shard6/dlt_data[105]`; 4 nets routed again with 0 markers in 1,129 s. The final stage's own timing: setup +0.4 ps at SS, hold +9.9 ps at SS, +12.1 ps at TT, +7.8 ps at FF |
+| top sign-off (`--record`) | SIGNOFF OPEN, 28 passed, at 8199313: `routing` is open under its pending row (28 M6 spacing violations, the same as rel8's), and every other check passes. No pin is over the 320 ps limit (worst 255.5 ps at SS); setup +0.4 ps at SS, hold +9.2 ps at FF, +12.5 ps in shift at TT, port skew 27.1 ps, clock-pin slew 52.1 ps at TT, IR drop 1.65%, mutants 93.3%, drc and lvs pass, 3,135 s on 12 cores. `make signoff-table` then counts 179 passed, 0 failed and 3 pending (runs/signoff_results.csv) |
+| clock report | PASS in every session: skew 77.0 ps at SS, 66.5 ps at TT, 71.0 ps at FF (80.6 ps in shift), insertion 565.1 ps on `clk` and 541.8 ps on `axi_clk` at SS, 1,244 s |
+| flat timing | FAIL on budgets only: every session passes (setup +0.4 ps at SS, hold +9.2 ps at FF), and 44 parts are outside their budgets, all of them the shard's output hold part at FF on the worst paths, 26.5 to 44.2 ps against 40 and 45 ps on 22 copy and port-group pairs in each mode. Pin by pin, 325 of the 408 `ord_*` outputs of the eight copies are under their budget at FF (lowest 25.1 ps), 124 of 1,488 `top_*`, 193 of 3,016 `t5_*` and 21 of 1,056 `fd_*`; 1,994 s |
+| four-state reset runs (`make check-xreset-gates`) | pass: all four runs on the synthesized netlists and on the final netlists |
+| own scripts of the top | pass: hold buffers 7.71%, SLVT 0%, floorplan 68 of 68, scan flush 40 of 40 (Verilator), idle power 8.34% for the subsystem, IR drop of the top 1.26% on VDD and 1.22% on VSS |
+| shard sign-off and own scripts (`--record`) | SIGNOFF PASS, 28 checks (setup +4.9 ps at SS, hold +12.7 ps at FF, rel8's figures), 1,002 s; own scripts pass: hold buffers 2.96%, SLVT 0%, floorplan 26 of 26, scan flush 4 of 4 in Verilator and in Icarus, IR drop 0.17% on VDD and 0.16% on VSS |
 
-Not run on rel8: the shard's and the top's `signoff run --release`, and
-`make check-xreset-gates` on the final netlists.
+The shard's and the top's `signoff run --release` were not run on rel9.
 
 Closed: the specification and plan, the review table (with the reviews of
 the merge's output stage, of its arrival registers and of the AXI port
@@ -178,31 +188,40 @@ steps with none failing at 06ec08a in 30 minutes with `SIGNOFF_CORES=12
 THREADS=12`, after rel7, and at f7bab71 in 43 minutes on 3 cores, beside
 rel8's top flow.
 
-Open, and listed as weaknesses (signoff/pending holds the first, second and fourth):
+Open, and listed as weaknesses (signoff/pending holds the first and third):
 
 - Top routing: the routed repair's router puts wires on M6 tracks beside
   the clock trunk and root wires, which are three times the width, where the
   full router left them free. The top's sign-off finds 28 spacing
-  violations there at the LEF's spacing in rel8 (32 in rel7, 34 in rel6),
-  and the router's own check finds none. In rel8 three of the nets beside
-  the trunk are nets of the clock tree itself.
-- Top slew: in rel8 one shard input, `u_shard6/dlt_data[105]`, sees
-  367.3 ps of transition against the 320 ps limit on the shard pins. Every
-  routed repair round counted this one slew miss and left it; its cause
-  is not read yet, and no ECO was made for it.
-- Clock skew: met in rel8 (77.0 ps at SS), but the top's latest branch,
+  violations there at the LEF's spacing in rel9, the same as rel8's (32 in rel7,
+  34 in rel6), and the router's own check finds none. Some of the nets
+  beside the trunk are nets of the clock tree itself.
+- Clock skew: met in rel9 (77.0 ps at SS), but the top's latest branch,
   behind `core_gated_clk[39]`, still comes about 30 ps after the rest at
   the tree, since its 377 registers lie up to 190 um apart; the balancing
-  now raises the other branches to within 30 ps of it, which costs
-  insertion (565.1 ps against 595 ps at SS).
-- Budgets: in rel8's flat timing the shard's part of the output hold is
-  26.5 to 44.2 ps against 40 and 45 ps on 44 copy, port-group and mode
-  entries at FF, at every copy (rel7: 26.8 to 42.4 ps, rel6: 30.4 ps at
-  least on 20 pairs a mode), though the shard's own sign-off holds those
-  outputs to the same budgets and passes. The mended tree did not move
-  these parts back to rel6's figures, and their cause is not settled. Every top part keeps its
-  budget (rel6's top setup parts were over on three inputs). Setup and
-  hold are met flat.
+  raises the other branches to within 30 ps of it, which costs insertion
+  (565.1 ps against 595 ps at SS).
+- Budgets: the shard's part of the output hold is under its budget at FF
+  at every copy. On the worst path of each group flat timing reads 26.5 to
+  44.2 ps against 40 and 45 ps on 22 copy and port-group pairs a mode, and
+  pin by pin 663 of the 5,968 tier and floor outputs of the eight copies
+  are under (325 of the 408 `ord_*` outputs, lowest 25.1 ps), though the
+  shard's own sign-off holds the same outputs to the same budgets and
+  passes. Flat timing counts the launching register at its early clock
+  arrival and the copy's mean at the midpoint of the early and late ones,
+  so 5% of the whole clock latency, about 16 ps at FF, of which about 9 ps
+  come from the top's clock path to the copy, falls on the shard's part
+  (doc/budgets.rst). The top's layout moves which pin carries a group's
+  worst path, and through its clock path and its load on each pin a few
+  ps of each part; it cannot bring the parts to their budgets. rel6's 30.4 ps
+  at least on 20 pairs a mode was the figure of its worst paths; its
+  per-pin parts were not read. Every top part keeps its budget, and setup
+  and hold are met flat.
+- The tie stage (`flow/tie_repair.tcl`) repeats the routed repair's
+  locking of the unchanged cells and its search for wires over the
+  changed cells (`flow/eco.tcl`), since moving them into a shared file
+  changes the shard's stage inputs and reruns its layout; they are to be
+  joined at the shard's next layout.
 - Time: a full `make signoff` from empty took 4 hours and 58 minutes
   (17,902 s) in rel6, within the aim of 5.5 hours. On rel7's machine,
   about 1.8 times slower, the top's flow stages alone took 25,322 s, which
@@ -228,8 +247,8 @@ Open, and listed as weaknesses (signoff/pending holds the first, second and four
   (within 0.2 ps on release 1.1's layout). The flow's check for unclocked
   registers (`check_setup -no_clock`) cannot see a register behind a
   stopped gate.
-- Hold buffers at the top are 7.71% of the cell area in rel8 (8.13% in
-  rel7, 7.26% in rel6), against 4.44% in release 1.1, since the top's flow repairs hold against the
+- Hold buffers at the top are 7.71% of the cell area in rel9, as in rel8
+  (8.13% in rel7, 7.26% in rel6), against 4.44% in release 1.1, since the top's flow repairs hold against the
   shard's minimum output budgets.
 - AXI reset: scan cannot test the clear's path, and the sign-off's crossing
   check judges its structure only.
@@ -261,5 +280,5 @@ Open, and listed as weaknesses (signoff/pending holds the first, second and four
   counter model itself, since that model has no rule for a write that takes
   effect without a response.
 
-signoff/pending lists the top's routing check and slew items with their
-figures from rel8, and flat timing with its figure from rel8.
+signoff/pending lists the top's routing check and flat timing with their
+figures from rel9.
