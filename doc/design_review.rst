@@ -837,3 +837,47 @@ The results of the tests named below are recorded in runs/reset_record.rst.
        power_up.py, not on the crossing run.
      - ``check-xreset``, power_up.py release orders, ``crossings`` for the
        structure only
+
+Faults that passed CI at 848e032
+--------------------------------
+
+Each row is a one-line fault in the RTL that was found to pass every CI
+step of commit 848e032 on a clean checkout. That CI run was not repeated
+here; with F1 applied, the top's bench passed all twelve runs again
+(``signoff run --only bench``). The table gives what the fault shows at the
+ports, why no test saw it, and the test that now fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - F1
+     - rtl/shard.sv line 488: ``assign scan_out = '0`` becomes ``'1``. In
+       the RTL, bits 31:0 of the top's ``scan_out`` are high in every
+       cycle, against the interface specification, which drives
+       ``scan_out`` low in the RTL. The top bench does not judge
+       ``scan_out``: its gate runs at both levels see the stitched chains
+       there. The stitch step cuts each scan output free of the RTL's
+       driver, so the stitched netlists, which the scan flush and the
+       gate runs judge, do not carry the fault. Run on the shard's global
+       placement with and without the fault: the synthesized netlist has
+       four ``TIEHIx1`` cells on ``scan_out`` in place of four
+       ``TIELOx1``, both at 36,795 cells, and the stitched one has neither
+       tie, with ``scan_out_buffer_0`` to ``_3`` driving the four bits and
+       the same 6,551 scan flops.
+     - survives CI
+     - New scan port bench tests/scan_ports_tb.sv on the RTL top: all 40
+       scan outputs low at every rising and falling edge, through power-up
+       and reset, in function with random deltas and feed readies, and in
+       test mode while ``scan_en`` shifts and captures with ``scan_in``
+       changing. It is also an extra bench of signoff/dragontail.toml,
+       where the top's coverage and mutation checks run it.
+     - ``check-scan-ports`` (passes), whose rejects fail on this fault
+       (``shard_high``) and on the top's own bits 39:32 driven high
+       (``top_high``); with the fault, the top's ``coverage`` and
+       ``mutants`` fail on its unmutated run

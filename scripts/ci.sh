@@ -55,11 +55,12 @@ step signoff-shard make --no-print-directory check-signoff-shard
 step signoff-dragontail make --no-print-directory check-signoff-dragontail
 
 # Unit benches of the merge output stage, its arrival registers, the error
-# capture and a shard's root clock gate, and the search for a feed ready
-# behind a clock gate, each with its broken copies
+# capture and a shard's root clock gate, the search for a feed ready behind a
+# clock gate, and the RTL top's scan outputs, each with its broken copies
 step units make --no-print-directory check-merge-output check-merge-output-rejects \
   check-merge-arrival check-merge-arrival-rejects check-error-capture check-error-capture-rejects \
-  check-ready-gates check-ready-gates-rejects check-shard-gate check-shard-gate-rejects
+  check-ready-gates check-ready-gates-rejects check-shard-gate check-shard-gate-rejects \
+  check-scan-ports check-scan-ports-rejects
 
 # Four-state reset of the RTL
 step xreset make --no-print-directory check-xreset

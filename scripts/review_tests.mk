@@ -44,6 +44,44 @@ check-merge-arrival-reject-%:
 	grep -m 2 -i 'error' $$log
 	@echo "check: the bench rejects the merge broken by $*"
 
+# One unit bench on the RTL: $(1) the bench's folder, $(2) its name
+# (tests/$(2)_tb.sv), $(3) the models and $(4) the RTL files it builds on,
+# $(5) what the RTL is, $(6) the bench's lines to show. The rule fails when
+# the build fails, the bench stops or it prints no BENCH PASS.
+define unit_bench
+@mkdir -p $(1)
+@echo "check: building the $(2) bench on $(5)"
+@$(UNIT_VERILATOR) --top-module $(2)_tb --Mdir $(1)/obj -o $(2)_tb \
+  $(3) $(4) tests/$(2)_tb.sv > $(1)/build.log 2>&1 \
+  || { echo "check: the bench build failed, see $(1)/build.log"; exit 1; }
+@log=$(1)/run.log; \
+timeout 60 $(1)/obj/$(2)_tb > $$log 2>&1 || { echo "check: the bench stopped, see $$log"; exit 1; }; \
+grep -h '$(6)\|error\|^BENCH' $$log; \
+grep -q '^BENCH PASS' $$log || { echo "check: no BENCH PASS in $$log"; exit 1; }
+endef
+
+# One broken copy of a unit bench's RTL: $(1) the bench's folder, $(2) its
+# name (tests/$(2)_tb.sv), $(3) the models and $(4) the RTL files it builds
+# on, $(5) the RTL file that tests/cases/$(2)_$*.sed breaks, $(6) the error
+# that the bench must print, $(7) what is broken. The rule fails when the sed
+# changes nothing, the build fails, the bench passes or it fails otherwise.
+define unit_reject
+@mkdir -p $(1)/reject-$*
+@sed -f tests/cases/$(2)_$*.sed rtl/$(5).sv > $(1)/reject-$*/$(5).sv
+@if cmp -s rtl/$(5).sv $(1)/reject-$*/$(5).sv; then \
+  echo "check: tests/cases/$(2)_$*.sed changed nothing in rtl/$(5).sv"; exit 1; fi
+@echo "check: $(2) bench on $(7) broken by $*"
+@$(UNIT_VERILATOR) --top-module $(2)_tb --Mdir $(1)/reject-$*/obj -o $(2)_tb $(3) \
+  $(subst rtl/$(5).sv,$(1)/reject-$*/$(5).sv,$(4)) \
+  tests/$(2)_tb.sv > $(1)/reject-$*/build.log 2>&1 \
+  || { echo "check: the build failed, see $(1)/reject-$*/build.log"; exit 1; }
+@log=$(1)/reject-$*/run.log; \
+timeout 60 $(1)/reject-$*/obj/$(2)_tb > $$log 2>&1 || true; \
+if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed $(7) broken by $*"; exit 1; fi; \
+grep -m 2 '$(6)' $$log || { echo "check: $* failed for another reason"; tail -n 5 $$log; exit 1; }
+@echo "check: the bench rejects $(7) broken by $*"
+endef
+
 # Shard root gate bench
 
 SHARD_GATE_TESTS = $(BUILD)/shard_gate
@@ -55,15 +93,7 @@ SHARD_GATE_MODELS = sim/fakeram7_64x256.sv tests/power/ICGx1_ASAP7_75t_R.sv
 # One shard's root gate: open through reset, at every transfer and resync pulse and while work is held, and
 # closed from the first edge at which the ports show the shard idle
 check-shard-gate:
-	@mkdir -p $(SHARD_GATE_TESTS)
-	@echo "check: building the shard gate bench on the shard's RTL"
-	@$(UNIT_VERILATOR) --top-module shard_gate_tb --Mdir $(SHARD_GATE_TESTS)/gate -o shard_gate_tb \
-	  $(SHARD_GATE_MODELS) $(SHARD_GATE_FILES) tests/shard_gate_tb.sv > $(SHARD_GATE_TESTS)/build.log 2>&1 \
-	  || { echo "check: the bench build failed, see $(SHARD_GATE_TESTS)/build.log"; exit 1; }
-	@log=$(SHARD_GATE_TESTS)/run.log; \
-	timeout 60 $(SHARD_GATE_TESTS)/gate/shard_gate_tb > $$log 2>&1 || { echo "check: the bench stopped, see $$log"; exit 1; }; \
-	grep -h 'root gate\|error\|^BENCH' $$log; \
-	grep -q '^BENCH PASS' $$log || { echo "check: no BENCH PASS in $$log"; exit 1; }
+	$(call unit_bench,$(SHARD_GATE_TESTS),shard_gate,$(SHARD_GATE_MODELS),$(SHARD_GATE_FILES),the shard's RTL,root gate)
 	@echo "check: the shard's root gate passes"
 
 # The bench must reject a shard whose gate never closes, as the sign-off's survivors at clock_gate.sv line 10
@@ -78,17 +108,28 @@ check-shard-gate-rejects: $(addprefix check-shard-gate-reject-,$(SHARD_GATE_REJE
 	@echo "check: the shard gate bench rejects every broken gate enable"
 
 check-shard-gate-reject-%:
-	@mkdir -p $(SHARD_GATE_TESTS)/reject-$*
-	@sed -f tests/cases/shard_gate_$*.sed rtl/$(SHARD_GATE_FILE_$*).sv > $(SHARD_GATE_TESTS)/reject-$*/$(SHARD_GATE_FILE_$*).sv
-	@if cmp -s rtl/$(SHARD_GATE_FILE_$*).sv $(SHARD_GATE_TESTS)/reject-$*/$(SHARD_GATE_FILE_$*).sv; then \
-	  echo "check: tests/cases/shard_gate_$*.sed changed nothing in rtl/$(SHARD_GATE_FILE_$*).sv"; exit 1; fi
-	@echo "check: shard gate bench on a shard broken by $*"
-	@$(UNIT_VERILATOR) --top-module shard_gate_tb --Mdir $(SHARD_GATE_TESTS)/reject-$*/obj -o shard_gate_tb $(SHARD_GATE_MODELS) \
-	  $(subst rtl/$(SHARD_GATE_FILE_$*).sv,$(SHARD_GATE_TESTS)/reject-$*/$(SHARD_GATE_FILE_$*).sv,$(SHARD_GATE_FILES)) \
-	  tests/shard_gate_tb.sv > $(SHARD_GATE_TESTS)/reject-$*/build.log 2>&1 \
-	  || { echo "check: the build failed, see $(SHARD_GATE_TESTS)/reject-$*/build.log"; exit 1; }
-	@log=$(SHARD_GATE_TESTS)/reject-$*/run.log; \
-	timeout 60 $(SHARD_GATE_TESTS)/reject-$*/obj/shard_gate_tb > $$log 2>&1 || true; \
-	if grep -q '^BENCH PASS' $$log; then echo "check: the bench passed a shard broken by $*"; exit 1; fi; \
-	grep -m 2 'error: .*root gate' $$log || { echo "check: $* failed for another reason"; tail -n 5 $$log; exit 1; }
-	@echo "check: the bench rejects the shard broken by $*"
+	$(call unit_reject,$(SHARD_GATE_TESTS),shard_gate,$(SHARD_GATE_MODELS),$(SHARD_GATE_FILES),$(SHARD_GATE_FILE_$*),error: .*root gate,a shard)
+
+# Scan port bench
+
+SCAN_PORTS_TESTS = $(BUILD)/scan_ports
+SCAN_PORTS_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dragontail.json"))["files"]))')
+SCAN_PORTS_MODELS = sim/fakeram7_64x256.sv tests/power/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: check-scan-ports check-scan-ports-rejects
+
+# All 40 scan outputs of the RTL top low at every edge, in function and in test mode
+check-scan-ports:
+	$(call unit_bench,$(SCAN_PORTS_TESTS),scan_ports,$(SCAN_PORTS_MODELS),$(SCAN_PORTS_FILES),the top's RTL,scan_ports_tb:)
+	@echo "check: the top's scan outputs stay low in the RTL"
+
+# The bench must reject a shard and a top whose RTL drives its scan outputs high.
+SCAN_PORTS_REJECTS = shard_high top_high
+SCAN_PORTS_FILE_shard_high = shard
+SCAN_PORTS_FILE_top_high = dragontail
+
+check-scan-ports-rejects: $(addprefix check-scan-ports-reject-,$(SCAN_PORTS_REJECTS))
+	@echo "check: the scan port bench rejects every scan output driven high"
+
+check-scan-ports-reject-%:
+	$(call unit_reject,$(SCAN_PORTS_TESTS),scan_ports,$(SCAN_PORTS_MODELS),$(SCAN_PORTS_FILES),$(SCAN_PORTS_FILE_$*),error: scan_out is,RTL)

@@ -90,6 +90,13 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR, whose bit 0 is zero"
 
+# Scan outputs of the RTL, low in every mode as the interface specification
+# gives them; the top bench can't judge them, since its gate runs see the
+# stitched chains there
+[[extra_bench]]
+top = "scan_ports_tb"
+files = ["tests/scan_ports_tb.sv"]
+
 [power]
 workload = "test=workload"
 # Bumps where each net's M8 and M9 straps cross, 50 um apart, as

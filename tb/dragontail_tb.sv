@@ -99,6 +99,8 @@ module dragontail_tb;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [39:0] scan_in = '0;
+  // scan_out is not judged here, since the gate runs of this bench see the
+  // stitched chains on it; tests/scan_ports_tb.sv holds it low in the RTL
   logic [39:0] scan_out;
 
   dragontail dut (

@@ -73,7 +73,7 @@ Debian's `rumur`.
 | `make signoff` | both levels to GDS, the whole `signoff run --release` of each (every check, nothing open, figures within 2% of `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS=--record` renews that file instead), and the own target scripts, with the table in `runs/signoff_results.csv`; the shard's checks run beside the top's flow, and the top's sign-off beside the own scripts, flat timing (`SIGNOFF_FLAT_JOBS` sessions, 2) and the clock report, on `SIGNOFF_SHARD_CORES` (4) and `SIGNOFF_TOP_CORES` (8) cores (hours, outside CI) |
 | `make check-scan-shard`, `make check-scan-dragontail` | scan flush through every chain of the final netlist (in Verilator, 99 s for the shard and 408 s for the top on t4's final netlists, against 10,839 s for the top in Icarus) |
 | `make check-xreset`, `make check-xreset-gates` | four-state reset simulation of the RTL, with the release model `tests/xreset/power_up.py`, and of the synthesized and final netlists (`XRESET_NETLISTS`) |
-| `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-shard-gate`, `make check-ready-gates` | unit benches of the merge, the error capture and a shard's root clock gate, and the search for a feed ready behind a clock gate, each with a `-rejects` target (in CI) |
+| `make check-merge-output`, `make check-merge-arrival`, `make check-error-capture`, `make check-shard-gate`, `make check-ready-gates`, `make check-scan-ports` | unit benches of the merge, the error capture and a shard's root clock gate, the search for a feed ready behind a clock gate, and the scan port bench, which holds the RTL top's 40 scan outputs low at every edge in function and in test mode, each with a `-rejects` target (in CI) |
 | `make model` | the Murphi models (outside CI, about 4 minutes) |
 | `make check-v8-proof`, `make check-v8-proof-rejects` | proof that mutant V8 of `rtl/issue.sv` line 142 leaves the shard's ports equal, and the same proof failing on a mutant of that line that reads on a write-back edge (outside CI, 82 minutes and 3 minutes on one core, tests/formal/README.md) |
 
@@ -175,7 +175,7 @@ Closed: the specification and plan, the review table (with the reviews of
 the merge's output stage, of its arrival registers and of the AXI port
 clear), the protocol models, the RTL of both levels, the testbench (twelve
 runs) with the shard-level floor and root gate benches, the unit benches of
-the merge and the error capture, constraints by mode, the flow from RTL to
+the merge and the error capture, the scan port bench of the RTL top, constraints by mode, the flow from RTL to
 GDS at both levels with a routed repair stage in rounds, the shard's routed
 abstract, `make views`, the scan flush on the final netlists, the
 four-state reset tests, flat timing with the budget check and the clock
@@ -264,6 +264,13 @@ Open, and listed as weaknesses (signoff/pending holds the first and third):
   and with the memories and clock gates modelled (tests/formal/README.md),
   but `fd_data` can differ while `fd_valid` is low in reset. The top's four
   have no such proof.
+- Scan outputs: the top bench does not judge `scan_out`, since its gate
+  runs at both levels see the stitched chains there. The scan port bench
+  (tests/scan_ports_tb.sv) holds the RTL's `scan_out` low in `make
+  check-scan-ports` and, as an extra bench of signoff/dragontail.toml, in
+  the top's coverage and mutation checks, which a release does not count.
+  No run compares a netlist's `scan_out` with the RTL's, since the stitch
+  step replaces the RTL's driver of each scan output.
 - The backlog depths of `+test=resync +five_again=backlog` (nine and eight
   records) come from a probe of the merge, not from the plan's table.
 - The top's scan flush runs in Verilator only, which is two-state, since
