@@ -184,9 +184,11 @@ report scripts, the IR drop split script, the top's repair round in shift,
 run.
 
 CI (`make ci` from `.ci/run` on a clean clone with an empty HOME) passed 12
-steps with none failing at ffa0487 in 17 minutes with `SIGNOFF_CORES=14
-THREADS=12`, after rel9's runs, and at 8199313 in 23 minutes on 5 cores,
-beside rel9's top sign-off. `make check-flat-rejects`, outside CI, gave
+steps with none failing at b15a7ea in 30 minutes with `SIGNOFF_CORES=14
+THREADS=12`, with the scan port bench in its units step and in the top's
+mutation check (28 of 30 and 18 of 20 caught). It passed at ffa0487 in 17
+minutes with the same settings, after rel9's runs, and at 8199313 in 23
+minutes on 5 cores, beside rel9's top sign-off. `make check-flat-rejects`, outside CI, gave
 every flat timing case its expected verdict at faf7234.
 
 Open, and listed as weaknesses (signoff/pending holds the first and third):
