@@ -87,6 +87,11 @@ WIRE_RC_SCALE = 1.1
 CLOCK_NDR_NETS =
 ROUTE_HOLD_REPAIR = 1
 
+# Output hold margin
+# A level whose outputs hold past the mean clock arrival may repair them to
+# this margin (ps) beyond their budgets (flow/timing.tcl).
+OUTPUT_HOLD_MARGIN = 0
+
 # Routed repair
 # Hold after the routed repair moved by up to 8.4 ps once its buffers were
 # routed and extracted again (run top-10), so that stage repairs to 15 ps.

@@ -37,6 +37,7 @@ report_corners $reports/6_cts_before_repair.txt
 # Repair setup and hold at both corners
 # Scan enable and test mode are left free here, so that the shift paths
 # along the chains get hold repair as well.
+read_repair_constraints $::env(SDC)
 set test_ports [get_ports $::env(TEST_PORTS)]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -44,6 +45,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_pas
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners $reports/6_cts_scan_free.txt
 set_case_analysis 0 $test_ports
+read_constraints $::env(SDC)
 puts "flow: repair_timing done"
 
 # Legalize

@@ -59,7 +59,8 @@ foreach corner $corners {
 # load_corners reads them before any wire is known, and at_mean_arrival then
 # took the port budgets of rel4's layout in shift from scan_lockup_35_4,
 # whose extracted arrival lies 11.7 ps before sign-off's reference at SS.
-read_constraints $::env(SDC)
+# The round judges and repairs the output hold budgets with their margin.
+read_repair_constraints $::env(SDC)
 set block [ord::get_db_block]
 set test_ports [get_ports $::env(TEST_PORTS)]
 

@@ -17,12 +17,14 @@ set test_ports [get_ports $::env(TEST_PORTS)]
 proc repair_global_route {report} {
   global test_ports reports
   global_route -start_incremental
+  read_repair_constraints $::env(SDC)
   unset_case_analysis $test_ports
   repair_design -slew_margin $::env(SLEW_MARGIN)
   if {$::env(ROUTE_HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   }
   set_case_analysis 0 $test_ports
+  read_constraints $::env(SDC)
   legalize
   check_legal
   global_route -end_incremental -congestion_report_file $reports/$report

@@ -53,6 +53,13 @@ SETUP_MARGIN = 50
 HOLD_MARGIN = 8
 HOLD_BUFFER_PERCENT = 10
 
+# The tier outputs and floors are repaired to 25 ps beyond their hold
+# budgets. Flat timing of run rel9 read their hold part 25.1 ps at worst
+# against 40 ps, while the shard's sign-off passed them: at a copy the
+# launching register counts at its early arrival over the top's clock path
+# as well (doc/budgets.rst).
+OUTPUT_HOLD_MARGIN = 25
+
 # Checks
 WAIVED_ENDPOINTS =
 

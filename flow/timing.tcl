@@ -53,6 +53,42 @@ proc load_corners {database corners {clock_tree_built 0}} {
   puts "flow: loaded $database at corners [join $corners {, }]"
 }
 
+# Read the constraints for repair, with a margin on the output hold budgets
+# An output whose minimum delay is below zero must hold for that long after
+# the mean clock arrival. Flat timing reads that hold part 16 to 30 ps
+# lower at a copy than the block alone does: the launching register counts
+# at its early clock arrival over the whole path from the top's root, and
+# the mean at the midpoint (doc/budgets.rst). Repair therefore holds these
+# outputs OUTPUT_HOLD_MARGIN further out. Every report and view reads the
+# constraints as written.
+proc read_repair_constraints {sdc} {
+  set margin $::env(OUTPUT_HOLD_MARGIN)
+  if {$margin == 0} {
+    read_constraints $sdc
+    return
+  }
+  set ::output_hold_widened 0
+  rename set_output_delay sdc_set_output_delay
+  proc set_output_delay {args} {
+    set index [lsearch -exact $args -min]
+    if {$index >= 0 && [string is double -strict [lindex $args $index+1]] && [lindex $args $index+1] < 0} {
+      lset args $index+1 [expr {[lindex $args $index+1] - $::env(OUTPUT_HOLD_MARGIN)}]
+      incr ::output_hold_widened
+    }
+    sdc_set_output_delay {*}$args
+  }
+  set failed [catch {read_constraints $sdc} message options]
+  rename set_output_delay {}
+  rename sdc_set_output_delay set_output_delay
+  if {$failed} {
+    return -options $options $message
+  }
+  if {$::output_hold_widened == 0} {
+    utl::error FLW 44 "OUTPUT_HOLD_MARGIN is $margin ps, but $sdc sets no output hold budget"
+  }
+  puts "flow: $::output_hold_widened output hold budgets of $sdc widened by $margin ps for repair"
+}
+
 # Take back the cuts between clocks
 # Constraints that are written out must be the source constraints.
 proc restore_crossings {} {
