@@ -368,4 +368,17 @@ clock-branches:
 	  BRANCH_OUT=$(or $(BRANCH_OUT),$(REPORTS)/clock_branches/$(basename $(notdir $(DB)))_$(or $(CORNER),SS)) \
 	  $(OPENROAD) scripts/clock_branches.tcl
 
+# Shard output hold parts, the block alone
+# A report, not a check: the shard's hold part at every tier and floor output
+# of its final database at one corner (CORNER, FF by default), as flat timing
+# counts it but without the top's clock path (scripts/output_hold_parts.tcl).
+PARTS_GROUPS = ord_* top_* t5_* fd_*
+PARTS_BUDGETS = 40 40 45 40
+.PHONY: output-hold-parts
+output-hold-parts:
+	@test "$(LEVEL)" = shard || { echo "output-hold-parts: the shard's report, give LEVEL=shard"; exit 1; }
+	INPUT=$(OUT)/final.odb PARTS_SPEF=$(OUT)/final_$(or $(CORNER),FF).spef PARTS_CORNER=$(or $(CORNER),FF) \
+	  PARTS_GROUPS="$(PARTS_GROUPS)" PARTS_BUDGETS="$(PARTS_BUDGETS)" \
+	  PARTS_OUT=$(REPORTS)/output_hold_parts_$(or $(CORNER),FF).csv $(OPENROAD) scripts/output_hold_parts.tcl
+
 endif

@@ -379,6 +379,27 @@ which is the shard's mean arrival from the clock pin plus the budget and the
 budget and not against the shard's own margin over it. The top's sign-off
 still reads the slowest-path view, with the shard's arcs as laid out.
 
+The shard's flow repairs these outputs to 25 ps beyond their budgets
+(``OUTPUT_HOLD_MARGIN`` in ``flow/shard.mk``): its tree, global route and
+routed repair stages read the constraints with each negative minimum
+output delay 25 ps lower, and every report, view and sign-off reads them as
+written. The shard's sign-off checks an output's hold against the
+register nearest the mean arrival, which ``at_mean_arrival`` names as the
+reference pin, with credit for the clock path that the two share. Flat
+timing counts the same part from the launching register's early arrival
+to the mean of the flops' midpoints, with no such credit, and at a copy
+over the top's clock path as well (see Flat timing against the budgets),
+so it reads the part lower than the shard's sign-off does.
+``make LEVEL=shard output-hold-parts`` writes the part at every output
+of the shard alone as flat timing counts it
+(``scripts/output_hold_parts.tcl``, a report, not a check). On the shard
+of run rel10 (bbfbf6d) at FF the lowest parts are 64.7 ps on ``ord_*``,
+51.3 ps on ``top_*`` (``top_data[135]``), 66.5 ps on ``t5_*`` and 61.5 ps on
+``fd_*``, 11.3 ps over the budget at least, with a mean clock arrival of
+157.4 ps at the flops. At a copy the top's clock path of about 176 ps
+takes about 9 ps more from each part. Flat timing has not run on the
+shard of rel10, since no top has been laid out on it.
+
 Run b1 built the shard alone with these budgets (runs/release.rst). Its
 sign-off passes every check but ``record``, with setup +4.9 ps at SS, from
 ``dlt_tag[2]`` to ``u_tier_out.ord_top_floor[2]_reg``, and hold +12.7 ps at

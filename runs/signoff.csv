@@ -33,15 +33,15 @@ shard,bench_load_to_ns,4416
 shard,bench_rotation_mixed_per_kcycle,1000
 shard,bench_rotation_per_kcycle,1000
 shard,bench_shard_per_kcycle,500
-shard,cell_area_um2,5801.63
+shard,cell_area_um2,5843.3
 shard,core_area_um2,19254.2
 shard,die_area_um2,19627
 shard,excepted_endpoints,0
 shard,exceptions,4
-shard,hold_slack_ns,0.012698
+shard,hold_slack_ns,0.012315
 shard,period_ns,1.25
-shard,power_mw,22.5234
-shard,setup_slack_ns,0.004944
+shard,power_mw,22.531
+shard,setup_slack_ns,0.003223
 shard,synth_cells,36795
 shard,timed_endpoints,29842
-shard,wire_length_um,309939
+shard,wire_length_um,310305

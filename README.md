@@ -15,11 +15,13 @@ commit b77b508 (runs/release.rst). Its verdicts are SIGNOFF PASS for
 `signoff run --release`, and flat timing over both levels and every own
 script pass. Its flow stages came from three runs on one build folder. The
 commits after b77b508 change the budgets, the AXI reset and the flow, and
-have not been released. Run rel9 is the layout of the current RTL and
-flow: its shard passes sign-off, and its clock report and the top's slew
+have not been released. Run rel9 is the last layout of both levels, on
+the current RTL: its shard passes sign-off, and its clock report and the top's slew
 check pass at every corner and mode; the top's sign-off leaves its
 routing check open, and flat timing fails on the shard's output hold parts
-(see Status).
+(see Status). Since bbfbf6d the shard's flow repairs those outputs with a
+margin; run rel10 laid the shard out with it and passes the shard's
+sign-off, and its top has not been laid out yet.
 
 <img src="runs/rel9_top_route.png" alt="Routed top of run rel9" width="360">
 
@@ -151,6 +153,22 @@ AXI reset and the flow:
 - Flat timing also writes the shard's hold part at every output pin of a
   port group, beside the worst paths that its verdicts judge (faf7234,
   doc/budgets.rst).
+- The shard's tree, global route and routed repair stages repair the tier
+  outputs and floors to 25 ps beyond their hold budgets
+  (`OUTPUT_HOLD_MARGIN`, bbfbf6d), since flat timing reads their hold
+  part lower than the shard's sign-off does. `make LEVEL=shard
+  output-hold-parts` writes that part at every output of the shard alone,
+  as flat timing counts it (a report, not a check).
+
+Run rel10 (runs/release.rst) laid the shard out with that margin. It
+passes the shard's sign-off (`--record`, 28 checks, setup +3.2 ps at SS,
+hold +12.3 ps at FF) and its own scripts (hold buffers 3.68%, SLVT 0%,
+floorplan, scan flush 4 of 4 in Verilator and Icarus). In the shard alone
+at FF its output hold parts lie 11.3 ps over their budgets at least
+(lowest 51.3 ps on `top_*`, 64.7 ps on `ord_*`). The top's flow on it was
+stopped in detailed routing, so rel10 has no top sign-off, flat timing or
+clock report; the figures below are rel9's, on the shard before the
+margin.
 
 The current layout is run rel9 (runs/release.rst): the shard of rel8,
 whose inputs equal rel7's, and the top of rel8 from its clock tree at
@@ -193,6 +211,12 @@ every flat timing case its expected verdict at faf7234.
 
 Open, and listed as weaknesses (signoff/pending holds the first and third):
 
+- The top has not been laid out on the shard of rel10, so flat timing has
+  not judged the shard's output hold margin. The shard-alone report leaves
+  11.3 ps over the budgets at FF at least, and a copy is expected to read
+  about 9 ps less (5% of the top's 176 ps of clock path); the `top_*`
+  outputs keep the least.
+
 - Top routing: the routed repair's router puts wires on M6 tracks beside
   the clock trunk and root wires, which are three times the width, where the
   full router left them free. The top's sign-off finds 28 spacing
@@ -223,8 +247,9 @@ Open, and listed as weaknesses (signoff/pending holds the first and third):
 - The tie stage (`flow/tie_repair.tcl`) repeats the routed repair's
   locking of the unchanged cells and its search for wires over the
   changed cells (`flow/eco.tcl`), since moving them into a shared file
-  changes the shard's stage inputs and reruns its layout; they are to be
-  joined at the shard's next layout.
+  changes the shard's stage inputs and reruns its layout. rel10 laid the
+  shard out again for its output hold margin alone, and they are still
+  apart.
 - Time: a full `make signoff` from empty took 4 hours and 58 minutes
   (17,902 s) in rel6, within the aim of 5.5 hours. On rel7's machine,
   about 1.8 times slower, the top's flow stages alone took 25,322 s, which
